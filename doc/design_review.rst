@@ -1,0 +1,142 @@
+Design review
+=============
+
+The block plan was reviewed before design work by readers who had only the
+requirements and the plan. Each finding below comes with the case that showed
+it. The plan and this specification carry every fix. A second review of the
+plan gave the cases C1 to C6, which held for the plan as written and are fixed
+in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - Reading each vector's band once for several blocks puts 37 or more
+       cycles between a read and the last output sample it feeds, against a
+       limit of 15.
+     - serious
+     - Reads are made block by block in the block's own slot, in output-row
+       order. The limit is counted from a sample's latest read, with 2 cycles
+       for the SRAM, 14 in all.
+     - RTL assertion on every output sample, active in every bench run
+   * - R2
+     - Nine different vectors need about 451 bank accesses a block (508 at
+       worst alignment) against 384 in a 24-cycle slot.
+     - serious
+     - A neighbour that shares the block's vector is not read again, and the
+       slot stretches when demand exceeds it. Both throughputs are stated in
+       the specification.
+     - bench ``workload`` (``FIGURE output_msps``) and ``unrelated``
+       (``FIGURE cycles_per_block``)
+   * - R3
+     - Seed plus eight half-pel plus eight quarter-pel candidates is 17 SADs,
+       and at a diagonal quarter position four samples are equally near, so
+       the units and the model could disagree.
+     - serious
+     - 16 candidates plus the seed, a fixed order with strictly smaller
+       replacing, and interpolation exactly as ITU-T H.264 clauses 8.4.2.2.1
+       and 8.4.2.2.2.
+     - bench ``fracpos`` against the reference model
+   * - R4
+     - Six-sample words against 8-column blocks give bursts of 72, 144 and 72
+       words over three slots, and 22 word columns left no spare column.
+     - serious
+     - 24 word columns, so the fill runs ahead of the reads, and the fill is
+       counted per slot.
+     - bench ``workload`` and ``stalls``; RTL assertion that no read finds a
+       column not yet written or already replaced
+   * - R5
+     - A bank taken from the ring slot collides where the ring wraps.
+     - minor
+     - The bank follows from the absolute word column and row,
+       ``(4u + v) mod 16``.
+     - unit test of the bank mapping over every start column and shape
+   * - R6
+     - Port widths that followed the lane count broke the 40-bit streams.
+     - serious
+     - Every stream is 40 bits at every lane count, with a width converter in
+       the output FIFO.
+     - bench at the chosen lane count; lane-count smoke test at 3, 4 and 5
+   * - R7
+     - With a toggle handshake, a core reset alone could leave the core on its
+       reset values while the ring reads back programmed ones.
+     - serious
+     - Four-phase request and acknowledge with held data, a full reload after a
+       core reset, and the set applied only at a frame start.
+     - bench ``core_reset``, ``resets`` and ``ring``
+   * - R8
+     - A registered ready accepted a beat at the reset edge, which was then
+       dropped.
+     - serious
+     - Port registers are reset with the logic behind them and held low until
+       the configuration is applied.
+     - RTL assertion and bench check of every port during each reset
+   * - R9
+     - SRAM hold buffers alone use the whole planned growth from synthesis to
+       placement, so four lanes may place about 59,000 instances.
+     - serious
+     - The kit's hold delay cells are allowed at SRAM inputs, and ``LANES`` is
+       set from the first synthesis and placement counts.
+     - first synthesis and placement records under ``runs/``
+   * - R10
+     - Port registers at opposite ends of the strip differ by the trunk's wire
+       delay alone, beyond 5% of the period.
+     - serious
+     - The ``clk`` pin and root lie between the port register groups with equal
+       trunk length, and the skew script reports port registers against 35 ps.
+     - sign-off clocks check; the project's skew script
+   * - R11
+     - A 16-wide band read at ``x = -40.75`` reaches column -47, outside the
+       reach.
+     - minor
+     - Moot with block-by-block reads, which stay within ``floor(x) - 2`` to
+       ``floor(x) + 11``; integer vectors are clamped to 40 and 12.
+     - RTL reach assertions; bench ``edges``
+   * - C1
+     - An encoder that takes each vector with its block's samples holds
+       ``s_vec`` until block (0, 0) arrives, while blending waits for
+       refinement, which waits for ``s_vec``.
+     - serious
+     - ``s_vec`` leaves from the vector store when its block is blended, one
+       beat a block in ``s_out`` order.
+     - bench ``pairing``
+   * - C2
+     - A search block that runs exactly one row ahead never sends
+       ``(r+1, c+1)``, which blending ``(r, c)`` needs.
+     - serious
+     - The interface requires ``n_vec`` and ``n_rsrc`` to advance without
+       waiting for ``n_bsrc``, up to a lead of one row and three blocks.
+     - bench ``pairing`` with a search model at the minimum lead
+   * - C3
+     - Without a stated word order and count at the frame edges, the fill and
+       the fabric lose alignment.
+     - serious
+     - The interface fixes the strips, ``NWC`` columns of 72 words in 15 beats
+       with a padded last beat, and edge replication by the fabric.
+     - every bench run, with a fabric model written from the interface
+   * - C4
+     - With Cb before Cr, Cr row 0 leaves 18 cycles after its read.
+     - serious
+     - Chroma is sent as interleaved Cb/Cr pairs on ``n_bsrc`` and ``s_out``.
+     - RTL latency assertion
+   * - C5
+     - After a core reset the streams start a frame before the reloaded
+       configuration arrives.
+     - serious
+     - Every stream's ready stays low until the reload has been received and
+       applied.
+     - bench ``core_reset`` with every stream valid from the first cycle
+   * - C6
+     - With a two-entry output buffer, a stall on ``s_out`` either loses
+       samples in flight or holds them past 15 cycles.
+     - serious
+     - A block starts only when its 24 source beats are held and 24 beats of
+       output FIFO room are reserved, so the pipeline never stalls after a
+       read.
+     - bench ``stalls``; RTL latency assertion

@@ -1,0 +1,249 @@
+Fleece-MCTF microarchitecture
+=============================
+
+This page gives the signals between the units of ``mctf`` and the rules that
+each side keeps. Everything here is on ``clk`` unless it names ``ring_clk``.
+``rst`` is the core's synchronous active-high logic reset. Sizes and helper
+functions are in ``rtl/mctf_pkg.sv``.
+
+Strips and frames
+-----------------
+
+``mctf_win_fill`` sequences the frame. A frame is ``BH + 1`` strips,
+``s = -1`` to ``BH - 1`` (interface page). Strip ``s`` serves blending of block
+row ``s`` (none for ``s = -1``) and refinement of block row ``s + 1`` (none for
+``s = BH - 1``).
+
+Between frames the fill is idle (``frame_idle`` = 1). The ring's core side
+applies a received configuration only while ``frame_idle`` is 1, and raises
+``cfg_valid`` once a set has been applied since reset. The fill leaves idle,
+pulses ``frame_start`` and starts strip -1 when ``cfg_valid`` is 1 and no
+received set is waiting (``cfg_pending`` = 0). Configuration outputs are stable
+from ``frame_start`` until the next ``frame_idle``.
+
+A strip ends when the fill has written all ``NWC`` columns, refinement reports
+``rf_row_done`` and the interpolator reports ``ip_row_done``. The fill then
+starts the next strip (``strip`` + 1, ``fill_cols`` = 0) in the same cycle, or
+after strip ``BH - 1`` pulses ``frame_done`` and goes idle.
+
+Column liveness
+~~~~~~~~~~~~~~~
+
+``fill_cols`` counts the columns of the current strip that are completely
+written. A consumer working on block column ``c`` may read once
+``fill_cols > col_hi(c)``. The fill writes column ``u`` only while
+``u - 24 < col_lo(c)`` for the ``next_col`` of each consumer that is not done
+with the strip, so no word is replaced before every reader has finished with it.
+``rf_next_col`` and ``ip_next_col`` are the block columns of the job in progress,
+or of the next job when idle, so that a consumer that waits for input still
+protects its columns.
+
+Signals
+-------
+
+Refinement (``mctf_refine``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - meaning
+   * - ``vec_valid``, ``vec_ready``, ``vec_data``
+     - in, out, in
+     - 32
+     - ``n_vec`` beats after the skid buffer
+   * - ``src_valid``, ``src_ready``, ``src_data``
+     - in, out, in
+     - 40
+     - ``n_rsrc`` beats after the skid buffer
+   * - ``cfg_bw``, ``cfg_bh``
+     - in
+     - 11, 10
+     - frame size in blocks, legal values only
+   * - ``frame_start``, ``strip``, ``strip_active``, ``fill_cols``
+     - in
+     - 1, 11 (signed), 1, 11
+     - from the fill
+   * - ``rd_valid``, ``rd_ready``, ``rd_col``, ``rd_row``, ``rd_offset``, ``rd_mask``
+     - out, in, out, out, out, out
+     - 1, 1, 11, 7, 3, 4
+     - window read: words ``rd_col`` to ``rd_col + 3`` of window row ``rd_row``
+       (0 to 47); ``rd_mask`` marks the words that lie in the strip
+   * - ``rd_data_valid``, ``rd_data``
+     - in
+     - 1, 140
+     - 14 samples, starting ``rd_offset`` samples into word ``rd_col``,
+       ``RD_LAT`` edges after the request handshake, in request order
+   * - ``res_valid``, ``res_row``, ``res_col``, ``res_data``
+     - out
+     - 1, 10, 11, 32
+     - one pulse a block: refined vector and SAD in the ``s_vec`` format
+   * - ``next_col``, ``row_done``
+     - out
+     - 11, 1
+     - liveness for the fill
+   * - ``clamped``
+     - out
+     - 1
+     - pulse when an input vector was clamped
+
+Refinement counts its jobs from ``frame_start``: block ``(r, c)`` in raster
+order from ``(0, 0)``. It accepts the vector and the 16 source beats of a block
+ahead of its window reads, and reads for block ``(r, c)`` only while
+``strip == r - 1`` and ``fill_cols > col_hi(c)``. After the last block of a
+frame it takes no beat until the next ``frame_start``. ``row_done`` is 1 when
+every block of row ``strip + 1`` has finished its reads, or when
+``strip == BH - 1``. It must finish one block in a 24-cycle slot on average.
+
+Bank scheduler and alignment (``mctf_win_sched``, ``mctf_align``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler owns the 16 banks (``g_wbank[i].u_sram`` in ``mctf``). Each cycle
+it takes, in this order, a prefix of the interpolator's requests, the fill's
+write, and the refinement's read, each only if its banks are still free in that
+cycle. A granted request loads the banks' address registers at that edge. The
+aligned data of a read is registered ``RD_LAT`` = 4 edges later: SRAM 2 (the
+macro samples the address, the wrapper registers the output), word crossbar 1,
+sample shift 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - meaning
+   * - ``ip_rd_valid[k]``, ``ip_rd_ready[k]``
+     - in, out
+     - 4 x 1
+     - interpolator segment reads ``k = 0..3``; the grants form a prefix
+   * - ``ip_rd_col[k]``, ``ip_rd_row[k]``, ``ip_rd_offset[k]``, ``ip_rd_mask[k]``
+     - in
+     - 11, 7, 3, 3
+     - words ``col`` to ``col + 2`` of window row ``row`` (0 to 71)
+   * - ``ip_rd_data_valid[k]``, ``ip_rd_data[k]``
+     - out
+     - 1, 130
+     - 13 samples starting ``offset`` samples into word ``col``
+   * - ``fill_wr_valid``, ``fill_wr_ready``, ``fill_wr_col``, ``fill_wr_row``, ``fill_wr_count``, ``fill_wr_data``
+     - in, out, in, in, in, in
+     - 1, 1, 11, 7, 3, 320
+     - up to five words of one column, rows ``row`` to ``row + count - 1``
+
+Fill (``mctf_win_fill``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - meaning
+   * - ``ref_valid``, ``ref_ready``, ``ref_data``
+     - in, out, in
+     - 320
+     - ``w_ref`` beats after the skid buffer
+   * - ``cfg_bw``, ``cfg_bh``, ``cfg_valid``, ``cfg_pending``
+     - in
+     -
+     - configuration
+   * - ``frame_idle``, ``frame_start``, ``frame_done``
+     - out
+     - 1
+     - frame sequencing
+   * - ``strip``, ``strip_active``, ``fill_cols``, ``strip_cols``
+     - out
+     - 11 (signed), 1, 11, 11
+     - window state for the readers
+   * - ``rf_next_col``, ``rf_row_done``, ``ip_next_col``, ``ip_row_done``
+     - in
+     -
+     - liveness from the readers
+
+Vector store (``mctf_vstore``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - width
+     - meaning
+   * - ``res_valid``, ``res_row``, ``res_col``, ``res_data``
+     - in
+     -
+     - refined vectors from refinement, in raster order
+   * - ``nb_req_valid``, ``nb_req_ready``, ``nb_req_row``, ``nb_req_col``
+     - in, out, in, in
+     - 1, 1, 10, 11
+     - request for the neighbour set of block ``(row, col)``, in blending order
+   * - ``nb_valid``, ``nb_vec``, ``nb_sad``
+     - out
+     - 1, 9 x 16, 16
+     - the nine vectors (``x`` in bits 8:0, ``y`` in 15:9), index
+       ``3*(dy+1) + (dx+1)``, with neighbours outside the frame replaced by the
+       block's own; ``nb_sad`` is the block's SAD
+   * - ``svec_valid``, ``svec_ready``, ``svec_data``
+     - out, in, out
+     - 32
+     - to the ``s_vec`` skid buffer
+   * - ``cfg_bw``, ``cfg_bh``, ``frame_start``
+     - in
+     -
+     -
+
+The store accepts a request only when refinement has written block
+``(row + 1, min(col + 1, BW - 1))`` (or ``row + 1 = BH``) and the ``s_vec`` queue
+has room, and it pushes the block's own entry into that queue when it accepts.
+Responses come in request order, at least one cycle after acceptance; at most
+two requests are outstanding, and the interpolator takes every response.
+
+Interpolator, blender and temporal filter (``mctf_interp``, ``mctf_blend``, ``mctf_tfilt``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interpolator blends row ``strip`` block by block from ``c = 0``. A block
+starts when its neighbour set has arrived, ``fill_cols > col_hi(c)``, all 24 of
+its source beats are in the source FIFO, and 24 beats of room are reserved in
+the output FIFO. It then reads in output-row order and emits each output row a
+fixed number of cycles after that row's last read, so nothing stalls between a
+read and the output register. ``ip_next_col`` and ``ip_row_done`` follow the
+same rules as refinement's (``row_done`` is 1 during strip -1).
+
+``mctf_tfilt`` holds the source FIFO (``n_bsrc`` after its skid buffer, 32
+beats) and the output FIFO (32 beats, to the ``s_out`` skid buffer), and
+receives ``cfg_noise``, ``cfg_weights`` and ``cfg_filter_en``.
+
+Register ring (``mctf_ring``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring side runs on ``ring_clk`` with ``ring_rst``; the core side of both
+crossings runs on ``clk``. Core-side outputs: ``cfg_valid``, ``cfg_pending``,
+``cfg_bw``, ``cfg_bh`` (clamped to their legal ranges), ``cfg_noise``,
+``cfg_weights``, ``cfg_filter_en``. Core-side inputs: ``frame_idle``,
+``frame_done``, ``st_clamped``.
+
+Assertions
+----------
+
+The RTL carries these assertions; each fires ``$error`` in simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - assertion
+   * - ``mctf_interp``, ``mctf_tfilt``
+     - at most 15 cycles from the address register of a sample's latest read to
+       its output register
+   * - ``mctf_interp``, ``mctf_refine``
+     - every sample read lies inside the reach of its block
+   * - ``mctf_win_sched``
+     - no read of a word column not yet written in this strip, or already
+       replaced
+   * - ``mctf``
+     - no beat transfers on a port while the logic behind it is in reset

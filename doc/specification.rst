@@ -1,0 +1,337 @@
+Fleece-MCTF specification
+=========================
+
+``mctf`` is the motion-compensated temporal denoiser of the encoder front end.
+It sits between the motion search block (north) and the encoder core (south).
+For each 8x8 luma block it refines the search block's integer vector to
+quarter-pel, predicts the block from the previous denoised frame along its own
+vector and three neighbours' vectors, blends the four predictions with a
+raised-cosine window, and mixes the result with the source. It is one flat
+hardened level on ASAP7, clocked at 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C.
+
+The ports, stream formats, registers and resets are in the interface page
+(``doc/interface.rst``); this page defines the function, the sizes that follow
+from it, and the structure that implements it.
+
+Function
+--------
+
+The reference model under ``model/`` implements this section bit for bit.
+
+Vectors
+~~~~~~~
+
+The integer vector of ``n_vec`` is clamped to ``-40 <= x <= 40`` and
+``-12 <= y <= 12``. Refined vectors are in quarter-pel units, ``4x + dx`` and
+``4y + dy``, so they lie within -163 to 163 horizontally and -51 to 51
+vertically.
+
+Luma interpolation
+~~~~~~~~~~~~~~~~~~
+
+A luma sample at quarter-pel position ``(X + fx/4, Y + fy/4)`` of the reference
+frame is computed as in ITU-T H.264, clause 8.4.2.2.1: the 6-tap filter
+``(1, -5, 20, 20, -5, 1)``, half-pel samples ``b`` and ``h`` rounded with
+``(x + 16) >> 5`` and clipped to 0..1023, the centre sample ``j`` from the
+unrounded horizontal intermediates, rounded with ``(x + 512) >> 10`` and
+clipped, and every quarter-pel sample as the rounded average ``(p + q + 1) >> 1``
+of the pair that the standard names for its position (``a, c, d, n, f, i, k,
+q`` from a neighbouring integer or half sample, ``e, g, p, r`` from the two
+nearest half samples). Reference coordinates outside the picture take the
+nearest edge sample, which the reference stream already carries.
+
+Chroma interpolation
+~~~~~~~~~~~~~~~~~~~~
+
+Chroma follows H.264 clause 8.4.2.2.2 along the luma vector: with the vector
+``(vx, vy)`` in quarter-pel luma units, the chroma position is ``vx/8`` and
+``vy/8`` chroma samples, integer part ``vx >> 3``, fraction ``vx & 7``, and
+
+``P = ((8-fx)(8-fy)A + fx(8-fy)B + (8-fx)fy C + fx fy D + 32) >> 6``.
+
+Refinement
+~~~~~~~~~~
+
+For block ``(r, c)`` with clamped integer vector ``(x, y)`` and source samples
+``S`` (from ``n_rsrc``), the SAD of a candidate ``(dx, dy)`` in quarter-pel is
+the sum over the 64 samples of ``|S - P|``, where ``P`` is the luma
+interpolation at ``(4x + dx, 4y + dy)``. The seed is ``(0, 0)``. Then the eight
+half-pel candidates are tried in this order:
+
+``(-2,-2) (0,-2) (2,-2) (-2,0) (2,0) (-2,2) (0,2) (2,2)``
+
+and then the eight quarter-pel candidates around the best so far ``B``, in the
+order ``B + (-1,-1) (0,-1) (1,-1) (-1,0) (1,0) (-1,1) (0,1) (1,1)``. That is
+17 SADs for 16 candidates. A candidate replaces the best only if its SAD is
+strictly smaller, so among equal SADs the earliest in this order is kept. The
+refined vector is ``(4x + dx, 4y + dy)`` of the best, and its SAD is kept with
+it.
+
+Overlapped prediction
+~~~~~~~~~~~~~~~~~~~~~
+
+Each output sample is blended from four predictions: along the vector of its
+own block, of the horizontal neighbour on its side, of the vertical neighbour on
+its side and of the diagonal neighbour between those. For luma sample ``(y, x)``
+of a block (``0..7``) the horizontal neighbour is the left block when ``x < 4``
+and the right block otherwise, and the vertical neighbour is the block above
+when ``y < 4`` and below otherwise. For chroma the split is at 2. A neighbour
+outside the frame is replaced by the block's own vector.
+
+The weights come from a 16-sample raised-cosine profile and its 8-sample
+chroma counterpart, each pair of overlapping values summing to 64:
+
+``W16 = 1 5 14 26 38 50 59 63 63 59 50 38 26 14 5 1``
+
+``W8 = 3 20 44 61 61 44 20 3``
+
+For luma, ``wx = W16[x + 4]`` and ``wy = W16[y + 4]``; for chroma
+``wx = W8[x + 2]`` and ``wy = W8[y + 2]``. The prediction is
+
+``pred = (wx*wy*Pown + (64-wx)*wy*Ph + wx*(64-wy)*Pv + (64-wx)*(64-wy)*Pd + 2048) >> 12``
+
+The four weights sum to exactly 4096, so ``pred`` stays within 0..1023.
+
+Temporal filter
+~~~~~~~~~~~~~~~
+
+The block's weight ``w`` follows from its refined SAD and the noise level
+``N``: ``W0`` if ``SAD <= N``, ``W1`` if ``SAD <= 2N``, ``W2`` if
+``SAD <= 4N``, ``W3`` if ``SAD <= 8N``, and 0 otherwise, or 0 when
+``CTRL.FILTER_EN`` is 0. Each output sample, luma and chroma alike, is
+
+``out = src + ((w * (pred - src) + 128) >> 8)``
+
+with an arithmetic shift. Because ``w`` is at most 255, ``out`` lies between
+``src`` and ``pred``.
+
+Sizes
+-----
+
+Lanes and the block slot
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``LANES`` (3 to 5, default 4) is the number of output samples computed in a
+cycle. The interpolator works on one output row of eight samples at a time
+(eight luma samples, or four Cb/Cr pairs of a chroma row), so a row takes
+``ceil(8 / LANES)`` cycles and a block of 8 luma and 4 chroma rows takes
+``12 * ceil(8 / LANES)`` cycles: 36 at 3 lanes, 24 at 4 and 5. The streams stay
+40 bits at every lane count, and the output FIFO converts the width.
+
+Reference window
+~~~~~~~~~~~~~~~~
+
+The window holds one strip (interface page, "Reference stream"): 48 luma rows
+and 24 chroma rows over a ring of 24 word columns, which is 1,728 words in the
+16 banks of 128 words. The 24 columns follow from the reach:
+
+- Blending block ``c`` reads luma columns ``8c - 44`` to ``8c + 51``: a
+  quarter-pel sample along ``x`` reads integer columns ``floor(x) - 2`` to
+  ``floor(x) + 11`` of the block and its 4-sample overlap, with ``|x| <= 40``.
+- Refinement runs up to three blocks ahead, to block ``c + 3``, which reads up
+  to column ``8c + 75``.
+- Columns ``8c - 44`` to ``8c + 75`` span at most 21 word columns; the other 3
+  let the fill run ahead of the reads.
+
+In rows, blending of row ``s`` reads luma rows ``8s - 16`` to ``8s + 23`` and
+refinement of row ``s + 1`` rows ``8s - 8`` to ``8s + 31``, 48 rows together.
+
+Bank mapping
+~~~~~~~~~~~~
+
+Word column ``u`` (counted from the strip's first column) and window row ``v``
+map to
+
+``bank = (4u + v) mod 16``, ``address = 5 * (u mod 24) + floor(v / 16)``.
+
+The bank depends on the absolute column ``u``, not on the ring slot, so the
+mapping has no seam where the ring wraps. Five consecutive rows of one column
+(a fill beat), four consecutive columns of one row (a refinement read), and
+every region of up to four columns by four rows fall in different banks.
+Addresses 0 to 119 are used.
+
+Bank budget
+~~~~~~~~~~~
+
+A 24-cycle slot offers 384 bank accesses. One block needs the following, in
+words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - use per block
+     - average alignment
+     - worst alignment
+   * - fill (4/3 word columns of 72 words)
+     - 96
+     - 96
+   * - refinement (14 x 14 luma)
+     - 45
+     - 56
+   * - interpolator, own vector (13 x 13)
+     - 39
+     - 39
+   * - interpolator, four side neighbours (9 x 13 and 13 x 9)
+     - 119
+     - 132
+   * - interpolator, four diagonal neighbours (9 x 9)
+     - 90
+     - 108
+   * - interpolator, chroma
+     - 62
+     - 77
+   * - total with nine different vectors
+     - 451
+     - 508
+   * - total when the neighbours share the block's vector
+     - 197
+     - 214
+
+A neighbour whose vector equals the block's own vector is not read again; its
+prediction is the block's own. When the demand exceeds the slot, the slot
+stretches.
+
+Vector store
+~~~~~~~~~~~~
+
+Six banks of 256 words of 64 bits hold three block rows of up to 1,024 blocks,
+two 32-bit entries a word in the ``s_vec`` format. Blending of row ``s`` reads
+rows ``s - 1``, ``s`` and ``s + 1`` while refinement writes row ``s + 1``.
+
+Latency
+~~~~~~~
+
+From the register that holds the latest bank read address a sample depends on
+to the sample's output register, at most 15 cycles pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - SRAM (macro samples the address, output registered in the pin channel)
+     - 2
+   * - alignment
+     - 2
+   * - horizontal filter
+     - 2
+   * - vertical filter
+     - 2
+   * - quarter-pel average
+     - 1
+   * - weighting and sum of four
+     - 2
+   * - temporal filter
+     - 2
+   * - rounding into the output register
+     - 1
+   * - total
+     - 14
+
+The interpolator reads the reference rows in output-row order, and a row's
+output leaves a fixed number of cycles after its last read. An output row is
+started only when its source beats are held and room for the block is reserved
+in the output FIFO, so the pipeline never stalls between the read and the
+output register. An assertion in the RTL checks the figure on every sample.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - port interfaces
+     - ``mctf_skid``
+     - two-entry skid buffer on every stream, registered valid, ready and data
+   * - window fill
+     - ``mctf_win_fill``
+     - west stream into the window, strip and frame sequencing, column liveness
+   * - bank scheduler
+     - ``mctf_win_sched``
+     - per-cycle grant of interpolator reads, fill writes and refinement reads
+       over the 16 banks
+   * - alignment network
+     - ``mctf_align``
+     - bank words to the requesters' word order
+   * - refinement
+     - ``mctf_refine``
+     - half-pel and quarter-pel candidates, SAD, running best
+   * - vector store
+     - ``mctf_vstore``
+     - three block rows of refined vectors, neighbour window, ``s_vec``
+   * - interpolator
+     - ``mctf_interp``
+     - four predictions for ``LANES`` output samples a cycle
+   * - overlap blender
+     - ``mctf_blend``
+     - raised-cosine weights and the sum of four predictions
+   * - temporal filter
+     - ``mctf_tfilt``
+     - block weight, mix of source and prediction, source and output FIFOs
+   * - register ring
+     - ``mctf_ring``
+     - ring node, registers, configuration and status crossings
+   * - wrappers
+     - ``mctf_sram_128x64``, ``mctf_sram_256x64``, ``mctf_clock_gate``,
+       ``mctf_sync``
+     - kit SRAMs with registered outputs, ICG cells, two-flop synchronizers
+
+The internal interfaces between these units are listed in
+``doc/microarchitecture.rst``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+     - registers
+   * - ``clk``
+     - ``clk``
+     - 0.943 ns
+     - 10 ns
+     - everything but the ring node
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - ring node, registers, ring side of the crossings
+
+The two clocks are asynchronous in both modes. Each crossing is a four-phase
+request and acknowledge through ``mctf_sync``, with held data that has no
+reset, and each is bounded by a ``set_max_delay`` of one ``clk`` period. Clock
+gates are ICG cells behind ``mctf_clock_gate`` with the test enable on
+``scan_en``.
+
+Each reset is asynchronous at its pin, passes two flip-flops without reset, and
+then clears the domain synchronously. A third stage holds the port registers'
+reset, so they are cleared together with the logic behind them and released
+with it. Every flip-flop has the synchronized reset of its domain or none,
+because ASAP7's scan flip-flops have no asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``scan_en``
+     - purpose
+   * - ``func``
+     - 0.943 ns
+     - 0
+     - normal operation
+   * - ``shift``
+     - 10 ns
+     - 1
+     - scan shift at 100 MHz
+
+Full scan uses mux-D scan flip-flops, swapped in after the floorplan and
+stitched by location after the first global placement into 32 chains. Each
+chain stays in one clock domain, and none ends on a synchronizer's first stage.
