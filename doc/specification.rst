@@ -60,8 +60,8 @@ half-pel candidates are tried in this order:
 
 ``(-2,-2) (0,-2) (2,-2) (-2,0) (2,0) (-2,2) (0,2) (2,2)``
 
-and then the eight quarter-pel candidates around the best so far ``B``, in the
-order ``B + (-1,-1) (0,-1) (1,-1) (-1,0) (1,0) (-1,1) (0,1) (1,1)``. That is
+and then the eight quarter-pel candidates around ``B``, the best after the
+half-pel step, in the order ``B + (-1,-1) (0,-1) (1,-1) (-1,0) (1,0) (-1,1) (0,1) (1,1)``. That is
 17 SADs for 16 candidates. A candidate replaces the best only if its SAD is
 strictly smaller, so among equal SADs the earliest in this order is kept. The
 refined vector is ``(4x + dx, 4y + dy)`` of the best, and its SAD is kept with
@@ -98,7 +98,8 @@ Temporal filter
 The block's weight ``w`` follows from its refined SAD and the noise level
 ``N``: ``W0`` if ``SAD <= N``, ``W1`` if ``SAD <= 2N``, ``W2`` if
 ``SAD <= 4N``, ``W3`` if ``SAD <= 8N``, and 0 otherwise, or 0 when
-``CTRL.FILTER_EN`` is 0. Each output sample, luma and chroma alike, is
+``CTRL.FILTER_EN`` is 0. The thresholds are compared at full width (up to 19
+bits), so a large ``N`` never wraps. Each output sample, luma and chroma alike, is
 
 ``out = src + ((w * (pred - src) + 128) >> 8)``
 
