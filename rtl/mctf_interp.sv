@@ -1,0 +1,542 @@
+// Interpolator
+module mctf_interp
+  import mctf_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          test_en,
+  input  logic [10:0]                   cfg_bw,
+
+  input  logic signed [10:0]            strip,
+  input  logic                          strip_active,
+  input  logic [10:0]                   fill_cols,
+  output logic [10:0]                   next_col,
+  output logic                          row_done,
+
+  output logic [3:0]                    ip_rd_valid,
+  input  logic [3:0]                    ip_rd_ready,
+  output logic [3:0][10:0]              ip_rd_col,
+  output logic [3:0][6:0]               ip_rd_row,
+  output logic [3:0][2:0]               ip_rd_offset,
+  output logic [3:0][2:0]               ip_rd_mask,
+  input  logic [3:0]                    ip_rd_data_valid,
+  input  logic [3:0][129:0]             ip_rd_data,
+
+  output logic                          nb_req_valid,
+  input  logic                          nb_req_ready,
+  output logic [9:0]                    nb_req_row,
+  output logic [10:0]                   nb_req_col,
+  input  logic                          nb_valid,
+  input  logic [8:0][15:0]              nb_vec,
+  input  logic [15:0]                   nb_sad,
+
+  input  logic                          src_ok,
+  input  logic                          room_ok,
+  output logic                          row_claim,
+  output logic                          blk_start,
+  output logic [15:0]                   blk_sad,
+  output logic                          blk_parity,
+
+  output logic                          pr_valid,
+  output logic [1:0]                    pr_group,
+  output logic [3:0]                    pr_index,
+  output logic                          pr_parity,
+  output logic [4:0]                    pr_stamp,
+  output logic [LANES-1:0][3:0][9:0]    pr_pred,
+  output logic [4:0]                    cycle
+);
+
+  localparam int GROUPS = (8 + LANES - 1) / LANES;
+
+  // Track the strip being blended
+  logic signed [10:0] cur_strip;
+  logic new_strip;
+  logic blending;
+
+  assign new_strip = (strip != cur_strip);
+  assign blending = strip_active & ~strip[10] & ~new_strip;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cur_strip <= -11'sd1;
+    end else begin
+      cur_strip <= strip;
+    end
+  end
+
+  // Request neighbour sets and queue the answers
+  logic [10:0]         req_col;
+  logic [1:0]          nb_pending;
+  logic [1:0][8:0][15:0] queue_vec;
+  logic [1:0][15:0]    queue_sad;
+  logic                queue_write;
+  logic                queue_read;
+  logic [1:0]          queue_count;
+  logic                request;
+  logic                setup_done;
+
+  assign nb_req_valid = blending && (req_col < cfg_bw) && (3'(queue_count) + 3'(nb_pending) < 3'd2);
+  assign nb_req_row = strip[9:0];
+  assign nb_req_col = req_col;
+  assign request = nb_req_valid & nb_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_col <= '0;
+      nb_pending <= '0;
+      queue_write <= 1'b0;
+      queue_read <= 1'b0;
+      queue_count <= '0;
+    end else begin
+      if (new_strip) begin
+        req_col <= '0;
+      end else if (request) begin
+        req_col <= req_col + 11'd1;
+      end
+      nb_pending <= nb_pending + 2'(request) - 2'(nb_valid);
+      queue_count <= queue_count + 2'(nb_valid) - 2'(setup_done);
+      if (nb_valid) begin
+        queue_write <= ~queue_write;
+      end
+      if (setup_done) begin
+        queue_read <= ~queue_read;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (nb_valid) begin
+      queue_vec[queue_write] <= nb_vec;
+      queue_sad[queue_write] <= nb_sad;
+    end
+  end
+
+  // Start blocks and track their word positions
+  // The word position of block c is kept as 8c + 46 = 6q + r for luma and
+  // 4c + 24 = 3q + r for chroma, so no divider is needed.
+  logic [10:0] blk_col;
+  logic [10:0] luma_quot;
+  logic [2:0]  luma_rem;
+  logic [10:0] chroma_quot;
+  logic [1:0]  chroma_rem;
+  logic [10:0] col_high;
+  logic        blk_loaded;
+  logic [10:0] setup_col;
+  logic        setup_parity;
+  logic [10:0] setup_luma_quot;
+  logic [2:0]  setup_luma_rem;
+  logic [10:0] setup_chroma_quot;
+  logic [1:0]  setup_chroma_rem;
+  logic        parity;
+  logic        pending;
+  logic [10:0] pending_col;
+
+  assign col_high = luma_quot + 11'd8 + 11'(luma_rem != 3'd0);
+  assign blk_start = blending && !blk_loaded && (queue_count != 2'd0) && (fill_cols > col_high);
+  assign blk_sad = queue_sad[queue_read];
+  assign blk_parity = parity;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      blk_col <= '0;
+      luma_quot <= 11'd7;
+      luma_rem <= 3'd4;
+      chroma_quot <= 11'd8;
+      chroma_rem <= 2'd0;
+      blk_loaded <= 1'b0;
+      parity <= 1'b0;
+    end else begin
+      if (new_strip) begin
+        blk_col <= '0;
+        luma_quot <= 11'd7;
+        luma_rem <= 3'd4;
+        chroma_quot <= 11'd8;
+        chroma_rem <= 2'd0;
+      end else if (blk_start) begin
+        blk_col <= blk_col + 11'd1;
+        if (luma_rem >= 3'd4) begin
+          luma_quot <= luma_quot + 11'd2;
+          luma_rem <= luma_rem - 3'd4;
+        end else begin
+          luma_quot <= luma_quot + 11'd1;
+          luma_rem <= luma_rem + 3'd2;
+        end
+        if (chroma_rem == 2'd2) begin
+          chroma_quot <= chroma_quot + 11'd2;
+          chroma_rem <= 2'd0;
+        end else begin
+          chroma_quot <= chroma_quot + 11'd1;
+          chroma_rem <= chroma_rem + 2'd1;
+        end
+      end
+      if (blk_start) begin
+        blk_loaded <= 1'b1;
+        parity <= ~parity;
+      end else if (setup_done) begin
+        blk_loaded <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (blk_start) begin
+      setup_col <= blk_col;
+      setup_parity <= parity;
+      setup_luma_quot <= luma_quot;
+      setup_luma_rem <= luma_rem;
+      setup_chroma_quot <= chroma_quot;
+      setup_chroma_rem <= chroma_rem;
+    end
+  end
+
+  assign row_done = strip[10] | (~new_strip & (blk_col == cfg_bw) & ~pending);
+  assign next_col = new_strip ? 11'd0 : pending ? pending_col : blk_col;
+
+  // Sequence the window reads
+  logic [3:0][10:0] rd_tag;
+  logic            row_issued;
+  logic [5:0][5:0] row_frac;
+  logic [3:0]      row_index;
+  logic            row_parity;
+
+  mctf_rdseq #(.GROUPS(GROUPS)) u_rdseq (
+    .clk             (clk),
+    .rst             (rst),
+    .blk_loaded      (blk_loaded),
+    .blk_vec         (queue_vec[queue_read]),
+    .blk_col         (setup_col),
+    .blk_parity      (setup_parity),
+    .blk_luma_quot   (setup_luma_quot),
+    .blk_luma_rem    (setup_luma_rem),
+    .blk_chroma_quot (setup_chroma_quot),
+    .blk_chroma_rem  (setup_chroma_rem),
+    .setup_done      (setup_done),
+    .row_ok          (src_ok & room_ok),
+    .row_claim       (row_claim),
+    .ip_rd_valid     (ip_rd_valid),
+    .ip_rd_ready     (ip_rd_ready),
+    .ip_rd_col       (ip_rd_col),
+    .ip_rd_row       (ip_rd_row),
+    .ip_rd_offset    (ip_rd_offset),
+    .ip_rd_mask      (ip_rd_mask),
+    .rd_tag          (rd_tag),
+    .row_issued      (row_issued),
+    .row_frac        (row_frac),
+    .row_index       (row_index),
+    .row_parity      (row_parity),
+    .pending         (pending),
+    .pending_col     (pending_col)
+  );
+
+  // Carry each slot's tag over the read latency
+  logic [RD_LAT:0][3:0][10:0] tag_pipe;
+
+  always_ff @(posedge clk) begin
+    tag_pipe[0] <= rd_tag;
+    for (int s = 1; s <= RD_LAT; s++) begin
+      tag_pipe[s] <= tag_pipe[s - 1];
+    end
+  end
+
+  // Filter each slot's read horizontally
+  logic [3:0]             hf_valid;
+  logic [3:0][10:0]       hf_tag;
+  logic [3:0][9:0][9:0]   hf_ints;
+  logic [3:0][7:0][16:0]  hf_taps;
+
+  for (genvar k = 0; k < 4; k++) begin : g_hfilt
+    mctf_hfilt u_hfilt (
+      .clk        (clk),
+      .rst        (rst),
+      .data_valid (ip_rd_data_valid[k]),
+      .data       (ip_rd_data[k]),
+      .tag        (tag_pipe[RD_LAT][k]),
+      .row_valid  (hf_valid[k]),
+      .row_tag    (hf_tag[k]),
+      .row_ints   (hf_ints[k]),
+      .row_taps   (hf_taps[k])
+    );
+  end
+
+  // Route filtered rows to the buffers
+  // A buffer that copies the own buffer takes every own read, the right-hand
+  // buffers from column 4 on. Parallel loads come from fixed slots.
+  logic [5:0]                   shift;
+  logic [5:0]                   load_low;
+  logic [5:0]                   load_high;
+  logic [1:0][9:0][9:0]         wide_new_ints;
+  logic [1:0][7:0][16:0]        wide_new_taps;
+  logic [3:0][5:0][9:0]         narrow_new_ints;
+  logic [3:0][3:0][16:0]        narrow_new_taps;
+  logic [1:0][5:0][9:0][9:0]    wide_load_ints;
+  logic [1:0][5:0][7:0][16:0]   wide_load_taps;
+  logic [3:0][5:0][5:0][9:0]    narrow_load_ints;
+  logic [3:0][5:0][3:0][16:0]   narrow_load_taps;
+  logic [3:0][3:0][5:0][9:0]    slot_ints;
+  logic [3:0][3:0][3:0][16:0]   slot_taps;
+
+  always_comb begin
+    shift = '0;
+    load_low = '0;
+    load_high = '0;
+    wide_new_ints = '0;
+    wide_new_taps = '0;
+    narrow_new_ints = '0;
+    narrow_new_taps = '0;
+    for (int k = 0; k < 4; k++) begin
+      logic copy_upper;
+      copy_upper = (hf_tag[k][2:0] == 3'd5);
+      for (int b = 0; b < 4; b++) begin
+        for (int p = 0; p < 6; p++) begin
+          slot_ints[k][b][p] = (copy_upper && (b == 1 || b == 3)) ? hf_ints[k][p + 4] : hf_ints[k][p];
+        end
+        for (int p = 0; p < 4; p++) begin
+          slot_taps[k][b][p] = (copy_upper && (b == 1 || b == 3)) ? hf_taps[k][p + 4] : hf_taps[k][p];
+        end
+      end
+      for (int b = 0; b < 6; b++) begin
+        logic match;
+        logic [1:0] mode;
+        match = hf_valid[k] && ((hf_tag[k][2:0] == 3'(b)) || ((b < 5) && hf_tag[k][4 + b % 5]));
+        mode = hf_tag[k][10:9];
+        shift[b] = shift[b] | (match && mode == 2'd0);
+        load_low[b] = load_low[b] | (match && mode == 2'd1);
+        load_high[b] = load_high[b] | (match && mode == 2'd2);
+        if (match && mode == 2'd0) begin
+          if (b >= 4) begin
+            wide_new_ints[b - 4] = wide_new_ints[b - 4] | hf_ints[k];
+            wide_new_taps[b - 4] = wide_new_taps[b - 4] | hf_taps[k];
+          end else begin
+            narrow_new_ints[b] = narrow_new_ints[b] | slot_ints[k][b];
+            narrow_new_taps[b] = narrow_new_taps[b] | slot_taps[k][b];
+          end
+        end
+      end
+    end
+    for (int r = 0; r < 6; r++) begin
+      int k;
+      k = (r < 4) ? r : r - 4;
+      for (int b = 0; b < 2; b++) begin
+        wide_load_ints[b][r] = hf_ints[k];
+        wide_load_taps[b][r] = hf_taps[k];
+      end
+      for (int b = 0; b < 4; b++) begin
+        narrow_load_ints[b][r] = slot_ints[k][b];
+        narrow_load_taps[b][r] = slot_taps[k][b];
+      end
+    end
+  end
+
+  // Keep six rows for each buffer: left, right, two diagonals, vertical, own
+  logic [1:0][5:0][9:0][9:0]   wide_ints;
+  logic [1:0][5:0][7:0][16:0]  wide_taps;
+  logic [3:0][5:0][5:0][9:0]   narrow_ints;
+  logic [3:0][5:0][3:0][16:0]  narrow_taps;
+
+  for (genvar b = 0; b < 4; b++) begin : g_narrow
+    mctf_rowbuf #(.INTS(6), .TAPS(4)) u_rowbuf (
+      .clk       (clk),
+      .test_en   (test_en),
+      .shift     (shift[b]),
+      .load_low  (load_low[b]),
+      .load_high (load_high[b]),
+      .new_ints  (narrow_new_ints[b]),
+      .new_taps  (narrow_new_taps[b]),
+      .load_ints (narrow_load_ints[b]),
+      .load_taps (narrow_load_taps[b]),
+      .ints      (narrow_ints[b]),
+      .taps      (narrow_taps[b])
+    );
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_wide
+    mctf_rowbuf #(.INTS(10), .TAPS(8)) u_rowbuf (
+      .clk       (clk),
+      .test_en   (test_en),
+      .shift     (shift[4 + b]),
+      .load_low  (load_low[4 + b]),
+      .load_high (load_high[4 + b]),
+      .new_ints  (wide_new_ints[b]),
+      .new_taps  (wide_new_taps[b]),
+      .load_ints (wide_load_ints[b]),
+      .load_taps (wide_load_taps[b]),
+      .ints      (wide_ints[b]),
+      .taps      (wide_taps[b])
+    );
+  end
+
+  // Queue each issued row until its data is in the buffers
+  // The row carries the cycle of its last grant for the latency check.
+  logic [4:0] cycle_count;
+  logic [3:0][45:0] row_queue;
+  logic [1:0] row_write;
+  logic [1:0] row_read;
+  logic [5:0] start_pipe;
+
+  assign cycle = cycle_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cycle_count <= '0;
+      row_write <= '0;
+      row_read <= '0;
+      start_pipe <= '0;
+    end else begin
+      cycle_count <= cycle_count + 5'd1;
+      start_pipe <= {start_pipe[4:0], row_issued};
+      if (row_issued) begin
+        row_write <= row_write + 2'd1;
+      end
+      if (start_pipe[5]) begin
+        row_read <= row_read + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_issued) begin
+      row_queue[row_write] <= {row_frac, row_index, row_parity, cycle_count};
+    end
+  end
+
+  // Step through the lane groups of a row
+  logic       c0_valid;
+  logic [1:0] c0_group;
+  logic [5:0][5:0] c0_frac;
+  logic [3:0] c0_index;
+  logic       c0_parity;
+  logic [4:0] c0_stamp;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c0_valid <= 1'b0;
+      c0_group <= '0;
+    end else begin
+      if (start_pipe[5]) begin
+        c0_valid <= 1'b1;
+        c0_group <= '0;
+      end else if (c0_valid && c0_group != 2'(GROUPS - 1)) begin
+        c0_group <= c0_group + 2'd1;
+      end else begin
+        c0_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_pipe[5]) begin
+      {c0_frac, c0_index, c0_parity, c0_stamp} <= row_queue[row_read];
+    end
+  end
+
+  // Select each lane's columns from the buffers
+  // The loop over the groups keeps every buffer index constant, so each lane
+  // only muxes the few columns that it can reach.
+  logic [LANES-1:0][3:0]             lane_chroma;
+  logic [LANES-1:0][3:0][2:0]        lane_fx;
+  logic [LANES-1:0][3:0][2:0]        lane_fy;
+  logic [LANES-1:0][3:0][5:0][9:0]   lane_ints;
+  logic [LANES-1:0][3:0][5:0][16:0]  lane_taps;
+  logic [LANES-1:0][3:0][3:0][9:0]   lane_corners;
+
+  always_comb begin
+    logic chroma;
+    chroma = c0_index[3];
+    lane_fx = '0;
+    lane_fy = '0;
+    lane_ints = '0;
+    lane_taps = '0;
+    lane_corners = '0;
+    for (int l = 0; l < LANES; l++) begin
+      for (int p = 0; p < 4; p++) begin
+        lane_chroma[l][p] = chroma;
+        for (int g = 0; g < GROUPS; g++) begin
+          int  x;
+          int  column;
+          int  buffer;
+          logic [5:0] frac;
+          logic       step;
+          x = (g * LANES + l > 7) ? 7 : g * LANES + l;
+          case (p)
+            0: buffer = 5;
+            1: buffer = (x < 4) ? 0 : 1;
+            2: buffer = 4;
+            default: buffer = (x < 4) ? 2 : 3;
+          endcase
+          column = (buffer >= 4) ? x : x % 4;
+          frac = c0_frac[buffer];
+          step = !chroma && (frac[1:0] == 2'd3);
+          if (c0_group == 2'(g)) begin
+            lane_fx[l][p] = chroma ? frac[2:0] : {1'b0, frac[1:0]};
+            lane_fy[l][p] = chroma ? frac[5:3] : {1'b0, frac[4:3]};
+            for (int r = 0; r < 6; r++) begin
+              if (buffer >= 4) begin
+                lane_ints[l][p][r] = step ? wide_ints[buffer - 4][r][column + 1] : wide_ints[buffer - 4][r][column];
+                lane_taps[l][p][r] = wide_taps[buffer - 4][r][column];
+              end else begin
+                lane_ints[l][p][r] = step ? narrow_ints[buffer][r][column + 1] : narrow_ints[buffer][r][column];
+                lane_taps[l][p][r] = narrow_taps[buffer][r][column];
+              end
+            end
+            for (int r = 0; r < 2; r++) begin
+              if (buffer >= 4) begin
+                lane_corners[l][p][2 * r] = wide_ints[buffer - 4][4 + r][column];
+                lane_corners[l][p][2 * r + 1] = wide_ints[buffer - 4][4 + r][column + 2];
+              end else begin
+                lane_corners[l][p][2 * r] = narrow_ints[buffer][4 + r][column];
+                lane_corners[l][p][2 * r + 1] = narrow_ints[buffer][4 + r][column + 2];
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Filter four predictions a lane vertically
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    for (genvar p = 0; p < 4; p++) begin : g_pred
+      mctf_vfilt u_vfilt (
+        .clk     (clk),
+        .chroma  (lane_chroma[l][p]),
+        .fx      (lane_fx[l][p]),
+        .fy      (lane_fy[l][p]),
+        .ints    (lane_ints[l][p]),
+        .taps    (lane_taps[l][p]),
+        .corners (lane_corners[l][p]),
+        .sample  (pr_pred[l][p])
+      );
+    end
+  end
+
+  // Follow the groups through the filter stages
+  logic [2:0]       stage_valid;
+  logic [2:0][1:0]  stage_group;
+  logic [2:0][3:0]  stage_index;
+  logic [2:0]       stage_parity;
+  logic [2:0][4:0]  stage_stamp;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[1:0], c0_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_group <= {stage_group[1:0], c0_group};
+    stage_index <= {stage_index[1:0], c0_index};
+    stage_parity <= {stage_parity[1:0], c0_parity};
+    stage_stamp <= {stage_stamp[1:0], c0_stamp};
+  end
+
+  assign pr_valid = stage_valid[2];
+  assign pr_group = stage_group[2];
+  assign pr_index = stage_index[2];
+  assign pr_parity = stage_parity[2];
+  assign pr_stamp = stage_stamp[2];
+
+endmodule
