@@ -137,16 +137,18 @@ def build_case(name, config, frames, first_reference):
 
 def case_workload():
     rng = np.random.default_rng(101)
-    config = Config(64, 3)
+    config = Config(256, 2)
     reference = add_noise(rng, textured_picture(rng, config.width, config.height), 1.5)
     clean = reference
 
     # Build a pan with a moving object and a few quarter-pel variations
+    # One wide frame keeps the strip and frame start, which an 8K frame spreads
+    # over 1,024 blocks and 540 rows, from dominating the measured rate.
     frames = []
-    for frame, pan in enumerate(((-18, 3), (-17, 2))):
+    for frame, pan in enumerate(((-18, 3),)):
         true_vectors = np.zeros((config.bh, config.bw, 2), dtype=np.int64)
         true_vectors[:, :] = pan
-        true_vectors[1:, 20 + 3 * frame:30 + 3 * frame] = (26, -5)
+        true_vectors[1:, 80 + 3 * frame:120 + 3 * frame] = (26, -5)
         for row, column in zip(*np.nonzero(rng.random((config.bh, config.bw)) < 0.05)):
             true_vectors[row, column, rng.integers(0, 2)] += rng.choice((-1, 1))
         integer_vectors = search_vectors(true_vectors)
