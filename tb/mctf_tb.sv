@@ -1,0 +1,1472 @@
+// mctf top-level testbench
+`timescale 1ns / 1ps
+
+module mctf_tb;
+  import mctf_case_pkg::*;
+
+  localparam int NODE_ID = 5;
+  localparam int MAX_JOBS = 512;
+  localparam int MAX_BLOCKS = 4096;
+  localparam int WATCHDOG_IDLE = 30000;
+
+  // register map
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CTRL = 8'h01;
+  localparam logic [7:0] REG_FRAME_SIZE = 8'h02;
+  localparam logic [7:0] REG_NOISE = 8'h03;
+  localparam logic [7:0] REG_WEIGHTS = 8'h04;
+  localparam logic [7:0] REG_STATUS = 8'h05;
+  localparam logic [7:0] REG_FRAMES = 8'h06;
+
+  localparam logic [31:0] ID_VALUE = 32'h4D435446;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0001;
+  localparam logic [31:0] FRAME_SIZE_RESET = 32'h0002_0002;
+  localparam logic [31:0] NOISE_RESET = 32'h0000_0100;
+  localparam logic [31:0] WEIGHTS_RESET = 32'h2040_80C0;
+
+  // defined fields of each register
+  localparam logic [31:0] CTRL_MASK = 32'h0000_0001;
+  localparam logic [31:0] FRAME_SIZE_MASK = 32'h03FF_07FF;
+  localparam logic [31:0] NOISE_MASK = 32'h0000_FFFF;
+  localparam logic [31:0] WEIGHTS_MASK = 32'hFFFF_FFFF;
+  localparam logic [31:0] STATUS_MASK = 32'h0000_0007;
+  localparam logic [31:0] FRAMES_MASK = 32'h0000_FFFF;
+
+  localparam logic [31:0] VEC_CLAMPED = 32'h1;
+  localparam logic [31:0] SIZE_ERR = 32'h2;
+  localparam logic [31:0] CORE_RESET = 32'h4;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic n_vec_valid;
+  logic n_vec_ready;
+  logic [31:0] n_vec_data;
+  logic n_rsrc_valid;
+  logic n_rsrc_ready;
+  logic [39:0] n_rsrc_data;
+  logic n_bsrc_valid;
+  logic n_bsrc_ready;
+  logic [39:0] n_bsrc_data;
+  logic s_out_valid;
+  logic s_out_ready;
+  logic [39:0] s_out_data;
+  logic s_vec_valid;
+  logic s_vec_ready;
+  logic [31:0] s_vec_data;
+  logic scan_en;
+  logic [31:0] scan_in;
+  logic [31:0] scan_out;
+  logic w_ref_valid;
+  logic w_ref_ready;
+  logic [319:0] w_ref_data;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic e_ring_in_valid;
+  logic e_ring_in_ready;
+  logic [31:0] e_ring_in_data;
+  logic e_ring_out_valid;
+  logic e_ring_out_ready;
+  logic [31:0] e_ring_out_data;
+
+  mctf dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .n_vec_valid(n_vec_valid),
+    .n_vec_ready(n_vec_ready),
+    .n_vec_data(n_vec_data),
+    .n_rsrc_valid(n_rsrc_valid),
+    .n_rsrc_ready(n_rsrc_ready),
+    .n_rsrc_data(n_rsrc_data),
+    .n_bsrc_valid(n_bsrc_valid),
+    .n_bsrc_ready(n_bsrc_ready),
+    .n_bsrc_data(n_bsrc_data),
+    .s_out_valid(s_out_valid),
+    .s_out_ready(s_out_ready),
+    .s_out_data(s_out_data),
+    .s_vec_valid(s_vec_valid),
+    .s_vec_ready(s_vec_ready),
+    .s_vec_data(s_vec_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .w_ref_valid(w_ref_valid),
+    .w_ref_ready(w_ref_ready),
+    .w_ref_data(w_ref_data),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .e_ring_in_valid(e_ring_in_valid),
+    .e_ring_in_ready(e_ring_in_ready),
+    .e_ring_in_data(e_ring_in_data),
+    .e_ring_out_valid(e_ring_out_valid),
+    .e_ring_out_ready(e_ring_out_ready),
+    .e_ring_out_data(e_ring_out_data)
+  );
+
+  // run state
+  string test_name;
+  int seed;
+  real period_ns;
+  real clk_high_ns;
+  real clk_low_ns;
+  bit clocks_on;
+  longint cycle;
+  longint cycle_limit;
+  int errors;
+  int reports;
+  int max_reports;
+
+  initial begin
+    clk = 1'b0;
+    ring_clk = 1'b0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    clocks_on = 1'b0;
+    cycle = 0;
+    cycle_limit = 60000;
+    errors = 0;
+    reports = 0;
+  end
+
+  // Report helpers
+  function automatic void fail(string message, bit always_print = 1'b0);
+    errors++;
+    if (reports < max_reports || always_print)
+      $display("[tb] ERROR at cycle %0d: %s", cycle, message);
+    else if (reports == max_reports)
+      $display("[tb] further errors are counted but not printed");
+    reports++;
+  endfunction
+
+  task automatic fatal(string message);
+    $display("[tb] ERROR at cycle %0d: %s", cycle, message);
+    $display("[tb] %0d errors before the stop", errors);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Clocks
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #(clk_low_ns) clk = 1'b1;
+      #(clk_high_ns) clk = 1'b0;
+    end
+  end
+
+  // Start the ring clock off the core clock's grid
+  initial begin
+    wait (clocks_on);
+    #1.37;
+    forever begin
+      #5.0 ring_clk = 1'b1;
+      #5.0 ring_clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Frame jobs, walked in order by every stream
+  int job_slot [MAX_JOBS];
+  int job_frame [MAX_JOBS];
+  int job_alt [MAX_JOBS];
+  int job_block_base [MAX_JOBS];
+  bit job_took_alt [MAX_JOBS];
+  int num_jobs;
+  int restart_job;
+
+  initial begin
+    num_jobs = 0;
+    restart_job = 0;
+    job_block_base[0] = 0;
+  end
+
+  // Append a frame, with an optional second slot whose output is also accepted
+  function automatic int add_job(int slot, int frame, int alt = -1);
+    int index;
+
+    index = num_jobs;
+    if (index + 1 >= MAX_JOBS) begin
+      fail("job list full");
+      return index;
+    end
+    job_slot[index] = slot;
+    job_frame[index] = frame;
+    job_alt[index] = alt;
+    job_took_alt[index] = 1'b0;
+    job_block_base[index + 1] = job_block_base[index] + vec_per_frame(slot);
+    cycle_limit += 4 * ref_beats_per_frame(slot) + 4000;
+    num_jobs = index + 1;
+    return index;
+  endfunction
+
+  function automatic string job_text(int job);
+    return $sformatf("frame %0d of %s (job %0d)", job_frame[job], cases[job_slot[job]].name, job);
+  endfunction
+
+  // Stall generator, one xorshift state per stream
+  localparam int S_VEC = 0;
+  localparam int S_RSRC = 1;
+  localparam int S_BSRC = 2;
+  localparam int S_REF = 3;
+  localparam int S_OUT = 4;
+  localparam int S_SVEC = 5;
+  localparam int S_RING = 6;
+
+  int unsigned rng_state [8];
+  int stall_left [8];
+  int stall_long [8];
+  bit stall_on;
+  bit pairing_on;
+  bit ring_stall_on;
+
+  initial begin
+    stall_on = 1'b0;
+    pairing_on = 1'b0;
+    ring_stall_on = 1'b0;
+    foreach (rng_state[i]) begin
+      rng_state[i] = 32'h9E37_79B9 * (i + 1);
+      stall_left[i] = 0;
+      stall_long[i] = 96;
+    end
+    stall_long[S_REF] = 500;
+    stall_long[S_OUT] = 200;
+  end
+
+  function automatic int unsigned next_random(int id);
+    int unsigned x;
+
+    x = rng_state[id];
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    rng_state[id] = x;
+    return x;
+  endfunction
+
+  // Mostly short gaps, now and then a long one
+  function automatic bit stalled(int id, bit enable);
+    int unsigned r;
+
+    if (!enable)
+      return 1'b0;
+    if (stall_left[id] > 0) begin
+      stall_left[id]--;
+      return 1'b1;
+    end
+    r = next_random(id);
+    if (r % 1000 < 2) begin
+      stall_left[id] = stall_long[id] / 2 + int'((r >> 10) % (stall_long[id] / 2));
+      return 1'b1;
+    end
+    if (r % 100 < 30) begin
+      stall_left[id] = int'((r >> 12) % 6);
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Beat on offer, or next, on each stream
+  int vec_job;
+  int vec_pos;
+  int rsrc_job;
+  int rsrc_pos;
+  int bsrc_job;
+  int bsrc_pos;
+  int ref_job;
+  int ref_strip;
+  int ref_col;
+  int ref_pos;
+
+  initial begin
+    n_vec_valid = 1'b0;
+    n_vec_data = '0;
+    n_rsrc_valid = 1'b0;
+    n_rsrc_data = '0;
+    n_bsrc_valid = 1'b0;
+    n_bsrc_data = '0;
+    w_ref_valid = 1'b0;
+    w_ref_data = '0;
+    vec_job = 0;
+    vec_pos = 0;
+    rsrc_job = 0;
+    rsrc_pos = 0;
+    bsrc_job = 0;
+    bsrc_pos = 0;
+    ref_job = 0;
+    ref_strip = -1;
+    ref_col = 0;
+    ref_pos = 0;
+  end
+
+  // A search block at the smallest lead it may keep offers refinement data
+  // for block k only while n_bsrc is at block k - (BW + 3) or later.
+  function automatic bit lead_allows(int job, int block);
+    int bsrc_block;
+
+    if (!pairing_on)
+      return 1'b1;
+    bsrc_block = job_block_base[bsrc_job] + bsrc_pos / 24;
+    return job_block_base[job] + block <= bsrc_block + cases[job_slot[job]].bw + 3;
+  endfunction
+
+  // Vector source
+  always @(posedge clk) begin : vec_source
+    int job;
+    int pos;
+    bit offer;
+    bit gap;
+
+    gap = stalled(S_VEC, stall_on);
+    if (!rst_n) begin
+      job = restart_job;
+      pos = 0;
+      offer = job < num_jobs;
+    end else begin
+      job = vec_job;
+      pos = vec_pos;
+      if (n_vec_valid && n_vec_ready) begin
+        pos++;
+        if (pos == vec_per_frame(job_slot[job])) begin
+          pos = 0;
+          job++;
+        end
+      end
+      if (n_vec_valid && !n_vec_ready)
+        offer = 1'b1;
+      else
+        offer = job < num_jobs && !gap && lead_allows(job, pos);
+    end
+    n_vec_valid <= offer;
+    if (offer)
+      n_vec_data <= vec_beat(job_slot[job], job_frame[job], pos);
+    vec_job <= job;
+    vec_pos <= pos;
+  end
+
+  // Refinement source
+  always @(posedge clk) begin : rsrc_source
+    int job;
+    int pos;
+    bit offer;
+    bit gap;
+
+    gap = stalled(S_RSRC, stall_on);
+    if (!rst_n) begin
+      job = restart_job;
+      pos = 0;
+      offer = job < num_jobs;
+    end else begin
+      job = rsrc_job;
+      pos = rsrc_pos;
+      if (n_rsrc_valid && n_rsrc_ready) begin
+        pos++;
+        if (pos == rsrc_per_frame(job_slot[job])) begin
+          pos = 0;
+          job++;
+        end
+      end
+      if (n_rsrc_valid && !n_rsrc_ready)
+        offer = 1'b1;
+      else
+        offer = job < num_jobs && !gap && lead_allows(job, pos / 16);
+    end
+    n_rsrc_valid <= offer;
+    if (offer)
+      n_rsrc_data <= rsrc_beat(job_slot[job], job_frame[job], pos);
+    rsrc_job <= job;
+    rsrc_pos <= pos;
+  end
+
+  // Blending source
+  always @(posedge clk) begin : bsrc_source
+    int job;
+    int pos;
+    bit offer;
+    bit gap;
+
+    gap = stalled(S_BSRC, stall_on);
+    if (!rst_n) begin
+      job = restart_job;
+      pos = 0;
+      offer = job < num_jobs;
+    end else begin
+      job = bsrc_job;
+      pos = bsrc_pos;
+      if (n_bsrc_valid && n_bsrc_ready) begin
+        pos++;
+        if (pos == bsrc_per_frame(job_slot[job])) begin
+          pos = 0;
+          job++;
+        end
+      end
+      if (n_bsrc_valid && !n_bsrc_ready)
+        offer = 1'b1;
+      else
+        offer = job < num_jobs && !gap;
+    end
+    n_bsrc_valid <= offer;
+    if (offer)
+      n_bsrc_data <= bsrc_beat(job_slot[job], job_frame[job], pos);
+    bsrc_job <= job;
+    bsrc_pos <= pos;
+  end
+
+  // Frame-store fabric, strip by strip and column by column
+  always @(posedge clk) begin : ref_source
+    int job;
+    int strip;
+    int col;
+    int pos;
+    bit offer;
+    bit gap;
+
+    gap = stalled(S_REF, stall_on);
+    if (!rst_n) begin
+      job = restart_job;
+      strip = -1;
+      col = 0;
+      pos = 0;
+      offer = job < num_jobs;
+    end else begin
+      job = ref_job;
+      strip = ref_strip;
+      col = ref_col;
+      pos = ref_pos;
+      if (w_ref_valid && w_ref_ready) begin
+        pos++;
+        if (pos == 15) begin
+          pos = 0;
+          col++;
+          if (col == strip_cols(job_slot[job])) begin
+            col = 0;
+            strip++;
+            if (strip == cases[job_slot[job]].bh) begin
+              strip = -1;
+              job++;
+            end
+          end
+        end
+      end
+      if (w_ref_valid && !w_ref_ready)
+        offer = 1'b1;
+      else
+        offer = job < num_jobs && !gap;
+    end
+    w_ref_valid <= offer;
+    if (offer && (!w_ref_valid || w_ref_ready || !rst_n))
+      w_ref_data <= ref_beat(job_slot[job], job_frame[job], strip, col, pos);
+    ref_job <= job;
+    ref_strip <= strip;
+    ref_col <= col;
+    ref_pos <= pos;
+  end
+
+  // South readies
+  logic out_ready_base;
+  logic svec_ready_base;
+  int out_job;
+  int out_pos;
+  int svec_job;
+  int svec_pos;
+
+  initial begin
+    out_ready_base = 1'b1;
+    svec_ready_base = 1'b1;
+    out_job = 0;
+    out_pos = 0;
+    svec_job = 0;
+    svec_pos = 0;
+  end
+
+  always @(posedge clk) begin
+    out_ready_base <= !stalled(S_OUT, stall_on);
+    svec_ready_base <= !stalled(S_SVEC, stall_on);
+  end
+
+  // An encoder that pairs each vector with its block's first sample beat
+  always_comb begin
+    if (pairing_on) begin
+      s_vec_ready = out_ready_base && s_out_valid && out_pos % 24 == 0;
+      s_out_ready = out_ready_base && (out_pos % 24 != 0 || s_vec_valid);
+    end else begin
+      s_vec_ready = svec_ready_base;
+      s_out_ready = out_ready_base;
+    end
+  end
+
+  // Output checkers
+  bit out_bad_main;
+  bit out_bad_alt;
+  bit svec_bad_main;
+  bit svec_bad_alt;
+  bit svec_late_reported;
+  longint first_out_cycle;
+  longint last_out_cycle;
+  longint out_beats_total;
+  realtime first_out_ns;
+  realtime last_out_ns;
+  longint block_start [MAX_BLOCKS];
+  int mismatches;
+
+  initial begin
+    out_bad_main = 1'b0;
+    out_bad_alt = 1'b0;
+    svec_bad_main = 1'b0;
+    svec_bad_alt = 1'b0;
+    svec_late_reported = 1'b0;
+    first_out_cycle = -1;
+    last_out_cycle = -1;
+    out_beats_total = 0;
+    first_out_ns = 0.0;
+    last_out_ns = 0.0;
+    mismatches = 0;
+  end
+
+  // Judge a frame that may match either of two expected outputs
+  function automatic void close_alt_frame(string stream, int job, bit bad_main, bit bad_alt);
+    if (job_alt[job] < 0)
+      return;
+    if (bad_main && bad_alt)
+      fail($sformatf("%s of %s matches neither %s nor %s", stream, job_text(job),
+                     cases[job_slot[job]].name, cases[job_alt[job]].name));
+    else if (bad_main)
+      $display("[tb] %s of %s matches %s", stream, job_text(job), cases[job_alt[job]].name);
+    if (stream == "s_out")
+      job_took_alt[job] = bad_main && !bad_alt;
+  endfunction
+
+  always @(posedge clk) begin : out_check
+    int job;
+    int pos;
+    int block;
+    logic [39:0] expected;
+    logic [39:0] other;
+
+    if (!rst_n) begin
+      out_job <= restart_job;
+      out_pos <= 0;
+      out_bad_main <= 1'b0;
+      out_bad_alt <= 1'b0;
+    end else if (s_out_valid && s_out_ready) begin
+      job = out_job;
+      pos = out_pos;
+      out_beats_total <= out_beats_total + 1;
+      if (first_out_cycle < 0) begin
+        first_out_cycle <= cycle;
+        first_out_ns <= $realtime;
+      end
+      last_out_cycle <= cycle;
+      last_out_ns <= $realtime;
+      if (job >= num_jobs) begin
+        fail($sformatf("s_out beat %010h after the last expected frame", s_out_data));
+      end else begin
+        block = pos / 24;
+        if (job == 0 && pos % 24 == 0 && block < MAX_BLOCKS)
+          block_start[block] <= cycle;
+        expected = out_beat(job_slot[job], job_frame[job], pos);
+        if (job_alt[job] < 0) begin
+          if (s_out_data !== expected) begin
+            mismatches++;
+            fail($sformatf("s_out %s block %0d beat %0d: got %010h, expected %010h", job_text(job),
+                           block, pos % 24, s_out_data, expected));
+          end
+        end else begin
+          other = out_beat(job_alt[job], job_frame[job], pos);
+          if (s_out_data !== expected)
+            out_bad_main <= 1'b1;
+          if (s_out_data !== other)
+            out_bad_alt <= 1'b1;
+        end
+        pos++;
+        if (pos == bsrc_per_frame(job_slot[job])) begin
+          close_alt_frame("s_out", job, out_bad_main || s_out_data !== expected,
+                          out_bad_alt || s_out_data !== other);
+          $display("[tb] s_out of %s complete at cycle %0d", job_text(job), cycle);
+          out_bad_main <= 1'b0;
+          out_bad_alt <= 1'b0;
+          pos = 0;
+          job++;
+        end
+        out_job <= job;
+        out_pos <= pos;
+      end
+    end
+  end
+
+  always @(posedge clk) begin : svec_check
+    int job;
+    int pos;
+    logic [31:0] expected;
+    logic [31:0] other;
+
+    if (!rst_n) begin
+      svec_job <= restart_job;
+      svec_pos <= 0;
+      svec_bad_main <= 1'b0;
+      svec_bad_alt <= 1'b0;
+    end else if (s_vec_valid && s_vec_ready) begin
+      job = svec_job;
+      pos = svec_pos;
+      if (job >= num_jobs) begin
+        fail($sformatf("s_vec beat %08h after the last expected frame", s_vec_data));
+      end else begin
+        expected = svec_beat(job_slot[job], job_frame[job], pos);
+        if (job_alt[job] < 0) begin
+          if (s_vec_data !== expected) begin
+            mismatches++;
+            fail($sformatf("s_vec %s block %0d: got %08h, expected %08h", job_text(job), pos,
+                           s_vec_data, expected));
+          end
+        end else begin
+          other = svec_beat(job_alt[job], job_frame[job], pos);
+          if (s_vec_data !== expected)
+            svec_bad_main <= 1'b1;
+          if (s_vec_data !== other)
+            svec_bad_alt <= 1'b1;
+        end
+        pos++;
+        if (pos == vec_per_frame(job_slot[job])) begin
+          close_alt_frame("s_vec", job, svec_bad_main || s_vec_data !== expected,
+                          svec_bad_alt || s_vec_data !== other);
+          svec_bad_main <= 1'b0;
+          svec_bad_alt <= 1'b0;
+          pos = 0;
+          job++;
+        end
+        svec_job <= job;
+        svec_pos <= pos;
+      end
+    end
+  end
+
+  // Check the vector comes no later than its block's first sample beat
+  always @(posedge clk) begin : svec_order_check
+    int block;
+    bit on_time;
+
+    if (rst_n && s_out_valid && out_job < num_jobs && out_pos % 24 == 0) begin
+      block = out_pos / 24;
+      on_time = svec_job > out_job || (svec_job == out_job && svec_pos > block)
+                || (svec_job == out_job && svec_pos == block && s_vec_valid);
+      if (!on_time && !svec_late_reported) begin
+        fail($sformatf("first s_out beat of %s block %0d offered before its s_vec beat",
+                       job_text(out_job), block));
+        svec_late_reported <= 1'b1;
+      end
+    end
+  end
+
+  // Check outputs hold valid and data until taken
+  logic out_held;
+  logic [39:0] out_held_data;
+  logic svec_held;
+  logic [31:0] svec_held_data;
+  logic ring_out_held;
+  logic [31:0] ring_out_held_data;
+
+  initial begin
+    out_held = 1'b0;
+    out_held_data = '0;
+    svec_held = 1'b0;
+    svec_held_data = '0;
+    ring_out_held = 1'b0;
+    ring_out_held_data = '0;
+  end
+
+  always @(posedge clk) begin : south_hold_check
+    if (rst_n && out_held && (!s_out_valid || s_out_data !== out_held_data))
+      fail("s_out dropped or changed a beat that was not taken");
+    if (rst_n && svec_held && (!s_vec_valid || s_vec_data !== svec_held_data))
+      fail("s_vec dropped or changed a beat that was not taken");
+    out_held <= rst_n && s_out_valid && !s_out_ready;
+    out_held_data <= s_out_data;
+    svec_held <= rst_n && s_vec_valid && !s_vec_ready;
+    svec_held_data <= s_vec_data;
+  end
+
+  // The refinement streams may run into the next frame only as far as the
+  // two-entry skid buffers at the ports, until every n_bsrc beat of the
+  // frame before has been taken.
+  localparam int SKID_DEPTH = 2;
+
+  int early_vec;
+  int early_rsrc;
+
+  initial begin
+    early_vec = 0;
+    early_rsrc = 0;
+  end
+
+  always @(posedge clk) begin : boundary_check
+    if (rst_n && n_vec_valid && n_vec_ready && vec_job > bsrc_job) begin
+      early_vec <= early_vec + 1;
+      if (vec_pos >= SKID_DEPTH || vec_job > bsrc_job + 1)
+        fail($sformatf("n_vec beat %0d of %s taken before the frame ahead had all its n_bsrc beats", vec_pos,
+                       job_text(vec_job)));
+    end
+    if (rst_n && n_rsrc_valid && n_rsrc_ready && rsrc_job > bsrc_job) begin
+      early_rsrc <= early_rsrc + 1;
+      if (rsrc_pos >= SKID_DEPTH || rsrc_job > bsrc_job + 1)
+        fail($sformatf("n_rsrc beat %0d of %s taken before the frame ahead had all its n_bsrc beats", rsrc_pos,
+                       job_text(rsrc_job)));
+    end
+  end
+
+  // Reset windows. A beat taken before the port registers clear is in flight
+  // and may be dropped. From the fourth edge that samples a reset low (two
+  // synchronizer flops, the port stage, then the logic) until three edges
+  // after release, the ports of that domain must stay quiet. After a core
+  // reset the reload needs at least two ring_clk edges, so the clk ports stay
+  // quiet at least that long. At power-up the window opens later because the
+  // synchronizers start from an unknown state.
+  int core_low;
+  int core_release;
+  int core_release_ring;
+  bit core_prev;
+  int ring_low;
+  int ring_release;
+  bit ring_prev;
+  int quiet_reports;
+
+  initial begin
+    core_low = 0;
+    core_release = 0;
+    core_release_ring = 0;
+    core_prev = 1'b0;
+    ring_low = 0;
+    ring_release = 0;
+    ring_prev = 1'b0;
+    quiet_reports = 0;
+  end
+
+  int ring_cycle;
+
+  initial
+    ring_cycle = 0;
+
+  always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
+    if (!rst_n)
+      core_release_ring <= 0;
+    else if (core_release_ring < 1000)
+      core_release_ring <= core_release_ring + 1;
+  end
+
+  always @(posedge clk) begin : core_quiet_check
+    int low;
+    int release_edges;
+    bit quiet;
+    string busy;
+
+    if (!rst_n) begin
+      low = core_prev ? 1 : core_low + 1;
+      release_edges = 0;
+      quiet = low >= (cycle < 8 ? 6 : 4);
+    end else begin
+      low = core_low;
+      release_edges = core_release < 1000 ? core_release + 1 : core_release;
+      quiet = low >= 4 && (release_edges <= 3 || core_release_ring < 2);
+    end
+    if (quiet) begin
+      busy = "";
+      if (n_vec_ready)
+        busy = {busy, " n_vec_ready"};
+      if (n_rsrc_ready)
+        busy = {busy, " n_rsrc_ready"};
+      if (n_bsrc_ready)
+        busy = {busy, " n_bsrc_ready"};
+      if (w_ref_ready)
+        busy = {busy, " w_ref_ready"};
+      if (s_out_valid)
+        busy = {busy, " s_out_valid"};
+      if (s_vec_valid)
+        busy = {busy, " s_vec_valid"};
+      if (busy != "" && quiet_reports < 4) begin
+        fail($sformatf("core port active in reset or before the reload could arrive:%s (rst_n low %0d edges, high %0d clk and %0d ring_clk edges)",
+                       busy, low, release_edges, core_release_ring));
+        quiet_reports++;
+      end
+    end
+    core_low <= low;
+    core_release <= release_edges;
+    core_prev <= rst_n;
+  end
+
+  always @(posedge ring_clk) begin : ring_quiet_check
+    int low;
+    int release_edges;
+    bit quiet;
+
+    if (!ring_rst_n) begin
+      low = ring_prev ? 1 : ring_low + 1;
+      release_edges = 0;
+      quiet = low >= (ring_cycle < 6 ? 5 : 4);
+    end else begin
+      low = ring_low;
+      release_edges = ring_release < 1000 ? ring_release + 1 : ring_release;
+      quiet = low >= 4 && release_edges <= 3;
+    end
+    if (quiet && (e_ring_in_ready || e_ring_out_valid) && quiet_reports < 4) begin
+      fail("ring port active while the ring logic is in reset");
+      quiet_reports++;
+    end
+    ring_low <= low;
+    ring_release <= release_edges;
+    ring_prev <= ring_rst_n;
+  end
+
+  // Watchdog
+  int idle_cycles;
+
+  initial
+    idle_cycles = 0;
+
+  always @(posedge clk) begin
+    if ((s_out_valid && s_out_ready) || (w_ref_valid && w_ref_ready) || (n_bsrc_valid && n_bsrc_ready)
+        || (n_rsrc_valid && n_rsrc_ready) || out_job >= num_jobs)
+      idle_cycles <= 0;
+    else
+      idle_cycles <= idle_cycles + 1;
+    if (idle_cycles > WATCHDOG_IDLE)
+      fatal($sformatf("watchdog: no transfer for %0d cycles, s_out at %s beat %0d, w_ref at strip %0d column %0d",
+                      WATCHDOG_IDLE, job_text(out_job), out_pos, ref_strip, ref_col));
+    if (cycle > cycle_limit)
+      fatal($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+  end
+
+  // Ring agent standing in for the rest of the ring
+  typedef struct {
+    bit forward;
+    logic [31:0] header;
+    logic [31:0] data;
+  } ring_expect_t;
+
+  logic [31:0] ring_tx_q [$];
+  ring_expect_t ring_expect_q [$];
+  logic [31:0] ring_response [int];
+  int ring_tag;
+  int ring_pushed;
+  int ring_sent;
+  bit ring_have_header;
+  logic [31:0] ring_header;
+
+  initial begin
+    e_ring_in_valid = 1'b0;
+    e_ring_in_data = '0;
+    e_ring_out_ready = 1'b1;
+    ring_tag = 1;
+    ring_pushed = 0;
+    ring_sent = 0;
+    ring_have_header = 1'b0;
+    ring_header = '0;
+  end
+
+  always @(posedge ring_clk) begin : ring_sender
+    bit send;
+
+    if (e_ring_in_valid && e_ring_in_ready)
+      ring_sent <= ring_sent + 1;
+    if (!e_ring_in_valid || e_ring_in_ready) begin
+      send = ring_tx_q.size() > 0;
+      e_ring_in_valid <= send;
+      if (send)
+        e_ring_in_data <= ring_tx_q.pop_front();
+    end
+  end
+
+  always @(posedge ring_clk) begin : ring_receiver
+    ring_expect_t expect_item;
+
+    e_ring_out_ready <= !stalled(S_RING, ring_stall_on);
+    if (!ring_rst_n) begin
+      ring_have_header <= 1'b0;
+    end else if (e_ring_out_valid && e_ring_out_ready) begin
+      if (!ring_have_header) begin
+        ring_header <= e_ring_out_data;
+        ring_have_header <= 1'b1;
+      end else begin
+        ring_have_header <= 1'b0;
+        if (ring_expect_q.size() == 0) begin
+          fail($sformatf("ring: unexpected transaction %08h %08h", ring_header, e_ring_out_data));
+        end else begin
+          expect_item = ring_expect_q.pop_front();
+          if (expect_item.forward) begin
+            if (ring_header !== expect_item.header || e_ring_out_data !== expect_item.data)
+              fail($sformatf("ring: forwarded %08h %08h, expected %08h %08h in this place", ring_header,
+                             e_ring_out_data, expect_item.header, expect_item.data));
+          end else begin
+            if (ring_header !== expect_item.header)
+              fail($sformatf("ring: response header %08h, expected %08h", ring_header, expect_item.header));
+            ring_response[int'(expect_item.header[15:0])] = e_ring_out_data;
+          end
+        end
+      end
+    end
+  end
+
+  always @(posedge ring_clk) begin : ring_hold_check
+    if (ring_rst_n && ring_out_held && (!e_ring_out_valid || e_ring_out_data !== ring_out_held_data))
+      fail("e_ring_out dropped or changed a beat that was not taken");
+    ring_out_held <= ring_rst_n && e_ring_out_valid && !e_ring_out_ready;
+    ring_out_held_data <= e_ring_out_data;
+  end
+
+  // Queue a transaction and what should come back
+  task automatic ring_post(input logic [1:0] kind, input logic [5:0] node, input logic [7:0] address,
+                           input logic [31:0] data, output int tag);
+    logic [31:0] header;
+    ring_expect_t expect_item;
+
+    tag = ring_tag % 65536;
+    ring_tag++;
+    header = {kind, node, address, tag[15:0]};
+    expect_item.forward = !(node == 6'(NODE_ID) && (kind == 2'd1 || kind == 2'd2));
+    expect_item.header = expect_item.forward ? header : {2'd3, node, address, tag[15:0]};
+    expect_item.data = data;
+    ring_expect_q.push_back(expect_item);
+    ring_tx_q.push_back(header);
+    ring_tx_q.push_back(data);
+    ring_pushed += 2;
+  endtask
+
+  task automatic ring_wait(input int tag, output logic [31:0] value);
+    int waited;
+
+    waited = 0;
+    while (!ring_response.exists(tag)) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > 400)
+        fatal($sformatf("ring: no response to tag %0d", tag));
+    end
+    value = ring_response[tag];
+    ring_response.delete(tag);
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [31:0] value);
+    int tag;
+
+    ring_post(2'd2, 6'(NODE_ID), address, 32'h0, tag);
+    ring_wait(tag, value);
+  endtask
+
+  task automatic ring_write(input logic [7:0] address, input logic [31:0] data, output logic [31:0] value);
+    int tag;
+
+    ring_post(2'd1, 6'(NODE_ID), address, data, tag);
+    ring_wait(tag, value);
+  endtask
+
+  // Read a register and compare its defined fields
+  task automatic expect_read(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] value;
+
+    ring_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("ring: register %02h reads %08h, expected %08h (mask %08h)", address, value, expected, mask));
+  endtask
+
+  // Write a register and compare the response with the value it should hold
+  task automatic expect_write(input logic [7:0] address, input logic [31:0] data, input logic [31:0] expected,
+                              input logic [31:0] mask);
+    logic [31:0] value;
+
+    ring_write(address, data, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("ring: write %08h to %02h returns %08h, expected %08h", data, address, value, expected));
+  endtask
+
+  task automatic ring_idle();
+    while (ring_tx_q.size() > 0 || ring_expect_q.size() > 0 || e_ring_in_valid)
+      @(posedge ring_clk);
+  endtask
+
+  // Program one case
+  task automatic program_case(int slot);
+    expect_write(REG_FRAME_SIZE, {6'd0, 10'(cases[slot].bh), 5'd0, 11'(cases[slot].bw)},
+                 {6'd0, 10'(cases[slot].bh), 5'd0, 11'(cases[slot].bw)}, FRAME_SIZE_MASK);
+    expect_write(REG_NOISE, cases[slot].noise, cases[slot].noise, NOISE_MASK);
+    expect_write(REG_WEIGHTS, cases[slot].weights, cases[slot].weights, WEIGHTS_MASK);
+    expect_write(REG_CTRL, cases[slot].ctrl, cases[slot].ctrl, CTRL_MASK);
+  endtask
+
+  function automatic bit uses_reset_values(int slot);
+    return cases[slot].ctrl == CTRL_RESET && cases[slot].noise == NOISE_RESET
+           && cases[slot].weights == WEIGHTS_RESET && cases[slot].bw == 2 && cases[slot].bh == 2;
+  endfunction
+
+  // Resets at their minimum length, asserted between clock edges
+  task automatic core_reset(int target_job);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    restart_job = target_job;
+    rst_n = 1'b0;
+    #(period_ns * 4.0);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset();
+    @(posedge ring_clk);
+    #2.7;
+    ring_rst_n = 1'b0;
+    #40.0;
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic both_resets(int target_job);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    restart_job = target_job;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(period_ns * 4.0);
+    rst_n = 1'b1;
+    #(40.0 - period_ns * 4.0);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Bring up the ring and program it while the core is held in reset
+  task automatic bring_up(int slot);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (6) @(posedge ring_clk);
+    #3.1;
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+    program_case(slot);
+    $display("[tb] %s programmed over the ring", cases[slot].name);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_jobs(int count);
+    while (out_job < count || svec_job < count)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_out_beat(int job, int beat);
+    while (out_job < job || (out_job == job && out_pos < beat))
+      @(posedge clk);
+  endtask
+
+  task automatic load(int slot, string name);
+    string message;
+
+    message = load_case(slot, name);
+    if (message != "")
+      fatal(message);
+    $display("[tb] case %s: %0d x %0d blocks, %0d frames, NOISE %0h, WEIGHTS %08h, CTRL %0h", name,
+             cases[slot].bw, cases[slot].bh, cases[slot].frames, cases[slot].noise, cases[slot].weights,
+             cases[slot].ctrl);
+  endtask
+
+  // Check and clear STATUS after a clean run
+  task automatic check_status(int slot, int frames);
+    logic [31:0] value;
+
+    repeat (30) @(posedge ring_clk);
+    ring_read(REG_STATUS, value);
+    $display("[tb] STATUS %08h", value);
+    if (value[0] !== has_clamped_vector(slot))
+      fail($sformatf("STATUS.VEC_CLAMPED is %0d, the case %s clamped vectors", value[0],
+                     has_clamped_vector(slot) ? "has" : "has no"));
+    if (value[1] !== 1'b0)
+      fail("STATUS.SIZE_ERR set for a legal frame size");
+    expect_write(REG_STATUS, STATUS_MASK, 32'h0, STATUS_MASK);
+    expect_read(REG_FRAMES, frames, FRAMES_MASK);
+  endtask
+
+  // Runs
+  task automatic run_case(string name);
+    load(0, name);
+    for (int f = 0; f < cases[0].frames; f++)
+      void'(add_job(0, f));
+    bring_up(0);
+    wait_jobs(num_jobs);
+  endtask
+
+  task automatic test_workload();
+    real msps;
+    longint window;
+
+    run_case("workload");
+    window = last_out_cycle - first_out_cycle + 1;
+    msps = 4.0 * real'(out_beats_total) / (real'(window) * period_ns) * 1000.0;
+    $display("[tb] %0d s_out beats in %0d cycles of output window", out_beats_total, window);
+    check_status(0, num_jobs);
+    $display("FIGURE output_msps %0.1f", msps);
+    $display("FIGURE output_start_ns %0.1f", first_out_ns);
+    $display("FIGURE output_end_ns %0.1f", last_out_ns);
+  endtask
+
+  task automatic test_unrelated();
+    longint total;
+    int count;
+    int bw;
+
+    run_case("unrelated");
+    bw = cases[0].bw;
+    total = 0;
+    count = 0;
+    for (int b = 0; b < vec_per_frame(0); b++) begin
+      if (b % bw != 0) begin
+        total += block_start[b] - block_start[b - 1];
+        count++;
+      end
+    end
+    $display("[tb] whole frame: %0d cycles of output window for %0d blocks", last_out_cycle - first_out_cycle + 1,
+             vec_per_frame(0));
+    check_status(0, num_jobs);
+    $display("FIGURE cycles_per_block %0.1f", real'(total) / real'(count));
+  endtask
+
+  task automatic test_plain(string name);
+    run_case(name);
+    check_status(0, num_jobs);
+  endtask
+
+  task automatic test_edges();
+    logic [31:0] value;
+
+    run_case("edges");
+    repeat (30) @(posedge ring_clk);
+    ring_read(REG_STATUS, value);
+    $display("[tb] STATUS %08h after the edges case", value);
+    if (value[0] !== 1'b1)
+      fail("STATUS.VEC_CLAMPED not set after vectors beyond the range");
+    expect_write(REG_STATUS, VEC_CLAMPED, value & ~VEC_CLAMPED, VEC_CLAMPED);
+    expect_read(REG_STATUS, 32'h0, VEC_CLAMPED);
+    expect_read(REG_FRAMES, num_jobs, FRAMES_MASK);
+  endtask
+
+  task automatic test_stalls();
+    stall_on = 1'b1;
+    for (int i = 0; i < 8; i++)
+      rng_state[i] = rng_state[i] ^ (32'h85EB_CA6B * (seed + 1));
+    $display("[tb] random stalls, seed %0d", seed);
+    test_plain("small");
+  endtask
+
+  task automatic test_pairing();
+    pairing_on = 1'b1;
+    $display("[tb] encoder pairs s_vec with the first s_out beat, search block at the minimum lead");
+    test_plain("small");
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+
+    load(0, "small");
+    for (int f = 0; f < cases[0].frames; f++)
+      void'(add_job(0, f));
+    bring_up(0);
+
+    // clear CORE_RESET from power-up once it has been reported
+    for (int i = 0; i < 20; i++) begin
+      ring_read(REG_STATUS, value);
+      if (value[2])
+        break;
+    end
+    if (!value[2])
+      fail("STATUS.CORE_RESET not set after the power-up reset");
+    expect_write(REG_STATUS, CORE_RESET, 32'h0, CORE_RESET);
+
+    // reset the core in the middle of the second frame
+    wait_out_beat(1, 40);
+    $display("[tb] rst_n alone for 4 cycles at %s beat %0d", job_text(out_job), out_pos);
+    core_reset(1);
+    $display("[tb] streams offered from the first cycle after the reset");
+    repeat (30) @(posedge ring_clk);
+    expect_read(REG_STATUS, CORE_RESET, CORE_RESET);
+    wait_jobs(num_jobs);
+    repeat (30) @(posedge ring_clk);
+    expect_read(REG_FRAMES, num_jobs - 1, FRAMES_MASK);
+  endtask
+
+  task automatic test_ring_reset();
+    load(0, "reconfig");
+    load(1, "small");
+    if (!uses_reset_values(1))
+      fatal("the small case must use the reset values of every register");
+    void'(add_job(0, 0));
+    void'(add_job(1, 0));
+    bring_up(0);
+    wait_out_beat(0, 40);
+    $display("[tb] ring_rst_n alone for 4 ring_clk cycles at %s beat %0d", job_text(out_job), out_pos);
+    ring_reset();
+
+    // read every register from the first cycle after the reset
+    expect_read(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF);
+    expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+    expect_read(REG_FRAME_SIZE, FRAME_SIZE_RESET, 32'hFFFF_FFFF);
+    expect_read(REG_NOISE, NOISE_RESET, 32'hFFFF_FFFF);
+    expect_read(REG_WEIGHTS, WEIGHTS_RESET, 32'hFFFF_FFFF);
+    expect_read(REG_STATUS, 32'h0, CORE_RESET | SIZE_ERR);
+    $display("[tb] registers read back at their reset values");
+    wait_jobs(num_jobs);
+  endtask
+
+  task automatic test_resets();
+    int job;
+    int tag;
+    int target;
+    int offsets;
+    int old_taken;
+    int slot;
+    logic [31:0] value;
+    logic [31:0] ctrl_value;
+
+    load(0, "reconfig");
+    load(1, "small");
+    if (!uses_reset_values(1))
+      fatal("the small case must use the reset values of every register");
+    job = add_job(0, 0);
+    bring_up(0);
+
+    // reset both domains in mid-traffic
+    wait_out_beat(0, 40);
+    job = add_job(1, 0);
+    $display("[tb] both resets at minimum length at %s beat %0d", job_text(out_job), out_pos);
+    both_resets(job);
+    wait_jobs(num_jobs);
+    expect_read(REG_FRAME_SIZE, FRAME_SIZE_RESET, 32'hFFFF_FFFF);
+
+    // return to the reconfig case through a core reset
+    program_case(0);
+    job = add_job(0, 0);
+    core_reset(job);
+    wait_jobs(num_jobs);
+
+    // Sweep rst_n across one transfer of a CTRL write. The frame after the
+    // reset may run on the old or the new set, and when it took the old one
+    // the next frame must take the new one.
+    load(1, "reconfig_off");
+    if (cases[1].bw != cases[0].bw || cases[1].bh != cases[0].bh || cases[1].noise != cases[0].noise
+        || cases[1].weights != cases[0].weights)
+      fatal("reconfig and reconfig_off must differ in CTRL alone");
+    offsets = 112;
+    old_taken = 0;
+    for (int k = 0; k < offsets; k++) begin
+      int old_slot;
+      int new_slot;
+
+      new_slot = k % 2 == 0 ? 1 : 0;
+      old_slot = 1 - new_slot;
+      ctrl_value = cases[new_slot].ctrl;
+      ring_post(2'd1, 6'(NODE_ID), REG_CTRL, ctrl_value, tag);
+      target = ring_pushed;
+      while (ring_sent < target)
+        @(posedge ring_clk);
+      repeat (k) @(posedge clk);
+      job = add_job(new_slot, 0, old_slot);
+      core_reset(job);
+      ring_wait(tag, value);
+      if ((value & CTRL_MASK) !== (ctrl_value & CTRL_MASK))
+        fail($sformatf("ring: CTRL write returned %08h", value));
+      wait_jobs(num_jobs);
+      if (job_took_alt[job]) begin
+        old_taken++;
+        void'(add_job(new_slot, 0));
+        wait_jobs(num_jobs);
+      end
+      if (k % 16 == 15)
+        $display("[tb] rst_n offsets 0 to %0d after the CTRL write done, %0d took the old set first", k, old_taken);
+    end
+
+    // Sweep rst_n across the status transfer that follows the end of a frame,
+    // counted from the frame's last s_out beat
+    slot = job_slot[num_jobs - 1];
+    job = add_job(slot, 0);
+    for (int k = 0; k < 128; k++) begin
+      while (out_job <= job)
+        @(posedge clk);
+      repeat (k) @(posedge clk);
+      job = add_job(slot, 0);
+      core_reset(job);
+      repeat (30) @(posedge ring_clk);
+      expect_read(REG_FRAMES, 32'h0, FRAMES_MASK);
+      expect_read(REG_STATUS, CORE_RESET, CORE_RESET | SIZE_ERR);
+      expect_write(REG_STATUS, CORE_RESET, 32'h0, CORE_RESET);
+      if (out_job > job)
+        fail($sformatf("status sweep fell behind its frame at offset %0d", k));
+      if (k % 16 == 15)
+        $display("[tb] rst_n offsets 0 to %0d around the status transfer done", k);
+    end
+    wait_jobs(num_jobs);
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] value;
+    int job;
+    int tags [8];
+
+    load(0, "reconfig");
+    load(1, "reconfig_off");
+    load(2, "small");
+    if (cases[1].bw != cases[0].bw || cases[1].bh != cases[0].bh)
+      fatal("reconfig and reconfig_off must have the same frame size");
+    if (!uses_reset_values(2))
+      fatal("the small case must use the reset values of every register");
+    bring_up(0);
+
+    // read every register after programming
+    expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+    expect_read(REG_CTRL, cases[0].ctrl, CTRL_MASK);
+    expect_read(REG_FRAME_SIZE, {6'd0, 10'(cases[0].bh), 5'd0, 11'(cases[0].bw)}, FRAME_SIZE_MASK);
+    expect_read(REG_NOISE, cases[0].noise, NOISE_MASK);
+    expect_read(REG_WEIGHTS, cases[0].weights, WEIGHTS_MASK);
+    expect_read(REG_FRAMES, 32'h0, FRAMES_MASK);
+
+    // write read-only and unmapped addresses
+    expect_write(REG_ID, 32'h1234_5678, ID_VALUE, 32'hFFFF_FFFF);
+    expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+    expect_write(REG_FRAMES, 32'hFFFF_FFFF, 32'h0, 32'hFFFF_FFFF);
+    expect_read(REG_FRAMES, 32'h0, 32'hFFFF_FFFF);
+    expect_read(8'h07, 32'h0, 32'hFFFF_FFFF);
+    expect_write(8'h07, 32'hDEAD_BEEF, 32'h0, 32'hFFFF_FFFF);
+    expect_read(8'h07, 32'h0, 32'hFFFF_FFFF);
+    expect_read(8'h40, 32'h0, 32'hFFFF_FFFF);
+    expect_write(8'hFF, 32'hFFFF_FFFF, 32'h0, 32'hFFFF_FFFF);
+    $display("[tb] read-only and unmapped addresses done");
+
+    // clear CORE_RESET by writing one
+    for (int i = 0; i < 20; i++) begin
+      ring_read(REG_STATUS, value);
+      if (value[2])
+        break;
+    end
+    if (!value[2])
+      fail("STATUS.CORE_RESET not set after the power-up reset");
+    expect_write(REG_STATUS, 32'h0, CORE_RESET, CORE_RESET);
+    expect_write(REG_STATUS, CORE_RESET, 32'h0, CORE_RESET);
+    expect_read(REG_STATUS, 32'h0, CORE_RESET);
+    $display("[tb] STATUS write-one-to-clear done");
+
+    // forward other nodes' transactions under back-pressure
+    ring_stall_on = 1'b1;
+    ring_post(2'd1, 6'd3, 8'h01, 32'hA5A5_0001, tags[0]);
+    ring_post(2'd2, 6'(NODE_ID), REG_NOISE, 32'h0, tags[1]);
+    ring_post(2'd0, 6'(NODE_ID), REG_CTRL, 32'h0000_0000, tags[2]);
+    ring_post(2'd3, 6'(NODE_ID), REG_CTRL, 32'h0BAD_F00D, tags[3]);
+    ring_post(2'd2, 6'd63, 8'h05, 32'h0000_0000, tags[4]);
+    ring_post(2'd1, 6'(NODE_ID), REG_WEIGHTS, cases[0].weights, tags[5]);
+    ring_post(2'd3, 6'd0, 8'h00, 32'h4D43_5446, tags[6]);
+    ring_post(2'd1, 6'd4, 8'h02, 32'hFFFF_FFFF, tags[7]);
+    ring_wait(tags[1], value);
+    if ((value & NOISE_MASK) !== (cases[0].noise & NOISE_MASK))
+      fail($sformatf("ring: NOISE reads %08h between forwarded transactions", value));
+    ring_wait(tags[5], value);
+    ring_idle();
+    ring_stall_on = 1'b0;
+    expect_read(REG_CTRL, cases[0].ctrl, CTRL_MASK);
+    $display("[tb] forwarding done");
+
+    // change CTRL while the frame before runs
+    job = add_job(0, 0);
+    while (!(ref_job == 0 && ref_strip >= 0))
+      @(posedge clk);
+    expect_write(REG_CTRL, cases[1].ctrl, cases[1].ctrl, CTRL_MASK);
+    job = add_job(1, 0);
+    while (!(ref_job == 1 && ref_strip >= 0))
+      @(posedge clk);
+    expect_write(REG_CTRL, cases[0].ctrl, cases[0].ctrl, CTRL_MASK);
+    job = add_job(0, 0);
+    wait_jobs(num_jobs);
+    $display("[tb] reconfiguration between frames done");
+
+    // write CTRL while the core takes its reload
+    job = add_job(0, 0, 1);
+    void'(add_job(1, 0));
+    core_reset(job);
+    expect_write(REG_CTRL, cases[1].ctrl, cases[1].ctrl, CTRL_MASK);
+    wait_jobs(num_jobs);
+    repeat (30) @(posedge ring_clk);
+    expect_read(REG_STATUS, CORE_RESET, CORE_RESET);
+    expect_read(REG_FRAMES, 2, FRAMES_MASK);
+    $display("[tb] write during the reload done");
+
+    // write and read back every RW register
+    expect_write(REG_CTRL, 32'h0000_0000, 32'h0000_0000, CTRL_MASK);
+    expect_write(REG_CTRL, 32'hFFFF_FFFF, 32'h0000_0001, CTRL_MASK);
+    expect_write(REG_FRAME_SIZE, 32'h021C_0400, 32'h021C_0400, FRAME_SIZE_MASK);
+    expect_write(REG_FRAME_SIZE, 32'hFFFF_FFFF, 32'h03FF_07FF, FRAME_SIZE_MASK);
+    expect_read(REG_FRAME_SIZE, 32'h03FF_07FF, FRAME_SIZE_MASK);
+    expect_write(REG_NOISE, 32'h0000_ABCD, 32'h0000_ABCD, NOISE_MASK);
+    expect_write(REG_NOISE, 32'hFFFF_5432, 32'h0000_5432, NOISE_MASK);
+    expect_read(REG_NOISE, 32'h0000_5432, NOISE_MASK);
+    expect_write(REG_WEIGHTS, 32'h1122_3344, 32'h1122_3344, WEIGHTS_MASK);
+    expect_write(REG_WEIGHTS, 32'hEEDD_CCBB, 32'hEEDD_CCBB, WEIGHTS_MASK);
+    expect_read(REG_WEIGHTS, 32'hEEDD_CCBB, WEIGHTS_MASK);
+    expect_read(REG_CTRL, 32'h0000_0001, CTRL_MASK);
+    $display("[tb] register write and read-back done");
+
+    // run BW and BH below range as 2 x 2
+    expect_write(REG_FRAME_SIZE, 32'h0001_0001, 32'h0001_0001, FRAME_SIZE_MASK);
+    expect_write(REG_NOISE, NOISE_RESET, NOISE_RESET, NOISE_MASK);
+    expect_write(REG_WEIGHTS, WEIGHTS_RESET, WEIGHTS_RESET, WEIGHTS_MASK);
+    expect_write(REG_CTRL, CTRL_RESET, CTRL_RESET, CTRL_MASK);
+    expect_write(REG_STATUS, STATUS_MASK, 32'h0, SIZE_ERR);
+    job = add_job(2, 0);
+    core_reset(job);
+    wait_jobs(num_jobs);
+    repeat (30) @(posedge ring_clk);
+    expect_read(REG_STATUS, SIZE_ERR, SIZE_ERR);
+    $display("[tb] frame size below range done");
+  endtask
+
+  // Main sequence, started once every other initial block has run
+  initial begin
+    #0.01;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("reports=%d", max_reports))
+      max_reports = 12;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.943;
+    clk_high_ns = real'($rtoi(period_ns * 500.0)) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+    $display("[tb] test %s, clk period %0.3f ns, ring_clk period 10 ns", test_name, period_ns);
+    clocks_on = 1'b1;
+
+    case (test_name)
+      "workload": test_workload();
+      "unrelated": test_unrelated();
+      "fracpos": test_plain("fracpos");
+      "edges": test_edges();
+      "stalls": test_stalls();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "resets": test_resets();
+      "ring": test_ring();
+      "pairing": test_pairing();
+      default: fatal({"unknown test ", test_name});
+    endcase
+
+    // check for stray output and untaken input
+    repeat (300) @(posedge clk);
+    ring_idle();
+    if (early_vec > 0 || early_rsrc > 0)
+      $display("[tb] %0d n_vec and %0d n_rsrc beats held in the port skid buffers across frame starts", early_vec,
+               early_rsrc);
+    if (vec_job != num_jobs || rsrc_job != num_jobs || bsrc_job != num_jobs || ref_job != num_jobs)
+      fail($sformatf("input beats left over: n_vec job %0d, n_rsrc job %0d, n_bsrc job %0d, w_ref job %0d of %0d",
+                     vec_job, rsrc_job, bsrc_job, ref_job, num_jobs), 1'b1);
+    $display("[tb] %0d frames, %0d s_out beats, %0d mismatches, %0d errors, %0d cycles", num_jobs,
+             out_beats_total, mismatches, errors, cycle);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
