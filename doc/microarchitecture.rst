@@ -96,7 +96,11 @@ ahead of its window reads, and reads for block ``(r, c)`` only while
 ``strip == r - 1`` and ``fill_cols > col_hi(c)``. After the last block of a
 frame it takes no beat until the next ``frame_start``. ``row_done`` is 1 when
 every block of row ``strip + 1`` has finished its reads, or when
-``strip == BH - 1``. It must finish one block in a 24-cycle slot on average.
+``strip == BH - 1``. It reads each block's region twice: once for the seed and
+the half-pel candidates, and again, once the half-pel winner is known, for the
+quarter-pel candidates around it. It takes 28 cycles a block on average when
+every read is granted at once, and ``next_col`` protects the columns of the
+second pass.
 
 Bank scheduler and alignment (``mctf_win_sched``, ``mctf_align``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

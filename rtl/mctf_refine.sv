@@ -1,4 +1,4 @@
-// Quarter-pel vector refinement
+// Two-pass quarter-pel vector refinement
 module mctf_refine
   import mctf_pkg::*;
 (
@@ -13,17 +13,10 @@ module mctf_refine
   output logic [10:0] next_col, output logic row_done,
   output logic clamped);
 
-  // Hold off the next block's reads for this many cycles after the last read of the previous block,
-  // so that its rows reach the slot register only after the previous block has taken its first
-  // quarter-pel row. This is the least gap that holds, and the slot register assertions fail at 6.
-  localparam int START_GAP = 7;
-
-  localparam int REGION = 14;
-  localparam int SLOTS = 10;
   localparam logic signed [15:0] LIMIT_X = 16'(VEC_MAX_X);
   localparam logic signed [15:0] LIMIT_Y = 16'(VEC_MAX_Y);
 
-  // Half-pel candidates in trial order
+  // Seed and half-pel candidates in trial order
   localparam logic signed [2:0] HALF_DX [9] = '{3'sd0, -3'sd2, 3'sd0, 3'sd2, -3'sd2, 3'sd2, -3'sd2, 3'sd0, 3'sd2};
   localparam logic signed [2:0] HALF_DY [9] = '{3'sd0, -3'sd2, -3'sd2, -3'sd2, 3'sd0, 3'sd0, 3'sd2, 3'sd2, 3'sd2};
 
@@ -41,11 +34,20 @@ module mctf_refine
     return value[9:0];
   endfunction
 
+  function automatic logic is_full(input logic [2:0] full, input logic [1:0] buffer);
+    return (buffer == 2'd0) ? full[0] : (buffer == 2'd1) ? full[1] : full[2];
+  endfunction
+
+  function automatic logic [1:0] next_of_three(input logic [1:0] index);
+    return (index == 2'd2) ? 2'd0 : index + 1'b1;
+  endfunction
+
   // Frame and input streams
 
   logic frame_active;
   logic [10:0] bw;
   logic [9:0] bh;
+  logic signed [10:0] last_strip;
 
   logic vec_open, vec_full;
   logic [9:0] vec_row;
@@ -54,23 +56,33 @@ module mctf_refine
   logic signed [4:0] vec_y;
   logic signed [15:0] in_x, in_y;
   logic vec_take;
-  logic job_start;
+  logic half_start;
 
   logic src_open;
   logic [3:0] src_beat;
-  logic src_load_buf;
-  logic [1:0] src_full;
+  logic [1:0] load_buf;
+  logic [2:0] src_full;
   logic [9:0] src_row;
   logic [10:0] src_col;
   logic src_take;
+  logic release_valid;
+  logic [1:0] release_buf;
 
   assign vec_ready = vec_open && !vec_full;
   assign vec_take = vec_valid && vec_ready;
-  assign src_ready = src_open && !src_full[src_load_buf];
+  assign src_ready = src_open && !is_full(src_full, load_buf);
   assign src_take = src_valid && src_ready;
 
   assign in_x = vec_data[15:0];
   assign in_y = vec_data[31:16];
+
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      bw <= cfg_bw;
+      bh <= cfg_bh;
+      last_strip <= $signed({1'b0, cfg_bh}) - 11'sd1;
+    end
+  end
 
   // Accept vectors, clamped to the reach
   always_ff @(posedge clk) begin
@@ -100,7 +112,7 @@ module mctf_refine
           end else begin
             vec_col <= vec_col + 1'b1;
           end
-        end else if (job_start) begin
+        end else if (half_start) begin
           vec_full <= 1'b0;
         end
       end
@@ -114,12 +126,11 @@ module mctf_refine
     end
   end
 
-  // Count source beats into the two staging buffers
+  // Count source beats into three buffers, released after the quarter-pel pass
   always_ff @(posedge clk) begin
     if (rst) begin
       src_open <= 1'b0;
       src_beat <= '0;
-      src_load_buf <= 1'b0;
       src_row <= '0;
       src_col <= '0;
     end else if (frame_start) begin
@@ -130,7 +141,6 @@ module mctf_refine
     end else if (src_take) begin
       src_beat <= src_beat + 1'b1;
       if (src_beat == 4'd15) begin
-        src_load_buf <= !src_load_buf;
         if (src_col == bw - 1'b1) begin
           src_col <= '0;
           src_row <= src_row + 1'b1;
@@ -144,30 +154,81 @@ module mctf_refine
     end
   end
 
-  // Job sequencing and window reads
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_buf <= '0;
+      src_full <= '0;
+    end else begin
+      if (src_take && src_beat == 4'd15) begin
+        load_buf <= next_of_three(load_buf);
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (src_take && src_beat == 4'd15 && load_buf == 2'(k)) begin
+          src_full[k] <= 1'b1;
+        end else if (release_valid && release_buf == 2'(k)) begin
+          src_full[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  logic [39:0] even_beat;
+  logic [79:0] source_bottom [3];
+  logic even_clk;
+  logic fetch;
+  logic [1:0] fetch_buf;
+
+  mctf_clock_gate u_even_gate (
+    .clk(clk),
+    .enable(src_take && !src_beat[0]),
+    .test_enable(test_en),
+    .gated_clk(even_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    even_beat <= src_data;
+  end
+
+  // Load a row with its odd beat, and rotate a full buffer as its rows are used, so that
+  // the row in use is always at the bottom and the buffer is in order again after a pass.
+  // Every other row is stored complemented. The kit's flip-flops have only an inverted output,
+  // so a plain shift would need an inverter on every bit.
+  for (genvar buffer = 0; buffer < 3; buffer++) begin : g_source
+    logic row_clk;
+    logic [79:0] rows [8];
+
+    mctf_clock_gate u_row_gate (
+      .clk(clk),
+      .enable((src_take && src_beat[0] && load_buf == 2'(buffer)) || (fetch && fetch_buf == 2'(buffer))),
+      .test_enable(test_en),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      for (int k = 0; k < 7; k++) begin
+        rows[k] <= ~rows[k+1];
+      end
+      rows[7] <= src_full[buffer] ? ~rows[0] : {src_data, even_beat};
+    end
+
+    assign source_bottom[buffer] = ~rows[0];
+  end
+
+  // Half-pel pass sequencing
 
   logic [9:0] job_row;
   logic [10:0] job_col;
   logic [10:0] job_word;
   logic [2:0] job_phase;
-  logic job_buf;
+  logic signed [10:0] job_strip;
   logic prep_valid;
   logic [10:0] prep_word;
   logic [2:0] prep_offset;
   logic [10:0] prep_col_hi;
   logic [6:0] prep_sum;
-  logic signed [10:0] job_strip;
-  logic signed [10:0] last_strip;
+  logic [1:0] half_buf;
 
-  logic rd_busy;
-  logic [3:0] rd_index;
-  logic [3:0] since_last;
-  logic [9:0] rd_block_row;
-  logic [10:0] rd_block_col;
-  logic rd_grant;
-  logic rd_last_grant;
-
-  // Locate the region of the next job from 8c, which is kept as a word count and a phase
+  // Locate the region of the next block from 8c, which is kept as a word count and a phase
   assign prep_sum = 7'(job_phase) + 7'(vec_x + 7'sd45);
 
   always_ff @(posedge clk) begin
@@ -176,44 +237,25 @@ module mctf_refine
     prep_col_hi <= job_word + 11'd16 + 11'(job_phase >= 3'd3);
   end
 
-  assign job_start = frame_active && prep_valid && !rd_busy && src_full[job_buf]
-                   && strip_active && (strip == job_strip) && (fill_cols > prep_col_hi)
-                   && (since_last >= 4'(START_GAP));
-
-  assign rd_grant = rd_valid && rd_ready;
-  assign rd_last_grant = rd_grant && (rd_index == 4'(REGION - 1));
-  assign rd_valid = rd_busy;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      frame_active <= 1'b0;
       prep_valid <= 1'b0;
       job_row <= '0;
       job_strip <= -11'sd1;
       job_col <= '0;
       job_word <= '0;
       job_phase <= '0;
-      job_buf <= 1'b0;
-      rd_busy <= 1'b0;
-      rd_index <= '0;
-      since_last <= 4'hF;
+      half_buf <= '0;
     end else begin
-      prep_valid <= vec_full && !job_start && !frame_start;
-
-      if (!rd_busy && since_last != 4'hF) begin
-        since_last <= since_last + 1'b1;
-      end
-
-      // Restart the job count at a frame start
+      prep_valid <= vec_full && !half_start && !frame_start;
       if (frame_start) begin
-        frame_active <= 1'b1;
         job_row <= '0;
         job_strip <= -11'sd1;
         job_col <= '0;
         job_word <= '0;
         job_phase <= '0;
-      end else if (job_start) begin
-        job_buf <= !job_buf;
+      end else if (half_start) begin
+        half_buf <= next_of_three(half_buf);
         if (job_col == bw - 1'b1) begin
           job_col <= '0;
           job_row <= job_row + 1'b1;
@@ -231,8 +273,165 @@ module mctf_refine
           end
         end
       end
+    end
+  end
 
-      // Issue 14 row reads
+  // Block context, from the half-pel pass to the result
+
+  typedef struct packed {
+    logic row_end;
+    logic frame_end;
+    logic signed [6:0] x;
+    logic signed [4:0] y;
+    logic [10:0] word;
+    logic [2:0] offset;
+  } block_t;
+
+  typedef struct packed {
+    logic signed [1:0] hx;
+    logic signed [1:0] hy;
+    logic [15:0] sad;
+  } half_best_t;
+
+  block_t ctx_block [3];
+  half_best_t ctx_best [3];
+  block_t quarter_block, result_block;
+  half_best_t quarter_best, result_best;
+  logic [1:0] ctx_open, ctx_half, ctx_quarter, ctx_result;
+  logic [1:0] ctx_count;
+  logic [1:0] waiting;
+  logic [1:0] half_known;
+
+  logic quarter_start;
+  logic half_result, quarter_result;
+  logic [15:0] best_sad;
+  logic signed [2:0] best_dx, best_dy;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      if (half_start && ctx_open == 2'(k)) begin
+        ctx_block[k] <= '{row_end: job_col == bw - 1'b1, frame_end: (job_col == bw - 1'b1) && (job_row == bh - 1'b1),
+                          x: vec_x, y: vec_y, word: prep_word, offset: prep_offset};
+      end
+      if (half_result && ctx_half == 2'(k)) begin
+        ctx_best[k] <= '{hx: 2'(best_dx >>> 1), hy: 2'(best_dy >>> 1), sad: best_sad};
+      end
+    end
+  end
+
+  assign quarter_block = (ctx_quarter == 2'd0) ? ctx_block[0] : (ctx_quarter == 2'd1) ? ctx_block[1] : ctx_block[2];
+  assign quarter_best = (ctx_quarter == 2'd0) ? ctx_best[0] : (ctx_quarter == 2'd1) ? ctx_best[1] : ctx_best[2];
+  assign result_block = (ctx_result == 2'd0) ? ctx_block[0] : (ctx_result == 2'd1) ? ctx_block[1] : ctx_block[2];
+  assign result_best = (ctx_result == 2'd0) ? ctx_best[0] : (ctx_result == 2'd1) ? ctx_best[1] : ctx_best[2];
+
+  // Count blocks between the passes
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctx_open <= '0;
+      ctx_half <= '0;
+      ctx_quarter <= '0;
+      ctx_result <= '0;
+      ctx_count <= '0;
+      waiting <= '0;
+      half_known <= '0;
+    end else begin
+      if (half_start) begin
+        ctx_open <= next_of_three(ctx_open);
+      end
+      if (half_result) begin
+        ctx_half <= next_of_three(ctx_half);
+      end
+      if (quarter_start) begin
+        ctx_quarter <= next_of_three(ctx_quarter);
+      end
+      if (quarter_result) begin
+        ctx_result <= next_of_three(ctx_result);
+      end
+      ctx_count <= ctx_count + 2'(half_start) - 2'(quarter_result);
+      waiting <= waiting + 2'(half_start) - 2'(quarter_start);
+      half_known <= half_known + 2'(half_result) - 2'(quarter_start);
+      assert (!(half_start && ctx_count == 2'd3))
+        else $error("mctf_refine: block context overflow");
+    end
+  end
+
+  // Window reads
+
+  logic rd_busy;
+  logic [3:0] rd_index;
+  logic [3:0] rd_last;
+  logic rd_quarter;
+  logic [9:0] rd_block_row;
+  logic [10:0] rd_block_col;
+  logic rd_grant;
+  logic rd_last_grant;
+  logic issue_free;
+  logic half_ok;
+  logic job_start;
+  logic [1:0] quarter_buf;
+  logic [9:0] quarter_row;
+  logic [10:0] quarter_col;
+  logic signed [10:0] quarter_strip;
+
+  logic quarter_done;
+  logic [9:0] quarter_next_row;
+  logic [10:0] quarter_next_col;
+  logic signed [1:0] next_hx, next_hy;
+  logic [2:0] next_offset;
+  logic next_shift;
+
+  assign rd_valid = rd_busy;
+  assign rd_grant = rd_valid && rd_ready;
+  assign rd_last_grant = rd_grant && (rd_index == rd_last);
+  assign issue_free = !rd_busy || rd_last_grant;
+
+  // Prefer the half-pel pass, so that the two passes alternate and the best is known in time
+  assign half_ok = frame_active && prep_valid && is_full(src_full, half_buf) && strip_active && (strip == job_strip)
+                 && (fill_cols > prep_col_hi) && (waiting != 2'd2) && (ctx_count != 2'd3);
+  assign half_start = issue_free && half_ok;
+  assign quarter_start = issue_free && !half_ok && (half_known != 2'd0);
+  assign job_start = half_start || quarter_start;
+
+  // Step to the next block after a second pass, also for a pass that starts in the same cycle
+  assign quarter_done = rd_last_grant && rd_quarter;
+  assign quarter_next_row = (quarter_col == bw - 1'b1) ? quarter_row + 1'b1 : quarter_row;
+  assign quarter_next_col = (quarter_col == bw - 1'b1) ? 11'd0 : quarter_col + 1'b1;
+
+  // Move the second region one sample right or one row down for a best on the right or below
+  assign next_hx = quarter_best.hx;
+  assign next_hy = quarter_best.hy;
+  assign next_shift = (next_hx == 2'sd1);
+  assign next_offset = !next_shift ? quarter_block.offset
+                     : (quarter_block.offset == 3'd5) ? 3'd0 : quarter_block.offset + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_active <= 1'b0;
+      rd_busy <= 1'b0;
+      rd_index <= '0;
+      quarter_buf <= '0;
+      quarter_row <= '0;
+      quarter_col <= '0;
+      quarter_strip <= -11'sd1;
+    end else begin
+      if (frame_start) begin
+        frame_active <= 1'b1;
+        quarter_row <= '0;
+        quarter_col <= '0;
+        quarter_strip <= -11'sd1;
+      end
+
+      if (quarter_done && !frame_start) begin
+        quarter_row <= quarter_next_row;
+        quarter_col <= quarter_next_col;
+        if (quarter_col == bw - 1'b1) begin
+          quarter_strip <= quarter_strip + 11'sd1;
+          if (quarter_strip + 11'sd1 == last_strip) begin
+            frame_active <= 1'b0;
+          end
+        end
+      end
+
       if (job_start) begin
         rd_busy <= 1'b1;
         rd_index <= '0;
@@ -240,40 +439,43 @@ module mctf_refine
         rd_index <= rd_index + 1'b1;
         if (rd_last_grant) begin
           rd_busy <= 1'b0;
-          since_last <= '0;
-          if (job_strip == last_strip && !frame_start) begin
-            frame_active <= 1'b0;
-          end
         end
       end
-    end
-  end
 
-  always_ff @(posedge clk) begin
-    if (frame_start) begin
-      bw <= cfg_bw;
-      bh <= cfg_bh;
-      last_strip <= $signed({1'b0, cfg_bh}) - 11'sd1;
+      if (quarter_start) begin
+        quarter_buf <= next_of_three(quarter_buf);
+      end
     end
   end
 
   // Hold the read request. The fourth word is asked for only when the 14 samples reach into it,
   // so that no word beyond col_hi of the block is ever read.
   always_ff @(posedge clk) begin
-    if (job_start) begin
+    if (half_start) begin
       rd_block_row <= job_row;
       rd_block_col <= job_col;
+      rd_quarter <= 1'b0;
+      rd_last <= 4'd13;
       rd_col <= prep_word;
       rd_offset <= prep_offset;
       rd_mask <= {prep_offset == 3'd5, 3'b111};
       rd_row <= 7'(8'(vec_y) + 8'sd21);
+    end else if (quarter_start) begin
+      rd_block_row <= quarter_done ? quarter_next_row : quarter_row;
+      rd_block_col <= quarter_done ? quarter_next_col : quarter_col;
+      rd_quarter <= 1'b1;
+      rd_last <= (next_hy == 2'sd0) ? 4'd13 : 4'd12;
+      rd_col <= quarter_block.word + 11'(next_shift && quarter_block.offset == 3'd5);
+      rd_offset <= next_offset;
+      rd_mask <= {next_offset == 3'd5, 3'b111};
+      rd_row <= 7'(8'(quarter_block.y) + 8'sd21 + 8'(next_hy == 2'sd1));
     end else if (rd_grant) begin
       rd_row <= rd_row + 1'b1;
     end
   end
 
-  assign next_col = rd_busy ? rd_block_col : job_col;
-  assign row_done = !frame_active || (strip == last_strip) || (!rd_busy && job_strip > strip);
+  assign next_col = quarter_col;
+  assign row_done = !frame_active || (strip == last_strip) || (quarter_strip > strip);
 
   // Check every read against the reach of its block
   always_ff @(posedge clk) begin
@@ -286,50 +488,61 @@ module mctf_refine
     end
   end
 
-  // Block context, from job start to result
+  // Pass tags, from the request to the returned rows
 
-  logic [9:0] ctx_row [4];
-  logic [10:0] ctx_col [4];
-  logic signed [6:0] ctx_x [4];
-  logic signed [4:0] ctx_y [4];
-  logic [1:0] ctx_write, ctx_read;
-  logic [2:0] ctx_count;
-  logic result_done;
+  typedef struct packed {
+    logic quarter;
+    logic int_col;
+    logic int_row;
+    logic [1:0] buffer;
+  } pass_tag_t;
+
+  pass_tag_t tag_queue [2];
+  pass_tag_t arrive_tag;
+  logic tag_write, tag_read;
+  logic [3:0] arrive_step;
+  logic [3:0] arrive_last;
 
   always_ff @(posedge clk) begin
-    if (job_start) begin
-      ctx_row[ctx_write] <= job_row;
-      ctx_col[ctx_write] <= job_col;
-      ctx_x[ctx_write] <= vec_x;
-      ctx_y[ctx_write] <= vec_y;
+    if (half_start) begin
+      tag_queue[tag_write] <= '{quarter: 1'b0, int_col: 1'b1, int_row: 1'b1, buffer: half_buf};
+    end else if (quarter_start) begin
+      tag_queue[tag_write] <= '{quarter: 1'b1, int_col: next_hx == 2'sd0, int_row: next_hy == 2'sd0,
+                                buffer: quarter_buf};
     end
   end
 
+  assign arrive_tag = tag_queue[tag_read];
+  assign arrive_last = (arrive_tag.quarter && !arrive_tag.int_row) ? 4'd12 : 4'd13;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      ctx_write <= '0;
-      ctx_read <= '0;
-      ctx_count <= '0;
+      tag_write <= 1'b0;
+      tag_read <= 1'b0;
+      arrive_step <= '0;
     end else begin
       if (job_start) begin
-        ctx_write <= ctx_write + 1'b1;
+        tag_write <= !tag_write;
       end
-      if (result_done) begin
-        ctx_read <= ctx_read + 1'b1;
+      if (rd_data_valid) begin
+        if (arrive_step == arrive_last) begin
+          arrive_step <= '0;
+          tag_read <= !tag_read;
+        end else begin
+          arrive_step <= arrive_step + 1'b1;
+        end
       end
-      ctx_count <= ctx_count + 3'(job_start) - 3'(result_done);
-      assert (!(job_start && ctx_count == 3'd4))
-        else $error("mctf_refine: block context overflow");
     end
   end
 
   // Region rows and half-sample filters
 
   logic win_clk;
-  logic [139:0] win [6];
-  logic [3:0] arrive_step;
-  logic win_valid;
-  logic [3:0] win_step;
+  logic [139:0] win [5];
+  logic [139:0] prior [5];
+  logic stage_valid [6:10];
+  logic [3:0] stage_step [6:10];
+  pass_tag_t stage_tag [6:10];
 
   mctf_clock_gate u_win_gate (
     .clk(clk),
@@ -338,25 +551,38 @@ module mctf_refine
     .gated_clk(win_clk)
   );
 
-  // Shift returned rows into the six-row window
+  // Keep the five rows before the returned one, which the filters take straight from the read port.
+  // Odd rows are stored complemented to save the inverters of a plain shift.
   always_ff @(posedge win_clk) begin
     win[0] <= rd_data;
-    for (int k = 1; k < 6; k++) begin
-      win[k] <= win[k-1];
+    for (int k = 1; k < 5; k++) begin
+      win[k] <= ~win[k-1];
     end
+  end
+
+  for (genvar k = 0; k < 5; k++) begin : g_prior
+    assign prior[k] = (k % 2 == 1) ? ~win[k] : win[k];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      arrive_step <= '0;
-      win_valid <= 1'b0;
-      win_step <= '0;
-    end else begin
-      win_valid <= rd_data_valid;
-      if (rd_data_valid) begin
-        win_step <= arrive_step;
-        arrive_step <= (arrive_step == 4'(REGION - 1)) ? 4'd0 : arrive_step + 1'b1;
+      for (int s = 6; s <= 10; s++) begin
+        stage_valid[s] <= 1'b0;
       end
+    end else begin
+      stage_valid[6] <= rd_data_valid;
+      for (int s = 7; s <= 10; s++) begin
+        stage_valid[s] <= stage_valid[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_step[6] <= arrive_step;
+    stage_tag[6] <= arrive_tag;
+    for (int s = 7; s <= 10; s++) begin
+      stage_step[s] <= stage_step[s-1];
+      stage_tag[s] <= stage_tag[s-1];
     end
   end
 
@@ -364,17 +590,20 @@ module mctf_refine
     return row[10*index +: 10];
   endfunction
 
-  // Vertical sums h1 over 14 columns, horizontal b over row i-2
-  logic signed [10:0] vert_tap [REGION][6];
-  logic signed [16:0] h1 [REGION];
+  // Vertical sums h1 over 14 columns, then b over the integer row and j over h1
+  logic signed [10:0] vert_tap [14][6];
+  logic signed [16:0] h1 [14];
   logic signed [10:0] horiz_tap [9][6];
-  logic signed [16:0] b1 [9];
+  logic signed [11:0] b1 [9];
   logic signed [16:0] j_tap [9][6];
-  logic signed [22:0] j1 [9];
+  logic signed [12:0] j1 [9];
+  logic [9:0] full1 [14], full2 [14];
+  logic [9:0] full3 [9], full4 [9];
+  logic [9:0] half_h3 [9], half_h4 [9];
 
-  for (genvar col = 0; col < REGION; col++) begin : g_vert
+  for (genvar col = 0; col < 14; col++) begin : g_vert
     for (genvar t = 0; t < 6; t++) begin : g_tap
-      assign vert_tap[col][t] = $signed({1'b0, sample(win[5 - t], col)});
+      assign vert_tap[col][t] = $signed({1'b0, sample((t == 5) ? rd_data : prior[4 - t], col)});
     end
     mctf_refine_sixtap #(.IN_W(11), .ROUND(0)) u_filter (
       .clk(clk),
@@ -383,495 +612,303 @@ module mctf_refine
     );
   end
 
+  // Take the integer row one slot older when it is the centre, so that it meets the half row below it.
+  // Delay it two cycles to meet h1 at the horizontal filters, complemented in every other stage.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 14; k++) begin
+      full1[k] <= sample(arrive_tag.int_row ? prior[2] : prior[1], k);
+      full2[k] <= ~full1[k];
+    end
+    for (int k = 0; k < 9; k++) begin
+      full3[k] <= ~full2[k + 2];
+      full4[k] <= ~full3[k];
+      half_h3[k] <= saturate(13'((18'(h1[k + 2]) + 18'sd16) >>> 5));
+      half_h4[k] <= ~half_h3[k];
+    end
+  end
+
   for (genvar col = 0; col < 9; col++) begin : g_horiz
     for (genvar t = 0; t < 6; t++) begin : g_tap
-      assign horiz_tap[col][t] = $signed({1'b0, sample(win[2], col + t)});
+      assign horiz_tap[col][t] = $signed({1'b0, ~full2[col + t]});
       assign j_tap[col][t] = h1[col + t];
     end
-    mctf_refine_sixtap #(.IN_W(11), .ROUND(16)) u_filter (
+    mctf_refine_sixtap #(.IN_W(11), .ROUND(16), .SHIFT(5)) u_filter (
       .clk(clk),
       .tap(horiz_tap[col]),
       .sum(b1[col])
     );
-    mctf_refine_sixtap #(.IN_W(17), .ROUND(512)) u_centre (
+    mctf_refine_sixtap #(.IN_W(17), .ROUND(512), .SHIFT(10)) u_centre (
       .clk(clk),
       .tap(j_tap[col]),
       .sum(j1[col])
     );
   end
 
-  // Carry the integer row and the rounded half samples alongside the centre filter
-  logic [9:0] full1 [10], full2 [10], full3 [10], full4 [10];
-  logic [9:0] half_b3 [9], half_b4 [9];
-  logic [9:0] half_h3 [10], half_h4 [10];
-  logic [9:0] half_j [9];
-  logic stage1_valid, stage2_valid, stage3_valid, stage4_valid;
-  logic [3:0] stage1_slot, stage2_slot, stage3_slot, stage4_slot;
+  // Slot rows around the pass centre
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 10; k++) begin
-      full1[k] <= sample(win[2], k + 2);
-      full2[k] <= full1[k];
-      full3[k] <= full2[k];
-      full4[k] <= full3[k];
-      half_h3[k] <= saturate(13'((18'(h1[k + 2]) + 18'sd16) >>> 5));
-      half_h4[k] <= half_h3[k];
-    end
-    for (int k = 0; k < 9; k++) begin
-      half_b3[k] <= saturate(13'(b1[k] >>> 5));
-      half_b4[k] <= half_b3[k];
-    end
-  end
+  logic [9:0] plane_g [9], plane_b [9], plane_h [9], plane_j [9];
+  logic [9:0] int_mid [8], half_mid [8];
+  logic [9:0] int_side [9], half_side [9];
+  logic [9:0] next_centre_mid [8], next_centre_side [9];
+  logic [9:0] next_below_mid [8], next_below_side [9];
+  logic [9:0] centre_mid [8], centre_side [9];
+  logic [9:0] above_mid [8], above_side [9];
+  logic [9:0] below_mid [8], below_side [9];
+  logic slot_clk;
+  logic slot_int_col, slot_int_row;
 
+  assign slot_int_col = stage_tag[9].int_col;
+  assign slot_int_row = stage_tag[9].int_row;
+
+  // Pick the centre and side columns, and swap the integer and half rows when the centre is on a half row
   always_comb begin
     for (int k = 0; k < 9; k++) begin
-      half_j[k] = saturate(13'(j1[k] >>> 10));
+      plane_g[k] = ~full4[k];
+      plane_b[k] = saturate(13'(b1[k]));
+      plane_h[k] = ~half_h4[k];
+      plane_j[k] = saturate(j1[k]);
+      int_side[k] = slot_int_col ? plane_b[k] : plane_g[k];
+      half_side[k] = slot_int_col ? plane_j[k] : plane_h[k];
+      next_centre_side[k] = slot_int_row ? int_side[k] : half_side[k];
+      next_below_side[k] = slot_int_row ? half_side[k] : int_side[k];
+    end
+    for (int c = 0; c < 8; c++) begin
+      int_mid[c] = slot_int_col ? plane_g[c + 1] : plane_b[c];
+      half_mid[c] = slot_int_col ? plane_h[c + 1] : plane_j[c];
+      next_centre_mid[c] = slot_int_row ? int_mid[c] : half_mid[c];
+      next_below_mid[c] = slot_int_row ? half_mid[c] : int_mid[c];
     end
   end
-
-  // Window step i feeds slot i-4 (integer row i-5, half row i-6.5) from step 4 on
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
-      stage3_valid <= 1'b0;
-      stage4_valid <= 1'b0;
-    end else begin
-      stage1_valid <= win_valid && (win_step >= 4'd4);
-      stage2_valid <= stage1_valid;
-      stage3_valid <= stage2_valid;
-      stage4_valid <= stage3_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stage1_slot <= win_step - 4'd4;
-    stage2_slot <= stage1_slot;
-    stage3_slot <= stage2_slot;
-    stage4_slot <= stage3_slot;
-  end
-
-  // Source staging
-
-  logic [79:0] bottom_row [2];
-  logic use_buf;
-  logic push;
-  logic [3:0] push_slot;
-  logic push_source;
-
-  assign push = stage4_valid;
-  assign push_slot = stage4_slot;
-  assign push_source = push && (push_slot >= 4'd1) && (push_slot <= 4'd8);
-
-  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_stage
-    logic even_clk, odd_clk;
-    logic consume;
-    logic [39:0] even [8];
-    logic [39:0] odd [8];
-
-    assign consume = push_source && (use_buf == 1'(buffer));
-    assign bottom_row[buffer] = {odd[0], even[0]};
-
-    mctf_clock_gate u_even_gate (
-      .clk(clk),
-      .enable(consume || (src_take && src_load_buf == 1'(buffer) && !src_beat[0])),
-      .test_enable(test_en),
-      .gated_clk(even_clk)
-    );
-
-    mctf_clock_gate u_odd_gate (
-      .clk(clk),
-      .enable(consume || (src_take && src_load_buf == 1'(buffer) && src_beat[0])),
-      .test_enable(test_en),
-      .gated_clk(odd_clk)
-    );
-
-    // Load from the top, take rows from the bottom
-    always_ff @(posedge even_clk) begin
-      for (int k = 0; k < 7; k++) begin
-        even[k] <= even[k+1];
-      end
-      even[7] <= src_data;
-    end
-
-    always_ff @(posedge odd_clk) begin
-      for (int k = 0; k < 7; k++) begin
-        odd[k] <= odd[k+1];
-      end
-      odd[7] <= src_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      src_full <= '0;
-      use_buf <= 1'b0;
-    end else begin
-      if (src_take && src_beat == 4'd15) begin
-        src_full[src_load_buf] <= 1'b1;
-      end
-      if (push_source && push_slot == 4'd8) begin
-        src_full[use_buf] <= 1'b0;
-        use_buf <= !use_buf;
-      end
-    end
-  end
-
-  // Slot register, ten slots a block, each with an integer row, the half row above it and a source row
-
-  logic slot_clk;
-  logic shift;
-  logic flush;
-  logic [9:0] slot_g [SLOTS][10];
-  logic [9:0] slot_b [SLOTS][9];
-  logic [9:0] slot_h [1:SLOTS-1][10];
-  logic [9:0] slot_j [1:SLOTS-1][9];
-  logic [9:0] slot_s [1:SLOTS-1][8];
-  logic [79:0] source_row;
-
-  assign shift = push || flush;
-  assign source_row = bottom_row[use_buf];
 
   mctf_clock_gate u_slot_gate (
     .clk(clk),
-    .enable(shift),
+    .enable(stage_valid[9]),
     .test_enable(test_en),
     .gated_clk(slot_clk)
   );
 
   always_ff @(posedge slot_clk) begin
-    for (int q = 0; q < SLOTS - 1; q++) begin
-      slot_g[q] <= slot_g[q+1];
-      slot_b[q] <= slot_b[q+1];
+    centre_mid <= next_centre_mid;
+    centre_side <= next_centre_side;
+    below_mid <= next_below_mid;
+    below_side <= next_below_side;
+    for (int c = 0; c < 8; c++) begin
+      above_mid[c] <= ~below_mid[c];
     end
-    for (int q = 1; q < SLOTS - 1; q++) begin
-      slot_h[q] <= slot_h[q+1];
-      slot_j[q] <= slot_j[q+1];
-      slot_s[q] <= slot_s[q+1];
-    end
-    slot_g[SLOTS-1] <= full4;
-    slot_b[SLOTS-1] <= half_b4;
-    slot_h[SLOTS-1] <= half_h4;
-    slot_j[SLOTS-1] <= half_j;
-    for (int k = 0; k < 8; k++) begin
-      slot_s[SLOTS-1][k] <= source_row[10*k +: 10];
+    for (int k = 0; k < 9; k++) begin
+      above_side[k] <= ~below_side[k];
     end
   end
 
-  // Seed and half-pel SADs, from the newest slot
+  // Candidate differences
 
-  logic half_valid;
-  logic [3:0] half_slot;
-  logic signed [10:0] half_diff [9][8];
-  logic [15:0] half_sad [9];
-  logic [8:0] half_row_done;
+  logic [3:0] pass_last;
+  logic compute, compute_first, compute_last;
+  logic pass_quarter, pass_mixed;
+  logic signed [10:0] cand_diff [9][8];
+  logic [79:0] source_row;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      half_valid <= 1'b0;
-    end else begin
-      half_valid <= push;
-    end
-  end
+  assign pass_quarter = stage_tag[10].quarter;
+  assign pass_mixed = stage_tag[10].int_col ^ stage_tag[10].int_row;
+  assign pass_last = (pass_quarter && !stage_tag[10].int_row) ? 4'd12 : 4'd13;
+  assign compute = stage_valid[10] && (stage_step[10] >= pass_last - 4'd7);
+  assign compute_first = stage_step[10] == pass_last - 4'd7;
+  assign compute_last = stage_step[10] == pass_last;
+  assign fetch = compute;
+  assign fetch_buf = stage_tag[10].buffer;
+  assign source_row = (fetch_buf == 2'd0) ? source_bottom[0] : (fetch_buf == 2'd1) ? source_bottom[1] : source_bottom[2];
 
-  always_ff @(posedge clk) begin
-    half_slot <= push_slot;
-  end
-
-  // Compare rows above and level with the half row against this slot's source,
-  // and the row below against the previous slot's
+  // Half-pel pass: each candidate sample alone. Quarter-pel pass: the pair that H.264 names.
   always_comb begin
     for (int x = 0; x < 8; x++) begin
-      half_diff[0][x] = $signed({1'b0, slot_s[9][x]}) - $signed({1'b0, slot_g[9][x+1]});
-      half_diff[1][x] = $signed({1'b0, slot_s[9][x]}) - $signed({1'b0, slot_j[9][x]});
-      half_diff[2][x] = $signed({1'b0, slot_s[9][x]}) - $signed({1'b0, slot_h[9][x+1]});
-      half_diff[3][x] = $signed({1'b0, slot_s[9][x]}) - $signed({1'b0, slot_j[9][x+1]});
-      half_diff[4][x] = $signed({1'b0, slot_s[9][x]}) - $signed({1'b0, slot_b[9][x]});
-      half_diff[5][x] = $signed({1'b0, slot_s[9][x]}) - $signed({1'b0, slot_b[9][x+1]});
-      half_diff[6][x] = $signed({1'b0, slot_s[8][x]}) - $signed({1'b0, slot_j[9][x]});
-      half_diff[7][x] = $signed({1'b0, slot_s[8][x]}) - $signed({1'b0, slot_h[9][x+1]});
-      half_diff[8][x] = $signed({1'b0, slot_s[8][x]}) - $signed({1'b0, slot_j[9][x+1]});
-    end
-  end
-
-  for (genvar c = 0; c < 9; c++) begin : g_half_sad
-    localparam int FIRST = (c < 6) ? 1 : 2;
-    mctf_refine_sadrow u_sad (
-      .clk(clk),
-      .rst(rst),
-      .test_en(test_en),
-      .valid(half_valid && half_slot >= 4'(FIRST) && half_slot <= 4'(FIRST + 7)),
-      .first(half_slot == 4'(FIRST)),
-      .last(half_slot == 4'(FIRST + 7)),
-      .diff(half_diff[c]),
-      .sad(half_sad[c]),
-      .done(half_row_done[c])
-    );
-  end
-
-  // Running best over the seed and the half-pel ring
-  logic below_ready;
-  logic [8:0] half_ready;
-  logic [15:0] half_best_sad;
-  logic signed [2:0] half_best_dx, half_best_dy;
-  logic half_done;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      below_ready <= 1'b0;
-    end else if (half_row_done[6]) begin
-      below_ready <= 1'b1;
-    end else if (half_done) begin
-      below_ready <= 1'b0;
-    end
-  end
-
-  assign half_ready = {{3{below_ready || half_row_done[6]}}, 6'b111111};
-
-  mctf_refine_best #(.COUNT(9)) u_half_best (
-    .clk(clk),
-    .rst(rst),
-    .start(half_row_done[0]),
-    .ready(half_ready),
-    .cand_sad(half_sad),
-    .cand_dx(HALF_DX),
-    .cand_dy(HALF_DY),
-    .init_sad(16'hFFFF),
-    .init_dx(3'sd0),
-    .init_dy(3'sd0),
-    .best_sad(half_best_sad),
-    .best_dx(half_best_dx),
-    .best_dy(half_best_dy),
-    .done(half_done)
-  );
-
-  // Quarter-pel rows from the bottom of the slot register
-
-  logic take_active;
-  logic [2:0] take_row;
-  logic [3:0] shift_count;
-  logic next_started;
-  logic waiting;
-  logic take;
-  logic [2:0] take_index;
-  logic signed [1:0] best_hx, best_hy;
-  logic [9:0] grid [5][19];
-  logic [9:0] grid_rows [3][19];
-  logic [15:0] quarter_init_sad;
-  logic signed [2:0] quarter_init_dx, quarter_init_dy;
-
-  assign take = half_done || (take_active && shift_count == {1'b0, take_row});
-  assign take_index = half_done ? 3'd0 : take_row;
-  assign flush = take && take_index != 3'd7 && !next_started;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      take_active <= 1'b0;
-      take_row <= '0;
-      shift_count <= '0;
-      next_started <= 1'b0;
-      waiting <= 1'b0;
-    end else begin
-      if (take) begin
-        take_active <= take_index != 3'd7;
-        take_row <= take_index + 1'b1;
-      end
-
-      // Count shifts since the last slot of a block went in
-      if (push && push_slot == 4'd9) begin
-        shift_count <= '0;
-        next_started <= 1'b0;
-        waiting <= 1'b1;
-      end else begin
-        if (shift && shift_count != 4'hF) begin
-          shift_count <= shift_count + 1'b1;
-        end
-        if (push) begin
-          next_started <= 1'b1;
-        end
-        if (half_done) begin
-          waiting <= 1'b0;
-        end
-      end
-
-      assert (!(shift && !take && (waiting || (take_active && shift_count == {1'b0, take_row}))))
-        else $error("mctf_refine: slot register shifted before its quarter-pel row was taken");
-      assert (!(half_done && (take_active || shift_count != 4'd0)))
-        else $error("mctf_refine: half-pel best arrived while the slot register was not in place");
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (half_done) begin
-      quarter_init_sad <= half_best_sad;
-      quarter_init_dx <= half_best_dx;
-      quarter_init_dy <= half_best_dy;
-    end
-  end
-
-  // Lay out five half-grid rows around the pixel row, from the integer row above to the one below
-  always_comb begin
-    for (int k = 0; k < 19; k++) begin
-      if (k % 2 == 0) begin
-        grid[0][k] = slot_g[0][k/2];
-        grid[1][k] = slot_h[1][k/2];
-        grid[2][k] = slot_g[1][k/2];
-        grid[3][k] = slot_h[2][k/2];
-        grid[4][k] = slot_g[2][k/2];
-      end else begin
-        grid[0][k] = slot_b[0][k/2];
-        grid[1][k] = slot_j[1][k/2];
-        grid[2][k] = slot_b[1][k/2];
-        grid[3][k] = slot_j[2][k/2];
-        grid[4][k] = slot_b[2][k/2];
-      end
-    end
-  end
-
-  // Centre on the half-pel best, held from the cycle it is found
-  assign best_hx = half_done ? 2'(half_best_dx >>> 1) : 2'(quarter_init_dx >>> 1);
-  assign best_hy = half_done ? 2'(half_best_dy >>> 1) : 2'(quarter_init_dy >>> 1);
-
-  always_comb begin
-    for (int r = 0; r < 3; r++) begin
-      case (best_hy)
-        -2'sd1: grid_rows[r] = grid[r];
-        2'sd0: grid_rows[r] = grid[r + 1];
-        default: grid_rows[r] = grid[r + 2];
-      endcase
-    end
-  end
-
-  logic near_clk;
-  logic [9:0] near [3][17];
-  logic [9:0] near_src [8];
-  logic near_valid, near_first, near_last, near_mixed;
-
-  mctf_clock_gate u_near_gate (
-    .clk(clk),
-    .enable(take),
-    .test_enable(test_en),
-    .gated_clk(near_clk)
-  );
-
-  // Keep the 3 x 17 half-grid window centred on the half-pel best
-  always_ff @(posedge near_clk) begin
-    for (int r = 0; r < 3; r++) begin
-      for (int t = 0; t < 17; t++) begin
-        case (best_hx)
-          -2'sd1: near[r][t] <= grid_rows[r][t];
-          2'sd0: near[r][t] <= grid_rows[r][t + 1];
-          default: near[r][t] <= grid_rows[r][t + 2];
-        endcase
-      end
-    end
-    for (int k = 0; k < 8; k++) begin
-      near_src[k] <= slot_s[1][k];
-    end
-    near_first <= take_index == 3'd0;
-    near_last <= take_index == 3'd7;
-    near_mixed <= best_hx[0] ^ best_hy[0];
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      near_valid <= 1'b0;
-    end else begin
-      near_valid <= take;
-    end
-  end
-
-  // Average the pair that H.264 names for each quarter position
-  logic signed [10:0] quarter_diff [8][8];
-  logic [15:0] quarter_sad [8];
-  logic [7:0] quarter_row_done;
-
-  always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      for (int x = 0; x < 8; x++) begin
-        logic [9:0] p, q;
-        int centre, side, vertical;
-        centre = 2 * x + 1;
-        side = centre + int'(QUARTER_DX[c]);
-        vertical = 1 + int'(QUARTER_DY[c]);
-        if (QUARTER_DY[c] == 0) begin
-          p = near[1][centre];
-          q = near[1][side];
-        end else if (QUARTER_DX[c] == 0) begin
-          p = near[1][centre];
-          q = near[vertical][centre];
-        end else if (near_mixed) begin
-          p = near[1][centre];
-          q = near[vertical][side];
+      logic [9:0] around [9];
+      logic [9:0] p, q;
+      around[0] = centre_mid[x];
+      around[1] = ~above_side[x];
+      around[2] = ~above_mid[x];
+      around[3] = ~above_side[x + 1];
+      around[4] = centre_side[x];
+      around[5] = centre_side[x + 1];
+      around[6] = below_side[x];
+      around[7] = below_mid[x];
+      around[8] = below_side[x + 1];
+      for (int c = 0; c < 9; c++) begin
+        if (!pass_quarter || c == 0) begin
+          p = around[c];
+          q = around[c];
+        end else if (c == 2 || c == 4 || c == 5 || c == 7) begin
+          p = around[0];
+          q = around[c];
+        end else if (pass_mixed) begin
+          p = around[0];
+          q = around[c];
         end else begin
-          p = near[1][side];
-          q = near[vertical][centre];
+          p = (c == 1 || c == 6) ? around[4] : around[5];
+          q = (c <= 3) ? around[2] : around[7];
         end
-        quarter_diff[c][x] = 11'(($signed({2'b00, near_src[x], 1'b0})
-                                  - $signed({3'b000, p}) - $signed({3'b000, q})) >>> 1);
+        cand_diff[c][x] = 11'(($signed({2'b00, source_row[10*x +: 10], 1'b0})
+                               - $signed({3'b000, p}) - $signed({3'b000, q})) >>> 1);
       end
     end
   end
 
-  for (genvar c = 0; c < 8; c++) begin : g_quarter_sad
-    mctf_refine_sadrow u_sad (
-      .clk(clk),
-      .rst(rst),
-      .test_en(test_en),
-      .valid(near_valid),
-      .first(near_first),
-      .last(near_last),
-      .diff(quarter_diff[c]),
-      .sad(quarter_sad[c]),
-      .done(quarter_row_done[c])
-    );
-  end
+  // SAD rows, with the control shared by the nine accumulators
+  logic diff_valid, diff_first, diff_last, diff_quarter;
+  logic sum_valid, sum_first, sum_last, sum_quarter;
+  logic [15:0] cand_sad [9];
 
-  // Running best over the quarter-pel ring, seeded with the half-pel best
-  logic signed [2:0] quarter_dx [8];
-  logic signed [2:0] quarter_dy [8];
-  logic [15:0] final_sad;
-  logic signed [2:0] final_dx, final_dy;
-
-  always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      quarter_dx[c] = quarter_init_dx + QUARTER_DX[c];
-      quarter_dy[c] = quarter_init_dy + QUARTER_DY[c];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      diff_valid <= 1'b0;
+      sum_valid <= 1'b0;
+    end else begin
+      diff_valid <= compute;
+      sum_valid <= diff_valid;
     end
   end
 
-  mctf_refine_best #(.COUNT(8)) u_quarter_best (
+  always_ff @(posedge clk) begin
+    diff_first <= compute_first;
+    diff_last <= compute_last;
+    diff_quarter <= pass_quarter;
+    sum_first <= diff_first;
+    sum_last <= diff_last;
+    sum_quarter <= diff_quarter;
+  end
+
+  // The best reads candidate c at c + 2 cycles after the last accumulation, and the next pass
+  // accumulates 6 cycles after it at the earliest, so only the last three candidates keep a copy.
+  for (genvar c = 0; c < 9; c++) begin : g_sad
+    mctf_refine_sadrow #(.HOLD(c >= 6)) u_sad (
+      .clk(clk),
+      .test_en(test_en),
+      .valid(compute && (c != 0 || !pass_quarter)),
+      .sum_valid(sum_valid),
+      .sum_first(sum_first),
+      .sum_last(sum_last),
+      .diff(cand_diff[c]),
+      .sad(cand_sad[c])
+    );
+  end
+
+  // Check the accumulation gap that the unheld candidates rely on
+  logic [2:0] since_last_row;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      since_last_row <= 3'd7;
+    end else begin
+      if (sum_valid && sum_last) begin
+        since_last_row <= '0;
+      end else if (since_last_row != 3'd7) begin
+        since_last_row <= since_last_row + 1'b1;
+      end
+      assert (!(sum_valid && sum_first && since_last_row < 3'd5))
+        else $error("mctf_refine: a pass starts accumulating before the best has read the last one");
+    end
+  end
+
+  // Release the source buffer after the last row of its second pass
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= compute && compute_last && pass_quarter;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_buf <= stage_tag[10].buffer;
+  end
+
+  // Running best, seeded with the half-pel best for the second pass
+
+  logic best_start;
+  logic best_quarter;
+  logic best_done;
+  logic [15:0] step_sad [9];
+  logic signed [2:0] step_dx [9];
+  logic signed [2:0] step_dy [9];
+  logic signed [2:0] centre_dx, centre_dy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      best_start <= 1'b0;
+    end else begin
+      best_start <= sum_valid && sum_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_valid && sum_last) begin
+      best_quarter <= sum_quarter;
+    end
+  end
+
+  assign centre_dx = {result_best.hx, 1'b0};
+  assign centre_dy = {result_best.hy, 1'b0};
+
+  always_comb begin
+    step_sad[0] = best_quarter ? 16'hFFFF : cand_sad[0];
+    step_dx[0] = best_quarter ? centre_dx : HALF_DX[0];
+    step_dy[0] = best_quarter ? centre_dy : HALF_DY[0];
+    for (int c = 1; c < 9; c++) begin
+      step_sad[c] = cand_sad[c];
+      step_dx[c] = best_quarter ? centre_dx + QUARTER_DX[c - 1] : HALF_DX[c];
+      step_dy[c] = best_quarter ? centre_dy + QUARTER_DY[c - 1] : HALF_DY[c];
+    end
+  end
+
+  mctf_refine_best #(.COUNT(9)) u_best (
     .clk(clk),
     .rst(rst),
-    .start(quarter_row_done[0]),
-    .ready(8'hFF),
-    .cand_sad(quarter_sad),
-    .cand_dx(quarter_dx),
-    .cand_dy(quarter_dy),
-    .init_sad(quarter_init_sad),
-    .init_dx(quarter_init_dx),
-    .init_dy(quarter_init_dy),
-    .best_sad(final_sad),
-    .best_dx(final_dx),
-    .best_dy(final_dy),
-    .done(result_done)
+    .start(best_start),
+    .ready(9'h1FF),
+    .cand_sad(step_sad),
+    .cand_dx(step_dx),
+    .cand_dy(step_dy),
+    .init_sad(best_quarter ? result_best.sad : 16'hFFFF),
+    .init_dx(best_quarter ? centre_dx : 3'sd0),
+    .init_dy(best_quarter ? centre_dy : 3'sd0),
+    .best_sad(best_sad),
+    .best_dx(best_dx),
+    .best_dy(best_dy),
+    .done(best_done)
   );
 
-  // Result
+  assign half_result = best_done && !best_quarter;
+  assign quarter_result = best_done && best_quarter;
+
+  // Result, counted in raster order from the end flags of each block
+
+  logic res_row_end, res_frame_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       res_valid <= 1'b0;
+      res_row <= '0;
+      res_col <= '0;
     end else begin
-      res_valid <= result_done;
+      res_valid <= quarter_result;
+      if (res_valid) begin
+        if (res_frame_end) begin
+          res_row <= '0;
+          res_col <= '0;
+        end else if (res_row_end) begin
+          res_row <= res_row + 1'b1;
+          res_col <= '0;
+        end else begin
+          res_col <= res_col + 1'b1;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (result_done) begin
-      res_row <= ctx_row[ctx_read];
-      res_col <= ctx_col[ctx_read];
-      res_data <= {final_sad, 7'(ctx_y[ctx_read] * 4 + final_dy), 9'(ctx_x[ctx_read] * 4 + final_dx)};
+    if (quarter_result) begin
+      res_row_end <= result_block.row_end;
+      res_frame_end <= result_block.frame_end;
+      res_data <= {best_sad, 7'(result_block.y * 4 + best_dy), 9'(result_block.x * 4 + best_dx)};
     end
   end
 

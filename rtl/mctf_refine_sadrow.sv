@@ -1,14 +1,15 @@
 // SAD row sum and accumulator
-module mctf_refine_sadrow (
+module mctf_refine_sadrow #(
+  parameter bit HOLD = 1'b0
+) (
   input  logic clk,
-  input  logic rst,
   input  logic test_en,
   input  logic valid,
-  input  logic first,
-  input  logic last,
+  input  logic sum_valid,
+  input  logic sum_first,
+  input  logic sum_last,
   input  logic signed [10:0] diff [8],
-  output logic [15:0] sad,
-  output logic done
+  output logic [15:0] sad
 );
 
   logic gated_clk;
@@ -16,8 +17,8 @@ module mctf_refine_sadrow (
   logic [9:0] magnitude [8];
   logic [12:0] total;
   logic [12:0] row_sum;
-  logic diff_valid, diff_first, diff_last;
-  logic sum_valid, sum_first, sum_last;
+  logic [15:0] partial;
+  logic [15:0] next_partial;
 
   // Hold the differences as one's complement magnitudes
   mctf_clock_gate u_gate (
@@ -47,29 +48,23 @@ module mctf_refine_sadrow (
   end
 
   // Accumulate the block
+  assign next_partial = (sum_first ? 16'd0 : partial) + 16'(row_sum);
+
   always_ff @(posedge clk) begin
     if (sum_valid) begin
-      sad <= (sum_first ? 16'd0 : sad) + 16'(row_sum);
+      partial <= next_partial;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      diff_valid <= 1'b0;
-      sum_valid <= 1'b0;
-      done <= 1'b0;
-    end else begin
-      diff_valid <= valid;
-      sum_valid <= diff_valid;
-      done <= sum_valid && sum_last;
+  // Keep the block total while the next pass accumulates
+  if (HOLD) begin : g_hold
+    always_ff @(posedge clk) begin
+      if (sum_valid && sum_last) begin
+        sad <= next_partial;
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    diff_first <= first;
-    diff_last <= last;
-    sum_first <= diff_first;
-    sum_last <= diff_last;
+  end else begin : g_direct
+    assign sad = partial;
   end
 
 endmodule
