@@ -211,15 +211,16 @@ Interpolator, blender and temporal filter (``mctf_interp``, ``mctf_blend``, ``mc
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The interpolator blends row ``strip`` block by block from ``c = 0``. A block
-starts when its neighbour set has arrived, ``fill_cols > col_hi(c)``, all 24 of
-its source beats are in the source FIFO, and 24 beats of room are reserved in
-the output FIFO. It then reads in output-row order and emits each output row a
-fixed number of cycles after that row's last read, so nothing stalls between a
-read and the output register. ``ip_next_col`` and ``ip_row_done`` follow the
+starts when its neighbour set has arrived and ``fill_cols > col_hi(c)``. It
+then reads in output-row order, and each output row starts only when its two
+source beats are held in the source FIFO and two beats of room are reserved in
+the output FIFO. The row leaves a fixed number of cycles after its last read,
+so nothing stalls between a read and the output register. Reserving by row
+rather than by block lets consecutive blocks overlap in the FIFOs. ``ip_next_col`` and ``ip_row_done`` follow the
 same rules as refinement's (``row_done`` is 1 during strip -1).
 
-``mctf_tfilt`` holds the source FIFO (``n_bsrc`` after its skid buffer, 32
-beats) and the output FIFO (32 beats, to the ``s_out`` skid buffer), and
+``mctf_tfilt`` holds the source FIFO (``n_bsrc`` after its skid buffer, 16
+beats) and the output FIFO (24 beats, to the ``s_out`` skid buffer), and
 receives ``cfg_noise``, ``cfg_weights`` and ``cfg_filter_en``.
 
 Register ring (``mctf_ring``)

@@ -231,9 +231,11 @@ to the sample's output register, at most 15 cycles pass:
 
 The interpolator reads the reference rows in output-row order, and a row's
 output leaves a fixed number of cycles after its last read. An output row is
-started only when its source beats are held and room for the block is reserved
-in the output FIFO, so the pipeline never stalls between the read and the
-output register. An assertion in the RTL checks the figure on every sample.
+started only when its source beats are held and room for it is reserved in the
+output FIFO, so the pipeline never stalls between the read and the output
+register. At 3 lanes a row takes three cycles, so the quarter-pel average is
+folded into the second vertical-filter stage to keep the last group of a row
+within 15 cycles. An assertion in the RTL checks the figure on every sample.
 
 Structure
 ---------

@@ -8,7 +8,7 @@ module mctf_hfilt (
   output logic              row_valid,
   output logic [10:0]       row_tag,
   output logic [9:0][9:0]   row_ints,
-  output logic [7:0][16:0]  row_taps
+  output logic [7:0][15:0]  row_taps
 );
 
   logic [12:0][9:0] sample;
@@ -48,9 +48,11 @@ module mctf_hfilt (
   end
 
   // Add the two halves as E + J + 5(4(G + H) - (F + I))
+  // Store the sum plus 10240 so that it fits 16 bits unsigned. The filter
+  // spans -10230 to 42966 on 10-bit samples.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      row_taps[p] = {6'd0, outer[p]} + 17'd5 * {{3{inner[p][13]}}, inner[p]};
+      row_taps[p] = {5'd0, outer[p]} + 16'd5 * {{2{inner[p][13]}}, inner[p]} + 16'd10240;
     end
   end
 

@@ -49,6 +49,7 @@ module mctf_interp
 );
 
   localparam int GROUPS = (8 + LANES - 1) / LANES;
+  localparam int FILTER_STAGES = (GROUPS > 2) ? 2 : 3;
 
   // Track the strip being blended
   logic signed [10:0] cur_strip;
@@ -244,7 +245,7 @@ module mctf_interp
   logic [3:0]             hf_valid;
   logic [3:0][10:0]       hf_tag;
   logic [3:0][9:0][9:0]   hf_ints;
-  logic [3:0][7:0][16:0]  hf_taps;
+  logic [3:0][7:0][15:0]  hf_taps;
 
   for (genvar k = 0; k < 4; k++) begin : g_hfilt
     mctf_hfilt u_hfilt (
@@ -262,20 +263,22 @@ module mctf_interp
 
   // Route filtered rows to the buffers
   // A buffer that copies the own buffer takes every own read, the right-hand
-  // buffers from column 4 on. Parallel loads come from fixed slots.
+  // buffers from column 4 on. Parallel loads come from fixed slots. Row 5 of a
+  // high load comes from slot 1 through the new-row path, so that row needs no
+  // load multiplexer.
   logic [5:0]                   shift;
   logic [5:0]                   load_low;
   logic [5:0]                   load_high;
   logic [1:0][9:0][9:0]         wide_new_ints;
-  logic [1:0][7:0][16:0]        wide_new_taps;
+  logic [1:0][7:0][15:0]        wide_new_taps;
   logic [3:0][5:0][9:0]         narrow_new_ints;
-  logic [3:0][3:0][16:0]        narrow_new_taps;
-  logic [1:0][5:0][9:0][9:0]    wide_load_ints;
-  logic [1:0][5:0][7:0][16:0]   wide_load_taps;
-  logic [3:0][5:0][5:0][9:0]    narrow_load_ints;
-  logic [3:0][5:0][3:0][16:0]   narrow_load_taps;
+  logic [3:0][3:0][15:0]        narrow_new_taps;
+  logic [1:0][4:0][9:0][9:0]    wide_load_ints;
+  logic [1:0][4:0][7:0][15:0]   wide_load_taps;
+  logic [3:0][4:0][5:0][9:0]    narrow_load_ints;
+  logic [3:0][4:0][3:0][15:0]   narrow_load_taps;
   logic [3:0][3:0][5:0][9:0]    slot_ints;
-  logic [3:0][3:0][3:0][16:0]   slot_taps;
+  logic [3:0][3:0][3:0][15:0]   slot_taps;
 
   always_comb begin
     shift = '0;
@@ -315,9 +318,20 @@ module mctf_interp
         end
       end
     end
-    for (int r = 0; r < 6; r++) begin
+    for (int b = 0; b < 6; b++) begin
+      if (load_high[b]) begin
+        if (b >= 4) begin
+          wide_new_ints[b - 4] = wide_new_ints[b - 4] | hf_ints[1];
+          wide_new_taps[b - 4] = wide_new_taps[b - 4] | hf_taps[1];
+        end else begin
+          narrow_new_ints[b] = narrow_new_ints[b] | slot_ints[1][b];
+          narrow_new_taps[b] = narrow_new_taps[b] | slot_taps[1][b];
+        end
+      end
+    end
+    for (int r = 0; r < 5; r++) begin
       int k;
-      k = (r < 4) ? r : r - 4;
+      k = (r < 4) ? r : 0;
       for (int b = 0; b < 2; b++) begin
         wide_load_ints[b][r] = hf_ints[k];
         wide_load_taps[b][r] = hf_taps[k];
@@ -330,10 +344,12 @@ module mctf_interp
   end
 
   // Keep six rows for each buffer: left, right, two diagonals, vertical, own
-  logic [1:0][5:0][9:0][9:0]   wide_ints;
-  logic [1:0][5:0][7:0][16:0]  wide_taps;
-  logic [3:0][5:0][5:0][9:0]   narrow_ints;
-  logic [3:0][5:0][3:0][16:0]  narrow_taps;
+  logic [1:0][5:0][8:0][9:0]   wide_ints;
+  logic [1:0][1:0][9:0]        wide_edge;
+  logic [1:0][5:0][7:0][15:0]  wide_taps;
+  logic [3:0][5:0][4:0][9:0]   narrow_ints;
+  logic [3:0][1:0][9:0]        narrow_edge;
+  logic [3:0][5:0][3:0][15:0]  narrow_taps;
 
   for (genvar b = 0; b < 4; b++) begin : g_narrow
     mctf_rowbuf #(.INTS(6), .TAPS(4)) u_rowbuf (
@@ -347,6 +363,7 @@ module mctf_interp
       .load_ints (narrow_load_ints[b]),
       .load_taps (narrow_load_taps[b]),
       .ints      (narrow_ints[b]),
+      .edge_ints (narrow_edge[b]),
       .taps      (narrow_taps[b])
     );
   end
@@ -363,6 +380,7 @@ module mctf_interp
       .load_ints (wide_load_ints[b]),
       .load_taps (wide_load_taps[b]),
       .ints      (wide_ints[b]),
+      .edge_ints (wide_edge[b]),
       .taps      (wide_taps[b])
     );
   end
@@ -431,6 +449,52 @@ module mctf_interp
     end
   end
 
+  // Decode each lane's group and column step a cycle early
+  // Every prediction gets its own select flops, because one shared group count
+  // would drive several thousand multiplexer inputs on the filters' first stage.
+  logic [LANES-1:0][3:0][GROUPS-1:0] pick;
+  logic [LANES-1:0][3:0][GROUPS-1:0] pick_even;
+  logic [LANES-1:0][3:0][GROUPS-1:0] pick_odd;
+
+  function automatic int buffer_of(input int p, input int x);
+    case (p)
+      0: return 5;
+      1: return (x < 4) ? 0 : 1;
+      2: return 4;
+      default: return (x < 4) ? 2 : 3;
+    endcase
+  endfunction
+
+  always_ff @(posedge clk) begin
+    logic [1:0]      next_group;
+    logic [5:0][5:0] next_frac;
+    logic            next_chroma;
+    if (start_pipe[5]) begin
+      next_group = '0;
+      next_frac = row_queue[row_read][45:10];
+      next_chroma = row_queue[row_read][9];
+    end else begin
+      next_group = (c0_valid && c0_group != 2'(GROUPS - 1)) ? c0_group + 2'd1 : c0_group;
+      next_frac = c0_frac;
+      next_chroma = c0_index[3];
+    end
+    for (int l = 0; l < LANES; l++) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          int   x;
+          logic [5:0] frac;
+          logic step;
+          x = (g * LANES + l > 7) ? 7 : g * LANES + l;
+          frac = next_frac[buffer_of(p, x)];
+          step = !next_chroma && (frac[1:0] == 2'd3);
+          pick[l][p][g] <= (next_group == 2'(g));
+          pick_even[l][p][g] <= (next_group == 2'(g)) && !step;
+          pick_odd[l][p][g] <= (next_group == 2'(g)) && step;
+        end
+      end
+    end
+  end
+
   // Select each lane's columns from the buffers
   // The loop over the groups keeps every buffer index constant, so each lane
   // only muxes the few columns that it can reach.
@@ -438,8 +502,8 @@ module mctf_interp
   logic [LANES-1:0][3:0][2:0]        lane_fx;
   logic [LANES-1:0][3:0][2:0]        lane_fy;
   logic [LANES-1:0][3:0][5:0][9:0]   lane_ints;
-  logic [LANES-1:0][3:0][5:0][16:0]  lane_taps;
-  logic [LANES-1:0][3:0][3:0][9:0]   lane_corners;
+  logic [LANES-1:0][3:0][5:0][15:0]  lane_taps;
+  logic [LANES-1:0][3:0][1:0][9:0]   lane_right;
 
   always_comb begin
     logic chroma;
@@ -448,7 +512,7 @@ module mctf_interp
     lane_fy = '0;
     lane_ints = '0;
     lane_taps = '0;
-    lane_corners = '0;
+    lane_right = '0;
     for (int l = 0; l < LANES; l++) begin
       for (int p = 0; p < 4; p++) begin
         lane_chroma[l][p] = chroma;
@@ -457,37 +521,32 @@ module mctf_interp
           int  column;
           int  buffer;
           logic [5:0] frac;
-          logic       step;
           x = (g * LANES + l > 7) ? 7 : g * LANES + l;
-          case (p)
-            0: buffer = 5;
-            1: buffer = (x < 4) ? 0 : 1;
-            2: buffer = 4;
-            default: buffer = (x < 4) ? 2 : 3;
-          endcase
+          buffer = buffer_of(p, x);
           column = (buffer >= 4) ? x : x % 4;
           frac = c0_frac[buffer];
-          step = !chroma && (frac[1:0] == 2'd3);
-          if (c0_group == 2'(g)) begin
-            lane_fx[l][p] = chroma ? frac[2:0] : {1'b0, frac[1:0]};
-            lane_fy[l][p] = chroma ? frac[5:3] : {1'b0, frac[4:3]};
-            for (int r = 0; r < 6; r++) begin
-              if (buffer >= 4) begin
-                lane_ints[l][p][r] = step ? wide_ints[buffer - 4][r][column + 1] : wide_ints[buffer - 4][r][column];
-                lane_taps[l][p][r] = wide_taps[buffer - 4][r][column];
-              end else begin
-                lane_ints[l][p][r] = step ? narrow_ints[buffer][r][column + 1] : narrow_ints[buffer][r][column];
-                lane_taps[l][p][r] = narrow_taps[buffer][r][column];
-              end
+          if (pick[l][p][g]) begin
+            lane_fx[l][p] = lane_fx[l][p] | (chroma ? frac[2:0] : {1'b0, frac[1:0]});
+            lane_fy[l][p] = lane_fy[l][p] | (chroma ? frac[5:3] : {1'b0, frac[4:3]});
+          end
+          for (int r = 0; r < 6; r++) begin
+            if (buffer >= 4) begin
+              lane_ints[l][p][r] = lane_ints[l][p][r] | ({10{pick_even[l][p][g]}} & wide_ints[buffer - 4][r][column])
+                                   | ({10{pick_odd[l][p][g]}} & wide_ints[buffer - 4][r][column + 1]);
+              lane_taps[l][p][r] = lane_taps[l][p][r] | ({16{pick[l][p][g]}} & wide_taps[buffer - 4][r][column]);
+            end else begin
+              lane_ints[l][p][r] = lane_ints[l][p][r] | ({10{pick_even[l][p][g]}} & narrow_ints[buffer][r][column])
+                                   | ({10{pick_odd[l][p][g]}} & narrow_ints[buffer][r][column + 1]);
+              lane_taps[l][p][r] = lane_taps[l][p][r] | ({16{pick[l][p][g]}} & narrow_taps[buffer][r][column]);
             end
-            for (int r = 0; r < 2; r++) begin
-              if (buffer >= 4) begin
-                lane_corners[l][p][2 * r] = wide_ints[buffer - 4][4 + r][column];
-                lane_corners[l][p][2 * r + 1] = wide_ints[buffer - 4][4 + r][column + 2];
-              end else begin
-                lane_corners[l][p][2 * r] = narrow_ints[buffer][4 + r][column];
-                lane_corners[l][p][2 * r + 1] = narrow_ints[buffer][4 + r][column + 2];
-              end
+          end
+          for (int r = 0; r < 2; r++) begin
+            if (buffer >= 4) begin
+              lane_right[l][p][r] = lane_right[l][p][r] | ({10{pick[l][p][g]}} &
+                                    ((column == 7) ? wide_edge[buffer - 4][r] : wide_ints[buffer - 4][4 + r][column + 2]));
+            end else begin
+              lane_right[l][p][r] = lane_right[l][p][r] | ({10{pick[l][p][g]}} &
+                                    ((column == 3) ? narrow_edge[buffer][r] : narrow_ints[buffer][4 + r][column + 2]));
             end
           end
         end
@@ -498,45 +557,45 @@ module mctf_interp
   // Filter four predictions a lane vertically
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     for (genvar p = 0; p < 4; p++) begin : g_pred
-      mctf_vfilt u_vfilt (
+      mctf_vfilt #(.EARLY_AVERAGE(FILTER_STAGES == 2)) u_vfilt (
         .clk     (clk),
         .chroma  (lane_chroma[l][p]),
         .fx      (lane_fx[l][p]),
         .fy      (lane_fy[l][p]),
         .ints    (lane_ints[l][p]),
         .taps    (lane_taps[l][p]),
-        .corners (lane_corners[l][p]),
+        .right   (lane_right[l][p]),
         .sample  (pr_pred[l][p])
       );
     end
   end
 
   // Follow the groups through the filter stages
-  logic [2:0]       stage_valid;
-  logic [2:0][1:0]  stage_group;
-  logic [2:0][3:0]  stage_index;
-  logic [2:0]       stage_parity;
-  logic [2:0][4:0]  stage_stamp;
+  logic [FILTER_STAGES-1:0]       stage_valid;
+  logic [FILTER_STAGES-1:0][1:0]  stage_group;
+  logic [FILTER_STAGES-1:0][3:0]  stage_index;
+  logic [FILTER_STAGES-1:0]       stage_parity;
+  logic [FILTER_STAGES-1:0][4:0]  stage_stamp;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[1:0], c0_valid};
+      stage_valid <= {stage_valid[FILTER_STAGES-2:0], c0_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_group <= {stage_group[1:0], c0_group};
-    stage_index <= {stage_index[1:0], c0_index};
-    stage_parity <= {stage_parity[1:0], c0_parity};
-    stage_stamp <= {stage_stamp[1:0], c0_stamp};
+    stage_group <= {stage_group[FILTER_STAGES-2:0], c0_group};
+    stage_index <= {stage_index[FILTER_STAGES-2:0], c0_index};
+    stage_parity <= {stage_parity[FILTER_STAGES-2:0], c0_parity};
+    stage_stamp <= {stage_stamp[FILTER_STAGES-2:0], c0_stamp};
   end
 
-  assign pr_valid = stage_valid[2];
-  assign pr_group = stage_group[2];
-  assign pr_index = stage_index[2];
-  assign pr_parity = stage_parity[2];
-  assign pr_stamp = stage_stamp[2];
+  assign pr_valid = stage_valid[FILTER_STAGES-1];
+  assign pr_group = stage_group[FILTER_STAGES-1];
+  assign pr_index = stage_index[FILTER_STAGES-1];
+  assign pr_parity = stage_parity[FILTER_STAGES-1];
+  assign pr_stamp = stage_stamp[FILTER_STAGES-1];
 
 endmodule

@@ -36,14 +36,16 @@ module mctf_tfilt #(
   localparam int GROUPS = (8 + LANES - 1) / LANES;
 
   // Hold the source in a FIFO of two beats an entry
+  // Sixteen source beats and twelve output entries keep the stall-free block
+  // rate. Deeper FIFOs only help when the ports stall at random.
   logic [5:0]  src_count;
   logic [5:0]  src_free;
-  logic [4:0]  src_write;
-  logic [3:0]  src_read;
+  logic [3:0]  src_write;
+  logic [2:0]  src_read;
   logic        src_push;
-  logic [15:0][1:0][39:0] src_store;
+  logic [7:0][1:0][39:0] src_store;
 
-  assign src_ready = ~rst & (src_count != 6'd32);
+  assign src_ready = ~rst & (src_count != 6'd16);
   assign src_push = src_valid & src_ready;
   assign src_ok = (src_free >= 6'd2);
 
@@ -57,21 +59,21 @@ module mctf_tfilt #(
       src_count <= src_count + 6'(src_push) - (bl_early ? 6'd2 : 6'd0);
       src_free <= src_free + 6'(src_push) - (row_claim ? 6'd2 : 6'd0);
       if (src_push) begin
-        src_write <= src_write + 5'd1;
+        src_write <= src_write + 4'd1;
       end
       if (bl_early) begin
-        src_read <= src_read + 4'd1;
+        src_read <= src_read + 3'd1;
       end
     end
   end
 
-  for (genvar e = 0; e < 32; e++) begin : g_src
+  for (genvar e = 0; e < 16; e++) begin : g_src
     logic gated_clk;
     logic [39:0] beat;
 
     mctf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (src_push && src_write == 5'(e)),
+      .enable      (src_push && src_write == 4'(e)),
       .test_enable (test_en),
       .gated_clk   (gated_clk)
     );
@@ -242,12 +244,14 @@ module mctf_tfilt #(
   end
 
   // Queue the output in a FIFO of two beats an entry
+  localparam int OUT_ENTRIES = 12;
+
   logic [5:0]  out_count;
   logic [5:0]  room;
   logic [3:0]  out_write;
   logic [4:0]  out_read;
   logic        out_pop;
-  logic [15:0][1:0][39:0] out_store;
+  logic [OUT_ENTRIES-1:0][1:0][39:0] out_store;
 
   assign out_valid = (out_count != 6'd0);
   assign out_pop = out_valid & out_ready;
@@ -257,22 +261,22 @@ module mctf_tfilt #(
   always_ff @(posedge clk) begin
     if (rst) begin
       out_count <= '0;
-      room <= 6'd32;
+      room <= 6'(2 * OUT_ENTRIES);
       out_write <= '0;
       out_read <= '0;
     end else begin
       out_count <= out_count + (out_commit ? 6'd2 : 6'd0) - 6'(out_pop);
       room <= room + 6'(out_pop) - (row_claim ? 6'd2 : 6'd0);
       if (out_commit) begin
-        out_write <= out_write + 4'd1;
+        out_write <= (out_write == 4'(OUT_ENTRIES - 1)) ? 4'd0 : out_write + 4'd1;
       end
       if (out_pop) begin
-        out_read <= out_read + 5'd1;
+        out_read <= (out_read == 5'(2 * OUT_ENTRIES - 1)) ? 5'd0 : out_read + 5'd1;
       end
     end
   end
 
-  for (genvar e = 0; e < 16; e++) begin : g_out
+  for (genvar e = 0; e < OUT_ENTRIES; e++) begin : g_out
     logic gated_clk;
     logic [79:0] entry;
 
