@@ -1,0 +1,90 @@
+# mctf build
+
+TOP := mctf
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD := $(CURDIR)/build
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+FLOW_WORK := $(BUILD)/flow
+RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
+REPORTS := $(FLOW_WORK)/reports/asap7/$(TOP)/base
+PLACED_DEF := $(BUILD)/$(TOP)_placed.def
+FLOOR_CHECK_ARGS ?=
+FLOW_ARGS ?=
+SDC ?= $(CURDIR)/constraints/mctf_func.sdc
+FLOW_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+EQ_DIR := $(realpath $(BUILD))/equiv
+EQ_LIBS = $(foreach vt,R L SL,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib*))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+EQ_REMOVED_PORTS = scan_out
+
+include tools/tools.mk
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+# DFFHQx4 has no scan twin, and SDFH must stay free for the swapped flops.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base NUM_CORES=$(THREADS) MCTF_ROOT=$(CURDIR) MCTF_BUILD=$(BUILD) \
+	SYNTH_NETLIST_FILES=$(NETLIST) MCTF_SDC=$(SDC) DONT_USE_CELLS="$(DONT_USE)" $(PNR_FLOW_VARS) $(FLOW_ARGS) \
+	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth floorplan place check-place equiv early clean
+
+# Synthesize, count cells by unit and size the core
+synth:
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -E "$(SYNTH_SUMMARY)" $(SYNTH_DIR)/synth.log || true
+	tclsh scripts/unit_cells.tcl $(NETLIST) $(SYNTH_DIR)/unit_cells.txt
+	tclsh scripts/size_core.tcl $(NETLIST) $(BUILD)/floorplan.mk $(SYNTH_LEFS)
+
+# Floorplan, pins, macros, taps, grid, scan swap and rules
+floorplan:
+	@test -f $(BUILD)/floorplan.mk || (echo "run make synth first"; exit 1)
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	echo 'source $(SDC)' > $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth
+	$(FLOW) do-floorplan
+
+# Global placement, scan stitching, repair and detailed placement
+place:
+	$(FLOW) do-place
+	MCTF_ODB=$(RESULTS)/3_place.odb MCTF_DEF=$(PLACED_DEF) $(PNR_RUN) flow/write_def.tcl
+	QT_QPA_PLATFORM=offscreen MCTF_LEFS="$(FLOW_LEFS)" MCTF_DEF=$(PLACED_DEF) MCTF_PICTURE=$(BUILD)/$(TOP)_placed.png \
+		openroad -exit -no_init -no_splash flow/picture.tcl
+
+# Check the placed design against the floorplan and scan targets
+# To see it fail, pass a wrong setting, for example:
+#   make check-place FLOOR_CHECK_ARGS="MCTF_TARGET_UTIL=0.60"
+check-place:
+	env MCTF_ODB=$(RESULTS)/3_place.odb MCTF_REPORTS=$(REPORTS) $$(sed -n 's/^export \(MCTF_[A-Z_]*\) = \(.*\)/\1=\2/p' $(BUILD)/floorplan.mk) \
+		$(FLOOR_CHECK_ARGS) $(PNR_RUN) scripts/check_floorplan.tcl
+
+# Prove the placed netlist equal to the RTL
+equiv:
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	MCTF_ODB=$(RESULTS)/3_place.odb MCTF_NETLIST_OUT=$(EQ_DIR)/in/net.v $(PNR_RUN) flow/write_netlist.tcl
+	$(EQ_REF_CMD)
+	THREADS=$(THREADS) tclsh tools/eq_job.tcl $(EQ_DIR) $(TOP) $(SYNTH_DIR)/stages $(EQ_LIBS)
+	$(EQ_CMD)
+
+# Run the early sign-off on the placed DEF
+early:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(PLACED_DEF)
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(BUILD)/floorplan.mk $(PLACED_DEF) $(BUILD)/$(TOP)_placed.png
+
+# Clock tree, routing, views and the own sign-off scripts
+include flow/backend.mk

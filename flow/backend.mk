@@ -1,0 +1,193 @@
+# mctf back end
+
+include tools/backend.mk
+
+# Call make again on the same files, whether or not the top Makefile includes this one
+BACKEND_FILES := -f Makefile $(if $(shell grep -s '^include flow/backend.mk' Makefile),,-f flow/backend.mk)
+BACKEND_MAKE = $(MAKE) --no-print-directory $(BACKEND_FILES)
+
+VIEWS := $(BUILD)/views
+CHECKS := $(BUILD)/checks
+FLOORPLAN_ODB := $(RESULTS)/2_floorplan.odb
+SYNTH_ODB := $(RESULTS)/1_synth.odb
+FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_SPEF := $(RESULTS)/6_final.spef
+FINAL_GDS := $(RESULTS)/6_final.gds
+FINAL_NETLIST := $(RESULTS)/6_final.v
+STAGE_TIMES := $(BUILD)/backend_times.txt
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# Liberty files of one corner (SS, TT or FF), the SRAM views last
+corner_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+	AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Hooks and settings from the clock tree onward
+BACKEND_VARS = SKIP_CTS_REPAIR_TIMING=1 \
+	PRE_CTS_TCL=$(CURDIR)/flow/cts.tcl POST_CTS_TCL=$(CURDIR)/flow/cts_repair.tcl \
+	PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route.tcl POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_global.tcl \
+	PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_detail.tcl \
+	PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/finish_report.tcl \
+	GLOBAL_ROUTE_ARGS="-congestion_iterations 100 -congestion_report_iter_step 10 -verbose" \
+	MAX_REPAIR_ANTENNAS_ITER_GRT=5 MAX_REPAIR_ANTENNAS_ITER_DRT=5 \
+	BACKEND_CTS_ARGS="$(BACKEND_CTS_ARGS)" MCTF_PNR_TCL=$(BACKEND_PNR_TCL)
+
+# Time each stage into one file
+timed = @echo "$(1) start $$(date -u +%T)" >> $(STAGE_TIMES); \
+	start=$$(date +%s); $(2); status=$$?; \
+	echo "$(1) took $$(( $$(date +%s) - start )) s, exit $$status" >> $(STAGE_TIMES); exit $$status
+
+.PHONY: cts route finish gds views rules-report skew slvt util scan-shift xcheck own-checks eco \
+	rules-report-fault skew-fault slvt-fault util-fault scan-shift-fault xcheck-fault faults signoff
+
+# Clock tree, SRAM clock pins and repair after the tree
+cts:
+	$(call timed,cts,$(FLOW) $(BACKEND_VARS) do-cts)
+
+# Global route without overflow, detailed route, antennas and filler cells
+route:
+	$(call timed,global route,$(FLOW) $(BACKEND_VARS) do-5_1_grt)
+	$(call timed,detailed route,$(FLOW) $(BACKEND_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Final database, DEF before extraction, netlist, SPEF and GDS
+finish:
+	$(call timed,finish,$(FLOW) $(BACKEND_VARS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(BACKEND_MAKE) gds
+
+gds:
+	$(call timed,gds,$(FLOW) $(BACKEND_VARS) do-gds)
+	python3 flow/finish_pins.py $(FINAL_GDS) $(KLAYOUT_TECH)
+	cp $(RESULTS)/6_final.def $(BUILD)/$(TOP)_final.def
+	cp $(FINAL_GDS) $(BUILD)/$(TOP)_final.gds
+
+# Hand-off views
+# Each Liberty view comes from its own session, from constraints without the
+# port driving cell.
+views:
+	@mkdir -p $(VIEWS)/sdc
+	sed '/set_driving_cell/d' constraints/mctf_common.sdc > $(VIEWS)/sdc/mctf_common.sdc
+	cp constraints/mctf_func.sdc $(VIEWS)/sdc/mctf_func.sdc
+	MCTF_VIEW=abstract MCTF_VIEWS=$(VIEWS) MCTF_ODB=$(FINAL_ODB) $(PNR_RUN) flow/finish.tcl
+	$(foreach corner,SS:slow TT:typical FF:fast,MCTF_VIEW=timing MCTF_VIEWS=$(VIEWS) MCTF_ODB=$(FINAL_ODB) \
+		MCTF_CORNER=$(lastword $(subst :, ,$(corner))) MCTF_LIBS="$(call corner_libs,$(firstword $(subst :, ,$(corner))))" \
+		MCTF_VIEW_SDC=$(VIEWS)/sdc/mctf_func.sdc MCTF_SPEF=$(FINAL_SPEF) MCTF_ROOT=$(CURDIR) \
+		$(PNR_RUN) flow/finish.tcl &&) true
+	cp $(FINAL_GDS) $(VIEWS)/mctf.gds
+	cp $(FINAL_NETLIST) $(VIEWS)/mctf.v
+	cp $(FINAL_SPEF) $(VIEWS)/mctf.spef
+	@ls -l $(VIEWS)
+
+# Manufacturability rules on the routed database
+# To see it fail, run make rules-report-fault.
+rules-report:
+	MCTF_ODB=$(FINAL_ODB) MCTF_ROOT=$(CURDIR) $(PNR_RUN) scripts/rules_report.tcl
+
+# Register and port register skew at SS
+skew:
+	MCTF_ODB=$(FINAL_ODB) MCTF_SPEF=$(FINAL_SPEF) MCTF_LIBS="$(call corner_libs,SS)" MCTF_SDC=$(CURDIR)/constraints/mctf_func.sdc \
+		MCTF_SET_RC=$(PLATFORM_DIR)/setRC.tcl MCTF_ROOT=$(CURDIR) $(PNR_RUN) scripts/skew.tcl
+
+# SLVT share of the cells
+slvt:
+	MCTF_ODB=$(FINAL_ODB) MCTF_SYNTH_ODB=$(SYNTH_ODB) $(PNR_RUN) scripts/slvt.tcl
+
+# Utilization at the floorplan and in the final layout
+util:
+	MCTF_SYNTH_ODB=$(SYNTH_ODB) MCTF_FLOORPLAN_ODB=$(FLOORPLAN_ODB) MCTF_ODB=$(FINAL_ODB) $(PNR_RUN) scripts/util.tcl
+
+# Scan shift through every chain of the final netlist
+SIM_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
+	$(CURDIR)/sim/fakeram7_128x64.sv $(CURDIR)/sim/fakeram_256x64.sv
+
+scan-shift:
+	tclsh scripts/scan_shift.tcl $(FINAL_NETLIST) $(CHECKS)/scan_shift "$(NETLIST_SIM)" $(SIM_MODELS)
+
+# Control outputs known after reset, in four states
+xcheck:
+	tclsh scripts/xcheck.tcl $(FINAL_NETLIST) $(CHECKS)/xcheck "$(NETLIST_SIM)" $(SIM_MODELS)
+
+own-checks: rules-report skew slvt util scan-shift xcheck
+
+# Scripted ECO on the routed database
+# The round works on a copy in the eco variant, whose final report and GDS the
+# stock steps then write. ECO_EDITS may name a Tcl file of edits. Without one,
+# the round repairs timing on the extracted wires.
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/eco
+ECO_REPORTS := $(FLOW_WORK)/reports/asap7/$(TOP)/eco
+ECO_EDITS ?=
+ECO_FILL_CELLS := $(foreach vt,R L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
+	DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+
+eco:
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	$(call timed,eco,MCTF_ODB=$(FINAL_ODB) MCTF_SPEF=$(FINAL_SPEF) MCTF_SLOW_LIBS="$(call corner_libs,SS)" \
+		MCTF_FAST_LIBS="$(call corner_libs,FF)" MCTF_SDC=$(CURDIR)/constraints/mctf_func.sdc \
+		MCTF_SET_RC=$(PLATFORM_DIR)/setRC.tcl MCTF_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+		MCTF_ROOT=$(CURDIR) MCTF_PNR_TCL=$(BACKEND_PNR_TCL) \
+		MCTF_ECO_EDITS=$(ECO_EDITS) MCTF_HOLD_MARGIN=10 MCTF_FILL_CELLS="$(ECO_FILL_CELLS)" \
+		MCTF_ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb MCTF_ECO_REPORTS=$(ECO_REPORTS) $(PNR_RUN) flow/eco.tcl)
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(FLOW) $(BACKEND_VARS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	python3 flow/finish_pins.py $(ECO_RESULTS)/6_final.gds $(KLAYOUT_TECH)
+
+# Broken inputs, one for each own check
+# Each target breaks a copy of a good input with a script under tests/faults
+# and passes only when the check then fails.
+FAULTS := $(CHECKS)/faults
+expect_failure = if $(2); then echo "$(1) fault: FAIL, the check passed a broken input"; exit 1; \
+	else echo "$(1) fault: the check failed on the broken input, as it must"; fi
+
+rules-report-fault:
+	@mkdir -p $(FAULTS)
+	python3 tests/faults/rules_report_fault.py $(RESULTS)/6_final.def $(FAULTS)/rules.def \
+		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+	@$(call expect_failure,rules report,MCTF_DEF=$(FAULTS)/rules.def MCTF_LEFS="$(FLOW_LEFS)" MCTF_ROOT=$(CURDIR) \
+		$(PNR_RUN) scripts/rules_report.tcl)
+
+skew-fault:
+	@mkdir -p $(FAULTS)
+	MCTF_ODB=$(FINAL_ODB) MCTF_BAD_ODB=$(FAULTS)/skew.odb MCTF_LIBS="$(call corner_libs,SS)" MCTF_ROOT=$(CURDIR) \
+		$(PNR_RUN) tests/faults/skew_fault.tcl
+	@$(call expect_failure,skew,MCTF_ODB=$(FAULTS)/skew.odb MCTF_SPEF= MCTF_LIBS="$(call corner_libs,SS)" \
+		MCTF_SDC=$(CURDIR)/constraints/mctf_func.sdc MCTF_SET_RC=$(PLATFORM_DIR)/setRC.tcl MCTF_ROOT=$(CURDIR) \
+		$(PNR_RUN) scripts/skew.tcl)
+
+slvt-fault:
+	@mkdir -p $(FAULTS)
+	MCTF_ODB=$(FINAL_ODB) MCTF_BAD_ODB=$(FAULTS)/slvt.odb $(PNR_RUN) tests/faults/slvt_fault.tcl
+	@$(call expect_failure,slvt,MCTF_ODB=$(FAULTS)/slvt.odb $(PNR_RUN) scripts/slvt.tcl)
+
+util-fault:
+	@mkdir -p $(FAULTS)
+	MCTF_SYNTH_ODB=$(SYNTH_ODB) MCTF_BAD_ODB=$(FAULTS)/util_synth.odb $(PNR_RUN) tests/faults/util_fault.tcl
+	@$(call expect_failure,util,MCTF_SYNTH_ODB=$(FAULTS)/util_synth.odb MCTF_FLOORPLAN_ODB=$(FLOORPLAN_ODB) \
+		$(PNR_RUN) scripts/util.tcl)
+
+scan-shift-fault:
+	@mkdir -p $(FAULTS)
+	tclsh tests/faults/scan_shift_fault.tcl $(FINAL_NETLIST) $(FAULTS)/scan_shift.v
+	@$(call expect_failure,scan shift,tclsh scripts/scan_shift.tcl $(FAULTS)/scan_shift.v $(FAULTS)/scan_shift \
+		"$(NETLIST_SIM)" $(SIM_MODELS))
+
+xcheck-fault:
+	@mkdir -p $(FAULTS)
+	tclsh tests/faults/xcheck_fault.tcl $(FINAL_NETLIST) $(FAULTS)/xcheck.v
+	@$(call expect_failure,xcheck,tclsh scripts/xcheck.tcl $(FAULTS)/xcheck.v $(FAULTS)/xcheck \
+		"$(NETLIST_SIM)" $(SIM_MODELS))
+
+faults: rules-report-fault skew-fault slvt-fault util-fault scan-shift-fault xcheck-fault
+
+# Whole sign-off from a clean checkout
+# One run needs about 36 GB at 90,000 cells, so it starts only with 40 GB
+# available and no other sign-off run on the machine.
+signoff:
+	$(BACKEND_MAKE) synth floorplan place
+	$(BACKEND_MAKE) cts route finish views
+	@available=$$(free -g | awk '/^Mem:/ {print $$7}'); echo "signoff: $$available GB available"; \
+	if [ "$$available" -lt 40 ]; then echo "signoff: FAIL, 40 GB are needed"; exit 1; fi
+	@if pgrep -af "[s]ignoff run"; then echo "signoff: FAIL, another sign-off run is active"; exit 1; fi
+	@status=0; signoff run signoff/$(TOP).toml || status=1; \
+	$(BACKEND_MAKE) -k own-checks || status=1; \
+	echo "signoff: own checks and sign-off done, exit $$status"; exit $$status
