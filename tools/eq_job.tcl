@@ -44,7 +44,7 @@ puts $handle "reset: {rst_n: 0, ring_rst_n: 0}"
 puts $handle "reset_cycles: 8"
 puts $handle "hints: \['in/stages'\]"
 puts $handle "threads: [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]"
-puts $handle "budget_wall_s: 1800"
+puts $handle "budget_wall_s: [expr {[info exists ::env(EQ_BUDGET_S)] ? $::env(EQ_BUDGET_S) : 1800}]"
 puts $handle "report_json: report.json"
 puts $handle "log_file: eqcheck.log"
 close $handle
