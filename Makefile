@@ -88,3 +88,39 @@ clean:
 
 # Clock tree, routing, views and the own sign-off scripts
 include flow/backend.mk
+
+# Continuous integration
+# Functional sign-off checks, unit tests, the flow through placement with its
+# own checks, equivalence and the early sign-off. A failing step passes only
+# where signoff/pending lists it.
+CI_OUT := $(BUILD)/ci
+CI_ONLY ?= lock,design,bench,coverage,mutants
+LISTED := scripts/run_listed.sh
+
+.PHONY: ci ci-function ci-unit ci-flow ci-faults
+
+ci: ci-function ci-unit ci-flow ci-faults
+	@echo "ci: all steps done"
+
+ci-function:
+	signoff run signoff/$(TOP).toml --only $(CI_ONLY) -j $(THREADS) --out $(CI_OUT)/function
+
+ci-unit:
+	python3 -m pytest -p no:cacheprovider -q model
+	bash tests/unit/run_bank_map.sh $(CI_OUT)/unit
+	JOBS=$(THREADS) BUILD_DIR=$(CI_OUT)/unit/lanes bash tests/unit/run_lanes.sh
+
+ci-flow:
+	$(MAKE) --no-print-directory synth floorplan place
+	$(MAKE) --no-print-directory check-place
+	EQ_BUDGET_S=600 $(LISTED) equiv $(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory early
+
+# Show that the own checks fail on bad inputs
+ci-faults:
+	! bash tests/unit/run_bank_map.sh $(CI_OUT)/unit_fault -DWRONG_BANK_MAP > $(CI_OUT)/bank_map_fault.log 2>&1
+	@echo "ci: bank map test fails on a wrong mapping, as it must"
+	! $(MAKE) --no-print-directory check-place FLOOR_CHECK_ARGS="MCTF_TARGET_UTIL=0.60" > $(CI_OUT)/check_place_fault.log 2>&1
+	@echo "ci: placement check fails on a wrong utilization target, as it must"
+	! $(LISTED) unlisted-fault false > $(CI_OUT)/listed_fault.log 2>&1
+	@echo "ci: an unlisted failing check fails the run, as it must"

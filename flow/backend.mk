@@ -131,6 +131,8 @@ eco:
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(FLOW) $(BACKEND_VARS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	python3 flow/finish_pins.py $(ECO_RESULTS)/6_final.gds $(KLAYOUT_TECH)
+	cp $(ECO_RESULTS)/6_final.def $(BUILD)/$(TOP)_final.def
+	cp $(ECO_RESULTS)/6_final.gds $(BUILD)/$(TOP)_final.gds
 
 # Broken inputs, one for each own check
 # Each target breaks a copy of a good input with a script under tests/faults

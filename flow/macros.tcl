@@ -106,3 +106,6 @@ foreach row {north south} first {0 3} {
 foreach inst [concat $window_banks $vector_banks] {
   $inst setPlacementStatus FIRM
 }
+
+# Place the scan ports beside the south banks
+source [file join [file dirname [info script]] scan_pins.tcl]

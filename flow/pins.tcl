@@ -18,19 +18,10 @@ proc port_names {patterns} {
   return [lmap port [get_ports $patterns] {get_full_name $port}]
 }
 
-# Spread the scan ports along the south edge
-# Chain i enters and leaves in its own 1/32 of the strip, so that stitching by
-# location keeps each chain local.
-set scan_layer M5
-set scan_pitch [expr {$die_width / 32.0}]
-for {set i 0} {$i < 32} {incr i} {
-  set x [expr {($i + 0.3) * $scan_pitch}]
-  place_pin -pin_name "scan_in\[$i\]" -layer $scan_layer -location [list [format %.3f $x] 0] \
-    -pin_size {0.024 0.2}
-  set x [expr {($i + 0.7) * $scan_pitch}]
-  place_pin -pin_name "scan_out\[$i\]" -layer $scan_layer -location [list [format %.3f $x] 0] \
-    -pin_size {0.024 0.2}
-}
+# Keep the scan ports off the stream pins' regions
+# Their places are set after macro placement (flow/scan_pins.tcl), once the
+# south banks are known.
+set_io_pin_constraint -pin_names [port_names {scan_in* scan_out*}] -region "bottom:*"
 set_io_pin_constraint -pin_names {scan_en} -region "bottom:[plan_x 120]-[plan_x 130]"
 
 # North and south streams over the refinement, blender and filter columns
