@@ -338,3 +338,87 @@ because ASAP7's scan flip-flops have no asynchronous reset.
 Full scan uses mux-D scan flip-flops, swapped in after the floorplan and
 stitched by location after the first global placement into 32 chains. Each
 chain stays in one clock domain, and none ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The core is sized for 52% utilization (cells, taps and macros over the core)
+of the synthesized netlist, in a 3.5:1 outline with the long edges north and
+south. The synthesis of run 003 gives 18,368 um2 of cells, 9,992 um2 of macros
+and about 265 um2 of taps, 28,625 um2 in all, so the core is 438.5 x 125.3 um
+(54,932 um2) inside a die of 442.8 x 129.6 um. The plan's 336 x 96 um rested
+on 50,000 cells; the block is larger (run 001 and run 003 give the counts), so
+every x position of the plan is scaled by the core width over 336 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x range (plan, um)
+     - north
+     - middle band
+     - south
+   * - 0 to 30
+     - window fill
+     - window fill, west port registers
+     - window fill
+   * - 30 to 205
+     - eight window banks, mirrored in pairs
+     - alignment network, interpolator lanes
+     - eight window banks, mirrored in pairs
+   * - 205 to 265
+     - refinement
+     - blender
+     - temporal filter, output
+   * - 265 to 335
+     - three vector banks
+     - vector store control, ring node
+     - three vector banks
+
+Each pair of banks faces one vertical channel of up to 10 um, where the SRAM
+output registers, the input hold cells and the first alignment stage are
+placed. The macros have a halo of 1.08 um. The ``n_*`` pins lie on the north
+edge and the ``s_*`` pins on the south edge over the plan's x = 205 to 265 um,
+``w_ref_*`` along the whole west edge, the ring ports with ``ring_clk`` and
+``ring_rst_n`` on the east edge, ``clk`` and ``rst_n`` on the north edge at the
+plan's x = 120 to 130 um, between the west and the north-south port registers,
+and the scan ports spread along the south edge on M5 tracks, each chain's pair
+within its own 1/32 of the strip.
+
+Clock tree
+----------
+
+The ``clk`` tree starts from one BUFx16f tap placed on the middle band midway
+between the west port registers and the north and south port registers, so both
+groups see the same trunk length. The tree builder works below the tap with
+its skew bounded to 40 ps. Every clock net that drives a buffer or a clock gate
+is routed on M6 and M7 only, and the leaf nets on M2 to M5. The SRAM clock pins
+are taken off before the tree is built and hung afterwards on buffers driven
+from the register tree, so that the macros see the same insertion delay as the
+flip-flops. ``ring_clk`` has its own small tree at the east end.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, vertical M5 straps every 21 reserved-track
+pitches that also cross the SRAMs' M4 supply pins, and the main mesh of 1.6 um
+straps on M8 (horizontal, 19.2 um pitch) and M9 (vertical, 40 um pitch). M6
+and M7 carry no straps, only the via landings between M5 and M8, which keep
+off the reserved M7 tracks. The M9 straps are the block's supply pins.
+
+Manufacturability rules
+-----------------------
+
+One script applies the three rules to the installed kit at build time. It
+counts the signal pins of every cell master in the libraries and gives one
+site of placement padding on each side to scan flip-flops, clock gates and
+every master with five or more signal pins, and every step that legalizes
+placement sets the padding again. It covers every fourth M7 track across the
+block with a routing obstruction and checks that no supply shape touches one.
+After the clock tree it holds every clock trunk net to M6 and M7. A report from
+the routed database checks all three.
+
+Hierarchy
+---------
+
+The block is hardened as one flat level with no partitions, so flat timing
+across a hierarchy does not apply: sign-off times the whole block flat.
