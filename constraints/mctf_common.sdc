@@ -97,6 +97,18 @@ if {$scan_free && $mode eq "func"} {
   set_false_path -setup -from $scan_inputs
   # Cut the setup check to the chain outputs in the flow, for the same reason.
   set_false_path -setup -to $scan_outputs
+} elseif {$mode eq "func"} {
+  # Give the scan inputs eleven core cycles in func, enough for their 5 ns budget.
+  # With scan_en held at 0 no flop takes its scan input, so nothing is captured
+  # from these ports in func; every bench run drives them at random to show it.
+  set_multicycle_path -setup 11 -from $scan_inputs
+  # Keep the hold check of the scan inputs on the launching edge.
+  set_multicycle_path -hold 10 -from $scan_inputs
+  # Give the scan outputs eleven core cycles in func, because the tester samples
+  # them only in shift and nothing outside reads them in func.
+  set_multicycle_path -setup 11 -to $scan_outputs
+  # Keep the hold check of the scan outputs on the launching edge.
+  set_multicycle_path -hold 10 -to $scan_outputs
 }
 
 # Crossings between clk and ring_clk

@@ -130,6 +130,13 @@ module mctf_tb;
     reports = 0;
   end
 
+  // Drive the scan inputs at random with scan_en low
+  // Nothing in the design may take them in functional mode, so every output
+  // must still match on a netlist whose chains start at these pins.
+  always @(posedge clk) begin
+    scan_in <= $urandom;
+  end
+
   // Report helpers
   function automatic void fail(string message, bit always_print = 1'b0);
     errors++;
