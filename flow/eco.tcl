@@ -51,6 +51,11 @@ if {[info exists ::env(MCTF_ECO_EDITS)] && $::env(MCTF_ECO_EDITS) ne ""} {
 } else {
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $::env(MCTF_HOLD_MARGIN)
+
+  # Mend slew and load after the hold cells
+  # Hold cells on long SRAM address nets drove up to 36 fF with 0.84 ns of slew
+  # at SS, beyond Liberty's limits, so they are resized or buffered here.
+  repair_design -slew_margin 10 -cap_margin 10
 }
 
 # Legalize new and resized cells alone
