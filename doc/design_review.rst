@@ -140,3 +140,64 @@ in the specification.
        output FIFO room are reserved, so the pipeline never stalls after a
        read.
      - bench ``stalls``; RTL latency assertion
+
+Review of the refinement change
+-------------------------------
+
+Refinement was changed to read each block's region twice, once for the
+half-pel candidates and again for the quarter-pel candidates around the
+winner, to cut its area (run 003). The change was reviewed the same way, from
+the requirements and the documents, and gave these findings. They are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - A1
+     - At 8K60 (960 x 540 blocks) a block has 34.0 cycles. Refinement needs
+       27 to 28 read cycles and the fill 20.25 beats, and a 3-word refinement
+       read can share a cycle with a fill beat in only 3 of 16 alignments, so
+       the two need at least 44.6 bank cycles a block, at most 2,283
+       Msamples/s before any interpolator read.
+     - serious
+     - Open. Keep the 14 x 14 region (1,960 bits) from the first pass for the
+       quarter-pel candidates instead of reading it again, and let fill beats
+       and refinement reads share cycles, for example by reading refinement
+       rows by column.
+     - bench ``workload`` (2,328 Msamples/s in run 005)
+   * - A2
+     - The bank budget table counts one refinement pass (45 and 56 words);
+       two passes read about 87 and 108 to 112.
+     - minor
+     - Open, with A1.
+     - none
+   * - A3
+     - With ``s_out`` stalled while block ``(r, 10)`` blends, the fill may
+       write up to column 37, so refinement finishes block ``(r+1, 16)`` and
+       its source buffers take ``(r+1, 19)``: a lead of one row and eight or
+       nine blocks on ``n_rsrc``, against the interface's three.
+     - minor
+     - Open. Either state the lead that the fill rule gives, or hold
+       refinement's first pass within three blocks of ``ip_next_col``.
+     - none
+   * - A4
+     - The specification said that every refinement read shares a bank with
+       every fill beat; a 3-word read at banks 0, 4, 8 and a beat at banks 9 to
+       13 are granted together.
+     - minor
+     - The specification now states 3 of 16 alignments for 3-word reads and
+       none for 4-word reads.
+     - none
+   * - A5
+     - The collision table says that the refused request waits a cycle; a
+       4-word refinement read waits through a whole fill column (15 beats) and
+       longer behind interpolator reads.
+     - minor
+     - The interface now says that refinement waits until its banks are free,
+       with no fixed bound, and that results do not change.
+     - bench ``stalls``

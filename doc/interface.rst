@@ -304,8 +304,9 @@ Collisions and order
      - cannot happen: a word column is written only after every block that reads
        it has finished, and read only after it is written
    * - two reads on one window bank in one cycle
-     - the interpolator's read goes first, then the fill, then the refinement;
-       the one left waits a cycle. The order changes timing, never results
+     - the interpolator's read goes first, then the fill write, then the
+       refinement read; a refused request waits until its banks are free,
+       with no fixed bound. The order changes timing, never results
    * - refinement write and blending read in the vector store
      - the write goes first; a blend never reads an entry before it is written
    * - ring write to a configuration register while the core takes a reload

@@ -10,7 +10,7 @@ raised-cosine window, and mixes the result with the source. It is one flat
 hardened level on ASAP7, clocked at 1.06 GHz (0.943 ns) at SS, 0.63 V, 100 C.
 
 The ports, stream formats, registers and resets are in the interface page
-(``doc/interface.rst``); this page defines the function, the sizes that follow
+(*Fleece-MCTF interface*); this page defines the function, the sizes that follow
 from it, and the structure that implements it.
 
 Function
@@ -113,8 +113,12 @@ Lanes and the block slot
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``LANES`` (3 to 5, default 4) is the number of output samples computed in a
-cycle. The interpolator works on one output row of eight samples at a time
-(eight luma samples, or four Cb/Cr pairs of a chroma row), so a row takes
+cycle. It is set to 4: three lanes give the count nearest the planned 50,000
+cells but cap the output at 2,827 Msamples/s, below the 3,000 that 8K60 needs,
+and no lane count comes near 50,000 (run 001 and run 003).
+
+The interpolator works on one output row of eight samples at a time (eight
+luma samples, or four Cb/Cr pairs of a chroma row), so a row takes
 ``ceil(8 / LANES)`` cycles and a block of 8 luma and 4 chroma rows takes
 ``12 * ceil(8 / LANES)`` cycles: 36 at 3 lanes, 24 at 4 and 5. The streams stay
 40 bits at every lane count, and the output FIFO converts the width.
@@ -191,6 +195,29 @@ words:
 A neighbour whose vector equals the block's own vector is not read again; its
 prediction is the block's own. When the demand exceeds the slot, the slot
 stretches.
+
+Measured throughput
+~~~~~~~~~~~~~~~~~~~
+
+The testbench measures the rate on two runs at 0.943 ns (run 003):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - figure
+   * - ``workload``: one frame of 256 x 2 blocks, a smooth field with a moving
+       object
+     - 2,328 Msamples/s (``FIGURE output_msps``), 43.7 cycles a block
+   * - ``unrelated``: a different vector in every block
+     - 60.9 cycles a block (``FIGURE cycles_per_block``)
+
+The workload misses the goal of 3,000 Msamples/s. Refinement sets the pace:
+it reads each block's region twice (27 to 28 read cycles a block), and with
+the bank mapping above a 3-word refinement read can share a cycle with a fill
+beat in only 3 of 16 alignments and a 4-word read never, so the two take about
+45 bank cycles a block between them. Run 002 records the trials, and review
+finding A1 the planned fix.
 
 Vector store
 ~~~~~~~~~~~~
@@ -283,7 +310,7 @@ Structure
      - kit SRAMs with registered outputs, ICG cells, two-flop synchronizers
 
 The internal interfaces between these units are listed in
-``doc/microarchitecture.rst``.
+*Fleece-MCTF microarchitecture*.
 
 Clocks, resets and modes
 ------------------------

@@ -17,9 +17,10 @@ The first strip of the frame refines 256 blocks with no blending. It took
 about 10,100 cycles, 39 cycles a block, although the refinement alone needs 22
 cycles a block when every read is granted. The fill needs 19.2 beats a block
 and the refinement 14 row reads, and with ``bank = (4u + v) mod 16`` a fill
-beat (five consecutive banks) and a refinement read (banks four apart) always
-share a bank. The fill has priority, so the two take about 34 bank cycles a
-block between them, and the refinement sets the pace of blending, which waits
+beat (five consecutive banks) and a refinement read (banks four apart)
+share a bank in 13 of 16 alignments, or always when the read takes four
+words. The fill has priority, so the two take about 34 bank cycles a block
+between them, and the refinement sets the pace of blending, which waits
 for the neighbour vectors.
 
 Trials, each a full bench build with one change (scratch builds, not
@@ -48,8 +49,9 @@ committed):
      - 59.1
 
 None of these reaches the goal, because the collision between fill and
-refinement is structural: any five consecutive banks meet any four banks that
-are spaced evenly. The mapping stays as specified.
+refinement is structural: five consecutive banks always meet a 4-word
+refinement read, and meet a 3-word read in 13 of 16 alignments. The mapping
+stays as specified.
 
 Open
 ----

@@ -1,0 +1,71 @@
+Runs
+====
+
+Every run that decided something, with the stage it reached. Slack figures
+are the flow's own reports at SS for setup and at FF for hold unless the row
+names the sign-off command. Area is the cell area without macros, fill, decap
+or taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - router markers
+     - area (um2)
+     - record
+   * - 001
+     - ``3a72e03``
+     - synthesis at 3, 4 and 5 lanes
+     - -21, -19, -16 (estimate)
+     -
+     -
+     -
+     -
+     - 20,881, 22,105, 23,283
+     - ``001-first-synthesis.rst``
+   * - 002
+     - ``6eaf827``
+     - RTL bench, arbitration trials
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``002-workload-throughput.rst``
+   * - 003
+     - ``9e56550``
+     - synthesis after the area rework
+     - -5 (estimate)
+     -
+     -
+     -
+     -
+     - 18,368
+     - ``003-area-rework.rst``
+   * - 004
+     - ``9e56550``
+     - detailed route (``flow1``, ``flow2``)
+     - +15.7
+     - 0
+     - +4.9
+     - none
+     - 64, then 2 opens
+     - 22,818
+     - ``004-first-route.rst``
+   * - 005
+     - ``8cb6693``
+     - GDS, ECO, sign-off by group (``flow3``)
+     - +15.4; sign-off slack passes
+     - 0
+     - +10.3
+     - none
+     - 0
+     - 22,818
+     - ``005-first-full-pass.rst``
