@@ -11,37 +11,44 @@ with 16 window SRAMs and 6 vector SRAMs, in a 3.5:1 strip.
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off.** The block is routed to GDS with no router marker,
-and every own check passes, but it is about three times its planned size, the
-workload misses the throughput goal, and the whole sign-off run has not passed.
-The table and `signoff/pending` say what is open.
+**Status: not signed off.** The block is routed to GDS with no router marker
+and passes sign-off slack in both modes at SS, TT and FF, but it is about three
+times its planned size, the workload misses the throughput goal, the final
+netlist fails the workload in gate-level simulation, and the logic, deck and
+project checks have not been run on the routed database. RTL freeze has not
+been declared. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
-Figures are from commit `8cb6693` of the RTL and flow (run 005 in `runs/`)
-unless the row names another run.
+Figures come from run 005 (records in `runs/`): the RTL and flow of commit
+`8cb6693` with the constraint and ECO changes of commits `14c9491` and
+`5706f38`, built to GDS and judged by `signoff` one group at a time.
 
 | target | requirement | measured | state |
 |---|---|---|---|
-| core clock, `func` | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | see `runs/005-first-full-pass.rst` | see run 005 |
-| ring clock, scan shift | 10 ns | see run 005 | see run 005 |
-| hold | 8 ps uncertainty, SS and FF | see run 005 | see run 005 |
-| placed instances | about 50,000 | 135,702 after placement, 151,337 routed (no fill, decap or tap) | open: 3x the plan |
-| synthesized cells | limit 150,000 (1.5 x the locked 100,000) | 120,957 (run 003) | met |
+| core clock, `func` | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | sign-off slack passes at SS, TT and FF | met |
+| ring clock, scan shift | 10 ns | sign-off slack passes in `shift` at SS, TT and FF | met |
+| hold | 8 ps uncertainty, SS and FF | sign-off hold slack passes | met |
+| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | 28 `scan_out` ports drive logic unbuffered | open |
+| placed instances | about 50,000 | 135,702 after placement, 151,315 routed (no fill, decap or tap) | open: 3x the plan |
+| synthesized cells | at most 150,000 (1.5 x the locked 100,000) | 120,957 (run 003) | met |
 | starting utilization | 52% | 52.03% | met |
 | core | 3.5:1, long edges north and south | 438.5 x 125.3 um | met |
+| placed timing | WNS no worse than -47 ps at SS | -39.1 ps, TNS -787 ps (flow report) | met |
 | core clock skew | 80 ps | 48.1 ps (own script, SS, extracted) | met |
 | port-register skew | 35 ps from the mean | 14.0 ps | met |
 | SLVT share | 25% of cells at most | 7.5% | met |
 | manufacturability rules | trunks on M6/M7, padded cells apart, reserved M7 tracks empty | rules report passes | met |
-| scan | 32 chains, full scan | 32 chains shift through on the netlist | met |
-| router markers | none | 0 | met |
-| throughput (goal) | 3,000 Msamples/s on the workload | 2,328 (bench `workload`) | open |
+| scan | 32 chains, full scan | all 32 chains shift on the final netlist | met |
+| router markers, shorts, opens | none | 0 | met |
+| throughput (goal) | 3,000 Msamples/s on the workload | 2,328 | open |
 | unrelated vectors | slot stretches | 60.9 cycles a block | stated |
 | read-to-output latency | 15 cycles | RTL assertion on every sample, never fired | met |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26/30 and 14/20 | 15/15 items, coverage passes, mutants pass (3 survivors) | met |
-| equivalence of placed netlist to RTL | proved | no proof within the budget | open |
-| static IR drop | 3% per rail | see run 005 | see run 005 |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 26/30 and 14/20 | 15/15 items, coverage and mutants pass (3 survivors) | met |
+| gate-level simulation | every run on the synthesized and final netlists | synthesized passes; final fails the workload | open |
+| equivalence of the placed netlist | proved | undecided when the budget runs out | open |
+| static IR drop | 3% per rail | not computed, because the workload fails on the final netlist | open |
+| DRC, LVS | no error beyond a stock block's | not run | open |
 
 ## Using it
 
