@@ -185,6 +185,12 @@ foreach chain $chains {
         odb::dbInst_destroy $tie
       }
       odb::dbNet_destroy $old_net
+    } else {
+      # Rename a tie net that still feeds logic
+      # Synthesis may share the port's tie-off with other constant inputs, and a
+      # net left with the port's name merges with the port in a netlist written
+      # from the DEF, where the tie cell and the last flop then fight.
+      $old_net rename "scan_out_tie_$index"
     }
   }
 
