@@ -40,11 +40,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "outside pins, asynchronous at the pin"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan shift moves the synchronizer flops through their scan muxes"
 
 # Configuration and status crossings between clk and ring_clk
 [[crossing]]
