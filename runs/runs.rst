@@ -69,3 +69,13 @@ or taps.
      - 0
      - 22,818
      - ``005-first-full-pass.rst``
+   * - 006
+     - ``fe9e635``
+     - GDS, ECO, gate-level workload (``flow6``)
+     - +15.4
+     - 0
+     - +10.3
+     - none
+     - 0
+     - 22,818
+     - ``006-scan-tie-net.rst``

@@ -13,16 +13,18 @@ with 16 window SRAMs and 6 vector SRAMs, in a 3.5:1 strip.
 
 **Status: not signed off.** The block is routed to GDS with no router marker
 and passes sign-off slack in both modes at SS, TT and FF, but it is about three
-times its planned size, the workload misses the throughput goal, the final
-netlist fails the workload in gate-level simulation, and the logic, deck and
-project checks have not been run on the routed database. RTL freeze has not
+times its planned size, the workload misses the throughput goal, a few
+sign-off items fail, and the equivalence, deck and project checks have not been
+run on the routed database. RTL freeze has not
 been declared. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
-Figures come from run 005 (records in `runs/`): the RTL and flow of commit
-`8cb6693` with the constraint and ECO changes of commits `14c9491` and
-`5706f38`, built to GDS and judged by `signoff` one group at a time.
+Figures come from runs 005 and 006 (records in `runs/`): the RTL and flow of
+commit `8cb6693` with the constraint and ECO changes of commits `14c9491` and
+`5706f38` (run 005), and the scan-stitch fix of commit `fe9e635` (run 006),
+built to GDS and judged by `signoff` one group at a time. The two layouts
+differ only in one net's name.
 
 | target | requirement | measured | state |
 |---|---|---|---|
@@ -45,9 +47,10 @@ Figures come from run 005 (records in `runs/`): the RTL and flow of commit
 | unrelated vectors | slot stretches | 60.9 cycles a block | stated |
 | read-to-output latency | 15 cycles | RTL assertion on every sample, never fired | met |
 | bench, coverage, mutants | every run passes, 90% lines and branches, 26/30 and 14/20 | 15/15 items, coverage and mutants pass (3 survivors) | met |
-| gate-level simulation | every run on the synthesized and final netlists | synthesized passes; final fails the workload | open |
+| gate-level simulation | every run on the synthesized and final netlists | workload passes on both from four starts (run 006); the check over every run has not finished | open |
+| structure, crossings | no unlisted fighting driver; every crossing has its scheme | 6/6 and 5/5 (run 006) | met |
 | equivalence of the placed netlist | proved | undecided when the budget runs out | open |
-| static IR drop | 3% per rail | not computed, because the workload fails on the final netlist | open |
+| static IR drop | 3% per rail | not yet computed on run 006 | open |
 | DRC, LVS | no error beyond a stock block's | not run | open |
 
 ## Using it
