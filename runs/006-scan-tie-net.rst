@@ -41,3 +41,18 @@ placement and +15.4 ps after the ECO round (flow reports).
    * - crossings
      - 5 of 6, a shift-mode reset entry matched nothing
      - 5 of 5, entry removed (commit ``21c645f``)
+
+Sign-off groups ``gatesim``, ``power`` and ``ir`` were then run on this build.
+Gate-level simulation passes every run on the synthesized and final netlists
+from three random starts and from all ones (22 items). The workload gives
+184.2 mW, an estimate because the SRAM views are typical only and 3 mW is
+added for each SRAM. Static IR drop fails:
+
+::
+
+   fail drop/VDD: 3.4243 % (at most 3), 24 mV at g_wbank[10].u_sram.u_macro
+   fail drop/VSS: 3.1619 % (at most 3), 22.1 mV at g_wbank[6].u_sram.u_macro
+
+The worst points lie at window banks, where the M5 straps that cross the SRAM
+supply pins are the only path down from the M8/M9 mesh. Denser M5 straps over
+the banks and a tighter M8/M9 pitch are the next change; they were not tried.

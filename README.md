@@ -13,9 +13,9 @@ with 16 window SRAMs and 6 vector SRAMs, in a 3.5:1 strip.
 
 **Status: not signed off.** The block is routed to GDS with no router marker
 and passes sign-off slack in both modes at SS, TT and FF, but it is about three
-times its planned size, the workload misses the throughput goal, a few
-sign-off items fail, and the equivalence, deck and project checks have not been
-run on the routed database. RTL freeze has not
+times its planned size, the workload misses the throughput goal, static IR
+drop is 3.42% against 3%, 28 scan outputs lack a port buffer, and the
+equivalence, deck and project checks have not been run on the routed database. RTL freeze has not
 been declared. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
@@ -47,10 +47,11 @@ differ only in one net's name.
 | unrelated vectors | slot stretches | 60.9 cycles a block | stated |
 | read-to-output latency | 15 cycles | RTL assertion on every sample, never fired | met |
 | bench, coverage, mutants | every run passes, 90% lines and branches, 26/30 and 14/20 | 15/15 items, coverage and mutants pass (3 survivors) | met |
-| gate-level simulation | every run on the synthesized and final netlists | workload passes on both from four starts (run 006); the check over every run has not finished | open |
+| gate-level simulation | every run on the synthesized and final netlists | 22 of 22 run items pass from three random starts and all ones (run 006) | met |
 | structure, crossings | no unlisted fighting driver; every crossing has its scheme | 6/6 and 5/5 (run 006) | met |
 | equivalence of the placed netlist | proved | undecided when the budget runs out | open |
-| static IR drop | 3% per rail | not yet computed on run 006 | open |
+| power | workload at 0.943 ns | 184.2 mW, an estimate (typical-only SRAM views, 3 mW added per SRAM) | stated |
+| static IR drop | 3% per rail | 3.42% VDD, 3.16% VSS, at the window banks (run 006) | open |
 | DRC, LVS | no error beyond a stock block's | not run | open |
 
 ## Using it
