@@ -36,7 +36,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
   -offset $strap_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 19.2 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 40.0 -offset 8.0
+
+# Space the M9 straps 10 um apart
+# Each SRAM draws about 5 mA at one spot, and the M8 strap over it carries
+# that sideways to the nearest M9 strap. At a 40 um pitch that leg alone cost
+# over 1% of the supply. M9 holds only the grid, so the pitch costs no track.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 8.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
