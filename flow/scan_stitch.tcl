@@ -148,6 +148,7 @@ foreach domain {clk ring_clk} {
 }
 
 # Stitch scan_in[i] through the chain to scan_out[i]
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set report_file $::env(MCTF_BUILD)/scan_chains.txt
 set report [open $report_file w]
 foreach chain $chains {
@@ -172,11 +173,21 @@ foreach chain $chains {
     }
   }
 
-  # Move scan_out[i] from its tie-off to the last flop
+  # Drive scan_out[i] from the last flop through a port buffer
+  # The last flop also feeds logic, so the port gets a buffer of its own. It
+  # starts at the pin, and detailed placement moves it to a legal site.
   set out_port [$block findBTerm "scan_out\[$index\]"]
   set old_net [$out_port getNet]
   $out_port disconnect
-  $out_port connect $previous
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+  [$buffer findITerm Y] connect $port_net
+  $out_port connect $port_net
+  set pin_box [[lindex [$out_port getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [$buffer getName]
   if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
     set loads [lsearch -all -inline -not [lmap term [$old_net getITerms] {$term isInputSignal}] 0]
     if {[llength $loads] == 0} {
@@ -207,3 +218,6 @@ foreach chain $chains {
 }
 close $report
 puts "scan stitch: chain order written to $report_file"
+
+# Connect the supplies of the port buffers
+global_connect
