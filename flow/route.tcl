@@ -35,3 +35,21 @@ puts "route: [llength $trunks] trunk nets on M6-M7, [llength $leaves] leaf nets 
 # for detailed routing than on the other layers. The band's bank buses and the
 # clock spine both cross it.
 set_global_routing_layer_adjustment M6 0.10
+
+# Hold back more of M6 over the SRAMs
+# Over a macro M6 is the only horizontal layer, and every M5 strap meets the
+# M8 straps there in a via stack whose landing blocks about 25 M6 tracks. The
+# tightest gcells of the global route lie over the banks, and detailed routing
+# left shorts on M6 beside those stacks, so global routing sends more of the
+# horizontal wiring through the band instead.
+set dbu [$block getDbUnitsPerMicron]
+set macros 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu) - 1.08}] \
+    [expr {[$box yMin] / double($dbu) - 1.08}] [expr {[$box xMax] / double($dbu) + 1.08}] \
+    [expr {[$box yMax] / double($dbu) + 1.08}]] -layer M6 -adjustment 0.35
+  incr macros
+}
+puts "route: M6 held back by 35% over $macros macros"
