@@ -184,12 +184,17 @@ faults: rules-report-fault skew-fault slvt-fault util-fault scan-shift-fault xch
 # Whole sign-off from a clean checkout
 # One run needs about 36 GB at 90,000 cells, so it starts only with 40 GB
 # available and no other sign-off run on the machine.
+# The views and the own checks read the ECO round's database, as sign-off does.
+ECO_FINAL = FINAL_ODB=$(ECO_RESULTS)/6_final.odb FINAL_SPEF=$(ECO_RESULTS)/6_final.spef \
+	FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_GDS=$(ECO_RESULTS)/6_final.gds
+
 signoff:
 	$(BACKEND_MAKE) synth floorplan place
-	$(BACKEND_MAKE) cts route finish views
+	$(BACKEND_MAKE) cts route finish eco
+	$(BACKEND_MAKE) $(ECO_FINAL) views
 	@available=$$(free -g | awk '/^Mem:/ {print $$7}'); echo "signoff: $$available GB available"; \
 	if [ "$$available" -lt 40 ]; then echo "signoff: FAIL, 40 GB are needed"; exit 1; fi
 	@if pgrep -af "[s]ignoff run"; then echo "signoff: FAIL, another sign-off run is active"; exit 1; fi
 	@status=0; signoff run signoff/$(TOP).toml || status=1; \
-	$(BACKEND_MAKE) -k own-checks || status=1; \
+	$(BACKEND_MAKE) -k $(ECO_FINAL) own-checks || status=1; \
 	echo "signoff: own checks and sign-off done, exit $$status"; exit $$status
