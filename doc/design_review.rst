@@ -165,17 +165,21 @@ the requirements and the documents, and gave these findings. They are open.
        the two need at least 44.6 bank cycles a block, at most 2,283
        Msamples/s before any interpolator read.
      - serious
-     - Open. Keep the 14 x 14 region (1,960 bits) from the first pass for the
-       quarter-pel candidates instead of reading it again, and let fill beats
-       and refinement reads share cycles, for example by reading refinement
-       rows by column.
-     - bench ``workload`` (2,328 Msamples/s in run 005)
+     - Fixed. Each region is read once, 14 row reads, into one of three
+       register slots, and both passes run from the slots, so the reads run
+       ahead of the passes. The scheduler serves the fill beat and the
+       refinement read word by word in the banks that the interpolator leaves
+       free, and parks the unwritten words of a beat, so fill, refinement and
+       interpolator share cycles. The workload rose from 2,328 to 3,073
+       Msamples/s.
+     - bench ``workload`` and ``unrelated``
    * - A2
      - The bank budget table counts one refinement pass (45 and 56 words);
        two passes read about 87 and 108 to 112.
      - minor
-     - Open, with A1.
-     - none
+     - Fixed with A1. Refinement reads its region once again, so the
+       table's 45 and 56 words hold.
+     - bench ``workload``
    * - A3
      - With ``s_out`` stalled while block ``(r, 10)`` blends, the fill may
        write up to column 37, so refinement finishes block ``(r+1, 16)`` and

@@ -77,6 +77,8 @@ Refinement (``mctf_refine``)
      - 1, 140
      - 14 samples, starting ``rd_offset`` samples into word ``rd_col``,
        ``RD_LAT`` edges after the request handshake, in request order
+       (the handshake of a read that is served word by word completes with
+       its last word)
    * - ``res_valid``, ``res_row``, ``res_col``, ``res_data``
      - out
      - 1, 10, 11, 32
@@ -96,22 +98,48 @@ ahead of its window reads, and reads for block ``(r, c)`` only while
 ``strip == r - 1`` and ``fill_cols > col_hi(c)``. After the last block of a
 frame it takes no beat until the next ``frame_start``. ``row_done`` is 1 when
 every block of row ``strip + 1`` has finished its reads, or when
-``strip == BH - 1``. It reads each block's region twice: once for the seed and
-the half-pel candidates, and again, once the half-pel winner is known, for the
-quarter-pel candidates around it. It takes 28 cycles a block on average when
-every read is granted at once, and ``next_col`` protects the columns of the
-second pass.
+``strip == BH - 1``.
+
+Each block's 14 x 14 luma region is read once, in 14 row reads, into one of
+three region slots (1,960 bits of registers each). The two passes over the
+candidates run from the slots, one region row a cycle: the seed and half-pel
+pass over all 14 rows, and, once the half-pel winner is known, the quarter-pel
+pass over 13 or 14 rows, with the region moved one row down or one sample
+right when the winner lies below or to the right. The passes read no bank, so
+the reads of a block run while the slots feed the passes of the two blocks
+before it. The passes take about 27.7 cycles a block on average, and the reads 14
+cycles when every read is granted at once. ``next_col`` is the block whose
+reads are in progress, or the next one, because the passes need no window
+column.
 
 Bank scheduler and alignment (``mctf_win_sched``, ``mctf_align``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The scheduler owns the 16 banks (``g_wbank[i].u_sram`` in ``mctf``). Each cycle
-it takes, in this order, a prefix of the interpolator's requests, the fill's
-write, and the refinement's read, each only if its banks are still free in that
-cycle. A granted request loads the banks' address registers at that edge. The
-aligned data of a read is registered ``RD_LAT`` = 4 edges later: SRAM 2 (the
-macro samples the address, the wrapper registers the output), word crossbar 1,
-sample shift 1.
+it serves, in this order, a prefix of the interpolator's requests, the fill's
+write and the refinement's read. Interpolator requests are granted whole. The
+fill and the refinement are served word by word in the banks that the
+interpolator leaves free:
+
+- A fill beat writes every word whose bank is free. The words that are left
+  wait in a park register of one beat and are written ahead of the next beat,
+  which may then start. ``fill_wr_ready`` is 1 once the beat's words are
+  written or parked. The last beat of a column is taken only whole and with
+  the park empty, so a column is complete in the banks when ``fill_cols``
+  counts it.
+- A refinement read takes every word whose bank is still free, the scheduler
+  keeps a mask of the words done, and ``rf_rd_ready`` is 1 in the cycle of the
+  last word.
+
+Splitting never changes what is read, because only the column being filled is
+written late, and no reader uses a column before ``fill_cols`` counts it. A
+granted word loads its bank's address register at that edge.
+
+The alignment network collects the words of a split refinement read and
+registers the aligned row ``RD_LAT`` = 4 edges after the handshake of its last
+word: SRAM 2 (the macro samples the address, the wrapper registers the
+output), word crossbar 1, sample shift 1. Interpolator data follows its grant
+by the same 4 edges.
 
 .. list-table::
    :header-rows: 1

@@ -8,6 +8,7 @@ module mctf_align
   input  logic [3:0][3:0] ip_bank,
   input  logic [3:0][2:0] ip_offset,
   input  logic rf_grant,
+  input  logic [3:0] rf_word_grant,
   input  logic [3:0] rf_bank,
   input  logic [2:0] rf_offset,
   input  logic [BANKS-1:0][63:0] bank_rdata,
@@ -23,6 +24,7 @@ module mctf_align
   logic [STAGES-2:0][3:0][3:0] ip_bank_pipe;
   logic [STAGES-1:0][3:0][2:0] ip_offset_pipe;
   logic [STAGES-1:0] rf_valid_pipe;
+  logic [STAGES-1:0][3:0] rf_word_pipe;
   logic [STAGES-2:0][3:0] rf_bank_pipe;
   logic [STAGES-1:0][2:0] rf_offset_pipe;
   logic [3:0][2:0][3:0] ip_select;
@@ -42,7 +44,9 @@ module mctf_align
     if (rst) begin
       ip_valid_pipe <= '0;
       rf_valid_pipe <= '0;
+      rf_word_pipe <= '0;
     end else begin
+      rf_word_pipe <= {rf_word_pipe[STAGES-2:0], rf_word_grant};
       ip_valid_pipe <= {ip_valid_pipe[STAGES-2:0], ip_grant};
       rf_valid_pipe <= {rf_valid_pipe[STAGES-2:0], rf_grant};
     end
@@ -96,7 +100,16 @@ module mctf_align
 
   always_ff @(posedge clk) begin
     ip_words <= ip_crossed;
-    rf_words <= rf_crossed;
+
+    // Collect the words of a refinement read that was served over several cycles
+    for (int i = 0; i < 3; i++) begin
+      if (rf_word_pipe[STAGES-1][i]) begin
+        rf_words[6*i +: 6] <= rf_crossed[6*i +: 6];
+      end
+    end
+    if (rf_word_pipe[STAGES-1][3]) begin
+      rf_words[18] <= rf_crossed[18];
+    end
     ip_word_offset <= ip_offset_pipe[STAGES-1];
     rf_word_offset <= rf_offset_pipe[STAGES-1];
   end

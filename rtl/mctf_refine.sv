@@ -56,6 +56,7 @@ module mctf_refine
   logic signed [4:0] vec_y;
   logic signed [15:0] in_x, in_y;
   logic vec_take;
+  logic read_start;
   logic half_start;
 
   logic src_open;
@@ -112,7 +113,7 @@ module mctf_refine
           end else begin
             vec_col <= vec_col + 1'b1;
           end
-        end else if (half_start) begin
+        end else if (read_start) begin
           vec_full <= 1'b0;
         end
       end
@@ -214,7 +215,7 @@ module mctf_refine
     assign source_bottom[buffer] = ~rows[0];
   end
 
-  // Half-pel pass sequencing
+  // Block sequencing for the window reads
 
   logic [9:0] job_row;
   logic [10:0] job_col;
@@ -247,15 +248,14 @@ module mctf_refine
       job_phase <= '0;
       half_buf <= '0;
     end else begin
-      prep_valid <= vec_full && !half_start && !frame_start;
+      prep_valid <= vec_full && !read_start && !frame_start;
       if (frame_start) begin
         job_row <= '0;
         job_strip <= -11'sd1;
         job_col <= '0;
         job_word <= '0;
         job_phase <= '0;
-      end else if (half_start) begin
-        half_buf <= next_of_three(half_buf);
+      end else if (read_start) begin
         if (job_col == bw - 1'b1) begin
           job_col <= '0;
           job_row <= job_row + 1'b1;
@@ -273,18 +273,19 @@ module mctf_refine
           end
         end
       end
+      if (half_start) begin
+        half_buf <= next_of_three(half_buf);
+      end
     end
   end
 
-  // Block context, from the half-pel pass to the result
+  // Block context, from the window reads to the result
 
   typedef struct packed {
     logic row_end;
     logic frame_end;
     logic signed [6:0] x;
     logic signed [4:0] y;
-    logic [10:0] word;
-    logic [2:0] offset;
   } block_t;
 
   typedef struct packed {
@@ -293,12 +294,12 @@ module mctf_refine
     logic [15:0] sad;
   } half_best_t;
 
-  block_t ctx_block [3];
-  half_best_t ctx_best [3];
-  block_t quarter_block, result_block;
+  block_t ctx_block [4];
+  half_best_t ctx_best [4];
+  block_t result_block;
   half_best_t quarter_best, result_best;
   logic [1:0] ctx_open, ctx_half, ctx_quarter, ctx_result;
-  logic [1:0] ctx_count;
+  logic [2:0] ctx_count;
   logic [1:0] waiting;
   logic [1:0] half_known;
 
@@ -308,10 +309,10 @@ module mctf_refine
   logic signed [2:0] best_dx, best_dy;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      if (half_start && ctx_open == 2'(k)) begin
+    for (int k = 0; k < 4; k++) begin
+      if (read_start && ctx_open == 2'(k)) begin
         ctx_block[k] <= '{row_end: job_col == bw - 1'b1, frame_end: (job_col == bw - 1'b1) && (job_row == bh - 1'b1),
-                          x: vec_x, y: vec_y, word: prep_word, offset: prep_offset};
+                          x: vec_x, y: vec_y};
       end
       if (half_result && ctx_half == 2'(k)) begin
         ctx_best[k] <= '{hx: 2'(best_dx >>> 1), hy: 2'(best_dy >>> 1), sad: best_sad};
@@ -319,12 +320,11 @@ module mctf_refine
     end
   end
 
-  assign quarter_block = (ctx_quarter == 2'd0) ? ctx_block[0] : (ctx_quarter == 2'd1) ? ctx_block[1] : ctx_block[2];
-  assign quarter_best = (ctx_quarter == 2'd0) ? ctx_best[0] : (ctx_quarter == 2'd1) ? ctx_best[1] : ctx_best[2];
-  assign result_block = (ctx_result == 2'd0) ? ctx_block[0] : (ctx_result == 2'd1) ? ctx_block[1] : ctx_block[2];
-  assign result_best = (ctx_result == 2'd0) ? ctx_best[0] : (ctx_result == 2'd1) ? ctx_best[1] : ctx_best[2];
+  assign quarter_best = ctx_best[ctx_quarter];
+  assign result_block = ctx_block[ctx_result];
+  assign result_best = ctx_best[ctx_result];
 
-  // Count blocks between the passes
+  // Count blocks between the steps
   always_ff @(posedge clk) begin
     if (rst) begin
       ctx_open <= '0;
@@ -335,147 +335,107 @@ module mctf_refine
       waiting <= '0;
       half_known <= '0;
     end else begin
-      if (half_start) begin
-        ctx_open <= next_of_three(ctx_open);
+      if (read_start) begin
+        ctx_open <= ctx_open + 1'b1;
       end
       if (half_result) begin
-        ctx_half <= next_of_three(ctx_half);
+        ctx_half <= ctx_half + 1'b1;
       end
       if (quarter_start) begin
-        ctx_quarter <= next_of_three(ctx_quarter);
+        ctx_quarter <= ctx_quarter + 1'b1;
       end
       if (quarter_result) begin
-        ctx_result <= next_of_three(ctx_result);
+        ctx_result <= ctx_result + 1'b1;
       end
-      ctx_count <= ctx_count + 2'(half_start) - 2'(quarter_result);
+      ctx_count <= ctx_count + 3'(read_start) - 3'(quarter_result);
       waiting <= waiting + 2'(half_start) - 2'(quarter_start);
       half_known <= half_known + 2'(half_result) - 2'(quarter_start);
-      assert (!(half_start && ctx_count == 2'd3))
+      assert (!(read_start && ctx_count == 3'd4))
         else $error("mctf_refine: block context overflow");
     end
   end
 
-  // Window reads
+  // Window reads, one region of 14 rows a block
 
-  logic rd_busy;
-  logic [3:0] rd_index;
-  logic [3:0] rd_last;
-  logic rd_quarter;
+  logic read_busy;
+  logic [3:0] read_index;
+  logic read_end;
+  logic read_ok;
   logic [9:0] rd_block_row;
   logic [10:0] rd_block_col;
   logic rd_grant;
-  logic rd_last_grant;
-  logic issue_free;
-  logic half_ok;
-  logic job_start;
-  logic [1:0] quarter_buf;
-  logic [9:0] quarter_row;
-  logic [10:0] quarter_col;
-  logic signed [10:0] quarter_strip;
+  logic [10:0] read_col;
+  logic signed [10:0] read_strip;
+  logic [1:0] slots_used;
+  logic quarter_end;
 
-  logic quarter_done;
-  logic [9:0] quarter_next_row;
-  logic [10:0] quarter_next_col;
-  logic signed [1:0] next_hx, next_hy;
-  logic [2:0] next_offset;
-  logic next_shift;
-
-  assign rd_valid = rd_busy;
+  assign rd_valid = read_busy;
   assign rd_grant = rd_valid && rd_ready;
-  assign rd_last_grant = rd_grant && (rd_index == rd_last);
-  assign issue_free = !rd_busy || rd_last_grant;
+  assign read_end = rd_grant && (read_index == 4'd13);
 
-  // Prefer the half-pel pass, so that the two passes alternate and the best is known in time
-  assign half_ok = frame_active && prep_valid && is_full(src_full, half_buf) && strip_active && (strip == job_strip)
-                 && (fill_cols > prep_col_hi) && (waiting != 2'd2) && (ctx_count != 2'd3);
-  assign half_start = issue_free && half_ok;
-  assign quarter_start = issue_free && !half_ok && (half_known != 2'd0);
-  assign job_start = half_start || quarter_start;
-
-  // Step to the next block after a second pass, also for a pass that starts in the same cycle
-  assign quarter_done = rd_last_grant && rd_quarter;
-  assign quarter_next_row = (quarter_col == bw - 1'b1) ? quarter_row + 1'b1 : quarter_row;
-  assign quarter_next_col = (quarter_col == bw - 1'b1) ? 11'd0 : quarter_col + 1'b1;
-
-  // Move the second region one sample right or one row down for a best on the right or below
-  assign next_hx = quarter_best.hx;
-  assign next_hy = quarter_best.hy;
-  assign next_shift = (next_hx == 2'sd1);
-  assign next_offset = !next_shift ? quarter_block.offset
-                     : (quarter_block.offset == 3'd5) ? 3'd0 : quarter_block.offset + 1'b1;
+  assign read_ok = frame_active && prep_valid && strip_active && (strip == job_strip) && (fill_cols > prep_col_hi)
+                 && (slots_used != 2'd3) && (ctx_count != 3'd4);
+  assign read_start = !read_busy && read_ok;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_active <= 1'b0;
-      rd_busy <= 1'b0;
-      rd_index <= '0;
-      quarter_buf <= '0;
-      quarter_row <= '0;
-      quarter_col <= '0;
-      quarter_strip <= -11'sd1;
+      read_busy <= 1'b0;
+      read_index <= '0;
+      read_col <= '0;
+      read_strip <= -11'sd1;
+      slots_used <= '0;
     end else begin
       if (frame_start) begin
         frame_active <= 1'b1;
-        quarter_row <= '0;
-        quarter_col <= '0;
-        quarter_strip <= -11'sd1;
+        read_col <= '0;
+        read_strip <= -11'sd1;
       end
 
-      if (quarter_done && !frame_start) begin
-        quarter_row <= quarter_next_row;
-        quarter_col <= quarter_next_col;
-        if (quarter_col == bw - 1'b1) begin
-          quarter_strip <= quarter_strip + 11'sd1;
-          if (quarter_strip + 11'sd1 == last_strip) begin
+      // Step to the next block after its last read
+      if (read_end && !frame_start) begin
+        if (read_col == bw - 1'b1) begin
+          read_col <= '0;
+          read_strip <= read_strip + 11'sd1;
+          if (read_strip + 11'sd1 == last_strip) begin
             frame_active <= 1'b0;
           end
+        end else begin
+          read_col <= read_col + 1'b1;
         end
       end
 
-      if (job_start) begin
-        rd_busy <= 1'b1;
-        rd_index <= '0;
+      if (read_start) begin
+        read_busy <= 1'b1;
+        read_index <= '0;
       end else if (rd_grant) begin
-        rd_index <= rd_index + 1'b1;
-        if (rd_last_grant) begin
-          rd_busy <= 1'b0;
+        read_index <= read_index + 1'b1;
+        if (read_end) begin
+          read_busy <= 1'b0;
         end
       end
 
-      if (quarter_start) begin
-        quarter_buf <= next_of_three(quarter_buf);
-      end
+      slots_used <= slots_used + 2'(read_start) - 2'(quarter_end);
     end
   end
 
   // Hold the read request. The fourth word is asked for only when the 14 samples reach into it,
   // so that no word beyond col_hi of the block is ever read.
   always_ff @(posedge clk) begin
-    if (half_start) begin
+    if (read_start) begin
       rd_block_row <= job_row;
       rd_block_col <= job_col;
-      rd_quarter <= 1'b0;
-      rd_last <= 4'd13;
       rd_col <= prep_word;
       rd_offset <= prep_offset;
       rd_mask <= {prep_offset == 3'd5, 3'b111};
       rd_row <= 7'(8'(vec_y) + 8'sd21);
-    end else if (quarter_start) begin
-      rd_block_row <= quarter_done ? quarter_next_row : quarter_row;
-      rd_block_col <= quarter_done ? quarter_next_col : quarter_col;
-      rd_quarter <= 1'b1;
-      rd_last <= (next_hy == 2'sd0) ? 4'd13 : 4'd12;
-      rd_col <= quarter_block.word + 11'(next_shift && quarter_block.offset == 3'd5);
-      rd_offset <= next_offset;
-      rd_mask <= {next_offset == 3'd5, 3'b111};
-      rd_row <= 7'(8'(quarter_block.y) + 8'sd21 + 8'(next_hy == 2'sd1));
     end else if (rd_grant) begin
       rd_row <= rd_row + 1'b1;
     end
   end
 
-  assign next_col = quarter_col;
-  assign row_done = !frame_active || (strip == last_strip) || (quarter_strip > strip);
+  assign next_col = read_col;
+  assign row_done = !frame_active || (strip == last_strip) || (read_strip > strip);
 
   // Check every read against the reach of its block
   always_ff @(posedge clk) begin
@@ -488,7 +448,27 @@ module mctf_refine
     end
   end
 
-  // Pass tags, from the request to the returned rows
+  // Count returned rows into the region slots
+  logic [3:0] arrive_index;
+  logic [1:0] write_slot;
+  logic region_done;
+  logic [1:0] regions_ready;
+
+  assign region_done = rd_data_valid && (arrive_index == 4'd13);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrive_index <= '0;
+      write_slot <= '0;
+    end else if (rd_data_valid) begin
+      arrive_index <= region_done ? 4'd0 : arrive_index + 1'b1;
+      if (region_done) begin
+        write_slot <= next_of_three(write_slot);
+      end
+    end
+  end
+
+  // Passes over the stored regions, one row a cycle
 
   typedef struct packed {
     logic quarter;
@@ -497,42 +477,143 @@ module mctf_refine
     logic [1:0] buffer;
   } pass_tag_t;
 
-  pass_tag_t tag_queue [2];
-  pass_tag_t arrive_tag;
-  logic tag_write, tag_read;
-  logic [3:0] arrive_step;
-  logic [3:0] arrive_last;
+  logic pass_busy;
+  logic [3:0] pass_index;
+  logic [3:0] pass_final;
+  logic pass_end;
+  logic pass_free;
+  logic half_ok;
+  logic pass_skip, pass_shift;
+  logic [1:0] pass_slot;
+  logic [1:0] half_slot, quarter_slot;
+  logic [1:0] quarter_buf;
+  pass_tag_t pass_tag;
+  logic signed [1:0] next_hx, next_hy;
 
-  always_ff @(posedge clk) begin
-    if (half_start) begin
-      tag_queue[tag_write] <= '{quarter: 1'b0, int_col: 1'b1, int_row: 1'b1, buffer: half_buf};
-    end else if (quarter_start) begin
-      tag_queue[tag_write] <= '{quarter: 1'b1, int_col: next_hx == 2'sd0, int_row: next_hy == 2'sd0,
-                                buffer: quarter_buf};
-    end
-  end
+  assign pass_end = pass_busy && (pass_index == pass_final);
+  assign pass_free = !pass_busy || pass_end;
+  assign quarter_end = pass_end && pass_tag.quarter;
 
-  assign arrive_tag = tag_queue[tag_read];
-  assign arrive_last = (arrive_tag.quarter && !arrive_tag.int_row) ? 4'd12 : 4'd13;
+  // Prefer the half-pel pass, so that the two passes alternate and the best is known in time
+  assign half_ok = (regions_ready != 2'd0) && is_full(src_full, half_buf) && (waiting != 2'd2);
+  assign half_start = pass_free && half_ok;
+  assign quarter_start = pass_free && !half_ok && (half_known != 2'd0);
+
+  assign next_hx = quarter_best.hx;
+  assign next_hy = quarter_best.hy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tag_write <= 1'b0;
-      tag_read <= 1'b0;
-      arrive_step <= '0;
+      pass_busy <= 1'b0;
+      pass_index <= '0;
+      regions_ready <= '0;
+      half_slot <= '0;
+      quarter_slot <= '0;
+      quarter_buf <= '0;
     end else begin
-      if (job_start) begin
-        tag_write <= !tag_write;
-      end
-      if (rd_data_valid) begin
-        if (arrive_step == arrive_last) begin
-          arrive_step <= '0;
-          tag_read <= !tag_read;
-        end else begin
-          arrive_step <= arrive_step + 1'b1;
+      if (half_start || quarter_start) begin
+        pass_busy <= 1'b1;
+        pass_index <= '0;
+      end else if (pass_busy) begin
+        pass_index <= pass_index + 1'b1;
+        if (pass_end) begin
+          pass_busy <= 1'b0;
         end
       end
+
+      regions_ready <= regions_ready + 2'(region_done) - 2'(half_start);
+
+      if (half_start) begin
+        half_slot <= next_of_three(half_slot);
+      end
+      if (quarter_start) begin
+        quarter_slot <= next_of_three(quarter_slot);
+        quarter_buf <= next_of_three(quarter_buf);
+      end
     end
+  end
+
+  // Move the quarter-pel region one row down or one sample right for a best below or on the right
+  always_ff @(posedge clk) begin
+    if (half_start) begin
+      pass_tag <= '{quarter: 1'b0, int_col: 1'b1, int_row: 1'b1, buffer: half_buf};
+      pass_final <= 4'd13;
+      pass_slot <= half_slot;
+      pass_skip <= 1'b0;
+      pass_shift <= 1'b0;
+    end else if (quarter_start) begin
+      pass_tag <= '{quarter: 1'b1, int_col: next_hx == 2'sd0, int_row: next_hy == 2'sd0, buffer: quarter_buf};
+      pass_final <= (next_hy == 2'sd0) ? 4'd13 : 4'd12;
+      pass_slot <= quarter_slot;
+      pass_skip <= (next_hy == 2'sd1);
+      pass_shift <= (next_hx == 2'sd1);
+    end
+  end
+
+  // Region slots
+
+  logic [139:0] slot_row [3];
+  logic [139:0] pass_row;
+  logic [139:0] pass_data;
+
+  // Shift the returned rows in, rotate them through the half-pel pass and shift them out in the
+  // quarter-pel pass. Every other row is stored complemented, as in the source buffers.
+  for (genvar slot = 0; slot < 3; slot++) begin : g_slot
+    logic slot_clk;
+    logic writing;
+    logic [139:0] rows [14];
+
+    assign writing = rd_data_valid && (write_slot == 2'(slot));
+
+    mctf_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(writing || (pass_busy && pass_slot == 2'(slot))),
+      .test_enable(test_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      for (int k = 0; k < 13; k++) begin
+        rows[k] <= ~rows[k+1];
+      end
+      rows[13] <= writing ? rd_data : ~rows[0];
+    end
+
+    assign slot_row[slot] = pass_skip ? rows[1] : ~rows[0];
+  end
+
+  // A region moved one sample right has no last sample. It feeds only filter outputs that the
+  // pass never uses, so it is left at zero.
+  assign pass_row = (pass_slot == 2'd0) ? slot_row[0] : (pass_slot == 2'd1) ? slot_row[1] : slot_row[2];
+  assign pass_data = pass_shift ? {10'd0, pass_row[139:10]} : pass_row;
+
+  // Register the rows that enter the filters
+
+  logic feed_clk;
+  logic feed_valid;
+  logic [139:0] feed_data;
+  logic [3:0] feed_step;
+  pass_tag_t feed_tag;
+
+  mctf_clock_gate u_feed_gate (
+    .clk(clk),
+    .enable(pass_busy),
+    .test_enable(test_en),
+    .gated_clk(feed_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      feed_valid <= 1'b0;
+    end else begin
+      feed_valid <= pass_busy;
+    end
+  end
+
+  always_ff @(posedge feed_clk) begin
+    feed_data <= pass_data;
+    feed_step <= pass_index;
+    feed_tag <= pass_tag;
   end
 
   // Region rows and half-sample filters
@@ -546,15 +627,15 @@ module mctf_refine
 
   mctf_clock_gate u_win_gate (
     .clk(clk),
-    .enable(rd_data_valid),
+    .enable(feed_valid),
     .test_enable(test_en),
     .gated_clk(win_clk)
   );
 
-  // Keep the five rows before the returned one, which the filters take straight from the read port.
+  // Keep the five rows before the fed one, which the filters take straight from the feed register.
   // Odd rows are stored complemented to save the inverters of a plain shift.
   always_ff @(posedge win_clk) begin
-    win[0] <= rd_data;
+    win[0] <= feed_data;
     for (int k = 1; k < 5; k++) begin
       win[k] <= ~win[k-1];
     end
@@ -570,7 +651,7 @@ module mctf_refine
         stage_valid[s] <= 1'b0;
       end
     end else begin
-      stage_valid[6] <= rd_data_valid;
+      stage_valid[6] <= feed_valid;
       for (int s = 7; s <= 10; s++) begin
         stage_valid[s] <= stage_valid[s-1];
       end
@@ -578,8 +659,8 @@ module mctf_refine
   end
 
   always_ff @(posedge clk) begin
-    stage_step[6] <= arrive_step;
-    stage_tag[6] <= arrive_tag;
+    stage_step[6] <= feed_step;
+    stage_tag[6] <= feed_tag;
     for (int s = 7; s <= 10; s++) begin
       stage_step[s] <= stage_step[s-1];
       stage_tag[s] <= stage_tag[s-1];
@@ -603,7 +684,7 @@ module mctf_refine
 
   for (genvar col = 0; col < 14; col++) begin : g_vert
     for (genvar t = 0; t < 6; t++) begin : g_tap
-      assign vert_tap[col][t] = $signed({1'b0, sample((t == 5) ? rd_data : prior[4 - t], col)});
+      assign vert_tap[col][t] = $signed({1'b0, sample((t == 5) ? feed_data : prior[4 - t], col)});
     end
     mctf_refine_sixtap #(.IN_W(11), .ROUND(0)) u_filter (
       .clk(clk),
@@ -616,7 +697,7 @@ module mctf_refine
   // Delay it two cycles to meet h1 at the horizontal filters, complemented in every other stage.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 14; k++) begin
-      full1[k] <= sample(arrive_tag.int_row ? prior[2] : prior[1], k);
+      full1[k] <= sample(feed_tag.int_row ? prior[2] : prior[1], k);
       full2[k] <= ~full1[k];
     end
     for (int k = 0; k < 9; k++) begin

@@ -77,6 +77,13 @@ module mctf_win_sched
   logic [3:0] fill_bank;
   logic [BANKS-1:0] fill_use;
   logic [4:0][BANK_ADDR_BITS-1:0] fill_addr;
+  logic [4:0] fill_done;
+  logic [4:0] park_mask;
+  logic [3:0] park_bank;
+  logic [4:0][BANK_ADDR_BITS-1:0] park_addr;
+  logic [4:0][63:0] park_data;
+  logic [BANKS-1:0] park_use;
+  logic [3:0] rf_done;
 
   // Decode banks and addresses of every request
   always_comb begin
@@ -98,8 +105,15 @@ module mctf_win_sched
     third = third_of(rf_rd_col[10:3]);
     rf_use = '0;
     for (int i = 0; i < 4; i++) begin
-      rf_use[4'(rf_bank + 4 * i)] = rf_rd_mask[i];
+      rf_use[4'(rf_bank + 4 * i)] = rf_rd_mask[i] && !rf_done[i];
       rf_addr[i] = word_addr(third, rf_rd_col[2:0], 2'(i), rf_rd_row[6:4]);
+    end
+  end
+
+  always_comb begin
+    park_use = '0;
+    for (int j = 0; j < 5; j++) begin
+      park_use[4'(park_bank + j)] = park_mask[j];
     end
   end
 
@@ -109,7 +123,7 @@ module mctf_win_sched
     third = third_of(fill_wr_col[10:3]);
     fill_use = '0;
     for (int j = 0; j < 5; j++) begin
-      fill_use[4'(fill_bank + j)] = (3'(j) < fill_wr_count);
+      fill_use[4'(fill_bank + j)] = (3'(j) < fill_wr_count) && !fill_done[j];
       fill_addr[j] = word_addr(third, fill_wr_col[2:0], 2'd0, 3'(7'(fill_wr_row + 7'(j)) >> 4));
     end
   end
@@ -117,8 +131,9 @@ module mctf_win_sched
   // Find bank clashes between requests
   logic [3:1] ip_clash;
   logic [3:0] fill_ip_clash;
+  logic [3:0] park_ip_clash;
   logic [3:0] rf_ip_clash;
-  logic rf_fill_clash;
+  logic [BANKS-1:0] rf_fill_overlap;
 
   always_comb begin
     logic [BANKS-1:0] earlier;
@@ -129,14 +144,23 @@ module mctf_win_sched
     end
     for (int k = 0; k < 4; k++) begin
       fill_ip_clash[k] = |(fill_use & ip_use[k]);
+      park_ip_clash[k] = |(park_use & ip_use[k]);
       rf_ip_clash[k] = |(rf_use & ip_use[k]);
     end
-    rf_fill_clash = |(rf_use & fill_use);
+    rf_fill_overlap = rf_use & (({BANKS{fill_wr_valid}} & fill_use) | park_use);
   end
 
-  // Grant interpolator prefix, then fill, then refinement
+  // Grant interpolator prefix, then the free words of the parked and the current fill beat,
+  // then the free words of the refinement read
   logic [3:0] ip_grant;
+  logic [BANKS-1:0] ip_busy;
+  logic [BANKS-1:0] fill_write;
+  logic [BANKS-1:0] park_write;
+  logic park_clear;
+  logic fill_whole;
   logic fill_grant;
+  logic [BANKS-1:0] rf_read;
+  logic [3:0] rf_word_grant;
   logic rf_grant;
 
   always_comb begin
@@ -144,19 +168,88 @@ module mctf_win_sched
     ip_grant[1] = ip_grant[0] & ip_rd_valid[1] & ~ip_clash[1];
     ip_grant[2] = ip_grant[1] & ip_rd_valid[2] & ~ip_clash[2];
     ip_grant[3] = ip_grant[2] & ip_rd_valid[3] & ~ip_clash[3];
-    fill_grant = fill_wr_valid & ~|(ip_grant & fill_ip_clash);
-    rf_grant = rf_rd_valid & ~|(ip_grant & rf_ip_clash) & ~(fill_grant & rf_fill_clash);
+    ip_busy = '0;
+    for (int k = 0; k < 4; k++) begin
+      ip_busy = ip_busy | ({BANKS{ip_grant[k]}} & ip_use[k]);
+    end
+    park_write = park_use & ~ip_busy;
+    park_clear = ~|(ip_grant & park_ip_clash);
+    fill_write = {BANKS{fill_wr_valid}} & fill_use & ~ip_busy & ~park_use;
+    fill_whole = fill_wr_valid & ~|(ip_grant & fill_ip_clash) & ~|(fill_use & park_use);
+    fill_grant = (fill_wr_count == 3'd5) ? (fill_whole | (fill_wr_valid & park_clear)) : (fill_whole & park_clear);
+    rf_read = {BANKS{rf_rd_valid}} & rf_use & ~ip_busy & ~fill_write & ~park_write;
+    rf_grant = rf_rd_valid & ~|(ip_grant & rf_ip_clash) & ~|(rf_fill_overlap & ~ip_busy);
+    for (int i = 0; i < 4; i++) begin
+      rf_word_grant[i] = rf_read[4'(rf_bank + 4 * i)];
+    end
   end
 
   assign ip_rd_ready = ip_grant;
   assign fill_wr_ready = fill_grant;
   assign rf_rd_ready = rf_grant;
 
+  // Remember the words of the row already read
+  // The row is acknowledged with its last word, and the alignment network
+  // collects the earlier ones.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rf_done <= '0;
+    end else if (rf_grant) begin
+      rf_done <= '0;
+    end else begin
+      rf_done <= rf_done | rf_word_grant;
+    end
+  end
+
+  // Park the unwritten words of a beat
+  // A beat is acknowledged once its words are written or parked, and the park
+  // is written ahead of the next beat. The last beat of a column is taken only
+  // whole and with the park empty, so the column is complete in the banks
+  // when the fill counts it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      park_mask <= '0;
+    end else if (fill_grant && !fill_whole) begin
+      for (int j = 0; j < 5; j++) begin
+        park_mask[j] <= !fill_done[j] && !fill_write[4'(fill_bank + j)];
+      end
+    end else begin
+      for (int j = 0; j < 5; j++) begin
+        if (park_write[4'(park_bank + j)]) begin
+          park_mask[j] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_grant && !fill_whole) begin
+      park_bank <= fill_bank;
+      park_addr <= fill_addr;
+      park_data <= fill_wr_data;
+    end
+  end
+
+  // Remember the words of the beat already written
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_done <= '0;
+    end else if (fill_grant) begin
+      fill_done <= '0;
+    end else begin
+      for (int j = 0; j < 5; j++) begin
+        if (fill_write[4'(fill_bank + j)]) begin
+          fill_done[j] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // Select the owner of every bank port
   // The interpolator grants form a prefix, so the first interpolator request
   // that uses a bank is its only possible interpolator owner. That address is
-  // picked from the masks alone, and the grants steer only the last two mux
-  // stages. The refinement grant reaches the chip enables only.
+  // picked from the masks alone, and the grants steer only the last mux stage.
+  // The fill and refinement grants reach the enables only.
   logic [BANKS-1:0] next_ce;
   logic [BANKS-1:0] next_we;
   logic [BANKS-1:0][BANK_ADDR_BITS-1:0] next_addr;
@@ -165,10 +258,12 @@ module mctf_win_sched
   always_comb begin
     for (int x = 0; x < BANKS; x++) begin
       logic [BANK_ADDR_BITS-1:0] ip_read_addr;
-      logic [BANK_ADDR_BITS-1:0] read_addr;
+      logic [BANK_ADDR_BITS-1:0] other_addr;
       logic [1:0] rf_word;
       logic [3:0] fill_word;
       logic [2:0] fill_index;
+      logic [3:0] park_word;
+      logic [2:0] park_index;
       logic ip_owner;
 
       // Pick the interpolator address
@@ -183,16 +278,19 @@ module mctf_win_sched
         ip_owner = ip_owner | (ip_grant[k] & ip_use[k][x]);
       end
 
-      // Fall back to the refinement address
+      // Pick the address of a bank that the interpolator leaves free: a parked word,
+      // then the fill beat, then the refinement read
       rf_word = 2'((4'(x) - rf_bank) >> 2);
-      read_addr = ip_owner ? ip_read_addr : rf_addr[rf_word];
-
-      // Let a granted fill write override it
       fill_word = 4'(4'(x) - fill_bank);
       fill_index = (fill_word > 4'd4) ? 3'd4 : 3'(fill_word);
-      next_we[x] = fill_grant & fill_use[x];
-      next_ce[x] = ip_owner | next_we[x] | (rf_grant & rf_use[x]);
-      next_addr[x] = next_we[x] ? fill_addr[fill_index] : read_addr;
+      park_word = 4'(4'(x) - park_bank);
+      park_index = (park_word > 4'd4) ? 3'd4 : 3'(park_word);
+      other_addr = park_use[x] ? park_addr[park_index]
+                 : (fill_wr_valid && fill_use[x]) ? fill_addr[fill_index] : rf_addr[rf_word];
+
+      next_we[x] = fill_write[x] | park_write[x];
+      next_ce[x] = ip_owner | next_we[x] | rf_read[x];
+      next_addr[x] = ip_owner ? ip_read_addr : other_addr;
       case (fill_index)
         3'd0: next_wdata[x] = fill_wr_data[63:0];
         3'd1: next_wdata[x] = fill_wr_data[127:64];
@@ -200,6 +298,9 @@ module mctf_win_sched
         3'd3: next_wdata[x] = fill_wr_data[255:192];
         default: next_wdata[x] = fill_wr_data[319:256];
       endcase
+      if (park_use[x]) begin
+        next_wdata[x] = park_data[park_index];
+      end
     end
   end
 
@@ -227,6 +328,7 @@ module mctf_win_sched
     .ip_bank(ip_bank),
     .ip_offset(ip_rd_offset),
     .rf_grant(rf_grant),
+    .rf_word_grant(rf_word_grant),
     .rf_bank(rf_bank),
     .rf_offset(rf_rd_offset),
     .bank_rdata(bank_rdata),
@@ -242,7 +344,7 @@ module mctf_win_sched
   always_ff @(posedge clk) begin
     if (rst) begin
       newest_col <= '0;
-    end else if (fill_grant) begin
+    end else if (|fill_write || |park_write) begin
       newest_col <= fill_wr_col;
     end
   end
@@ -258,7 +360,7 @@ module mctf_win_sched
         end
       end
       for (int i = 0; i < 4; i++) begin
-        if (rf_grant && rf_rd_mask[i]) begin
+        if (rf_word_grant[i]) begin
           assert ((12'(rf_rd_col) + 12'(i) < 12'(fill_cols)) && (12'(rf_rd_col) + 12'(i + WIN_COLS) > 12'(newest_col)))
             else $error("strip %0d: refinement read of column %0d with %0d columns filled, newest %0d", strip, 11'(rf_rd_col + 11'(i)), fill_cols, newest_col);
         end
