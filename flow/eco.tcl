@@ -121,6 +121,9 @@ puts "eco: $added cells added, [dict size $touched] nets touched, $rewired of th
 # Route the touched nets
 global_route -end_incremental
 detailed_route -output_drc $::env(MCTF_ECO_REPORTS)/eco_route_drc.rpt -verbose 1
+source $::env(MCTF_ROOT)/flow/reroute.tcl
+set markers [mctf_reroute_markers $::env(MCTF_ECO_REPORTS)/eco_route_drc.rpt]
+puts "eco: $markers router markers left"
 
 # Fill the rows and join the supplies
 filler_placement $::env(MCTF_FILL_CELLS)
