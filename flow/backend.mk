@@ -38,7 +38,7 @@ timed = @echo "$(1) start $$(date -u +%T)" >> $(STAGE_TIMES); \
 	start=$$(date +%s); $(2); status=$$?; \
 	echo "$(1) took $$(( $$(date +%s) - start )) s, exit $$status" >> $(STAGE_TIMES); exit $$status
 
-.PHONY: cts route finish gds views rules-report skew slvt util scan-shift xcheck own-checks eco \
+.PHONY: cts route finish gds views picture rules-report skew slvt util scan-shift xcheck own-checks eco \
 	rules-report-fault skew-fault slvt-fault util-fault scan-shift-fault xcheck-fault faults signoff
 
 # Clock tree, SRAM clock pins and repair after the tree
@@ -77,6 +77,11 @@ views:
 	cp $(FINAL_NETLIST) $(VIEWS)/mctf.v
 	cp $(FINAL_SPEF) $(VIEWS)/mctf.spef
 	@ls -l $(VIEWS)
+
+# Picture of the final layout for the README
+picture:
+	QT_QPA_PLATFORM=offscreen MCTF_LEFS="$(FLOW_LEFS)" MCTF_DEF=$(BUILD)/$(TOP)_final.def MCTF_RESOLUTION=0.32 \
+		MCTF_PICTURE=doc/layout.png openroad -exit -no_init -no_splash flow/picture.tcl
 
 # Manufacturability rules on the routed database
 # To see it fail, run make rules-report-fault.
