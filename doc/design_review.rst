@@ -147,7 +147,8 @@ Review of the refinement change
 Refinement was changed to read each block's region twice, once for the
 half-pel candidates and again for the quarter-pel candidates around the
 winner, to cut its area (run 003). The change was reviewed the same way, from
-the requirements and the documents, and gave these findings. They are open.
+the requirements and the documents, and gave these findings. Refinement now
+reads its region once into register slots (run 008), which fixes A1 and A2.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +206,35 @@ the requirements and the documents, and gave these findings. They are open.
      - The interface now says that refinement waits until its banks are free,
        with no fixed bound, and that results do not change.
      - bench ``stalls``
+
+Review of the register slots
+----------------------------
+
+The change that fixed A1 (run 008) was reviewed from the requirements, the
+documents and the RTL. The review worked these cases by reading the RTL and
+found no fault in any of them: a read of a parked or unwritten word, at the
+ring wrap and at the start of a row or frame; a refinement row read over
+several cycles while the fill writes the same row; the reuse of a slot while
+a pass still reads it; a core reset with a beat parked or a row half read;
+the 15-cycle read-to-output limit; and progress of every waiting request.
+The depth of the scheduler's grant logic, about 19 levels by count, was left
+to timing, and sign-off slack passes on run 008.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - B1
+     - No bench run drives split refinement reads, parked fill beats, or a
+       core reset while a beat is parked on purpose, so the cases above rest
+       on reading the RTL and on the random traffic of the existing runs.
+     - minor
+     - Open. A directed run with counters of parked beats and split reads,
+       and ``rst_n`` pulses placed while the park holds words.
+     - none yet
+

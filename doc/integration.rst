@@ -49,7 +49,9 @@ ports and the 32 scan chains, the west edge ``w_ref_*`` along its whole height,
 and the east edge the ring ports with ``ring_clk`` and ``ring_rst_n``. Signals
 use M1 to M7; one M7 track in four is left empty across the block for the
 chip's own nets. M8 and M9 carry power only, and the M9 straps are the block's
-supply pins.
+supply pins: 1.6 um wide, VDD and VSS alternating 3.2 um apart, every 10 um.
+Connect the chip's grid to every one of them, since the block's IR drop figure
+assumes each strap is fed along its whole length.
 
 Clocks and resets
 -----------------

@@ -305,8 +305,10 @@ Collisions and order
        it has finished, and read only after it is written
    * - two reads on one window bank in one cycle
      - the interpolator's read goes first, then the fill write, then the
-       refinement read; a refused request waits until its banks are free,
-       with no fixed bound. The order changes timing, never results
+       refinement read. A fill beat or a refinement row may be served word by
+       word over several cycles in the banks left free, and a request waits,
+       with no fixed bound, until all its words are served. The order changes
+       timing, never results
    * - refinement write and blending read in the vector store
      - the write goes first; a blend never reads an entry before it is written
    * - ring write to a configuration register while the core takes a reload

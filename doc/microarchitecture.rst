@@ -71,7 +71,7 @@ Refinement (``mctf_refine``)
      - out, in, out, out, out, out
      - 1, 1, 11, 7, 3, 4
      - window read: words ``rd_col`` to ``rd_col + 3`` of window row ``rd_row``
-       (0 to 47); ``rd_mask`` marks the words that lie in the strip
+       (0 to 47); ``rd_mask`` marks the words needed, so only the fourth can be 0
    * - ``rd_data_valid``, ``rd_data``
      - in
      - 1, 140
@@ -124,9 +124,9 @@ interpolator leaves free:
 - A fill beat writes every word whose bank is free. The words that are left
   wait in a park register of one beat and are written ahead of the next beat,
   which may then start. ``fill_wr_ready`` is 1 once the beat's words are
-  written or parked. The last beat of a column is taken only whole and with
-  the park empty, so a column is complete in the banks when ``fill_cols``
-  counts it.
+  written or parked. The last beat of a column is taken only when all its
+  words and every parked word are written in that cycle, so a column is
+  complete in the banks when ``fill_cols`` counts it.
 - A refinement read takes every word whose bank is still free, the scheduler
   keeps a mask of the words done, and ``rf_rd_ready`` is 1 in the cycle of the
   last word.

@@ -199,7 +199,7 @@ stretches.
 Measured throughput
 ~~~~~~~~~~~~~~~~~~~
 
-The testbench measures the rate on two runs at 0.943 ns (run 003):
+The testbench measures the rate on two runs at 0.943 ns (run 008):
 
 .. list-table::
    :header-rows: 1
@@ -208,16 +208,16 @@ The testbench measures the rate on two runs at 0.943 ns (run 003):
      - figure
    * - ``workload``: one frame of 256 x 2 blocks, a smooth field with a moving
        object
-     - 2,328 Msamples/s (``FIGURE output_msps``), 43.7 cycles a block
+     - 3,073 Msamples/s (``FIGURE output_msps``), 33.1 cycles a block
    * - ``unrelated``: a different vector in every block
-     - 60.9 cycles a block (``FIGURE cycles_per_block``)
+     - 58.8 cycles a block (``FIGURE cycles_per_block``)
 
-The workload misses the goal of 3,000 Msamples/s. Refinement sets the pace:
-it reads each block's region twice (27 to 28 read cycles a block), and with
-the bank mapping above a 3-word refinement read can share a cycle with a fill
-beat in only 3 of 16 alignments and a 4-word read never, so the two take about
-45 bank cycles a block between them. Run 002 records the trials, and review
-finding A1 the planned fix.
+The workload meets the goal of 3,000 Msamples/s with about 2% to spare.
+Refinement reads each block's region once, and the fill and refinement share
+the banks that the interpolator leaves free, word by word. The first block row
+of a strip then takes about 36.5 cycles a block, and the blending-only row
+about 31.3, where the interpolator's row sequencing sets the pace. Runs 002
+and 008 record how the figure was reached.
 
 Vector store
 ~~~~~~~~~~~~
@@ -428,9 +428,18 @@ Power grid
 
 The grid has M1 and M2 rails, vertical M5 straps every 21 reserved-track
 pitches that also cross the SRAMs' M4 supply pins, and the main mesh of 1.6 um
-straps on M8 (horizontal, 19.2 um pitch) and M9 (vertical, 40 um pitch). M6
+straps on M8 (horizontal, 19.2 um pitch) and M9 (vertical, 10 um pitch). M6
 and M7 carry no straps, only the via landings between M5 and M8, which keep
 off the reserved M7 tracks. The M9 straps are the block's supply pins.
+
+The M9 pitch is set by the SRAMs. Each draws about 5 mA (3 mW added to its
+Liberty power) at one place, and the M8 strap over it carries that current
+sideways to the nearest M9 strap. M8 and M9 have about 0.4 ohm a square, so
+a 1.6 um strap has 0.25 ohm/um, and a bank midway between M9 straps 40 um
+apart lost over 1% of the supply on that leg alone. At a 10 um pitch the leg
+is at most 5 um. Denser M8 straps would also shorten the M5 legs, but each M5
+to M8 via stack blocks about 25 M6 tracks, and M6 over the banks is already
+the tightest routing in the block.
 
 Manufacturability rules
 -----------------------
