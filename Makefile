@@ -7,6 +7,10 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD := $(CURDIR)/build
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
+# Outline frozen at RTL freeze: rows of 0.27 um and sites of 0.054 um, a core
+# of 457.380 x 130.680 um inside a die of 461.700 x 135.000 um
+FROZEN_CORE := 484 8470
+
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -46,7 +50,7 @@ synth:
 	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -E "$(SYNTH_SUMMARY)" $(SYNTH_DIR)/synth.log || true
 	tclsh scripts/unit_cells.tcl $(NETLIST) $(SYNTH_DIR)/unit_cells.txt
-	tclsh scripts/size_core.tcl $(NETLIST) $(BUILD)/floorplan.mk $(SYNTH_LEFS)
+	MCTF_FROZEN_CORE="$(FROZEN_CORE)" tclsh scripts/size_core.tcl $(NETLIST) $(BUILD)/floorplan.mk $(SYNTH_LEFS)
 
 # Floorplan, pins, macros, taps, grid, scan swap and rules
 floorplan:

@@ -9,7 +9,7 @@ from the slots, and lets the scheduler serve fill and refinement words in the
 banks that the interpolator leaves free, with a one-beat holding register for
 fill words not yet written. The layout was then rebuilt from synthesis with 8
 threads (build folder ``flow8``, commit ``9459a49`` with the route and ECO
-marker repair of commit ``57c1f0e``).
+marker repair of commit ``cae3621``).
 
 Bench
 -----

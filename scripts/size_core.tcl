@@ -65,8 +65,16 @@ for {set pass 0} {$pass < 3} {incr pass} {
 
 # Snap to rows and sites
 set rows [expr {round($core_height / $row_height)}]
+set sites [expr {round($aspect * $rows * $row_height / $site_width)}]
+
+# Keep the outline frozen at RTL freeze
+# A frozen outline no longer follows the netlist, so a later change of area
+# shows as a change of utilization.
+if {[info exists ::env(MCTF_FROZEN_CORE)] && [llength $::env(MCTF_FROZEN_CORE)] == 2} {
+  lassign $::env(MCTF_FROZEN_CORE) rows sites
+  puts "size_core: outline frozen at $rows rows of $sites sites"
+}
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($aspect * $core_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set util [expr {($cell_area + $macro_area + $tap_area) / ($core_width * $core_height)}]
 puts [format "size_core: core %.3f x %.3f um (%d rows, %d sites), taps %.1f um2, utilization %.1f%%" \
