@@ -371,9 +371,9 @@ Floorplan
 
 The core is sized for 52% utilization (cells, taps and macros over the core)
 of the synthesized netlist, in a 3.5:1 outline with the long edges north and
-south. The synthesis of run 003 gives 18,368 um2 of cells, 9,992 um2 of macros
-and about 265 um2 of taps, 28,625 um2 in all, so the core is 438.5 x 125.3 um
-(54,932 um2) inside a die of 442.8 x 129.6 um. The plan's 336 x 96 um rested
+south. The synthesis of run 008 gives 20,793 um2 of cells, 9,992 um2 of macros
+and about 286 um2 of taps, 31,071 um2 in all, so the core is 457.38 x 130.68 um
+(484 rows of 8,470 sites, 59,770 um2) inside a die of 461.70 x 135.00 um. The plan's 336 x 96 um rested
 on 50,000 cells; the block is larger (run 001 and run 003 give the counts), so
 every x position of the plan is scaled by the core width over 336 um.
 
@@ -452,6 +452,16 @@ placement sets the padding again. It covers every fourth M7 track across the
 block with a routing obstruction and checks that no supply shape touches one.
 After the clock tree it holds every clock trunk net to M6 and M7. A report from
 the routed database checks all three.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``9459a49`` (run 008), with the outline above:
+a die of 461.70 x 135.00 um (62,330 um2) and a core of 457.38 x 130.68 um
+(59,770 um2). The floorplan step builds this outline whatever the netlist's
+area, so a later change of area shows as a change of utilization. A later
+RTL change needs a reason from a report, a review or a failing test, and is
+recorded in ``runs/``.
 
 Hierarchy
 ---------
