@@ -57,7 +57,7 @@ Layout
      - 135,702 instances, WNS -39.1 ps, TNS -787 ps
      - 145,205 instances, WNS -113.5 ps, TNS -6,702 ps
    * - after the tree and its repair
-     - 
+     - not recorded
      - WNS +19.9 ps, hold +9.2 ps
    * - detailed route
      - 0 markers
@@ -98,6 +98,17 @@ folder.
        typical-only SRAM views, 3 mW added to each)
    * - ir
      - pass: 2.01% on VDD, 2.10% on VSS
+   * - equiv, rtl, structure, crossings
+     - pass; the RTL match rests on 20,000 random cycles for 3,598 of its
+       101,688 compare points (the fill's column counters), and both
+       comparisons hold ``scan_en`` at 0 and leave the scan outputs out
+   * - lvs
+     - pass, by tracing metal and vias to the cells' pins (the kit has no LVS
+       deck), with the SRAMs as black boxes
+   * - lock, design, bench, coverage, mutants, size, goals
+     - pass; two mutants survive (``rtl/mctf_rdseq.sv`` line 422 and
+       ``rtl/mctf_ring_cross.sv`` line 267); frozen, rebuilt, levels, faults
+       and record N/A
 
 Own checks on the ECO database: rules report passes, ``clk`` skew 36.9 ps,
 port registers within 10.2 ps of their mean, SLVT 7.1%, scan shift through

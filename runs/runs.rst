@@ -79,3 +79,28 @@ or taps.
      - 0
      - 22,818
      - ``006-scan-tie-net.rst``
+   * - 007
+     - ``2d3b28b``
+     - GDS, ECO, sign-off layout and timing in part (``flow7``)
+     - +10.3; sign-off slack passes
+     - 0
+     - +10.1
+     - none
+     - 0 after one reroute round
+     -
+     - ``007-grid-and-port-buffers.rst``
+   * - 008
+     - ``9459a49``, ``cae3621``
+     - GDS, ECO, sign-off by group (``flow8``)
+     - +14.8; sign-off +17.2
+     - 0
+     - +11.3; sign-off +10.8
+     - none
+     - 0
+     - 25,811
+     - ``008-refinement-slots.rst``
+
+``signoff.csv`` is written by ``signoff run --record`` and holds the figures
+that the ``record`` check compares. It was last written by the project group
+of run 008 and holds only that group's figures.
+
