@@ -35,7 +35,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
   -offset $strap_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 19.2 -offset 4.0
+# Keep the M8 straps narrower than the M6 limit
+# The via stack from M5 to M8 lands on M6 as tall as the M8 strap, and the kit
+# allows M6 shapes at most 0.64 um tall. Narrow straps at twice the density
+# block fewer M6 tracks and shorten the M5 legs from the SRAM pins.
+add_pdn_stripe -grid core -layer M8 -width 0.576 -spacing 1.6 -pitch 9.6 -offset 4.0
 
 # Space the M9 straps 10 um apart
 # Each SRAM draws about 5 mA at one spot, and the M8 strap over it carries
