@@ -723,6 +723,41 @@ module mctf_tb;
     end
   end
 
+  // Check the window keeps every column that blending may still read
+  localparam int WINDOW_COLS = 24;
+
+  // Word column u of a strip goes into the place of column u - 24, which block
+  // c may read from floor((8c + 4) / 6) on. A block reads its last row only
+  // after both source beats of that row are held, so column u may enter the
+  // window only once every n_bsrc beat of the strip's blocks up to the last
+  // such c has been taken. The port runs up to two beats ahead of the window
+  // because of its skid buffer.
+  always @(posedge clk) begin : window_check
+    int bw;
+    int column;
+    int last;
+    int first_beat;
+    int needed;
+    int taken;
+
+    column = (15 * ref_col + ref_pos - SKID_DEPTH) / 15;
+    if (rst_n && w_ref_valid && w_ref_ready && ref_job < num_jobs && ref_strip >= 0 && column >= WINDOW_COLS) begin
+      bw = cases[job_slot[ref_job]].bw;
+      last = -1;
+      for (int c = 0; c < bw; c++)
+        if ((8 * c + 4) / 6 <= column - WINDOW_COLS)
+          last = c;
+      if (last >= 0) begin
+        first_beat = 24 * (job_block_base[ref_job] + ref_strip * bw);
+        needed = first_beat + 24 * (last + 1);
+        taken = 24 * job_block_base[bsrc_job] + bsrc_pos + int'(n_bsrc_valid && n_bsrc_ready);
+        if (taken < needed)
+          fail($sformatf("w_ref strip %0d column %0d beat %0d taken with %0d of the %0d n_bsrc beats that blocks 0 to %0d of row %0d need",
+                         ref_strip, ref_col, ref_pos, taken - first_beat, needed - first_beat, last, ref_strip));
+      end
+    end
+  end
+
   // Reset windows. A beat taken before the port registers clear is in flight
   // and may be dropped. From the fourth edge that samples a reset low (two
   // synchronizer flops, the port stage, then the logic) until three edges
