@@ -99,6 +99,16 @@ or taps.
      - 0
      - 25,811
      - ``008-refinement-slots.rst``
+   * - 009
+     - ``d58fb5f``
+     - GDS, ECO, sign-off by group in part (``flow9``)
+     - +13.3; sign-off +21.5
+     - 0
+     - +12.6; sign-off +9.4
+     - none
+     - 0
+     - 25,799
+     - ``009-narrow-m8.rst``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 that the ``record`` check compares. It was last written by the project group
