@@ -33,18 +33,24 @@ puts $handle "verilog_design1_top: $top"
 puts $handle "verilog_design2_top: $top"
 puts $handle "liberty_files: \[[join [lmap lib $libs {string cat ' $lib '}] {, }]\]"
 puts $handle "mode: replace"
-puts $handle "golden_x: free"
 puts $handle "coarse_cells: true"
 puts $handle "clock: \[clk, ring_clk\]"
 puts $handle "control_rule: off"
 puts $handle "constants: {scan_en: 0}"
+
+# Let an x of the RTL take any value
+# The RTL leaves values open where a unique case matches no item and where
+# out_store and prime_list are read past their end, and synthesis fills them.
+# Under golden_x: free no rung of the stage ladder holds, so the proof never
+# decides. The reference's findings name these x, which calls for dont_care.
+puts $handle "golden_x: dont_care"
 
 # Hold both resets long enough to pass the synchronizers and the reset stage
 puts $handle "reset: {rst_n: 0, ring_rst_n: 0}"
 puts $handle "reset_cycles: 8"
 puts $handle "hints: \['in/stages'\]"
 puts $handle "threads: [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]"
-puts $handle "budget_wall_s: [expr {[info exists ::env(EQ_BUDGET_S)] ? $::env(EQ_BUDGET_S) : 1800}]"
+puts $handle "budget_wall_s: [expr {[info exists ::env(EQ_BUDGET_S)] ? $::env(EQ_BUDGET_S) : 600}]"
 puts $handle "report_json: report.json"
 puts $handle "log_file: eqcheck.log"
 close $handle
