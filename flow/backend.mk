@@ -39,7 +39,7 @@ timed = @echo "$(1) start $$(date -u +%T)" >> $(STAGE_TIMES); \
 	echo "$(1) took $$(( $$(date +%s) - start )) s, exit $$status" >> $(STAGE_TIMES); exit $$status
 
 .PHONY: cts route finish gds views picture rules-report skew slvt util scan-shift xcheck own-checks eco \
-	rules-report-fault skew-fault slvt-fault util-fault scan-shift-fault xcheck-fault faults signoff
+	rules-report-fault skew-fault slvt-fault util-fault scan-shift-fault xcheck-fault faults signoff signoff-run
 
 # Clock tree, SRAM clock pins and repair after the tree
 cts:
@@ -187,9 +187,14 @@ xcheck-fault:
 faults: rules-report-fault skew-fault slvt-fault util-fault scan-shift-fault xcheck-fault
 
 # Whole sign-off from a clean checkout
-# One run needs about 36 GB at 90,000 cells, so it starts only with 40 GB
-# available and no other sign-off run on the machine.
+# At about 165,000 routed instances a run with more parallel checks runs out of
+# the machine's 48 GB, so the job count is held low and the peak memory and
+# duration of the run go to signoff_time.txt.
 # The views and the own checks read the ECO round's database, as sign-off does.
+SIGNOFF_JOBS ?= 2
+SIGNOFF_MIN_GB ?= 40
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_TIME := $(BUILD)/signoff_time.txt
 ECO_FINAL = FINAL_ODB=$(ECO_RESULTS)/6_final.odb FINAL_SPEF=$(ECO_RESULTS)/6_final.spef \
 	FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_GDS=$(ECO_RESULTS)/6_final.gds
 
@@ -197,9 +202,13 @@ signoff:
 	$(BACKEND_MAKE) synth floorplan place
 	$(BACKEND_MAKE) cts route finish eco
 	$(BACKEND_MAKE) $(ECO_FINAL) views
+	$(BACKEND_MAKE) signoff-run
+
+signoff-run:
 	@available=$$(free -g | awk '/^Mem:/ {print $$7}'); echo "signoff: $$available GB available"; \
-	if [ "$$available" -lt 40 ]; then echo "signoff: FAIL, 40 GB are needed"; exit 1; fi
+	if [ "$$available" -lt $(SIGNOFF_MIN_GB) ]; then echo "signoff: FAIL, $(SIGNOFF_MIN_GB) GB are needed"; exit 1; fi
 	@if pgrep -af "[s]ignoff run"; then echo "signoff: FAIL, another sign-off run is active"; exit 1; fi
-	@status=0; signoff run signoff/$(TOP).toml || status=1; \
+	@status=0; python3 scripts/peak_memory.py $(SIGNOFF_TIME) -- \
+		signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(BACKEND_MAKE) -k $(ECO_FINAL) own-checks || status=1; \
 	echo "signoff: own checks and sign-off done, exit $$status"; exit $$status

@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 50,000 placed instances
+# ceiling: twice the requirements' estimate of 50,000 placed instances
 cells = 100000
 
 [limits]
@@ -91,3 +91,8 @@ macro_mw.fakeram_256x64 = 3.0
 [[goal]]
 figure = "bench_output_msps"
 min = 3000
+
+# outline frozen at RTL freeze: die 461.70 x 135.00 um (core 457.38 x 130.68 um, 3.5:1, 52% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 62330
