@@ -74,6 +74,7 @@
       "+test=edges",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
+      "+test=stalls +seed=22",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=resets",
