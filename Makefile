@@ -101,10 +101,24 @@ CI_OUT := $(BUILD)/ci
 CI_ONLY ?= lock,design,bench,coverage,mutants
 LISTED := scripts/run_listed.sh
 
-.PHONY: ci ci-function ci-unit ci-flow ci-faults
+.PHONY: ci ci-left ci-right ci-function ci-unit ci-flow ci-faults
 
-ci: ci-function ci-unit ci-flow ci-faults
+# Run the functional checks beside the flow, which share no files, with the
+# threads split between them.
+CI_FUNCTION_THREADS ?= 6
+
+ci:
+	@mkdir -p $(CI_OUT)
+	$(MAKE) --no-print-directory -j 2 -Oline ci-left ci-right
 	@echo "ci: all steps done"
+
+ci-left:
+	$(MAKE) --no-print-directory ci-function THREADS=$(CI_FUNCTION_THREADS)
+	$(MAKE) --no-print-directory ci-unit THREADS=$(CI_FUNCTION_THREADS)
+
+ci-right:
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory ci-faults
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only $(CI_ONLY) -j $(THREADS) --out $(CI_OUT)/function

@@ -123,6 +123,72 @@ luma samples, or four Cb/Cr pairs of a chroma row), so a row takes
 ``12 * ceil(8 / LANES)`` cycles: 36 at 3 lanes, 24 at 4 and 5. The streams stay
 40 bits at every lane count, and the output FIFO converts the width.
 
+Instance count
+~~~~~~~~~~~~~~
+
+The planned size was corrected after the first synthesis. The plan put the
+block at about 50,000 synthesized cells and 59,000 placed instances at 4
+lanes. The frozen RTL synthesizes to 132,047 cells (run 001 gave 150,175
+before the area rework of run 003), places as 145,205 instances and routes as
+164,313 (run 008, without fill, decap and tap cells). These are the planned
+figures from RTL freeze on. The design is neither cut nor padded to reach
+another count, and the limits' ceiling on synthesized cells is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - plan (cells)
+     - synthesized (cells)
+   * - interpolator, overlap blender, temporal filter
+     - ``u_predict``
+     - 20,500
+     - 59,333
+   * - refinement
+     - ``u_refine``
+     - 12,000
+     - 32,008
+   * - bank scheduler and alignment network
+     - ``u_sched``
+     - 9,500
+     - 25,126
+   * - port skid buffers (eight streams)
+     - ``u_*_skid``
+     - 2,500
+     - 3,272
+   * - top level glue, SRAM output registers
+     - top, ``g_wbank``
+     - 0
+     - 6,398
+   * - vector store
+     - ``u_vstore``
+     - 1,500
+     - 2,650
+   * - window fill
+     - ``u_fill``
+     - 2,000
+     - 2,361
+   * - register ring and reset synchronizers
+     - ``u_ring``, ``u_*reset_sync``
+     - 2,000
+     - 899
+   * - total
+     -
+     - 50,000
+     - 132,047
+
+Three units carry the growth. The interpolator has a vertical filter for each
+of the four predictions of each lane (16 at 4 lanes), behind four horizontal
+filters and six row buffers, where the plan counted shared filters.
+Refinement holds three region slots of 1,960 bits, a 6-tap filter array over
+14 columns, and nine candidate SADs computed side by side ahead of the running
+best, because it reads each region once to keep the bank budget (run 008).
+The scheduler grants each of the 16 banks among the interpolator, the fill
+with its parked words and refinement in every cycle, and it contains the
+alignment network. Synthesis also keeps every register, including constant
+and duplicate ones, so that the netlist's registers match the RTL's.
+
 Reference window
 ~~~~~~~~~~~~~~~~
 

@@ -17,12 +17,14 @@ or taps.
      - hold (ps)
      - overflow
      - router markers
+     - sign-off DRC markers
      - area (um2)
      - record
    * - 001
      - ``3a72e03``
      - synthesis at 3, 4 and 5 lanes
      - -21, -19, -16 (estimate)
+     -
      -
      -
      -
@@ -38,11 +40,13 @@ or taps.
      -
      -
      -
+     -
      - ``002-workload-throughput.rst``
    * - 003
      - ``9e56550``
      - synthesis after the area rework
      - -5 (estimate)
+     -
      -
      -
      -
@@ -57,6 +61,7 @@ or taps.
      - +4.9
      - none
      - 64, then 2 opens
+     - not run
      - 22,818
      - ``004-first-route.rst``
    * - 005
@@ -67,6 +72,7 @@ or taps.
      - +10.3
      - none
      - 0
+     - not run
      - 22,818
      - ``005-first-full-pass.rst``
    * - 006
@@ -77,6 +83,7 @@ or taps.
      - +10.3
      - none
      - 0
+     - not run
      - 22,818
      - ``006-scan-tie-net.rst``
    * - 007
@@ -87,6 +94,7 @@ or taps.
      - +10.1
      - none
      - 0 after one reroute round
+     - not run
      -
      - ``007-grid-and-port-buffers.rst``
    * - 008
@@ -97,6 +105,7 @@ or taps.
      - +11.3; sign-off +10.8
      - none
      - 0
+     - 456 (M6.W.2 331, V7.M7.EN.1 125)
      - 25,811
      - ``008-refinement-slots.rst``
    * - 009
@@ -106,6 +115,7 @@ or taps.
      - 0
      - +12.6; sign-off +9.4
      - none
+     - 0
      - 0
      - 25,799
      - ``009-narrow-m8.rst``
