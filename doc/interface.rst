@@ -12,8 +12,16 @@ Ports
 
 Every stream is a valid/ready pair with data. A beat transfers on a rising edge
 of its clock when valid and ready are both 1. A sender must hold valid and data
-until the beat transfers. Samples are 10 bits, packed low sample first (sample
-``i`` of a beat in bits ``10*i+9`` to ``10*i``).
+until the beat transfers, and the block does the same on its outputs. Either
+side may leave gaps between beats, also within a block. Samples are 10 bits,
+packed low sample first (sample ``i`` of a beat in bits ``10*i+9`` to
+``10*i``).
+
+Every port is registered in a two-entry buffer. An input's ready comes from a
+register and never depends on its valid in the same cycle, and an output's valid
+never depends on its ready. You may therefore raise valid without waiting for
+ready, and hold ready at 1 while nothing is offered. The only exception to the
+hold rule is a reset, which clears the port registers (section "Resets").
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +73,7 @@ until the beat transfers. Samples are 10 bits, packed low sample first (sample
      - in, in, out
      - 1, 32, 32
      - both
-     - scan shift enable and 32 chains; ``scan_out`` is 0 in the RTL
+     - scan shift enable and 32 chains
    * - west
      - ``w_ref_valid``, ``w_ref_ready``, ``w_ref_data``
      - in, out, in
@@ -91,6 +99,11 @@ until the beat transfers. Samples are 10 bits, packed low sample first (sample
      -
      - ring clock, ring reset (active low, asynchronous)
 
+In normal operation ``scan_en`` must be 0. ``scan_in`` is then ignored, and
+``scan_out`` is 0 in the RTL because the chains are stitched in the layout. Each
+chain stays within one clock domain, so ``clk`` and ``ring_clk`` both shift
+(10 ns) while ``scan_en`` is 1.
+
 Frames and blocks
 -----------------
 
@@ -115,6 +128,10 @@ Refinement source stream (``n_rsrc``)
 
 Sixteen beats a block: the 64 luma samples of the block in raster order, row 0
 first, two beats a row (beat ``2y`` holds columns 0 to 3 of row ``y``).
+
+The block takes ``n_vec`` and ``n_rsrc`` independently. It never needs one of
+them to run ahead of the other, so you can pace them block by block or send each
+as fast as it is taken.
 
 Blending source stream (``n_bsrc``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -143,9 +160,9 @@ Reference stream (``w_ref``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The frame-store fabric sends the previous denoised frame as window words. A
-word holds six samples in bits ``10*i+9`` to ``10*i`` (``i = 0`` to 5); bits 63
-to 60 are 0. A beat holds five words, word ``j`` in bits ``64*j+63`` to
-``64*j``.
+word holds six samples in bits ``10*i+9`` to ``10*i`` (``i = 0`` to 5). Bits 63
+to 60 should be 0 and are ignored. A beat holds five words, word ``j`` in bits
+``64*j+63`` to ``64*j``.
 
 The fabric sends one strip for each block row of blending and one more ahead of
 the first row, so a frame has ``BH + 1`` strips, ``s = -1`` to ``BH - 1``. Strip
@@ -170,13 +187,28 @@ A strip is sent as ``NWC = floor((W + 43) / 6) + 9`` word columns, ``u = 0`` to
 
 The 72 words of a column take 15 beats: beat ``b`` holds rows ``5b`` to
 ``5b + 4``. The last beat of every column holds rows 70 and 71 in words 0 and
-1, and words 2 to 4 are padding, which the block ignores. The next column starts
-in a new beat.
+1, and words 2 to 4 are padding, which the block ignores whatever their value.
+The next column starts in a new beat.
 
-Samples outside the picture are sent as the nearest edge sample: luma sample
+Samples outside the picture are sent as the nearest edge sample. Luma sample
 ``(x, y)`` is sent as ``(clamp(x, 0, W-1), clamp(y, 0, H-1))`` and chroma
 likewise within ``W/2`` by ``H/2``. The fabric replicates the edges on all four
-sides; the block never pads.
+sides, and the block never pads.
+
+The window holds 24 word columns. The block takes word column ``u`` of a strip
+only after the window no longer needs column ``u - 24``, that is after
+refinement has read the last block that needs it and every ``n_bsrc`` beat of
+the row's blocks ``c`` with ``floor((8c + 4) / 6) <= u - 24`` has been taken.
+The port register may hold two beats beyond that. The fabric must therefore
+offer ``w_ref`` without waiting for any other stream, and the search block must
+offer ``n_vec``, ``n_rsrc`` and ``n_bsrc`` without waiting for ``w_ref``.
+Otherwise both sides can wait forever.
+
+The reference of a frame is the output of the frame before. The block delivers
+every ``s_out`` beat of a frame without taking any ``w_ref`` beat of the next
+frame beyond the two that its port register holds, so the fabric may wait for
+the whole output before it sends the next reference. The first frame after a
+reset is filtered against whatever the fabric sends.
 
 Output stream (``s_out``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -187,9 +219,13 @@ beats of interleaved Cb/Cr pairs.
 Vector output stream (``s_vec``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One beat a block, in ``s_out`` order, offered no later than the first
-``s_out`` beat of its block. An encoder may take each vector together with its
-block's samples.
+One beat a block, in ``s_out`` order. When every earlier ``s_vec`` beat has
+been taken, the beat of a block is offered no later than the first ``s_out``
+beat of that block. An encoder may therefore take each vector together with the
+first sample beat of its block. The block never waits for ``s_out`` to be taken
+before it offers a vector. ``s_vec`` can run up to six blocks ahead of
+``s_out``. When ``s_vec_ready`` stays 0, blending stops after six vectors, and
+``s_out`` stops once the samples of those blocks have left.
 
 .. list-table::
    :header-rows: 1
@@ -203,14 +239,30 @@ block's samples.
    * - 31:16
      - SAD of the chosen candidate
 
+Frame start and end
+~~~~~~~~~~~~~~~~~~~
+
+A frame ends when blending has read the last row of its last block, which is
+after the last ``n_bsrc`` beat of the frame has been taken. The next frame
+starts as soon as the configuration received meanwhile, if any, has been applied
+(section "Configuration crossing"), which takes one or two ``clk`` cycles. The
+frame start is therefore after the last ``n_bsrc`` beat of the frame before has
+been taken and before the first ``w_ref`` beat of the new frame is taken. After
+a reset, the first frame starts when the first set has been applied.
+
+Before a frame starts, each input port register takes up to two beats of it,
+and ``n_bsrc`` goes on as far as the 16 beats of the source FIFO allow. The
+``s_out`` beats of a frame may still leave after the next frame has started.
+
 Register ring
 -------------
 
-The ring carries transactions of two beats on ``ring_clk``: a header, then a
-data beat. The node forwards every transaction it does not own unchanged and in
-order. It answers a request addressed to its own node number by sending a
-response in its place: the header with kind 3, then the register's value (the
-value after the write, for a write).
+The ring carries transactions of exactly two beats on ``ring_clk``: a header,
+then a data beat. The node counts beats from its reset on, and the first beat it
+takes after the ring reset is a header. It forwards every transaction it does
+not own unchanged and in order. It answers a write or read request addressed to
+its own node number by sending a response in its place, so responses keep the
+order of the requests.
 
 .. list-table::
    :header-rows: 1
@@ -218,16 +270,44 @@ value after the write, for a write).
    * - header bits
      - field
    * - 31:30
-     - kind: 1 write request, 2 read request, 3 response, 0 reserved (forwarded)
+     - kind: 1 write request, 2 read request, 3 response, 0 reserved
    * - 29:24
-     - node number; this block answers to ``NODE_ID`` (parameter, default 5)
+     - node number; this block answers to ``NODE_ID`` (parameter, 0 to 63,
+       default 5)
    * - 23:16
      - register address
    * - 15:0
-     - tag, returned unchanged
+     - tag
 
-A write to a read-only or unmapped address changes nothing and returns the
-register's value (0 for an unmapped address).
+The response header is the request header with the kind set to 3, so it carries
+``NODE_ID``, the address and the tag unchanged. The response data beat is the
+register's value after the write, for a write. A read request must still carry
+its data beat, whose value is ignored. Responses and kind 0 are always
+forwarded, also when they carry ``NODE_ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - offered at ``e_ring_out``
+   * - forwarded beat, response header
+     - one ``ring_clk`` cycle after it is taken at ``e_ring_in``
+   * - response data
+     - two cycles after the request's data beat is taken
+
+Forwarded transactions pass at one beat a cycle. A transaction that the block
+answers takes three cycles at ``e_ring_in``, because ready is 0 for one cycle
+while the response data leaves. When ``e_ring_out_ready`` is 0, the port
+registers hold up to two beats on each side and ``e_ring_in_ready`` falls. No
+beat is lost or reordered.
+
+Registers
+~~~~~~~~~
+
+Bits outside the listed fields read as 0 and ignore writes. A read of an
+unmapped address (0x07 to 0xFF) returns 0. A write to a read-only or unmapped
+address changes nothing and returns the register's value (0 for an unmapped
+address).
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +321,7 @@ register's value (0 for an unmapped address).
      - ``ID``
      - RO
      - 0x4D435446
-     - block identifier
+     - block identifier ("MCTF")
    * - 0x01
      - ``CTRL``
      - RW
@@ -271,26 +351,73 @@ register's value (0 for an unmapped address).
      - ``FRAMES``
      - RO
      - 0
-     - bits 15:0 frames completed since the core reset
+     - bits 15:0 frames completed since the core reset, wrapping at 16 bits
 
-A ``BW`` or ``BH`` outside its range is taken as the nearest legal value and sets
-``STATUS.SIZE_ERR`` when the frame starts. ``STATUS.CORE_RESET`` is set when
-the core domain asks for a reload after its own reset. ``STATUS`` bits are
-sticky; a write of 1 clears a bit. When the core reports a bit in the same
-``ring_clk`` cycle as a write clears it, the bit stays set.
+``FRAME_SIZE`` reads back the values written. A ``BW`` or ``BH`` outside its
+range is taken by the core as the nearest legal value (``BW`` of 0 as 2, 2047
+as 1024) and sets ``STATUS.SIZE_ERR``.
+
+``STATUS`` bits are sticky, and a write of 1 clears a bit. The core reports its
+events and its frame count over the status crossing, so they reach the
+registers a little later than they happen at the ports. The last column gives
+the point after which a testbench can expect them, with ``T`` the crossing time
+of section "Configuration crossing".
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - set or loaded when
+     - seen in the register by
+   * - ``VEC_CLAMPED``
+     - refinement takes a vector outside the reach
+     - ``T`` after that block's ``s_vec`` beat is offered
+   * - ``SIZE_ERR``
+     - every frame starts with a clamped ``BW`` or ``BH``
+     - ``T`` after the frame's first ``w_ref`` beat is taken
+   * - ``CORE_RESET``
+     - the core has received its set after a core reset
+     - ``T`` after the input readies return
+   * - ``FRAMES``
+     - the core counts a frame at its end (section "Frame start and end")
+     - ``T`` after the frame's last ``s_out`` beat is taken
+
+An event that occurs while a status transfer is under way is kept and sent with
+the next one, so no event is lost. ``FRAMES`` is loaded with every status
+transfer. It reads 0 from the report that sets ``CORE_RESET``, and keeps its old
+value until then.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``CTRL``, ``FRAME_SIZE``, ``NOISE`` and ``WEIGHTS`` cross to ``clk`` as one
 set. After every write to one of them, and whenever the core asks for a reload,
-the ring side copies the set into held registers and raises a request; the core
-takes the set when it sees the request, acknowledges, and the request and
+the ring side copies the set into held registers and raises a request. The core
+takes the set when it sees the request and acknowledges, and the request and
 acknowledge fall in turn (four phases). A write during a transfer is sent by
 the next transfer, so the core always ends with the last value written. The
-core keeps the set it received and applies it only between frames, so every
-frame uses the set that was in force when it started. Status crosses back the
-same way.
+core keeps the set it received and applies it only at a frame start, so every
+frame uses the last set that the core had taken when the frame started. Status
+crosses back the same way.
+
+The crossing time ``T`` is 24 cycles of the slower of ``clk`` and ``ring_clk``.
+Every transfer, including one that waits for the transfer before it, ends
+within ``T``. A write reaches the core within ``T`` after its response data
+leaves the block. Which frame applies it follows from the frame start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - response data of the write leaves
+     - first frame that uses the write
+   * - ``T`` or more before the last ``n_bsrc`` beat of frame ``f - 1`` is
+       taken
+     - frame ``f``
+   * - after the first ``w_ref`` beat of frame ``f`` is taken
+     - frame ``f + 1``
+   * - in between
+     - frame ``f`` or ``f + 1``; the order is free, and a frame never mixes
+       two sets
 
 Collisions and order
 --------------------
@@ -311,11 +438,32 @@ Collisions and order
        timing, never results
    * - refinement write and blending read in the vector store
      - the write goes first; a blend never reads an entry before it is written
+   * - ring write and ring read of one register
+     - cannot meet, because the node serves one transaction at a time. A read
+       after a write returns the value written, whether or not the set has
+       crossed yet
    * - ring write to a configuration register while the core takes a reload
      - the core takes the set held at the request; the write starts another
        transfer, and the core applies the last set at the next frame start
-   * - status bit set by the core while a ring write clears it
-     - the bit stays set
+   * - configuration write near a frame start
+     - old or new set, as the table of section "Configuration crossing" gives
+   * - status report from the core while a ring read of ``STATUS`` or
+       ``FRAMES`` is answered
+     - the response holds the value before or after the report; the order is
+       free, and the next read shows the report
+   * - status bit reported by the core while a ring write clears it
+     - when both reach the register in the same ``ring_clk`` cycle, the bit
+       stays set. Because that cycle cannot be seen at the ports, a testbench
+       must accept either value when the write and the event lie within ``T``
+       of each other
+   * - back-to-back ring transactions
+     - taken one after the other, with no gap needed between them
+   * - core reset during a ring transaction
+     - the ring is not affected; the registers answer as usual and keep their
+       values, and ``STATUS`` and ``FRAMES`` change only with the status report
+       after the reset
+   * - ring reset during a ring transaction
+     - see section "Resets"
    * - equal SADs among refinement candidates
      - the earlier candidate in the order of the specification is kept
 
@@ -323,9 +471,17 @@ Resets
 ------
 
 The two resets are asynchronous at their pins. Each is synchronized in its own
-domain and cleared synchronously inside. The port registers of a domain leave
-reset together with the logic behind them and no port accepts a beat while that
-logic is in reset.
+domain by two flip-flops and cleared synchronously inside, so each clock must
+run during its own reset. The port registers of a domain are cleared one edge
+before the logic behind them and released together with it, and no port accepts
+a beat while that logic is in reset.
+
+The synchronizer delays the effect of the pin. Beats can still transfer on the
+first three edges of the domain's clock after the pin falls, and these beats
+are dropped with everything else. From the fourth edge on, every ready and
+every output valid of the domain is 0 until the reset ends. Outputs that were
+offered and not taken are withdrawn, which is the only case where a valid falls
+before its beat transfers.
 
 .. list-table::
    :header-rows: 1
@@ -338,22 +494,39 @@ logic is in reset.
      - clears every core register, drops every block and beat in flight on the
        ``clk`` streams, and restarts at a frame start. The registers keep their
        values. The core then asks for a reload and keeps every stream's ready at
-       0 until the set has arrived and been applied. ``STATUS.CORE_RESET`` is
-       set.
+       0 until the set has arrived and been applied. All four input readies
+       return on the same edge, within ``T`` after ``rst_n`` rises.
+       ``STATUS.CORE_RESET`` is then set and ``FRAMES`` reads 0.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
-     - returns the registers to their reset values, drops a ring transaction in
-       flight and clears the ring side of both crossings. The core keeps
-       working on its set, receives the reset values as a new set and applies
-       them at its next frame start.
+     - returns the registers, ``STATUS`` and ``FRAMES`` included, to their
+       reset values, drops the ring beats in flight and clears the ring side
+       of both crossings. The core keeps working on its set, receives the
+       reset values as a new set and applies them at its next frame start.
+       ``FRAMES`` reads 0 until the next status report, which loads the
+       core's count.
    * - both
      - both of the above
      - the core waits for the set as after ``rst_n`` alone, and receives the
-       reset values.
+       reset values. Its readies return within ``T`` after the later of the
+       two resets ends.
 
-A transfer that is in flight when the other domain resets either completes with
-the set held at its request, or is taken again after the reset; the core never
-takes a set that is changing.
+After ``rst_n`` every ``clk`` stream starts again at block 0 of a frame, and
+``w_ref`` at strip -1, word column 0. The senders drop the beats they were
+offering and may offer the new frame from the first cycle after the reset,
+and the block takes it once its readies return. The interrupted frame is not
+counted in ``FRAMES``.
+
+A ring reset can cut a transaction in two. A header that left before the reset
+reaches the next node without its data beat, and a data beat offered after the
+reset is taken as a header. The nodes of the ring must therefore be reset
+together, and every sender on the ring must restart at a header after the reset.
+
+A transfer of the configuration or status crossing that is in flight when the
+other domain resets either completes with the set held at its request, or is
+taken again after the reset. The core never takes a set that is changing. A
+status report that was in flight at a ring reset may therefore show its events
+again after the reset.
 
 Throughput
 ----------
@@ -362,3 +535,8 @@ With the default four lanes a block slot is 24 cycles, 4 samples a cycle. The
 slot stretches when the window banks are over-subscribed, mostly when a block's
 neighbours all have different vectors, and each block row starts with a refill
 of the window. The figures measured by the testbench are in the specification.
+
+Each input port takes one beat a cycle while its buffer has room. The time from
+a block's inputs to its outputs is not fixed, because the bank arbitration has
+no fixed bound, so a testbench should detect a hang with a generous idle limit
+rather than a latency.
