@@ -423,6 +423,110 @@ def run_frame(config, vector_beats, source, reference, refine_luma=None):
     return FrameResult(svec, out, output, vectors, sads, weights, clamped, integer_vectors)
 
 
+# Registers and ring node
+
+NODE_ID = 5
+BW_RANGE = (2, 1024)
+BH_RANGE = (2, 540)
+
+ADDRESS_ID = 0x00
+ADDRESS_CTRL = 0x01
+ADDRESS_FRAME_SIZE = 0x02
+ADDRESS_NOISE = 0x03
+ADDRESS_WEIGHTS = 0x04
+ADDRESS_STATUS = 0x05
+ADDRESS_FRAMES = 0x06
+
+BLOCK_ID = 0x4D435446
+RESET_FRAME_SIZE = 0x00020002
+
+STATUS_VEC_CLAMPED = 0x1
+STATUS_SIZE_ERR = 0x2
+STATUS_CORE_RESET = 0x4
+
+KIND_WRITE = 1
+KIND_READ = 2
+KIND_RESPONSE = 3
+
+# Writable bits of the read-write registers
+WRITE_MASKS = {
+    ADDRESS_CTRL: 0x00000001,
+    ADDRESS_FRAME_SIZE: 0x03FF07FF,
+    ADDRESS_NOISE: 0x0000FFFF,
+    ADDRESS_WEIGHTS: 0xFFFFFFFF,
+}
+
+
+def legal_frame_size(bw, bh):
+    """The size the core applies, and whether it differs from the one written."""
+    legal_bw = min(max(bw, BW_RANGE[0]), BW_RANGE[1])
+    legal_bh = min(max(bh, BH_RANGE[0]), BH_RANGE[1])
+    return legal_bw, legal_bh, (legal_bw, legal_bh) != (bw, bh)
+
+
+class RegisterFile:
+    """The ring-side registers, as seen by ring reads and writes."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.values = {
+            ADDRESS_CTRL: RESET_CTRL,
+            ADDRESS_FRAME_SIZE: RESET_FRAME_SIZE,
+            ADDRESS_NOISE: RESET_NOISE,
+            ADDRESS_WEIGHTS: RESET_WEIGHTS,
+            ADDRESS_STATUS: 0,
+            ADDRESS_FRAMES: 0,
+        }
+
+    def read(self, address):
+        if address == ADDRESS_ID:
+            return BLOCK_ID
+        return self.values.get(address, 0)
+
+    def write(self, address, data):
+        """Write one register and return the value that the response carries."""
+        if address in WRITE_MASKS:
+            self.values[address] = data & WRITE_MASKS[address]
+        elif address == ADDRESS_STATUS:
+            self.values[ADDRESS_STATUS] &= ~data
+        return self.read(address)
+
+    def report(self, status_bits, frames):
+        """A status transfer from the core. It wins over a clear in the same cycle."""
+        self.values[ADDRESS_STATUS] |= status_bits & 0x7
+        self.values[ADDRESS_FRAMES] = frames & 0xFFFF
+
+    def config(self):
+        """The set that crosses to the core, with the size the core applies."""
+        size = self.values[ADDRESS_FRAME_SIZE]
+        bw, bh, _ = legal_frame_size(size & 0x7FF, (size >> 16) & 0x3FF)
+        return Config(bw, bh, self.values[ADDRESS_NOISE], self.values[ADDRESS_WEIGHTS],
+                      self.values[ADDRESS_CTRL])
+
+
+def ring_header(kind, node, address, tag):
+    return ((kind & 0x3) << 30) | ((node & 0x3F) << 24) | ((address & 0xFF) << 16) | (tag & 0xFFFF)
+
+
+def ring_node(beats, registers, node_id=NODE_ID):
+    """The beats that leave e_ring_out for the beats taken at e_ring_in, in order."""
+    if len(beats) % 2:
+        raise ValueError("a ring transaction has two beats")
+    out = []
+    for header, data in zip(beats[0::2], beats[1::2]):
+        kind = header >> 30
+        address = (header >> 16) & 0xFF
+        owned = kind in (KIND_WRITE, KIND_READ) and (header >> 24) & 0x3F == node_id
+        if not owned:
+            out.extend((header, data))
+            continue
+        value = registers.write(address, data) if kind == KIND_WRITE else registers.read(address)
+        out.extend(((KIND_RESPONSE << 30) | (header & 0x3FFFFFFF), value))
+    return out
+
+
 # Case files
 
 def read_hex(path):

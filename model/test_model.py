@@ -344,6 +344,114 @@ def test_svec_fields():
     assert model.svec_beat(163, 51, 0) == 0x000066A3
 
 
+def test_register_reset_values():
+    registers = model.RegisterFile()
+    expected = {0x00: 0x4D435446, 0x01: 0x00000001, 0x02: 0x00020002, 0x03: 0x00000100,
+                0x04: 0x204080C0, 0x05: 0, 0x06: 0}
+    for address, value in expected.items():
+        assert registers.read(address) == value
+
+
+def test_register_reserved_bits_read_zero():
+    registers = model.RegisterFile()
+    assert registers.write(0x01, 0xFFFFFFFE) == 0
+    assert registers.write(0x01, 0xFFFFFFFF) == 1
+    assert registers.write(0x02, 0xFFFFFFFF) == 0x03FF07FF
+    assert registers.write(0x03, 0xFFFFFFFF) == 0x0000FFFF
+    assert registers.write(0x04, 0xFFFFFFFF) == 0xFFFFFFFF
+
+
+def test_register_read_only_and_unmapped():
+    registers = model.RegisterFile()
+    registers.report(0, 7)
+    assert registers.write(0x00, 0x12345678) == 0x4D435446
+    assert registers.write(0x06, 0xFFFFFFFF) == 7
+    for address in (0x07, 0x40, 0xFF):
+        assert registers.read(address) == 0
+        assert registers.write(address, 0xDEADBEEF) == 0
+        assert registers.read(address) == 0
+
+
+def test_status_write_one_to_clear():
+    registers = model.RegisterFile()
+    registers.report(0x7, 3)
+    assert registers.write(0x05, 0x0) == 0x7
+    assert registers.write(0x05, 0x4) == 0x3
+    assert registers.write(0x05, 0xFFFFFFFF) == 0
+    registers.report(0x1, 4)
+    assert registers.read(0x05) == 0x1
+    assert registers.read(0x06) == 4
+
+
+def test_frames_wraps_at_sixteen_bits():
+    registers = model.RegisterFile()
+    registers.report(0, 0x10003)
+    assert registers.read(0x06) == 3
+
+
+def test_frame_size_reads_back_as_written():
+    registers = model.RegisterFile()
+    assert registers.write(0x02, 0x00010001) == 0x00010001
+    config = registers.config()
+    assert (config.bw, config.bh) == (2, 2)
+    registers.write(0x02, (1023 << 16) | 2047)
+    config = registers.config()
+    assert (config.bw, config.bh) == (1024, 540)
+
+
+def test_legal_frame_size():
+    assert model.legal_frame_size(2, 2) == (2, 2, False)
+    assert model.legal_frame_size(1024, 540) == (1024, 540, False)
+    assert model.legal_frame_size(0, 2) == (2, 2, True)
+    assert model.legal_frame_size(1025, 541) == (1024, 540, True)
+
+
+def test_register_config_follows_writes():
+    registers = model.RegisterFile()
+    registers.write(0x01, 0)
+    registers.write(0x02, (9 << 16) | 12)
+    registers.write(0x03, 0x12345)
+    registers.write(0x04, 0x01020304)
+    config = registers.config()
+    assert (config.bw, config.bh, config.noise, config.weights, config.ctrl) == (12, 9, 0x2345, 0x01020304, 0)
+    assert model.filter_weight(0, config) == 0
+
+
+def test_ring_node_forwards_in_order():
+    registers = model.RegisterFile()
+    header = model.ring_header
+    beats = [
+        header(1, 3, 0x01, 1), 0xA5A50001,
+        header(2, 5, 0x00, 2), 0x0,
+        header(0, 5, 0x01, 3), 0x0BADF00D,
+        header(3, 5, 0x01, 4), 0x0BADF00E,
+        header(1, 5, 0x03, 5), 0x55,
+        header(2, 63, 0x05, 6), 0x0,
+    ]
+    out = model.ring_node(beats, registers)
+    assert out == [
+        header(1, 3, 0x01, 1), 0xA5A50001,
+        header(3, 5, 0x00, 2), 0x4D435446,
+        header(0, 5, 0x01, 3), 0x0BADF00D,
+        header(3, 5, 0x01, 4), 0x0BADF00E,
+        header(3, 5, 0x03, 5), 0x55,
+        header(2, 63, 0x05, 6), 0x0,
+    ]
+    assert registers.read(0x03) == 0x55
+
+
+def test_ring_node_other_node_id():
+    registers = model.RegisterFile()
+    header = model.ring_header
+    out = model.ring_node([header(2, 5, 0x00, 7), 0, header(2, 9, 0x00, 8), 0], registers, node_id=9)
+    assert out == [header(2, 5, 0x00, 7), 0, header(3, 9, 0x00, 8), 0x4D435446]
+
+
+def test_ring_node_needs_whole_transactions():
+    with pytest.raises(ValueError):
+        model.ring_node([model.ring_header(2, 5, 0, 1)], model.RegisterFile())
+
+
 def test_block_order():
     picture = Picture.blank(16, 16)
     picture.luma[:] = np.arange(256).reshape(16, 16) % 1000
