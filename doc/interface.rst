@@ -4,8 +4,9 @@ Fleece-MCTF interface
 This page gives everything that can be seen at the ports and in the registers of
 ``mctf``, the motion-compensated temporal denoiser. You can verify the block from
 it alone. The function itself (refinement, interpolation, blending and the
-temporal filter) is defined in the specification, section "Function", and the
-reference model under ``model/`` computes it bit for bit.
+temporal filter) is defined in the specification, section "Function". The
+reference model under ``model/`` computes it bit for bit and also models the
+ring registers and the ring node of section "Register ring".
 
 Ports
 -----
