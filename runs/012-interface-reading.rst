@@ -221,3 +221,221 @@ Open points found on reading
      - Register ring
      - Which values of the parameter are legal (6 bits) and which node the
        testbench should use.
+
+Resolution
+----------
+
+Each point was answered from the RTL, the reference model and the testbench,
+and the interface page now states the outcome. Section names are those of the
+interface page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - resolution
+   * - 1
+     - Ports: the block holds its outputs too, and gaps are allowed anywhere.
+   * - 2
+     - Ports: readies are registered, output valids do not depend on ready.
+   * - 3
+     - Ports: ``scan_en`` 0, ``scan_in`` ignored, both clocks shift at 10 ns.
+   * - 4
+     - Refinement source stream: the two streams are taken independently.
+   * - 5
+     - Not changed here. The lead paragraph is written by another change; its
+       bound of ``BW + 3`` blocks, as the testbench applies it (accepted
+       ``n_vec`` block against the ``n_bsrc`` block on offer), is unchanged.
+   * - 6
+     - Frame start and end: the frame end, the frame start in port terms, and
+       the two beats each port register takes early. Note that the lead
+       paragraph's "never takes refinement data for the next frame" holds for
+       the logic, not for those two port beats.
+   * - 7
+     - Reference stream: column ``u`` waits for column ``u - 24`` to be free,
+       and neither side may wait for the other.
+   * - 8
+     - Reference stream: the output of a frame completes without the next
+       reference; the first frame after a reset uses what the fabric sends.
+   * - 9
+     - Reference stream: bits 63 to 60 and the padding words are ignored.
+   * - 10
+     - Vector output stream: the order guarantee holds once every earlier
+       vector is taken; ``s_vec`` leads by up to six blocks.
+   * - 11
+     - Throughput: latency is not fixed, so a testbench uses an idle limit.
+       Ring and crossing figures are in Register ring and Configuration
+       crossing. Left open as a weakness below.
+   * - 12
+     - Throughput: one beat a cycle while the buffer has room.
+   * - 13
+     - Frame start and end.
+   * - 14
+     - Configuration crossing: crossing time ``T`` and the table of which frame
+       uses a write, free in between.
+   * - 15
+     - Register ring: the request header with kind 3.
+   * - 16
+     - Register ring: the data beat is required and ignored.
+   * - 17
+     - Register ring: always forwarded.
+   * - 18
+     - Register ring: one cycle forwarded, two for response data, three cycles
+       per answered transaction, order kept under back-pressure.
+   * - 19
+     - Registers: 0.
+   * - 20
+     - Registers: read as 0, writes ignored.
+   * - 21
+     - Registers: the written values, clamped only in the core.
+   * - 22
+     - Registers: at every frame start with a clamped size.
+   * - 23
+     - Registers: set when refinement takes the vector, seen ``T`` after the
+       block's ``s_vec`` beat.
+   * - 24
+     - Registers: counted at the frame end, seen ``T`` after the last
+       ``s_out`` beat, wraps, 0 after a ring reset until the next report, 0
+       from the ``CORE_RESET`` report after a core reset.
+   * - 25
+     - Resets: set after both resets; a report in flight at a ring reset may
+       show again.
+   * - 26
+     - Registers: events during a transfer go with the next one. Collisions
+       and order: a clear and a report within ``T`` of each other are free.
+   * - 27
+     - Collisions and order: cannot meet; a read after a write returns the
+       written value.
+   * - 28
+     - Resets: half a transaction can leave, and the first beat after the reset
+       is a header. A finding, below.
+   * - 29
+     - Collisions and order: the ring is not affected by a core reset.
+   * - 30
+     - Resets: beats transfer on the first three edges after the pin falls and
+       are dropped.
+   * - 31
+     - Resets: output valids fall from the fourth edge, the only exception to
+       the hold rule.
+   * - 32
+     - Resets: readies return together within ``T`` after ``rst_n`` rises, or
+       after the later reset for both.
+   * - 33
+     - Resets: each clock must run during its own reset; the core waits for the
+       ring.
+   * - 34
+     - Resets: every stream restarts at block 0, ``w_ref`` at strip -1.
+   * - 35
+     - Resets: all four input readies fall and return on the same edge.
+   * - 36
+     - Registers (``CTRL``) and the specification, "Temporal filter": a weight
+       of 0 gives the source exactly; ``N = 0`` gives ``W0`` only for a SAD of
+       0.
+   * - 37
+     - Register ring: 0 to 63, default 5, which the testbench uses.
+
+Figures measured on the RTL
+---------------------------
+
+The ring, reset and crossing figures were measured with a probe testbench in
+Verilator outside the repository, at ``clk`` of 0.943 ns and 10 ns against a
+``ring_clk`` of 10 ns. The probe reads internal signals, so it is not part of
+the project's testbench. The bound ``T`` of 24 cycles of the slower clock is
+derived from the handshake, with at most three edges of the receiving clock
+for each synchronized phase and a write that waits for the whole transfer before
+it, and covers every measured case. It was not measured at its worst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``clk`` 0.943 ns
+     - ``clk`` 10 ns
+   * - forwarded beat, taken at ``e_ring_in`` to taken at ``e_ring_out``
+     - 2 ``ring_clk`` edges
+     - 2 ``ring_clk`` edges
+   * - response data after the request's data beat
+     - 3 ``ring_clk`` edges
+     - 3 ``ring_clk`` edges
+   * - write to core, idle crossing (from the register write)
+     - 2 ``ring_clk`` edges
+     - 4 edges
+   * - write to core, behind another write
+     - 5 ``ring_clk`` edges
+     - 11 edges
+   * - ``rst_n`` rises to input readies, short and long core reset
+     - 67 and 69 ``clk`` edges (6 to 7 ``ring_clk``)
+     - 16 and 17 edges
+   * - frame start to ``SIZE_ERR`` and ``CORE_RESET`` in ``STATUS``
+     - 5 ``ring_clk`` edges
+     - 6 edges
+   * - ``rst_n`` falls to the last beat taken at ``w_ref``
+     - third ``clk`` edge
+     - not measured
+
+Differences in the testbench
+----------------------------
+
+``tb/mctf_tb.sv``, lines 653 to 668 (``svec_order_check``): the check fails
+when the first ``s_out`` beat of block ``k`` is offered while ``s_vec`` has not
+yet taken the vector of block ``k - 1``. In the ``stalls`` run the encoder
+stalls ``s_vec_ready`` on its own generator (line 494, used at line 503,
+since ``pairing_on`` is 0 there), so the block cannot offer the vector of
+block ``k`` in time. This is the failure of ``test=stalls,seed=22`` in the
+pending list. At cycle 4917 the first beat of frame 1, block 0 is taken with
+the vector of block 0 on offer and ``s_vec_ready`` at 0, and ``s_vec_ready``
+then stays 0 past cycle 4961 while ``s_out`` reaches block 1 (error at cycle
+4972). The interface page requires the order only once every earlier vector
+has been taken, which the RTL meets in this run. The check should count a
+block as late only when ``svec_job`` and ``svec_pos`` have reached it and
+``s_vec_valid`` is 0. The testbench was not changed.
+
+No other difference between the testbench and the page was found in the
+checks that were read: the port-quiet checks at reset (lines 801 to 862), the
+frame-boundary check with two skid beats (lines 699 to 725), the window check
+(lines 727 to 759), the 30 ``ring_clk`` cycles waited before ``STATUS`` and
+``FRAMES`` are read, and the sweep that accepts the old or the new set after a
+core reset.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - where
+     - what follows
+   * - A ring reset of this node alone can cut a transaction in two. A header
+       forwarded before the reset leaves without its data beat, and a data
+       beat offered after the reset is taken as a header, which shifts the
+       framing of every later transaction (seen in the probe: a read of
+       ``CTRL`` sent after the reset was forwarded instead of answered).
+     - ``rtl/mctf_ring_node.sv`` (``data_beat`` restarts at 0), port buffers in
+       ``rtl/mctf.sv``
+     - The page requires the ring's nodes to be reset together. The
+       testbench's ring reset runs with no ring transaction in flight, so this
+       case is not tested.
+   * - After a core reset the set crosses twice: the reload request stays up
+       in the ring domain for two ``ring_clk`` cycles after the core has taken
+       it, so ``cfg_dirty`` is set again and the same set is sent and kept
+       pending until the next frame start.
+     - ``rtl/mctf_ring_cross.sv``, ``reload`` and ``cfg_dirty``
+     - Not visible at the ports, because the values are equal. No change.
+   * - No bound on the time between a block's inputs and its outputs.
+     - bank scheduler, as the page's collision table states
+     - A testbench can only detect a hang with an idle limit (the testbench
+       uses 30,000 cycles).
+
+What was run
+------------
+
+``python3 -m pytest -q model``: 55 passed, with the new register and ring node
+tests, each of which was seen to fail on a changed copy of the model (wrong
+``CTRL`` mask, ``STATUS`` cleared by 0, every node answered, wrong ``ID``,
+``FRAMES`` not wrapped, wrong ``BW`` limit, ``CTRL`` not carried into the set).
+The testbench was built in Verilator with the RTL and run once,
+``test=stalls,seed=22``, to find the cause above: ``BENCH FAIL``, one error,
+no data mismatch. The other bench runs, coverage, mutants and the rest of the
+sign-off were not run for this change, which touches only the interface page,
+the model and this record.
