@@ -512,6 +512,12 @@ before its beat transfers.
        reset values. Its readies return within ``T`` after the later of the
        two resets ends.
 
+The core opens its streams as soon as it has a set, whether or not you have
+written one. To start with your own set, release ``ring_rst_n`` first, program
+the registers while ``rst_n`` is still low, and then release ``rst_n``. If you
+release both resets together, the first frame runs with the reset values
+(2 x 2 blocks), and a set written during it applies from the next frame.
+
 After ``rst_n`` every ``clk`` stream starts again at block 0 of a frame, and
 ``w_ref`` at strip -1, word column 0. The senders drop the beats they were
 offering and may offer the new frame from the first cycle after the reset,

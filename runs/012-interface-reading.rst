@@ -422,6 +422,15 @@ Findings
        pending until the next frame start.
      - ``rtl/mctf_ring_cross.sv``, ``reload`` and ``cfg_dirty``
      - Not visible at the ports, because the values are equal. No change.
+   * - The start-up sequence of the integration notes says that every ready
+       stays at 0 after both resets are released until the registers are
+       written. The ring reset makes the ring side send its reset values, so
+       the core opens its streams and starts a 2 x 2 frame without any write.
+     - integration notes, section "Start-up sequence"; ``cfg_dirty`` in
+       ``rtl/mctf_ring_cross.sv``
+     - The interface page now gives the order that starts with your own set
+       (program while ``rst_n`` is low, as the testbench does). The
+       integration notes are outside this change and were not edited.
    * - No bound on the time between a block's inputs and its outputs.
      - bank scheduler, as the page's collision table states
      - A testbench can only detect a hang with an idle limit (the testbench
