@@ -248,11 +248,12 @@ after the last ``n_bsrc`` beat of the frame has been taken. The next frame
 starts as soon as the configuration received meanwhile, if any, has been applied
 (section "Configuration crossing"), which takes one or two ``clk`` cycles. The
 frame start is therefore after the last ``n_bsrc`` beat of the frame before has
-been taken and before the first ``w_ref`` beat of the new frame is taken. After
+been taken and before the third ``w_ref`` beat of the new frame is taken. After
 a reset, the first frame starts when the first set has been applied.
 
-Before a frame starts, each input port register takes up to two beats of it,
-and ``n_bsrc`` goes on as far as the 16 beats of the source FIFO allow. The
+Before a frame starts, each input port register takes up to two beats of it
+(hence the third ``w_ref`` beat above), and ``n_bsrc`` goes on as far as the 16
+beats of the source FIFO allow. The
 ``s_out`` beats of a frame may still leave after the next frame has started.
 
 Register ring
@@ -375,7 +376,7 @@ of section "Configuration crossing".
      - ``T`` after that block's ``s_vec`` beat is offered
    * - ``SIZE_ERR``
      - every frame starts with a clamped ``BW`` or ``BH``
-     - ``T`` after the frame's first ``w_ref`` beat is taken
+     - ``T`` after the frame's third ``w_ref`` beat is taken
    * - ``CORE_RESET``
      - the core has received its set after a core reset
      - ``T`` after the input readies return
@@ -414,7 +415,7 @@ leaves the block. Which frame applies it follows from the frame start:
    * - ``T`` or more before the last ``n_bsrc`` beat of frame ``f - 1`` is
        taken
      - frame ``f``
-   * - after the first ``w_ref`` beat of frame ``f`` is taken
+   * - after the third ``w_ref`` beat of frame ``f`` is taken
      - frame ``f + 1``
    * - in between
      - frame ``f`` or ``f + 1``; the order is free, and a frame never mixes
