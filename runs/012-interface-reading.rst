@@ -366,6 +366,9 @@ it, and covers every measured case. It was not measured at its worst.
    * - ``rst_n`` rises to input readies, short and long core reset
      - 67 and 69 ``clk`` edges (6 to 7 ``ring_clk``)
      - 16 and 17 edges
+   * - input readies after ``rst_n``, first edge with any of them at 1
+     - all four at 1 on that edge, both resets
+     - all four, both resets
    * - frame start to ``SIZE_ERR`` and ``CORE_RESET`` in ``STATUS``
      - 5 ``ring_clk`` edges
      - 6 edges
