@@ -46,6 +46,8 @@ module mctf #(parameter int LANES = 4, parameter int NODE_ID = 5) (
   logic              svec_valid;
   logic              svec_ready;
   logic [31:0]       svec_data;
+  logic              svec_kept;
+  logic              svec_shown;
   logic              ring_in_valid;
   logic              ring_in_ready;
   logic [31:0]       ring_in_data;
@@ -196,6 +198,17 @@ module mctf #(parameter int LANES = 4, parameter int NODE_ID = 5) (
     .out_ready (s_vec_ready),
     .out_data  (s_vec_data)
   );
+
+  // Mark each s_vec beat in the first cycle it is offered
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      svec_kept <= 1'b0;
+    end else begin
+      svec_kept <= s_vec_valid & ~s_vec_ready;
+    end
+  end
+
+  assign svec_shown = s_vec_valid & ~svec_kept;
 
   // Register the ring ports on ring_clk
   mctf_skid #(.WIDTH(32), .FROM_PIN(1'b1)) u_ring_in_skid (
@@ -418,7 +431,8 @@ module mctf #(parameter int LANES = 4, parameter int NODE_ID = 5) (
     .src_data         (bsrc_data),
     .out_valid        (out_valid),
     .out_ready        (out_ready),
-    .out_data         (out_data)
+    .out_data         (out_data),
+    .vec_shown        (svec_shown)
   );
 
   // Scan chains are stitched in the layout

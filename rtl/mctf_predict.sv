@@ -36,7 +36,8 @@ module mctf_predict #(
   input  logic [39:0]           src_data,
   output logic                  out_valid,
   input  logic                  out_ready,
-  output logic [39:0]           out_data
+  output logic [39:0]           out_data,
+  input  logic                  vec_shown
 );
 
   logic                        src_ok;
@@ -131,6 +132,7 @@ module mctf_predict #(
     .out_valid     (out_valid),
     .out_ready     (out_ready),
     .out_data      (out_data),
+    .vec_shown     (vec_shown),
     .src_ok        (src_ok),
     .room_ok       (room_ok),
     .row_claim     (row_claim),

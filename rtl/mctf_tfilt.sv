@@ -15,6 +15,7 @@ module mctf_tfilt #(
   output logic                   out_valid,
   input  logic                   out_ready,
   output logic [39:0]            out_data,
+  input  logic                   vec_shown,
 
   output logic                   src_ok,
   output logic                   room_ok,
@@ -251,9 +252,13 @@ module mctf_tfilt #(
   logic [3:0]  out_write;
   logic [4:0]  out_read;
   logic        out_pop;
+  logic [2:0]  vec_lead;
   logic [OUT_ENTRIES-1:0][1:0][39:0] out_store;
 
-  assign out_valid = (out_count != 6'd0);
+  // Hold the first beat of a block until its s_vec beat has been offered,
+  // because the encoder may stall s_vec alone and that port shows one vector
+  // at a time.
+  assign out_valid = (out_count != 6'd0) & ((out_read != 5'd0) | (vec_lead != 3'd0));
   assign out_pop = out_valid & out_ready;
   assign out_data = out_store[out_read[4:1]][out_read[0]];
   assign room_ok = (room >= 6'd2);
@@ -273,6 +278,15 @@ module mctf_tfilt #(
       if (out_pop) begin
         out_read <= (out_read == 5'(2 * OUT_ENTRIES - 1)) ? 5'd0 : out_read + 5'd1;
       end
+    end
+  end
+
+  // Count the s_vec beats offered ahead of the blocks started on s_out
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vec_lead <= '0;
+    end else begin
+      vec_lead <= vec_lead + 3'(vec_shown) - 3'(out_pop && out_read == 5'd0);
     end
   end
 
