@@ -249,7 +249,12 @@ same rules as refinement's (``row_done`` is 1 during strip -1).
 
 ``mctf_tfilt`` holds the source FIFO (``n_bsrc`` after its skid buffer, 16
 beats) and the output FIFO (24 beats, to the ``s_out`` skid buffer), and
-receives ``cfg_noise``, ``cfg_weights`` and ``cfg_filter_en``.
+receives ``cfg_noise``, ``cfg_weights`` and ``cfg_filter_en``. The output FIFO
+offers the first beat of a block only after the block's ``s_vec`` beat has been
+offered at its port (``vec_shown`` from the top level), so an encoder that
+stalls ``s_vec`` alone holds ``s_out`` at the next block boundary. The hold
+acts behind the output register and does not change the read-to-output
+latency.
 
 Register ring (``mctf_ring``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -109,6 +109,26 @@ or taps.
      - 0
      - 25,799
      - ``009-narrow-m8.rst``
+   * - 010
+     - ``6975770``, ``5818fee``
+     - RTL bench, ``stalls`` over 50 and 1,000 further seeds
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``010-seed-sweep.rst``
+   * - 011
+     - ``5818fee``
+     - RTL bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``011-stall-order.rst``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 that the ``record`` check compares. It was last written by the project group
