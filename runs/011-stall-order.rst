@@ -81,5 +81,13 @@ on commit ``5818fee``. The mutant that inverts ``svec_shown`` is caught by
 (1119, 1244, 1449, 1518, 1620, 1773, 1811, 1871 and 1936) all fail the same
 check on the old RTL, at block 1 of a frame, and pass after the fix.
 
-Not run: gate-level simulation, because no netlist of the new RTL exists
-yet. The layout is to be rebuilt from commit ``5818fee``.
+Synthesis of commit ``5818fee`` gives 132,792 cells and 33,318 registers,
+against 132,047 and 33,314 for the frozen RTL. The four new registers are
+``svec_kept`` and ``vec_lead``. Units whose RTL did not change moved by up
+to 570 cells between the two syntheses. The synthesis estimate misses the
+clock by 17 ps (16 ps before) on the same path, from the ``w_ref`` skid
+buffer's ready register to its port, which the layouts of runs 008 and 009
+closed. Gate-level
+simulation of that netlist passes every configured run from three random
+starts and from all ones (12 of 12). Not run: gate-level simulation of the
+final netlist, which is not yet rebuilt from commit ``5818fee``.
