@@ -220,13 +220,14 @@ beats of interleaved Cb/Cr pairs.
 Vector output stream (``s_vec``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One beat a block, in ``s_out`` order. When every earlier ``s_vec`` beat has
-been taken, the beat of a block is offered no later than the first ``s_out``
-beat of that block. An encoder may therefore take each vector together with the
-first sample beat of its block. The block never waits for ``s_out`` to be taken
-before it offers a vector. ``s_vec`` can run up to six blocks ahead of
-``s_out``. When ``s_vec_ready`` stays 0, blending stops after six vectors, and
-``s_out`` stops once the samples of those blocks have left.
+One beat a block, in ``s_out`` order. The vector of a block is offered no
+later than the first ``s_out`` beat of that block: the first beat of a block
+is held on ``s_out`` until its vector has been offered. An encoder may
+therefore take each vector together with the first sample beat of its block.
+The block never waits for ``s_out`` to be taken before it offers a vector, and
+``s_vec`` can run up to six blocks ahead of ``s_out``. Because the port shows
+one vector at a time, an encoder that holds ``s_vec_ready`` at 0 also stops
+``s_out`` at the first beat of the next block.
 
 .. list-table::
    :header-rows: 1

@@ -290,6 +290,14 @@ module mctf_tfilt #(
     end
   end
 
+  // Check that the vector count never wraps
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      vec_lead_wrap: assert (!(vec_lead == 3'd7 && vec_shown && !(out_pop && out_read == 5'd0)))
+        else $error("s_vec beats offered ahead of s_out overflow the count");
+    end
+  end
+
   for (genvar e = 0; e < OUT_ENTRIES; e++) begin : g_out
     logic gated_clk;
     logic [79:0] entry;

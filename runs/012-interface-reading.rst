@@ -260,8 +260,9 @@ interface page.
    * - 9
      - Reference stream: bits 63 to 60 and the padding words are ignored.
    * - 10
-     - Vector output stream: the order guarantee holds once every earlier
-       vector is taken; ``s_vec`` leads by up to six blocks.
+     - Vector output stream: the first beat of a block is held on ``s_out``
+       until its vector has been offered (run 011); ``s_vec`` leads by up to
+       six blocks.
    * - 11
      - Throughput: latency is not fixed, so a testbench uses an idle limit.
        Ring and crossing figures are in Register ring and Configuration
@@ -380,18 +381,17 @@ Differences in the testbench
 ----------------------------
 
 ``tb/mctf_tb.sv``, lines 653 to 668 (``svec_order_check``): the check fails
-when the first ``s_out`` beat of block ``k`` is offered while ``s_vec`` has not
-yet taken the vector of block ``k - 1``. In the ``stalls`` run the encoder
-stalls ``s_vec_ready`` on its own generator (line 494, used at line 503,
-since ``pairing_on`` is 0 there), so the block cannot offer the vector of
-block ``k`` in time. This is the failure of ``test=stalls,seed=22`` in the
-pending list. At cycle 4917 the first beat of frame 1, block 0 is taken with
-the vector of block 0 on offer and ``s_vec_ready`` at 0, and ``s_vec_ready``
-then stays 0 past cycle 4961 while ``s_out`` reaches block 1 (error at cycle
-4972). The interface page requires the order only once every earlier vector
-has been taken, which the RTL meets in this run. The check should count a
-block as late only when ``svec_job`` and ``svec_pos`` have reached it and
-``s_vec_valid`` is 0. The testbench was not changed.
+when the first ``s_out`` beat of block ``k`` is offered before the vector of
+block ``k``. In the ``stalls`` run the encoder stalls ``s_vec_ready`` on its
+own generator (line 494, used at line 503, since ``pairing_on`` is 0 there).
+On the RTL of this reading, block 1's first beat left while block 0's vector
+was still on offer, so block 1's vector came a cycle late. This is the
+failure of ``test=stalls,seed=22``. The page was first read as requiring the
+order only once every earlier vector has been taken, which would make the
+check too strict. The interface's earlier text gave the order without that
+condition, so the RTL was changed instead to hold the first beat of a block
+until its vector has been offered (run 011), and the check stands as
+written.
 
 No other difference between the testbench and the page was found in the
 checks that were read: the port-quiet checks at reset (lines 801 to 862), the
