@@ -79,9 +79,16 @@ views:
 	@ls -l $(VIEWS)
 
 # Picture of the final layout for the README
+# The open tools draw it, because the router draws no picture. PICTURE_DEF
+# can point it at the final DEF of another build.
+PICTURE_DEF ?= $(BUILD)/$(TOP)_final.def
+PICTURE_SHAPES := $(BUILD)/picture_shapes.txt
+PYTHON_EXE ?= python3
 picture:
-	QT_QPA_PLATFORM=offscreen MCTF_LEFS="$(FLOW_LEFS)" MCTF_DEF=$(BUILD)/$(TOP)_final.def MCTF_RESOLUTION=0.32 \
-		MCTF_PICTURE=doc/layout.png openroad -exit -no_init -no_splash flow/picture.tcl
+	test -s $(PICTURE_DEF)
+	MCTF_LEFS="$(FLOW_LEFS)" MCTF_DEF=$(PICTURE_DEF) MCTF_ROOT=$(CURDIR) MCTF_SHAPES=$(PICTURE_SHAPES) \
+		openroad -exit -no_init -no_splash -threads $(THREADS) flow/picture_shapes.tcl
+	MCTF_SHAPES=$(PICTURE_SHAPES) MCTF_PICTURE=doc/layout.png $(PYTHON_EXE) flow/picture.py
 
 # Manufacturability rules on the routed database
 # To see it fail, run make rules-report-fault.
