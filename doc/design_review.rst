@@ -238,3 +238,139 @@ to timing, and sign-off slack passes on run 008.
        and ``rst_n`` pulses placed while the park holds words.
      - none yet
 
+Surviving mutant at the status crossing
+---------------------------------------
+
+The sign-off mutant check leaves one survivor in the control draw, at
+``mctf_ring_cross.sv`` line 267, where ``!cfg_ack`` is inverted in the
+condition ``!reload && !cfg_ack`` that sets ``status_armed``.
+
+The design arms the first status transfer after a core reset once the reload
+has been taken (``reload`` low) and its acknowledge has gone round the ring
+side and fallen again. The mutant arms it one edge after the reload is taken,
+while ``cfg_ack`` is still high, which is about three ``ring_clk`` periods
+earlier. The question is whether a port can see that.
+
+Whenever the early start falls before the ring side has seen the request
+that the reset dropped, the ring side answers the dropped request, and the
+core takes that acknowledge as its own. The new request then reaches the
+ring side late as a short pulse, which the ring side answers a second time.
+A status transfer that starts in the first two ``clk`` cycles after that
+second capture is acknowledged by it and dropped before any ``ring_clk`` edge
+samples it, so its bits never reach ``STATUS``.
+
+The case below is worked from the RTL with a ``ring_clk`` period of 10 ns and
+a ``clk`` period of 0.943 ns. Times are in ns from the ring edge R1, and the
+ring edges R2 to R6 follow every 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - time
+     - design
+     - mutant
+   * - -8.2
+     - A frame ends. ``status_request`` rises and ``status_hold`` holds
+       ``FRAMES`` 1.
+     - same
+   * - 0.0 (R1)
+     - The ring side's synchronizer samples ``status_request`` high. A ring
+       write to ``NOISE`` has ``cfg_changed`` high, so ``cfg_dirty`` is set.
+     - same
+   * - 1.2 to 5.9
+     - ``rst`` is high for 5 edges. It clears ``status_request``,
+       ``status_armed`` and ``cfg_armed`` and sets ``reload``. The first edge
+       after it sets ``cfg_armed``.
+     - same
+   * - 10.0 (R2)
+     - ``cfg_request`` rises for the write. ``status_request_ring`` is high
+       for the dropped request.
+     - same
+   * - 12.5
+     - The set is taken as the reload: ``cfg_ack`` rises, ``reload`` falls.
+     - same
+   * - 13.5
+     - ``status_armed`` stays low, because ``cfg_ack`` is high.
+     - ``status_armed`` rises.
+   * - 14.4
+     - nothing
+     - ``status_start``: ``status_request`` rises with ``CORE_RESET`` and
+       ``FRAMES`` 0 in ``status_hold``.
+   * - 20.0 (R3)
+     - The ring side takes ``status_hold`` for the dropped request (``FRAMES``
+       1) and raises ``status_ack``.
+     - The ring side takes the new ``status_hold`` (``CORE_RESET``, ``FRAMES``
+       0) and raises ``status_ack``. Its synchronizer samples the new request.
+   * - 22.0
+     - ``status_ack_core`` is high, and no request is up.
+     - ``status_request`` falls on that acknowledge, 7.5 ns after it rose.
+   * - 30.0 (R4)
+     - ``status_ack`` falls.
+     - ``status_ack`` falls and ``status_request_ring`` rises for the short
+       request.
+   * - 40.0 (R5)
+     - ``cfg_request`` falls.
+     - ``cfg_request`` falls. The ring side takes ``status_hold`` a second
+       time and raises ``status_ack``.
+   * - 40.8
+     - A clamped vector sets ``clamped_seen``.
+     - same
+   * - 41.8
+     - ``status_armed`` is still low, so ``clamped_seen`` is kept.
+     - ``status_start``: ``status_request`` rises with ``VEC_CLAMPED``, and
+       ``clamped_seen`` is cleared. ``status_ack_core`` rises for the
+       capture at R5.
+   * - 42.7
+     - ``cfg_ack`` falls.
+     - ``status_request`` falls on that acknowledge, one cycle after it rose.
+   * - 43.7 to 44.6
+     - ``status_armed`` rises, and ``status_start`` sends ``CORE_RESET`` and
+       ``VEC_CLAMPED`` together.
+     - nothing
+   * - 50.0 (R6)
+     - nothing
+     - The synchronizer samples ``status_request`` low. The request with
+       ``VEC_CLAMPED`` is never seen.
+   * - 70.0 (R8)
+     - ``STATUS`` reads ``CORE_RESET`` and ``VEC_CLAMPED``, ``FRAMES`` reads 0.
+     - ``STATUS`` reads ``CORE_RESET`` alone, and stays so.
+
+``STATUS.VEC_CLAMPED`` is sticky and is set when a vector is clamped
+(*Fleece-MCTF interface*, sections "Vector stream" and "Register ring"), so
+the mutant breaks a behaviour that the interface fixes, and a ring read can
+see it. The case needs a core reset alone while a status request is in the
+ring side's synchronizer, a ring write to a configuration register in the
+same ``ring_clk`` cycle, and a clamped vector whose report reaches the
+crossing in the first two ``clk`` cycles after the second capture. No bench
+run places these three events, which is why the mutant survives.
+
+A sweep of the crossing module alone, with the design and the mutant side by
+side at the periods above, placed the frame end 0 to 10 ``clk`` edges after a
+ring edge, with and without the write, the reset 0 to 8 edges after the next
+ring edge and 4 to 6 cycles long, and the clamp 0 to 10 edges after each of
+R3 to R6. Of 15,521 cases in which the clamp came after the set was applied,
+the design lost no status bit and the mutant lost ``VEC_CLAMPED`` in 421.
+That sweep is not part of the bench. The design and the mutant draw stay as
+they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - M1
+     - The mutant at ``mctf_ring_cross.sv`` line 267 loses ``VEC_CLAMPED``
+       when a core reset drops a status request that the ring side has
+       already sampled, a configuration write starts the reload at once, and
+       a vector is clamped in the two cycles after the second capture. The
+       bench never places these events together.
+     - minor
+     - Open. A directed bench run that sweeps the reset and the clamped
+       vector across one ``ring_clk`` period, as in the case above, and reads
+       ``STATUS`` once the ring is idle.
+     - none yet
