@@ -18,6 +18,7 @@ trunks = []
 wires = []
 die = None
 reserved = None
+units = None
 with open(shapes_path) as shapes:
     for line in shapes:
         fields = line.split()
@@ -34,10 +35,12 @@ with open(shapes_path) as shapes:
             die = db.Box(*map(int, fields[1:5]))
         elif kind == "reserved":
             reserved = tuple(map(int, fields[1:5]))
-        elif kind != "units":
+        elif kind == "units":
+            units = int(fields[1])
+        else:
             sys.exit(f"picture: unknown line in {shapes_path}: {line.strip()}")
-if die is None or reserved is None or not macros or not cells or not trunks:
-    sys.exit(f"picture: {shapes_path} lacks the outline, the track grid, macros, cells or trunks")
+if units is None or die is None or reserved is None or not macros or not cells or not trunks:
+    sys.exit(f"picture: {shapes_path} lacks the units, the outline, the track grid, macros, cells or trunks")
 print(f"picture: {len(macros)} macros, {len(cells)} cells, {len(trunks)} trunk boxes, {len(wires)} other M7 boxes")
 
 # Give each macro a short name
@@ -49,7 +52,7 @@ def short_name(instance):
 
 # Set up layers
 layout = db.Layout()
-layout.dbu = 0.001
+layout.dbu = 1 / units
 top = layout.create_cell("mctf")
 inset = layout.create_cell("inset")
 layer_names = ["outline", "cell", "inset_cell", "macro", "wire", "reserved", "trunk_m6", "trunk_m7", "frame", "label", "text"]
@@ -71,8 +74,8 @@ for name, box in trunks:
 # Choose the enlarged window
 # Centre it on the top end of the longest M7 trunk segment, where the trunk
 # usually turns onto M6, and keep it inside the die.
-window_width = int(float(os.environ.get("MCTF_INSET_WIDTH", "16")) * 1000)
-window_height = int(float(os.environ.get("MCTF_INSET_HEIGHT", "5")) * 1000)
+window_width = int(float(os.environ.get("MCTF_INSET_WIDTH", "16")) * units)
+window_height = int(float(os.environ.get("MCTF_INSET_HEIGHT", "5")) * units)
 longest = max((box for name, box in trunks if name == "M7"), key=lambda box: box.height())
 x_low = min(max(longest.center().x - window_width // 2, die.left), die.right - window_width)
 y_low = min(max(longest.top - window_height // 2, die.bottom), die.top - window_height)
