@@ -228,11 +228,17 @@ module mctf_tb;
   int stall_long [8];
   bit stall_on;
   bit pairing_on;
+  bit free_search;
   bit ring_stall_on;
+  int bsrc_hold_at;
+  int out_hold_at;
 
   initial begin
     stall_on = 1'b0;
     pairing_on = 1'b0;
+    free_search = 1'b0;
+    bsrc_hold_at = -1;
+    out_hold_at = -1;
     ring_stall_on = 1'b0;
     foreach (rng_state[i]) begin
       rng_state[i] = 32'h9E37_79B9 * (i + 1);
@@ -314,7 +320,7 @@ module mctf_tb;
   function automatic bit lead_allows(int job, int block);
     int bsrc_block;
 
-    if (!pairing_on)
+    if (!pairing_on || free_search)
       return 1'b1;
     bsrc_block = job_block_base[bsrc_job] + bsrc_pos / 24;
     return job_block_base[job] + block <= bsrc_block + cases[job_slot[job]].bw + 3;
@@ -413,7 +419,7 @@ module mctf_tb;
       if (n_bsrc_valid && !n_bsrc_ready)
         offer = 1'b1;
       else
-        offer = job < num_jobs && !gap;
+        offer = job < num_jobs && !gap && (bsrc_hold_at < 0 || 24 * job_block_base[job] + pos < bsrc_hold_at);
     end
     n_bsrc_valid <= offer;
     if (offer)
@@ -495,13 +501,16 @@ module mctf_tb;
   end
 
   // An encoder that pairs each vector with its block's first sample beat
+  logic out_holding;
+
   always_comb begin
+    out_holding = out_hold_at >= 0 && out_job < num_jobs && 24 * job_block_base[out_job] + out_pos >= out_hold_at;
     if (pairing_on) begin
-      s_vec_ready = out_ready_base && s_out_valid && out_pos % 24 == 0;
-      s_out_ready = out_ready_base && (out_pos % 24 != 0 || s_vec_valid);
+      s_vec_ready = out_ready_base && !out_holding && s_out_valid && out_pos % 24 == 0;
+      s_out_ready = out_ready_base && !out_holding && (out_pos % 24 != 0 || s_vec_valid);
     end else begin
       s_vec_ready = svec_ready_base;
-      s_out_ready = out_ready_base;
+      s_out_ready = out_ready_base && !out_holding;
     end
   end
 
@@ -720,6 +729,55 @@ module mctf_tb;
       if (rsrc_pos >= SKID_DEPTH || rsrc_job > bsrc_job + 1)
         fail($sformatf("n_rsrc beat %0d of %s taken before the frame ahead had all its n_bsrc beats", rsrc_pos,
                        job_text(rsrc_job)));
+    end
+  end
+
+  // Check the lead of the refinement streams over n_bsrc
+  // With the next n_bsrc beat in block j, n_vec may be taken up to block
+  // j + BW + 9 and n_rsrc up to the second beat of block j + BW + 10, which
+  // waits in the port's skid buffer.
+  localparam int LEAD_VEC_MAX = 9;
+  localparam int LEAD_RSRC_MAX = 10;
+  localparam int LEAD_RSRC_MAX_BEATS = 2;
+
+  int lead_vec_max;
+  int lead_rsrc_max;
+  int refine_quiet;
+
+  initial begin
+    lead_vec_max = -1000;
+    lead_rsrc_max = -1000;
+    refine_quiet = 0;
+  end
+
+  always @(posedge clk) begin : lead_check
+    int bsrc_block;
+    int bw;
+    int lead;
+
+    if ((n_vec_valid && n_vec_ready) || (n_rsrc_valid && n_rsrc_ready))
+      refine_quiet <= 0;
+    else
+      refine_quiet <= refine_quiet + 1;
+    if (rst_n && bsrc_job < num_jobs) begin
+      bsrc_block = job_block_base[bsrc_job] + bsrc_pos / 24;
+      bw = cases[job_slot[bsrc_job]].bw;
+      if (n_vec_valid && n_vec_ready && vec_job < num_jobs) begin
+        lead = job_block_base[vec_job] + vec_pos - bsrc_block - bw;
+        if (lead > lead_vec_max)
+          lead_vec_max <= lead;
+        if (lead > LEAD_VEC_MAX)
+          fail($sformatf("n_vec beat of block %0d taken with n_bsrc at block %0d, a lead of one row and %0d blocks",
+                         vec_pos, bsrc_pos / 24, lead));
+      end
+      if (n_rsrc_valid && n_rsrc_ready && rsrc_job < num_jobs) begin
+        lead = job_block_base[rsrc_job] + rsrc_pos / 16 - bsrc_block - bw;
+        if (lead > lead_rsrc_max)
+          lead_rsrc_max <= lead;
+        if (lead > LEAD_RSRC_MAX || (lead == LEAD_RSRC_MAX && rsrc_pos % 16 >= LEAD_RSRC_MAX_BEATS))
+          fail($sformatf("n_rsrc beat %0d taken with n_bsrc at block %0d, a lead of one row and %0d blocks",
+                         rsrc_pos, bsrc_pos / 24, lead));
+      end
     end
   end
 
@@ -1042,6 +1100,13 @@ module mctf_tb;
   endfunction
 
   // Resets at their minimum length, asserted between clock edges
+  // A configuration transfer ends about 46 clk cycles after the write's data
+  // beat, and a status transfer starts about 16 clk cycles before a frame's
+  // last s_out beat and takes about 49. The sweeps start at the write's data
+  // beat and at the first beat of the frame's last block.
+  localparam int CFG_SWEEP = 64;
+  localparam int STATUS_SWEEP = 80;
+
   task automatic core_reset(int target_job);
     @(posedge clk);
     #(period_ns * 0.3);
@@ -1057,6 +1122,21 @@ module mctf_tb;
     ring_rst_n = 1'b0;
     #40.0;
     ring_rst_n = 1'b1;
+  endtask
+
+  // Assert ring_rst_n between two clk edges, k clk cycles on
+  task automatic ring_reset_after(int k);
+    repeat (k) @(posedge clk);
+    #(period_ns * 0.3);
+    ring_rst_n = 1'b0;
+    #40.0;
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Forget ring transactions that a ring reset may have dropped
+  task automatic ring_forget();
+    ring_expect_q.delete();
+    ring_response.delete();
   endtask
 
   task automatic both_resets(int target_job);
@@ -1196,13 +1276,45 @@ module mctf_tb;
   endtask
 
   task automatic test_pairing();
+    int job;
+    int hold_block;
+
     pairing_on = 1'b1;
     $display("[tb] encoder pairs s_vec with the first s_out beat, search block at the minimum lead");
     test_plain("small");
+    $display("[tb] lead at the minimum: n_vec one row and %0d blocks, n_rsrc one row and %0d blocks", lead_vec_max,
+             lead_rsrc_max);
+
+    // Let the search block run ahead with n_bsrc or s_out held at one block of
+    // row 0, until refinement stops taking beats
+    load(1, "fracpos");
+    program_case(1);
+    free_search = 1'b1;
+    for (int i = 0; i < 10; i++) begin
+      job = add_job(1, 0);
+      if (i == 0)
+        core_reset(job);
+      hold_block = i < 7 ? i : i - 4;
+      if (i < 7)
+        bsrc_hold_at = 24 * (job_block_base[job] + hold_block);
+      else
+        out_hold_at = 24 * (job_block_base[job] + hold_block);
+      while (!(refine_quiet > 400 && (bsrc_job > job || bsrc_pos >= 24 * hold_block)))
+        @(posedge clk);
+      $display("[tb] %s held at block (0, %0d): lead so far n_vec one row and %0d blocks, n_rsrc one row and %0d blocks",
+               i < 7 ? "n_bsrc" : "s_out", hold_block, lead_vec_max, lead_rsrc_max);
+      bsrc_hold_at = -1;
+      out_hold_at = -1;
+      wait_jobs(num_jobs);
+    end
+    if (lead_vec_max != LEAD_VEC_MAX || lead_rsrc_max != LEAD_RSRC_MAX)
+      fail($sformatf("the search block never reached the maximum lead: n_vec one row and %0d blocks, n_rsrc one row and %0d",
+                     lead_vec_max, lead_rsrc_max));
   endtask
 
   task automatic test_core_reset();
     logic [31:0] value;
+    int job;
 
     load(0, "small");
     for (int f = 0; f < cases[0].frames; f++)
@@ -1229,9 +1341,28 @@ module mctf_tb;
     wait_jobs(num_jobs);
     repeat (30) @(posedge ring_clk);
     expect_read(REG_FRAMES, num_jobs - 1, FRAMES_MASK);
+
+    // Pulse rst_n while blending of row 0 and the fill of strip 0 share the
+    // window banks, so that pulses find fill beats parked and refinement rows
+    // half read. Each pulse restarts the frame.
+    load(1, "fracpos");
+    program_case(1);
+    job = add_job(1, 0);
+    core_reset(job);
+    for (int k = 0; k < 24; k++) begin
+      wait_out_beat(job, 1);
+      repeat (23 * k) @(posedge clk);
+      core_reset(job);
+    end
+    $display("[tb] 24 rst_n pulses of 4 cycles during blending of row 0 done");
+    wait_jobs(num_jobs);
   endtask
 
   task automatic test_ring_reset();
+    int tag;
+    int target;
+    int job;
+
     load(0, "reconfig");
     load(1, "small");
     if (!uses_reset_values(1))
@@ -1252,6 +1383,41 @@ module mctf_tb;
     expect_read(REG_STATUS, 32'h0, CORE_RESET | SIZE_ERR);
     $display("[tb] registers read back at their reset values");
     wait_jobs(num_jobs);
+
+    // Sweep ring_rst_n across the transfer of a CTRL write. Whatever the
+    // offset, the core must end with the reset values, so the frame after the
+    // one already started runs the small case with the filter on.
+    for (int k = 0; k < CFG_SWEEP; k++) begin
+      ring_post(2'd1, 6'(NODE_ID), REG_CTRL, 32'h0, tag);
+      target = ring_pushed;
+      while (ring_sent < target)
+        @(posedge ring_clk);
+      ring_reset_after(k);
+      ring_forget();
+      expect_read(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF);
+      void'(add_job(1, 0));
+      wait_jobs(num_jobs);
+      if (k % 16 == 15)
+        $display("[tb] ring_rst_n offsets 0 to %0d after the CTRL write sent done", k);
+    end
+    void'(add_job(1, 0));
+    wait_jobs(num_jobs);
+
+    // Sweep ring_rst_n across the status transfer that follows the end of a
+    // frame. FRAMES must count every frame again once the next one ends.
+    for (int k = 0; k < STATUS_SWEEP; k++) begin
+      job = add_job(1, 0);
+      wait_out_beat(job, bsrc_per_frame(1) - 24);
+      ring_reset_after(k);
+      ring_forget();
+      expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+      void'(add_job(1, 0));
+      wait_jobs(num_jobs);
+      repeat (30) @(posedge ring_clk);
+      expect_read(REG_FRAMES, num_jobs, FRAMES_MASK);
+      if (k % 16 == 15)
+        $display("[tb] ring_rst_n offsets 0 to %0d around the status transfer done", k);
+    end
   endtask
 
   task automatic test_resets();
@@ -1276,6 +1442,7 @@ module mctf_tb;
     job = add_job(1, 0);
     $display("[tb] both resets at minimum length at %s beat %0d", job_text(out_job), out_pos);
     both_resets(job);
+    expect_read(REG_FRAME_SIZE, FRAME_SIZE_RESET, 32'hFFFF_FFFF);
     wait_jobs(num_jobs);
     expect_read(REG_FRAME_SIZE, FRAME_SIZE_RESET, 32'hFFFF_FFFF);
 
@@ -1321,13 +1488,13 @@ module mctf_tb;
         $display("[tb] rst_n offsets 0 to %0d after the CTRL write done, %0d took the old set first", k, old_taken);
     end
 
-    // Sweep rst_n across the status transfer that follows the end of a frame,
-    // counted from the frame's last s_out beat
+    // Sweep rst_n across the status transfer at the end of a frame, counted
+    // from the first s_out beat of the frame's last block, because the
+    // transfer starts before the last beat
     slot = job_slot[num_jobs - 1];
     job = add_job(slot, 0);
-    for (int k = 0; k < 128; k++) begin
-      while (out_job <= job)
-        @(posedge clk);
+    for (int k = 0; k < 152; k++) begin
+      wait_out_beat(job, bsrc_per_frame(slot) - 24);
       repeat (k) @(posedge clk);
       job = add_job(slot, 0);
       core_reset(job);
