@@ -24,3 +24,11 @@ EQ_CMD = cd $(EQ_DIR) && $(EQCHECK_TOOL) --config job.yaml
 
 # Run a script of our own in the router, outside the stock flow
 PNR_RUN = $(PNR_TOOL_EXE) -exit -no_init -threads $(THREADS)
+
+# Simulation from a random start state
+# mctf starts from two-state values drawn from the seed. The runner leaves
+# out assertion reports in the first POWER_UP_NS, before both reset
+# synchronizers have acted, and counts them.
+POWER_UP_NS ?= 30
+RANDOM_START_SIM = poppy sim --threads 1 --timescale 1ns/1ps --top mctf_tb --two-state-module mctf
+RANDOM_START_RUN = SIM="$(RANDOM_START_SIM)" POWER_UP_NS=$(POWER_UP_NS) bash tools/random_start.sh
