@@ -30,5 +30,5 @@ PNR_RUN = $(PNR_TOOL_EXE) -exit -no_init -threads $(THREADS)
 # out assertion reports in the first POWER_UP_NS, before both reset
 # synchronizers have acted, and counts them.
 POWER_UP_NS ?= 30
-RANDOM_START_SIM = poppy sim --threads 1 --timescale 1ns/1ps --top mctf_tb --two-state-module mctf
+RANDOM_START_SIM = poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps --top mctf_tb --two-state-module mctf
 RANDOM_START_RUN = SIM="$(RANDOM_START_SIM)" POWER_UP_NS=$(POWER_UP_NS) bash tools/random_start.sh
