@@ -101,9 +101,9 @@ CI_OUT := $(BUILD)/ci
 CI_ONLY ?= lock,design,bench,coverage,mutants
 LISTED := scripts/run_listed.sh
 
-.PHONY: ci ci-function ci-unit ci-flow ci-faults
+.PHONY: ci ci-function ci-unit ci-flow ci-faults reset-random
 
-ci: ci-function ci-unit ci-flow ci-faults
+ci: ci-function ci-unit ci-flow ci-faults reset-random
 	@echo "ci: all steps done"
 
 ci-function:
@@ -132,3 +132,20 @@ ci-faults:
 	@echo "ci: placement check fails on a wrong utilization target, as it must"
 	! $(LISTED) unlisted-fault false > $(CI_OUT)/listed_fault.log 2>&1
 	@echo "ci: an unlisted failing check fails the run, as it must"
+	! $(MAKE) --no-print-directory reset-random POWER_UP_NS=0 RESET_SEEDS=1 RESET_RANDOM_OUT=$(CI_OUT)/reset_random_fault \
+		> $(CI_OUT)/reset_random_fault.log 2>&1
+	@echo "ci: a random-start run fails on an assertion report, as it must"
+
+# Run the reset runs from random start states
+# Sign-off runs the bench from zeros only.
+RESET_RUNS := +test=core_reset +test=ring_reset +test=resets
+RESET_SEEDS ?= 1 2 3 4
+RESET_RANDOM_OUT ?= $(BUILD)/reset_random
+
+reset-random:
+	@for run in $(RESET_RUNS); do \
+	  for seed in $(RESET_SEEDS); do \
+	    $(RANDOM_START_RUN) $(RESET_RANDOM_OUT) $$seed $$run || exit 1; \
+	  done; \
+	done
+	@echo "reset-random: $(words $(RESET_RUNS)) runs passed from $(words $(RESET_SEEDS)) random starts each"
