@@ -130,14 +130,36 @@ Lead of the refinement streams
 
 Refinement runs one block row ahead of blending. Blending block ``(r, c)``
 needs the refined vectors of its eight neighbours, the last of them
-``(r+1, c+1)``. The block therefore accepts ``n_vec`` and ``n_rsrc`` up to one
-row and three blocks ahead of ``n_bsrc``, and it needs them at least one row and
-two blocks ahead before it can blend. The search block must offer ``n_vec`` and
-``n_rsrc`` without waiting for ``n_bsrc`` to be accepted, up to a lead of
-``BW + 3`` blocks; otherwise both sides wait forever. Within its own frame, the
-block never takes refinement data for the next frame before the last block of
-the current frame has been blended, because a new configuration is applied only
-between frames.
+``(r+1, c+1)``, so the block needs ``n_vec`` and ``n_rsrc`` at least one row
+and two blocks ahead of ``n_bsrc`` before it can blend. The search block must
+offer ``n_vec`` and ``n_rsrc`` without waiting for ``n_bsrc`` to be accepted,
+up to a lead of ``BW + 3`` blocks; otherwise both sides wait forever.
+
+The search block may also run further ahead. The block then takes refinement
+data as far as its window allows, and never further than the following table
+gives, where block ``j`` (in raster order) holds the next ``n_bsrc`` beat to be
+accepted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - furthest beat accepted
+   * - ``n_vec``
+     - the beat of block ``j + BW + 9``
+   * - ``n_rsrc``
+     - beat 1 of block ``j + BW + 10``
+
+The lead is largest when ``n_bsrc`` or ``s_out`` stops while row ``r`` blends.
+The window then keeps the columns of block ``(r, c)``, which blending waits
+for, so refinement can read up to block ``(r+1, c+6)`` when ``c mod 3 = 1``
+and up to ``(r+1, c+5)`` otherwise. Its three source buffers take the next
+three blocks, and beats 0 and 1 of the block after them wait in the port's
+skid buffer.
+
+Within its own frame, the block never takes refinement data for the next frame
+before the last block of the current frame has been blended, because a new
+configuration is applied only between frames.
 
 Reference stream (``w_ref``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
