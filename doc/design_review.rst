@@ -187,9 +187,13 @@ reads its region once into register slots (run 008), which fixes A1 and A2.
        its source buffers take ``(r+1, 19)``: a lead of one row and eight or
        nine blocks on ``n_rsrc``, against the interface's three.
      - minor
-     - Open. Either state the lead that the fill rule gives, or hold
-       refinement's first pass within three blocks of ``ip_next_col``.
-     - none
+     - Fixed in the interface, which now states the lead that the fill rule
+       gives: ``n_vec`` up to block ``j + BW + 9`` and ``n_rsrc`` up to beat 1
+       of block ``j + BW + 10``, with the next ``n_bsrc`` beat in block ``j``.
+       Refinement is unchanged.
+     - bench ``pairing``, at the minimum lead and then at the stated maximum
+       with ``n_bsrc`` or ``s_out`` held in row 0; a check of the maximum in
+       every bench run
    * - A4
      - The specification said that every refinement read shares a bank with
        every fill beat; a 3-word read at banks 0, 4, 8 and a beat at banks 9 to
@@ -234,7 +238,15 @@ to timing, and sign-off slack passes on run 008.
        core reset while a beat is parked on purpose, so the cases above rest
        on reading the RTL and on the random traffic of the existing runs.
      - minor
-     - Open. A directed run with counters of parked beats and split reads,
-       and ``rst_n`` pulses placed while the park holds words.
-     - none yet
+     - Fixed with a unit test of the bank scheduler, which drives fill beats,
+       interpolator and refinement reads and resets into the scheduler and its
+       banks and checks every word written and read. It fails when no beat is
+       parked, no read is split, or no reset finds words parked or a row half
+       read. One run parks 42,329 of 109,503 beats, splits 42,493 of 62,535
+       refinement reads, and places 32 of its 48 resets with words parked and
+       3 with a row half read. The bench cannot see the park, so its
+       ``core_reset`` run places 24 ``rst_n`` pulses while blending and the
+       fill share the banks.
+     - unit test of the bank scheduler in ``make ci-unit``, failing on a lost
+       parked word in ``make ci-faults``; bench ``core_reset``
 
