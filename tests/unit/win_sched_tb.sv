@@ -651,9 +651,12 @@ module win_sched_tb;
 
     // Fail a case that never happened
     if (beats_parked == 0) fail("no beat was parked");
+    if (beats_split == 0) fail("no beat was written over several cycles");
     if (rf_split == 0) fail("no refinement read was split");
+    if (ip_reads == 0) fail("no interpolator read was granted");
     if (resets_parked == 0) fail("no reset came while the park held words");
     if (resets_half_read == 0) fail("no reset came with a refinement row half read");
+    if (resets_half_beat == 0) fail("no reset came with a beat half written");
     if (samples_checked == 0) fail("no read was checked");
     if (errors != 0) begin
       $fatal(1, "win_sched: %0d errors", errors);
