@@ -101,7 +101,7 @@ CI_OUT := $(BUILD)/ci
 CI_ONLY ?= lock,design,bench,coverage,mutants
 LISTED := scripts/run_listed.sh
 
-.PHONY: ci ci-left ci-right ci-function ci-unit ci-flow ci-faults
+.PHONY: ci ci-left ci-right ci-function ci-unit ci-flow ci-faults reset-random
 
 # Run the functional checks beside the flow, which share no files, with the
 # threads split between them.
@@ -115,6 +115,7 @@ ci:
 ci-left:
 	$(MAKE) --no-print-directory ci-function THREADS=$(CI_FUNCTION_THREADS)
 	$(MAKE) --no-print-directory ci-unit THREADS=$(CI_FUNCTION_THREADS)
+	$(MAKE) --no-print-directory reset-random THREADS=$(CI_FUNCTION_THREADS)
 
 ci-right:
 	$(MAKE) --no-print-directory ci-flow
@@ -126,6 +127,7 @@ ci-function:
 ci-unit:
 	python3 -m pytest -p no:cacheprovider -q model
 	bash tests/unit/run_bank_map.sh $(CI_OUT)/unit
+	bash tests/unit/run_win_sched.sh $(CI_OUT)/unit
 	JOBS=$(THREADS) BUILD_DIR=$(CI_OUT)/unit/lanes bash tests/unit/run_lanes.sh
 
 ci-flow:
@@ -138,7 +140,27 @@ ci-flow:
 ci-faults:
 	! bash tests/unit/run_bank_map.sh $(CI_OUT)/unit_fault -DWRONG_BANK_MAP > $(CI_OUT)/bank_map_fault.log 2>&1
 	@echo "ci: bank map test fails on a wrong mapping, as it must"
+	! bash tests/unit/run_win_sched.sh $(CI_OUT)/unit_fault -DDROP_PARKED_WORD > $(CI_OUT)/win_sched_fault.log 2>&1
+	grep -q "of its words not written" $(CI_OUT)/win_sched_fault.log
+	@echo "ci: scheduler test fails on a lost parked word, as it must"
 	! $(MAKE) --no-print-directory check-place FLOOR_CHECK_ARGS="MCTF_TARGET_UTIL=0.60" > $(CI_OUT)/check_place_fault.log 2>&1
 	@echo "ci: placement check fails on a wrong utilization target, as it must"
 	! $(LISTED) unlisted-fault false > $(CI_OUT)/listed_fault.log 2>&1
 	@echo "ci: an unlisted failing check fails the run, as it must"
+	! $(MAKE) --no-print-directory reset-random POWER_UP_NS=0 RESET_SEEDS=1 RESET_RANDOM_OUT=$(CI_OUT)/reset_random_fault \
+		> $(CI_OUT)/reset_random_fault.log 2>&1
+	@echo "ci: a random-start run fails on an assertion report, as it must"
+
+# Run the reset runs from random start states
+# Sign-off runs the bench from zeros only.
+RESET_RUNS := +test=core_reset +test=ring_reset +test=resets
+RESET_SEEDS ?= 1 2 3 4
+RESET_RANDOM_OUT ?= $(BUILD)/reset_random
+
+reset-random:
+	@for run in $(RESET_RUNS); do \
+	  for seed in $(RESET_SEEDS); do \
+	    $(RANDOM_START_RUN) $(RESET_RANDOM_OUT) $$seed $$run || exit 1; \
+	  done; \
+	done
+	@echo "reset-random: $(words $(RESET_RUNS)) runs passed from $(words $(RESET_SEEDS)) random starts each"
