@@ -374,3 +374,161 @@ they are.
        vector across one ``ring_clk`` period, as in the case above, and reads
        ``STATUS`` once the ring is idle.
      - none yet
+
+Review of the s_out hold
+------------------------
+
+The hold that keeps the first ``s_out`` beat of a block in the output FIFO
+until the block's ``s_vec`` beat has been offered (run 011) was reviewed from
+the requirements, the documents and the RTL. The cases worked through were the
+bound of ``vec_lead``, a core reset in each cycle around a held first beat and
+around the release of its vector, the ``s_vec_ready`` and ``s_out_ready``
+patterns that the interface page allows, the 15-cycle read-to-output limit,
+the new timing paths, and the page's ``s_vec`` paragraph.
+
+``vec_lead`` is the number of vectors offered less the number of blocks whose
+first beat has left the output FIFO. A vector is offered only after the
+neighbour request of its block has been accepted, and the interpolator holds
+at most two accepted requests that the read sequencer has not taken
+(``queue_count + nb_pending``). A block leaves that queue only once it has
+claimed ten of its twelve rows (20 beats), and an unstarted block keeps every
+claimed beat in the 24-beat FIFO, so at most one unstarted block can be past
+the queue. ``vec_lead`` therefore never exceeds 3, and the 3-bit count cannot
+wrap. The value 3 is reached when ``s_out_ready`` falls while the ``s_out``
+port register holds the last two beats of a block and ``s_vec_ready`` stays 1.
+The FIFO then fills with the next block, and the vectors of that block and of
+the two after it are offered. No formal proof was run.
+
+Every register that feeds the count (the ``s_vec`` skid buffer, the vector
+store's queue, the output FIFO's counters and ``svec_kept``) is cleared by
+``rst`` or ``port_rst``, which fall at the same edge. In the first cycle after
+a core reset ``vec_lead``, ``svec_kept``, ``s_vec_valid`` and ``out_read`` are
+all 0, so no stale count survives. The first beat of block ``k`` waits only
+until vector ``k`` is offered. That vector is then in the vector store's
+queue, in the skid buffer or already offered, because its request was
+accepted before the block started. The beat therefore waits only for the
+encoder to take vectors 0 to ``k - 1``. An encoder that takes every vector without waiting for an ``s_out``
+beat of a later block therefore always makes progress. The vector leads the
+beat by at least two cycles. The gate acts behind the output register, and a
+held beat keeps its room, so no row starts that could not finish, and the
+latency assertion holds.
+
+The directed cases ran on a copy of the testbench with one added test, which
+is not part of the bench. It parks ``s_out`` as above for 400 cycles, and
+places a core reset at each of the 24 cycles from beat 20 of block 0 while
+``s_vec`` holds the vector of block 0 (``s_out`` stops at beat 24), and at each
+of the 16 cycles after ``s_vec_ready`` is raised again. Every frame matched
+the model and passed the order check. The largest ``vec_lead`` below was taken
+from a copy of the RTL that only adds a display of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (Verilator, ``--binary --timing``)
+     - result
+     - largest ``vec_lead``
+   * - ``stalls`` seeds 1, 2 and 22, ``core_reset``, ``resets``
+     - BENCH PASS
+     - 2
+   * - ``pairing``
+     - BENCH PASS
+     - 1
+   * - the other six configured runs
+     - BENCH PASS
+     - 2
+   * - directed park and reset sweep (86 frames)
+     - BENCH PASS
+     - 3
+   * - ``vec_lead_wrap`` bound lowered to 1, ``stalls`` seed 22
+     - assertion fails at 2,146 ns
+     -
+   * - ``vec_lead_wrap`` bound lowered to 2, all 12 configured runs
+     - BENCH PASS
+     -
+   * - ``vec_lead_wrap`` bound lowered to 2, directed park
+     - assertion fails at 1,175 ns
+     -
+
+Static timing of the synthesized netlists at the slow corner, with an ideal
+clock and no wires, and with 380 ps on ``s_vec_ready`` and ``s_out_ready``,
+gives the slacks below. The hold adds one gate level between the FIFO counters
+and the pop, whose true and complement nets drive 48 and 42 loads before
+layout buffers them. From the ``s_vec_ready`` port to ``svec_kept`` there are
+an inverter and an AND3. The worst path into
+the ``s_out`` port register starts at ``s_out_ready`` and does not pass
+through the hold. Its loss comes from a smaller inverter on that port's
+fan-out. No layout of commit ``5818fee`` has been built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - frozen RTL (ps)
+     - ``5818fee`` (ps)
+   * - ``s_vec_ready`` to ``svec_kept``
+     -
+     - 451.5
+   * - ``svec_kept`` to ``vec_lead``
+     -
+     - 572.2
+   * - output FIFO counters through ``out_pop`` to ``out_count``
+     - 164.6
+     - 180.9
+   * - ``s_out_ready`` to the ``s_out`` port register
+     - 164.6
+     - 124.9
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - D1
+     - The earlier interface page let ``s_out`` go on while ``s_vec_ready``
+       stayed 0 until the samples of six blocks had left. An encoder built to
+       it that takes vector ``k`` only after the first beat of block
+       ``k + 1`` now waits forever, because that beat waits for vector
+       ``k + 1``, which stands behind vector ``k`` at the port. The
+       integration notes, section "Stream order", do not state the new
+       dependency.
+     - serious
+     - Open. State in the integration notes that a stalled ``s_vec`` stops
+       ``s_out``, and that the encoder must take each vector without waiting
+       for an ``s_out`` beat of a later block.
+     - none; the bench's encoders never wait that way
+   * - D2
+     - The interface page says that holding ``s_vec_ready`` at 0 stops
+       ``s_out`` at the first beat of the next block, and that the first beat
+       is held on ``s_out``. In the directed park, all four vectors of a frame
+       are taken while ``s_out`` stands at beat 22. With ``s_vec_ready`` then
+       held at 0, ``s_out`` delivers the rest of block 0 and blocks 1 to 3
+       (74 beats).
+       A held beat waits in the output FIFO with ``s_out_valid`` at 0.
+     - minor
+     - Open. Say that ``s_out`` stops at the first beat of the first block
+       whose vector has not been offered, up to three blocks after the block
+       on ``s_out``. The microarchitecture's "next block boundary" needs the
+       same change.
+     - directed park, outside the bench
+   * - D3
+     - The interface page says that ``s_vec`` can run up to six blocks ahead
+       of ``s_out``. Six is the vector store's queue of four and the skid
+       buffer's two, which bound how far vectors can fall behind. The lead
+       over the blocks started on ``s_out`` is at most three (bound above).
+     - minor
+     - Open. State three.
+     - directed park, outside the bench
+   * - D4
+     - No configured bench run reaches ``vec_lead`` 3 or places a core reset
+       while a first beat is held. A copy of ``vec_lead_wrap`` lowered to 2
+       passes all 12 runs, so the bound and the reset cases above rest on
+       the RTL argument and a run outside the bench.
+     - minor
+     - Open. Add a directed run that parks ``s_out`` with the last two beats
+       of a block in the port register and sweeps ``rst_n`` across a held
+       first beat and the release of its vector.
+     - none yet
