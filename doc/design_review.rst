@@ -413,13 +413,15 @@ beat by at least two cycles. The gate acts behind the output register, and a
 held beat keeps its room, so no row starts that could not finish, and the
 latency assertion holds.
 
-The directed cases ran on a copy of the testbench with one added test, which
-is not part of the bench. It parks ``s_out`` as above for 400 cycles, and
+The directed cases ran on a copy of the testbench with two added tests, which
+are not part of the bench. One parks ``s_out`` as above for 400 cycles, and
 places a core reset at each of the 24 cycles from beat 20 of block 0 while
 ``s_vec`` holds the vector of block 0 (``s_out`` stops at beat 24), and at each
 of the 16 cycles after ``s_vec_ready`` is raised again. Every frame matched
-the model and passed the order check. The largest ``vec_lead`` below was taken
-from a copy of the RTL that only adds a display of it.
+the model and passed the order check. The other test uses an encoder that
+takes vector ``k`` only after the first beat of block ``k + 1`` (D1). The
+largest ``vec_lead`` below was taken from a copy of the RTL that only adds a
+display of it.
 
 .. list-table::
    :header-rows: 1
@@ -439,6 +441,10 @@ from a copy of the RTL that only adds a display of it.
    * - directed park and reset sweep (86 frames)
      - BENCH PASS
      - 3
+   * - encoder of D1
+     - watchdog after 30,000 cycles without a transfer (frozen RTL: all
+       frames delivered)
+     -
    * - ``vec_lead_wrap`` bound lowered to 1, ``stalls`` seed 22
      - assertion fails at 2,146 ns
      -
@@ -492,22 +498,25 @@ fan-out. No layout of commit ``5818fee`` has been built.
        stayed 0 until the samples of six blocks had left. An encoder built to
        it that takes vector ``k`` only after the first beat of block
        ``k + 1`` now waits forever, because that beat waits for vector
-       ``k + 1``, which stands behind vector ``k`` at the port. The
+       ``k + 1``, which stands behind vector ``k`` at the port. With such an
+       encoder on the copy of the testbench, ``s_out`` stops at beat 24 of
+       the first frame and the watchdog ends the run after 30,000 cycles. On
+       the frozen RTL the same encoder receives all three frames. The
        integration notes, section "Stream order", do not state the new
        dependency.
      - serious
      - Open. State in the integration notes that a stalled ``s_vec`` stops
        ``s_out``, and that the encoder must take each vector without waiting
        for an ``s_out`` beat of a later block.
-     - none; the bench's encoders never wait that way
+     - encoder run on the copy of the testbench, outside the bench
    * - D2
      - The interface page says that holding ``s_vec_ready`` at 0 stops
        ``s_out`` at the first beat of the next block, and that the first beat
        is held on ``s_out``. In the directed park, all four vectors of a frame
        are taken while ``s_out`` stands at beat 22. With ``s_vec_ready`` then
        held at 0, ``s_out`` delivers the rest of block 0 and blocks 1 to 3
-       (74 beats).
-       A held beat waits in the output FIFO with ``s_out_valid`` at 0.
+       (74 beats). A held beat waits in the output FIFO with ``s_out_valid``
+       at 0.
      - minor
      - Open. Say that ``s_out`` stops at the first beat of the first block
        whose vector has not been offered, up to three blocks after the block
