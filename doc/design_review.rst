@@ -438,7 +438,7 @@ display of it.
    * - the other six configured runs
      - BENCH PASS
      - 2
-   * - directed park and reset sweep (86 frames)
+   * - directed park and reset sweep (47 frames)
      - BENCH PASS
      - 3
    * - encoder of D1
