@@ -407,11 +407,11 @@ all 0, so no stale count survives. The first beat of block ``k`` waits only
 until vector ``k`` is offered. That vector is then in the vector store's
 queue, in the skid buffer or already offered, because its request was
 accepted before the block started. The beat therefore waits only for the
-encoder to take vectors 0 to ``k - 1``. An encoder that takes every vector without waiting for an ``s_out``
-beat of a later block therefore always makes progress. The vector leads the
-beat by at least two cycles. The gate acts behind the output register, and a
-held beat keeps its room, so no row starts that could not finish, and the
-latency assertion holds.
+encoder to take vectors 0 to ``k - 1``, and an encoder that takes every
+vector without waiting for an ``s_out`` beat of a later block always makes
+progress. The vector leads the beat by at least two cycles. The gate acts
+behind the output register, and a held beat keeps its room, so no row starts
+that could not finish. The latency assertion held in every run below.
 
 The directed cases ran on a copy of the testbench with two added tests, which
 are not part of the bench. One parks ``s_out`` as above for 400 cycles, and
@@ -455,15 +455,15 @@ display of it.
      - assertion fails at 1,175 ns
      -
 
-Static timing of the synthesized netlists at the slow corner, with an ideal
-clock and no wires, and with 380 ps on ``s_vec_ready`` and ``s_out_ready``,
-gives the slacks below. The hold adds one gate level between the FIFO counters
-and the pop, whose true and complement nets drive 48 and 42 loads before
-layout buffers them. From the ``s_vec_ready`` port to ``svec_kept`` there are
-an inverter and an AND3. The worst path into
-the ``s_out`` port register starts at ``s_out_ready`` and does not pass
-through the hold. Its loss comes from a smaller inverter on that port's
-fan-out. No layout of commit ``5818fee`` has been built.
+Static timing of the synthesized netlists of the frozen RTL and of run 011 at
+the slow corner, with an ideal clock and no wires, and with 380 ps on
+``s_vec_ready`` and ``s_out_ready``, gives the slacks below. The hold adds one
+gate level between the FIFO counters and the pop, whose true and complement
+nets drive 48 and 42 loads before layout buffers them. From the
+``s_vec_ready`` port to ``svec_kept`` there are an inverter and an AND3. The
+worst path into the ``s_out`` port register starts at ``s_out_ready`` and does
+not pass through the hold. Its loss comes from a smaller inverter on that
+port's fan-out. No layout of commit ``5818fee`` has been built.
 
 .. list-table::
    :header-rows: 1
