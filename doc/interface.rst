@@ -244,12 +244,14 @@ Vector output stream (``s_vec``)
 
 One beat a block, in ``s_out`` order. The vector of a block is offered no
 later than the first ``s_out`` beat of that block: the first beat of a block
-is held on ``s_out`` until its vector has been offered. An encoder may
-therefore take each vector together with the first sample beat of its block.
-The block never waits for ``s_out`` to be taken before it offers a vector, and
-``s_vec`` can run up to six blocks ahead of ``s_out``. Because the port shows
-one vector at a time, an encoder that holds ``s_vec_ready`` at 0 also stops
-``s_out`` at the first beat of the next block.
+waits inside the block, with ``s_out_valid`` at 0, until its vector has been
+offered. An encoder may therefore take each vector together with the first
+sample beat of its block. The block never waits for ``s_out`` to be taken
+before it offers a vector, and ``s_vec`` runs at most three blocks ahead of
+``s_out``. Because the port shows one vector at a time, an encoder that holds
+``s_vec_ready`` at 0 stops ``s_out`` at the first block whose vector has not
+been offered, up to three blocks on. The encoder must therefore take each
+vector without waiting for ``s_out`` beats of a later block.
 
 .. list-table::
    :header-rows: 1

@@ -252,7 +252,8 @@ beats) and the output FIFO (24 beats, to the ``s_out`` skid buffer), and
 receives ``cfg_noise``, ``cfg_weights`` and ``cfg_filter_en``. The output FIFO
 offers the first beat of a block only after the block's ``s_vec`` beat has been
 offered at its port (``vec_shown`` from the top level), so an encoder that
-stalls ``s_vec`` alone holds ``s_out`` at the next block boundary. The hold
+stalls ``s_vec`` alone holds ``s_out`` at the first block whose vector has
+not been offered, up to three blocks on. The hold
 acts behind the output register and does not change the read-to-output
 latency.
 
