@@ -1460,6 +1460,143 @@ module mctf_tb;
     repeat (30) @(posedge ring_clk);
     expect_read(REG_STATUS, SIZE_ERR, SIZE_ERR);
     $display("[tb] frame size below range done");
+    test_status_reset();
+  endtask
+
+  // Sweep a core reset across a status request that the ring side has taken
+  task automatic test_status_reset();
+    localparam int REQUEST_LEAD = 16;
+    localparam int WRITE_EDGES = 4;
+    int job;
+    int tag;
+    int offsets;
+    int reset_edge;
+    int reset_length;
+    int clamp_edge;
+    int frame_edges;
+    int last_edges;
+    real add_ns;
+    real request_ns;
+    real ring_edge_ns;
+    logic signed [15:0] x;
+    logic signed [15:0] y;
+    logic [31:0] value;
+
+    // Make beat 0 the only vector beyond the reach. It sits on the limit, and
+    // every other vector is moved to the value that refinement clamps it to,
+    // so the expected output of the case still holds.
+    load(0, "edges");
+    for (int i = 0; i < cases[0].vec_beats; i++) begin
+      x = vec_mem[i][15:0];
+      y = vec_mem[i][31:16];
+      x = x > 16'sd40 ? 16'sd40 : x < -16'sd40 ? -16'sd40 : x;
+      y = y > 16'sd12 ? 16'sd12 : y < -16'sd12 ? -16'sd12 : y;
+      vec_mem[i] = {y, x};
+    end
+    if (vec_mem[0] !== {-16'sd12, -16'sd40})
+      fatal("the first vector of the edges case must sit on the reach");
+    vec_mem[0] = {-16'sd13, -16'sd41};
+
+    // Apply the set through a core reset with no frame waiting
+    program_case(0);
+    core_reset(num_jobs);
+    repeat (40) @(posedge ring_clk);
+    expect_write(REG_STATUS, STATUS_MASK, 32'h0, STATUS_MASK);
+
+    // Time one frame from its first n_vec beat to its last s_out beat
+    @(posedge clk);
+    #(period_ns * 0.3);
+    job = add_job(0, 0);
+    while (vec_job == job && vec_pos == 0)
+      @(posedge clk);
+    add_ns = $realtime;
+    wait_jobs(num_jobs);
+    frame_edges = $rtoi(($realtime - add_ns) / period_ns + 0.5);
+    $display("[tb] edges frame takes %0d clk cycles to its last s_out beat", frame_edges);
+    expect_write(REG_STATUS, STATUS_MASK, 32'h0, STATUS_MASK);
+
+    // The status request of a frame end rises REQUEST_LEAD cycles before the
+    // last s_out beat. That lead is internal to the core, so the frame length
+    // measured above places every offset, and a change of it fails the run.
+    @(posedge clk);
+    #(period_ns * 0.3);
+    job = add_job(0, 0);
+    while (vec_job == job && vec_pos == 0)
+      @(posedge clk);
+    request_ns = $realtime + (frame_edges - REQUEST_LEAD) * period_ns;
+
+    offsets = 33;
+    $display("[tb] core reset across a dropped status request, %0d offsets", offsets);
+    for (int k = 0; k < offsets; k++) begin
+      reset_edge = 4 + 2 * (k / 11);
+      reset_length = 6 - k / 11;
+      clamp_edge = k % 11 - 9;
+
+      // Post a NOISE write that the ring side takes on R1, the first ring
+      // edge after the status request rises
+      @(posedge ring_clk);
+      if ($realtime + 10.0 * (WRITE_EDGES - 1) >= request_ns)
+        fatal($sformatf("status reset sweep fell behind its frame at offset %0d", k));
+      while ($realtime + 10.0 * WRITE_EDGES < request_ns)
+        @(posedge ring_clk);
+      ring_edge_ns = $realtime + 10.0 * WRITE_EDGES;
+      #1.0;
+      ring_post(2'd1, 6'(NODE_ID), REG_NOISE, cases[0].noise, tag);
+
+      // Drop rst_n so that the core reset rises on the given clk edge after
+      // R1. A reset that rises 1 to 3 edges after R1 takes the set one
+      // ring_clk edge after rst_n rises, which the reset window check above
+      // does not allow, so the sweep starts at edge 4.
+      @(posedge clk);
+      while ($realtime <= ring_edge_ns + (reset_edge - 4) * period_ns)
+        @(posedge clk);
+      #(period_ns * 0.3);
+      restart_job = num_jobs;
+      rst_n = 1'b0;
+      #(period_ns * reset_length);
+      rst_n = 1'b1;
+
+      // Offer a frame whose first vector is taken near R1 + 40 ns
+      @(posedge clk);
+      while ($realtime <= ring_edge_ns + 40.0 + (clamp_edge - 3) * period_ns)
+        @(posedge clk);
+      #(period_ns * 0.3);
+      job = add_job(0, 0);
+      while (vec_job == job && vec_pos == 0)
+        @(posedge clk);
+      add_ns = $realtime;
+      request_ns = add_ns + (frame_edges - REQUEST_LEAD) * period_ns;
+      ring_wait(tag, value);
+      if ((value & NOISE_MASK) !== (cases[0].noise & NOISE_MASK))
+        fail($sformatf("ring: NOISE write returned %08h", value));
+
+      // Read STATUS and FRAMES once the block's s_vec beat is T old
+      while (svec_job < job || (svec_job == job && svec_pos == 0))
+        @(posedge clk);
+      repeat (24) @(posedge ring_clk);
+      ring_read(REG_STATUS, value);
+      if ((value & STATUS_MASK) !== (CORE_RESET | VEC_CLAMPED))
+        fail($sformatf("status reset offset %0d: STATUS reads %08h, expected CORE_RESET and VEC_CLAMPED", k,
+                       value));
+      ring_read(REG_FRAMES, value);
+      if (out_job != job)
+        fatal($sformatf("status reset sweep read FRAMES after its frame ended at offset %0d", k));
+      if ((value & FRAMES_MASK) !== 32'h0)
+        fail($sformatf("status reset offset %0d: FRAMES reads %08h, expected 0", k, value));
+      expect_write(REG_STATUS, STATUS_MASK, 32'h0, STATUS_MASK);
+      if (k % 11 == 10)
+        $display("[tb] status reset offsets 0 to %0d done, rst_n on clk edge %0d after R1 for %0d cycles", k,
+                 reset_edge, reset_length);
+    end
+
+    // Count the last frame and check that its timing held
+    wait_jobs(num_jobs);
+    last_edges = $rtoi(($realtime - add_ns) / period_ns + 0.5);
+    if (last_edges != frame_edges)
+      fail($sformatf("edges frame took %0d cycles in the status reset sweep, not %0d, so the offsets were not placed",
+                     last_edges, frame_edges));
+    repeat (30) @(posedge ring_clk);
+    expect_read(REG_FRAMES, 32'h1, FRAMES_MASK);
   endtask
 
   // Main sequence, started once every other initial block has run
