@@ -367,10 +367,20 @@ they are.
      - The mutant at ``mctf_ring_cross.sv`` line 267 loses ``VEC_CLAMPED``
        when a core reset drops a status request that the ring side has
        already sampled, a configuration write starts the reload at once, and
-       a vector is clamped in the two cycles after the second capture. The
-       bench never places these events together.
+       a vector is clamped in the two cycles after the second capture.
      - minor
-     - Open. A directed bench run that sweeps the reset and the clamped
-       vector across one ``ring_clk`` period, as in the case above, and reads
-       ``STATUS`` once the ring is idle.
-     - none yet
+     - No change to the design, which keeps the bit. The ``ring`` run ends
+       with 33 offsets of the case above. A frame end raises the status
+       request in the ``ring_clk`` period before R1, a ``NOISE`` write is
+       taken on R1, and the core reset rises 4, 6 or 8 ``clk`` edges after R1
+       for 6, 5 or 4 cycles. The next frame's first vector, its only one
+       beyond the reach, is taken on each of 11 ``clk`` edges across
+       R1 + 40 ns. ``STATUS`` must read ``CORE_RESET`` and ``VEC_CLAMPED``,
+       and ``FRAMES`` 0, on every offset. Resets that rise 1 to 3 edges after
+       R1 are left out, because the core then takes the set one ``ring_clk``
+       edge after ``rst_n`` rises, which the testbench's reset window check
+       does not allow.
+     - bench ``ring``: passes on the RTL, and fails on 4 of the 33 offsets
+       with the mutant applied (``STATUS`` reads 0x4). The sign-off mutant
+       check catches it in that run, 20 of 20 in the control draw and 30 of
+       30 in all.
