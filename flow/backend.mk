@@ -128,6 +128,8 @@ own-checks: rules-report skew slvt util scan-shift xcheck
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/eco
 ECO_REPORTS := $(FLOW_WORK)/reports/asap7/$(TOP)/eco
 ECO_EDITS ?=
+ECO_SETUP_MARGIN ?= 20
+ECO_HOLD_MARGIN ?= 14
 ECO_FILL_CELLS := $(foreach vt,R L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
 	DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
 
@@ -137,7 +139,7 @@ eco:
 		MCTF_FAST_LIBS="$(call corner_libs,FF)" MCTF_SDC=$(CURDIR)/constraints/mctf_func.sdc \
 		MCTF_SET_RC=$(PLATFORM_DIR)/setRC.tcl MCTF_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 		MCTF_ROOT=$(CURDIR) MCTF_PNR_TCL=$(BACKEND_PNR_TCL) \
-		MCTF_ECO_EDITS=$(ECO_EDITS) MCTF_HOLD_MARGIN=10 MCTF_FILL_CELLS="$(ECO_FILL_CELLS)" \
+		MCTF_ECO_EDITS=$(ECO_EDITS) MCTF_SETUP_MARGIN=$(ECO_SETUP_MARGIN) MCTF_HOLD_MARGIN=$(ECO_HOLD_MARGIN) MCTF_FILL_CELLS="$(ECO_FILL_CELLS)" \
 		MCTF_ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb MCTF_ECO_REPORTS=$(ECO_REPORTS) $(PNR_RUN) flow/eco.tcl)
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc

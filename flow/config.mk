@@ -54,7 +54,9 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_HOOKS)/padding.tcl
 export PRE_CTS_TCL = $(FLOW_HOOKS)/padding.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/padding.tcl
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Repair setup 20 ps beyond the clock, since repair at zero left the rebuilt
+# RTL at +0.8 ps after the ECO round, under the slack kept at sign-off.
+export SETUP_SLACK_MARGIN = 20
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

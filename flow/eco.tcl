@@ -44,12 +44,15 @@ global_route -start_incremental
 
 # Apply the change
 # A change of logic comes as a Tcl file of edits. Without one, the round
-# repairs setup at SS and hold at FF on the extracted wires.
+# repairs setup at SS and hold at FF on the extracted wires. Setup is repaired
+# to a margin because the flow's extraction reads a few picoseconds away from
+# sign-off's, and a path left at zero here can land below the slack kept at
+# the last sign-off.
 if {[info exists ::env(MCTF_ECO_EDITS)] && $::env(MCTF_ECO_EDITS) ne ""} {
   puts "eco: applying $::env(MCTF_ECO_EDITS)"
   source $::env(MCTF_ECO_EDITS)
 } else {
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $::env(MCTF_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(MCTF_HOLD_MARGIN)
 
   # Mend slew and load after the hold cells
