@@ -196,11 +196,12 @@ xcheck-fault:
 faults: rules-report-fault skew-fault slvt-fault util-fault scan-shift-fault xcheck-fault
 
 # Whole sign-off from a clean checkout
-# At about 165,000 routed instances a run with more parallel checks runs out of
-# the machine's 48 GB, so the job count is held low and the peak memory and
-# duration of the run go to signoff_time.txt.
+# At about 165,000 routed instances a run with all cores runs out of the
+# machine's 48 GB, so the job count is held low. Two jobs peaked at 23.5 GiB,
+# so three are used. The peak memory and duration of each run go to
+# signoff_time.txt.
 # The views and the own checks read the ECO round's database, as sign-off does.
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 3
 SIGNOFF_MIN_GB ?= 40
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_TIME := $(BUILD)/signoff_time.txt
