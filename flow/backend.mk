@@ -6,7 +6,6 @@ include tools/backend.mk
 BACKEND_FILES := -f Makefile $(if $(shell grep -s '^include flow/backend.mk' Makefile),,-f flow/backend.mk)
 BACKEND_MAKE = $(MAKE) --no-print-directory $(BACKEND_FILES)
 
-VIEWS := $(BUILD)/views
 CHECKS := $(BUILD)/checks
 FLOORPLAN_ODB := $(RESULTS)/2_floorplan.odb
 SYNTH_ODB := $(RESULTS)/1_synth.odb
@@ -62,21 +61,39 @@ gds:
 	cp $(FINAL_GDS) $(BUILD)/$(TOP)_final.gds
 
 # Hand-off views
-# Each Liberty view comes from its own session, from constraints without the
-# port driving cell.
+# Every view comes from the ECO round's final database, which sign-off judges,
+# and from the GDS and DEF that sign-off reads. HANDOFF_BUILD can name another
+# build folder to take them from. Each Liberty view is written in a session of
+# its own, from constraints without the port driving cell. The kit's extraction
+# rules hold one corner, so the three SPEF files are copies of one extraction.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF_RESULTS = $(HANDOFF_BUILD)/flow/results/asap7/$(TOP)/eco
+HANDOFF_ODB = $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_COMMIT = $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo -dirty)
+view_log = > $(HANDOFF_WORK)/$(1).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(1).log; echo "views: FAIL in $(1)"; exit 1)
+
 views:
-	@mkdir -p $(VIEWS)/sdc
-	sed '/set_driving_cell/d' constraints/mctf_common.sdc > $(VIEWS)/sdc/mctf_common.sdc
-	cp constraints/mctf_func.sdc $(VIEWS)/sdc/mctf_func.sdc
-	MCTF_VIEW=abstract MCTF_VIEWS=$(VIEWS) MCTF_ODB=$(FINAL_ODB) $(PNR_RUN) flow/finish.tcl
-	$(foreach corner,SS:slow TT:typical FF:fast,MCTF_VIEW=timing MCTF_VIEWS=$(VIEWS) MCTF_ODB=$(FINAL_ODB) \
-		MCTF_CORNER=$(lastword $(subst :, ,$(corner))) MCTF_LIBS="$(call corner_libs,$(firstword $(subst :, ,$(corner))))" \
-		MCTF_VIEW_SDC=$(VIEWS)/sdc/mctf_func.sdc MCTF_SPEF=$(FINAL_SPEF) MCTF_ROOT=$(CURDIR) \
-		$(PNR_RUN) flow/finish.tcl &&) true
-	cp $(FINAL_GDS) $(VIEWS)/mctf.gds
-	cp $(FINAL_NETLIST) $(VIEWS)/mctf.v
-	cp $(FINAL_SPEF) $(VIEWS)/mctf.spef
-	@ls -l $(VIEWS)
+	@test -f $(HANDOFF_ODB) || (echo "views: FAIL, no ECO database $(HANDOFF_ODB)"; exit 1)
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF)/sdc $(HANDOFF_WORK)
+	cp constraints/mctf_common.sdc constraints/mctf_func.sdc constraints/mctf_shift.sdc $(HANDOFF)/sdc/
+	sed '/set_driving_cell/d' constraints/mctf_common.sdc > $(HANDOFF_WORK)/mctf_common.sdc
+	cp constraints/mctf_func.sdc $(HANDOFF_WORK)/mctf_func.sdc
+	cp $(HANDOFF_BUILD)/$(TOP)_final.gds $(HANDOFF)/mctf.gds
+	cp $(HANDOFF_BUILD)/$(TOP)_final.def $(HANDOFF)/mctf.def
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/mctf.v
+	$(foreach corner,SS TT FF,cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF)/mctf_$(corner).spef &&) true
+	MCTF_VIEW=abstract MCTF_VIEWS=$(HANDOFF) MCTF_ODB=$(HANDOFF_ODB) $(PNR_RUN) flow/finish.tcl $(call view_log,abstract)
+	$(foreach corner,SS TT FF,(MCTF_VIEW=timing MCTF_VIEWS=$(HANDOFF) MCTF_ODB=$(HANDOFF_ODB) MCTF_CORNER=$(corner) \
+		MCTF_LIBS="$(call corner_libs,$(corner))" MCTF_VIEW_SDC=$(HANDOFF_WORK)/mctf_func.sdc \
+		MCTF_SPEF=$(HANDOFF)/mctf_$(corner).spef $(PNR_RUN) flow/finish.tcl $(call view_log,timing_$(corner))) &&) true
+	$(BACKEND_MAKE) -s FINAL_ODB=$(HANDOFF_ODB) rules-report > $(HANDOFF)/rules_report.txt 2>&1 \
+		|| (tail -20 $(HANDOFF)/rules_report.txt; echo "views: FAIL, rules report"; exit 1)
+	@tail -1 $(HANDOFF)/rules_report.txt
+	python3 flow/handoff_manifest.py $(HANDOFF) "$(HANDOFF_COMMIT)" $(realpath $(HANDOFF_BUILD)) $(realpath $(HANDOFF_ODB))
+	@ls -l $(HANDOFF) $(HANDOFF)/sdc
 
 # Picture of the final layout for the README
 picture:

@@ -8,7 +8,7 @@ file mkdir $views
 if {$::env(MCTF_VIEW) eq "abstract"} {
   read_db $::env(MCTF_ODB)
   write_abstract_lef -bloat_occupied_layers $views/mctf.lef
-  puts "finish: abstract written to $views/mctf.lef"
+  puts "views: abstract written to $views/mctf.lef"
   exit 0
 }
 
@@ -21,6 +21,7 @@ foreach lib $::env(MCTF_LIBS) {
   read_liberty -corner $corner $lib
 }
 read_db $::env(MCTF_ODB)
+puts "views: $corner libraries and $::env(MCTF_ODB) loaded"
 
 # Read the constraints without the port driver
 # The driving cell would be counted into every arc of the model, and the top
@@ -28,15 +29,10 @@ read_db $::env(MCTF_ODB)
 set ::clock_tree_built 1
 source $::env(MCTF_VIEW_SDC)
 read_spef -corner $corner $::env(MCTF_SPEF)
+puts "views: parasitics from $::env(MCTF_SPEF)"
 
 # Write the timing model
 # The model carries the tree's own latency, so no source latency goes with it.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -corner $corner -library_name mctf_$corner $views/mctf_$corner.lib
-puts "finish: timing model for $corner written to $views/mctf_$corner.lib"
-
-# Write the constraints once
-if {$corner eq "slow"} {
-  write_sdc -no_timestamp $views/mctf.sdc
-  puts "finish: constraints written to $views/mctf.sdc"
-}
+puts "views: timing model for $corner written to $views/mctf_$corner.lib"
