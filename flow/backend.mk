@@ -95,6 +95,26 @@ views:
 	python3 flow/handoff_manifest.py $(HANDOFF) "$(HANDOFF_COMMIT)" $(realpath $(HANDOFF_BUILD)) $(realpath $(HANDOFF_ODB))
 	@ls -l $(HANDOFF) $(HANDOFF)/sdc
 
+# Outline of the hand-off views against the die frozen at RTL freeze, in um
+# with its origin at 0 0. To see it fail, run make outline-fault.
+FROZEN_DIE := 461.70 135.00
+
+outline:
+	python3 scripts/check_outline.py $(HANDOFF) $(FROZEN_DIE)
+
+# Broken hand-off folder for the outline check
+# It passes only when the check fails on the broken copy, and fails there on
+# the abstract that was broken.
+outline-fault:
+	python3 tests/faults/outline_fault.py $(HANDOFF) $(FAULTS)/outline
+	@$(call expect_failure,outline,python3 scripts/check_outline.py $(FAULTS)/outline $(FROZEN_DIE) \
+		> $(FAULTS)/outline.log 2>&1)
+	@cat $(FAULTS)/outline.log
+	@grep -q "abstract LEF SIZE.*FAIL" $(FAULTS)/outline.log \
+		|| (echo "outline fault: FAIL, the check missed the widened abstract"; exit 1)
+
+.PHONY: outline outline-fault
+
 # Picture of the final layout for the README
 picture:
 	QT_QPA_PLATFORM=offscreen MCTF_LEFS="$(FLOW_LEFS)" MCTF_DEF=$(BUILD)/$(TOP)_final.def MCTF_RESOLUTION=0.32 \
