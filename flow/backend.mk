@@ -102,9 +102,26 @@ FROZEN_DIE := 461.70 135.00
 outline:
 	python3 scripts/check_outline.py $(HANDOFF) $(FROZEN_DIE)
 
-# Broken hand-off folder for the outline check
-# It passes only when the check fails on the broken copy, and fails there on
-# the abstract that was broken.
+# Interface slack of each Liberty view against flat timing of the block
+# To see it fail, run make timing-model-fault.
+TIMING_MODEL_CORNERS := SS FF
+TIMING_MODEL_LIMIT_PS := 5
+timing_model_check = mkdir -p $(2) && $(foreach corner,$(TIMING_MODEL_CORNERS), \
+	MCTF_SIDE=flat MCTF_CORNER=$(corner) MCTF_LIBS="$(call corner_libs,$(corner))" MCTF_LEFS="$(FLOW_LEFS)" \
+		MCTF_NETLIST=$(HANDOFF)/mctf.v MCTF_SPEF=$(HANDOFF)/mctf_$(corner).spef MCTF_SDC=$(HANDOFF_WORK)/mctf_func.sdc MCTF_OUT=$(2)/flat_$(corner).tsv \
+		$(PNR_RUN) scripts/timing_model.tcl && \
+	MCTF_SIDE=model MCTF_CORNER=$(corner) MCTF_MODEL=$(1)/mctf_$(corner).lib MCTF_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		MCTF_BLOCK_LEF=$(HANDOFF)/mctf.lef MCTF_NETLIST=$(HANDOFF)/mctf.v MCTF_SDC=$(HANDOFF_WORK)/mctf_func.sdc \
+		MCTF_OUT=$(2)/model_$(corner).tsv $(PNR_RUN) scripts/timing_model.tcl &&) \
+	tclsh scripts/timing_model_compare.tcl $(2) $(TIMING_MODEL_LIMIT_PS) $(TIMING_MODEL_CORNERS)
+
+timing-model:
+	@rm -rf $(CHECKS)/timing_model
+	$(call timing_model_check,$(HANDOFF),$(CHECKS)/timing_model)
+
+# Broken inputs of the two view checks
+# Each passes only when its check fails on the broken copy, and fails there on
+# the view that was broken.
 outline-fault:
 	python3 tests/faults/outline_fault.py $(HANDOFF) $(FAULTS)/outline
 	@$(call expect_failure,outline,python3 scripts/check_outline.py $(FAULTS)/outline $(FROZEN_DIE) \
@@ -113,7 +130,15 @@ outline-fault:
 	@grep -q "abstract LEF SIZE.*FAIL" $(FAULTS)/outline.log \
 		|| (echo "outline fault: FAIL, the check missed the widened abstract"; exit 1)
 
-.PHONY: outline outline-fault
+timing-model-fault:
+	@rm -rf $(FAULTS)/timing_model && mkdir -p $(FAULTS)/timing_model/views
+	python3 tests/faults/timing_model_fault.py $(HANDOFF)/mctf_SS.lib $(FAULTS)/timing_model/views/mctf_SS.lib
+	cp $(HANDOFF)/mctf_FF.lib $(FAULTS)/timing_model/views/mctf_FF.lib
+	@$(call expect_failure,timing model,$(call timing_model_check,$(FAULTS)/timing_model/views,$(FAULTS)/timing_model))
+	@grep -qP "^SS\tw_\*\toutput\tsetup\t.*\tFAIL" $(FAULTS)/timing_model/comparison.tsv \
+		|| (echo "timing model fault: FAIL, the check missed the slower west output arc"; exit 1)
+
+.PHONY: outline timing-model outline-fault timing-model-fault
 
 # Picture of the final layout for the README
 picture:
