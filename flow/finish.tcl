@@ -7,8 +7,46 @@ file mkdir $views
 # The abstract needs no timing, so it is written from the database alone.
 if {$::env(MCTF_VIEW) eq "abstract"} {
   read_db $::env(MCTF_ODB)
-  write_abstract_lef -bloat_occupied_layers $views/mctf.lef
-  puts "views: abstract written to $views/mctf.lef"
+  set lef $views/mctf.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # Open the reserved M7 tracks in the abstract
+  # The abstract covers every used layer over the whole die, which would hide
+  # the reserved tracks from the chip's router. The M7 cover is cut along every
+  # fourth track, leaving a wire of the layer's width at its spacing from the
+  # block's wires on the neighbouring tracks.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set m7 [[ord::get_db_tech] findLayer M7]
+  lassign [[$block findTrackGrid $m7] getGridPatternX 0] origin count step
+  set open [expr {($step - [$m7 getWidth] / 2) / double($dbu)}]
+  set stream [open $lef]
+  set text [read $stream]
+  close $stream
+  set cover {\n    LAYER M7 ;\n     RECT  (\S+) (\S+) (\S+) (\S+) ;\n}
+  if {[regexp -all $cover $text] != 1} {
+    puts "views: FAIL, the abstract's M7 obstruction is not one rectangle"
+    exit 1
+  }
+  regexp $cover $text whole x_low y_low x_high y_high
+  set rects {}
+  set left $x_low
+  for {set track 0} {$track < $count} {incr track 4} {
+    set x [expr {($origin + $track * $step) / double($dbu)}]
+    if {$x - $open > $left} {
+      lappend rects [format "     RECT  %.3f %s %.3f %s ;" $left $y_low [expr {$x - $open}] $y_high]
+    }
+    set left [expr {$x + $open}]
+  }
+  if {$left < $x_high} {
+    lappend rects [format "     RECT  %.3f %s %s %s ;" $left $y_low $x_high $y_high]
+  }
+  set text [string map [list $whole "\n    LAYER M7 ;\n[join $rects \n]\n"] $text]
+  set stream [open $lef w]
+  puts -nonewline $stream $text
+  close $stream
+  puts [format "views: abstract written to %s, with %d reserved M7 tracks open, %.3f um wide" \
+    $lef [expr {($count + 3) / 4}] [expr {2 * $open}]]
   exit 0
 }
 
