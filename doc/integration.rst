@@ -2,119 +2,452 @@ Fleece-MCTF integration notes
 =============================
 
 ``mctf`` is delivered as one hardened block for the fixed strip between the
-motion search block and the encoder core. This page tells you what the chip
-level must provide and what it gets. The ports and their protocols are in the
-interface page (*Fleece-MCTF interface*), and the function, sizes and floorplan
-in the specification (*Fleece-MCTF specification*).
+motion search block (north) and the encoder core (south). The die is
+461.70 x 135.00 um with its origin at 0 0, the outline frozen at RTL freeze.
+Signals use M1 to M7, and M8 and M9 carry only the power grid. This page is
+written for you as the chip's integrator. The ports and their protocols are in
+*Fleece-MCTF interface*, and the function, sizes and floorplan in
+*Fleece-MCTF specification*.
 
-Hand-off views
---------------
+Measured figures on this page come from the build of commit ``f270bc8``, built
+from synthesis through the ECO round and judged by sign-off, whose views and
+checks are recorded in run 013. They will be updated from the closing run.
+
+Pins
+----
+
+Every signal pin lies on the die edge. The north and south pins are on M5, the
+east and west pins on M4, and each pin shape is 0.024 um wide. Positions are
+pin centres, along x for the north and south edges and along y for the east
+and west edges.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - make target
-     - notes
-   * - GDS
-     - ``make gds``
-     - cells as instances, pins copied onto the drawn metal
-   * - abstract LEF
-     - ``make views``
-     - pins on the block edges, M1 to M7 obstructed, supply pins on M9
-   * - Liberty, SS, TT and FF
-     - ``make views``
-     - each corner written in a session of its own, from constraints without
-       ``set_driving_cell``
-   * - netlist
-     - ``make views``
-     - the final routed netlist with scan stitched
-   * - SPEF
-     - ``make views``
-     - extracted from the final layout
-   * - SDC
-     - ``make views``
-     - the ``func`` and ``shift`` constraints as signed off
+   * - edge
+     - ports
+     - layer
+     - position (um)
+     - clock
+   * - north
+     - ``clk``, ``rst_n``
+     - M5
+     - 178.956, 179.052
+     - ``clk``
+   * - north
+     - ``n_bsrc_*`` (42 pins)
+     - M5
+     - 309.612 to 329.772
+     - ``clk``
+   * - north
+     - ``n_vec_*`` (34 pins)
+     - M5
+     - 332.748 to 339.372
+     - ``clk``
+   * - north
+     - ``n_rsrc_*`` (42 pins)
+     - M5
+     - 358.860 to 362.796
+     - ``clk``
+   * - south
+     - ``s_out_*`` (42 pins)
+     - M5
+     - 327.468 to 355.692
+     - ``clk``
+   * - south
+     - ``s_vec_*`` (34 pins)
+     - M5
+     - 359.628 to 362.796
+     - ``clk``
+   * - south
+     - ``scan_en``
+     - M5
+     - 179.052
+     - both
+   * - south
+     - ``scan_in[i]``, ``scan_out[i]`` (64 pins)
+     - M5
+     - 4.33 to 460.62, each chain's pair within its own 1/32 of the edge
+     - as the chain
+   * - west
+     - ``w_ref_*`` (322 pins)
+     - M4
+     - 24.972 to 58.572
+     - ``clk``
+   * - east
+     - ``e_ring_in_*``, ``e_ring_out_*`` (68 pins)
+     - M4
+     - 1.836 to 15.468
+     - ``ring_clk``
+   * - east
+     - ``ring_rst_n``, ``ring_clk``
+     - M4
+     - 6.924, 14.604
+     - ``ring_clk``
 
-Every view is built from the committed sources and the installed tools.
-Figures that rest on the SRAMs come from their typical-only Liberty models and
-are estimates.
-
-Placement in the strip
-----------------------
-
-The outline is 3.5:1 with the long edges north and south. The north edge
-carries the ``n_*`` ports and ``clk``/``rst_n``, the south edge the ``s_*``
-ports and the 32 scan chains, the west edge ``w_ref_*`` along its whole height,
-and the east edge the ring ports with ``ring_clk`` and ``ring_rst_n``. Signals
-use M1 to M7; one M7 track in four is left empty across the block for the
-chip's own nets. M8 and M9 carry power only, and the M9 straps are the block's
-supply pins: 1.6 um wide, VDD and VSS alternating 3.2 um apart, every 10 um.
-Connect the chip's grid to every one of them, since the block's IR drop figure
-assumes each strap is fed along its whole length.
-
-Clocks and resets
------------------
-
-Drive ``clk`` at 1.06 GHz (0.943 ns) and ``ring_clk`` at 100 MHz. The two are
-asynchronous, and the block needs no phase relation between them. In scan
-shift both run at 100 MHz with ``scan_en`` at 1.
-
-Both resets are active low and asynchronous at the pins, and each is
-synchronized inside. Hold ``rst_n`` low for at least 4 ``clk`` cycles and
-``ring_rst_n`` for at least 4 ``ring_clk`` cycles. The reset of one domain
-alone leaves the other working, as the interface page describes.
-
-Start-up sequence
------------------
-
-1. Release both resets. Every stream's ready stays at 0.
-2. Write ``FRAME_SIZE``, ``NOISE``, ``WEIGHTS`` and ``CTRL`` over the ring.
-   The reset value of ``FRAME_SIZE`` is 2 x 2 blocks.
-3. The core applies the set and opens its streams. Start sending a frame.
-
-A new set written during a frame is applied at the next frame start. After a
-core reset alone the block asks for the set again and keeps its streams closed
-until it has arrived, so you need not write it again.
-
-Stream order
-------------
-
-The search block must offer ``n_vec`` and ``n_rsrc`` up to one block row and
-three blocks ahead of ``n_bsrc`` without waiting for ``n_bsrc`` to be accepted,
-or both sides can wait forever. The encoder may take each ``s_vec`` beat
-together with the first ``s_out`` beat of its block. The frame-store fabric
-sends each strip of the previous denoised frame in the word order of the
-interface page, with the picture edges replicated.
+The exact shape of every pin is in the abstract LEF. Note that the 64 scan pins
+are 0.2 um tall and centred on the south edge, so each reaches 0.1 um below
+the die (see "Keep-outs and reserved tracks").
 
 Timing budgets
 --------------
+
+Each port budget is the share of the period that the neighbour owns, as input
+delay for the block's inputs and as output delay for its outputs. The block
+owns the rest of the period less the 28 ps setup uncertainty. The minimum
+outside delay is 0 on every port, so the neighbour needs no hold margin of its
+own. Sign-off times every port with a BUFx4 driver and a 5 fF load.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - outside delay
-     - drive and load
-   * - ``n_*``, ``s_*``
-     - 380 ps of ``clk``
-     - BUFx4 driver, 5 fF
+     - neighbour
+     - clock
+     - outside budget (neighbour)
+     - inside share (block)
+   * - ``n_*``
+     - motion search block
+     - ``clk``, 943 ps
+     - 380 ps
+     - 535 ps
+   * - ``s_*``
+     - encoder core
+     - ``clk``, 943 ps
+     - 380 ps
+     - 535 ps
    * - ``w_*``
-     - 500 ps of ``clk``
-     - BUFx4 driver, 5 fF
+     - frame-store fabric
+     - ``clk``, 943 ps
+     - 500 ps
+     - 415 ps
    * - ``e_*``
-     - 5 ns of ``ring_clk``
-     - BUFx4 driver, 5 fF
-   * - others, and every port in ``shift``
+     - register ring
+     - ``ring_clk``, 10 ns
      - 5 ns
-     - BUFx4 driver, 5 fF
+     - 4.97 ns
+   * - ``scan_*``, ``rst_n``, ``ring_rst_n``, and every port in ``shift``
+     - chip test logic and reset control
+     - 10 ns
+     - 5 ns
+     - 4.97 ns
 
-Budgets count from the mean clock arrival at the block's port registers, so
-the chip's clock tree must deliver ``clk`` to the block pin balanced with the
-neighbours' port registers.
+Budgets count from the mean clock arrival at the block's own registers, so a
+neighbour's port register is assumed to be clocked at the block's ``clk`` pin
+arrival plus the block's mean insertion delay (see "Clocks"). The worst slack
+that sign-off found inside the block on each interface is the margin left for
+any mismatch of the chip's clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - input setup, SS (ps)
+     - input hold, FF (ps)
+     - output setup, SS (ps)
+     - output hold, FF (ps)
+   * - north
+     - 146.9
+     - 9.4
+     - 283.2
+     - 62.4
+   * - south
+     - 140.0
+     - 19.3
+     - 314.9
+     - 58.9
+   * - west
+     - 41.5
+     - 16.3
+     - 190.9
+     - 82.7
+   * - east
+     - 4504.4
+     - 14.8
+     - 4727.0
+     - 60.1
+
+A neighbour clocked early eats the hold margin of the block's inputs and the
+setup margin of its outputs, and one clocked late the other two. The search
+block's port registers must therefore not be clocked more than 9.4 ps before
+the block's mean register arrival at FF, and the frame-store fabric's not more
+than 41.5 ps after it at SS.
+
+Clocks
+------
+
+Both clocks enter as plain pins, ``clk`` on the north edge and ``ring_clk`` on
+the east edge. ``clk`` feeds one BUFx16f tap in the middle of the block, below
+which the block's own tree is balanced. The two clocks are asynchronous in
+both modes and the block needs no phase relation between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - registers
+     - insertion delay, SS (ps)
+     - skew, SS (ps)
+     - insertion delay, FF (ps)
+     - skew, FF (ps)
+   * - ``clk``
+     - 943 ps
+     - 10 ns
+     - 32,995
+     - 343.9 to 390.0, mean 363.7
+     - 46.2
+     - 213.7 to 241.9, mean 226.0
+     - 28.3
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - 319
+     - 144.7 to 149.3, mean 146.6
+     - 4.5
+     - 87.6 to 91.8, mean 90.0
+     - 4.2
+
+Insertion delay runs from the clock pin to the register clock pins, midway
+between early and late arrival, with the extracted wires and the constraints
+as signed off. Clock gates and SRAM clock pins are left out of the register
+figures. The 958 port registers of the north, south and west interfaces lie
+within 10.0 ps (SS) and 6.7 ps (FF) of their own mean, which is 355.7 ps at SS
+and 225.3 ps at FF. The 22 SRAM clock pins arrive 3.8 to 43.6 ps (SS) after
+the register mean.
+
+Your clock tree must deliver ``clk`` to the neighbours' port registers at the
+block pin's arrival plus the mean insertion delay of the corner (363.7 ps at
+SS, 226.0 ps at FF), within the margins in the budget table above. Balance
+against this mean, not against the clock tree path arcs of the Liberty views,
+which give the earliest and the latest register arrival. ``ring_clk`` has 5 ns budgets on both sides and needs no balancing.
+
+Resets and configuration
+------------------------
+
+Both resets are active low and asynchronous at the pins. Each is synchronized
+inside its own domain, and no port accepts a beat while the logic behind it
+is in reset (*Fleece-MCTF interface*, section "Resets"; *Fleece-MCTF
+specification*, section "Clocks, resets and modes").
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+     - ports held
+   * - ``rst_n`` alone
+     - 4 ``clk`` cycles
+     - clears the core and drops every beat in flight; the registers keep
+       their values, and the core asks for them again
+     - ``n_vec_ready``, ``n_rsrc_ready``, ``n_bsrc_ready`` and ``w_ref_ready``
+       at 0, and ``s_out_valid`` and ``s_vec_valid`` at 0, until the set has
+       arrived and been applied
+   * - ``ring_rst_n`` alone
+     - 4 ``ring_clk`` cycles
+     - returns the registers to their reset values; the core keeps its set and
+       applies the reset values at its next frame start
+     - the ring ports while the ring logic is in reset
+   * - both
+     - both of the above
+     - as ``rst_n`` alone, and the core receives the reset values
+     - all of the above
+
+The core applies a set of ``CTRL``, ``FRAME_SIZE``, ``NOISE`` and ``WEIGHTS``
+only between frames, and always the last set written (*Fleece-MCTF
+interface*, section "Configuration crossing"). Bring the block up as follows:
+
+1. Assert both resets for at least their minimum lengths.
+2. Release ``ring_rst_n`` and keep ``rst_n`` low.
+3. Write ``CTRL``, ``FRAME_SIZE``, ``NOISE`` and ``WEIGHTS`` over the ring.
+4. Release ``rst_n``. The core asks for the set, applies it and only then
+   raises its readies. Start sending the frame.
+
+After ``rst_n`` alone you need not write anything, because the core asks for
+the register values again and keeps its readies at 0 until they are applied.
+Clear ``STATUS.CORE_RESET`` by writing 1 to it. After ``ring_rst_n`` alone
+every register is back at its reset value (``FRAME_SIZE`` is 2 x 2 blocks), and
+any frame that starts before your new set arrives uses the reset values. To
+avoid such a frame, hold ``rst_n`` low while you write the set again and
+release it as in step 4.
 
 Power
 -----
 
-The block's static IR drop limit of 3% per rail is its own share. When the
-chip adds its grid's drop on top, the sum must stay within the chip's budget.
+The block's supply pins are its M9 straps, which run north to south over the
+core. M8 carries horizontal straps of 0.576 um at a 9.6 um pitch inside the
+block. Neither layer is open to the chip's routing over the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps
+     - width (um)
+     - x centres (um)
+     - y extent (um)
+   * - ``VDD``
+     - M9
+     - 45
+     - 1.6
+     - 13.36 + 10 k, k = 0 to 44
+     - 2.151 to 132.849
+   * - ``VSS``
+     - M9
+     - 45
+     - 1.6
+     - 10.16 + 10 k, k = 0 to 44
+     - 2.151 to 132.849
+
+Connect your grid to every M9 strap, because the block's drop figure assumes
+each strap is fed along its whole length. The specification's limit of 3% static
+IR drop per rail is shared between the block and the chip, since their drops
+add. The block's own drop, at the workload's power with 3 mW added for each
+SRAM, was 2.02% on VDD and 1.69% on VSS in run 009, which leaves 0.98% of the
+supply (6.2 mV at 0.63 V) on VDD and 1.31% (8.3 mV) on VSS for your grid
+between its bumps and the block's straps. These drops rest on SRAM power
+estimates (see "Hand-off views").
+
+Keep-outs and reserved tracks
+-----------------------------
+
+Every fourth M7 track is kept free of the block's metal across the whole die
+for your own nets. M7 runs north to south, so the reserved tracks let your nets
+cross the block between the motion search block and the encoder core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - reserved tracks
+     - x = 0.016 + 0.256 k um, k = 0 to 1803 (1,804 tracks)
+   * - pitch
+     - 0.256 um, every fourth M7 track of 0.064 um
+   * - extent
+     - y = 0 to 135.00 um, the whole die height
+   * - opening in the abstract
+     - 0.096 um, one minimum-width wire at minimum spacing from the block's
+       neighbouring tracks
+   * - block shapes on the tracks
+     - none (rules report: 0 shapes on 1,804 tracks)
+
+Your wires on these tracks must stay on M7 over the block, because M6 and M8
+are covered there. The block needs no halo of its own beyond the die, and its
+neighbours may abut the north and south edges. The one exception is the 64
+scan pins, whose M5 shapes and wires reach 0.1 um below the south edge. Until
+they are moved inside, keep M5 of the encoder core clear for 0.1 um below the
+edge at those pins.
+
+Scan
+----
+
+The block has full mux-D scan in 32 chains, each within one clock domain. The
+kit's scan flip-flops have only an inverted output, so every flop inverts the
+shifted data, and the scan shift check reports the polarity of each chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - length (flops)
+   * - 0 to 30
+     - ``clk``
+     - 1,064 to 1,066
+   * - 31
+     - ``ring_clk``
+     - 319
+
+Shift both clocks at 100 MHz (10 ns) with ``scan_en`` at 1. The scan ports have
+5 ns budgets against their chain's clock in both modes. In ``func`` you must
+hold ``scan_en`` at 0, because sign-off times that mode with ``scan_en`` at 0
+by case analysis. ``scan_en`` also drives the test enable of every clock gate,
+through a buffer tree that starts at its pin.
+
+Hand-off views
+--------------
+
+``make views`` writes every view into ``build/handoff`` from the ECO round's
+final database, the one that sign-off judges, together with a manifest that
+lists each file with its corner or mode, its checksum, the commit and the
+build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+     - notes
+   * - ``mctf.gds``
+     - GDS
+     - pins copied onto the drawn metal layers; the SRAMs are empty cells of
+       the kit
+   * - ``mctf.lef``
+     - abstract LEF
+     - pins on the edges, supply pins on M9, M1 to M9 covered except the
+       reserved M7 tracks
+   * - ``mctf.def``
+     - DEF
+     - the routed layout as sign-off reads it
+   * - ``mctf.v``
+     - netlist
+     - the routed netlist with the scan chains stitched
+   * - ``mctf_SS.lib``, ``mctf_TT.lib``, ``mctf_FF.lib``
+     - Liberty
+     - one per corner, each written with only that corner loaded
+   * - ``mctf_SS.spef``, ``mctf_TT.spef``, ``mctf_FF.spef``
+     - SPEF
+     - one extraction, because the kit's rules hold one corner, so the three
+       files are identical
+   * - ``sdc/mctf_func.sdc``, ``sdc/mctf_shift.sdc``, ``sdc/mctf_common.sdc``
+     - SDC
+     - the constraints of both modes as signed off
+   * - ``rules_report.txt``
+     - rules report
+     - clock trunks, padded cells and reserved tracks on the routed database
+
+The Liberty views are written from the ``func`` constraints without the port
+driving cell, so your top must set its own drivers. Their setup and hold
+checks already hold the block's 5% OCV derates, but their clock-to-output arcs
+do not, so apply your OCV derate to the block's instance as to any cell. The
+views leave out exceptions that end on a pin (the scan output multicycle paths
+and the reset bounds), so they are tighter than the block there. With those
+settings, ``make timing-model`` finds every interface's worst slack in the SS
+and FF views within 0.8 ps of flat timing of the routed netlist (run 013).
+
+The SDC files source sign-off's port budget helper (``/opt/signoff/sdc.tcl``)
+for the mean clock arrival. If your environment lacks it, set the port delays
+against the mean insertion delays given under "Clocks".
+
+``make outline`` checks the abstract's size, the GDS top cell and the DEF's
+die area against the frozen die. On this build it fails on the GDS, whose top
+cell reaches 0.1 um below the die because of the scan pins.
+
+What rests on an estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit gives the SRAMs a typical Liberty view only. Timing through the SRAMs
+is derated by 10% instead of 5% at every corner, and their power is a typical
+figure with 3 mW added for each SRAM. The block's power, its IR drop and every
+SRAM path in the SS and FF views are therefore estimates. The interface paths
+start and end at port registers and do not pass through an SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - basis
+   * - clock insertion delay and skew
+     - measured, SS and FF
+   * - interface slack
+     - measured by sign-off, SS and FF
+   * - SRAM paths in the Liberty views
+     - estimate, typical SRAM views derated
+   * - power and IR drop
+     - estimate, typical SRAM power plus 3 mW each
+   * - TT Liberty view
+     - written, not checked against flat timing
