@@ -45,7 +45,10 @@ foreach corner $corners {
       set difference "-"
       set verdict "FAIL, no path"
     } else {
-      set difference [format %.1f [expr {$model_slack - $flat_slack}]]
+      set difference [format %.1f [expr {$model_slack - $flat_slack + 0.0}]]
+      if {$difference == 0} {
+        set difference 0.0
+      }
       set verdict [expr {abs($difference) > $limit ? "FAIL" : "ok"}]
     }
     if {$verdict ne "ok"} {
