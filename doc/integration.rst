@@ -305,11 +305,25 @@ block. Neither layer is open to the chip's routing over the block.
 Connect your grid to every M9 strap, because the block's drop figure assumes
 each strap is fed along its whole length. The specification's limit of 3% static
 IR drop per rail is shared between the block and the chip, since their drops
-add. The block's own drop, at the workload's power with 3 mW added for each
-SRAM, was 2.02% on VDD and 1.69% on VSS in run 009, which leaves 0.98% of the
-supply (6.2 mV at 0.63 V) on VDD and 1.31% (8.3 mV) on VSS for your grid
-between its bumps and the block's straps. These drops rest on SRAM power
-estimates (see "Hand-off views").
+add. Sign-off analyses the drop at the typical supply of 0.70 V, at the
+workload's power with 3 mW added for each SRAM, with every M9 strap fed along
+its length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's own drop
+     - left for the chip's grid
+   * - ``VDD``
+     - 2.02% (14.1 mV)
+     - 0.98% (6.9 mV)
+   * - ``VSS``
+     - 1.69% (11.9 mV)
+     - 1.31% (9.2 mV)
+
+The chip's share is the drop between its bumps and the block's straps. These
+drops rest on SRAM power estimates (see "Hand-off views").
 
 Keep-outs and reserved tracks
 -----------------------------

@@ -260,5 +260,6 @@ Not checked
 The TT view is written but not compared. No view is written for ``shift``.
 The clock insertion and skew figures of the integration notes come from the
 skew script at SS and from the same script run by hand with the FF
-libraries. The IR drop share in the integration notes rests on run 009,
-because this build's sign-off run had not reported when it was written.
+libraries. The IR drop figures of the integration notes are read from this
+build's sign-off logs (2.02% on VDD, 1.69% on VSS), before its verdict was
+written.
