@@ -6,7 +6,6 @@ include tools/backend.mk
 BACKEND_FILES := -f Makefile $(if $(shell grep -s '^include flow/backend.mk' Makefile),,-f flow/backend.mk)
 BACKEND_MAKE = $(MAKE) --no-print-directory $(BACKEND_FILES)
 
-VIEWS := $(BUILD)/views
 CHECKS := $(BUILD)/checks
 FLOORPLAN_ODB := $(RESULTS)/2_floorplan.odb
 SYNTH_ODB := $(RESULTS)/1_synth.odb
@@ -62,21 +61,84 @@ gds:
 	cp $(FINAL_GDS) $(BUILD)/$(TOP)_final.gds
 
 # Hand-off views
-# Each Liberty view comes from its own session, from constraints without the
-# port driving cell.
+# Every view comes from the ECO round's final database, which sign-off judges,
+# and from the GDS and DEF that sign-off reads. HANDOFF_BUILD can name another
+# build folder to take them from. Each Liberty view is written in a session of
+# its own, from constraints without the port driving cell. The kit's extraction
+# rules hold one corner, so the three SPEF files are copies of one extraction.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF_RESULTS = $(HANDOFF_BUILD)/flow/results/asap7/$(TOP)/eco
+HANDOFF_ODB = $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_COMMIT = $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo -dirty)
+view_log = > $(HANDOFF_WORK)/$(1).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(1).log; echo "views: FAIL in $(1)"; exit 1)
+
 views:
-	@mkdir -p $(VIEWS)/sdc
-	sed '/set_driving_cell/d' constraints/mctf_common.sdc > $(VIEWS)/sdc/mctf_common.sdc
-	cp constraints/mctf_func.sdc $(VIEWS)/sdc/mctf_func.sdc
-	MCTF_VIEW=abstract MCTF_VIEWS=$(VIEWS) MCTF_ODB=$(FINAL_ODB) $(PNR_RUN) flow/finish.tcl
-	$(foreach corner,SS:slow TT:typical FF:fast,MCTF_VIEW=timing MCTF_VIEWS=$(VIEWS) MCTF_ODB=$(FINAL_ODB) \
-		MCTF_CORNER=$(lastword $(subst :, ,$(corner))) MCTF_LIBS="$(call corner_libs,$(firstword $(subst :, ,$(corner))))" \
-		MCTF_VIEW_SDC=$(VIEWS)/sdc/mctf_func.sdc MCTF_SPEF=$(FINAL_SPEF) MCTF_ROOT=$(CURDIR) \
-		$(PNR_RUN) flow/finish.tcl &&) true
-	cp $(FINAL_GDS) $(VIEWS)/mctf.gds
-	cp $(FINAL_NETLIST) $(VIEWS)/mctf.v
-	cp $(FINAL_SPEF) $(VIEWS)/mctf.spef
-	@ls -l $(VIEWS)
+	@test -f $(HANDOFF_ODB) || (echo "views: FAIL, no ECO database $(HANDOFF_ODB)"; exit 1)
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF)/sdc $(HANDOFF_WORK)
+	cp constraints/mctf_common.sdc constraints/mctf_func.sdc constraints/mctf_shift.sdc $(HANDOFF)/sdc/
+	sed '/set_driving_cell/d' constraints/mctf_common.sdc > $(HANDOFF_WORK)/mctf_common.sdc
+	cp constraints/mctf_func.sdc $(HANDOFF_WORK)/mctf_func.sdc
+	cp $(HANDOFF_BUILD)/$(TOP)_final.gds $(HANDOFF)/mctf.gds
+	cp $(HANDOFF_BUILD)/$(TOP)_final.def $(HANDOFF)/mctf.def
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/mctf.v
+	$(foreach corner,SS TT FF,cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF)/mctf_$(corner).spef &&) true
+	MCTF_VIEW=abstract MCTF_VIEWS=$(HANDOFF) MCTF_ODB=$(HANDOFF_ODB) $(PNR_RUN) flow/finish.tcl $(call view_log,abstract)
+	$(foreach corner,SS TT FF,(MCTF_VIEW=timing MCTF_VIEWS=$(HANDOFF) MCTF_ODB=$(HANDOFF_ODB) MCTF_CORNER=$(corner) \
+		MCTF_LIBS="$(call corner_libs,$(corner))" MCTF_VIEW_SDC=$(HANDOFF_WORK)/mctf_func.sdc \
+		MCTF_SPEF=$(HANDOFF)/mctf_$(corner).spef $(PNR_RUN) flow/finish.tcl $(call view_log,timing_$(corner))) &&) true
+	$(BACKEND_MAKE) -s FINAL_ODB=$(HANDOFF_ODB) rules-report > $(HANDOFF)/rules_report.txt 2>&1 \
+		|| (tail -20 $(HANDOFF)/rules_report.txt; echo "views: FAIL, rules report"; exit 1)
+	@tail -1 $(HANDOFF)/rules_report.txt
+	python3 flow/handoff_manifest.py $(HANDOFF) "$(HANDOFF_COMMIT)" $(realpath $(HANDOFF_BUILD)) $(realpath $(HANDOFF_ODB))
+	@ls -l $(HANDOFF) $(HANDOFF)/sdc
+
+# Outline of the hand-off views against the die frozen at RTL freeze, in um
+# with its origin at 0 0. To see it fail, run make outline-fault.
+FROZEN_DIE := 461.70 135.00
+
+outline:
+	python3 scripts/check_outline.py $(HANDOFF) $(FROZEN_DIE)
+
+# Interface slack of each Liberty view against flat timing of the block
+# To see it fail, run make timing-model-fault.
+TIMING_MODEL_CORNERS := SS FF
+TIMING_MODEL_LIMIT_PS := 5
+timing_model_check = mkdir -p $(2) && $(foreach corner,$(TIMING_MODEL_CORNERS), \
+	MCTF_SIDE=flat MCTF_CORNER=$(corner) MCTF_LIBS="$(call corner_libs,$(corner))" MCTF_LEFS="$(FLOW_LEFS)" \
+		MCTF_NETLIST=$(HANDOFF)/mctf.v MCTF_SPEF=$(HANDOFF)/mctf_$(corner).spef MCTF_SDC=$(HANDOFF_WORK)/mctf_func.sdc MCTF_OUT=$(2)/flat_$(corner).tsv \
+		$(PNR_RUN) scripts/timing_model.tcl && \
+	MCTF_SIDE=model MCTF_CORNER=$(corner) MCTF_MODEL=$(1)/mctf_$(corner).lib MCTF_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		MCTF_BLOCK_LEF=$(HANDOFF)/mctf.lef MCTF_NETLIST=$(HANDOFF)/mctf.v MCTF_SDC=$(HANDOFF_WORK)/mctf_func.sdc \
+		MCTF_OUT=$(2)/model_$(corner).tsv $(PNR_RUN) scripts/timing_model.tcl &&) \
+	tclsh scripts/timing_model_compare.tcl $(2) $(TIMING_MODEL_LIMIT_PS) $(TIMING_MODEL_CORNERS)
+
+timing-model:
+	@rm -rf $(CHECKS)/timing_model
+	$(call timing_model_check,$(HANDOFF),$(CHECKS)/timing_model)
+
+# Broken inputs of the two view checks
+# Each passes only when its check fails on the broken copy, and fails there on
+# the view that was broken.
+outline-fault:
+	python3 tests/faults/outline_fault.py $(HANDOFF) $(FAULTS)/outline
+	@$(call expect_failure,outline,python3 scripts/check_outline.py $(FAULTS)/outline $(FROZEN_DIE) \
+		> $(FAULTS)/outline.log 2>&1)
+	@cat $(FAULTS)/outline.log
+	@grep -q "abstract LEF SIZE.*FAIL" $(FAULTS)/outline.log \
+		|| (echo "outline fault: FAIL, the check missed the widened abstract"; exit 1)
+
+timing-model-fault:
+	@rm -rf $(FAULTS)/timing_model && mkdir -p $(FAULTS)/timing_model/views
+	python3 tests/faults/timing_model_fault.py $(HANDOFF)/mctf_SS.lib $(FAULTS)/timing_model/views/mctf_SS.lib
+	cp $(HANDOFF)/mctf_FF.lib $(FAULTS)/timing_model/views/mctf_FF.lib
+	@$(call expect_failure,timing model,$(call timing_model_check,$(FAULTS)/timing_model/views,$(FAULTS)/timing_model))
+	@grep -qP "^SS\tw_\*\toutput\tsetup\t.*\tFAIL" $(FAULTS)/timing_model/comparison.tsv \
+		|| (echo "timing model fault: FAIL, the check missed the slower west output arc"; exit 1)
+
+.PHONY: outline timing-model outline-fault timing-model-fault
 
 # Picture of the final layout for the README
 # The open tools draw it, because the router draws no picture. PICTURE_DEF
