@@ -43,6 +43,8 @@ proc on_track {x} {
 }
 
 # Spread the chains along the south edge
+# A pin's location is its centre, so each pin stands 0.1 um up from the die
+# edge to keep its whole shape inside the die.
 # Chain i enters and leaves in its own 1/32 of the strip, or beside the bank
 # that covers that place, so that stitching by location keeps it local.
 set scan_pitch [expr {$die_width / 32.0}]
@@ -54,7 +56,7 @@ for {set i 0} {$i < 32} {incr i} {
       set x [on_track [expr {$x + 0.2}]]
     }
     lappend used $x
-    place_pin -pin_name $port -layer $scan_layer -location [list $x 0] -pin_size {0.024 0.2}
+    place_pin -pin_name $port -layer $scan_layer -location [list $x 0.1] -pin_size {0.024 0.2}
   }
 }
 puts "scan_pins: 64 scan ports placed on M5, clear of [llength $blocked] south banks"
