@@ -85,9 +85,22 @@ and west edges.
      - 6.924, 14.604
      - ``ring_clk``
 
-The exact shape of every pin is in the abstract LEF. Note that the 64 scan pins
-are 0.2 um tall and centred on the south edge, so each reaches 0.1 um below
-the die (see "Keep-outs and reserved tracks").
+The exact shape of every pin is in the abstract LEF. The 64 scan pins are
+0.2 um tall and stand on the south edge, inside the die.
+
+Stream order
+------------
+
+Two rules of the interface tie the neighbours' streams together, and a
+neighbour that breaks either one stops the block. The motion search block must
+offer ``n_vec`` and ``n_rsrc`` without waiting for ``n_bsrc`` to be accepted,
+up to a lead of ``BW + 3`` blocks (*Fleece-MCTF interface*, section "Lead of
+the refinement streams"). The encoder core must take each ``s_vec`` beat
+without waiting for ``s_out`` beats of a later block. The first ``s_out`` beat
+of every block waits inside the block until that block's vector has been
+offered, and ``s_vec`` shows one vector at a time, so an encoder that holds
+``s_vec_ready`` at 0 stops ``s_out`` within three blocks (*Fleece-MCTF
+interface*, section "Vector output stream").
 
 Timing budgets
 --------------
@@ -351,10 +364,7 @@ cross the block between the motion search block and the encoder core.
 
 Your wires on these tracks must stay on M7 over the block, because M6 and M8
 are covered there. The block needs no halo of its own beyond the die, and its
-neighbours may abut the north and south edges. The one exception is the 64
-scan pins, whose M5 shapes and wires reach 0.1 um below the south edge. Until
-they are moved inside, keep M5 of the encoder core clear for 0.1 um below the
-edge at those pins.
+neighbours may abut the north and south edges.
 
 Scan
 ----

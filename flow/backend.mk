@@ -181,7 +181,7 @@ scan-shift:
 xcheck:
 	tclsh scripts/xcheck.tcl $(FINAL_NETLIST) $(CHECKS)/xcheck "$(NETLIST_SIM)" $(SIM_MODELS)
 
-own-checks: rules-report skew slvt util scan-shift xcheck
+own-checks: rules-report skew slvt util scan-shift xcheck outline timing-model
 
 # Scripted ECO on the routed database
 # The round works on a copy in the eco variant, whose final report and GDS the
@@ -255,7 +255,7 @@ xcheck-fault:
 	@$(call expect_failure,xcheck,tclsh scripts/xcheck.tcl $(FAULTS)/xcheck.v $(FAULTS)/xcheck \
 		"$(NETLIST_SIM)" $(SIM_MODELS))
 
-faults: rules-report-fault skew-fault slvt-fault util-fault scan-shift-fault xcheck-fault
+faults: rules-report-fault skew-fault slvt-fault util-fault scan-shift-fault xcheck-fault outline-fault timing-model-fault
 
 # Whole sign-off from a clean checkout
 # At about 165,000 routed instances a run with all cores runs out of the
