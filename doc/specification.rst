@@ -529,6 +529,13 @@ area, so a later change of area shows as a change of utilization. A later
 RTL change needs a reason from a report, a review or a failing test, and is
 recorded in ``runs/``.
 
+One change has been made since the freeze. Commit ``5818fee`` holds the first
+``s_out`` beat of a block until the block's ``s_vec`` beat has been offered,
+because the bench run ``stalls`` with seed 22 saw a block's first beat leave
+before its vector (run 011). It adds four registers and keeps the outline, and
+was reviewed from the requirements, the documents and the RTL (review table,
+section "Review of the s_out hold").
+
 Hierarchy
 ---------
 
