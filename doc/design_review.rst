@@ -527,9 +527,10 @@ port's fan-out. No layout of commit ``5818fee`` has been built.
        integration notes, section "Stream order", do not state the new
        dependency.
      - serious
-     - Open. State in the integration notes that a stalled ``s_vec`` stops
-       ``s_out``, and that the encoder must take each vector without waiting
-       for an ``s_out`` beat of a later block.
+     - Fixed in the documents. The integration notes (section "Stream
+       order") and the interface page (section "Vector output stream") state
+       that a stalled ``s_vec`` stops ``s_out`` and that the encoder must take
+       each vector without waiting for ``s_out`` beats of a later block.
      - encoder run on the copy of the testbench, outside the bench
    * - D2
      - The interface page says that holding ``s_vec_ready`` at 0 stops
@@ -540,10 +541,10 @@ port's fan-out. No layout of commit ``5818fee`` has been built.
        (74 beats). A held beat waits in the output FIFO with ``s_out_valid``
        at 0.
      - minor
-     - Open. Say that ``s_out`` stops at the first beat of the first block
-       whose vector has not been offered, up to three blocks after the block
-       on ``s_out``. The microarchitecture's "next block boundary" needs the
-       same change.
+     - Fixed in the documents. The interface page and the microarchitecture
+       say that ``s_out`` stops at the first block whose vector has not been
+       offered, up to three blocks on, and that the held beat waits inside
+       the block with ``s_out_valid`` at 0.
      - directed park, outside the bench
    * - D3
      - The interface page says that ``s_vec`` can run up to six blocks ahead
@@ -551,7 +552,7 @@ port's fan-out. No layout of commit ``5818fee`` has been built.
        buffer's two, which bound how far vectors can fall behind. The lead
        over the blocks started on ``s_out`` is at most three (bound above).
      - minor
-     - Open. State three.
+     - Fixed in the document. The interface page states three.
      - directed park, outside the bench
    * - D4
      - No configured bench run reaches ``vec_lead`` 3 or places a core reset
