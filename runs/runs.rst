@@ -128,6 +128,7 @@ or taps.
      -
      -
      -
+     -
      - ``010-seed-sweep.rst``
    * - 011
      - ``5818fee``
@@ -138,9 +139,65 @@ or taps.
      -
      -
      -
+     -
      - ``011-stall-order.rst``
+   * - 012
+     - ``6975770``
+     - interface page read as a new user, model tests
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``012-interface-reading.rst``
+   * - 013
+     - ``f270bc8``, ``5153f98``
+     - hand-off views and their checks on the build of ``f270bc8``
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``013-timing-model.rst``
+   * - 014
+     - ``09dc992``
+     - ECO round, four settings (flow only)
+     - +0.8, then +26.7
+     - 0
+     - +11.5, then +14.0
+     - none
+     - 0
+     - not run
+     -
+     - ``014-setup-margin.rst``
+   * - 015
+     - ``efe3711``
+     - whole sign-off run, stopped after 75 minutes with 20 checks passed
+     - +26.7
+     - 0
+     - +14.0
+     - none
+     - 0
+     - not reached
+     -
+     - ``015-first-whole-run.rst``
+   * - 016
+     - ``280d221``
+     - GDS, ECO, views, one whole sign-off run: SIGNOFF PASS
+     - +29.2; sign-off +39.0
+     - 0
+     - +11.9; sign-off +9.0
+     - none
+     - 0
+     - 0
+     - 25,930
+     - ``016-closing-run.rst``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
-that the ``record`` check compares. It was last written by the project group
-of run 008 and holds only that group's figures.
+that the ``record`` check compares. It was last written by the whole run of
+run 016.
 

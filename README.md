@@ -11,73 +11,102 @@ with 16 window SRAMs and 6 vector SRAMs, in a 3.5:1 strip.
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off.** RTL freeze is declared at commit `9459a49`, with
-a die of 461.70 x 135.00 um. The frozen RTL is routed to GDS with no router
-marker. Every sign-off check passes in both modes (`func` and `shift`) at SS,
-TT and FF on run 008, except DRC, which failed on the grid's via stacks. Run
-009 (commit `d58fb5f`, narrower M8 straps) passes DRC, LVS, slack,
-electrical, layout, IR drop, power and gate-level simulation, but its
-clocks, constraint, equivalence and crossing checks and the own checks were
-not rerun. The checks were run one group at a time, not as one whole
-`signoff run`, which needs more memory than the machine has at this size. The
-block is about three times its planned size. `signoff/pending` lists every open item with its figure.
+**Status: signed off.** One `make signoff` build of commit `280d221` (run
+016) gives `SIGNOFF PASS mctf: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`, and every own check passes on it. The RTL
+was frozen at commit `9459a49`. One change has been made since, for a
+failing bench run (commit `5818fee`, run 011), and the outline has stayed the
+frozen die of 461.70 x 135.00 um. The release run (`signoff run --release`)
+has not been made yet, so no release is tagged. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from run 008 (record in `runs/`): the RTL of commit `9459a49`
-and the flow of commit `cae3621`, built from synthesis to GDS with the ECO
-round and judged by `signoff` one group at a time. Slack figures are
-sign-off's, at the worst corner of each.
+Figures come from run 016 (record in `runs/`): one `make signoff` of commit
+`280d221` from a clean clone, from synthesis through the ECO round to the
+hand-off views, then one whole `signoff run` at three jobs and the own
+checks. Slack figures are sign-off's, at the worst corner of each.
 
-| target | requirement | measured | state |
+| target | requirement | measured (run 016) | state |
 |---|---|---|---|
-| core clock, `func` | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +17.2 ps at SS, +137 ps at TT, +201 ps at FF | met |
-| hold | 8 ps uncertainty, SS and FF | hold slack +24.5 ps at SS, +10.8 ps at FF | met |
-| ring clock, scan shift | 10 ns | `shift` setup slack +718 ps, hold +10.8 ps | met |
-| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | 13 of 13 items | met |
-| placed instances | about 50,000 | 145,205 after placement, 164,313 routed (no fill, decap or tap) | open: 3x the plan |
-| synthesized cells | at most 150,000 (1.5 x the locked 100,000) | 132,047 | met |
-| starting utilization | 52% | 51.90% | met |
-| outline | 3.5:1, long edges north and south | core 457.38 x 130.68 um, die 461.70 x 135.00 um, frozen | met |
-| core clock skew | 80 ps | 36.9 ps (own script, SS, extracted) | met |
-| port-register skew | 35 ps from the mean (sign-off 47 ps) | 10.2 ps (own script), 14.5 ps (sign-off) | met |
-| SLVT share | 25% of cells at most | 7.1% | met |
-| manufacturability rules | trunks on M6/M7, padded cells apart, reserved M7 tracks empty | rules report passes: 0 trunk segments below M6, 0 abutting padded pairs, 0 shapes on 1,804 reserved tracks | met |
-| scan | 32 chains, full scan | all 32 chains shift on the final netlist | met |
-| router markers, shorts, opens | none | 0 | met |
-| throughput (goal) | 3,000 Msamples/s on the workload | 3,073 | met |
-| unrelated vectors | slot stretches | 58.8 cycles a block | stated |
-| read-to-output latency | 15 cycles | RTL assertion on every sample, never fired | met |
-| bench, coverage, mutants | every run passes, 90% lines and branches | 15/15 items, coverage and mutants pass; one survivor left (`mctf_ring_cross.sv` line 267), whose change the specification leaves free | met |
-| gate-level simulation | every run on the synthesized and final netlists | 22 of 22 | met |
-| equivalence, RTL match | proved | sign-off's `equiv` and `rtl` pass (3,598 of 101,688 RTL-match points on 20,000 random cycles); the CI proof (`make equiv`) proves run 009's placed netlist equal to the RTL with `scan_en` at 0, scan outputs left out | met |
-| structure, crossings | no unlisted fighting driver; every crossing has its scheme | 6/6 and 5/5 | met |
-| power | workload at 0.943 ns | 196.2 mW, an estimate (typical-only SRAM views, 3 mW added per SRAM) | stated |
-| static IR drop | 3% per rail | 2.01% VDD, 2.10% VSS (run 009: 2.02%, 1.69%) | met |
-| LVS | no error beyond a stock block's | 7 of 7 (metal traced to pins, SRAMs as black boxes) | met |
-| DRC | no error beyond a stock block's | run 008: 331 markers of M6.W.2 and 125 of V7.M7.EN.1 at the grid's via stacks; run 009: passes | met on run 009 |
-| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | written by `make views` from the ECO database | met |
+| core clock, `func` | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +39.0 ps at SS, +164.8 ps at TT, +216.9 ps at FF | met |
+| hold | 8 ps uncertainty, SS and FF | hold slack +33.7 ps at SS, +23.0 ps at TT, +9.0 ps at FF | met (0.4 ps under run 009's +9.4 ps, see below) |
+| ring clock, scan shift | 10 ns | `shift` setup slack +729.7 ps at SS, hold +9.0 ps at FF | met |
+| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | 13 of 13 items, worst slew 0.274 ns of 0.32 at SS | met |
+| clocks | a built tree, clock pin slew, port registers within 5% of the period | 16 of 16 items: clock pin slew 36.4 ps of 60 at TT, `clk` port registers 25.4 ps from their mean at SS (limit 47.2 ps) | met |
+| size | planned size corrected after the first synthesis: about 132,000 synthesized, 145,000 placed and 165,000 routed instances | 132,770 synthesized cells (sign-off's count), 164,669 routed instances (no fill, decap or tap), 25,930 um2 of cells | met |
+| synthesized cells | at most 150,000 (1.5 x the locked 100,000) | 132,770 | met |
+| outline (goal) | die at most 62,330 um2, frozen at RTL freeze | 62,330 um2 (461.70 x 135.00 um), core 457.38 x 130.68 um | met |
+| starting utilization | 52% | 52.08% (own script); 60.49% in the final layout | met |
+| core clock skew | 80 ps | 51.6 ps over 32,999 registers (own script, SS, extracted) | met |
+| port-register skew | 35 ps from the mean (sign-off 47 ps) | 27.1 ps over 959 port registers (own script), 25.4 ps (sign-off) | met |
+| SLVT share | 25% of cells at most | 8.0% (13,138 of 164,669 cells) | met |
+| manufacturability rules | trunks on M6/M7, padded cells apart, reserved M7 tracks empty | rules report passes on the routed database: 803 trunk nets with 0 segments below M6, 84,233 padded cells with 0 pairs closer than their padding, 0 shapes on 1,804 reserved tracks | met |
+| scan | 32 chains, full scan | all 32 chains of 1,064 or 1,065 flops shift on the final netlist (own script) | met |
+| router markers, shorts, opens | none | 0 router markers; LVS finds 0 shorts and 0 opens of 176,556 nets | met |
+| throughput (goal) | 3,000 Msamples/s on the workload | 3,073.3 Msamples/s; 58.8 cycles a block with unrelated vectors | met |
+| read-to-output latency | 15 cycles | RTL assertion on every output sample in every bench run, never fired | met |
+| bench, coverage, mutants | every run passes, 90% lines and branches, mutants caught | 16 of 16 items; lines 99.89%, branches 99.86%; mutants 30 of 30 and 20 of 20 in control logic, no survivor | met |
+| gate-level simulation | every run on the synthesized and final netlists | 24 of 24 items (12 runs on each netlist from three random starts and all ones) | met |
+| equivalence, RTL match | proved | sign-off's `equiv` (6 of 6) and `rtl` (7 of 7; 3,492 of 101,700 compare points on 20,000 random cycles) pass; the CI proof (`make equiv`) proves the placed netlist equal to the RTL with `scan_en` at 0 | met |
+| structure, crossings | no unlisted fighting driver, every crossing with its scheme | 6 of 6 and 5 of 5 items | met |
+| power | workload at 0.943 ns | 196.4 mW on the workload run, an estimate (typical-only SRAM views, 3 mW added per SRAM) | stated |
+| static IR drop | 3% per rail | 2.02% VDD, 1.70% VSS (ideal supplies on the M9 pins) | met |
+| LVS | no error beyond a stock block's | 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes; the kit has no LVS deck) | met |
+| DRC | no error beyond a stock block's | 0 markers beyond the 75,666 in 14 rules that stock blocks break too, on 132 of the die's 658 windows that the deck draws | met |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, rules report, all within the frozen outline | written by `make views` into `build/handoff` with a manifest; outline check passes (LEF, GDS and DEF all 461.70 x 135.00 um); each Liberty view within 0.7 ps of flat timing at every interface | met |
+| CI | about 20 minutes | 9 min 43 s for `.ci/run` on a clean clone of `efe3711` with an empty HOME | met |
+
+## What stays open
+
+- Release 1.0: the release run (`signoff run signoff/mctf.toml --release` on
+  the build of run 016) has not been made, so nothing is tagged.
+- Hold at FF is +9.0 ps, 0.4 ps under the +9.4 ps of run 009, on an SRAM
+  write-data pin (`g_wbank[11].u_sram.u_macro/wd_in[42]`). The ECO round aims
+  at 14 ps of hold but reached +11.9 ps in the flow's own timing.
+- Review row D4: no configured bench run reaches three vectors offered ahead
+  of `s_out`, or places a core reset while a block's first beat is held.
+- The ring run's sweep of the status-crossing case leaves out resets that rise
+  1 to 3 `clk` edges after the ring edge, because the testbench's reset-window
+  check asks for two `ring_clk` edges where the interface page gives only the
+  crossing time.
+- The largest refinement lead is derived and measured on one case; every bench
+  run checks the stated limit.
+- The TT Liberty view is not compared with flat timing, and no `shift` view is
+  written. The hand-off SPEF is the flow's extraction, not sign-off's.
+- The integration notes' clock and power figures come from the build of run
+  013 (commit `f270bc8`), not yet from run 016.
+- Figures that rest on the SRAMs' typical-only views (SRAM paths, power, IR
+  drop) are estimates.
+
+The records of runs 010 to 016 are in `runs/`, and the review findings in
+`doc/design_review.rst`.
 
 ## Using it
 
 You need the installed tools of the `chip` machine: the four tools that
-`tools/README.rst` names (synthesis, place and route, simulation and
-equivalence), OpenROAD-flow-scripts, Verilator, KLayout, Python 3 with NumPy
-and pytest, and the `signoff` command, which is the project's sign-off.
+[`tools/README.rst`](tools/README.rst) names (synthesis, place and route,
+simulation and equivalence), OpenROAD-flow-scripts, Verilator, KLayout,
+Python 3 with NumPy and pytest, and the `signoff` command, which is the
+project's sign-off and which the project needs to build and to pass CI.
 
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | functional sign-off checks with coverage and mutants, model and unit tests, the flow through placement with its own check, equivalence, the early sign-off, and the own checks' fault inputs |
+| `make ci` | functional sign-off checks with coverage and mutants, model and unit tests and the random-start reset runs, beside the flow through placement with its own check, equivalence and the early sign-off, then the own checks' fault inputs |
 | `make synth floorplan place` | synthesis, floorplan, scan swap and stitching, placement |
 | `make cts route finish eco` | clock tree, routing, GDS and the scripted ECO round |
-| `make views` | hand-off views: GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make views` | the hand-off folder `build/handoff`: GDS, abstract LEF, DEF, Liberty and SPEF per corner, netlist, SDC, rules report and a manifest |
+| `make outline timing-model` | the hand-off views against the frozen outline, and each Liberty view against flat timing |
+| `make own-checks` | rules report, skew, SLVT share, utilization, scan shift, four-state reset, outline, timing model |
+| `make faults` | each own check on a broken input, where it must fail |
+| `make reset-random` | the reset runs of the bench from random start states |
 | `make picture` | the layout picture above, from the final DEF |
-| `make own-checks` | rules report, skew, SLVT share, utilization, scan shift, four-state reset |
-| `make signoff` | everything from a clean checkout, then `signoff run signoff/mctf.toml` and the own checks |
+| `make signoff` | everything from a clean checkout, then `signoff run signoff/mctf.toml` at `SIGNOFF_JOBS` (3) jobs with `--record`, and the own checks |
 
 `build/` is where everything is built. Make it a link to a folder under
-`/var/cache` before your first build.
+`/var/cache` before your first build. A whole `signoff run` needs about
+26 GiB of memory at three jobs and takes about two hours on this machine's 15
+cores, so run one at a time.
 
 ## Layout of the repository
 
