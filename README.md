@@ -54,7 +54,7 @@ checks. Slack figures are sign-off's, at the worst corner of each.
 | LVS | no error beyond a stock block's | 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes; the kit has no LVS deck) | met |
 | DRC | no error beyond a stock block's | 0 markers beyond the 75,666 in 14 rules that stock blocks break too, on 132 of the die's 658 windows that the deck draws | met |
 | hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, rules report, all within the frozen outline | written by `make views` into `build/handoff` with a manifest; outline check passes (LEF, GDS and DEF all 461.70 x 135.00 um); each Liberty view within 0.7 ps of flat timing at every interface | met |
-| CI | about 20 minutes | 9 min 43 s for `.ci/run` on a clean clone of `efe3711` with an empty HOME | met |
+| CI | about 20 minutes | 10 min 55 s for `.ci/run` on a clean clone of `82af6a0` with an empty HOME (9 min 43 s on `efe3711`) | met |
 
 ## What stays open
 
