@@ -104,7 +104,7 @@ outline:
 
 # Interface slack of each Liberty view against flat timing of the block
 # To see it fail, run make timing-model-fault.
-TIMING_MODEL_CORNERS := SS FF
+TIMING_MODEL_CORNERS := SS TT FF
 TIMING_MODEL_LIMIT_PS := 5
 timing_model_check = mkdir -p $(2) && $(foreach corner,$(TIMING_MODEL_CORNERS), \
 	MCTF_SIDE=flat MCTF_CORNER=$(corner) MCTF_LIBS="$(call corner_libs,$(corner))" MCTF_LEFS="$(FLOW_LEFS)" \
@@ -133,7 +133,7 @@ outline-fault:
 timing-model-fault:
 	@rm -rf $(FAULTS)/timing_model && mkdir -p $(FAULTS)/timing_model/views
 	python3 tests/faults/timing_model_fault.py $(HANDOFF)/mctf_SS.lib $(FAULTS)/timing_model/views/mctf_SS.lib
-	cp $(HANDOFF)/mctf_FF.lib $(FAULTS)/timing_model/views/mctf_FF.lib
+	$(foreach corner,$(filter-out SS,$(TIMING_MODEL_CORNERS)),cp $(HANDOFF)/mctf_$(corner).lib $(FAULTS)/timing_model/views/ &&) true
 	@$(call expect_failure,timing model,$(call timing_model_check,$(FAULTS)/timing_model/views,$(FAULTS)/timing_model))
 	@grep -qP "^SS\tw_\*\toutput\tsetup\t.*\tFAIL" $(FAULTS)/timing_model/comparison.tsv \
 		|| (echo "timing model fault: FAIL, the check missed the slower west output arc"; exit 1)
@@ -157,9 +157,11 @@ picture:
 rules-report:
 	MCTF_ODB=$(FINAL_ODB) MCTF_ROOT=$(CURDIR) $(PNR_RUN) scripts/rules_report.tcl
 
-# Register and port register skew at SS
+# Register and port register skew, at SS unless SKEW_CORNER names FF or TT
+SKEW_CORNER ?= SS
+
 skew:
-	MCTF_ODB=$(FINAL_ODB) MCTF_SPEF=$(FINAL_SPEF) MCTF_LIBS="$(call corner_libs,SS)" MCTF_SDC=$(CURDIR)/constraints/mctf_func.sdc \
+	MCTF_ODB=$(FINAL_ODB) MCTF_SPEF=$(FINAL_SPEF) MCTF_LIBS="$(call corner_libs,$(SKEW_CORNER))" MCTF_SDC=$(CURDIR)/constraints/mctf_func.sdc \
 		MCTF_SET_RC=$(PLATFORM_DIR)/setRC.tcl MCTF_ROOT=$(CURDIR) $(PNR_RUN) scripts/skew.tcl
 
 # SLVT share of the cells

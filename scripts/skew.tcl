@@ -1,6 +1,6 @@
-# mctf clock skew at SS
+# mctf clock skew
 
-# Load the slow corner and the layout
+# Load the corner and the layout
 foreach lib $::env(MCTF_LIBS) {
   read_liberty $lib
 }
@@ -104,6 +104,7 @@ if {[dict size $port_times] == 0} {
 
 # Compare the SRAM clock pins with the registers
 set core_mean [expr {[tcl::mathop::+ {*}[dict values $core_times]] / [dict size $core_times]}]
+puts [format "skew: clk register mean %.1f ps" $core_mean]
 set sram_offsets {}
 foreach pin [get_pins */clk] {
   set time [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
