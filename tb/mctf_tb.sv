@@ -676,6 +676,44 @@ module mctf_tb;
     end
   end
 
+  // Check the lead of s_vec over s_out
+  // A vector counts from the first cycle it is offered and a block from its
+  // first beat taken, because the interface bounds the vectors offered, not
+  // only those taken.
+  localparam int SVEC_LEAD_MAX = 3;
+
+  int svec_lead_max;
+  int svec_taken_lead_max;
+  int svec_lead_now;
+
+  initial begin
+    svec_lead_max = 0;
+    svec_taken_lead_max = 0;
+    svec_lead_now = 0;
+  end
+
+  always @(posedge clk) begin : svec_lead_check
+    int started;
+    int offered;
+    int taken;
+
+    if (rst_n && svec_job <= num_jobs && out_job <= num_jobs) begin
+      started = job_block_base[out_job] + (out_pos + 23) / 24 + int'(s_out_valid && s_out_ready && out_pos % 24 == 0);
+      offered = job_block_base[svec_job] + svec_pos + int'(s_vec_valid);
+      taken = job_block_base[svec_job] + svec_pos + int'(s_vec_valid && s_vec_ready);
+      svec_lead_now <= offered - started;
+      if (offered - started > svec_lead_max)
+        svec_lead_max <= offered - started;
+      if (taken - started > svec_taken_lead_max)
+        svec_taken_lead_max <= taken - started;
+      if (offered - started > SVEC_LEAD_MAX)
+        fail($sformatf("s_vec offers vector %0d of the run with %0d blocks started on s_out, a lead of %0d",
+                       offered - 1, started, offered - started));
+    end else begin
+      svec_lead_now <= 0;
+    end
+  end
+
   // Check outputs hold valid and data until taken
   logic out_held;
   logic [39:0] out_held_data;
@@ -1799,6 +1837,8 @@ module mctf_tb;
     // check for stray output and untaken input
     repeat (300) @(posedge clk);
     ring_idle();
+    $display("[tb] largest s_vec lead over the blocks started on s_out: %0d offered, %0d taken", svec_lead_max,
+             svec_taken_lead_max);
     if (early_vec > 0 || early_rsrc > 0)
       $display("[tb] %0d n_vec and %0d n_rsrc beats held in the port skid buffers across frame starts", early_vec,
                early_rsrc);
