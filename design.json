@@ -72,8 +72,7 @@
       "+test=unrelated",
       "+test=fracpos",
       "+test=edges",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
+      "+test=stalls +seed=1 +seeds=2",
       "+test=stalls +seed=22",
       "+test=core_reset",
       "+test=ring_reset",

@@ -1305,12 +1305,29 @@ module mctf_tb;
     expect_read(REG_FRAMES, num_jobs, FRAMES_MASK);
   endtask
 
+  // Run the small case once for each seed from +seed on
   task automatic test_stalls();
+    int seeds;
+
+    if (!$value$plusargs("seeds=%d", seeds))
+      seeds = 1;
     stall_on = 1'b1;
-    for (int i = 0; i < 8; i++)
-      rng_state[i] = rng_state[i] ^ (32'h85EB_CA6B * (seed + 1));
-    $display("[tb] random stalls, seed %0d", seed);
-    test_plain("small");
+    for (int s = seed; s < seed + seeds; s++) begin
+      // restart every stall generator from the seed
+      foreach (rng_state[i]) begin
+        rng_state[i] = (32'h9E37_79B9 * (i + 1)) ^ (32'h85EB_CA6B * (s + 1));
+        stall_left[i] = 0;
+      end
+      $display("[tb] random stalls, seed %0d", s);
+      if (s == seed) begin
+        test_plain("small");
+      end else begin
+        for (int f = 0; f < cases[0].frames; f++)
+          void'(add_job(0, f));
+        wait_jobs(num_jobs);
+        check_status(0, num_jobs);
+      end
+    end
   endtask
 
   task automatic test_pairing();
