@@ -78,7 +78,8 @@
       "+test=ring_reset",
       "+test=resets",
       "+test=ring",
-      "+test=pairing"
+      "+test=pairing",
+      "+test=park"
     ]
   },
   "spec": "doc/specification.rst",

@@ -502,6 +502,10 @@ module mctf_tb;
 
   // An encoder that pairs each vector with its block's first sample beat
   logic out_holding;
+  bit svec_hold;
+
+  initial
+    svec_hold = 1'b0;
 
   always_comb begin
     out_holding = out_hold_at >= 0 && out_job < num_jobs && 24 * job_block_base[out_job] + out_pos >= out_hold_at;
@@ -509,7 +513,7 @@ module mctf_tb;
       s_vec_ready = out_ready_base && !out_holding && s_out_valid && out_pos % 24 == 0;
       s_out_ready = out_ready_base && !out_holding && (out_pos % 24 != 0 || s_vec_valid);
     end else begin
-      s_vec_ready = svec_ready_base;
+      s_vec_ready = svec_ready_base && !svec_hold;
       s_out_ready = out_ready_base && !out_holding;
     end
   end
@@ -685,11 +689,13 @@ module mctf_tb;
   int svec_lead_max;
   int svec_taken_lead_max;
   int svec_lead_now;
+  bit svec_lead_reported;
 
   initial begin
     svec_lead_max = 0;
     svec_taken_lead_max = 0;
     svec_lead_now = 0;
+    svec_lead_reported = 1'b0;
   end
 
   always @(posedge clk) begin : svec_lead_check
@@ -706,9 +712,11 @@ module mctf_tb;
         svec_lead_max <= offered - started;
       if (taken - started > svec_taken_lead_max)
         svec_taken_lead_max <= taken - started;
-      if (offered - started > SVEC_LEAD_MAX)
+      if (offered - started > SVEC_LEAD_MAX && !svec_lead_reported) begin
         fail($sformatf("s_vec offers vector %0d of the run with %0d blocks started on s_out, a lead of %0d",
                        offered - 1, started, offered - started));
+        svec_lead_reported <= 1'b1;
+      end
     end else begin
       svec_lead_now <= 0;
     end
@@ -1367,6 +1375,98 @@ module mctf_tb;
                      lead_vec_max, lead_rsrc_max));
   endtask
 
+  // Park s_out and s_vec around a block's first beat and reset the core there
+  localparam int PARK_BEAT = 22;
+  localparam int PARK_CYCLES = 400;
+  localparam int HELD_SWEEP = 24;
+  localparam int RELEASE_SWEEP = 16;
+
+  task automatic test_park();
+    int job;
+    int held;
+    int released;
+
+    load(0, "small");
+    if (cases[0].bw * cases[0].bh < SVEC_LEAD_MAX + 1)
+      fatal("the small case must have a block for every vector of the largest lead");
+
+    // Park s_out with the last two beats of block 0 in the port register. The
+    // output FIFO then fills with block 1 while s_vec runs on.
+    job = add_job(0, 0);
+    out_hold_at = 24 * job_block_base[job] + PARK_BEAT;
+    bring_up(0);
+    wait_out_beat(job, PARK_BEAT);
+    repeat (PARK_CYCLES) @(posedge clk);
+    $display("[tb] s_out parked at beat %0d of block 0 for %0d cycles, s_vec %0d vectors ahead", PARK_BEAT,
+             PARK_CYCLES, svec_lead_now);
+    out_hold_at = -1;
+    wait_jobs(num_jobs);
+
+    // park again and reset the core while s_vec is ahead
+    job = add_job(0, 0);
+    out_hold_at = 24 * job_block_base[job] + PARK_BEAT;
+    wait_out_beat(job, PARK_BEAT);
+    repeat (PARK_CYCLES) @(posedge clk);
+    $display("[tb] rst_n with s_out parked and s_vec %0d vectors ahead", svec_lead_now);
+    out_hold_at = -1;
+    job = add_job(0, 0);
+    core_reset(job);
+    wait_jobs(num_jobs);
+    if (svec_lead_max < SVEC_LEAD_MAX)
+      fail($sformatf("s_vec never ran %0d vectors ahead of s_out with s_out parked, only %0d", SVEC_LEAD_MAX,
+                     svec_lead_max));
+
+    // Hold s_vec_ready low from the start of a frame, so that s_vec keeps the
+    // vector of block 0 and the first beat of block 1 waits in the block, and
+    // reset the core on each cycle from beat 20. Every restarted frame runs to
+    // its end with s_vec_ready high.
+    held = 0;
+    for (int k = 0; k < HELD_SWEEP; k++) begin
+      svec_hold = 1'b1;
+      job = add_job(0, 0);
+      wait_out_beat(job, 20);
+      repeat (k) @(posedge clk);
+      #(period_ns * 0.1);
+      if (out_job == job && out_pos == 24 && !s_out_valid && s_vec_valid)
+        held++;
+      job = add_job(0, 0);
+      core_reset(job);
+      svec_hold = 1'b0;
+      wait_jobs(num_jobs);
+    end
+    $display("[tb] %0d rst_n pulses from beat 20 of block 0 done, %0d with the first beat of block 1 held", HELD_SWEEP,
+             held);
+    if (held == 0)
+      fail("no core reset found the first beat of block 1 held");
+
+    // Hold the first beat of block 1 again, raise s_vec_ready, and reset the
+    // core on each of the cycles after it rises
+    released = 0;
+    for (int k = 0; k < RELEASE_SWEEP; k++) begin
+      svec_hold = 1'b1;
+      job = add_job(0, 0);
+      wait_out_beat(job, 24);
+      repeat (8) @(posedge clk);
+      if (out_job != job || out_pos != 24 || s_out_valid || !s_vec_valid)
+        fail($sformatf("s_out at beat %0d of %s with s_out_valid %0d and s_vec_valid %0d, not held at the first beat of block 1",
+                       out_pos, job_text(out_job), s_out_valid, s_vec_valid));
+      @(posedge clk);
+      #(period_ns * 0.3);
+      svec_hold = 1'b0;
+      repeat (k) @(posedge clk);
+      #(period_ns * 0.1);
+      if (out_job == job && out_pos > 24)
+        released++;
+      job = add_job(0, 0);
+      core_reset(job);
+      wait_jobs(num_jobs);
+    end
+    $display("[tb] %0d rst_n pulses after s_vec_ready rose done, %0d after the first beat of block 1 left", RELEASE_SWEEP,
+             released);
+    if (released == 0 || released == RELEASE_SWEEP)
+      fail("the core resets did not fall on both sides of the first beat of block 1 leaving");
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
     int job;
@@ -1848,6 +1948,7 @@ module mctf_tb;
       "resets": test_resets();
       "ring": test_ring();
       "pairing": test_pairing();
+      "park": test_park();
       default: fatal({"unknown test ", test_name});
     endcase
 
