@@ -862,27 +862,43 @@ module mctf_tb;
     end
   end
 
-  // Reset windows. A beat taken before the port registers clear is in flight
-  // and may be dropped. From the fourth edge that samples a reset low (two
-  // synchronizer flops, the port stage, then the logic) until three edges
-  // after release, the ports of that domain must stay quiet. After a core
-  // reset the reload needs at least two ring_clk edges, so the clk ports stay
-  // quiet at least that long. At power-up the window opens later because the
-  // synchronizers start from an unknown state.
+  // Reset windows
+  // A beat taken before the port registers clear is in flight and may be
+  // dropped. From the fourth edge that samples a reset low, every ready and
+  // output valid of that domain must be 0. After rst_n rises the core keeps
+  // its four input readies at 0 until they return together, within T of the
+  // later of the two resets rising, and it can offer no output before then
+  // because the reset dropped every block. The ring ports stay quiet until
+  // three edges after ring_rst_n rises. At power-up the window opens later
+  // because the synchronizers start from an unknown state.
+  localparam int CROSSING_CYCLES = 24;
+
   int core_low;
   int core_release;
-  int core_release_ring;
   bit core_prev;
+  bit core_waiting;
+  bit core_late_reported;
+  realtime core_fall_ns;
+  realtime core_rise_ns;
+  realtime ring_rise_ns;
+  real core_return_min_ns;
+  real core_return_max_ns;
   int ring_low;
   int ring_release;
   bit ring_prev;
   int quiet_reports;
 
   initial begin
+    core_return_min_ns = 1.0e9;
+    core_return_max_ns = 0.0;
     core_low = 0;
     core_release = 0;
-    core_release_ring = 0;
     core_prev = 1'b0;
+    core_waiting = 1'b0;
+    core_late_reported = 1'b0;
+    core_fall_ns = 0.0;
+    core_rise_ns = 0.0;
+    ring_rise_ns = -1.0;
     ring_low = 0;
     ring_release = 0;
     ring_prev = 1'b0;
@@ -894,52 +910,95 @@ module mctf_tb;
   initial
     ring_cycle = 0;
 
-  always @(posedge ring_clk) begin
+  always @(posedge ring_clk)
     ring_cycle <= ring_cycle + 1;
-    if (!rst_n)
-      core_release_ring <= 0;
-    else if (core_release_ring < 1000)
-      core_release_ring <= core_release_ring + 1;
-  end
+
+  // Note when the reset pins change
+  always @(negedge rst_n)
+    core_fall_ns = $realtime;
+
+  always @(posedge rst_n)
+    core_rise_ns = $realtime;
+
+  always @(posedge ring_rst_n)
+    ring_rise_ns = $realtime;
 
   always @(posedge clk) begin : core_quiet_check
     int low;
     int release_edges;
-    bit quiet;
+    int readies;
+    bit waiting;
+    bit late_reported;
+    real start_ns;
+    real crossing_ns;
     string busy;
+    string active;
 
+    readies = int'(n_vec_ready) + int'(n_rsrc_ready) + int'(n_bsrc_ready) + int'(w_ref_ready);
+    busy = "";
+    if (n_vec_ready)
+      busy = {busy, " n_vec_ready"};
+    if (n_rsrc_ready)
+      busy = {busy, " n_rsrc_ready"};
+    if (n_bsrc_ready)
+      busy = {busy, " n_bsrc_ready"};
+    if (w_ref_ready)
+      busy = {busy, " w_ref_ready"};
     if (!rst_n) begin
       low = core_prev ? 1 : core_low + 1;
       release_edges = 0;
-      quiet = low >= (cycle < 8 ? 6 : 4);
+      waiting = core_waiting || low >= (cycle < 8 ? 6 : 4);
+      late_reported = 1'b0;
     end else begin
       low = core_low;
       release_edges = core_release < 1000 ? core_release + 1 : core_release;
-      quiet = low >= 4 && (release_edges <= 3 || core_release_ring < 2);
+      waiting = core_waiting;
+      late_reported = core_late_reported;
     end
-    if (quiet) begin
-      busy = "";
-      if (n_vec_ready)
-        busy = {busy, " n_vec_ready"};
-      if (n_rsrc_ready)
-        busy = {busy, " n_rsrc_ready"};
-      if (n_bsrc_ready)
-        busy = {busy, " n_bsrc_ready"};
-      if (w_ref_ready)
-        busy = {busy, " w_ref_ready"};
-      if (s_out_valid)
-        busy = {busy, " s_out_valid"};
-      if (s_vec_valid)
-        busy = {busy, " s_vec_valid"};
-      if (busy != "" && quiet_reports < 4) begin
-        fail($sformatf("core port active in reset or before the reload could arrive:%s (rst_n low %0d edges, high %0d clk and %0d ring_clk edges)",
-                       busy, low, release_edges, core_release_ring));
-        quiet_reports++;
+
+    // Check the ports stay quiet until the readies return
+    active = "";
+    if (!rst_n)
+      active = busy;
+    if (s_out_valid)
+      active = {active, " s_out_valid"};
+    if (s_vec_valid)
+      active = {active, " s_vec_valid"};
+    if (waiting && active != "" && quiet_reports < 4) begin
+      fail($sformatf("core port active in reset or before the input readies returned:%s (rst_n low %0d edges, high %0d edges)",
+                     active, low, release_edges));
+      quiet_reports++;
+    end
+
+    // Check the input readies return on one edge, within T
+    start_ns = core_rise_ns;
+    if (ring_rise_ns > core_fall_ns && ring_rise_ns > start_ns)
+      start_ns = ring_rise_ns;
+    crossing_ns = CROSSING_CYCLES * (period_ns > 10.0 ? period_ns : 10.0);
+    if (waiting && rst_n && ring_rst_n && !late_reported) begin
+      if ($realtime - start_ns > crossing_ns) begin
+        fail($sformatf("input readies still 0 %0.1f ns after the end of the core reset, beyond T of %0.1f ns",
+                       $realtime - start_ns, crossing_ns));
+        late_reported = 1'b1;
       end
     end
+    if (waiting && rst_n && readies > 0) begin
+      if (readies < 4 && quiet_reports < 4) begin
+        fail($sformatf("only%s of the four input readies returned on the first edge after the core reset", busy));
+        quiet_reports++;
+      end
+      if ($realtime - start_ns < core_return_min_ns)
+        core_return_min_ns <= $realtime - start_ns;
+      if ($realtime - start_ns > core_return_max_ns)
+        core_return_max_ns <= $realtime - start_ns;
+      waiting = 1'b0;
+    end
+
     core_low <= low;
     core_release <= release_edges;
     core_prev <= rst_n;
+    core_waiting <= waiting;
+    core_late_reported <= late_reported;
   end
 
   always @(posedge ring_clk) begin : ring_quiet_check
@@ -1957,6 +2016,8 @@ module mctf_tb;
     ring_idle();
     $display("[tb] largest s_vec lead over the blocks started on s_out: %0d offered, %0d taken", svec_lead_max,
              svec_taken_lead_max);
+    $display("[tb] input readies returned %0.1f to %0.1f ns after a core reset ended", core_return_min_ns,
+             core_return_max_ns);
     if (early_vec > 0 || early_rsrc > 0)
       $display("[tb] %0d n_vec and %0d n_rsrc beats held in the port skid buffers across frame starts", early_vec,
                early_rsrc);
