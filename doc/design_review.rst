@@ -435,15 +435,31 @@ progress. The vector leads the beat by at least two cycles. The gate acts
 behind the output register, and a held beat keeps its room, so no row starts
 that could not finish. The latency assertion held in every run below.
 
-The directed cases ran on a copy of the testbench with two added tests, which
-are not part of the bench. One parks ``s_out`` as above for 400 cycles, and
-places a core reset at each of the 24 cycles from beat 20 of block 0 while
-``s_vec`` holds the vector of block 0 (``s_out`` stops at beat 24), and at each
-of the 16 cycles after ``s_vec_ready`` is raised again. Every frame matched
-the model and passed the order check. The other test uses an encoder that
-takes vector ``k`` only after the first beat of block ``k + 1`` (D1). The
-largest ``vec_lead`` below was taken from a copy of the RTL that only adds a
-display of it.
+The directed cases first ran on a copy of the testbench with two added
+tests. The first of them is now the bench run ``park`` (row D4), on the small
+case of 2 x 2 blocks. It parks ``s_out`` at beat 22 of block 0 for 400 cycles,
+so that the port register holds the last two beats of the block, and parks it
+again with a core reset while ``s_vec`` is three vectors ahead. It then holds
+``s_vec_ready`` at 0 from the start of a frame, so that ``s_vec`` keeps the
+vector of block 0 and ``s_out`` stops at beat 24, and places a core reset at
+each of the 24 cycles from beat 20 of block 0. The first beat of block 1 is
+held at 19 of these resets. Last, it places a reset at each of the 16 cycles
+after ``s_vec_ready`` rises again, 4 of them before that beat leaves and 12
+after. Each reset restarts the frame, which then runs to its end. The run
+has 83 frames, 42 of them complete, and every beat matched the model with the
+order check on. It fails when ``s_vec`` never runs three vectors ahead, when
+``s_out`` does not stop at beat 24 with ``s_out_valid`` at 0, or when no reset
+finds the first beat held.
+
+Every bench run also measures the lead at the ports, as the vectors offered
+on ``s_vec`` less the blocks whose first ``s_out`` beat has been taken, which
+is how ``vec_lead`` counts. It prints the largest lead and fails any run in
+which the lead exceeds 3. The other directed test uses an encoder that takes
+vector ``k`` only after the first beat of block ``k + 1`` (D1). It stays on
+the copy of the testbench, because such an encoder breaks the interface
+page's rule and its run ends on the watchdog. The largest ``vec_lead`` below
+was taken from a copy of the RTL that only adds a display of it, and agrees
+with the lead at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +476,7 @@ display of it.
    * - the other six configured runs
      - BENCH PASS
      - 2
-   * - directed park and reset sweep (47 frames)
+   * - ``park`` (83 frames)
      - BENCH PASS
      - 3
    * - encoder of D1
@@ -470,10 +486,11 @@ display of it.
    * - ``vec_lead_wrap`` bound lowered to 1, ``stalls`` seed 22
      - assertion fails at 2,146 ns
      -
-   * - ``vec_lead_wrap`` bound lowered to 2, all 12 configured runs
+   * - ``vec_lead_wrap`` bound lowered to 2, the 11 configured runs other
+       than ``park``
      - BENCH PASS
      -
-   * - ``vec_lead_wrap`` bound lowered to 2, directed park
+   * - ``vec_lead_wrap`` bound lowered to 2, ``park``
      - assertion fails at 1,175 ns
      -
 
@@ -545,7 +562,9 @@ port's fan-out. No layout of commit ``5818fee`` has been built.
        say that ``s_out`` stops at the first block whose vector has not been
        offered, up to three blocks on, and that the held beat waits inside
        the block with ``s_out_valid`` at 0.
-     - directed park, outside the bench
+     - bench ``park``, which checks that ``s_out`` stops at the first beat
+       of block 1 with ``s_out_valid`` at 0. The case above, with the four
+       vectors taken first, ran on the copy of the testbench.
    * - D3
      - The interface page says that ``s_vec`` can run up to six blocks ahead
        of ``s_out``. Six is the vector store's queue of four and the skid
@@ -553,14 +572,18 @@ port's fan-out. No layout of commit ``5818fee`` has been built.
        over the blocks started on ``s_out`` is at most three (bound above).
      - minor
      - Fixed in the document. The interface page states three.
-     - directed park, outside the bench
+     - bench ``park``, which reaches the lead of three, and the lead check
+       in every bench run
    * - D4
      - No configured bench run reaches ``vec_lead`` 3 or places a core reset
        while a first beat is held. A copy of ``vec_lead_wrap`` lowered to 2
        passes all 12 runs, so the bound and the reset cases above rest on
        the RTL argument and a run outside the bench.
      - minor
-     - Open. Add a directed run that parks ``s_out`` with the last two beats
-       of a block in the port register and sweeps ``rst_n`` across a held
-       first beat and the release of its vector.
-     - none yet
+     - Fixed in the bench. The run ``park`` parks ``s_out`` with the last
+       two beats of block 0 in the port register until ``s_vec`` is three
+       vectors ahead, and sweeps ``rst_n`` across the held first beat of
+       block 1 and across the release of its vector. It fails when the lead
+       of three is not reached. With ``vec_lead_wrap`` lowered to 2 on a copy
+       of the RTL, ``park`` fails at 1,175 ns and the other 11 runs pass.
+     - bench ``park``; the lead check in every bench run
