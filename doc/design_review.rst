@@ -382,20 +382,23 @@ case from the ports (row M1). The design and the mutant draw stay as they are.
        a vector is clamped in the two cycles after the second capture.
      - minor
      - No change to the design, which keeps the bit. The ``ring`` run ends
-       with 33 offsets of the case above. A frame end raises the status
+       with 66 offsets of the case above. A frame end raises the status
        request in the ``ring_clk`` period before R1, a ``NOISE`` write is
-       taken on R1, and the core reset rises 4, 6 or 8 ``clk`` edges after R1
-       for 6, 5 or 4 cycles. The next frame's first vector, its only one
-       beyond the reach, is taken on each of 11 ``clk`` edges across
-       R1 + 40 ns. ``STATUS`` must read ``CORE_RESET`` and ``VEC_CLAMPED``,
-       and ``FRAMES`` 0, on every offset. Resets that rise 1 to 3 edges after
-       R1 are left out, because the core then takes the set one ``ring_clk``
-       edge after ``rst_n`` rises, which the testbench's reset window check
-       does not allow.
-     - bench ``ring``: passes on the RTL, and fails on 4 of the 33 offsets
-       with the mutant applied (``STATUS`` reads 0x4). The sign-off mutant
-       check catches it in that run, 20 of 20 in the control draw and 30 of
-       30 in all.
+       taken on R1, and the core reset rises 1, 2, 3, 4, 6 or 8 ``clk``
+       edges after R1 for 6, 5, 4, 6, 5 or 4 cycles. The next frame's first
+       vector, its only one beyond the reach, is taken on each of 11 ``clk``
+       edges across R1 + 40 ns. ``STATUS`` must read ``CORE_RESET`` and
+       ``VEC_CLAMPED``, and ``FRAMES`` 0, on every offset. The input readies
+       return 7 to 9 ns after ``rst_n`` rises, within one ``ring_clk``
+       period. The resets that rise 1 to 3 edges after R1 were first left
+       out, because an earlier reset window check of the testbench asked for
+       two ``ring_clk`` edges after ``rst_n`` rises. That check now follows
+       the interface page (section "Resets").
+     - bench ``ring``: passes on the RTL, and fails on 7 of the 66 offsets
+       with the mutant applied to a copy of the RTL (``STATUS`` reads 0x4),
+       3 of them with the reset 1 or 2 edges after R1. The sign-off mutant
+       check caught it in that run when it had 33 offsets, 20 of 20 in the
+       control draw and 30 of 30 in all, and has not been run since.
 
 Review of the s_out hold
 ------------------------

@@ -1848,6 +1848,9 @@ module mctf_tb;
   task automatic test_status_reset();
     localparam int REQUEST_LEAD = 16;
     localparam int WRITE_EDGES = 4;
+    localparam int CLAMP_OFFSETS = 11;
+    localparam int RESET_EDGES [6] = '{1, 2, 3, 4, 6, 8};
+    localparam int RESET_LENGTHS [6] = '{6, 5, 4, 6, 5, 4};
     int job;
     int tag;
     int offsets;
@@ -1906,12 +1909,12 @@ module mctf_tb;
       @(posedge clk);
     request_ns = $realtime + (frame_edges - REQUEST_LEAD) * period_ns;
 
-    offsets = 33;
+    offsets = CLAMP_OFFSETS * $size(RESET_EDGES);
     $display("[tb] core reset across a dropped status request, %0d offsets", offsets);
     for (int k = 0; k < offsets; k++) begin
-      reset_edge = 4 + 2 * (k / 11);
-      reset_length = 6 - k / 11;
-      clamp_edge = k % 11 - 9;
+      reset_edge = RESET_EDGES[k / CLAMP_OFFSETS];
+      reset_length = RESET_LENGTHS[k / CLAMP_OFFSETS];
+      clamp_edge = k % CLAMP_OFFSETS - 9;
 
       // Post a NOISE write that the ring side takes on R1, the first ring
       // edge after the status request rises
@@ -1925,9 +1928,7 @@ module mctf_tb;
       ring_post(2'd1, 6'(NODE_ID), REG_NOISE, cases[0].noise, tag);
 
       // Drop rst_n so that the core reset rises on the given clk edge after
-      // R1. A reset that rises 1 to 3 edges after R1 takes the set one
-      // ring_clk edge after rst_n rises, which the reset window check above
-      // does not allow, so the sweep starts at edge 4.
+      // R1. For edges 1 to 3 the pin falls before R1.
       @(posedge clk);
       while ($realtime <= ring_edge_ns + (reset_edge - 4) * period_ns)
         @(posedge clk);
@@ -1965,8 +1966,8 @@ module mctf_tb;
       if ((value & FRAMES_MASK) !== 32'h0)
         fail($sformatf("status reset offset %0d: FRAMES reads %08h, expected 0", k, value));
       expect_write(REG_STATUS, STATUS_MASK, 32'h0, STATUS_MASK);
-      if (k % 11 == 10)
-        $display("[tb] status reset offsets 0 to %0d done, rst_n on clk edge %0d after R1 for %0d cycles", k,
+      if (k % CLAMP_OFFSETS == CLAMP_OFFSETS - 1)
+        $display("[tb] status reset offsets 0 to %0d done, core reset on clk edge %0d after R1 for %0d cycles", k,
                  reset_edge, reset_length);
     end
 
