@@ -389,11 +389,11 @@ case from the ports (row M1). The design and the mutant draw stay as they are.
        vector, its only one beyond the reach, is taken on each of 11 ``clk``
        edges across R1 + 40 ns. ``STATUS`` must read ``CORE_RESET`` and
        ``VEC_CLAMPED``, and ``FRAMES`` 0, on every offset. The input readies
-       return 7 to 9 ns after ``rst_n`` rises, within one ``ring_clk``
-       period. The resets that rise 1 to 3 edges after R1 were first left
-       out, because an earlier reset window check of the testbench asked for
-       two ``ring_clk`` edges after ``rst_n`` rises. That check now follows
-       the interface page (section "Resets").
+       return 11 to 12 ns after ``rst_n`` rises when the reset rises 1 to 3
+       edges after R1, and 7 to 67 ns otherwise. The resets at 1 to 3 edges
+       were first left out, because an earlier reset window check of the
+       testbench asked for two ``ring_clk`` edges after ``rst_n`` rises.
+       That check now follows the interface page (section "Resets").
      - bench ``ring``: passes on the RTL, and fails on 7 of the 66 offsets
        with the mutant applied to a copy of the RTL (``STATUS`` reads 0x4),
        3 of them with the reset 1 or 2 edges after R1. The sign-off mutant
