@@ -451,8 +451,9 @@ after ``s_vec_ready`` rises again, 4 of them before that beat leaves and 12
 after. Each reset restarts the frame, which then runs to its end. The run
 has 83 frames, 42 of them complete, and every beat matched the model with the
 order check on. It fails when ``s_vec`` never runs three vectors ahead, when
-``s_out`` does not stop at beat 24 with ``s_out_valid`` at 0, or when no reset
-finds the first beat held.
+``s_out`` does not stop at beat 24 with ``s_out_valid`` at 0, when no reset
+finds the first beat held, or when the resets after ``s_vec_ready`` rises do
+not fall on both sides of that beat leaving.
 
 Every bench run also measures the lead at the ports, as the vectors offered
 on ``s_vec`` less the blocks whose first ``s_out`` beat has been taken, which
@@ -460,9 +461,10 @@ is how ``vec_lead`` counts. It prints the largest lead and fails any run in
 which the lead exceeds 3. The other directed test uses an encoder that takes
 vector ``k`` only after the first beat of block ``k + 1`` (D1). It stays on
 the copy of the testbench, because such an encoder breaks the interface
-page's rule and its run ends on the watchdog. The largest ``vec_lead`` below
-was taken from a copy of the RTL that only adds a display of it, and agrees
-with the lead at the ports.
+page's rule and its run ends on the watchdog. The largest ``vec_lead`` in the
+first three rows below was taken from a copy of the RTL that only adds a
+display of it. The lead at the ports gives the same figures, and 3 in
+``park``.
 
 .. list-table::
    :header-rows: 1
