@@ -591,4 +591,6 @@ port's fan-out. No layout of commit ``5818fee`` has been built.
        block 1 and across the release of its vector. It fails when the lead
        of three is not reached. With ``vec_lead_wrap`` lowered to 2 on a copy
        of the RTL, ``park`` fails at 1,175 ns and the other 11 runs pass.
+       The bench keeps to twelve configured runs because ``stalls`` seeds 1
+       and 2 now share one run (``+seed=1 +seeds=2``).
      - bench ``park``; the lead check in every bench run
