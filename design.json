@@ -72,14 +72,14 @@
       "+test=unrelated",
       "+test=fracpos",
       "+test=edges",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
+      "+test=stalls +seed=1 +seeds=2",
       "+test=stalls +seed=22",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=resets",
       "+test=ring",
-      "+test=pairing"
+      "+test=pairing",
+      "+test=park"
     ]
   },
   "spec": "doc/specification.rst",

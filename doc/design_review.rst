@@ -382,20 +382,23 @@ case from the ports (row M1). The design and the mutant draw stay as they are.
        a vector is clamped in the two cycles after the second capture.
      - minor
      - No change to the design, which keeps the bit. The ``ring`` run ends
-       with 33 offsets of the case above. A frame end raises the status
+       with 66 offsets of the case above. A frame end raises the status
        request in the ``ring_clk`` period before R1, a ``NOISE`` write is
-       taken on R1, and the core reset rises 4, 6 or 8 ``clk`` edges after R1
-       for 6, 5 or 4 cycles. The next frame's first vector, its only one
-       beyond the reach, is taken on each of 11 ``clk`` edges across
-       R1 + 40 ns. ``STATUS`` must read ``CORE_RESET`` and ``VEC_CLAMPED``,
-       and ``FRAMES`` 0, on every offset. Resets that rise 1 to 3 edges after
-       R1 are left out, because the core then takes the set one ``ring_clk``
-       edge after ``rst_n`` rises, which the testbench's reset window check
-       does not allow.
-     - bench ``ring``: passes on the RTL, and fails on 4 of the 33 offsets
-       with the mutant applied (``STATUS`` reads 0x4). The sign-off mutant
-       check catches it in that run, 20 of 20 in the control draw and 30 of
-       30 in all.
+       taken on R1, and the core reset rises 1, 2, 3, 4, 6 or 8 ``clk``
+       edges after R1 for 6, 5, 4, 6, 5 or 4 cycles. The next frame's first
+       vector, its only one beyond the reach, is taken on each of 11 ``clk``
+       edges across R1 + 40 ns. ``STATUS`` must read ``CORE_RESET`` and
+       ``VEC_CLAMPED``, and ``FRAMES`` 0, on every offset. The input readies
+       return 11 to 12 ns after ``rst_n`` rises when the reset rises 1 to 3
+       edges after R1, and 7 to 67 ns otherwise. The resets at 1 to 3 edges
+       were first left out, because an earlier reset window check of the
+       testbench asked for two ``ring_clk`` edges after ``rst_n`` rises.
+       That check now follows the interface page (section "Resets").
+     - bench ``ring``: passes on the RTL, and fails on 7 of the 66 offsets
+       with the mutant applied to a copy of the RTL (``STATUS`` reads 0x4),
+       3 of them with the reset 1 or 2 edges after R1. The sign-off mutant
+       check caught it in that run when it had 33 offsets, 20 of 20 in the
+       control draw and 30 of 30 in all, and has not been run since.
 
 Review of the s_out hold
 ------------------------
@@ -435,15 +438,33 @@ progress. The vector leads the beat by at least two cycles. The gate acts
 behind the output register, and a held beat keeps its room, so no row starts
 that could not finish. The latency assertion held in every run below.
 
-The directed cases ran on a copy of the testbench with two added tests, which
-are not part of the bench. One parks ``s_out`` as above for 400 cycles, and
-places a core reset at each of the 24 cycles from beat 20 of block 0 while
-``s_vec`` holds the vector of block 0 (``s_out`` stops at beat 24), and at each
-of the 16 cycles after ``s_vec_ready`` is raised again. Every frame matched
-the model and passed the order check. The other test uses an encoder that
-takes vector ``k`` only after the first beat of block ``k + 1`` (D1). The
-largest ``vec_lead`` below was taken from a copy of the RTL that only adds a
-display of it.
+The directed cases first ran on a copy of the testbench with two added
+tests. The first of them is now the bench run ``park`` (row D4), on the small
+case of 2 x 2 blocks. It parks ``s_out`` at beat 22 of block 0 for 400 cycles,
+so that the port register holds the last two beats of the block, and parks it
+again with a core reset while ``s_vec`` is three vectors ahead. It then holds
+``s_vec_ready`` at 0 from the start of a frame, so that ``s_vec`` keeps the
+vector of block 0 and ``s_out`` stops at beat 24, and places a core reset at
+each of the 24 cycles from beat 20 of block 0. The first beat of block 1 is
+held at 19 of these resets. Last, it places a reset at each of the 16 cycles
+after ``s_vec_ready`` rises again, 4 of them before that beat leaves and 12
+after. Each reset restarts the frame, which then runs to its end. The run
+has 83 frames, 42 of them complete, and every beat matched the model with the
+order check on. It fails when ``s_vec`` never runs three vectors ahead, when
+``s_out`` does not stop at beat 24 with ``s_out_valid`` at 0, when no reset
+finds the first beat held, or when the resets after ``s_vec_ready`` rises do
+not fall on both sides of that beat leaving.
+
+Every bench run also measures the lead at the ports, as the vectors offered
+on ``s_vec`` less the blocks whose first ``s_out`` beat has been taken, which
+is how ``vec_lead`` counts. It prints the largest lead and fails any run in
+which the lead exceeds 3. The other directed test uses an encoder that takes
+vector ``k`` only after the first beat of block ``k + 1`` (D1). It stays on
+the copy of the testbench, because such an encoder breaks the interface
+page's rule and its run ends on the watchdog. The largest ``vec_lead`` in the
+first three rows below was taken from a copy of the RTL that only adds a
+display of it. The lead at the ports gives the same figures, and 3 in
+``park``.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +481,7 @@ display of it.
    * - the other six configured runs
      - BENCH PASS
      - 2
-   * - directed park and reset sweep (47 frames)
+   * - ``park`` (83 frames)
      - BENCH PASS
      - 3
    * - encoder of D1
@@ -470,10 +491,11 @@ display of it.
    * - ``vec_lead_wrap`` bound lowered to 1, ``stalls`` seed 22
      - assertion fails at 2,146 ns
      -
-   * - ``vec_lead_wrap`` bound lowered to 2, all 12 configured runs
+   * - ``vec_lead_wrap`` bound lowered to 2, the 11 configured runs other
+       than ``park``
      - BENCH PASS
      -
-   * - ``vec_lead_wrap`` bound lowered to 2, directed park
+   * - ``vec_lead_wrap`` bound lowered to 2, ``park``
      - assertion fails at 1,175 ns
      -
 
@@ -545,7 +567,9 @@ port's fan-out. No layout of commit ``5818fee`` has been built.
        say that ``s_out`` stops at the first block whose vector has not been
        offered, up to three blocks on, and that the held beat waits inside
        the block with ``s_out_valid`` at 0.
-     - directed park, outside the bench
+     - bench ``park``, which checks that ``s_out`` stops at the first beat
+       of block 1 with ``s_out_valid`` at 0. The case above, with the four
+       vectors taken first, ran on the copy of the testbench.
    * - D3
      - The interface page says that ``s_vec`` can run up to six blocks ahead
        of ``s_out``. Six is the vector store's queue of four and the skid
@@ -553,14 +577,20 @@ port's fan-out. No layout of commit ``5818fee`` has been built.
        over the blocks started on ``s_out`` is at most three (bound above).
      - minor
      - Fixed in the document. The interface page states three.
-     - directed park, outside the bench
+     - bench ``park``, which reaches the lead of three, and the lead check
+       in every bench run
    * - D4
      - No configured bench run reaches ``vec_lead`` 3 or places a core reset
        while a first beat is held. A copy of ``vec_lead_wrap`` lowered to 2
        passes all 12 runs, so the bound and the reset cases above rest on
        the RTL argument and a run outside the bench.
      - minor
-     - Open. Add a directed run that parks ``s_out`` with the last two beats
-       of a block in the port register and sweeps ``rst_n`` across a held
-       first beat and the release of its vector.
-     - none yet
+     - Fixed in the bench. The run ``park`` parks ``s_out`` with the last
+       two beats of block 0 in the port register until ``s_vec`` is three
+       vectors ahead, and sweeps ``rst_n`` across the held first beat of
+       block 1 and across the release of its vector. It fails when the lead
+       of three is not reached. With ``vec_lead_wrap`` lowered to 2 on a copy
+       of the RTL, ``park`` fails at 1,175 ns and the other 11 runs pass.
+       The bench keeps to twelve configured runs because ``stalls`` seeds 1
+       and 2 now share one run (``+seed=1 +seeds=2``).
+     - bench ``park``; the lead check in every bench run

@@ -502,6 +502,10 @@ module mctf_tb;
 
   // An encoder that pairs each vector with its block's first sample beat
   logic out_holding;
+  bit svec_hold;
+
+  initial
+    svec_hold = 1'b0;
 
   always_comb begin
     out_holding = out_hold_at >= 0 && out_job < num_jobs && 24 * job_block_base[out_job] + out_pos >= out_hold_at;
@@ -509,7 +513,7 @@ module mctf_tb;
       s_vec_ready = out_ready_base && !out_holding && s_out_valid && out_pos % 24 == 0;
       s_out_ready = out_ready_base && !out_holding && (out_pos % 24 != 0 || s_vec_valid);
     end else begin
-      s_vec_ready = svec_ready_base;
+      s_vec_ready = svec_ready_base && !svec_hold;
       s_out_ready = out_ready_base && !out_holding;
     end
   end
@@ -676,6 +680,48 @@ module mctf_tb;
     end
   end
 
+  // Check the lead of s_vec over s_out
+  // A vector counts from the first cycle it is offered and a block from its
+  // first beat taken, because the interface bounds the vectors offered, not
+  // only those taken.
+  localparam int SVEC_LEAD_MAX = 3;
+
+  int svec_lead_max;
+  int svec_taken_lead_max;
+  int svec_lead_now;
+  bit svec_lead_reported;
+
+  initial begin
+    svec_lead_max = 0;
+    svec_taken_lead_max = 0;
+    svec_lead_now = 0;
+    svec_lead_reported = 1'b0;
+  end
+
+  always @(posedge clk) begin : svec_lead_check
+    int started;
+    int offered;
+    int taken;
+
+    if (rst_n && svec_job <= num_jobs && out_job <= num_jobs) begin
+      started = job_block_base[out_job] + (out_pos + 23) / 24 + int'(s_out_valid && s_out_ready && out_pos % 24 == 0);
+      offered = job_block_base[svec_job] + svec_pos + int'(s_vec_valid);
+      taken = job_block_base[svec_job] + svec_pos + int'(s_vec_valid && s_vec_ready);
+      svec_lead_now <= offered - started;
+      if (offered - started > svec_lead_max)
+        svec_lead_max <= offered - started;
+      if (taken - started > svec_taken_lead_max)
+        svec_taken_lead_max <= taken - started;
+      if (offered - started > SVEC_LEAD_MAX && !svec_lead_reported) begin
+        fail($sformatf("s_vec offers vector %0d of the run with %0d blocks started on s_out, a lead of %0d",
+                       offered - 1, started, offered - started));
+        svec_lead_reported <= 1'b1;
+      end
+    end else begin
+      svec_lead_now <= 0;
+    end
+  end
+
   // Check outputs hold valid and data until taken
   logic out_held;
   logic [39:0] out_held_data;
@@ -816,27 +862,43 @@ module mctf_tb;
     end
   end
 
-  // Reset windows. A beat taken before the port registers clear is in flight
-  // and may be dropped. From the fourth edge that samples a reset low (two
-  // synchronizer flops, the port stage, then the logic) until three edges
-  // after release, the ports of that domain must stay quiet. After a core
-  // reset the reload needs at least two ring_clk edges, so the clk ports stay
-  // quiet at least that long. At power-up the window opens later because the
-  // synchronizers start from an unknown state.
+  // Reset windows
+  // A beat taken before the port registers clear is in flight and may be
+  // dropped. From the fourth edge that samples a reset low, every ready and
+  // output valid of that domain must be 0. After rst_n rises the core keeps
+  // its four input readies at 0 until they return together, within T of the
+  // later of the two resets rising, and it can offer no output before then
+  // because the reset dropped every block. The ring ports stay quiet until
+  // three edges after ring_rst_n rises. At power-up the window opens later
+  // because the synchronizers start from an unknown state.
+  localparam int CROSSING_CYCLES = 24;
+
   int core_low;
   int core_release;
-  int core_release_ring;
   bit core_prev;
+  bit core_waiting;
+  bit core_late_reported;
+  realtime core_fall_ns;
+  realtime core_rise_ns;
+  realtime ring_rise_ns;
+  real core_return_min_ns;
+  real core_return_max_ns;
   int ring_low;
   int ring_release;
   bit ring_prev;
   int quiet_reports;
 
   initial begin
+    core_return_min_ns = 1.0e9;
+    core_return_max_ns = 0.0;
     core_low = 0;
     core_release = 0;
-    core_release_ring = 0;
     core_prev = 1'b0;
+    core_waiting = 1'b0;
+    core_late_reported = 1'b0;
+    core_fall_ns = 0.0;
+    core_rise_ns = 0.0;
+    ring_rise_ns = -1.0;
     ring_low = 0;
     ring_release = 0;
     ring_prev = 1'b0;
@@ -848,52 +910,95 @@ module mctf_tb;
   initial
     ring_cycle = 0;
 
-  always @(posedge ring_clk) begin
+  always @(posedge ring_clk)
     ring_cycle <= ring_cycle + 1;
-    if (!rst_n)
-      core_release_ring <= 0;
-    else if (core_release_ring < 1000)
-      core_release_ring <= core_release_ring + 1;
-  end
+
+  // Note when the reset pins change
+  always @(negedge rst_n)
+    core_fall_ns = $realtime;
+
+  always @(posedge rst_n)
+    core_rise_ns = $realtime;
+
+  always @(posedge ring_rst_n)
+    ring_rise_ns = $realtime;
 
   always @(posedge clk) begin : core_quiet_check
     int low;
     int release_edges;
-    bit quiet;
+    int readies;
+    bit waiting;
+    bit late_reported;
+    real start_ns;
+    real crossing_ns;
     string busy;
+    string active;
 
+    readies = int'(n_vec_ready) + int'(n_rsrc_ready) + int'(n_bsrc_ready) + int'(w_ref_ready);
+    busy = "";
+    if (n_vec_ready)
+      busy = {busy, " n_vec_ready"};
+    if (n_rsrc_ready)
+      busy = {busy, " n_rsrc_ready"};
+    if (n_bsrc_ready)
+      busy = {busy, " n_bsrc_ready"};
+    if (w_ref_ready)
+      busy = {busy, " w_ref_ready"};
     if (!rst_n) begin
       low = core_prev ? 1 : core_low + 1;
       release_edges = 0;
-      quiet = low >= (cycle < 8 ? 6 : 4);
+      waiting = core_waiting || low >= (cycle < 8 ? 6 : 4);
+      late_reported = 1'b0;
     end else begin
       low = core_low;
       release_edges = core_release < 1000 ? core_release + 1 : core_release;
-      quiet = low >= 4 && (release_edges <= 3 || core_release_ring < 2);
+      waiting = core_waiting;
+      late_reported = core_late_reported;
     end
-    if (quiet) begin
-      busy = "";
-      if (n_vec_ready)
-        busy = {busy, " n_vec_ready"};
-      if (n_rsrc_ready)
-        busy = {busy, " n_rsrc_ready"};
-      if (n_bsrc_ready)
-        busy = {busy, " n_bsrc_ready"};
-      if (w_ref_ready)
-        busy = {busy, " w_ref_ready"};
-      if (s_out_valid)
-        busy = {busy, " s_out_valid"};
-      if (s_vec_valid)
-        busy = {busy, " s_vec_valid"};
-      if (busy != "" && quiet_reports < 4) begin
-        fail($sformatf("core port active in reset or before the reload could arrive:%s (rst_n low %0d edges, high %0d clk and %0d ring_clk edges)",
-                       busy, low, release_edges, core_release_ring));
-        quiet_reports++;
+
+    // Check the ports stay quiet until the readies return
+    active = "";
+    if (!rst_n)
+      active = busy;
+    if (s_out_valid)
+      active = {active, " s_out_valid"};
+    if (s_vec_valid)
+      active = {active, " s_vec_valid"};
+    if (waiting && active != "" && quiet_reports < 4) begin
+      fail($sformatf("core port active in reset or before the input readies returned:%s (rst_n low %0d edges, high %0d edges)",
+                     active, low, release_edges));
+      quiet_reports++;
+    end
+
+    // Check the input readies return on one edge, within T
+    start_ns = core_rise_ns;
+    if (ring_rise_ns > core_fall_ns && ring_rise_ns > start_ns)
+      start_ns = ring_rise_ns;
+    crossing_ns = CROSSING_CYCLES * (period_ns > 10.0 ? period_ns : 10.0);
+    if (waiting && rst_n && ring_rst_n && !late_reported) begin
+      if ($realtime - start_ns > crossing_ns) begin
+        fail($sformatf("input readies still 0 %0.1f ns after the end of the core reset, beyond T of %0.1f ns",
+                       $realtime - start_ns, crossing_ns));
+        late_reported = 1'b1;
       end
     end
+    if (waiting && rst_n && readies > 0) begin
+      if (readies < 4 && quiet_reports < 4) begin
+        fail($sformatf("only%s of the four input readies returned on the first edge after the core reset", busy));
+        quiet_reports++;
+      end
+      if ($realtime - start_ns < core_return_min_ns)
+        core_return_min_ns <= $realtime - start_ns;
+      if ($realtime - start_ns > core_return_max_ns)
+        core_return_max_ns <= $realtime - start_ns;
+      waiting = 1'b0;
+    end
+
     core_low <= low;
     core_release <= release_edges;
     core_prev <= rst_n;
+    core_waiting <= waiting;
+    core_late_reported <= late_reported;
   end
 
   always @(posedge ring_clk) begin : ring_quiet_check
@@ -1267,12 +1372,29 @@ module mctf_tb;
     expect_read(REG_FRAMES, num_jobs, FRAMES_MASK);
   endtask
 
+  // Run the small case once for each seed from +seed on
   task automatic test_stalls();
+    int seeds;
+
+    if (!$value$plusargs("seeds=%d", seeds))
+      seeds = 1;
     stall_on = 1'b1;
-    for (int i = 0; i < 8; i++)
-      rng_state[i] = rng_state[i] ^ (32'h85EB_CA6B * (seed + 1));
-    $display("[tb] random stalls, seed %0d", seed);
-    test_plain("small");
+    for (int s = seed; s < seed + seeds; s++) begin
+      // restart every stall generator from the seed
+      foreach (rng_state[i]) begin
+        rng_state[i] = (32'h9E37_79B9 * (i + 1)) ^ (32'h85EB_CA6B * (s + 1));
+        stall_left[i] = 0;
+      end
+      $display("[tb] random stalls, seed %0d", s);
+      if (s == seed) begin
+        test_plain("small");
+      end else begin
+        for (int f = 0; f < cases[0].frames; f++)
+          void'(add_job(0, f));
+        wait_jobs(num_jobs);
+        check_status(0, num_jobs);
+      end
+    end
   endtask
 
   task automatic test_pairing();
@@ -1310,6 +1432,98 @@ module mctf_tb;
     if (lead_vec_max != LEAD_VEC_MAX || lead_rsrc_max != LEAD_RSRC_MAX)
       fail($sformatf("the search block never reached the maximum lead: n_vec one row and %0d blocks, n_rsrc one row and %0d",
                      lead_vec_max, lead_rsrc_max));
+  endtask
+
+  // Park s_out and s_vec around a block's first beat and reset the core there
+  localparam int PARK_BEAT = 22;
+  localparam int PARK_CYCLES = 400;
+  localparam int HELD_SWEEP = 24;
+  localparam int RELEASE_SWEEP = 16;
+
+  task automatic test_park();
+    int job;
+    int held;
+    int released;
+
+    load(0, "small");
+    if (cases[0].bw * cases[0].bh < SVEC_LEAD_MAX + 1)
+      fatal("the small case must have a block for every vector of the largest lead");
+
+    // Park s_out with the last two beats of block 0 in the port register. The
+    // output FIFO then fills with block 1 while s_vec runs on.
+    job = add_job(0, 0);
+    out_hold_at = 24 * job_block_base[job] + PARK_BEAT;
+    bring_up(0);
+    wait_out_beat(job, PARK_BEAT);
+    repeat (PARK_CYCLES) @(posedge clk);
+    $display("[tb] s_out parked at beat %0d of block 0 for %0d cycles, s_vec %0d vectors ahead", PARK_BEAT,
+             PARK_CYCLES, svec_lead_now);
+    out_hold_at = -1;
+    wait_jobs(num_jobs);
+
+    // park again and reset the core while s_vec is ahead
+    job = add_job(0, 0);
+    out_hold_at = 24 * job_block_base[job] + PARK_BEAT;
+    wait_out_beat(job, PARK_BEAT);
+    repeat (PARK_CYCLES) @(posedge clk);
+    $display("[tb] rst_n with s_out parked and s_vec %0d vectors ahead", svec_lead_now);
+    out_hold_at = -1;
+    job = add_job(0, 0);
+    core_reset(job);
+    wait_jobs(num_jobs);
+    if (svec_lead_max < SVEC_LEAD_MAX)
+      fail($sformatf("s_vec never ran %0d vectors ahead of s_out with s_out parked, only %0d", SVEC_LEAD_MAX,
+                     svec_lead_max));
+
+    // Hold s_vec_ready low from the start of a frame, so that s_vec keeps the
+    // vector of block 0 and the first beat of block 1 waits in the block, and
+    // reset the core on each cycle from beat 20. Every restarted frame runs to
+    // its end with s_vec_ready high.
+    held = 0;
+    for (int k = 0; k < HELD_SWEEP; k++) begin
+      svec_hold = 1'b1;
+      job = add_job(0, 0);
+      wait_out_beat(job, 20);
+      repeat (k) @(posedge clk);
+      #(period_ns * 0.1);
+      if (out_job == job && out_pos == 24 && !s_out_valid && s_vec_valid)
+        held++;
+      job = add_job(0, 0);
+      core_reset(job);
+      svec_hold = 1'b0;
+      wait_jobs(num_jobs);
+    end
+    $display("[tb] %0d rst_n pulses from beat 20 of block 0 done, %0d with the first beat of block 1 held", HELD_SWEEP,
+             held);
+    if (held == 0)
+      fail("no core reset found the first beat of block 1 held");
+
+    // Hold the first beat of block 1 again, raise s_vec_ready, and reset the
+    // core on each of the cycles after it rises
+    released = 0;
+    for (int k = 0; k < RELEASE_SWEEP; k++) begin
+      svec_hold = 1'b1;
+      job = add_job(0, 0);
+      wait_out_beat(job, 24);
+      repeat (8) @(posedge clk);
+      if (out_job != job || out_pos != 24 || s_out_valid || !s_vec_valid)
+        fail($sformatf("s_out at beat %0d of %s with s_out_valid %0d and s_vec_valid %0d, not held at the first beat of block 1",
+                       out_pos, job_text(out_job), s_out_valid, s_vec_valid));
+      @(posedge clk);
+      #(period_ns * 0.3);
+      svec_hold = 1'b0;
+      repeat (k) @(posedge clk);
+      #(period_ns * 0.1);
+      if (out_job == job && out_pos > 24)
+        released++;
+      job = add_job(0, 0);
+      core_reset(job);
+      wait_jobs(num_jobs);
+    end
+    $display("[tb] %0d rst_n pulses after s_vec_ready rose done, %0d after the first beat of block 1 left", RELEASE_SWEEP,
+             released);
+    if (released == 0 || released == RELEASE_SWEEP)
+      fail("the core resets did not fall on both sides of the first beat of block 1 leaving");
   endtask
 
   task automatic test_core_reset();
@@ -1634,6 +1848,9 @@ module mctf_tb;
   task automatic test_status_reset();
     localparam int REQUEST_LEAD = 16;
     localparam int WRITE_EDGES = 4;
+    localparam int CLAMP_OFFSETS = 11;
+    localparam int RESET_EDGES [6] = '{1, 2, 3, 4, 6, 8};
+    localparam int RESET_LENGTHS [6] = '{6, 5, 4, 6, 5, 4};
     int job;
     int tag;
     int offsets;
@@ -1692,12 +1909,12 @@ module mctf_tb;
       @(posedge clk);
     request_ns = $realtime + (frame_edges - REQUEST_LEAD) * period_ns;
 
-    offsets = 33;
+    offsets = CLAMP_OFFSETS * $size(RESET_EDGES);
     $display("[tb] core reset across a dropped status request, %0d offsets", offsets);
     for (int k = 0; k < offsets; k++) begin
-      reset_edge = 4 + 2 * (k / 11);
-      reset_length = 6 - k / 11;
-      clamp_edge = k % 11 - 9;
+      reset_edge = RESET_EDGES[k / CLAMP_OFFSETS];
+      reset_length = RESET_LENGTHS[k / CLAMP_OFFSETS];
+      clamp_edge = k % CLAMP_OFFSETS - 9;
 
       // Post a NOISE write that the ring side takes on R1, the first ring
       // edge after the status request rises
@@ -1711,9 +1928,7 @@ module mctf_tb;
       ring_post(2'd1, 6'(NODE_ID), REG_NOISE, cases[0].noise, tag);
 
       // Drop rst_n so that the core reset rises on the given clk edge after
-      // R1. A reset that rises 1 to 3 edges after R1 takes the set one
-      // ring_clk edge after rst_n rises, which the reset window check above
-      // does not allow, so the sweep starts at edge 4.
+      // R1. For edges 1 to 3 the pin falls before R1.
       @(posedge clk);
       while ($realtime <= ring_edge_ns + (reset_edge - 4) * period_ns)
         @(posedge clk);
@@ -1751,8 +1966,8 @@ module mctf_tb;
       if ((value & FRAMES_MASK) !== 32'h0)
         fail($sformatf("status reset offset %0d: FRAMES reads %08h, expected 0", k, value));
       expect_write(REG_STATUS, STATUS_MASK, 32'h0, STATUS_MASK);
-      if (k % 11 == 10)
-        $display("[tb] status reset offsets 0 to %0d done, rst_n on clk edge %0d after R1 for %0d cycles", k,
+      if (k % CLAMP_OFFSETS == CLAMP_OFFSETS - 1)
+        $display("[tb] status reset offsets 0 to %0d done, core reset on clk edge %0d after R1 for %0d cycles", k,
                  reset_edge, reset_length);
     end
 
@@ -1793,12 +2008,17 @@ module mctf_tb;
       "resets": test_resets();
       "ring": test_ring();
       "pairing": test_pairing();
+      "park": test_park();
       default: fatal({"unknown test ", test_name});
     endcase
 
     // check for stray output and untaken input
     repeat (300) @(posedge clk);
     ring_idle();
+    $display("[tb] largest s_vec lead over the blocks started on s_out: %0d offered, %0d taken", svec_lead_max,
+             svec_taken_lead_max);
+    $display("[tb] input readies returned %0.1f to %0.1f ns after a core reset ended", core_return_min_ns,
+             core_return_max_ns);
     if (early_vec > 0 || early_rsrc > 0)
       $display("[tb] %0d n_vec and %0d n_rsrc beats held in the port skid buffers across frame starts", early_vec,
                early_rsrc);
