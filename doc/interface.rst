@@ -248,7 +248,8 @@ waits inside the block, with ``s_out_valid`` at 0, until its vector has been
 offered. An encoder may therefore take each vector together with the first
 sample beat of its block. The block never waits for ``s_out`` to be taken
 before it offers a vector, and ``s_vec`` runs at most three blocks ahead of
-``s_out``. Because the port shows one vector at a time, an encoder that holds
+``s_out``. The lead counts every vector offered on ``s_vec``, taken or not,
+against the blocks whose first ``s_out`` beat has been taken. Because the port shows one vector at a time, an encoder that holds
 ``s_vec_ready`` at 0 stops ``s_out`` at the first block whose vector has not
 been offered, up to three blocks on. The encoder must therefore take each
 vector without waiting for ``s_out`` beats of a later block.
@@ -506,9 +507,11 @@ a beat while that logic is in reset.
 The synchronizer delays the effect of the pin. Beats can still transfer on the
 first three edges of the domain's clock after the pin falls, and these beats
 are dropped with everything else. From the fourth edge on, every ready and
-every output valid of the domain is 0 until the reset ends. Outputs that were
-offered and not taken are withdrawn, which is the only case where a valid falls
-before its beat transfers.
+every output valid of the domain is 0 until at least the third edge of its
+clock after the pin rises. Outputs that were offered and not taken are
+withdrawn, which is the only case where a valid falls before its beat
+transfers. After ``rst_n`` the output valids stay 0 until the first block of
+the new frame has been computed, which follows from the readies.
 
 .. list-table::
    :header-rows: 1
@@ -522,7 +525,10 @@ before its beat transfers.
        ``clk`` streams, and restarts at a frame start. The registers keep their
        values. The core then asks for a reload and keeps every stream's ready at
        0 until the set has arrived and been applied. All four input readies
-       return on the same edge, within ``T`` after ``rst_n`` rises.
+       return on the same edge, within ``T`` after the ``rst_n`` pin rises.
+       When a configuration transfer was already under way at the reset,
+       they can return before the ring side has seen a ``ring_clk`` edge
+       after the pin rises.
        ``STATUS.CORE_RESET`` is then set and ``FRAMES`` reads 0.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
@@ -536,7 +542,8 @@ before its beat transfers.
      - both of the above
      - the core waits for the set as after ``rst_n`` alone, and receives the
        reset values. Its readies return within ``T`` after the later of the
-       two resets ends.
+       two pins rises. A ring reset that begins while the core waits for its
+       set counts as both.
 
 The core opens its streams as soon as it has a set, whether or not you have
 written one. To start with your own set, release ``ring_rst_n`` first, program
