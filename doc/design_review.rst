@@ -397,8 +397,9 @@ case from the ports (row M1). The design and the mutant draw stay as they are.
      - bench ``ring``: passes on the RTL, and fails on 7 of the 66 offsets
        with the mutant applied to a copy of the RTL (``STATUS`` reads 0x4),
        3 of them with the reset 1 or 2 edges after R1. The sign-off mutant
-       check caught it in that run when it had 33 offsets, 20 of 20 in the
-       control draw and 30 of 30 in all, and has not been run since.
+       check catches it in that run, 20 of 20 in the control draw and 30 of 30
+       in all, both with 33 offsets and with 66 (``--only`` run of the
+       functional checks on commit ``129150d``).
 
 Review of the s_out hold
 ------------------------
