@@ -153,7 +153,7 @@ ci-faults:
 
 # Run the reset runs from random start states
 # Sign-off runs the bench from zeros only.
-RESET_RUNS := +test=core_reset +test=ring_reset +test=resets
+RESET_RUNS := +test=core_reset +test=ring_reset +test=resets +test=park
 RESET_SEEDS ?= 1 2 3 4
 RESET_RANDOM_OUT ?= $(BUILD)/reset_random
 
