@@ -265,9 +265,11 @@ faults: rules-report-fault skew-fault slvt-fault util-fault scan-shift-fault xch
 # so three are used. The peak memory and duration of each run go to
 # signoff_time.txt.
 # The views and the own checks read the ECO round's database, as sign-off does.
+# The run compares its main figures with runs/signoff.csv. After a change that
+# moves them, give SIGNOFF_FLAGS=--record and commit the file.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_MIN_GB ?= 40
-SIGNOFF_FLAGS ?= --record
+SIGNOFF_FLAGS ?=
 SIGNOFF_TIME := $(BUILD)/signoff_time.txt
 ECO_FINAL = FINAL_ODB=$(ECO_RESULTS)/6_final.odb FINAL_SPEF=$(ECO_RESULTS)/6_final.spef \
 	FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_GDS=$(ECO_RESULTS)/6_final.gds

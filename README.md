@@ -101,7 +101,7 @@ project's sign-off and which the project needs to build and to pass CI.
 | `make faults` | each own check on a broken input, where it must fail |
 | `make reset-random` | the reset runs of the bench from random start states |
 | `make picture` | the layout picture above, from the final DEF |
-| `make signoff` | everything from a clean checkout, then `signoff run signoff/mctf.toml` at `SIGNOFF_JOBS` (3) jobs with `--record`, and the own checks |
+| `make signoff` | everything from a clean checkout, then `signoff run signoff/mctf.toml` at `SIGNOFF_JOBS` (3) jobs, which compares its figures with `runs/signoff.csv` (`SIGNOFF_FLAGS=--record` renews them), and the own checks |
 
 `build/` is where everything is built. Make it a link to a folder under
 `/var/cache` before your first build. A whole `signoff run` needs about
