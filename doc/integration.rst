@@ -9,9 +9,10 @@ written for you as the chip's integrator. The ports and their protocols are in
 *Fleece-MCTF interface*, and the function, sizes and floorplan in
 *Fleece-MCTF specification*.
 
-Measured figures on this page come from the build of commit ``f270bc8``, built
-from synthesis through the ECO round and judged by sign-off, whose views and
-checks are recorded in run 013. They will be updated from the closing run.
+Measured figures on this page come from the release build of commit
+``d9adb97`` (run 017), made by ``make signoff`` from a clean checkout and
+judged by sign-off with ``SIGNOFF PASS``. The hand-off views of release 1.0
+are that build's.
 
 Pins
 ----
@@ -148,8 +149,8 @@ own. Sign-off times every port with a BUFx4 driver and a 5 fF load.
 Budgets count from the mean clock arrival at the block's own registers, so a
 neighbour's port register is assumed to be clocked at the block's ``clk`` pin
 arrival plus the block's mean insertion delay (see "Clocks"). The worst slack
-that sign-off found inside the block on each interface is the margin left for
-any mismatch of the chip's clock tree:
+of each interface inside the block, timed as sign-off times it, is the margin
+left for any mismatch of the chip's clock tree:
 
 .. list-table::
    :header-rows: 1
@@ -160,31 +161,32 @@ any mismatch of the chip's clock tree:
      - output setup, SS (ps)
      - output hold, FF (ps)
    * - north
-     - 146.9
-     - 9.4
-     - 283.2
-     - 62.4
+     - 118.6
+     - 13.1
+     - 298.4
+     - 62.3
    * - south
-     - 140.0
-     - 19.3
-     - 314.9
-     - 58.9
+     - 123.6
+     - 23.5
+     - 298.0
+     - 58.3
    * - west
-     - 41.5
-     - 16.3
-     - 190.9
-     - 82.7
+     - 46.4
+     - 19.0
+     - 185.1
+     - 108.0
    * - east
-     - 4504.4
-     - 14.8
-     - 4727.0
-     - 60.1
+     - 4605.8
+     - 15.9
+     - 4778.3
+     - 56.9
 
 A neighbour clocked early eats the hold margin of the block's inputs and the
 setup margin of its outputs, and one clocked late the other two. The search
-block's port registers must therefore not be clocked more than 9.4 ps before
+block's port registers must therefore not be clocked more than 13.1 ps before
 the block's mean register arrival at FF, and the frame-store fabric's not more
-than 41.5 ps after it at SS.
+than 46.4 ps after it at SS. ``make interface-slack`` times these margins on
+the hand-off netlist and SPEF with the ``func`` constraints.
 
 Clocks
 ------
@@ -208,31 +210,32 @@ both modes and the block needs no phase relation between them.
    * - ``clk``
      - 943 ps
      - 10 ns
-     - 32,995
-     - 343.9 to 390.0, mean 363.7
-     - 46.2
-     - 213.7 to 241.9, mean 226.0
-     - 28.3
+     - 32,999
+     - 356.2 to 407.9, mean 383.7
+     - 51.6
+     - 227.5 to 255.7, mean 240.6
+     - 28.2
    * - ``ring_clk``
      - 10 ns
      - 10 ns
      - 319
-     - 144.7 to 149.3, mean 146.6
-     - 4.5
-     - 87.6 to 91.8, mean 90.0
-     - 4.2
+     - 102.0 to 108.2
+     - 6.2
+     - 57.9 to 63.8
+     - 5.9
 
 Insertion delay runs from the clock pin to the register clock pins, midway
 between early and late arrival, with the extracted wires and the constraints
 as signed off. Clock gates and SRAM clock pins are left out of the register
-figures. The 958 port registers of the north, south and west interfaces lie
-within 10.0 ps (SS) and 6.7 ps (FF) of their own mean, which is 355.7 ps at SS
-and 225.3 ps at FF. The 22 SRAM clock pins arrive 3.8 to 43.6 ps (SS) after
-the register mean.
+figures. The 959 port registers of the north, south and west interfaces lie
+within 27.1 ps (SS) and 13.1 ps (FF) of their own mean, which is 377.9 ps at SS
+and 242.0 ps at FF. The 22 SRAM clock pins arrive from 5.6 ps before to
+42.2 ps after the register mean at SS, and from 0.0 to 20.5 ps after it at FF.
+``make skew SKEW_CORNER=FF`` gives the FF figures, and TT can be named too.
 
 Your clock tree must deliver ``clk`` to the neighbours' port registers at the
-block pin's arrival plus the mean insertion delay of the corner (363.7 ps at
-SS, 226.0 ps at FF), within the margins in the budget table above. Balance
+block pin's arrival plus the mean insertion delay of the corner (383.7 ps at
+SS, 240.6 ps at FF), within the margins in the budget table above. Balance
 against this mean, not against the clock tree path arcs of the Liberty views,
 which give the earliest and the latest register arrival. ``ring_clk`` has 5 ns budgets on both sides and needs no balancing.
 
@@ -332,8 +335,8 @@ its length.
      - 2.02% (14.1 mV)
      - 0.98% (6.9 mV)
    * - ``VSS``
-     - 1.69% (11.9 mV)
-     - 1.31% (9.2 mV)
+     - 1.70% (11.9 mV)
+     - 1.30% (9.1 mV)
 
 The chip's share is the drop between its bumps and the block's straps. These
 drops rest on SRAM power estimates (see "Hand-off views").
@@ -440,8 +443,10 @@ checks already hold the block's 5% OCV derates, but their clock-to-output arcs
 do not, so apply your OCV derate to the block's instance as to any cell. The
 views leave out exceptions that end on a pin (the scan output multicycle paths
 and the reset bounds), so they are tighter than the block there. With those
-settings, ``make timing-model`` finds every interface's worst slack in the SS
-and FF views within 0.8 ps of flat timing of the routed netlist (run 013).
+settings, ``make timing-model`` finds every interface's worst slack in the SS,
+TT and FF views within 0.7 ps of flat timing of the routed netlist (run 017).
+Each view is written in a session that loads only its own corner, so the FF
+view holds the fast clock-to-output delays.
 
 The SDC files source sign-off's port budget helper (``/opt/signoff/sdc.tcl``)
 for the mean clock arrival. If your environment lacks it, set the port delays

@@ -119,6 +119,21 @@ timing-model:
 	@rm -rf $(CHECKS)/timing_model
 	$(call timing_model_check,$(HANDOFF),$(CHECKS)/timing_model)
 
+# Worst slack of each interface in the flat block, timed as signed off, for
+# the margins table of the integration notes
+# OpenROAD times it, because the port budgets that the router derives from the
+# same constraints put the output margins about 47 ps below sign-off's, where
+# OpenROAD lies within 6 ps of them.
+INTERFACE_SLACK := $(CHECKS)/interface_slack
+
+interface-slack:
+	@rm -rf $(INTERFACE_SLACK) && mkdir -p $(INTERFACE_SLACK)
+	$(foreach corner,SS FF,MCTF_SIDE=flat MCTF_TREE_BUILT=1 MCTF_CORNER=$(corner) MCTF_LIBS="$(call corner_libs,$(corner))" \
+		MCTF_LEFS="$(FLOW_LEFS)" MCTF_NETLIST=$(HANDOFF)/mctf.v MCTF_SPEF=$(HANDOFF)/mctf_$(corner).spef \
+		MCTF_SDC=$(CURDIR)/constraints/mctf_func.sdc MCTF_OUT=$(INTERFACE_SLACK)/$(corner).tsv \
+		openroad -exit -no_init -no_splash -threads $(THREADS) scripts/timing_model.tcl > $(INTERFACE_SLACK)/$(corner).log 2>&1 \
+		&& grep "timing model: flat" $(INTERFACE_SLACK)/$(corner).log &&) true
+
 # Broken inputs of the two view checks
 # Each passes only when its check fails on the broken copy, and fails there on
 # the view that was broken.
@@ -138,7 +153,7 @@ timing-model-fault:
 	@grep -qP "^SS\tw_\*\toutput\tsetup\t.*\tFAIL" $(FAULTS)/timing_model/comparison.tsv \
 		|| (echo "timing model fault: FAIL, the check missed the slower west output arc"; exit 1)
 
-.PHONY: outline timing-model outline-fault timing-model-fault
+.PHONY: outline timing-model interface-slack outline-fault timing-model-fault
 
 # Picture of the final layout for the README
 # The open tools draw it, because the router draws no picture. PICTURE_DEF

@@ -64,6 +64,12 @@ if {$side eq "flat"} {
 # sides, and the clocks are propagated afterwards. The derates stay on at the
 # top, because the model's clock-to-output arcs are written underated and only
 # its setup and hold checks already hold the block's derates.
+# MCTF_TREE_BUILT=1 times the flat block as sign-off does instead, with the
+# port budgets counted from the mean register arrival, for the margins that
+# the integration notes give.
+if {[info exists ::env(MCTF_TREE_BUILT)] && $::env(MCTF_TREE_BUILT)} {
+  set ::clock_tree_built 1
+}
 source $::env(MCTF_SDC)
 set_propagated_clock [all_clocks]
 

@@ -96,7 +96,8 @@ project's sign-off and which the project needs to build and to pass CI.
 | `make synth floorplan place` | synthesis, floorplan, scan swap and stitching, placement |
 | `make cts route finish eco` | clock tree, routing, GDS and the scripted ECO round |
 | `make views` | the hand-off folder `build/handoff`: GDS, abstract LEF, DEF, Liberty and SPEF per corner, netlist, SDC, rules report and a manifest |
-| `make outline timing-model` | the hand-off views against the frozen outline, and each Liberty view against flat timing |
+| `make outline timing-model` | the hand-off views against the frozen outline, and each Liberty view against flat timing at SS, TT and FF |
+| `make interface-slack` | each interface's worst slack in the flat block at SS and FF, timed as signed off, for the integration notes |
 | `make own-checks` | rules report, skew, SLVT share, utilization, scan shift, four-state reset, outline, timing model |
 | `make faults` | each own check on a broken input, where it must fail |
 | `make reset-random` | the reset runs of the bench from random start states |
