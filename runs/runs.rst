@@ -196,8 +196,20 @@ or taps.
      - 0
      - 25,930
      - ``016-closing-run.rst``
+   * - 017
+     - ``d9adb97``
+     - release 1.0: ``make signoff`` from a clean clone (SIGNOFF PASS, record
+       equal to run 016), then ``signoff run --release`` (SIGNOFF PASS, release)
+     - +29.2; sign-off +39.0
+     - 0
+     - +11.9; sign-off +9.0
+     - none
+     - 0
+     - 0
+     - 25,930
+     - ``017-release-1.0.rst``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 that the ``record`` check compares. It was last written by the whole run of
-run 016.
+run 016, and run 017 compared its rebuild with it.
 

@@ -11,22 +11,36 @@ with 16 window SRAMs and 6 vector SRAMs, in a 3.5:1 strip.
 
 ![Routed layout](doc/layout.png)
 
-**Status: signed off.** One `make signoff` build of commit `280d221` (run
-016) gives `SIGNOFF PASS mctf: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record`, and every own check passes on it. The RTL
-was frozen at commit `9459a49`. One change has been made since, for a
-failing bench run (commit `5818fee`, run 011), and the outline has stayed the
-frozen die of 461.70 x 135.00 um. The release run (`signoff run --release`)
-has not been made yet, so no release is tagged. `signoff/pending` is empty.
+**Status: signed off and released as 1.0.** One `make signoff` build of the
+release commit `d9adb97` (run 017) gives `SIGNOFF PASS mctf: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`, every own check passes
+on it, and `signoff run --release` on the same build gives the same
+`SIGNOFF PASS` line with the release bars in force. The RTL was frozen at commit `9459a49`. One change has
+been made since, for a failing bench run (commit `5818fee`, run 011), and the
+outline has stayed the frozen die of 461.70 x 135.00 um. `signoff/pending` is
+empty.
+
+## Release 1.0
+
+Release 1.0 is commit `d9adb97`, tagged `v1.0`. Its hand-off views are those
+of run 017, built by `make views` from the database that both sign-off runs
+judged: GDS, abstract LEF, DEF, netlist, Liberty and SPEF for SS, TT and FF,
+SDC for `func` and `shift`, and the rules report, with a manifest. The
+outline check and the timing model check pass on them. The record in
+`runs/017-release-1.0.rst` gives both verdicts, the manifest and what stays
+open. Commits after the tag change the testbench, the own checks' scripts and
+the documents, not the RTL, the constraints or the layout scripts.
 
 ## Targets and results
 
-Figures come from run 016 (record in `runs/`): one `make signoff` of commit
-`280d221` from a clean clone, from synthesis through the ECO round to the
-hand-off views, then one whole `signoff run` at three jobs and the own
-checks. Slack figures are sign-off's, at the worst corner of each.
+Figures come from run 017 (record in `runs/`): one `make signoff` of the
+release commit `d9adb97` from a clean clone, from synthesis through the ECO
+round to the hand-off views, then one whole `signoff run` at three jobs and
+the own checks. They equal those of run 016 (commit `280d221`), which the
+`record` check confirms. Slack figures are sign-off's, at the worst corner of
+each.
 
-| target | requirement | measured (run 016) | state |
+| target | requirement | measured (run 017) | state |
 |---|---|---|---|
 | core clock, `func` | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +39.0 ps at SS, +164.8 ps at TT, +216.9 ps at FF | met |
 | hold | 8 ps uncertainty, SS and FF | hold slack +33.7 ps at SS, +23.0 ps at TT, +9.0 ps at FF | met (0.4 ps under run 009's +9.4 ps, see below) |
@@ -53,32 +67,30 @@ checks. Slack figures are sign-off's, at the worst corner of each.
 | static IR drop | 3% per rail | 2.02% VDD, 1.70% VSS (ideal supplies on the M9 pins) | met |
 | LVS | no error beyond a stock block's | 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes; the kit has no LVS deck) | met |
 | DRC | no error beyond a stock block's | 0 markers beyond the 75,666 in 14 rules that stock blocks break too, on 132 of the die's 658 windows that the deck draws | met |
-| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, rules report, all within the frozen outline | written by `make views` into `build/handoff` with a manifest; outline check passes (LEF, GDS and DEF all 461.70 x 135.00 um); each Liberty view within 0.7 ps of flat timing at every interface | met |
-| CI | about 20 minutes | 10 min 55 s for `.ci/run` on a clean clone of `82af6a0` with an empty HOME (9 min 43 s on `efe3711`) | met |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, rules report, all within the frozen outline | written by `make views` into `build/handoff` with a manifest; outline check passes (LEF, GDS and DEF all 461.70 x 135.00 um); each Liberty view within 0.7 ps of flat timing at every interface (SS and FF in the release run, TT too with the scripts of `8f9ae05`) | met |
+| CI | about 20 minutes | 9 min 40 s for `.ci/run` on a clean clone of `e88d2dc` with an empty HOME, beside a whole sign-off run (9 min 51 s on `c470250`) | met |
 
 ## What stays open
 
-- Release 1.0: the release run (`signoff run signoff/mctf.toml --release` on
-  the build of run 016) has not been made, so nothing is tagged.
-- Hold at FF is +9.0 ps, 0.4 ps under the +9.4 ps of run 009, on an SRAM
-  write-data pin (`g_wbank[11].u_sram.u_macro/wd_in[42]`). The ECO round aims
-  at 14 ps of hold but reached +11.9 ps in the flow's own timing.
-- Review row D4: no configured bench run reaches three vectors offered ahead
-  of `s_out`, or places a core reset while a block's first beat is held.
-- The ring run's sweep of the status-crossing case leaves out resets that rise
-  1 to 3 `clk` edges after the ring edge, because the testbench's reset-window
-  check asks for two `ring_clk` edges where the interface page gives only the
-  crossing time.
+- Hold at FF is +9.0 ps, on an SRAM write-data pin
+  (`g_wbank[11].u_sram.u_macro/wd_in[42]`). It meets the specification, but
+  it is 0.4 ps under run 009's +9.4 ps, and the ECO round, which aims at
+  14 ps, reached +11.9 ps in the flow's own timing.
 - The largest refinement lead is derived and measured on one case; every bench
   run checks the stated limit.
-- The TT Liberty view is not compared with flat timing, and no `shift` view is
-  written. The hand-off SPEF is the flow's extraction, not sign-off's.
-- The integration notes' clock and power figures come from the build of run
-  013 (commit `f270bc8`), not yet from run 016.
+- No `shift` timing view is written. The hand-off SPEF is the flow's
+  extraction, not sign-off's.
 - Figures that rest on the SRAMs' typical-only views (SRAM paths, power, IR
   drop) are estimates.
+- Since the release, the bench has the run `park` (review row D4), a core
+  reset window check that follows the interface page, and a ring reset sweep
+  that includes resets 1 to 3 `clk` edges after the ring edge. The functional
+  checks pass with them (bench 16 of 16, mutants 30 of 30 and 20 of 20), and
+  gate-level simulation passes 24 of 24 on the release build's netlists with
+  them (`signoff run --only gatesim` with the testbench of commit `e88d2dc`,
+  2,937 s at two jobs). They are not part of the 1.0 release run.
 
-The records of runs 010 to 016 are in `runs/`, and the review findings in
+The records of runs 010 to 017 are in `runs/`, and the review findings in
 `doc/design_review.rst`.
 
 ## Using it
