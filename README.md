@@ -15,10 +15,10 @@ with 16 window SRAMs and 6 vector SRAMs, in a 3.5:1 strip.
 release commit `d9adb97` (run 017) gives `SIGNOFF PASS mctf: 29 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults`, every own check passes
 on it, and `signoff run --release` on the same build gives the same
-`SIGNOFF PASS` line with the release bars in force. The RTL was frozen at commit `9459a49`. One change has
-been made since, for a failing bench run (commit `5818fee`, run 011), and the
-outline has stayed the frozen die of 461.70 x 135.00 um. `signoff/pending` is
-empty.
+`SIGNOFF PASS` line with the release bars in force. The RTL was frozen at
+commit `9459a49`. One change has been made since, for a failing bench run
+(commit `5818fee`, run 011), and the outline has stayed the frozen die of
+461.70 x 135.00 um. `signoff/pending` is empty.
 
 ## Release 1.0
 
@@ -28,8 +28,10 @@ judged: GDS, abstract LEF, DEF, netlist, Liberty and SPEF for SS, TT and FF,
 SDC for `func` and `shift`, and the rules report, with a manifest. The
 outline check and the timing model check pass on them. The record in
 `runs/017-release-1.0.rst` gives both verdicts, the manifest and what stays
-open. Commits after the tag change the testbench, the own checks' scripts and
-the documents, not the RTL, the constraints or the layout scripts.
+open. Commits after the tag change the testbench and its list of runs, the
+own checks' scripts, the default of `make signoff` (it now compares its
+figures with `runs/signoff.csv`) and the documents, not the RTL, the
+constraints or the layout scripts.
 
 ## Targets and results
 
