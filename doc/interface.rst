@@ -354,7 +354,9 @@ address).
      - ``CTRL``
      - RW
      - 0x00000001
-     - bit 0 ``FILTER_EN``: 0 sends the source unchanged (weight 0)
+     - bit 0 ``FILTER_EN``: 0 sends the source unchanged (weight 0);
+       bit 1 ``CHROMA_BYPASS``: 1 sends Cb and Cr unchanged while
+       ``FILTER_EN`` is 1 (release 1.1; release 1.0 reads it as 0)
    * - 0x02
      - ``FRAME_SIZE``
      - RW

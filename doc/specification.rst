@@ -106,6 +106,17 @@ bits), so a large ``N`` never wraps. Each output sample, luma and chroma alike, 
 with an arithmetic shift. Because ``w`` is at most 255, ``out`` lies between
 ``src`` and ``pred``.
 
+Chroma uses the block's weight unless ``CTRL.CHROMA_BYPASS`` is 1 while
+``CTRL.FILTER_EN`` is 1. Every Cb and Cr sample of the block then takes weight
+0, so it equals its source sample, and luma is filtered as above. With
+``FILTER_EN`` at 0 every sample takes weight 0, whatever ``CHROMA_BYPASS``
+holds. Both bits belong to the configuration set, so a frame takes them
+together with the other fields at its start (interface page, section
+"Configuration crossing"), and every block of a frame uses the same setting.
+Release 1.0 has no ``CHROMA_BYPASS``: its netlist reads bit 1 of ``CTRL`` as 0
+and ignores writes to it, so it filters chroma whenever ``FILTER_EN`` is 1.
+Release 1.1 adds the bit as a functional change on the release 1.0 layout.
+
 Sizes
 -----
 
