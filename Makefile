@@ -104,15 +104,16 @@ CI_OUT := $(BUILD)/ci
 CI_ONLY ?= lock,design,bench,coverage,mutants
 LISTED := scripts/run_listed.sh
 
-.PHONY: ci ci-left ci-right ci-function ci-unit ci-flow ci-faults reset-random
+.PHONY: ci ci-left ci-right ci-eco1 ci-function ci-unit ci-flow ci-faults reset-random
 
-# Run the functional checks beside the flow, which share no files, with the
-# threads split between them.
-CI_FUNCTION_THREADS ?= 6
+# Run the functional checks, the flow and the checks of the change side by
+# side, since they share no files, with the threads split between them.
+CI_FUNCTION_THREADS ?= 5
+CI_ECO1_THREADS ?= 4
 
 ci:
 	@mkdir -p $(CI_OUT)
-	$(MAKE) --no-print-directory -j 2 -Oline ci-left ci-right
+	$(MAKE) --no-print-directory -j 3 -Oline ci-left ci-right ci-eco1
 	@echo "ci: all steps done"
 
 ci-left:
@@ -126,6 +127,13 @@ ci-right:
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only $(CI_ONLY) -j $(THREADS) --out $(CI_OUT)/function
+
+# Functional checks of the patched copy and the early sign-off of its netlist
+ci-eco1:
+	$(MAKE) --no-print-directory eco1-src
+	$(MAKE) --no-print-directory eco1-synth THREADS=$(CI_ECO1_THREADS)
+	signoff run signoff/mctf_eco1.toml --only $(CI_ONLY) -j $(CI_ECO1_THREADS) --out $(CI_OUT)/eco1_function
+	signoff run signoff/mctf_eco1.toml -j $(CI_ECO1_THREADS) --early $(ECO1_NETLIST)
 
 ci-unit:
 	python3 -m pytest -p no:cacheprovider -q model

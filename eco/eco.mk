@@ -21,7 +21,7 @@ ECO1_SETUP_MARGIN ?= 20
 ECO1_FINAL = FINAL_ODB=$(ECO1_RESULTS)/6_final.odb FINAL_SPEF=$(ECO1_RESULTS)/6_final.spef \
 	FINAL_NETLIST=$(ECO1_RESULTS)/6_final.v FINAL_GDS=$(ECO1_RESULTS)/6_final.gds CHECKS=$(ECO1_DIR)/checks
 
-.PHONY: eco1-src eco1-synth eco1 eco1-equiv eco1-own-checks
+.PHONY: eco1-src eco1-synth eco1 eco1-equiv eco1-own-checks signoff-run-eco1
 
 # Copy the sources and apply the patch
 # The copy's file lists and case folder are then pointed at the copy, because
@@ -73,6 +73,11 @@ eco1-equiv:
 	THREADS=$(THREADS) tclsh tools/eq_job.tcl $(EQ_DIR) $(TOP) $(ECO1_SYNTH)/stages $(EQ_LIBS)
 	$(EQ_CMD)
 
-# Own checks on the changed database
+# Own checks on the changed database, and its whole sign-off run
+ECO1_OWN = $(ECO1_FINAL) HANDOFF=$(ECO1_DIR)/handoff HANDOFF_WORK=$(ECO1_DIR)/handoff_work
+
 eco1-own-checks:
-	$(BACKEND_MAKE) -k $(ECO1_FINAL) HANDOFF=$(ECO1_DIR)/handoff HANDOFF_WORK=$(ECO1_DIR)/handoff_work own-checks
+	$(BACKEND_MAKE) -k $(ECO1_OWN) own-checks
+
+signoff-run-eco1:
+	@$(call whole_run,signoff/mctf_$(ECO1).toml,$(ECO1_DIR)/signoff_time.txt,$(ECO1_OWN))

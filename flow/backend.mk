@@ -289,17 +289,27 @@ SIGNOFF_TIME := $(BUILD)/signoff_time.txt
 ECO_FINAL = FINAL_ODB=$(ECO_RESULTS)/6_final.odb FINAL_SPEF=$(ECO_RESULTS)/6_final.spef \
 	FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_GDS=$(ECO_RESULTS)/6_final.gds
 
+# The change of release 1.1 is built on the release's database and judged
+# after it, in a whole run of its own, with the same flags.
 signoff:
 	$(BACKEND_MAKE) synth floorplan place
 	$(BACKEND_MAKE) cts route finish eco
-	$(BACKEND_MAKE) $(ECO_FINAL) views
-	$(BACKEND_MAKE) signoff-run
+	$(BACKEND_MAKE) eco1-src eco1-synth eco1
+	$(BACKEND_MAKE) views
+	$(BACKEND_MAKE) eco1-equiv
+	@status=0; $(BACKEND_MAKE) signoff-run || status=1; \
+	$(BACKEND_MAKE) signoff-run-eco1 || status=1; \
+	echo "signoff: mctf and mctf_eco1 done, exit $$status"; exit $$status
+
+# One whole run of a configuration, then the own checks on its database
+# Usage: $(call whole_run,CONFIG,TIME_FILE,OWN_CHECK_VARIABLES)
+whole_run = available=$$(free -g | awk '/^Mem:/ {print $$7}'); echo "signoff: $$available GB available"; \
+	if [ "$$available" -lt $(SIGNOFF_MIN_GB) ]; then echo "signoff: FAIL, $(SIGNOFF_MIN_GB) GB are needed"; exit 1; fi; \
+	if pgrep -af "[s]ignoff run"; then echo "signoff: FAIL, another sign-off run is active"; exit 1; fi; \
+	status=0; python3 scripts/peak_memory.py $(2) -- \
+		signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(BACKEND_MAKE) -k $(3) own-checks || status=1; \
+	echo "signoff: own checks and sign-off of $(1) done, exit $$status"; exit $$status
 
 signoff-run:
-	@available=$$(free -g | awk '/^Mem:/ {print $$7}'); echo "signoff: $$available GB available"; \
-	if [ "$$available" -lt $(SIGNOFF_MIN_GB) ]; then echo "signoff: FAIL, $(SIGNOFF_MIN_GB) GB are needed"; exit 1; fi
-	@if pgrep -af "[s]ignoff run"; then echo "signoff: FAIL, another sign-off run is active"; exit 1; fi
-	@status=0; python3 scripts/peak_memory.py $(SIGNOFF_TIME) -- \
-		signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(BACKEND_MAKE) -k $(ECO_FINAL) own-checks || status=1; \
-	echo "signoff: own checks and sign-off done, exit $$status"; exit $$status
+	@$(call whole_run,signoff/$(TOP).toml,$(SIGNOFF_TIME),$(ECO_FINAL))

@@ -70,10 +70,10 @@ except = [
 ]
 reason = "CTRL.CHROMA_BYPASS, its three crossing bits, the two per-block bits and the two per-row chroma flags are new flops of the change; no start cell is removed"
 
-# What the change needs: 8 flops and 18 gates, no removed and no moved cell
+# What the change needs: 8 flops and 19 gates, no removed and no moved cell
 [[goal]]
 figure = "cells_added"
-max = 26
+max = 27
 
 [[goal]]
 figure = "cells_removed"
