@@ -23,7 +23,8 @@ print(f"relocate: design.json lists {len(design['files'])} RTL and {len(bench['f
 # Read the test cases from the copy
 package = copy / "tb" / "mctf_case_pkg.sv"
 text = package.read_text()
-if text.count('"tests/cases/"') != 1:
-    sys.exit("relocate: FAIL, the case folder is not named once in the case package")
+names = text.count('"tests/cases/"')
+if names == 0:
+    sys.exit("relocate: FAIL, the case package does not name the case folder")
 package.write_text(text.replace('"tests/cases/"', f'"{root}/tests/cases/"'))
-print(f"relocate: test cases read from {root}/tests/cases")
+print(f"relocate: test cases read from {root}/tests/cases, {names} places in the case package")
