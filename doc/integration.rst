@@ -341,6 +341,29 @@ its length.
 The chip's share is the drop between its bumps and the block's straps. These
 drops rest on SRAM power estimates (see "Hand-off views").
 
+Sign-off puts the block's power on the workload run at 196.4 mW at TT, in the
+release build of commit ``d9adb97`` (run 017). Every figure of the split is an
+estimate, because the SRAMs have a typical view only and carry the 3 mW added
+for each of the 22.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - power, TT (mW, estimate)
+   * - SRAMs
+     - 132.5
+   * - clock network
+     - 11.7
+   * - sequential cells
+     - 31.2
+   * - combinational cells
+     - 20.9
+   * - total
+     - 196.4
+
+Leakage takes 3.0 mW of the total and is counted inside the groups above.
+
 Keep-outs and reserved tracks
 -----------------------------
 
