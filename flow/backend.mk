@@ -61,39 +61,75 @@ gds:
 	cp $(FINAL_GDS) $(BUILD)/$(TOP)_final.gds
 
 # Hand-off views
-# Every view comes from the ECO round's final database, which sign-off judges,
+# Each folder comes from one ECO round's final database, which sign-off judges,
 # and from the GDS and DEF that sign-off reads. HANDOFF_BUILD can name another
 # build folder to take them from. Each Liberty view is written in a session of
-# its own, from constraints without the port driving cell. The kit's extraction
-# rules hold one corner, so the three SPEF files are copies of one extraction.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
+# its own, one mode at one corner, from constraints without the port driving
+# cell. The kit's extraction rules hold one corner, so the three SPEF files are
+# copies of one extraction.
 HANDOFF_BUILD ?= $(BUILD)
-HANDOFF_RESULTS = $(HANDOFF_BUILD)/flow/results/asap7/$(TOP)/eco
-HANDOFF_ODB = $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_COMMIT = $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo -dirty)
-view_log = > $(HANDOFF_WORK)/$(1).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(1).log; echo "views: FAIL in $(1)"; exit 1)
+VIEW_CORNERS := SS TT FF
 
-views:
-	@test -f $(HANDOFF_ODB) || (echo "views: FAIL, no ECO database $(HANDOFF_ODB)"; exit 1)
-	rm -rf $(HANDOFF) $(HANDOFF_WORK)
-	mkdir -p $(HANDOFF)/sdc $(HANDOFF_WORK)
-	cp constraints/mctf_common.sdc constraints/mctf_func.sdc constraints/mctf_shift.sdc $(HANDOFF)/sdc/
-	sed '/set_driving_cell/d' constraints/mctf_common.sdc > $(HANDOFF_WORK)/mctf_common.sdc
-	cp constraints/mctf_func.sdc $(HANDOFF_WORK)/mctf_func.sdc
-	cp $(HANDOFF_BUILD)/$(TOP)_final.gds $(HANDOFF)/mctf.gds
-	cp $(HANDOFF_BUILD)/$(TOP)_final.def $(HANDOFF)/mctf.def
-	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/mctf.v
-	$(foreach corner,SS TT FF,cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF)/mctf_$(corner).spef &&) true
-	MCTF_VIEW=abstract MCTF_VIEWS=$(HANDOFF) MCTF_ODB=$(HANDOFF_ODB) $(PNR_RUN) flow/finish.tcl $(call view_log,abstract)
-	$(foreach corner,SS TT FF,(MCTF_VIEW=timing MCTF_VIEWS=$(HANDOFF) MCTF_ODB=$(HANDOFF_ODB) MCTF_CORNER=$(corner) \
-		MCTF_LIBS="$(call corner_libs,$(corner))" MCTF_VIEW_SDC=$(HANDOFF_WORK)/mctf_func.sdc \
-		MCTF_SPEF=$(HANDOFF)/mctf_$(corner).spef $(PNR_RUN) flow/finish.tcl $(call view_log,timing_$(corner))) &&) true
-	$(BACKEND_MAKE) -s FINAL_ODB=$(HANDOFF_ODB) rules-report > $(HANDOFF)/rules_report.txt 2>&1 \
-		|| (tail -20 $(HANDOFF)/rules_report.txt; echo "views: FAIL, rules report"; exit 1)
-	@tail -1 $(HANDOFF)/rules_report.txt
-	python3 flow/handoff_manifest.py $(HANDOFF) "$(HANDOFF_COMMIT)" $(realpath $(HANDOFF_BUILD)) $(realpath $(HANDOFF_ODB))
-	@ls -l $(HANDOFF) $(HANDOFF)/sdc
+# Release 1.0, for the block's own sign-off
+HANDOFF := $(BUILD)/handoff
+HANDOFF_RESULTS = $(HANDOFF_BUILD)/flow/results/asap7/$(TOP)/eco
+HANDOFF_DEF = $(HANDOFF_BUILD)/$(TOP)_final.def
+HANDOFF_GDS = $(HANDOFF_BUILD)/$(TOP)_final.gds
+
+# Release 1.1, the functional ECO, with the shift views
+ECO1_HANDOFF := $(BUILD)/eco1/handoff
+ECO1_HANDOFF_RESULTS = $(HANDOFF_BUILD)/flow/results/asap7/$(TOP)/eco1
+ECO1_HANDOFF_DEF = $(HANDOFF_BUILD)/$(TOP)_eco1_final.def
+ECO1_HANDOFF_GDS = $(HANDOFF_BUILD)/$(TOP)_eco1_final.gds
+
+views: views-block views-eco1
+
+views-block:
+	$(BACKEND_MAKE) views-folder VIEWS_RESULTS=$(HANDOFF_RESULTS) VIEWS_DEF=$(HANDOFF_DEF) VIEWS_GDS=$(HANDOFF_GDS) \
+		VIEWS_OUT=$(HANDOFF) VIEWS_SHIFT=0
+
+views-eco1:
+	$(BACKEND_MAKE) views-folder VIEWS_RESULTS=$(ECO1_HANDOFF_RESULTS) VIEWS_DEF=$(ECO1_HANDOFF_DEF) VIEWS_GDS=$(ECO1_HANDOFF_GDS) \
+		VIEWS_OUT=$(ECO1_HANDOFF) VIEWS_SHIFT=1
+
+# Write one hand-off folder
+# VIEWS_RESULTS names the results variant, VIEWS_DEF and VIEWS_GDS the final
+# layout and VIEWS_OUT the folder. VIEWS_SHIFT=1 adds a Liberty view of the
+# shift mode at every corner. The stripped constraints stay beside the folder
+# for the timing model check.
+VIEWS_SHIFT ?= 0
+VIEWS_MODES = func$(if $(filter 1,$(VIEWS_SHIFT)), shift)
+VIEWS_ODB = $(VIEWS_RESULTS)/6_final.odb
+VIEWS_WORK = $(VIEWS_OUT)_work
+view_log = > $(VIEWS_WORK)/$(1).log 2>&1 || (tail -20 $(VIEWS_WORK)/$(1).log; echo "views: FAIL in $(1)"; exit 1)
+
+views-folder:
+	@test -n "$(VIEWS_OUT)" -a -n "$(VIEWS_RESULTS)" || (echo "views: FAIL, give VIEWS_OUT and VIEWS_RESULTS"; exit 1)
+	@for file in $(VIEWS_ODB) $(VIEWS_RESULTS)/6_final.v $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DEF) $(VIEWS_GDS); do \
+	  test -f $$file || { echo "views: FAIL, no $$file"; exit 1; }; \
+	done
+	@echo "views: $(VIEWS_MODES) views of $(VIEWS_ODB) into $(VIEWS_OUT)"
+	rm -rf $(VIEWS_OUT) $(VIEWS_WORK)
+	mkdir -p $(VIEWS_OUT)/sdc $(VIEWS_WORK)
+	cp constraints/mctf_common.sdc constraints/mctf_func.sdc constraints/mctf_shift.sdc $(VIEWS_OUT)/sdc/
+	sed '/set_driving_cell/d' constraints/mctf_common.sdc > $(VIEWS_WORK)/mctf_common.sdc
+	cp constraints/mctf_func.sdc constraints/mctf_shift.sdc $(VIEWS_WORK)/
+	cp $(VIEWS_GDS) $(VIEWS_OUT)/mctf.gds
+	cp $(VIEWS_DEF) $(VIEWS_OUT)/mctf.def
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_OUT)/mctf.v
+	$(foreach corner,$(VIEW_CORNERS),cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_OUT)/mctf_$(corner).spef &&) true
+	MCTF_VIEW=abstract MCTF_VIEWS=$(VIEWS_OUT) MCTF_ODB=$(VIEWS_ODB) $(PNR_RUN) flow/finish.tcl $(call view_log,abstract)
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEW_CORNERS),(MCTF_VIEW=timing MCTF_VIEWS=$(VIEWS_OUT) MCTF_ODB=$(VIEWS_ODB) \
+		MCTF_CORNER=$(corner) MCTF_LIBS="$(call corner_libs,$(corner))" MCTF_VIEW_SDC=$(VIEWS_WORK)/mctf_$(mode).sdc \
+		MCTF_SPEF=$(VIEWS_OUT)/mctf_$(corner).spef $(PNR_RUN) flow/finish.tcl $(call view_log,timing_$(mode)_$(corner))) &&)) true
+	$(BACKEND_MAKE) -s FINAL_ODB=$(VIEWS_ODB) rules-report > $(VIEWS_OUT)/rules_report.txt 2>&1 \
+		|| (tail -20 $(VIEWS_OUT)/rules_report.txt; echo "views: FAIL, rules report"; exit 1)
+	@tail -1 $(VIEWS_OUT)/rules_report.txt
+	python3 flow/handoff_manifest.py $(VIEWS_OUT) "$(HANDOFF_COMMIT)" $(realpath $(HANDOFF_BUILD)) $(realpath $(VIEWS_ODB)) $(VIEWS_MODES)
+	@ls -l $(VIEWS_OUT) $(VIEWS_OUT)/sdc
+
+.PHONY: views-block views-eco1 views-folder
 
 # Outline of the hand-off views against the die frozen at RTL freeze, in um
 # with its origin at 0 0. To see it fail, run make outline-fault.
@@ -108,10 +144,10 @@ TIMING_MODEL_CORNERS := SS TT FF
 TIMING_MODEL_LIMIT_PS := 5
 timing_model_check = mkdir -p $(2) && $(foreach corner,$(TIMING_MODEL_CORNERS), \
 	MCTF_SIDE=flat MCTF_CORNER=$(corner) MCTF_LIBS="$(call corner_libs,$(corner))" MCTF_LEFS="$(FLOW_LEFS)" \
-		MCTF_NETLIST=$(HANDOFF)/mctf.v MCTF_SPEF=$(HANDOFF)/mctf_$(corner).spef MCTF_SDC=$(HANDOFF_WORK)/mctf_func.sdc MCTF_OUT=$(2)/flat_$(corner).tsv \
+		MCTF_NETLIST=$(HANDOFF)/mctf.v MCTF_SPEF=$(HANDOFF)/mctf_$(corner).spef MCTF_SDC=$(HANDOFF)_work/mctf_func.sdc MCTF_OUT=$(2)/flat_$(corner).tsv \
 		$(PNR_RUN) scripts/timing_model.tcl && \
 	MCTF_SIDE=model MCTF_CORNER=$(corner) MCTF_MODEL=$(1)/mctf_$(corner).lib MCTF_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-		MCTF_BLOCK_LEF=$(HANDOFF)/mctf.lef MCTF_NETLIST=$(HANDOFF)/mctf.v MCTF_SDC=$(HANDOFF_WORK)/mctf_func.sdc \
+		MCTF_BLOCK_LEF=$(HANDOFF)/mctf.lef MCTF_NETLIST=$(HANDOFF)/mctf.v MCTF_SDC=$(HANDOFF)_work/mctf_func.sdc \
 		MCTF_OUT=$(2)/model_$(corner).tsv $(PNR_RUN) scripts/timing_model.tcl &&) \
 	tclsh scripts/timing_model_compare.tcl $(2) $(TIMING_MODEL_LIMIT_PS) $(TIMING_MODEL_CORNERS)
 

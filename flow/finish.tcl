@@ -66,11 +66,15 @@ puts "views: $corner libraries and $::env(MCTF_ODB) loaded"
 # level adds its own.
 set ::clock_tree_built 1
 source $::env(MCTF_VIEW_SDC)
+puts "views: $mode constraints from $::env(MCTF_VIEW_SDC)"
 read_spef -corner $corner $::env(MCTF_SPEF)
 puts "views: parasitics from $::env(MCTF_SPEF)"
 
 # Write the timing model
 # The model carries the tree's own latency, so no source latency goes with it.
+# The func views keep their release names, and other modes carry the mode in
+# the file and library name.
+set name [expr {$mode eq "func" ? "mctf_$corner" : "mctf_${mode}_$corner"}]
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -corner $corner -library_name mctf_$corner $views/mctf_$corner.lib
-puts "views: timing model for $corner written to $views/mctf_$corner.lib"
+write_timing_model -corner $corner -library_name $name $views/$name.lib
+puts "views: $mode timing model for $corner written to $views/$name.lib"

@@ -5,16 +5,24 @@ import os
 import sys
 
 folder, commit, build, database = sys.argv[1:5]
+modes = ["func"] + [mode for mode in sys.argv[5:] if mode != "func"]
 
 # Name the corner or mode of each file
+# The func Liberty views keep their release names. A view of another mode
+# carries the mode in its name.
 labels = {
     "mctf.gds": ("GDS", "-"),
     "mctf.lef": ("abstract LEF", "-"),
     "mctf.def": ("DEF", "-"),
     "mctf.v": ("netlist", "-"),
-    "mctf_SS.lib": ("Liberty", "SS"),
-    "mctf_TT.lib": ("Liberty", "TT"),
-    "mctf_FF.lib": ("Liberty", "FF"),
+}
+for mode in modes:
+    for corner in ("SS", "TT", "FF"):
+        if mode == "func":
+            labels[f"mctf_{corner}.lib"] = ("Liberty", corner)
+        else:
+            labels[f"mctf_{mode}_{corner}.lib"] = ("Liberty", f"{mode} at {corner}")
+labels.update({
     "mctf_SS.spef": ("SPEF", "SS"),
     "mctf_TT.spef": ("SPEF", "TT"),
     "mctf_FF.spef": ("SPEF", "FF"),
@@ -22,7 +30,7 @@ labels = {
     "sdc/mctf_shift.sdc": ("SDC", "shift"),
     "sdc/mctf_common.sdc": ("SDC", "func, shift"),
     "rules_report.txt": ("rules report", "-"),
-}
+})
 
 # List every file with its checksum
 rows = []
@@ -36,6 +44,14 @@ for name, (view, corner) in labels.items():
             digest.update(block)
     rows.append((name, view, corner, str(os.path.getsize(path)), digest.hexdigest()[:16], commit, build))
     print(f"manifest: {name} {view} {corner}")
+
+# Refuse files that no label names
+# A view left over from another mode would otherwise go out unlisted.
+for root, _, names in os.walk(folder):
+    for name in names:
+        relative = os.path.relpath(os.path.join(root, name), folder)
+        if relative not in labels and relative != "MANIFEST.txt":
+            sys.exit(f"manifest: FAIL, {relative} is not a view of modes {', '.join(modes)}")
 
 # Write the manifest
 with open(os.path.join(folder, "MANIFEST.txt"), "w") as stream:
