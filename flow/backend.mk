@@ -135,25 +135,50 @@ views-folder:
 # with its origin at 0 0. To see it fail, run make outline-fault.
 FROZEN_DIE := 461.70 135.00
 
-outline:
+outline: outline-block outline-eco1
+
+outline-block:
+	@echo "outline: $(HANDOFF)"
 	python3 scripts/check_outline.py $(HANDOFF) $(FROZEN_DIE)
 
+outline-eco1:
+	@echo "outline: $(ECO1_HANDOFF)"
+	python3 scripts/check_outline.py $(ECO1_HANDOFF) $(FROZEN_DIE)
+
 # Interface slack of each Liberty view against flat timing of the block
-# To see it fail, run make timing-model-fault.
+# Each mode of a folder is checked at every corner. A folder with a shift view
+# or a manifest that lists one is checked in shift too, and so is the ECO
+# folder in every case, so a missing shift view fails the check. To see it
+# fail, run make timing-model-fault.
 TIMING_MODEL_CORNERS := SS TT FF
 TIMING_MODEL_LIMIT_PS := 5
-timing_model_check = mkdir -p $(2) && $(foreach corner,$(TIMING_MODEL_CORNERS), \
-	MCTF_SIDE=flat MCTF_CORNER=$(corner) MCTF_LIBS="$(call corner_libs,$(corner))" MCTF_LEFS="$(FLOW_LEFS)" \
-		MCTF_NETLIST=$(HANDOFF)/mctf.v MCTF_SPEF=$(HANDOFF)/mctf_$(corner).spef MCTF_SDC=$(HANDOFF)_work/mctf_func.sdc MCTF_OUT=$(2)/flat_$(corner).tsv \
-		$(PNR_RUN) scripts/timing_model.tcl && \
-	MCTF_SIDE=model MCTF_CORNER=$(corner) MCTF_MODEL=$(1)/mctf_$(corner).lib MCTF_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-		MCTF_BLOCK_LEF=$(HANDOFF)/mctf.lef MCTF_NETLIST=$(HANDOFF)/mctf.v MCTF_SDC=$(HANDOFF)_work/mctf_func.sdc \
-		MCTF_OUT=$(2)/model_$(corner).tsv $(PNR_RUN) scripts/timing_model.tcl &&) \
-	tclsh scripts/timing_model_compare.tcl $(2) $(TIMING_MODEL_LIMIT_PS) $(TIMING_MODEL_CORNERS)
+liberty_view = $(1)/mctf$(if $(filter-out func,$(2)),_$(2))_$(3).lib
+handoff_modes = func$(if $(or $(wildcard $(1)/mctf_shift_*.lib),$(shell grep -s -l "shift at" $(1)/MANIFEST.txt)), shift)
 
-timing-model:
+# Run the check: Liberty folder, check folder, hand-off folder, modes
+# The hand-off folder gives the netlist, SPEF and abstract, and the folder
+# beside it the stripped constraints that the views were written from.
+timing_model_check = ( mkdir -p $(2) && echo "timing model: $(strip $(4)) views in $(1)" && \
+	for view in $(foreach mode,$(4),$(foreach corner,$(TIMING_MODEL_CORNERS),$(call liberty_view,$(1),$(mode),$(corner)))); do \
+	  test -f $$view || { echo "timing model: FAIL, $$view is missing"; exit 1; }; \
+	done && $(foreach mode,$(4),$(foreach corner,$(TIMING_MODEL_CORNERS), \
+	MCTF_SIDE=flat MCTF_CORNER=$(corner) MCTF_LIBS="$(call corner_libs,$(corner))" MCTF_LEFS="$(FLOW_LEFS)" \
+		MCTF_NETLIST=$(3)/mctf.v MCTF_SPEF=$(3)/mctf_$(corner).spef MCTF_SDC=$(3)_work/mctf_$(mode).sdc \
+		MCTF_OUT=$(2)/flat_$(mode)_$(corner).tsv $(PNR_RUN) scripts/timing_model.tcl && \
+	MCTF_SIDE=model MCTF_CORNER=$(corner) MCTF_MODEL=$(call liberty_view,$(1),$(mode),$(corner)) \
+		MCTF_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef MCTF_BLOCK_LEF=$(3)/mctf.lef MCTF_NETLIST=$(3)/mctf.v \
+		MCTF_SDC=$(3)_work/mctf_$(mode).sdc MCTF_OUT=$(2)/model_$(mode)_$(corner).tsv $(PNR_RUN) scripts/timing_model.tcl &&)) \
+	tclsh scripts/timing_model_compare.tcl $(2) $(TIMING_MODEL_LIMIT_PS) "$(strip $(4))" $(TIMING_MODEL_CORNERS) )
+
+timing-model: timing-model-block timing-model-eco1
+
+timing-model-block:
 	@rm -rf $(CHECKS)/timing_model
-	$(call timing_model_check,$(HANDOFF),$(CHECKS)/timing_model)
+	@$(call timing_model_check,$(HANDOFF),$(CHECKS)/timing_model,$(HANDOFF),$(call handoff_modes,$(HANDOFF)))
+
+timing-model-eco1:
+	@rm -rf $(CHECKS)/eco1/timing_model
+	@$(call timing_model_check,$(ECO1_HANDOFF),$(CHECKS)/eco1/timing_model,$(ECO1_HANDOFF),func shift)
 
 # Worst slack of each interface in the flat block, timed as signed off, for
 # the margins table of the integration notes
@@ -170,7 +195,7 @@ interface-slack:
 		openroad -exit -no_init -no_splash -threads $(THREADS) scripts/timing_model.tcl > $(INTERFACE_SLACK)/$(corner).log 2>&1 \
 		&& grep "timing model: flat" $(INTERFACE_SLACK)/$(corner).log &&) true
 
-# Broken inputs of the two view checks
+# Broken inputs of the view checks
 # Each passes only when its check fails on the broken copy, and fails there on
 # the view that was broken.
 outline-fault:
@@ -185,11 +210,12 @@ timing-model-fault:
 	@rm -rf $(FAULTS)/timing_model && mkdir -p $(FAULTS)/timing_model/views
 	python3 tests/faults/timing_model_fault.py $(HANDOFF)/mctf_SS.lib $(FAULTS)/timing_model/views/mctf_SS.lib
 	$(foreach corner,$(filter-out SS,$(TIMING_MODEL_CORNERS)),cp $(HANDOFF)/mctf_$(corner).lib $(FAULTS)/timing_model/views/ &&) true
-	@$(call expect_failure,timing model,$(call timing_model_check,$(FAULTS)/timing_model/views,$(FAULTS)/timing_model))
-	@grep -qP "^SS\tw_\*\toutput\tsetup\t.*\tFAIL" $(FAULTS)/timing_model/comparison.tsv \
+	@$(call expect_failure,timing model,$(call timing_model_check,$(FAULTS)/timing_model/views,$(FAULTS)/timing_model,$(HANDOFF),func))
+	@grep -qP "^func\tSS\tw_\*\toutput\tsetup\t.*\tFAIL" $(FAULTS)/timing_model/comparison.tsv \
 		|| (echo "timing model fault: FAIL, the check missed the slower west output arc"; exit 1)
 
-.PHONY: outline timing-model interface-slack outline-fault timing-model-fault
+.PHONY: outline outline-block outline-eco1 timing-model timing-model-block timing-model-eco1 interface-slack \
+	outline-fault timing-model-fault
 
 # Picture of the final layout for the README
 # The open tools draw it, because the router draws no picture. PICTURE_DEF

@@ -39,7 +39,7 @@ if {$side eq "flat"} {
     puts "timing model: FAIL, no port declarations in $::env(MCTF_NETLIST)"
     exit 1
   }
-  set top [file join [file dirname $out] model_top_$corner.v]
+  set top [file rootname $out]_top.v
   set stream [open $top w]
   puts $stream "module mctf_model_top ([join [lmap item $declarations {lindex $item 2}] {, }]);"
   foreach item $declarations {
@@ -58,26 +58,34 @@ if {$side eq "flat"} {
 }
 
 # Read the constraints
-# Both sides read the same copy of the func constraints without the port
-# driver, from which the views are written. ::clock_tree_built stays unset,
-# so the port budgets count from the clock edge at the block's clk pin on both
-# sides, and the clocks are propagated afterwards. The derates stay on at the
-# top, because the model's clock-to-output arcs are written underated and only
-# its setup and hold checks already hold the block's derates.
+# Both sides read the same copy of one mode's constraints without the port
+# driver, from which that mode's views are written. ::clock_tree_built stays
+# unset, so the port budgets count from the clock edge at the block's clk pin
+# on both sides, and the clocks are propagated afterwards. The derates stay on
+# at the top, because the model's clock-to-output arcs are written underated
+# and only its setup and hold checks already hold the block's derates.
 # MCTF_TREE_BUILT=1 times the flat block as sign-off does instead, with the
 # port budgets counted from the mean register arrival, for the margins that
 # the integration notes give.
-if {[info exists ::env(MCTF_TREE_BUILT)] && $::env(MCTF_TREE_BUILT)} {
+set tree_built [expr {[info exists ::env(MCTF_TREE_BUILT)] && $::env(MCTF_TREE_BUILT)}]
+if {$tree_built} {
   set ::clock_tree_built 1
 }
 source $::env(MCTF_SDC)
 set_propagated_clock [all_clocks]
+puts "timing model: $side $corner in $mode mode, from $::env(MCTF_SDC)"
 
 # Take the worst slack of each interface
 # Ports are grouped by edge and direction. An interface without any
-# constrained path is reported as missing, never as met.
+# constrained path is reported as missing, never as met. The scan ports join
+# in shift only, because func times them with multicycle paths to the scan
+# outputs that the views leave out.
+set groups {n s w e}
+if {$mode eq "shift"} {
+  lappend groups scan
+}
 set results {}
-foreach prefix {n s w e} {
+foreach prefix $groups {
   foreach direction {input output} {
     set ports [get_ports ${prefix}_* -filter "direction == $direction"]
     foreach {check delay} {setup max hold min} {
@@ -102,10 +110,10 @@ foreach prefix {n s w e} {
       }
       if {$worst eq ""} {
         lappend results [list $prefix $direction $check none [llength $ports]]
-        puts [format "timing model: %-5s %s_* %-6s %-5s no constrained path" $side $prefix $direction $check]
+        puts [format "timing model: %-5s %-6s %-6s %-5s no constrained path" $side ${prefix}_* $direction $check]
       } else {
         lappend results [list $prefix $direction $check $worst [llength $ports] $through]
-        puts [format "timing model: %-5s %s_* %-6s %-5s %8.1f ps  %s" $side $prefix $direction $check $worst $through]
+        puts [format "timing model: %-5s %-6s %-6s %-5s %8.1f ps  %s" $side ${prefix}_* $direction $check $worst $through]
       }
     }
   }
@@ -113,9 +121,9 @@ foreach prefix {n s w e} {
 
 # Write the results
 set stream [open $out w]
-puts $stream "# $side $corner"
+puts $stream "# $side $mode $corner"
 foreach result $results {
   puts $stream [join $result \t]
 }
 close $stream
-puts "timing model: $side $corner written to $out"
+puts "timing model: $side $mode $corner written to $out"
