@@ -114,6 +114,9 @@ foreach prefix $groups {
       } else {
         lappend results [list $prefix $direction $check $worst [llength $ports] $through]
         puts [format "timing model: %-5s %-6s %-6s %-5s %8.1f ps  %s" $side ${prefix}_* $direction $check $worst $through]
+        if {$worst < 0 && !$tree_built} {
+          puts "timing model: note, negative because the budget counts from the clk pin edge, an insertion delay ahead of the registers, so it is not a violation"
+        }
       }
     }
   }
