@@ -149,7 +149,7 @@ outline-eco1:
 # Each mode of a folder is checked at every corner. A folder with a shift view
 # or a manifest that lists one is checked in shift too, and so is the ECO
 # folder in every case, so a missing shift view fails the check. To see it
-# fail, run make timing-model-fault.
+# fail, run make timing-model-fault and make timing-model-shift-fault.
 TIMING_MODEL_CORNERS := SS TT FF
 TIMING_MODEL_LIMIT_PS := 5
 liberty_view = $(1)/mctf$(if $(filter-out func,$(2)),_$(2))_$(3).lib
@@ -214,8 +214,38 @@ timing-model-fault:
 	@grep -qP "^func\tSS\tw_\*\toutput\tsetup\t.*\tFAIL" $(FAULTS)/timing_model/comparison.tsv \
 		|| (echo "timing model fault: FAIL, the check missed the slower west output arc"; exit 1)
 
+# Break the ECO folder's shift views
+# One copy has a slower west output arc in the SS shift view, and the check
+# must fail on that row alone. The other lacks the TT shift view, and the
+# check must stop before it times anything. The second copy is made ahead of
+# the recipe, because make reads which views a folder holds when it expands it.
+SHIFT_FAULTS = $(FAULTS)/timing_model_shift
+MISSING_FAULTS = $(FAULTS)/timing_model_missing
+
+timing-model-missing-views:
+	@rm -rf $(MISSING_FAULTS) && mkdir -p $(MISSING_FAULTS)/views
+	cp $(ECO1_HANDOFF)/mctf_SS.lib $(ECO1_HANDOFF)/mctf_TT.lib $(ECO1_HANDOFF)/mctf_FF.lib \
+		$(ECO1_HANDOFF)/mctf_shift_SS.lib $(ECO1_HANDOFF)/mctf_shift_FF.lib $(MISSING_FAULTS)/views/
+
+missing_check = $(call timing_model_check,$(MISSING_FAULTS)/views,$(MISSING_FAULTS),$(ECO1_HANDOFF),$(call handoff_modes,$(MISSING_FAULTS)/views))
+
+timing-model-shift-fault: timing-model-missing-views
+	@$(call expect_failure,timing model missing view,$(missing_check) > $(MISSING_FAULTS)/check.log 2>&1)
+	@cat $(MISSING_FAULTS)/check.log
+	@grep -q "FAIL, .*mctf_shift_TT.lib is missing" $(MISSING_FAULTS)/check.log \
+		|| (echo "timing model shift fault: FAIL, the check missed the absent TT shift view"; exit 1)
+	@rm -rf $(SHIFT_FAULTS) && mkdir -p $(SHIFT_FAULTS)/views
+	python3 tests/faults/timing_model_fault.py $(ECO1_HANDOFF)/mctf_shift_SS.lib $(SHIFT_FAULTS)/views/mctf_shift_SS.lib
+	$(foreach mode,func shift,$(foreach corner,$(TIMING_MODEL_CORNERS),$(if $(filter shift_SS,$(mode)_$(corner)),, \
+		cp $(call liberty_view,$(ECO1_HANDOFF),$(mode),$(corner)) $(SHIFT_FAULTS)/views/ &&))) true
+	@$(call expect_failure,timing model shift,$(call timing_model_check,$(SHIFT_FAULTS)/views,$(SHIFT_FAULTS),$(ECO1_HANDOFF),func shift))
+	@grep -qP "^shift\tSS\tw_\*\toutput\tsetup\t.*\tFAIL" $(SHIFT_FAULTS)/comparison.tsv \
+		|| (echo "timing model shift fault: FAIL, the check missed the slower west output arc in shift"; exit 1)
+	@test "$$(grep -c FAIL $(SHIFT_FAULTS)/comparison.tsv)" = 1 \
+		|| (echo "timing model shift fault: FAIL, rows other than the broken one failed"; exit 1)
+
 .PHONY: outline outline-block outline-eco1 timing-model timing-model-block timing-model-eco1 interface-slack \
-	outline-fault timing-model-fault
+	outline-fault timing-model-fault timing-model-missing-views timing-model-shift-fault
 
 # Picture of the final layout for the README
 # The open tools draw it, because the router draws no picture. PICTURE_DEF
@@ -334,7 +364,8 @@ xcheck-fault:
 	@$(call expect_failure,xcheck,tclsh scripts/xcheck.tcl $(FAULTS)/xcheck.v $(FAULTS)/xcheck \
 		"$(NETLIST_SIM)" $(SIM_MODELS))
 
-faults: rules-report-fault skew-fault slvt-fault util-fault scan-shift-fault xcheck-fault outline-fault timing-model-fault
+faults: rules-report-fault skew-fault slvt-fault util-fault scan-shift-fault xcheck-fault outline-fault timing-model-fault \
+	timing-model-shift-fault
 
 # Whole sign-off from a clean checkout
 # At about 165,000 routed instances a run with all cores runs out of the

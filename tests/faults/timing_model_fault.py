@@ -1,6 +1,7 @@
 # Broken Liberty view for the timing model check
 
-# Reproduce with: make timing-model-fault
+# Reproduce with: make timing-model-fault, or make timing-model-shift-fault
+# for the SS shift view
 # The late clock-to-output arc of w_ref_ready, the only west output, is made
 # 20 ps slower, so the model's west output setup slack must move by about that.
 import re
