@@ -61,63 +61,124 @@ gds:
 	cp $(FINAL_GDS) $(BUILD)/$(TOP)_final.gds
 
 # Hand-off views
-# Every view comes from the ECO round's final database, which sign-off judges,
+# Each folder comes from one ECO round's final database, which sign-off judges,
 # and from the GDS and DEF that sign-off reads. HANDOFF_BUILD can name another
 # build folder to take them from. Each Liberty view is written in a session of
-# its own, from constraints without the port driving cell. The kit's extraction
-# rules hold one corner, so the three SPEF files are copies of one extraction.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
+# its own, one mode at one corner, from constraints without the port driving
+# cell. The kit's extraction rules hold one corner, so the three SPEF files are
+# copies of one extraction.
 HANDOFF_BUILD ?= $(BUILD)
-HANDOFF_RESULTS = $(HANDOFF_BUILD)/flow/results/asap7/$(TOP)/eco
-HANDOFF_ODB = $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_COMMIT = $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo -dirty)
-view_log = > $(HANDOFF_WORK)/$(1).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(1).log; echo "views: FAIL in $(1)"; exit 1)
+VIEW_CORNERS := SS TT FF
 
-views:
-	@test -f $(HANDOFF_ODB) || (echo "views: FAIL, no ECO database $(HANDOFF_ODB)"; exit 1)
-	rm -rf $(HANDOFF) $(HANDOFF_WORK)
-	mkdir -p $(HANDOFF)/sdc $(HANDOFF_WORK)
-	cp constraints/mctf_common.sdc constraints/mctf_func.sdc constraints/mctf_shift.sdc $(HANDOFF)/sdc/
-	sed '/set_driving_cell/d' constraints/mctf_common.sdc > $(HANDOFF_WORK)/mctf_common.sdc
-	cp constraints/mctf_func.sdc $(HANDOFF_WORK)/mctf_func.sdc
-	cp $(HANDOFF_BUILD)/$(TOP)_final.gds $(HANDOFF)/mctf.gds
-	cp $(HANDOFF_BUILD)/$(TOP)_final.def $(HANDOFF)/mctf.def
-	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/mctf.v
-	$(foreach corner,SS TT FF,cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF)/mctf_$(corner).spef &&) true
-	MCTF_VIEW=abstract MCTF_VIEWS=$(HANDOFF) MCTF_ODB=$(HANDOFF_ODB) $(PNR_RUN) flow/finish.tcl $(call view_log,abstract)
-	$(foreach corner,SS TT FF,(MCTF_VIEW=timing MCTF_VIEWS=$(HANDOFF) MCTF_ODB=$(HANDOFF_ODB) MCTF_CORNER=$(corner) \
-		MCTF_LIBS="$(call corner_libs,$(corner))" MCTF_VIEW_SDC=$(HANDOFF_WORK)/mctf_func.sdc \
-		MCTF_SPEF=$(HANDOFF)/mctf_$(corner).spef $(PNR_RUN) flow/finish.tcl $(call view_log,timing_$(corner))) &&) true
-	$(BACKEND_MAKE) -s FINAL_ODB=$(HANDOFF_ODB) rules-report > $(HANDOFF)/rules_report.txt 2>&1 \
-		|| (tail -20 $(HANDOFF)/rules_report.txt; echo "views: FAIL, rules report"; exit 1)
-	@tail -1 $(HANDOFF)/rules_report.txt
-	python3 flow/handoff_manifest.py $(HANDOFF) "$(HANDOFF_COMMIT)" $(realpath $(HANDOFF_BUILD)) $(realpath $(HANDOFF_ODB))
-	@ls -l $(HANDOFF) $(HANDOFF)/sdc
+# Release 1.0, for the block's own sign-off
+HANDOFF := $(BUILD)/handoff
+HANDOFF_RESULTS = $(HANDOFF_BUILD)/flow/results/asap7/$(TOP)/eco
+HANDOFF_DEF = $(HANDOFF_BUILD)/$(TOP)_final.def
+HANDOFF_GDS = $(HANDOFF_BUILD)/$(TOP)_final.gds
+
+# Release 1.1, the functional ECO, with the shift views
+ECO1_HANDOFF := $(BUILD)/eco1/handoff
+ECO1_HANDOFF_RESULTS = $(HANDOFF_BUILD)/flow/results/asap7/$(TOP)/eco1
+ECO1_HANDOFF_DEF = $(HANDOFF_BUILD)/$(TOP)_eco1_final.def
+ECO1_HANDOFF_GDS = $(HANDOFF_BUILD)/$(TOP)_eco1_final.gds
+
+views: views-block views-eco1
+
+views-block:
+	$(BACKEND_MAKE) views-folder VIEWS_RESULTS=$(HANDOFF_RESULTS) VIEWS_DEF=$(HANDOFF_DEF) VIEWS_GDS=$(HANDOFF_GDS) \
+		VIEWS_OUT=$(HANDOFF) VIEWS_SHIFT=0
+
+views-eco1:
+	$(BACKEND_MAKE) views-folder VIEWS_RESULTS=$(ECO1_HANDOFF_RESULTS) VIEWS_DEF=$(ECO1_HANDOFF_DEF) VIEWS_GDS=$(ECO1_HANDOFF_GDS) \
+		VIEWS_OUT=$(ECO1_HANDOFF) VIEWS_SHIFT=1
+
+# Write one hand-off folder
+# VIEWS_RESULTS names the results variant, VIEWS_DEF and VIEWS_GDS the final
+# layout and VIEWS_OUT the folder. VIEWS_SHIFT=1 adds a Liberty view of the
+# shift mode at every corner. The stripped constraints stay beside the folder
+# for the timing model check.
+VIEWS_SHIFT ?= 0
+VIEWS_MODES = func$(if $(filter 1,$(VIEWS_SHIFT)), shift)
+VIEWS_ODB = $(VIEWS_RESULTS)/6_final.odb
+VIEWS_WORK = $(VIEWS_OUT)_work
+view_log = > $(VIEWS_WORK)/$(1).log 2>&1 || (tail -20 $(VIEWS_WORK)/$(1).log; echo "views: FAIL in $(1)"; exit 1)
+
+views-folder:
+	@test -n "$(VIEWS_OUT)" -a -n "$(VIEWS_RESULTS)" || (echo "views: FAIL, give VIEWS_OUT and VIEWS_RESULTS"; exit 1)
+	@for file in $(VIEWS_ODB) $(VIEWS_RESULTS)/6_final.v $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DEF) $(VIEWS_GDS); do \
+	  test -f $$file || { echo "views: FAIL, no $$file"; exit 1; }; \
+	done
+	@echo "views: $(VIEWS_MODES) views of $(VIEWS_ODB) into $(VIEWS_OUT)"
+	rm -rf $(VIEWS_OUT) $(VIEWS_WORK)
+	mkdir -p $(VIEWS_OUT)/sdc $(VIEWS_WORK)
+	cp constraints/mctf_common.sdc constraints/mctf_func.sdc constraints/mctf_shift.sdc $(VIEWS_OUT)/sdc/
+	sed '/set_driving_cell/d' constraints/mctf_common.sdc > $(VIEWS_WORK)/mctf_common.sdc
+	cp constraints/mctf_func.sdc constraints/mctf_shift.sdc $(VIEWS_WORK)/
+	cp $(VIEWS_GDS) $(VIEWS_OUT)/mctf.gds
+	cp $(VIEWS_DEF) $(VIEWS_OUT)/mctf.def
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_OUT)/mctf.v
+	$(foreach corner,$(VIEW_CORNERS),cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_OUT)/mctf_$(corner).spef &&) true
+	MCTF_VIEW=abstract MCTF_VIEWS=$(VIEWS_OUT) MCTF_ODB=$(VIEWS_ODB) $(PNR_RUN) flow/finish.tcl $(call view_log,abstract)
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEW_CORNERS),(MCTF_VIEW=timing MCTF_VIEWS=$(VIEWS_OUT) MCTF_ODB=$(VIEWS_ODB) \
+		MCTF_CORNER=$(corner) MCTF_LIBS="$(call corner_libs,$(corner))" MCTF_VIEW_SDC=$(VIEWS_WORK)/mctf_$(mode).sdc \
+		MCTF_SPEF=$(VIEWS_OUT)/mctf_$(corner).spef $(PNR_RUN) flow/finish.tcl $(call view_log,timing_$(mode)_$(corner))) &&)) true
+	$(BACKEND_MAKE) -s FINAL_ODB=$(VIEWS_ODB) rules-report > $(VIEWS_OUT)/rules_report.txt 2>&1 \
+		|| (tail -20 $(VIEWS_OUT)/rules_report.txt; echo "views: FAIL, rules report"; exit 1)
+	@tail -1 $(VIEWS_OUT)/rules_report.txt
+	python3 flow/handoff_manifest.py $(VIEWS_OUT) "$(HANDOFF_COMMIT)" $(realpath $(HANDOFF_BUILD)) $(realpath $(VIEWS_ODB)) $(VIEWS_MODES)
+	@ls -l $(VIEWS_OUT) $(VIEWS_OUT)/sdc
+
+.PHONY: views-block views-eco1 views-folder
 
 # Outline of the hand-off views against the die frozen at RTL freeze, in um
 # with its origin at 0 0. To see it fail, run make outline-fault.
 FROZEN_DIE := 461.70 135.00
 
-outline:
+outline: outline-block outline-eco1
+
+outline-block:
+	@echo "outline: $(HANDOFF)"
 	python3 scripts/check_outline.py $(HANDOFF) $(FROZEN_DIE)
 
+outline-eco1:
+	@echo "outline: $(ECO1_HANDOFF)"
+	python3 scripts/check_outline.py $(ECO1_HANDOFF) $(FROZEN_DIE)
+
 # Interface slack of each Liberty view against flat timing of the block
-# To see it fail, run make timing-model-fault.
+# Each mode of a folder is checked at every corner. A folder with a shift view
+# or a manifest that lists one is checked in shift too, and so is the ECO
+# folder in every case, so a missing shift view fails the check. To see it
+# fail, run make timing-model-fault and make timing-model-shift-fault.
 TIMING_MODEL_CORNERS := SS TT FF
 TIMING_MODEL_LIMIT_PS := 5
-timing_model_check = mkdir -p $(2) && $(foreach corner,$(TIMING_MODEL_CORNERS), \
-	MCTF_SIDE=flat MCTF_CORNER=$(corner) MCTF_LIBS="$(call corner_libs,$(corner))" MCTF_LEFS="$(FLOW_LEFS)" \
-		MCTF_NETLIST=$(HANDOFF)/mctf.v MCTF_SPEF=$(HANDOFF)/mctf_$(corner).spef MCTF_SDC=$(HANDOFF_WORK)/mctf_func.sdc MCTF_OUT=$(2)/flat_$(corner).tsv \
-		$(PNR_RUN) scripts/timing_model.tcl && \
-	MCTF_SIDE=model MCTF_CORNER=$(corner) MCTF_MODEL=$(1)/mctf_$(corner).lib MCTF_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-		MCTF_BLOCK_LEF=$(HANDOFF)/mctf.lef MCTF_NETLIST=$(HANDOFF)/mctf.v MCTF_SDC=$(HANDOFF_WORK)/mctf_func.sdc \
-		MCTF_OUT=$(2)/model_$(corner).tsv $(PNR_RUN) scripts/timing_model.tcl &&) \
-	tclsh scripts/timing_model_compare.tcl $(2) $(TIMING_MODEL_LIMIT_PS) $(TIMING_MODEL_CORNERS)
+liberty_view = $(1)/mctf$(if $(filter-out func,$(2)),_$(2))_$(3).lib
+handoff_modes = func$(if $(or $(wildcard $(1)/mctf_shift_*.lib),$(shell grep -s -l "shift at" $(1)/MANIFEST.txt)), shift)
 
-timing-model:
+# Run the check: Liberty folder, check folder, hand-off folder, modes
+# The hand-off folder gives the netlist, SPEF and abstract, and the folder
+# beside it the stripped constraints that the views were written from.
+timing_model_check = ( mkdir -p $(2) && echo "timing model: $(strip $(4)) views in $(1)" && \
+	for view in $(foreach mode,$(4),$(foreach corner,$(TIMING_MODEL_CORNERS),$(call liberty_view,$(1),$(mode),$(corner)))); do \
+	  test -f $$view || { echo "timing model: FAIL, $$view is missing"; exit 1; }; \
+	done && $(foreach mode,$(4),$(foreach corner,$(TIMING_MODEL_CORNERS), \
+	MCTF_SIDE=flat MCTF_CORNER=$(corner) MCTF_LIBS="$(call corner_libs,$(corner))" MCTF_LEFS="$(FLOW_LEFS)" \
+		MCTF_NETLIST=$(3)/mctf.v MCTF_SPEF=$(3)/mctf_$(corner).spef MCTF_SDC=$(3)_work/mctf_$(mode).sdc \
+		MCTF_OUT=$(2)/flat_$(mode)_$(corner).tsv $(PNR_RUN) scripts/timing_model.tcl && \
+	MCTF_SIDE=model MCTF_CORNER=$(corner) MCTF_MODEL=$(call liberty_view,$(1),$(mode),$(corner)) \
+		MCTF_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef MCTF_BLOCK_LEF=$(3)/mctf.lef MCTF_NETLIST=$(3)/mctf.v \
+		MCTF_SDC=$(3)_work/mctf_$(mode).sdc MCTF_OUT=$(2)/model_$(mode)_$(corner).tsv $(PNR_RUN) scripts/timing_model.tcl &&)) \
+	tclsh scripts/timing_model_compare.tcl $(2) $(TIMING_MODEL_LIMIT_PS) "$(strip $(4))" $(TIMING_MODEL_CORNERS) )
+
+timing-model: timing-model-block timing-model-eco1
+
+timing-model-block:
 	@rm -rf $(CHECKS)/timing_model
-	$(call timing_model_check,$(HANDOFF),$(CHECKS)/timing_model)
+	@$(call timing_model_check,$(HANDOFF),$(CHECKS)/timing_model,$(HANDOFF),$(call handoff_modes,$(HANDOFF)))
+
+timing-model-eco1:
+	@rm -rf $(CHECKS)/eco1/timing_model
+	@$(call timing_model_check,$(ECO1_HANDOFF),$(CHECKS)/eco1/timing_model,$(ECO1_HANDOFF),func shift)
 
 # Worst slack of each interface in the flat block, timed as signed off, for
 # the margins table of the integration notes
@@ -134,7 +195,7 @@ interface-slack:
 		openroad -exit -no_init -no_splash -threads $(THREADS) scripts/timing_model.tcl > $(INTERFACE_SLACK)/$(corner).log 2>&1 \
 		&& grep "timing model: flat" $(INTERFACE_SLACK)/$(corner).log &&) true
 
-# Broken inputs of the two view checks
+# Broken inputs of the view checks
 # Each passes only when its check fails on the broken copy, and fails there on
 # the view that was broken.
 outline-fault:
@@ -149,11 +210,42 @@ timing-model-fault:
 	@rm -rf $(FAULTS)/timing_model && mkdir -p $(FAULTS)/timing_model/views
 	python3 tests/faults/timing_model_fault.py $(HANDOFF)/mctf_SS.lib $(FAULTS)/timing_model/views/mctf_SS.lib
 	$(foreach corner,$(filter-out SS,$(TIMING_MODEL_CORNERS)),cp $(HANDOFF)/mctf_$(corner).lib $(FAULTS)/timing_model/views/ &&) true
-	@$(call expect_failure,timing model,$(call timing_model_check,$(FAULTS)/timing_model/views,$(FAULTS)/timing_model))
-	@grep -qP "^SS\tw_\*\toutput\tsetup\t.*\tFAIL" $(FAULTS)/timing_model/comparison.tsv \
+	@$(call expect_failure,timing model,$(call timing_model_check,$(FAULTS)/timing_model/views,$(FAULTS)/timing_model,$(HANDOFF),func))
+	@grep -qP "^func\tSS\tw_\*\toutput\tsetup\t.*\tFAIL" $(FAULTS)/timing_model/comparison.tsv \
 		|| (echo "timing model fault: FAIL, the check missed the slower west output arc"; exit 1)
 
-.PHONY: outline timing-model interface-slack outline-fault timing-model-fault
+# Break the ECO folder's shift views
+# One copy has a slower west output arc in the SS shift view, and the check
+# must fail on that row alone. The other lacks the TT shift view, and the
+# check must stop before it times anything. The second copy is made ahead of
+# the recipe, because make reads which views a folder holds when it expands it.
+SHIFT_FAULTS = $(FAULTS)/timing_model_shift
+MISSING_FAULTS = $(FAULTS)/timing_model_missing
+
+timing-model-missing-views:
+	@rm -rf $(MISSING_FAULTS) && mkdir -p $(MISSING_FAULTS)/views
+	cp $(ECO1_HANDOFF)/mctf_SS.lib $(ECO1_HANDOFF)/mctf_TT.lib $(ECO1_HANDOFF)/mctf_FF.lib \
+		$(ECO1_HANDOFF)/mctf_shift_SS.lib $(ECO1_HANDOFF)/mctf_shift_FF.lib $(MISSING_FAULTS)/views/
+
+missing_check = $(call timing_model_check,$(MISSING_FAULTS)/views,$(MISSING_FAULTS),$(ECO1_HANDOFF),$(call handoff_modes,$(MISSING_FAULTS)/views))
+
+timing-model-shift-fault: timing-model-missing-views
+	@$(call expect_failure,timing model missing view,$(missing_check) > $(MISSING_FAULTS)/check.log 2>&1)
+	@cat $(MISSING_FAULTS)/check.log
+	@grep -q "FAIL, .*mctf_shift_TT.lib is missing" $(MISSING_FAULTS)/check.log \
+		|| (echo "timing model shift fault: FAIL, the check missed the absent TT shift view"; exit 1)
+	@rm -rf $(SHIFT_FAULTS) && mkdir -p $(SHIFT_FAULTS)/views
+	python3 tests/faults/timing_model_fault.py $(ECO1_HANDOFF)/mctf_shift_SS.lib $(SHIFT_FAULTS)/views/mctf_shift_SS.lib
+	$(foreach mode,func shift,$(foreach corner,$(TIMING_MODEL_CORNERS),$(if $(filter shift_SS,$(mode)_$(corner)),, \
+		cp $(call liberty_view,$(ECO1_HANDOFF),$(mode),$(corner)) $(SHIFT_FAULTS)/views/ &&))) true
+	@$(call expect_failure,timing model shift,$(call timing_model_check,$(SHIFT_FAULTS)/views,$(SHIFT_FAULTS),$(ECO1_HANDOFF),func shift))
+	@grep -qP "^shift\tSS\tw_\*\toutput\tsetup\t.*\tFAIL" $(SHIFT_FAULTS)/comparison.tsv \
+		|| (echo "timing model shift fault: FAIL, the check missed the slower west output arc in shift"; exit 1)
+	@test "$$(grep -c FAIL $(SHIFT_FAULTS)/comparison.tsv)" = 1 \
+		|| (echo "timing model shift fault: FAIL, rows other than the broken one failed"; exit 1)
+
+.PHONY: outline outline-block outline-eco1 timing-model timing-model-block timing-model-eco1 interface-slack \
+	outline-fault timing-model-fault timing-model-missing-views timing-model-shift-fault
 
 # Picture of the final layout for the README
 # The open tools draw it, because the router draws no picture. PICTURE_DEF
@@ -272,7 +364,8 @@ xcheck-fault:
 	@$(call expect_failure,xcheck,tclsh scripts/xcheck.tcl $(FAULTS)/xcheck.v $(FAULTS)/xcheck \
 		"$(NETLIST_SIM)" $(SIM_MODELS))
 
-faults: rules-report-fault skew-fault slvt-fault util-fault scan-shift-fault xcheck-fault outline-fault timing-model-fault
+faults: rules-report-fault skew-fault slvt-fault util-fault scan-shift-fault xcheck-fault outline-fault timing-model-fault \
+	timing-model-shift-fault
 
 # Whole sign-off from a clean checkout
 # At about 165,000 routed instances a run with all cores runs out of the
