@@ -74,7 +74,7 @@ eco1-equiv:
 	$(EQ_CMD)
 
 # Own checks on the changed database, and its whole sign-off run
-ECO1_OWN = $(ECO1_FINAL) HANDOFF=$(ECO1_DIR)/handoff HANDOFF_WORK=$(ECO1_DIR)/handoff_work
+ECO1_OWN = $(ECO1_FINAL) OWN_VIEW_CHECKS="outline-eco1 timing-model-eco1"
 
 eco1-own-checks:
 	$(BACKEND_MAKE) -k $(ECO1_OWN) own-checks

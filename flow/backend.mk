@@ -290,7 +290,10 @@ scan-shift:
 xcheck:
 	tclsh scripts/xcheck.tcl $(FINAL_NETLIST) $(CHECKS)/xcheck "$(NETLIST_SIM)" $(SIM_MODELS)
 
-own-checks: rules-report skew slvt util scan-shift xcheck outline timing-model
+# The view checks of the folder that belongs to the database under check
+OWN_VIEW_CHECKS ?= outline-block timing-model-block
+
+own-checks: rules-report skew slvt util scan-shift xcheck $(OWN_VIEW_CHECKS)
 
 # Scripted ECO on the routed database
 # The round works on a copy in the eco variant, whose final report and GDS the
