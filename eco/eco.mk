@@ -80,4 +80,5 @@ eco1-own-checks:
 	$(BACKEND_MAKE) -k $(ECO1_OWN) own-checks
 
 signoff-run-eco1:
+	@$(signoff_guard)
 	@$(call whole_run,signoff/mctf_$(ECO1).toml,$(ECO1_DIR)/signoff_time.txt,$(ECO1_OWN))

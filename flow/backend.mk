@@ -397,15 +397,19 @@ signoff:
 	$(BACKEND_MAKE) signoff-run-eco1 || status=1; \
 	echo "signoff: mctf and mctf_eco1 done, exit $$status"; exit $$status
 
+# Check memory and that no other whole run is active
+# It runs in a shell of its own, whose command line does not name the run.
+signoff_guard = available=$$(free -g | awk '/^Mem:/ {print $$7}'); echo "signoff: $$available GB available"; \
+	if [ "$$available" -lt $(SIGNOFF_MIN_GB) ]; then echo "signoff: FAIL, $(SIGNOFF_MIN_GB) GB are needed"; exit 1; fi; \
+	if pgrep -af "[s]ignoff run"; then echo "signoff: FAIL, another sign-off run is active"; exit 1; fi
+
 # One whole run of a configuration, then the own checks on its database
 # Usage: $(call whole_run,CONFIG,TIME_FILE,OWN_CHECK_VARIABLES)
-whole_run = available=$$(free -g | awk '/^Mem:/ {print $$7}'); echo "signoff: $$available GB available"; \
-	if [ "$$available" -lt $(SIGNOFF_MIN_GB) ]; then echo "signoff: FAIL, $(SIGNOFF_MIN_GB) GB are needed"; exit 1; fi; \
-	if pgrep -af "[s]ignoff run"; then echo "signoff: FAIL, another sign-off run is active"; exit 1; fi; \
-	status=0; python3 scripts/peak_memory.py $(2) -- \
+whole_run = status=0; python3 scripts/peak_memory.py $(2) -- \
 		signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(BACKEND_MAKE) -k $(3) own-checks || status=1; \
 	echo "signoff: own checks and sign-off of $(1) done, exit $$status"; exit $$status
 
 signoff-run:
+	@$(signoff_guard)
 	@$(call whole_run,signoff/$(TOP).toml,$(SIGNOFF_TIME),$(ECO_FINAL))
