@@ -595,3 +595,148 @@ port's fan-out. No layout of commit ``5818fee`` has been built.
        The bench keeps to twelve configured runs because ``stalls`` seeds 1
        and 2 now share one run (``+seed=1 +seeds=2``).
      - bench ``park``; the lead check in every bench run
+
+Review of engineering change 1
+------------------------------
+
+Release 1.1 adds ``CTRL.CHROMA_BYPASS`` as a functional change on the routed
+database of release 1.0. Its plan was reviewed from the requirements, the plan
+and the release 1.0 RTL, flow and sign-off configuration before the patch was
+written, and the patch carries every fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - E1
+     - The weight stage of the temporal filter sees only the row group, the
+       block parity and the stamp, because the blender drops the chroma flag
+       after its first stage. With the flag, a bit set during frame ``f - 1``
+       is applied one edge after the last block's reads end, about nine
+       cycles before that block's chroma rows reach the weight stage, so
+       those rows would take the new setting and the rest of the block the
+       old one.
+     - serious
+     - Fixed. The blender carries each row's chroma flag (``w1_chroma``,
+       ``bl_chroma``) to the weight stage, and the applied bit is sampled per
+       block at ``blk_start`` beside the block weight, indexed by block
+       parity.
+     - bench ``ring``, whose toggle section runs five frames of
+       ``bypass_toggle`` with ``CTRL`` at 3, 1, 3, 2 and 1 and compares the
+       last block of each frame sample by sample with the model; bench
+       ``resets`` and ``ring_reset``, which reset each domain alone across the
+       transfer that carries the bit. With the bit applied live instead of
+       sampled, on a copy of the RTL, ``ring`` fails at the last block of the
+       first frame.
+   * - E2
+     - A new flop tied to the nearest gated clock takes the wrong enable or
+       domain. The applied bit placed by the output FIFO would take an
+       entry's gated clock and switch in mid-frame, and the hold bit placed by
+       the received register would move from ``ring_clk`` into ``clk`` with an
+       unsynchronized crossing.
+     - serious
+     - Fixed. Each new flop takes the clock net of its sibling bit in the
+       routed database: ``CTRL`` bit 1 the plain ``ring_clk`` leaf of
+       ``FILTER_EN``, the hold, received and applied bits the nets of the
+       crossing's hold, received and apply gates, and the per-block and
+       per-row bits the ``clk`` leaves of the weight, ``w1_parity`` and
+       ``bl_parity`` registers. Each is placed beside that sibling.
+     - sign-off ``equiv``, ``rtl`` and ``crossings`` of ``mctf_eco1``; the
+       equivalence proof of the final netlist (``make eco1-equiv``); the scan
+       shift check on the changed netlist
+   * - E3
+     - Nearest-chain stitching can put a ``ring_clk`` flop into a ``clk``
+       chain. The east end of ``clk`` chain 30 lies beside the crossing, and
+       a ``ring_clk`` flop there feeds a ``clk`` flop that samples about
+       150 ps later at FF, so a bit is lost in shift.
+     - serious
+     - Fixed. Each new flop enters the chain of its sibling bit just ahead
+       of it, so the two ``ring_clk`` flops join chain 31 and the six ``clk``
+       flops join ``clk`` chains (18, 22, 24 and 30). No chain ends on a new
+       flop.
+     - the scan shift check through all 32 chains of the changed netlist;
+       the chain lengths in the integration notes, section "Scan"
+   * - E4
+     - The ECO target read the database from before the release's own timing
+       round, skipped repair when edits were given, and overwrote the round's
+       folder and the block's final DEF and GDS. The frozen check would then
+       count the round's cells as removed, and the block's own sign-off would
+       judge the patched layout against the unpatched RTL.
+     - serious
+     - Fixed. The change starts from the round's final database and SPEF,
+       which is also the frozen start, and runs as the flow variant
+       ``eco1`` with its own DEF, GDS, netlist and views. It repairs the
+       endpoints that it touches in the same script.
+     - both whole runs in one ``make signoff``, each on its own database;
+       the frozen check of ``mctf_eco1``
+   * - E5
+     - The frozen table had no room for removed or resized cells. Copying the
+       changed cones and sweeping the old gates removes start cells, which
+       the placement item counts, and resized cells were left unlocked and
+       could move.
+     - serious
+     - Fixed. The change adds gates on existing nets and removes no cell.
+       Every start cell is locked while the new cells are legalized, and the
+       round stops if a start cell moved or changed its master. Goals bound
+       ``cells_added``, ``cells_removed`` and ``cells_moved``.
+     - the frozen check: 27 cells added, 0 removed, 0 resized, 0 moved,
+       83 nets routed again (run 018)
+
+The patch itself was then reviewed from the requirements, the documents, the
+RTL and the routed netlists of both releases by a reader who did not write it.
+Every case worked through the function, the crossing, the resets, the frame
+boundary, the layout edits, the clocks of the new flops and the scan chains
+held. Its findings were in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - P1
+     - The integration notes gave ``clk`` chains of 1,064 to 1,066 flops,
+       but chain 30 of release 1.0 holds 1,067, and the README gave 1,064 or
+       1,065. With the change, chain 30 holds 1,069 and chain 31 321. A
+       tester program built from the table would shift chain 30 one cycle
+       short on release 1.0, and chains 30 and 31 two cycles short on
+       release 1.1.
+     - serious
+     - Fixed in the documents. The integration notes give each release's
+       chain lengths and register counts from the scan shift check of its
+       own netlist, and the README gives the range.
+     - the scan shift check on each release's netlist (runs 017 and 018)
+   * - P2
+     - The microarchitecture still listed ``cfg_noise``, ``cfg_weights`` and
+       ``cfg_filter_en`` as the temporal filter's inputs and said nothing of
+       the chroma flag or the per-block bit.
+     - minor
+     - Fixed in the document, which now names ``cfg_chroma_bypass``, the
+       per-parity bit loaded at ``blk_start`` and ``bl_chroma``.
+     - document read again
+   * - P3
+     - Nothing told software for release 1.0 to write bit 1 of ``CTRL`` as 0.
+       Bits outside the fields ignore writes on release 1.0, so 0xFFFFFFFF
+       set only ``FILTER_EN`` there, while on release 1.1 it also turns
+       chroma filtering off. The two benches show it: release 1.0 expects
+       that write to read back 0x00000001, the patched bench 0x00000003.
+     - minor
+     - Fixed in the specification, section "Temporal filter", which says
+       that such software must write bit 1 as 0.
+     - bench ``ring`` on each release
+   * - P4
+     - The rows above cited run 018, which had no record yet, and the
+       change's setup case (the chroma flag's first source) was written down
+       only in a commit message.
+     - minor
+     - Fixed. Run 018's record holds the frozen figures, the setup case with
+       its cause and fix, and the sign-off verdict of ``mctf_eco1``.
+     - run 018

@@ -249,7 +249,13 @@ same rules as refinement's (``row_done`` is 1 during strip -1).
 
 ``mctf_tfilt`` holds the source FIFO (``n_bsrc`` after its skid buffer, 16
 beats) and the output FIFO (24 beats, to the ``s_out`` skid buffer), and
-receives ``cfg_noise``, ``cfg_weights`` and ``cfg_filter_en``. The output FIFO
+receives ``cfg_noise``, ``cfg_weights``, ``cfg_filter_en`` and, in release 1.1,
+``cfg_chroma_bypass``. The block weight and the block's bypass bit are both
+loaded at ``blk_start`` into the entry of the block's parity, and the blender
+passes each row's chroma flag (``bl_chroma``) beside its parity, so the
+weight stage zeroes the weight of a chroma row whose block was started with
+the bit set. A set applied while the last block's chroma rows are in flight
+therefore reaches only the next block. The output FIFO
 offers the first beat of a block only after the block's ``s_vec`` beat has been
 offered at its port (``vec_shown`` from the top level), so an encoder that
 stalls ``s_vec`` alone holds ``s_out`` at the first block whose vector has
@@ -263,7 +269,8 @@ Register ring (``mctf_ring``)
 The ring side runs on ``ring_clk`` with ``ring_rst``; the core side of both
 crossings runs on ``clk``. Core-side outputs: ``cfg_valid``, ``cfg_pending``,
 ``cfg_bw``, ``cfg_bh`` (clamped to their legal ranges), ``cfg_noise``,
-``cfg_weights``, ``cfg_filter_en``. Core-side inputs: ``frame_idle``,
+``cfg_weights``, ``cfg_filter_en`` and, in release 1.1, ``cfg_chroma_bypass``
+(bit 70 of the held set). Core-side inputs: ``frame_idle``,
 ``frame_done``, ``st_clamped``.
 
 Assertions

@@ -115,6 +115,9 @@ together with the other fields at its start (interface page, section
 "Configuration crossing"), and every block of a frame uses the same setting.
 Release 1.0 has no ``CHROMA_BYPASS``: its netlist reads bit 1 of ``CTRL`` as 0
 and ignores writes to it, so it filters chroma whenever ``FILTER_EN`` is 1.
+Software written for release 1.0 must therefore write bit 1 as 0 on release
+1.1. A write of 0x00000001 keeps the release 1.0 behaviour, while 0xFFFFFFFF,
+which sets only ``FILTER_EN`` on release 1.0, also sets ``CHROMA_BYPASS``.
 Release 1.1 adds the bit as a functional change on the release 1.0 layout.
 
 Sizes

@@ -57,7 +57,7 @@ each.
 | port-register skew | 35 ps from the mean (sign-off 47 ps) | 27.1 ps over 959 port registers (own script), 25.4 ps (sign-off) | met |
 | SLVT share | 25% of cells at most | 8.0% (13,138 of 164,669 cells) | met |
 | manufacturability rules | trunks on M6/M7, padded cells apart, reserved M7 tracks empty | rules report passes on the routed database: 803 trunk nets with 0 segments below M6, 84,233 padded cells with 0 pairs closer than their padding, 0 shapes on 1,804 reserved tracks | met |
-| scan | 32 chains, full scan | all 32 chains of 1,064 or 1,065 flops shift on the final netlist (own script) | met |
+| scan | 32 chains, full scan | all 32 chains of 1,064 to 1,067 flops (319 on ring_clk) shift on the final netlist (own script) | met |
 | router markers, shorts, opens | none | 0 router markers; LVS finds 0 shorts and 0 opens of 176,556 nets | met |
 | throughput (goal) | 3,000 Msamples/s on the workload | 3,073.3 Msamples/s; 58.8 cycles a block with unrelated vectors | met |
 | read-to-output latency | 15 cycles | RTL assertion on every output sample in every bench run, never fired | met |
