@@ -132,6 +132,7 @@ ci-function:
 ci-eco1:
 	$(MAKE) --no-print-directory eco1-src
 	$(MAKE) --no-print-directory eco1-synth THREADS=$(CI_ECO1_THREADS)
+	python3 -m pytest -p no:cacheprovider -q $(ECO1_SRC)/model
 	signoff run signoff/mctf_eco1.toml --only $(CI_ONLY) -j $(CI_ECO1_THREADS) --out $(CI_OUT)/eco1_function
 	signoff run signoff/mctf_eco1.toml -j $(CI_ECO1_THREADS) --early $(ECO1_NETLIST)
 
