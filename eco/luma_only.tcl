@@ -51,7 +51,10 @@ proc eco_load {net pattern} {
 }
 
 # Add a cell beside an anchor cell and connect its pins
-# The legalizer later moves it to the nearest free sites.
+# A register's name keeps its bit index in escaped brackets, as the netlist
+# of the release stores it, so that the parasitics and the netlist that
+# sign-off writes name it alike. The legalizer later moves the cell to the
+# nearest free sites.
 proc eco_cell {master_name name anchor pins} {
   global eco_added
   set block [ord::get_db_block]
@@ -59,6 +62,7 @@ proc eco_cell {master_name name anchor pins} {
   if {$master eq "NULL"} {
     utl::error FLW 944 "eco: no master $master_name"
   }
+  regsub -all {([][])} $name {\\\1} name
   if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
     utl::error FLW 950 "eco: the name $name is taken"
   }
@@ -90,8 +94,8 @@ proc eco_rewire {inst pin net} {
 # Add a scan flop beside its sibling bit
 # It takes the sibling's clock and scan enable, and enters the sibling's chain
 # just ahead of it, so it stays in the sibling's clock domain.
-proc eco_flop {name sibling d_net} {
-  set output [eco_new_net "${name}_QN"]
+proc eco_flop {name output_name sibling d_net} {
+  set output [eco_new_net $output_name]
   set flop [eco_cell SDFHx1_ASAP7_75t_R $name $sibling [dict create CLK [eco_net $sibling CLK] \
     SE [eco_net $sibling SE] SI [eco_net $sibling SI] D $d_net QN $output]]
   eco_rewire $sibling SI $output
@@ -111,7 +115,7 @@ set ring_reset_n [eco_net [eco_inst {u_ring_reset_sync.rst$_DFF_P_}] QN]
 # Add CHROMA_BYPASS to CTRL
 set bypass_next [eco_new_net u_ring.u_regs.eco_bypass_next]
 set bypass [eco_new_net u_ring.u_regs.eco_bypass]
-set bypass_flop [eco_flop {u_ring.u_regs.chroma_bypass$_DFFE_PP_} $filter_en $bypass_next]
+set bypass_flop [eco_flop {u_ring.u_regs.chroma_bypass$_DFFE_PP_} u_ring.u_regs.eco_bypass_n $filter_en $bypass_next]
 eco_cell AO32x1_ASAP7_75t_R u_ring.u_regs.eco_bypass_mux $filter_en [dict create A1 $ctrl_write \
   A2 $ring_reset_n A3 $write_data B1 $ctrl_keep B2 $bypass Y $bypass_next]
 eco_cell INVx1_ASAP7_75t_R u_ring.u_regs.eco_bypass_inv $filter_en [dict create A [eco_net $bypass_flop QN] Y $bypass]
@@ -147,10 +151,10 @@ foreach term $read_loads {
 
 # Carry the bit through the configuration crossing
 set hold_sibling [eco_inst {u_ring.u_cross.cfg_hold[69]$_DFF_P_}]
-set hold_flop [eco_flop {u_ring.u_cross.cfg_hold[70]$_DFF_P_} $hold_sibling $bypass]
+set hold_flop [eco_flop {u_ring.u_cross.cfg_hold[70]$_DFF_P_} u_ring.u_cross.eco_hold_n $hold_sibling $bypass]
 set received_next [eco_new_net u_ring.u_cross.eco_received_next]
 set received_sibling [eco_inst {u_ring.u_cross.cfg_received[69]$_DFF_P_}]
-set received_flop [eco_flop {u_ring.u_cross.cfg_received[70]$_DFF_P_} $received_sibling $received_next]
+set received_flop [eco_flop {u_ring.u_cross.cfg_received[70]$_DFF_P_} u_ring.u_cross.eco_received_n $received_sibling $received_next]
 eco_cell INVx1_ASAP7_75t_R u_ring.u_cross.eco_received_inv $received_sibling \
   [dict create A [eco_net $hold_flop QN] Y $received_next]
 
@@ -164,7 +168,7 @@ if {[eco_net $noise_next A] ne [eco_net [eco_inst {u_ring.u_cross.cfg_received[3
 }
 set applied_next [eco_new_net u_ring.u_cross.eco_applied_next]
 set applied_sibling [eco_inst {u_ring.u_cross.cfg_filter_en$_DFF_P_}]
-set applied_flop [eco_flop {u_ring.u_cross.cfg_chroma_bypass$_DFF_P_} $applied_sibling $applied_next]
+set applied_flop [eco_flop {u_ring.u_cross.cfg_chroma_bypass$_DFF_P_} u_ring.u_cross.eco_applied_n $applied_sibling $applied_next]
 eco_cell NOR2x1_ASAP7_75t_R u_ring.u_cross.eco_applied_gate $applied_sibling \
   [dict create A [eco_net $received_flop QN] B $core_reset Y $applied_next]
 
@@ -176,7 +180,7 @@ foreach parity {0 1} weight_bit {0 8} {
   set weight [eco_inst "u_predict.u_tfilt.weight\[$weight_bit\]\$_DFFE_PP_"]
   set weight_next [eco_driver [eco_net $weight D] OAI22x*]
   set block_next [eco_new_net "u_predict.u_tfilt.eco_block_next$parity"]
-  set flop [eco_flop "u_predict.u_tfilt.chroma_bypass\[$parity\]\$_DFFE_PP_" $weight $block_next]
+  set flop [eco_flop "u_predict.u_tfilt.chroma_bypass\[$parity\]\$_DFFE_PP_" "u_predict.u_tfilt.eco_block_n$parity" $weight $block_next]
   eco_cell OAI22x1_ASAP7_75t_R "u_predict.u_tfilt.eco_block_mux$parity" $weight [dict create \
     A1 [eco_net $applied_flop QN] A2 [eco_net $weight_next A2] B1 [eco_net $weight_next B1] \
     B2 [eco_net $flop QN] Y $block_next]
@@ -192,10 +196,10 @@ set index_flop [eco_inst {u_predict.u_interp.stage_index[11]$_DFF_P_}]
 set chroma [eco_new_net u_predict.u_blend.eco_chroma]
 eco_cell INVx1_ASAP7_75t_R u_predict.u_blend.eco_chroma_flag $index_flop [dict create A [eco_net $index_flop QN] Y $chroma]
 set w1_sibling [eco_inst {u_predict.u_blend.w1_parity$_DFF_P_}]
-set w1_flop [eco_flop {u_predict.u_blend.w1_chroma$_DFF_P_} $w1_sibling $chroma]
+set w1_flop [eco_flop {u_predict.u_blend.w1_chroma$_DFF_P_} u_predict.u_blend.eco_w1_chroma_n $w1_sibling $chroma]
 set bl_next [eco_new_net u_predict.u_blend.eco_chroma_next]
 set bl_sibling [eco_inst {u_predict.u_blend.bl_parity$_DFF_P_}]
-set bl_flop [eco_flop {u_predict.u_blend.bl_chroma$_DFF_P_} $bl_sibling $bl_next]
+set bl_flop [eco_flop {u_predict.u_blend.bl_chroma$_DFF_P_} u_predict.u_blend.eco_bl_chroma_n $bl_sibling $bl_next]
 eco_cell INVx1_ASAP7_75t_R u_predict.u_blend.eco_chroma_inv $bl_sibling [dict create A [eco_net $w1_flop QN] Y $bl_next]
 
 # Zero the weight of a bypassed chroma row
