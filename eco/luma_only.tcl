@@ -6,6 +6,7 @@
 set block [ord::get_db_block]
 set eco_added {}
 
+# Find a cell by name
 proc eco_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
@@ -14,6 +15,7 @@ proc eco_inst {name} {
   return $inst
 }
 
+# Return the net on a pin
 proc eco_net {inst pin} {
   set term [$inst findITerm $pin]
   if {$term eq "NULL" || [$term getNet] eq "NULL"} {
@@ -77,6 +79,7 @@ proc eco_cell {master_name name anchor pins} {
   return $inst
 }
 
+# Create a net under a free name
 proc eco_new_net {name} {
   if {[[ord::get_db_block] findNet $name] ne "NULL" || [[ord::get_db_block] findInst $name] ne "NULL"} {
     utl::error FLW 951 "eco: the name $name is taken"
