@@ -519,3 +519,54 @@ start and end at port registers and do not pass through an SRAM.
      - estimate, typical SRAM power plus 3 mW each
    * - TT Liberty views
      - measured, checked against flat timing like SS and FF
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with luma-only filtering, made as a change on the
+routed layout of release 1.0 (*Fleece-MCTF specification*, section "Temporal
+filter"). The pins and their places, the port budgets, the outline, the
+supply straps and the reserved M7 tracks are those of release 1.0, so your
+floorplan, grid and budgets stay as they are. What changes for you:
+
+- ``CTRL`` bit 1 is ``CHROMA_BYPASS``. With it and ``FILTER_EN`` at 1, Cb
+  and Cr leave unfiltered and luma is filtered as before. Its reset value is
+  0 and ``CTRL`` still resets to 0x00000001. Software written for release 1.0
+  must write bit 1 as 0.
+- Six ``clk`` flops and two ``ring_clk`` flops were added. Chains 18 and 22
+  are one flop longer and chains 24, 30 and 31 two (table under "Scan"), so
+  your test program must shift each chain by its new length.
+- The hand-off views are in ``build/eco1/handoff`` and add Liberty views of
+  the ``shift`` mode at SS, TT and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run 017)
+     - release 1.1 (run 018)
+   * - setup slack, ``func``, SS / TT / FF
+     - +39.0 / +164.8 / +216.9 ps
+     - +39.0 / +165.0 / +216.7 ps
+   * - hold slack, ``func``, SS / TT / FF
+     - +33.7 / +23.0 / +9.0 ps
+     - +33.7 / +23.0 / +9.0 ps
+   * - ``clk`` registers, skew at SS
+     - 32,999, 51.6 ps
+     - 33,005, 51.6 ps
+   * - ``ring_clk`` registers
+     - 319
+     - 321
+   * - power on the workload, TT (estimate)
+     - 196.4 mW
+     - 196.4 mW
+   * - static IR drop, VDD and VSS (estimate)
+     - 2.02%, 1.70%
+     - 2.02%, 1.70%
+
+The clock insertion delays of release 1.1 equal release 1.0's at SS and FF
+(``ring_clk`` at FF: 58.0 to 63.8 ps, skew 5.8 ps). Its interface margins
+lie within 0.6 ps of release 1.0's, because the change routed again a few
+nets beside the port registers. The two that bound your neighbours' clocks
+are 13.2 ps (north inputs, hold at FF) and 46.3 ps (west inputs, setup at
+SS), from ``make interface-slack`` on the views of release 1.1 (run 018).

@@ -208,8 +208,22 @@ or taps.
      - 0
      - 25,930
      - ``017-release-1.0.rst``
+   * - 018
+     - ``7c4b392``
+     - luma-only change (``mctf_eco1``) on the release 1.0 database:
+       27 cells added, none removed or moved; whole run SIGNOFF PASS with
+       ``--record``
+     - +29.2; sign-off +39.0
+     - 0
+     - +11.9; sign-off +9.0
+     - none
+     - 0
+     - 0
+     - 25,935
+     - ``018-eco1-luma-only.rst``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
-that the ``record`` check compares. It was last written by the whole run of
-run 016, and run 017 compared its rebuild with it.
+that the ``record`` check compares. Its ``mctf`` rows were last written by the whole run of
+run 016, and run 017 compared its rebuild with them. Its ``mctf_eco1`` rows
+were written by the whole run of run 018.
 

@@ -11,14 +11,23 @@ with 16 window SRAMs and 6 vector SRAMs, in a 3.5:1 strip.
 
 ![Routed layout](doc/layout.png)
 
-**Status: signed off and released as 1.0.** One `make signoff` build of the
-release commit `d9adb97` (run 017) gives `SIGNOFF PASS mctf: 29 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults`, every own check passes
-on it, and `signoff run --release` on the same build gives the same
-`SIGNOFF PASS` line with the release bars in force. The RTL was frozen at
-commit `9459a49`. One change has been made since, for a failing bench run
-(commit `5818fee`, run 011), and the outline has stayed the frozen die of
-461.70 x 135.00 um. `signoff/pending` is empty.
+**Status: release 1.0 is signed off and released. Release 1.1 is built and
+judged, not yet released.** One `make signoff` build of the release commit
+`d9adb97` (run 017) gives `SIGNOFF PASS mctf: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults`, every own check passes on it, and
+`signoff run --release` on the same build gives the same `SIGNOFF PASS` line
+with the release bars in force. The RTL was frozen at commit `9459a49`. One
+change has been made since, for a failing bench run (commit `5818fee`, run
+011), and the outline has stayed the frozen die of 461.70 x 135.00 um.
+
+Release 1.1 adds luma-only filtering (`CTRL.CHROMA_BYPASS`) as a functional
+ECO on the routed database of release 1.0, judged by its own sign-off
+configuration `mctf_eco1`. Its whole run (run 018, commit `7c4b392`) gives
+`SIGNOFF PASS mctf_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, with its figures recorded as the first `mctf_eco1` rows of
+`runs/signoff.csv`, and every own check passes on its database. The release itself, one `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout that judges `mctf` and then `mctf_eco1`, has not been
+run, so `v1.1` does not exist yet. `signoff/pending` holds one row, a fault
+of the sign-off command in the early run of `mctf_eco1` (below).
 
 ## Release 1.0
 
@@ -32,6 +41,34 @@ open. Commits after the tag change the testbench and its list of runs, the
 own checks' scripts, the default of `make signoff` (it now compares its
 figures with `runs/signoff.csv`) and the documents, not the RTL, the
 constraints or the layout scripts.
+
+## Release 1.1 (not yet released)
+
+Release 1.1 is release 1.0 with `CTRL` bit 1, `CHROMA_BYPASS`: with it and
+`FILTER_EN` at 1, Cb and Cr leave unfiltered and luma is filtered as before.
+The release's RTL, constraints and layout scripts are unchanged, so `make`
+still builds the release 1.0 database. The change is a patch in `eco/`
+(RTL, model, cases and testbench) that `make eco1-src` applies to a copy,
+which is synthesized with the block's script, and a script on the routed
+database (`eco/luma_only.tcl`, run by `flow/eco_change.tcl` in the flow
+variant `eco1`) that adds 8 scan flops and 19 gates beside their sibling bits
+and removes or moves no cell. The equivalence tool proves the final netlist
+of the change equal to the patched RTL (`make eco1-equiv`).
+
+| figure | release 1.0 (run 017) | release 1.1 (run 018) |
+|---|---|---|
+| sign-off verdict | `SIGNOFF PASS` (`mctf`) | `SIGNOFF PASS` (`mctf_eco1`), 29 passed |
+| setup slack, `func`, SS / TT / FF | +39.0 / +164.8 / +216.9 ps | +39.0 / +165.0 / +216.7 ps |
+| hold slack, `func`, SS / TT / FF | +33.7 / +23.0 / +9.0 ps | +33.7 / +23.0 / +9.0 ps |
+| frozen check against release 1.0 | - | 7 of 7: 27 cells added, 0 removed, 0 resized, 0 moved |
+| own checks | all pass | all pass, `shift` views included in the timing model check |
+| bench, coverage, mutants of the patched copy | 16 of 16; 99.89% / 99.86%; 30 of 30, 20 of 20 | 16 of 16; 99.89% / 99.86%; 30 of 30, 20 of 20; gate-level 24 of 24 |
+| scan chains | 1,064 to 1,067 flops, 319 on `ring_clk` | 1,064 to 1,069 flops, 321 on `ring_clk` |
+| hand-off views | `build/handoff` | `build/eco1/handoff`, with `shift` Liberty views at SS, TT and FF |
+
+The record `runs/018-eco1-luma-only.rst` gives the edits, what failed on the
+way, the frozen check and the figures before and after. The integration
+notes, section "Release 1.1", say what changes for the chip's integrator.
 
 ## Targets and results
 
@@ -70,7 +107,7 @@ each.
 | LVS | no error beyond a stock block's | 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes; the kit has no LVS deck) | met |
 | DRC | no error beyond a stock block's | 0 markers beyond the 75,666 in 14 rules that stock blocks break too, on 132 of the die's 658 windows that the deck draws | met |
 | hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, rules report, all within the frozen outline | written by `make views` into `build/handoff` with a manifest; outline check passes (LEF, GDS and DEF all 461.70 x 135.00 um); each Liberty view within 0.7 ps of flat timing at every interface (SS and FF in the release run, TT too with the scripts of `8f9ae05`) | met |
-| CI | about 20 minutes | 9 min 40 s for `.ci/run` on a clean clone of `e88d2dc` with an empty HOME, beside a whole sign-off run (9 min 51 s on `c470250`) | met |
+| CI | about 20 minutes | 11 min 38 s for `.ci/run` on a clean clone of `9ed5eac` with an empty HOME, beside a whole sign-off run, with the change's functional checks and early run in a third lane | met |
 
 ## What stays open
 
@@ -80,8 +117,24 @@ each.
   14 ps, reached +11.9 ps in the flow's own timing.
 - The largest refinement lead is derived and measured on one case; every bench
   run checks the stated limit.
-- No `shift` timing view is written. The hand-off SPEF is the flow's
-  extraction, not sign-off's.
+- Release 1.0 has no `shift` timing view; release 1.1's hand-off folder
+  has one at SS, TT and FF. The hand-off SPEF is the flow's extraction, not
+  sign-off's.
+- Release 1.1 has not been released: its release run, one `make signoff
+  SIGNOFF_FLAGS=--release` from a clean checkout, is still to be made, and
+  `v1.1` to be tagged.
+- CI's early run of `mctf_eco1` on its synthesized netlist, whose scan chains
+  are not stitched, fails the four scan-port multicycle paths of `func` for
+  matching no path, although the command's help says that it does not judge
+  that before the chains are stitched. `signoff/pending` lists it as a
+  `tool:` row. The same constraints match on the stitched layout, in the
+  block's early run in CI and in the whole run of `mctf_eco1`.
+- The bench's two `rst_n` sweeps across a configuration transfer accept
+  either the old or the new set in the next frame, and no offset gave the old
+  one, so that branch of the check has not run.
+- The `clk` chains of release 1.1 spread over 1,064 to 1,069 flops, against
+  1,064 to 1,067, because the change put two flops into chain 30, beside
+  their siblings.
 - Figures that rest on the SRAMs' typical-only views (SRAM paths, power, IR
   drop) are estimates.
 - Since the release, the bench has the run `park` (review row D4), a core
@@ -109,14 +162,17 @@ project's sign-off and which the project needs to build and to pass CI.
 | `make ci` | functional sign-off checks with coverage and mutants, model and unit tests and the random-start reset runs, beside the flow through placement with its own check, equivalence and the early sign-off, then the own checks' fault inputs |
 | `make synth floorplan place` | synthesis, floorplan, scan swap and stitching, placement |
 | `make cts route finish eco` | clock tree, routing, GDS and the scripted ECO round |
-| `make views` | the hand-off folder `build/handoff`: GDS, abstract LEF, DEF, Liberty and SPEF per corner, netlist, SDC, rules report and a manifest |
-| `make outline timing-model` | the hand-off views against the frozen outline, and each Liberty view against flat timing at SS, TT and FF |
+| `make views` | the hand-off folders `build/handoff` (release 1.0) and `build/eco1/handoff` (release 1.1, with `shift` Liberty views): GDS, abstract LEF, DEF, Liberty and SPEF per corner, netlist, SDC, rules report and a manifest |
+| `make outline timing-model` | both hand-off folders against the frozen outline, and each Liberty view against flat timing at SS, TT and FF, `shift` included |
 | `make interface-slack` | each interface's worst slack in the flat block at SS and FF, timed as signed off, for the integration notes |
 | `make own-checks` | rules report, skew, SLVT share, utilization, scan shift, four-state reset, outline, timing model |
 | `make faults` | each own check on a broken input, where it must fail |
 | `make reset-random` | the reset runs of the bench from random start states |
 | `make picture` | the layout picture above, from the final DEF |
-| `make signoff` | everything from a clean checkout, then `signoff run signoff/mctf.toml` at `SIGNOFF_JOBS` (3) jobs, which compares its figures with `runs/signoff.csv` (`SIGNOFF_FLAGS=--record` renews them), and the own checks |
+| `make eco1-src eco1-synth eco1` | release 1.1: the patched copy, its synthesis and the change on the release database |
+| `make eco1-equiv` | the change's final netlist proved equal to the patched RTL |
+| `make eco1-own-checks` | the own checks on the change's database and hand-off folder |
+| `make signoff` | everything from a clean checkout, release 1.0 and the change, then `signoff run` of `signoff/mctf.toml` and of `signoff/mctf_eco1.toml`, one after the other at `SIGNOFF_JOBS` (3) jobs, each followed by the own checks on its database; the runs compare their figures with `runs/signoff.csv`, and `SIGNOFF_FLAGS` reaches both (`--record` renews the figures, `--release` applies the release bars) |
 
 `build/` is where everything is built. Make it a link to a folder under
 `/var/cache` before your first build. A whole `signoff run` needs about
@@ -138,4 +194,5 @@ cores, so run one at a time.
 | `tools/` | everything that names the four installed tools |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, microarchitecture, integration notes, review table |
+| `eco/` | the change of release 1.1: its patch, its layout edits and its make targets |
 | `runs/` | the table of runs and the records of those that decided something |
