@@ -12,8 +12,9 @@ written for you as the chip's integrator. The ports and their protocols are in
 Measured figures on this page come from the release build of commit
 ``d9adb97`` (run 017), made by ``make signoff`` from a clean checkout and
 judged by sign-off with ``SIGNOFF PASS``. The hand-off views of release 1.0
-are that build's. Release 1.1 adds luma-only filtering as a change on that
-layout, and section "Release 1.1" lists what it changes for you.
+are that build's. Release 1.1 (commit ``d0e4d55``, run 019) adds luma-only
+filtering as a change on that layout, and section "Release 1.1" lists what
+it changes for you.
 
 Pins
 ----
@@ -537,14 +538,17 @@ floorplan, grid and budgets stay as they are. What changes for you:
   are one flop longer and chains 24, 30 and 31 two (table under "Scan"), so
   your test program must shift each chain by its new length.
 - The hand-off views are in ``build/eco1/handoff`` and add Liberty views of
-  the ``shift`` mode at SS, TT and FF.
+  the ``shift`` mode at SS, TT and FF. Those of the release build of commit
+  ``d0e4d55`` (run 019) are the ones to take. That build was judged
+  ``SIGNOFF PASS`` with the release bars, for release 1.0's layout and for
+  the change, and gave the figures of run 018 again.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.0 (run 017)
-     - release 1.1 (run 018)
+     - release 1.1 (runs 018 and 019)
    * - setup slack, ``func``, SS / TT / FF
      - +39.0 / +164.8 / +216.9 ps
      - +39.0 / +165.0 / +216.7 ps

@@ -221,9 +221,23 @@ or taps.
      - 0
      - 25,935
      - ``018-eco1-luma-only.rst``
+   * - 019
+     - ``d0e4d55``
+     - release 1.1: ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+       clone, ``mctf`` and ``mctf_eco1`` both SIGNOFF PASS with the release
+       bars, records equal to runs 016 and 018
+     - +29.2; sign-off +39.0
+     - 0
+     - +11.9; sign-off +9.0
+     - none
+     - 0
+     - 0
+     - 25,930 and 25,935
+     - ``019-release-1.1.rst``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 that the ``record`` check compares. Its ``mctf`` rows were last written by the whole run of
-run 016, and run 017 compared its rebuild with them. Its ``mctf_eco1`` rows
-were written by the whole run of run 018.
+run 016, and runs 017 and 019 compared their rebuilds with them. Its
+``mctf_eco1`` rows were written by the whole run of run 018, and run 019
+compared its rebuild with them.
 

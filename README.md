@@ -11,23 +11,18 @@ with 16 window SRAMs and 6 vector SRAMs, in a 3.5:1 strip.
 
 ![Routed layout](doc/layout.png)
 
-**Status: release 1.0 is signed off and released. Release 1.1 is built and
-judged, not yet released.** One `make signoff` build of the release commit
-`d9adb97` (run 017) gives `SIGNOFF PASS mctf: 29 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults`, every own check passes on it, and
-`signoff run --release` on the same build gives the same `SIGNOFF PASS` line
-with the release bars in force. The RTL was frozen at commit `9459a49`. One
-change has been made since, for a failing bench run (commit `5818fee`, run
-011), and the outline has stayed the frozen die of 461.70 x 135.00 um.
-
-Release 1.1 adds luma-only filtering (`CTRL.CHROMA_BYPASS`) as a functional
-ECO on the routed database of release 1.0, judged by its own sign-off
-configuration `mctf_eco1`. Its whole run (run 018, commit `7c4b392`) gives
-`SIGNOFF PASS mctf_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, with its figures recorded as the first `mctf_eco1` rows of
-`runs/signoff.csv`, and every own check passes on its database. The release itself, one `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout that judges `mctf` and then `mctf_eco1`, has not been
-run, so `v1.1` does not exist yet. `signoff/pending` holds one row, a fault
-of the sign-off command in the early run of `mctf_eco1` (below).
+**Status: releases 1.0 and 1.1 are signed off and released.** Release 1.1
+is commit `d0e4d55`, tagged `v1.1`. One `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of it (run 019) built release
+1.0's database, applied the change of release 1.1 to it, and gave `SIGNOFF
+PASS mctf: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults` and `SIGNOFF PASS mctf_eco1: 30 passed; not applicable: antenna,
+rebuilt, levels, faults`, both with the release bars in force, and every own
+check passed on both databases. Release 1.0 is commit `d9adb97`, tagged
+`v1.0` (run 017). The RTL was frozen at commit `9459a49`. One change has been
+made since, for a failing bench run (commit `5818fee`, run 011), and the
+outline has stayed the frozen die of 461.70 x 135.00 um. Tags may not travel
+with every copy of the repository, so the text names the commits.
 
 ## Release 1.0
 
@@ -42,7 +37,7 @@ own checks' scripts, the default of `make signoff` (it now compares its
 figures with `runs/signoff.csv`) and the documents, not the RTL, the
 constraints or the layout scripts.
 
-## Release 1.1 (not yet released)
+## Release 1.1
 
 Release 1.1 is release 1.0 with `CTRL` bit 1, `CHROMA_BYPASS`: with it and
 `FILTER_EN` at 1, Cb and Cr leave unfiltered and luma is filtered as before.
@@ -55,20 +50,33 @@ variant `eco1`) that adds 8 scan flops and 19 gates beside their sibling bits
 and removes or moves no cell. The equivalence tool proves the final netlist
 of the change equal to the patched RTL (`make eco1-equiv`).
 
-| figure | release 1.0 (run 017) | release 1.1 (run 018) |
+Release 1.1 is commit `d0e4d55`, tagged `v1.1`. Its hand-off views are
+those that `make views` wrote into `build/eco1/handoff` in the release build
+of run 019, with `shift` Liberty views at SS, TT and FF beside the `func`
+ones. The table gives that build's figures. The `record` check found each
+equal to run 018's.
+
+| figure | release 1.0 (run 019, as run 017) | release 1.1 (run 019) |
 |---|---|---|
-| sign-off verdict | `SIGNOFF PASS` (`mctf`) | `SIGNOFF PASS` (`mctf_eco1`), 29 passed |
+| sign-off verdict, release bars | `SIGNOFF PASS mctf`, 29 passed | `SIGNOFF PASS mctf_eco1`, 30 passed |
 | setup slack, `func`, SS / TT / FF | +39.0 / +164.8 / +216.9 ps | +39.0 / +165.0 / +216.7 ps |
 | hold slack, `func`, SS / TT / FF | +33.7 / +23.0 / +9.0 ps | +33.7 / +23.0 / +9.0 ps |
-| frozen check against release 1.0 | - | 7 of 7: 27 cells added, 0 removed, 0 resized, 0 moved |
+| `shift` setup at SS, hold at FF | +729.7 ps, +9.0 ps | +729.7 ps, +9.0 ps |
+| frozen check against release 1.0 | - | 7 of 7: 27 cells added, 0 removed, 0 resized, 0 moved, 83 nets routed again |
+| routed instances, cell area | 164,669, 25,930 um2 | 164,696, 25,935 um2 |
+| DRC beyond stock rules, LVS | 0, 7 of 7 | 0, 7 of 7 |
+| power, IR drop (estimates) | 196.4 mW, 2.02% | 196.4 mW, 2.02% |
 | own checks | all pass | all pass, `shift` views included in the timing model check |
-| bench, coverage, mutants of the patched copy | 16 of 16; 99.89% / 99.86%; 30 of 30, 20 of 20 | 16 of 16; 99.89% / 99.86%; 30 of 30, 20 of 20; gate-level 24 of 24 |
+| bench, coverage, mutants, gate level | 16 of 16; 99.89% / 99.86%; 30 of 30, 20 of 20; 24 of 24 | the patched copy's: 16 of 16; 99.89% / 99.86%; 30 of 30, 20 of 20; 24 of 24 |
+| equivalence of the final netlist | - | EQUIVALENT to the patched RTL (`make eco1-equiv`) |
 | scan chains | 1,064 to 1,067 flops, 319 on `ring_clk` | 1,064 to 1,069 flops, 321 on `ring_clk` |
-| hand-off views | `build/handoff` | `build/eco1/handoff`, with `shift` Liberty views at SS, TT and FF |
+| hand-off views | `build/handoff` | `build/eco1/handoff` |
+| run time, peak memory of the whole run at three jobs | 6,897 s, 25.5 GiB | 7,156 s, 28.0 GiB |
 
 The record `runs/018-eco1-luma-only.rst` gives the edits, what failed on the
-way, the frozen check and the figures before and after. The integration
-notes, section "Release 1.1", say what changes for the chip's integrator.
+way and the figures before and after, and `runs/019-release-1.1.rst` the
+release run. The integration notes, section "Release 1.1", say what changes
+for the chip's integrator.
 
 ## Targets and results
 
@@ -76,8 +84,11 @@ Figures come from run 017 (record in `runs/`): one `make signoff` of the
 release commit `d9adb97` from a clean clone, from synthesis through the ECO
 round to the hand-off views, then one whole `signoff run` at three jobs and
 the own checks. They equal those of run 016 (commit `280d221`), which the
-`record` check confirms. Slack figures are sign-off's, at the worst corner of
-each.
+`record` check confirms. Run 019, the release build of commit `d0e4d55`,
+judged the same layout again with the release bars and gave the same figures
+and own check lines, its Liberty views checked at TT too. Slack figures are
+sign-off's, at the worst corner of each. Release 1.1's figures are in its
+section above.
 
 | target | requirement | measured (run 017) | state |
 |---|---|---|---|
@@ -120,18 +131,19 @@ each.
 - Release 1.0 has no `shift` timing view; release 1.1's hand-off folder
   has one at SS, TT and FF. The hand-off SPEF is the flow's extraction, not
   sign-off's.
-- Release 1.1 has not been released: its release run, one `make signoff
-  SIGNOFF_FLAGS=--release` from a clean checkout, is still to be made, and
-  `v1.1` to be tagged.
 - CI's early run of `mctf_eco1` on its synthesized netlist, whose scan chains
   are not stitched, fails the four scan-port multicycle paths of `func` for
   matching no path, although the command's help says that it does not judge
   that before the chains are stitched. `signoff/pending` lists it as a
   `tool:` row. The same constraints match on the stitched layout, in the
-  block's early run in CI and in the whole run of `mctf_eco1`.
+  block's early run in CI and in both whole runs of `mctf_eco1`. Sign-off
+  1.6d still fails it (tried again before run 019).
 - The bench's two `rst_n` sweeps across a configuration transfer accept
   either the old or the new set in the next frame, and no offset gave the old
-  one, so that branch of the check has not run.
+  one, so that branch of the check has not run. Every offset lies after the
+  write has left the testbench, and by the interface page the old set needs
+  the core's reload request to reach the ring side before the write lands, so
+  a sweep that starts before the write would be needed (reasoning, not run).
 - The `clk` chains of release 1.1 spread over 1,064 to 1,069 flops, against
   1,064 to 1,067, because the change put two flops into chain 30, beside
   their siblings.
