@@ -118,7 +118,7 @@ section above.
 | LVS | no error beyond a stock block's | 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes; the kit has no LVS deck) | met |
 | DRC | no error beyond a stock block's | 0 markers beyond the 75,666 in 14 rules that stock blocks break too, on 132 of the die's 658 windows that the deck draws | met |
 | hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, rules report, all within the frozen outline | written by `make views` into `build/handoff` with a manifest; outline check passes (LEF, GDS and DEF all 461.70 x 135.00 um); each Liberty view within 0.7 ps of flat timing at every interface (SS and FF in the release run, TT too with the scripts of `8f9ae05`) | met |
-| CI | about 20 minutes | 11 min 38 s for `.ci/run` on a clean clone of `9ed5eac` with an empty HOME, beside a whole sign-off run, with the change's functional checks and early run in a third lane | met |
+| CI | about 20 minutes | 11 min 40 s for `.ci/run` on a clean clone of `f939627` with an empty HOME, with the change's functional checks and early run in a third lane (11 min 38 s for `9ed5eac` beside a whole sign-off run) | met |
 
 ## What stays open
 
