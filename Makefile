@@ -93,27 +93,23 @@ clean:
 # Clock tree, routing, views and the own sign-off scripts
 include flow/backend.mk
 
-# Luma-only filtering, the change of release 1.1
-include eco/eco.mk
-
 # Continuous integration
 # Functional sign-off checks, unit tests, the flow through placement with its
 # own checks, equivalence and the early sign-off. A failing step passes only
-# where signoff/pending lists it.
+# where tb/pending lists it.
 CI_OUT := $(BUILD)/ci
 CI_ONLY ?= lock,design,bench,coverage,mutants
 LISTED := scripts/run_listed.sh
 
-.PHONY: ci ci-left ci-right ci-eco1 ci-function ci-unit ci-flow ci-faults reset-random
+.PHONY: ci ci-left ci-right ci-function ci-unit ci-flow ci-faults reset-random
 
-# Run the functional checks, the flow and the checks of the change side by
-# side, since they share no files, with the threads split between them.
-CI_FUNCTION_THREADS ?= 5
-CI_ECO1_THREADS ?= 4
+# Run the functional checks and the flow side by side, since they share no
+# files, with the threads split between them.
+CI_FUNCTION_THREADS ?= 8
 
 ci:
 	@mkdir -p $(CI_OUT)
-	$(MAKE) --no-print-directory -j 3 -Oline ci-left ci-right ci-eco1
+	$(MAKE) --no-print-directory -j 2 -Oline ci-left ci-right
 	@echo "ci: all steps done"
 
 ci-left:
@@ -127,14 +123,6 @@ ci-right:
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only $(CI_ONLY) -j $(THREADS) --out $(CI_OUT)/function
-
-# Functional checks of the patched copy and the early sign-off of its netlist
-ci-eco1:
-	$(MAKE) --no-print-directory eco1-src
-	$(MAKE) --no-print-directory eco1-synth THREADS=$(CI_ECO1_THREADS)
-	python3 -m pytest -p no:cacheprovider -q $(ECO1_SRC)/model
-	signoff run signoff/mctf_eco1.toml --only $(CI_ONLY) -j $(CI_ECO1_THREADS) --out $(CI_OUT)/eco1_function
-	signoff run signoff/mctf_eco1.toml -j $(CI_ECO1_THREADS) --early $(ECO1_NETLIST)
 
 ci-unit:
 	python3 -m pytest -p no:cacheprovider -q model

@@ -71,27 +71,14 @@ HANDOFF_BUILD ?= $(BUILD)
 HANDOFF_COMMIT = $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo -dirty)
 VIEW_CORNERS := SS TT FF
 
-# Release 1.0, for the block's own sign-off
 HANDOFF := $(BUILD)/handoff
 HANDOFF_RESULTS = $(HANDOFF_BUILD)/flow/results/asap7/$(TOP)/eco
 HANDOFF_DEF = $(HANDOFF_BUILD)/$(TOP)_final.def
 HANDOFF_GDS = $(HANDOFF_BUILD)/$(TOP)_final.gds
 
-# Release 1.1, the functional ECO, with the shift views
-ECO1_HANDOFF := $(BUILD)/eco1/handoff
-ECO1_HANDOFF_RESULTS = $(HANDOFF_BUILD)/flow/results/asap7/$(TOP)/eco1
-ECO1_HANDOFF_DEF = $(HANDOFF_BUILD)/$(TOP)_eco1_final.def
-ECO1_HANDOFF_GDS = $(HANDOFF_BUILD)/$(TOP)_eco1_final.gds
-
-views: views-block views-eco1
-
-views-block:
+views:
 	$(BACKEND_MAKE) views-folder VIEWS_RESULTS=$(HANDOFF_RESULTS) VIEWS_DEF=$(HANDOFF_DEF) VIEWS_GDS=$(HANDOFF_GDS) \
-		VIEWS_OUT=$(HANDOFF) VIEWS_SHIFT=0
-
-views-eco1:
-	$(BACKEND_MAKE) views-folder VIEWS_RESULTS=$(ECO1_HANDOFF_RESULTS) VIEWS_DEF=$(ECO1_HANDOFF_DEF) VIEWS_GDS=$(ECO1_HANDOFF_GDS) \
-		VIEWS_OUT=$(ECO1_HANDOFF) VIEWS_SHIFT=1
+		VIEWS_OUT=$(HANDOFF) VIEWS_SHIFT=1
 
 # Write one hand-off folder
 # VIEWS_RESULTS names the results variant, VIEWS_DEF and VIEWS_GDS the final
@@ -129,26 +116,19 @@ views-folder:
 	python3 flow/handoff_manifest.py $(VIEWS_OUT) "$(HANDOFF_COMMIT)" $(realpath $(HANDOFF_BUILD)) $(realpath $(VIEWS_ODB)) $(VIEWS_MODES)
 	@ls -l $(VIEWS_OUT) $(VIEWS_OUT)/sdc
 
-.PHONY: views-block views-eco1 views-folder
+.PHONY: views-folder
 
 # Outline of the hand-off views against the die frozen at RTL freeze, in um
 # with its origin at 0 0. To see it fail, run make outline-fault.
 FROZEN_DIE := 461.70 135.00
 
-outline: outline-block outline-eco1
-
-outline-block:
+outline:
 	@echo "outline: $(HANDOFF)"
 	python3 scripts/check_outline.py $(HANDOFF) $(FROZEN_DIE)
 
-outline-eco1:
-	@echo "outline: $(ECO1_HANDOFF)"
-	python3 scripts/check_outline.py $(ECO1_HANDOFF) $(FROZEN_DIE)
-
 # Interface slack of each Liberty view against flat timing of the block
-# Each mode of a folder is checked at every corner. A folder with a shift view
-# or a manifest that lists one is checked in shift too, and so is the ECO
-# folder in every case, so a missing shift view fails the check. To see it
+# Each mode of a folder is checked at every corner. The hand-off folder is
+# checked in both modes, so a missing shift view fails the check. To see it
 # fail, run make timing-model-fault and make timing-model-shift-fault.
 TIMING_MODEL_CORNERS := SS TT FF
 TIMING_MODEL_LIMIT_PS := 5
@@ -170,15 +150,9 @@ timing_model_check = ( mkdir -p $(2) && echo "timing model: $(strip $(4)) views 
 		MCTF_SDC=$(3)_work/mctf_$(mode).sdc MCTF_OUT=$(2)/model_$(mode)_$(corner).tsv $(PNR_RUN) scripts/timing_model.tcl &&)) \
 	tclsh scripts/timing_model_compare.tcl $(2) $(TIMING_MODEL_LIMIT_PS) "$(strip $(4))" $(TIMING_MODEL_CORNERS) )
 
-timing-model: timing-model-block timing-model-eco1
-
-timing-model-block:
+timing-model:
 	@rm -rf $(CHECKS)/timing_model
-	@$(call timing_model_check,$(HANDOFF),$(CHECKS)/timing_model,$(HANDOFF),$(call handoff_modes,$(HANDOFF)))
-
-timing-model-eco1:
-	@rm -rf $(CHECKS)/eco1/timing_model
-	@$(call timing_model_check,$(ECO1_HANDOFF),$(CHECKS)/eco1/timing_model,$(ECO1_HANDOFF),func shift)
+	@$(call timing_model_check,$(HANDOFF),$(CHECKS)/timing_model,$(HANDOFF),func shift)
 
 # Worst slack of each interface in the flat block, timed as signed off, for
 # the margins table of the integration notes
@@ -214,7 +188,7 @@ timing-model-fault:
 	@grep -qP "^func\tSS\tw_\*\toutput\tsetup\t.*\tFAIL" $(FAULTS)/timing_model/comparison.tsv \
 		|| (echo "timing model fault: FAIL, the check missed the slower west output arc"; exit 1)
 
-# Break the ECO folder's shift views
+# Break the hand-off folder's shift views
 # One copy has a slower west output arc in the SS shift view, and the check
 # must fail on that row alone. The other lacks the TT shift view, and the
 # check must stop before it times anything. The second copy is made ahead of
@@ -224,10 +198,10 @@ MISSING_FAULTS = $(FAULTS)/timing_model_missing
 
 timing-model-missing-views:
 	@rm -rf $(MISSING_FAULTS) && mkdir -p $(MISSING_FAULTS)/views
-	cp $(ECO1_HANDOFF)/mctf_SS.lib $(ECO1_HANDOFF)/mctf_TT.lib $(ECO1_HANDOFF)/mctf_FF.lib \
-		$(ECO1_HANDOFF)/mctf_shift_SS.lib $(ECO1_HANDOFF)/mctf_shift_FF.lib $(MISSING_FAULTS)/views/
+	cp $(HANDOFF)/mctf_SS.lib $(HANDOFF)/mctf_TT.lib $(HANDOFF)/mctf_FF.lib \
+		$(HANDOFF)/mctf_shift_SS.lib $(HANDOFF)/mctf_shift_FF.lib $(MISSING_FAULTS)/views/
 
-missing_check = $(call timing_model_check,$(MISSING_FAULTS)/views,$(MISSING_FAULTS),$(ECO1_HANDOFF),$(call handoff_modes,$(MISSING_FAULTS)/views))
+missing_check = $(call timing_model_check,$(MISSING_FAULTS)/views,$(MISSING_FAULTS),$(HANDOFF),$(call handoff_modes,$(MISSING_FAULTS)/views))
 
 timing-model-shift-fault: timing-model-missing-views
 	@$(call expect_failure,timing model missing view,$(missing_check) > $(MISSING_FAULTS)/check.log 2>&1)
@@ -235,16 +209,16 @@ timing-model-shift-fault: timing-model-missing-views
 	@grep -q "FAIL, .*mctf_shift_TT.lib is missing" $(MISSING_FAULTS)/check.log \
 		|| (echo "timing model shift fault: FAIL, the check missed the absent TT shift view"; exit 1)
 	@rm -rf $(SHIFT_FAULTS) && mkdir -p $(SHIFT_FAULTS)/views
-	python3 tests/faults/timing_model_fault.py $(ECO1_HANDOFF)/mctf_shift_SS.lib $(SHIFT_FAULTS)/views/mctf_shift_SS.lib
+	python3 tests/faults/timing_model_fault.py $(HANDOFF)/mctf_shift_SS.lib $(SHIFT_FAULTS)/views/mctf_shift_SS.lib
 	$(foreach mode,func shift,$(foreach corner,$(TIMING_MODEL_CORNERS),$(if $(filter shift_SS,$(mode)_$(corner)),, \
-		cp $(call liberty_view,$(ECO1_HANDOFF),$(mode),$(corner)) $(SHIFT_FAULTS)/views/ &&))) true
-	@$(call expect_failure,timing model shift,$(call timing_model_check,$(SHIFT_FAULTS)/views,$(SHIFT_FAULTS),$(ECO1_HANDOFF),func shift))
+		cp $(call liberty_view,$(HANDOFF),$(mode),$(corner)) $(SHIFT_FAULTS)/views/ &&))) true
+	@$(call expect_failure,timing model shift,$(call timing_model_check,$(SHIFT_FAULTS)/views,$(SHIFT_FAULTS),$(HANDOFF),func shift))
 	@grep -qP "^shift\tSS\tw_\*\toutput\tsetup\t.*\tFAIL" $(SHIFT_FAULTS)/comparison.tsv \
 		|| (echo "timing model shift fault: FAIL, the check missed the slower west output arc in shift"; exit 1)
 	@test "$$(grep -c FAIL $(SHIFT_FAULTS)/comparison.tsv)" = 1 \
 		|| (echo "timing model shift fault: FAIL, rows other than the broken one failed"; exit 1)
 
-.PHONY: outline outline-block outline-eco1 timing-model timing-model-block timing-model-eco1 interface-slack \
+.PHONY: outline timing-model interface-slack \
 	outline-fault timing-model-fault timing-model-missing-views timing-model-shift-fault
 
 # Picture of the final layout for the README
@@ -291,7 +265,7 @@ xcheck:
 	tclsh scripts/xcheck.tcl $(FINAL_NETLIST) $(CHECKS)/xcheck "$(NETLIST_SIM)" $(SIM_MODELS)
 
 # The view checks of the folder that belongs to the database under check
-OWN_VIEW_CHECKS ?= outline-block timing-model-block
+OWN_VIEW_CHECKS ?= outline timing-model
 
 own-checks: rules-report skew slvt util scan-shift xcheck $(OWN_VIEW_CHECKS)
 
@@ -385,17 +359,11 @@ SIGNOFF_TIME := $(BUILD)/signoff_time.txt
 ECO_FINAL = FINAL_ODB=$(ECO_RESULTS)/6_final.odb FINAL_SPEF=$(ECO_RESULTS)/6_final.spef \
 	FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FINAL_GDS=$(ECO_RESULTS)/6_final.gds
 
-# The change of release 1.1 is built on the release's database and judged
-# after it, in a whole run of its own, with the same flags.
 signoff:
 	$(BACKEND_MAKE) synth floorplan place
 	$(BACKEND_MAKE) cts route finish eco
-	$(BACKEND_MAKE) eco1-src eco1-synth eco1
 	$(BACKEND_MAKE) views
-	$(BACKEND_MAKE) eco1-equiv
-	@status=0; $(BACKEND_MAKE) signoff-run || status=1; \
-	$(BACKEND_MAKE) signoff-run-eco1 || status=1; \
-	echo "signoff: mctf and mctf_eco1 done, exit $$status"; exit $$status
+	$(BACKEND_MAKE) signoff-run
 
 # Check memory and that no other whole run is active
 # It runs in a shell of its own, whose command line does not name the run.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Test case generator
 
+import dataclasses
 import sys
 import time
 from pathlib import Path
@@ -85,14 +86,18 @@ def write_hex(path, values, digits):
             handle.write(f"{value:0{digits}x}\n")
 
 
-def build_case(name, config, frames, first_reference):
+def build_case(name, config, frames, first_reference, frame_ctrl=None):
     """Run the model over (vector beats, source) frames and write the case folder."""
     start = time.time()
     reference = first_reference
     results, references = [], []
     vec, rsrc, bsrc, out, svec = [], [], [], [], []
-    for beats, source in frames:
-        result = model.run_frame(config, beats, source, reference)
+    if frame_ctrl is None:
+        frame_ctrl = [config.ctrl] * len(frames)
+    if len(frame_ctrl) != len(frames) or frame_ctrl[0] != config.ctrl:
+        raise ValueError(f"{name}: the first frame's CTRL must be the case's")
+    for (beats, source), ctrl in zip(frames, frame_ctrl):
+        result = model.run_frame(dataclasses.replace(config, ctrl=ctrl), beats, source, reference)
         references.append(reference)
         results.append(result)
         vec.extend(beats)
@@ -117,6 +122,10 @@ def build_case(name, config, frames, first_reference):
     write_hex(folder / "ref.hex", np.concatenate([r.samples() for r in references]), 3)
     write_hex(folder / "out.hex", out, 10)
     write_hex(folder / "svec.hex", svec, 8)
+
+    # Write the CTRL of each frame only where it changes between frames
+    if len(set(frame_ctrl)) > 1:
+        write_hex(folder / "ctrl.hex", frame_ctrl, 8)
 
     # Report what the case covers
     fractions = {(int(x) & 3, int(y) & 3) for result in results for x, y in result.vectors.reshape(-1, 2)}
@@ -317,12 +326,54 @@ def case_reconfig_off():
     return build_case("reconfig_off", Config(4, 2, noise=0x00C8, weights=0x1F5CA5F3, ctrl=0), frames, reference)
 
 
+def case_reconfig_bypass():
+    frames, reference = reconfig_content()
+    return build_case("reconfig_bypass", Config(4, 2, noise=0x00C8, weights=0x1F5CA5F3, ctrl=3), frames, reference)
+
+
+BYPASS_TOGGLE_CTRL = (3, 1, 3, 2, 1)
+
+
+def case_bypass_toggle():
+    rng = np.random.default_rng(707)
+    config = Config(4, 2, noise=0x00C8, weights=0x1F5CA5F3, ctrl=BYPASS_TOGGLE_CTRL[0])
+    reference = add_noise(rng, textured_picture(rng, config.width, config.height), 1.0)
+    clean = reference
+
+    # Keep every block in a weight class above 0
+    sigma = np.array([[1.5, 2.0, 3.0, 4.0], [3.5, 2.5, 2.0, 1.5]])
+
+    # Pan the scene, with a quarter-pel step in some blocks, so that the
+    # overlapped prediction stays close to the source in every frame
+    frames = []
+    for _ in BYPASS_TOGGLE_CTRL:
+        pan = (int(rng.integers(-20, 21)), int(rng.integers(-8, 9)))
+        true_vectors = np.tile(np.array(pan, dtype=np.int64), (config.bh, config.bw, 1))
+        true_vectors += rng.integers(-1, 2, size=true_vectors.shape)
+        clean = displaced_picture(clean, true_vectors)
+        source = add_noise(rng, clean, sigma)
+        frames.append((vector_beats(search_vectors(true_vectors)), source))
+    results = build_case("bypass_toggle", config, frames, reference, BYPASS_TOGGLE_CTRL)
+    references = [reference] + [result.picture for result in results[:-1]]
+
+    # Check that a setting taken one block early or late would show
+    for frame in range(1, len(frames)):
+        for checked, ctrl, block in ((frame - 1, BYPASS_TOGGLE_CTRL[frame], config.bw * config.bh - 1),
+                                     (frame, BYPASS_TOGGLE_CTRL[frame - 1], 0)):
+            other = model.run_frame(dataclasses.replace(config, ctrl=ctrl), frames[checked][0], frames[checked][1],
+                                    references[checked])
+            if other.out[24 * block:24 * block + 24] == results[checked].out[24 * block:24 * block + 24]:
+                raise RuntimeError(f"bypass_toggle: block {block} of frame {checked} is the same with CTRL {ctrl}")
+    return results
+
+
 def main():
     start = time.time()
-    for case in (case_workload, case_unrelated, case_fracpos, case_edges, case_small,
-                 case_reconfig, case_reconfig_off):
+    cases = (case_workload, case_unrelated, case_fracpos, case_edges, case_small,
+             case_reconfig, case_reconfig_off, case_reconfig_bypass, case_bypass_toggle)
+    for case in cases:
         case()
-    print(f"wrote 7 cases to {CASES} in {time.time() - start:.1f} s")
+    print(f"wrote {len(cases)} cases to {CASES} in {time.time() - start:.1f} s")
     return 0
 
 

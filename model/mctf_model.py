@@ -1,6 +1,7 @@
 # MCTF reference model
 
 import argparse
+import dataclasses
 import sys
 from dataclasses import dataclass
 from pathlib import Path
@@ -51,6 +52,10 @@ class Config:
     @property
     def filter_enable(self):
         return self.ctrl & 1
+
+    @property
+    def chroma_bypass(self):
+        return (self.ctrl >> 1) & 1
 
 
 @dataclass
@@ -320,6 +325,11 @@ def filter_weight(sad, config):
     return 0
 
 
+def chroma_filter_weight(weight, config):
+    # FILTER_EN at 0 has already made the block weight 0
+    return 0 if config.chroma_bypass else weight
+
+
 def temporal_filter(source, prediction, weight):
     return source + ((weight * (prediction - source) + 128) >> 8)
 
@@ -410,14 +420,15 @@ def run_frame(config, vector_beats, source, reference, refine_luma=None):
             svec.append(svec_beat(int(vectors[row, column, 0]), int(vectors[row, column, 1]),
                                   int(sads[row, column])))
             predictions = overlapped_prediction(reference, vectors, row, column)
+            chroma_weight = chroma_filter_weight(weight, config)
             planes = (
-                (output.luma, source.luma, 8),
-                (output.cb, source.cb, 4),
-                (output.cr, source.cr, 4),
+                (output.luma, source.luma, 8, weight),
+                (output.cb, source.cb, 4, chroma_weight),
+                (output.cr, source.cr, 4, chroma_weight),
             )
-            for (target, plane, size), prediction in zip(planes, predictions):
+            for (target, plane, size, plane_weight), prediction in zip(planes, predictions):
                 area = (slice(size * row, size * row + size), slice(size * column, size * column + size))
-                target[area] = temporal_filter(plane[area].astype(np.int64), prediction, weight)
+                target[area] = temporal_filter(plane[area].astype(np.int64), prediction, plane_weight)
 
     out = picture_beats(output, bw, bh)
     return FrameResult(svec, out, output, vectors, sads, weights, clamped, integer_vectors)
@@ -450,7 +461,7 @@ KIND_RESPONSE = 3
 
 # Writable bits of the read-write registers
 WRITE_MASKS = {
-    ADDRESS_CTRL: 0x00000001,
+    ADDRESS_CTRL: 0x00000003,
     ADDRESS_FRAME_SIZE: 0x03FF07FF,
     ADDRESS_NOISE: 0x0000FFFF,
     ADDRESS_WEIGHTS: 0xFFFFFFFF,
@@ -541,6 +552,14 @@ def read_case(folder):
     case = {"meta": meta, "config": config}
     for name in ("vec", "rsrc", "bsrc", "ref", "out", "svec"):
         case[name] = read_hex(folder / f"{name}.hex")
+
+    # Take the CTRL of each frame from ctrl.hex where the case changes it
+    frame_ctrl = [meta["CTRL"]] * meta["FRAMES"]
+    if (folder / "ctrl.hex").exists():
+        frame_ctrl = read_hex(folder / "ctrl.hex")
+        if len(frame_ctrl) != meta["FRAMES"] or frame_ctrl[0] != meta["CTRL"]:
+            raise ValueError(f"{folder.name}: ctrl.hex does not match meta.hex")
+    case["configs"] = [dataclasses.replace(config, ctrl=ctrl) for ctrl in frame_ctrl]
     return case
 
 
@@ -551,6 +570,7 @@ def run_case(case):
     ref_samples = case["meta"]["REF_SAMPLES"]
     results = []
     for frame in range(case["meta"]["FRAMES"]):
+        config = case["configs"][frame]
         vector_beats = case["vec"][frame * blocks:(frame + 1) * blocks]
         rsrc = case["rsrc"][frame * blocks * 16:(frame + 1) * blocks * 16]
         bsrc = case["bsrc"][frame * blocks * 24:(frame + 1) * blocks * 24]
@@ -575,13 +595,14 @@ def check_case(folder):
 
 def print_blocks(folder):
     case = read_case(folder)
-    print("frame block row column   x   y clamped   vx   vy   sad weight")
+    print("frame ctrl block row column   x   y clamped   vx   vy   sad weight")
     for frame, result in enumerate(run_case(case)):
+        ctrl = case["configs"][frame].ctrl
         for row in range(case["config"].bh):
             for column in range(case["config"].bw):
                 x, y = result.integer_vectors[row, column]
                 vx, vy = result.vectors[row, column]
-                print(f"{frame:5} {row * case['config'].bw + column:5} {row:3} {column:6} {x:3} {y:3} "
+                print(f"{frame:5} {ctrl:4} {row * case['config'].bw + column:5} {row:3} {column:6} {x:3} {y:3} "
                       f"{int(result.clamped[row, column]):7} {vx:4} {vy:4} {result.sads[row, column]:5} "
                       f"{result.weights[row, column]:6}")
 

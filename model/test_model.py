@@ -10,7 +10,8 @@ import mctf_model as model
 from mctf_model import Config, Picture
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
-CASE_NAMES = ("workload", "unrelated", "fracpos", "edges", "small", "reconfig", "reconfig_off")
+CASE_NAMES = ("workload", "unrelated", "fracpos", "edges", "small", "reconfig", "reconfig_off", "reconfig_bypass",
+              "bypass_toggle")
 
 
 # Direct luma evaluation, one sample at a time, vertical filter first for j
@@ -332,6 +333,36 @@ def test_filter_rounding():
     assert model.temporal_filter(300, 900, 0) == 300
 
 
+def test_chroma_bypass_weight():
+    for ctrl, luma, chroma in ((0, 0, 0), (1, 0xC0, 0xC0), (2, 0, 0), (3, 0xC0, 0)):
+        config = Config(2, 2, ctrl=ctrl)
+        weight = model.filter_weight(100, config)
+        assert (weight, model.chroma_filter_weight(weight, config)) == (luma, chroma), ctrl
+    assert Config(2, 2).chroma_bypass == 0
+
+
+def test_chroma_bypass_frame():
+    rng = np.random.default_rng(7)
+    reference = gen_cases.textured_picture(rng, 16, 16)
+    source = gen_cases.add_noise(rng, reference, 3.0)
+    beats = [model.encode_vector(0, 0)] * 4
+    results = {ctrl: model.run_frame(Config(2, 2, ctrl=ctrl), beats, source, reference) for ctrl in range(4)}
+
+    # Filter luma as before and pass Cb and Cr with the bit set
+    assert np.array_equal(results[3].picture.luma, results[1].picture.luma)
+    assert np.array_equal(results[3].picture.cb, source.cb)
+    assert np.array_equal(results[3].picture.cr, source.cr)
+    assert not np.array_equal(results[1].picture.cb, source.cb)
+    assert not np.array_equal(results[1].picture.luma, source.luma)
+    assert results[3].svec == results[1].svec
+    assert np.array_equal(results[3].weights, results[1].weights)
+
+    # Pass every sample with FILTER_EN at 0, whatever the bit holds
+    for ctrl in (0, 2):
+        assert np.array_equal(results[ctrl].picture.samples(), source.samples()), ctrl
+        assert results[ctrl].svec == results[1].svec
+
+
 # Packing
 
 def test_sample_packing():
@@ -354,8 +385,9 @@ def test_register_reset_values():
 
 def test_register_reserved_bits_read_zero():
     registers = model.RegisterFile()
-    assert registers.write(0x01, 0xFFFFFFFE) == 0
-    assert registers.write(0x01, 0xFFFFFFFF) == 1
+    assert registers.write(0x01, 0xFFFFFFFC) == 0
+    assert registers.write(0x01, 0xFFFFFFFE) == 2
+    assert registers.write(0x01, 0xFFFFFFFF) == 3
     assert registers.write(0x02, 0xFFFFFFFF) == 0x03FF07FF
     assert registers.write(0x03, 0xFFFFFFFF) == 0x0000FFFF
     assert registers.write(0x04, 0xFFFFFFFF) == 0xFFFFFFFF
@@ -404,6 +436,23 @@ def test_legal_frame_size():
     assert model.legal_frame_size(1024, 540) == (1024, 540, False)
     assert model.legal_frame_size(0, 2) == (2, 2, True)
     assert model.legal_frame_size(1025, 541) == (1024, 540, True)
+
+
+def test_ctrl_bits():
+    registers = model.RegisterFile()
+    assert registers.read(0x01) == 0x00000001
+    config = registers.config()
+    assert (config.filter_enable, config.chroma_bypass) == (1, 0)
+    for value in (0, 1, 2, 3):
+        assert registers.write(0x01, value) == value
+        assert registers.read(0x01) == value
+        config = registers.config()
+        assert (config.filter_enable, config.chroma_bypass) == (value & 1, value >> 1)
+
+    # Return both bits to their reset values with the ring reset
+    registers.reset()
+    assert registers.read(0x01) == 0x00000001
+    assert registers.config().chroma_bypass == 0
 
 
 def test_register_config_follows_writes():
@@ -551,23 +600,27 @@ def direct_frame(bw, bh, noise, weights, ctrl, vec, rsrc, bsrc, ref):
             for plane in (cb, cr):
                 samples.append(predicted(4, PROFILE_8, i, k, lambda v: direct_chroma(plane, 8 * (4 * c + k) + v[0],
                                                                                     8 * (4 * r + i) + v[1])))
-        filtered = [s + ((weight * (p - s) + 128) >> 8) for s, p in zip(source, samples)]
+        chroma_weight = 0 if ctrl & 2 else weight
+        filtered = [s + (((weight if i < 64 else chroma_weight) * (p - s) + 128) >> 8)
+                    for i, (s, p) in enumerate(zip(source, samples))]
         out.extend(sum(filtered[4 * b + i] << (10 * i) for i in range(4)) for b in range(24))
     return svec, out
 
 
-@pytest.mark.parametrize("name", ("small", "edges", "reconfig", "reconfig_off", "unrelated", "fracpos"))
+@pytest.mark.parametrize("name", ("small", "edges", "reconfig", "reconfig_off", "reconfig_bypass", "bypass_toggle",
+                                  "unrelated", "fracpos"))
 def test_case_direct(name):
     folder = CASES / name
     meta = model.read_hex(folder / "meta.hex")
     bw, bh, frames, noise, weights, ctrl = meta[:6]
     vec, rsrc, bsrc, ref, out, svec = (model.read_hex(folder / f"{file}.hex")
                                        for file in ("vec", "rsrc", "bsrc", "ref", "out", "svec"))
+    frame_ctrl = model.read_hex(folder / "ctrl.hex") if (folder / "ctrl.hex").exists() else [ctrl] * frames
     blocks, samples = bw * bh, meta[10]
     for frame in range(frames):
-        print(f"{name}: frame {frame}")
+        print(f"{name}: frame {frame}, CTRL {frame_ctrl[frame]}")
         expected_svec, expected_out = direct_frame(
-            bw, bh, noise, weights, ctrl, vec[frame * blocks:(frame + 1) * blocks],
+            bw, bh, noise, weights, frame_ctrl[frame], vec[frame * blocks:(frame + 1) * blocks],
             rsrc[16 * frame * blocks:16 * (frame + 1) * blocks], bsrc[24 * frame * blocks:24 * (frame + 1) * blocks],
             ref[frame * samples:(frame + 1) * samples])
         assert svec[frame * blocks:(frame + 1) * blocks] == expected_svec
@@ -588,7 +641,7 @@ def test_case_matches_model(name):
 
 
 def test_reference_follows_output():
-    for name in ("workload", "small"):
+    for name in ("workload", "small", "bypass_toggle"):
         case = model.read_case(CASES / name)
         config, meta = case["config"], case["meta"]
         beats, samples = 24 * config.bw * config.bh, meta["REF_SAMPLES"]
@@ -601,8 +654,10 @@ def test_cases_up_to_date(tmp_path, monkeypatch):
     monkeypatch.setattr(gen_cases, "CASES", tmp_path)
     gen_cases.main()
     for name in CASE_NAMES:
-        for path in sorted((tmp_path / name).iterdir()):
-            assert path.read_bytes() == (CASES / name / path.name).read_bytes(), f"{name}/{path.name}"
+        names = sorted(path.name for path in (tmp_path / name).iterdir())
+        assert names == sorted(path.name for path in (CASES / name).iterdir()), name
+        for file in names:
+            assert (tmp_path / name / file).read_bytes() == (CASES / name / file).read_bytes(), f"{name}/{file}"
 
 
 def svec_fields(beats):
@@ -628,3 +683,41 @@ def test_case_coverage():
     assert disabled["config"].ctrl == 0
     assert disabled["out"] == disabled["bsrc"]
     assert disabled["svec"] == reconfig["svec"]
+
+    # Check the bypass case against reconfig beat by beat: luma as filtered, chroma as sent
+    bypass = model.read_case(CASES / "reconfig_bypass")
+    assert bypass["config"].ctrl == 3 and bypass["bsrc"] == reconfig["bsrc"]
+    assert bypass["svec"] == reconfig["svec"]
+    for beat, (out, filtered, source) in enumerate(zip(bypass["out"], reconfig["out"], bypass["bsrc"])):
+        assert out == (filtered if beat % 24 < 16 else source), beat
+    assert any(a != b for a, b in zip(bypass["out"], reconfig["out"]))
+
+
+def test_bypass_toggle_frames():
+    case = model.read_case(CASES / "bypass_toggle")
+    frame_ctrl = [config.ctrl for config in case["configs"]]
+    pairs = set(zip(frame_ctrl, frame_ctrl[1:]))
+    assert {(3, 1), (1, 3), (3, 2)} <= pairs
+    beats = 24 * case["config"].bw * case["config"].bh
+
+    # Check the chroma of every bypass frame and the whole of a frame with FILTER_EN at 0
+    for frame, ctrl in enumerate(frame_ctrl):
+        out = case["out"][frame * beats:(frame + 1) * beats]
+        bsrc = case["bsrc"][frame * beats:(frame + 1) * beats]
+        chroma = [beat % 24 >= 16 for beat in range(beats)]
+        if ctrl & 1 == 0:
+            assert out == bsrc, frame
+        elif ctrl & 2:
+            assert all(o == b for o, b, c in zip(out, bsrc, chroma) if c), frame
+            assert any(o != b for o, b, c in zip(out, bsrc, chroma) if not c), frame
+        else:
+            assert any(o != b for o, b, c in zip(out, bsrc, chroma) if c), frame
+
+    # Check that the last block before each change and the first after it depend on the setting
+    results = model.run_case(case)
+    for frame in range(1, len(frame_ctrl)):
+        for checked, other, block in ((frame - 1, frame, beats // 24 - 1), (frame, frame - 1, 0)):
+            swapped = dict(case, configs=list(case["configs"]))
+            swapped["configs"][checked] = case["configs"][other]
+            changed = model.run_case(swapped)[checked].out
+            assert changed[24 * block:24 * block + 24] != results[checked].out[24 * block:24 * block + 24], (frame, block)

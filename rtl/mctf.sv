@@ -26,6 +26,7 @@ module mctf #(parameter int LANES = 4, parameter int NODE_ID = 5) (
   logic [15:0]       cfg_noise;
   logic [31:0]       cfg_weights;
   logic              cfg_filter_en;
+  logic              cfg_chroma_bypass;
 
   // streams behind the ports
   logic              vec_valid;
@@ -257,7 +258,8 @@ module mctf #(parameter int LANES = 4, parameter int NODE_ID = 5) (
     .cfg_bh        (cfg_bh),
     .cfg_noise     (cfg_noise),
     .cfg_weights   (cfg_weights),
-    .cfg_filter_en (cfg_filter_en)
+    .cfg_filter_en (cfg_filter_en),
+    .cfg_chroma_bypass (cfg_chroma_bypass)
   );
 
   // Window fill
@@ -405,6 +407,7 @@ module mctf #(parameter int LANES = 4, parameter int NODE_ID = 5) (
     .cfg_noise        (cfg_noise),
     .cfg_weights      (cfg_weights),
     .cfg_filter_en    (cfg_filter_en),
+    .cfg_chroma_bypass (cfg_chroma_bypass),
     .frame_start      (frame_start),
     .strip            (strip),
     .strip_active     (strip_active),

@@ -16,6 +16,7 @@ module mctf_blend #(
   output logic                        bl_valid,
   output logic [1:0]                  bl_group,
   output logic                        bl_parity,
+  output logic                        bl_chroma,
   output logic [4:0]                  bl_stamp,
   output logic [LANES-1:0][22:0]      bl_sum,
   output logic [LANES-1:0][22:0]      bl_carry
@@ -76,6 +77,7 @@ module mctf_blend #(
   logic                         w1_valid;
   logic [1:0]                   w1_group;
   logic                         w1_parity;
+  logic                         w1_chroma;
   logic [4:0]                   w1_stamp;
   logic [5:0]                   w1_weight;
   logic [LANES-1:0][15:0]       w1_upper;
@@ -94,6 +96,7 @@ module mctf_blend #(
     chroma = pr_index[3];
     w1_group <= pr_group;
     w1_parity <= pr_parity;
+    w1_chroma <= chroma;
     w1_stamp <= pr_stamp;
     w1_weight <= chroma ? chroma_weight(pr_index[1:0]) : luma_weight(pr_index[2:0]);
     for (int l = 0; l < LANES; l++) begin
@@ -124,6 +127,7 @@ module mctf_blend #(
   always_ff @(posedge clk) begin
     bl_group <= w1_group;
     bl_parity <= w1_parity;
+    bl_chroma <= w1_chroma;
     bl_stamp <= w1_stamp;
     for (int l = 0; l < LANES; l++) begin
       logic [1:0][21:0] pair;

@@ -10,6 +10,7 @@ module mctf_predict #(
   input  logic [15:0]           cfg_noise,
   input  logic [31:0]           cfg_weights,
   input  logic                  cfg_filter_en,
+  input  logic                  cfg_chroma_bypass,
   input  logic                  frame_start,
   input  logic signed [10:0]    strip,
   input  logic                  strip_active,
@@ -57,6 +58,7 @@ module mctf_predict #(
   logic                        bl_valid;
   logic [1:0]                  bl_group;
   logic                        bl_parity;
+  logic                        bl_chroma;
   logic [4:0]                  bl_stamp;
   logic [LANES-1:0][22:0]      bl_sum;
   logic [LANES-1:0][22:0]      bl_carry;
@@ -114,6 +116,7 @@ module mctf_predict #(
     .bl_valid  (bl_valid),
     .bl_group  (bl_group),
     .bl_parity (bl_parity),
+    .bl_chroma (bl_chroma),
     .bl_stamp  (bl_stamp),
     .bl_sum    (bl_sum),
     .bl_carry  (bl_carry)
@@ -126,6 +129,7 @@ module mctf_predict #(
     .cfg_noise     (cfg_noise),
     .cfg_weights   (cfg_weights),
     .cfg_filter_en (cfg_filter_en),
+    .cfg_chroma_bypass (cfg_chroma_bypass),
     .src_valid     (src_valid),
     .src_ready     (src_ready),
     .src_data      (src_data),
@@ -143,6 +147,7 @@ module mctf_predict #(
     .bl_valid      (bl_valid),
     .bl_group      (bl_group),
     .bl_parity     (bl_parity),
+    .bl_chroma     (bl_chroma),
     .bl_stamp      (bl_stamp),
     .bl_sum        (bl_sum),
     .bl_carry      (bl_carry),

@@ -20,14 +20,15 @@ module mctf_ring #(parameter int NODE_ID = 5) (
   output logic [9:0]  cfg_bh,
   output logic [15:0] cfg_noise,
   output logic [31:0] cfg_weights,
-  output logic        cfg_filter_en
+  output logic        cfg_filter_en,
+  output logic        cfg_chroma_bypass
 );
 
   logic        reg_write;
   logic [7:0]  reg_address;
   logic [31:0] reg_wdata;
   logic [31:0] reg_rdata;
-  logic [69:0] cfg_set;
+  logic [70:0] cfg_set;
   logic        cfg_changed;
   logic [2:0]  status_set;
   logic        frames_load;
@@ -83,7 +84,8 @@ module mctf_ring #(parameter int NODE_ID = 5) (
     .cfg_bh        (cfg_bh),
     .cfg_noise     (cfg_noise),
     .cfg_weights   (cfg_weights),
-    .cfg_filter_en (cfg_filter_en)
+    .cfg_filter_en (cfg_filter_en),
+    .cfg_chroma_bypass (cfg_chroma_bypass)
   );
 
 endmodule

@@ -5,7 +5,7 @@ module mctf_ring_cross (
   input  logic        clk,
   input  logic        rst,
   input  logic        test_en,
-  input  logic [69:0] cfg_set,
+  input  logic [70:0] cfg_set,
   input  logic        cfg_changed,
   output logic [2:0]  status_set,
   output logic        frames_load,
@@ -19,7 +19,8 @@ module mctf_ring_cross (
   output logic [9:0]  cfg_bh,
   output logic [15:0] cfg_noise,
   output logic [31:0] cfg_weights,
-  output logic        cfg_filter_en
+  output logic        cfg_filter_en,
+  output logic        cfg_chroma_bypass
 );
 
   localparam int BW_MIN = 2;
@@ -32,7 +33,7 @@ module mctf_ring_cross (
   logic        cfg_request;
   logic        cfg_start;
   logic        cfg_hold_clk;
-  logic [69:0] cfg_hold;
+  logic [70:0] cfg_hold;
   logic        cfg_ack_ring;
   logic        reload_ring;
 
@@ -43,7 +44,7 @@ module mctf_ring_cross (
   logic        cfg_take;
   logic        cfg_capture;
   logic        cfg_received_clk;
-  logic [69:0] cfg_received;
+  logic [70:0] cfg_received;
   logic        cfg_apply;
   logic        cfg_applied_clk;
   logic        reload;
@@ -215,6 +216,7 @@ module mctf_ring_cross (
   always_ff @(posedge cfg_applied_clk) begin
     if (rst) begin
       cfg_filter_en <= 1'b1;
+      cfg_chroma_bypass <= 1'b0;
       cfg_bh <= 10'd2;
       cfg_bw <= 11'd2;
       cfg_noise <= 16'h0100;
@@ -222,6 +224,7 @@ module mctf_ring_cross (
       size_error <= 1'b0;
     end else begin
       cfg_filter_en <= cfg_received[69];
+      cfg_chroma_bypass <= cfg_received[70];
       cfg_bh <= legal_bh;
       cfg_bw <= legal_bw;
       cfg_noise <= cfg_received[47:32];

@@ -7,7 +7,7 @@ module mctf_ring_regs (
   input  logic [7:0]  reg_address,
   input  logic [31:0] reg_wdata,
   output logic [31:0] reg_rdata,
-  output logic [69:0] cfg_set,
+  output logic [70:0] cfg_set,
   output logic        cfg_changed,
   input  logic [2:0]  status_set,
   input  logic        frames_load,
@@ -26,6 +26,7 @@ module mctf_ring_regs (
   localparam logic [31:0] WEIGHTS_RESET = 32'h2040_80C0;
 
   logic        filter_en;
+  logic        chroma_bypass;
   logic [10:0] frame_bw;
   logic [9:0]  frame_bh;
   logic [15:0] noise;
@@ -54,6 +55,15 @@ module mctf_ring_regs (
       if (reg_address == ADDR_NOISE) begin
         noise <= reg_wdata[15:0];
       end
+    end
+  end
+
+  // Write CHROMA_BYPASS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chroma_bypass <= 1'b0;
+    end else if (reg_write && reg_address == ADDR_CTRL) begin
+      chroma_bypass <= reg_wdata[1];
     end
   end
 
@@ -94,7 +104,7 @@ module mctf_ring_regs (
   always_comb begin
     case (reg_address)
       ADDR_ID: reg_rdata = BLOCK_ID;
-      ADDR_CTRL: reg_rdata = {31'd0, filter_en};
+      ADDR_CTRL: reg_rdata = {30'd0, chroma_bypass, filter_en};
       ADDR_FRAME_SIZE: reg_rdata = {6'd0, frame_bh, 5'd0, frame_bw};
       ADDR_NOISE: reg_rdata = {16'd0, noise};
       ADDR_WEIGHTS: reg_rdata = weights;
@@ -105,7 +115,7 @@ module mctf_ring_regs (
   end
 
   // Offer the configuration set to the crossing
-  assign cfg_set = {filter_en, frame_bh, frame_bw, noise, weights};
+  assign cfg_set = {chroma_bypass, filter_en, frame_bh, frame_bw, noise, weights};
   assign cfg_changed = reg_write && (reg_address == ADDR_CTRL || reg_address == ADDR_FRAME_SIZE
                                      || reg_address == ADDR_NOISE || reg_address == ADDR_WEIGHTS);
 

@@ -8,6 +8,7 @@ module mctf_tfilt #(
   input  logic [15:0]            cfg_noise,
   input  logic [31:0]            cfg_weights,
   input  logic                   cfg_filter_en,
+  input  logic                   cfg_chroma_bypass,
 
   input  logic                   src_valid,
   output logic                   src_ready,
@@ -28,6 +29,7 @@ module mctf_tfilt #(
   input  logic                   bl_valid,
   input  logic [1:0]             bl_group,
   input  logic                   bl_parity,
+  input  logic                   bl_chroma,
   input  logic [4:0]             bl_stamp,
   input  logic [LANES-1:0][22:0] bl_sum,
   input  logic [LANES-1:0][22:0] bl_carry,
@@ -120,6 +122,18 @@ module mctf_tfilt #(
     end
   end
 
+  // Keep chroma unfiltered per block, indexed by block parity
+  // The bit is sampled with the weight, so a block's chroma rows keep the
+  // setting of its start even when a new set is applied while they are in
+  // flight.
+  logic [1:0] chroma_bypass;
+
+  always_ff @(posedge clk) begin
+    if (blk_start) begin
+      chroma_bypass[blk_parity] <= cfg_chroma_bypass;
+    end
+  end
+
   // Finish the blend and subtract the source
   // The blend sum S arrives in carry-save form with its rounding constant, so the
   // difference to the source is one three-row add, floor((S + 2048 - 4096 src) / 4096).
@@ -141,7 +155,7 @@ module mctf_tfilt #(
   always_ff @(posedge clk) begin
     t1_group <= bl_group;
     t1_stamp <= bl_stamp;
-    t1_weight <= weight[bl_parity];
+    t1_weight <= (bl_chroma && chroma_bypass[bl_parity]) ? 8'd0 : weight[bl_parity];
     for (int l = 0; l < LANES; l++) begin
       logic [3:0]  x;
       logic [9:0]  source;

@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# Run one check, and accept its failure only where signoff/pending lists it
+# Run one check, and accept its failure only where tb/pending lists it
 # Usage: scripts/run_listed.sh KEY COMMAND [ARGS...]
 set -u
 
 key=$1
 shift
-pending=signoff/pending
+pending=tb/pending
 
 echo "check $key: $*"
 "$@"

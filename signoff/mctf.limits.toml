@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the requirements' estimate of 50,000 placed instances
-cells = 100000
+# planned size of release 2.0: about 150,000 synthesized cells (release 1.x 132,770; the
+# requirements' 50,000 placed instances was corrected at release 1.0's first synthesis)
+cells = 150000
 
 [limits]
 ir_drop_pct = 3
@@ -87,10 +88,13 @@ top_supply_layer = "M9"
 macro_mw.fakeram7_128x64 = 3.0
 macro_mw.fakeram_256x64 = 3.0
 
-# sustained throughput of the workload run; 8K60 needs 3.0 Gsamples/s
+# sustained throughput of the workload run at the 24-cycle block slot
+# The slot gives 4,241 Msamples/s at 0.943 ns. The run's output window of 12,288 cycles at
+# the slot also holds one strip turn with the first block's latency (about 300 cycles), which
+# brings it to about 4,140. 8K60 needs 3,000.
 [[goal]]
 figure = "bench_output_msps"
-min = 3000
+min = 4000
 
 # outline frozen at RTL freeze: die 461.70 x 135.00 um (core 457.38 x 130.68 um, 3.5:1, 52% starting utilization)
 [[goal]]

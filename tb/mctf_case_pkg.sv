@@ -2,7 +2,8 @@
 `timescale 1ns / 1ps
 package mctf_case_pkg;
 
-  localparam int SLOTS = 3;
+  localparam int SLOTS = 4;
+  localparam int MAX_FRAMES = 16;
   localparam int VEC_SIZE = 2048;
   localparam int RSRC_SIZE = 32768;
   localparam int BSRC_SIZE = 49152;
@@ -35,6 +36,7 @@ package mctf_case_pkg;
   logic [39:0] out_mem [SLOTS*BSRC_SIZE];
   logic [31:0] svec_mem [SLOTS*VEC_SIZE];
   logic [9:0] ref_mem [SLOTS*REF_SIZE];
+  logic [31:0] ctrl_mem [SLOTS*MAX_FRAMES];
 
   // Load one case folder into a slot, or return what is wrong
   function automatic string load_case(int slot, string name);
@@ -69,7 +71,7 @@ package mctf_case_pkg;
     if (c.ref_samples != 96 * c.bw * c.bh)
       return {name, ": REF_SAMPLES does not match the frame size"};
     if (c.vec_beats > VEC_SIZE || c.bsrc_beats > BSRC_SIZE || c.rsrc_beats > RSRC_SIZE
-        || c.ref_samples * c.frames > REF_SIZE)
+        || c.ref_samples * c.frames > REF_SIZE || c.frames > MAX_FRAMES)
       return {name, ": case too large for the testbench memories"};
 
     // load the streams at the slot offsets
@@ -79,7 +81,25 @@ package mctf_case_pkg;
     $readmemh({dir, "out.hex"}, out_mem, slot * BSRC_SIZE, slot * BSRC_SIZE + c.out_beats - 1);
     $readmemh({dir, "svec.hex"}, svec_mem, slot * VEC_SIZE, slot * VEC_SIZE + c.vec_beats - 1);
     $readmemh({dir, "ref.hex"}, ref_mem, slot * REF_SIZE, slot * REF_SIZE + c.ref_samples * c.frames - 1);
+    for (int f = 0; f < c.frames; f++)
+      ctrl_mem[slot * MAX_FRAMES + f] = c.ctrl;
     cases[slot] = c;
+    return "";
+  endfunction
+
+  // Load the CTRL of each frame of a case that changes it between frames
+  function automatic string load_frame_ctrl(int slot);
+    string dir;
+
+    dir = {"tests/cases/", cases[slot].name, "/"};
+    for (int f = 0; f < cases[slot].frames; f++)
+      ctrl_mem[slot * MAX_FRAMES + f] = '1;
+    $readmemh({dir, "ctrl.hex"}, ctrl_mem, slot * MAX_FRAMES, slot * MAX_FRAMES + cases[slot].frames - 1);
+    for (int f = 0; f < cases[slot].frames; f++)
+      if (ctrl_mem[slot * MAX_FRAMES + f] === '1)
+        return {dir, "ctrl.hex is missing or short"};
+    if (ctrl_mem[slot * MAX_FRAMES] !== cases[slot].ctrl)
+      return {dir, "ctrl.hex does not start with the CTRL of meta.hex"};
     return "";
   endfunction
 
@@ -131,6 +151,10 @@ package mctf_case_pkg;
 
   function automatic logic [31:0] svec_beat(int slot, int frame, int beat);
     return svec_mem[slot * VEC_SIZE + frame * vec_per_frame(slot) + beat];
+  endfunction
+
+  function automatic logic [31:0] frame_ctrl(int slot, int frame);
+    return ctrl_mem[slot * MAX_FRAMES + frame];
   endfunction
 
   // One window word of the reference picture. Coordinates outside the

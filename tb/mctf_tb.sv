@@ -25,12 +25,15 @@ module mctf_tb;
   localparam logic [31:0] WEIGHTS_RESET = 32'h2040_80C0;
 
   // defined fields of each register
-  localparam logic [31:0] CTRL_MASK = 32'h0000_0001;
+  localparam logic [31:0] CTRL_MASK = 32'h0000_0003;
   localparam logic [31:0] FRAME_SIZE_MASK = 32'h03FF_07FF;
   localparam logic [31:0] NOISE_MASK = 32'h0000_FFFF;
   localparam logic [31:0] WEIGHTS_MASK = 32'hFFFF_FFFF;
   localparam logic [31:0] STATUS_MASK = 32'h0000_0007;
   localparam logic [31:0] FRAMES_MASK = 32'h0000_FFFF;
+
+  localparam logic [31:0] FILTER_EN = 32'h1;
+  localparam logic [31:0] CHROMA_BYPASS = 32'h2;
 
   localparam logic [31:0] VEC_CLAMPED = 32'h1;
   localparam logic [31:0] SIZE_ERR = 32'h2;
@@ -182,6 +185,8 @@ module mctf_tb;
   int job_alt [MAX_JOBS];
   int job_block_base [MAX_JOBS];
   bit job_took_alt [MAX_JOBS];
+  int job_tail_match [MAX_JOBS];
+  realtime job_bsrc_end_ns [MAX_JOBS];
   int num_jobs;
   int restart_job;
 
@@ -204,6 +209,8 @@ module mctf_tb;
     job_frame[index] = frame;
     job_alt[index] = alt;
     job_took_alt[index] = 1'b0;
+    job_tail_match[index] = 0;
+    job_bsrc_end_ns[index] = 0.0;
     job_block_base[index + 1] = job_block_base[index] + vec_per_frame(slot);
     cycle_limit += 4 * ref_beats_per_frame(slot) + 4000;
     num_jobs = index + 1;
@@ -412,6 +419,7 @@ module mctf_tb;
       if (n_bsrc_valid && n_bsrc_ready) begin
         pos++;
         if (pos == bsrc_per_frame(job_slot[job])) begin
+          job_bsrc_end_ns[job] = $realtime;
           pos = 0;
           job++;
         end
@@ -593,6 +601,8 @@ module mctf_tb;
             mismatches++;
             fail($sformatf("s_out %s block %0d beat %0d: got %010h, expected %010h", job_text(job),
                            block, pos % 24, s_out_data, expected));
+          end else if (pos >= bsrc_per_frame(job_slot[job]) - 24) begin
+            job_tail_match[job]++;
           end
         end else begin
           other = out_beat(job_alt[job], job_frame[job], pos);
@@ -1257,7 +1267,7 @@ module mctf_tb;
   endtask
 
   // Bring up the ring and program it while the core is held in reset
-  task automatic bring_up(int slot);
+  task automatic bring_up(int slot, bit read_reset_values = 1'b0);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     repeat (6) @(posedge ring_clk);
@@ -1265,6 +1275,13 @@ module mctf_tb;
     ring_rst_n = 1'b1;
     repeat (2) @(posedge ring_clk);
     expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+    if (read_reset_values) begin
+      expect_read(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF);
+      expect_read(REG_FRAME_SIZE, FRAME_SIZE_RESET, 32'hFFFF_FFFF);
+      expect_read(REG_NOISE, NOISE_RESET, 32'hFFFF_FFFF);
+      expect_read(REG_WEIGHTS, WEIGHTS_RESET, 32'hFFFF_FFFF);
+      $display("[tb] registers read at their reset values after the power-up ring reset");
+    end
     program_case(slot);
     $display("[tb] %s programmed over the ring", cases[slot].name);
     @(posedge clk);
@@ -1291,6 +1308,25 @@ module mctf_tb;
     $display("[tb] case %s: %0d x %0d blocks, %0d frames, NOISE %0h, WEIGHTS %08h, CTRL %0h", name,
              cases[slot].bw, cases[slot].bh, cases[slot].frames, cases[slot].noise, cases[slot].weights,
              cases[slot].ctrl);
+  endtask
+
+  // Check the expected output of a case against the CTRL of each frame
+  // A frame with FILTER_EN at 0 must equal its source, and a frame with
+  // CHROMA_BYPASS set must carry the source Cb and Cr.
+  task automatic check_ctrl_outputs(int slot);
+    logic [31:0] ctrl_value;
+    int wrong;
+
+    for (int f = 0; f < cases[slot].frames; f++) begin
+      ctrl_value = frame_ctrl(slot, f);
+      wrong = 0;
+      for (int b = 0; b < bsrc_per_frame(slot); b++)
+        if ((!ctrl_value[0] || (ctrl_value[1] && b % 24 >= 16)) && out_beat(slot, f, b) !== bsrc_beat(slot, f, b))
+          wrong++;
+      if (wrong > 0)
+        fatal($sformatf("frame %0d of %s has %0d expected s_out beats that are not the source its CTRL %0h asks for",
+                        f, cases[slot].name, wrong, ctrl_value));
+    end
   endtask
 
   // Check and clear STATUS after a clean run
@@ -1573,6 +1609,7 @@ module mctf_tb;
   endtask
 
   task automatic test_ring_reset();
+    localparam logic [31:0] SWEEP_CTRL [2] = '{32'h0, FILTER_EN | CHROMA_BYPASS};
     int tag;
     int target;
     int job;
@@ -1598,24 +1635,27 @@ module mctf_tb;
     $display("[tb] registers read back at their reset values");
     wait_jobs(num_jobs);
 
-    // Sweep ring_rst_n across the transfer of a CTRL write. Whatever the
-    // offset, the core must end with the reset values, so the frame after the
-    // one already started runs the small case with the filter on.
-    for (int k = 0; k < CFG_SWEEP; k++) begin
-      ring_post(2'd1, 6'(NODE_ID), REG_CTRL, 32'h0, tag);
-      target = ring_pushed;
-      while (ring_sent < target)
-        @(posedge ring_clk);
-      ring_reset_after(k);
-      ring_forget();
-      expect_read(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF);
+    // Sweep ring_rst_n across the transfer of a CTRL write, of 0 and then of
+    // CHROMA_BYPASS with FILTER_EN. Whatever the offset, the core must end
+    // with the reset values, so the frame after the one already started runs
+    // the small case with luma and chroma filtered.
+    foreach (SWEEP_CTRL[i]) begin
+      for (int k = 0; k < CFG_SWEEP; k++) begin
+        ring_post(2'd1, 6'(NODE_ID), REG_CTRL, SWEEP_CTRL[i], tag);
+        target = ring_pushed;
+        while (ring_sent < target)
+          @(posedge ring_clk);
+        ring_reset_after(k);
+        ring_forget();
+        expect_read(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF);
+        void'(add_job(1, 0));
+        wait_jobs(num_jobs);
+        if (k % 16 == 15)
+          $display("[tb] ring_rst_n offsets 0 to %0d after the CTRL write of %0h sent done", k, SWEEP_CTRL[i]);
+      end
       void'(add_job(1, 0));
       wait_jobs(num_jobs);
-      if (k % 16 == 15)
-        $display("[tb] ring_rst_n offsets 0 to %0d after the CTRL write sent done", k);
     end
-    void'(add_job(1, 0));
-    wait_jobs(num_jobs);
 
     // Sweep ring_rst_n across the status transfer that follows the end of a
     // frame. FRAMES must count every frame again once the next one ends.
@@ -1632,17 +1672,72 @@ module mctf_tb;
       if (k % 16 == 15)
         $display("[tb] ring_rst_n offsets 0 to %0d around the status transfer done", k);
     end
+
+    // Reset the ring while a frame runs with CHROMA_BYPASS set. The core
+    // finishes that frame on its own set, so its chroma passes, and the
+    // next frame takes the reset values.
+    load(2, "reconfig_bypass");
+    check_ctrl_outputs(2);
+    program_case(2);
+    job = add_job(2, 0);
+    void'(add_job(1, 0));
+    core_reset(job);
+    wait_out_beat(job, 40);
+    $display("[tb] ring_rst_n alone at %s beat %0d with CHROMA_BYPASS applied", job_text(out_job), out_pos);
+    ring_reset();
+    expect_read(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF);
+    wait_jobs(num_jobs);
+    if (job_tail_match[job] != 24 || job_tail_match[job + 1] != 24)
+      fail($sformatf("last blocks around the ring reset: %0d and %0d of 24 s_out beats matched the model",
+                     job_tail_match[job], job_tail_match[job + 1]));
+  endtask
+
+  // Sweep rst_n across one transfer of a CTRL write, alternating between
+  // two slots that differ in CTRL alone. The frame after the reset may run on
+  // the old or the new set, and when it took the old one the next frame must
+  // take the new one. CTRL is read over the ring from the first cycle after
+  // each reset, and must hold the value written.
+  task automatic core_reset_ctrl_sweep(int first_slot, int second_slot, int offsets);
+    int job;
+    int tag;
+    int target;
+    int old_taken;
+    int old_slot;
+    int new_slot;
+    logic [31:0] value;
+    logic [31:0] ctrl_value;
+
+    old_taken = 0;
+    for (int k = 0; k < offsets; k++) begin
+      new_slot = k % 2 == 0 ? first_slot : second_slot;
+      old_slot = k % 2 == 0 ? second_slot : first_slot;
+      ctrl_value = cases[new_slot].ctrl;
+      ring_post(2'd1, 6'(NODE_ID), REG_CTRL, ctrl_value, tag);
+      target = ring_pushed;
+      while (ring_sent < target)
+        @(posedge ring_clk);
+      repeat (k) @(posedge clk);
+      job = add_job(new_slot, 0, old_slot);
+      core_reset(job);
+      expect_read(REG_CTRL, ctrl_value, 32'hFFFF_FFFF);
+      ring_wait(tag, value);
+      if ((value & CTRL_MASK) !== (ctrl_value & CTRL_MASK))
+        fail($sformatf("ring: CTRL write returned %08h", value));
+      wait_jobs(num_jobs);
+      if (job_took_alt[job]) begin
+        old_taken++;
+        void'(add_job(new_slot, 0));
+        wait_jobs(num_jobs);
+      end
+      if (k % 16 == 15)
+        $display("[tb] rst_n offsets 0 to %0d after the CTRL write of %s and %s done, %0d took the old set first", k,
+                 cases[first_slot].name, cases[second_slot].name, old_taken);
+    end
   endtask
 
   task automatic test_resets();
     int job;
-    int tag;
-    int target;
-    int offsets;
-    int old_taken;
     int slot;
-    logic [31:0] value;
-    logic [31:0] ctrl_value;
 
     load(0, "reconfig");
     load(1, "small");
@@ -1666,41 +1761,17 @@ module mctf_tb;
     core_reset(job);
     wait_jobs(num_jobs);
 
-    // Sweep rst_n across one transfer of a CTRL write. The frame after the
-    // reset may run on the old or the new set, and when it took the old one
-    // the next frame must take the new one.
+    // Sweep rst_n across one transfer of a CTRL write, first of FILTER_EN
+    // and then of CHROMA_BYPASS, which shows on chroma alone
     load(1, "reconfig_off");
-    if (cases[1].bw != cases[0].bw || cases[1].bh != cases[0].bh || cases[1].noise != cases[0].noise
-        || cases[1].weights != cases[0].weights)
-      fatal("reconfig and reconfig_off must differ in CTRL alone");
-    offsets = 112;
-    old_taken = 0;
-    for (int k = 0; k < offsets; k++) begin
-      int old_slot;
-      int new_slot;
-
-      new_slot = k % 2 == 0 ? 1 : 0;
-      old_slot = 1 - new_slot;
-      ctrl_value = cases[new_slot].ctrl;
-      ring_post(2'd1, 6'(NODE_ID), REG_CTRL, ctrl_value, tag);
-      target = ring_pushed;
-      while (ring_sent < target)
-        @(posedge ring_clk);
-      repeat (k) @(posedge clk);
-      job = add_job(new_slot, 0, old_slot);
-      core_reset(job);
-      ring_wait(tag, value);
-      if ((value & CTRL_MASK) !== (ctrl_value & CTRL_MASK))
-        fail($sformatf("ring: CTRL write returned %08h", value));
-      wait_jobs(num_jobs);
-      if (job_took_alt[job]) begin
-        old_taken++;
-        void'(add_job(new_slot, 0));
-        wait_jobs(num_jobs);
-      end
-      if (k % 16 == 15)
-        $display("[tb] rst_n offsets 0 to %0d after the CTRL write done, %0d took the old set first", k, old_taken);
-    end
+    load(2, "reconfig_bypass");
+    check_ctrl_outputs(2);
+    for (int i = 1; i <= 2; i++)
+      if (cases[i].bw != cases[0].bw || cases[i].bh != cases[0].bh || cases[i].noise != cases[0].noise
+          || cases[i].weights != cases[0].weights)
+        fatal({"reconfig and ", cases[i].name, " must differ in CTRL alone"});
+    core_reset_ctrl_sweep(1, 0, 112);
+    core_reset_ctrl_sweep(2, 0, CFG_SWEEP);
 
     // Sweep rst_n across the status transfer at the end of a frame, counted
     // from the first s_out beat of the frame's last block, because the
@@ -1724,6 +1795,58 @@ module mctf_tb;
     wait_jobs(num_jobs);
   endtask
 
+  // Change CTRL before every frame of the bypass_toggle case
+  // Each write leaves the block once the frame before is in its strips and
+  // at least T before that frame's last n_bsrc beat, so the table of the
+  // configuration crossing names the one frame that takes it. The last
+  // block of every frame must then match the model beat for beat.
+  task automatic test_bypass_toggle();
+    string message;
+    int job;
+    int previous [MAX_FRAMES];
+    int toggled [MAX_FRAMES];
+    realtime written_ns [MAX_FRAMES];
+    real crossing_ns;
+    logic [31:0] ctrl_value;
+
+    load(3, "bypass_toggle");
+    message = load_frame_ctrl(3);
+    if (message != "")
+      fatal(message);
+    if (cases[3].bw != cases[0].bw || cases[3].bh != cases[0].bh || cases[3].noise != cases[0].noise
+        || cases[3].weights != cases[0].weights)
+      fatal("bypass_toggle and reconfig must differ in CTRL alone");
+    check_ctrl_outputs(3);
+    crossing_ns = CROSSING_CYCLES * (period_ns > 10.0 ? period_ns : 10.0);
+
+    job = add_job(0, 0);
+    for (int f = 0; f < cases[3].frames; f++) begin
+      while (!(ref_job == job && ref_strip >= 0))
+        @(posedge clk);
+      ctrl_value = frame_ctrl(3, f);
+      expect_write(REG_CTRL, ctrl_value, ctrl_value, 32'hFFFF_FFFF);
+      written_ns[f] = $realtime;
+      previous[f] = job;
+      job = add_job(3, f);
+      toggled[f] = job;
+    end
+    wait_jobs(num_jobs);
+
+    // Check the write placement and the last block of each frame
+    for (int f = 0; f < cases[3].frames; f++) begin
+      if (job_bsrc_end_ns[previous[f]] - written_ns[f] < crossing_ns)
+        fail($sformatf("CTRL write for frame %0d of bypass_toggle left %0.1f ns before the last n_bsrc beat of the frame before, less than T",
+                       f, job_bsrc_end_ns[previous[f]] - written_ns[f]));
+      if (job_tail_match[toggled[f]] != 24)
+        fail($sformatf("last block of %s: %0d of 24 s_out beats matched the model", job_text(toggled[f]),
+                       job_tail_match[toggled[f]]));
+      $display("[tb] frame %0d of bypass_toggle with CTRL %0h: CTRL written %0.1f ns before the frame before took its last n_bsrc beat, last block %0d of 24 beats as expected",
+               f, frame_ctrl(3, f), job_bsrc_end_ns[previous[f]] - written_ns[f], job_tail_match[toggled[f]]);
+    end
+    expect_read(REG_CTRL, frame_ctrl(3, cases[3].frames - 1), 32'hFFFF_FFFF);
+    $display("[tb] CHROMA_BYPASS toggled between frames done");
+  endtask
+
   task automatic test_ring();
     logic [31:0] value;
     int job;
@@ -1736,7 +1859,7 @@ module mctf_tb;
       fatal("reconfig and reconfig_off must have the same frame size");
     if (!uses_reset_values(2))
       fatal("the small case must use the reset values of every register");
-    bring_up(0);
+    bring_up(0, 1'b1);
 
     // read every register after programming
     expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
@@ -1802,6 +1925,7 @@ module mctf_tb;
     job = add_job(0, 0);
     wait_jobs(num_jobs);
     $display("[tb] reconfiguration between frames done");
+    test_bypass_toggle();
 
     // write CTRL while the core takes its reload
     job = add_job(0, 0, 1);
@@ -1816,7 +1940,14 @@ module mctf_tb;
 
     // write and read back every RW register
     expect_write(REG_CTRL, 32'h0000_0000, 32'h0000_0000, CTRL_MASK);
-    expect_write(REG_CTRL, 32'hFFFF_FFFF, 32'h0000_0001, CTRL_MASK);
+    expect_write(REG_CTRL, CHROMA_BYPASS, CHROMA_BYPASS, 32'hFFFF_FFFF);
+    expect_read(REG_CTRL, CHROMA_BYPASS, 32'hFFFF_FFFF);
+    expect_write(REG_CTRL, FILTER_EN | CHROMA_BYPASS, FILTER_EN | CHROMA_BYPASS, 32'hFFFF_FFFF);
+    expect_read(REG_CTRL, FILTER_EN | CHROMA_BYPASS, 32'hFFFF_FFFF);
+    expect_write(REG_CTRL, 32'hFFFF_FFFC, 32'h0000_0000, 32'hFFFF_FFFF);
+    expect_write(REG_CTRL, 32'hFFFF_FFFE, CHROMA_BYPASS, 32'hFFFF_FFFF);
+    expect_write(REG_CTRL, 32'hFFFF_FFFD, FILTER_EN, 32'hFFFF_FFFF);
+    expect_write(REG_CTRL, 32'hFFFF_FFFF, 32'h0000_0003, CTRL_MASK);
     expect_write(REG_FRAME_SIZE, 32'h021C_0400, 32'h021C_0400, FRAME_SIZE_MASK);
     expect_write(REG_FRAME_SIZE, 32'hFFFF_FFFF, 32'h03FF_07FF, FRAME_SIZE_MASK);
     expect_read(REG_FRAME_SIZE, 32'h03FF_07FF, FRAME_SIZE_MASK);
@@ -1826,7 +1957,7 @@ module mctf_tb;
     expect_write(REG_WEIGHTS, 32'h1122_3344, 32'h1122_3344, WEIGHTS_MASK);
     expect_write(REG_WEIGHTS, 32'hEEDD_CCBB, 32'hEEDD_CCBB, WEIGHTS_MASK);
     expect_read(REG_WEIGHTS, 32'hEEDD_CCBB, WEIGHTS_MASK);
-    expect_read(REG_CTRL, 32'h0000_0001, CTRL_MASK);
+    expect_read(REG_CTRL, 32'h0000_0003, 32'hFFFF_FFFF);
     $display("[tb] register write and read-back done");
 
     // run BW and BH below range as 2 x 2
