@@ -740,3 +740,74 @@ held. Its findings were in the documents.
      - Fixed. Run 018's record holds the frozen figures, the setup case with
        its cause and fix, and the sign-off verdict of ``mctf_eco1``.
      - run 018
+
+Release 2.0
+-----------
+
+Release 2.0 brings the block to its 24-cycle slot with the same function and
+ports. Its plan was reviewed from the requirements, the plan with its release
+2.0 section, and the specification, microarchitecture and interface pages of
+release 1.1, with the workload's and an unrelated field's vectors worked
+through the change by hand. The tie order, the vector store's write order,
+the sampling of ``CHROMA_BYPASS``, the resets and the latency limit held. The
+plan carries the fixes of the four findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - T1
+     - Reading ahead only at block start misses the goal. In the workload,
+       the row 0 blocks above the moving object switch three predictions at
+       luma row 4 and chroma row 2, where the quadrant moves to the lower
+       neighbours, and the object's blocks switch back. Priming each switched
+       buffer alone makes those rows take 8 and 5 cycles instead of 2, so
+       even with every block-start prime read ahead the run needs at least
+       13,244 cycles, 3,936 Msamples/s.
+     - serious
+     - Every prime, at block start and at the neighbour switch, is read
+       ahead into a second set of row buffers, and output rows leave every
+       2 cycles across both boundaries.
+     - bench ``workload`` against the goal of 4,000 Msamples/s; the cycle
+       accounting before and after the change, with the priming losses by
+       row
+   * - T2
+     - The unrelated-vector aim rested on the wrong cause. A row with six
+       reads takes a setup cycle and two issue cycles, and the primes add
+       more, so an interior block with nine vectors takes about 43 cycles
+       with every read granted, while the banks allow 28 to 32 and the four
+       segment ports 31.5.
+     - serious
+     - The next row is set up while the current one issues, so a row of up
+       to eight reads leaves every 2 cycles. The scheduler's order stays
+       unless the accounting shows a starved requester.
+     - bench ``unrelated`` (``FIGURE cycles_per_block``, aim 36), with the
+       limiting cause from the accounting in the specification
+   * - T3
+     - A word column of 72 words takes 15 west beats, so a block needs 20
+       beats (83% of cycles), not 19.2. The fill starts a strip only when
+       the row is done, and block 0 of the next row needs 17 columns (255
+       beats), so the strip turn costs at least 253 cycles, not 150.
+     - serious
+     - The goal's derivation counts a turn of about 270 cycles. The
+       integration notes give 20 beats a block and the 255-beat burst. The
+       turn is shortened where the accounting shows that it pays.
+     - cycle accounting of the strip turn; the integration notes' port
+       rates; bench ``workload``
+   * - T4
+     - The area budget left out the second set of row buffers and broke the
+       size ceiling. The 5,472 bits of the second set alone are about 10,900
+       cells and 2,300 um2, 77% of what a 57% start leaves before the
+       quarter-pel engine.
+     - serious
+     - Every unit is budgeted from the first synthesis, the planned size is
+       150,000 cells, the change is paid for first by area recovery in the
+       units that it rebuilds, and the starting utilization is held to 60%
+       in the frozen outline and given beside the requirements' 52%.
+     - first synthesis by unit against the budget; sign-off ``size``; the
+       own utilization check on the first placement

@@ -11,18 +11,25 @@ with 16 window SRAMs and 6 vector SRAMs, in a 3.5:1 strip.
 
 ![Routed layout](doc/layout.png)
 
-**Status: releases 1.0 and 1.1 are signed off and released.** Release 1.1
-is commit `d0e4d55`, tagged `v1.1`. One `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of it (run 019) built release
-1.0's database, applied the change of release 1.1 to it, and gave `SIGNOFF
-PASS mctf: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults` and `SIGNOFF PASS mctf_eco1: 30 passed; not applicable: antenna,
-rebuilt, levels, faults`, both with the release bars in force, and every own
-check passed on both databases. Release 1.0 is commit `d9adb97`, tagged
-`v1.0` (run 017). The RTL was frozen at commit `9459a49`. One change has been
-made since, for a failing bench run (commit `5818fee`, run 011), and the
-outline has stayed the frozen die of 461.70 x 135.00 um. Tags may not travel
-with every copy of the repository, so the text names the commits.
+**Status: release 1.1 is the signed-off release; release 2.0 is in
+progress on main and is not signed off.** Release 2.0 brings the block from
+release 1.1's 33.1 cycles a block on the workload (3,073.3 Msamples/s) to its
+24-cycle slot, with the same function bit for bit, ports, registers, clocks,
+modes, constraints, SRAMs, macro and pin placement and outline. Main holds
+release 1.1's sources with its change folded in, and `tb/pending` lists what
+is still open, the workload goal of 4,000 Msamples/s first.
+
+Release 1.1 is commit `d0e4d55`, tagged `v1.1`, and release 1.0 is commit
+`d9adb97`, tagged `v1.0`. Each rebuilds from its own commit: clone the
+repository, check out the commit, link `build/` to an empty folder and run
+`make signoff SIGNOFF_FLAGS=--release` (about four hours for release 1.1,
+which builds release 1.0's database and the change on it, and judges both).
+One such run of release 1.1 (run 019) gave `SIGNOFF PASS mctf: 29 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults` and `SIGNOFF PASS
+mctf_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`, both
+with the release bars in force, and every own check passed on both
+databases. Tags may not travel with every copy of the repository, so the
+text names the commits.
 
 ## Release 1.0
 
@@ -41,14 +48,17 @@ constraints or the layout scripts.
 
 Release 1.1 is release 1.0 with `CTRL` bit 1, `CHROMA_BYPASS`: with it and
 `FILTER_EN` at 1, Cb and Cr leave unfiltered and luma is filtered as before.
-The release's RTL, constraints and layout scripts are unchanged, so `make`
-still builds the release 1.0 database. The change is a patch in `eco/`
+It was made as a functional ECO. At commit `d0e4d55` the release's RTL,
+constraints and layout scripts are those of release 1.0, so `make` builds the
+release 1.0 database. The change is a patch in `eco/`
 (RTL, model, cases and testbench) that `make eco1-src` applies to a copy,
 which is synthesized with the block's script, and a script on the routed
 database (`eco/luma_only.tcl`, run by `flow/eco_change.tcl` in the flow
 variant `eco1`) that adds 8 scan flops and 19 gates beside their sibling bits
 and removes or moves no cell. The equivalence tool proves the final netlist
-of the change equal to the patched RTL (`make eco1-equiv`).
+of the change equal to the patched RTL (`make eco1-equiv`). Since then
+the patch has been folded into the sources on main, and `eco/` and the
+configuration `mctf_eco1` are found only in the release commit.
 
 Release 1.1 is commit `d0e4d55`, tagged `v1.1`. Its hand-off views are
 those that `make views` wrote into `build/eco1/handoff` in the release build
@@ -80,7 +90,8 @@ for the chip's integrator.
 
 ## Targets and results
 
-Figures come from run 017 (record in `runs/`): one `make signoff` of the
+These are release 1.0's targets and figures, kept until release 2.0 has its
+release run. Figures come from run 017 (record in `runs/`): one `make signoff` of the
 release commit `d9adb97` from a clean clone, from synthesis through the ECO
 round to the hand-off views, then one whole `signoff run` at three jobs and
 the own checks. They equal those of run 016 (commit `280d221`), which the
@@ -131,19 +142,14 @@ section above.
 - Release 1.0 has no `shift` timing view; release 1.1's hand-off folder
   has one at SS, TT and FF. The hand-off SPEF is the flow's extraction, not
   sign-off's.
-- CI's early run of `mctf_eco1` on its synthesized netlist, whose scan chains
-  are not stitched, fails the four scan-port multicycle paths of `func` for
-  matching no path, although the command's help says that it does not judge
-  that before the chains are stitched. `signoff/pending` lists it as a
-  `tool:` row. The same constraints match on the stitched layout, in the
-  block's early run in CI and in both whole runs of `mctf_eco1`. Sign-off
-  1.6d still fails it (tried again before run 019).
 - The bench's two `rst_n` sweeps across a configuration transfer accept
   either the old or the new set in the next frame, and no offset gave the old
   one, so that branch of the check has not run. Every offset lies after the
   write has left the testbench, and by the interface page the old set needs
   the core's reload request to reach the ring side before the write lands, so
   a sweep that starts before the write would be needed (reasoning, not run).
+  The testbench is locked for release 2.0, so this stays a weakness of the
+  bench.
 - The `clk` chains of release 1.1 spread over 1,064 to 1,069 flops, against
   1,064 to 1,067, because the change put two flops into chain 30, beside
   their siblings.
@@ -174,17 +180,14 @@ project's sign-off and which the project needs to build and to pass CI.
 | `make ci` | functional sign-off checks with coverage and mutants, model and unit tests and the random-start reset runs, beside the flow through placement with its own check, equivalence and the early sign-off, then the own checks' fault inputs |
 | `make synth floorplan place` | synthesis, floorplan, scan swap and stitching, placement |
 | `make cts route finish eco` | clock tree, routing, GDS and the scripted ECO round |
-| `make views` | the hand-off folders `build/handoff` (release 1.0) and `build/eco1/handoff` (release 1.1, with `shift` Liberty views): GDS, abstract LEF, DEF, Liberty and SPEF per corner, netlist, SDC, rules report and a manifest |
-| `make outline timing-model` | both hand-off folders against the frozen outline, and each Liberty view against flat timing at SS, TT and FF, `shift` included |
+| `make views` | the hand-off folder `build/handoff`: GDS, abstract LEF, DEF, Liberty and SPEF per corner for `func` and `shift`, netlist, SDC, rules report and a manifest |
+| `make outline timing-model` | the hand-off folder against the frozen outline, and each Liberty view against flat timing at SS, TT and FF, `shift` included |
 | `make interface-slack` | each interface's worst slack in the flat block at SS and FF, timed as signed off, for the integration notes |
 | `make own-checks` | rules report, skew, SLVT share, utilization, scan shift, four-state reset, outline, timing model |
 | `make faults` | each own check on a broken input, where it must fail |
 | `make reset-random` | the reset runs of the bench from random start states |
 | `make picture` | the layout picture above, from the final DEF |
-| `make eco1-src eco1-synth eco1` | release 1.1: the patched copy, its synthesis and the change on the release database |
-| `make eco1-equiv` | the change's final netlist proved equal to the patched RTL |
-| `make eco1-own-checks` | the own checks on the change's database and hand-off folder |
-| `make signoff` | everything from a clean checkout, release 1.0 and the change, then `signoff run` of `signoff/mctf.toml` and of `signoff/mctf_eco1.toml`, one after the other at `SIGNOFF_JOBS` (3) jobs, each followed by the own checks on its database; the runs compare their figures with `runs/signoff.csv`, and `SIGNOFF_FLAGS` reaches both (`--record` renews the figures, `--release` applies the release bars) |
+| `make signoff` | everything from a clean checkout through the ECO round and the hand-off views, then one `signoff run` of `signoff/mctf.toml` at `SIGNOFF_JOBS` (3) jobs and the own checks on its database; the run compares its figures with `runs/signoff.csv`, and `SIGNOFF_FLAGS` reaches it (`--record` renews the figures, `--release` applies the release bars) |
 
 `build/` is where everything is built. Make it a link to a folder under
 `/var/cache` before your first build. A whole `signoff run` needs about
@@ -197,14 +200,13 @@ cores, so run one at a time.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `sim/` | simulation models of the two SRAMs |
-| `tb/` | the self-checking testbench |
+| `tb/` | the self-checking testbench (locked for release 2.0) and `pending`, the list of open items |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/` | generated test cases, unit tests, fault inputs of the own checks |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | flow settings and the Tcl hooks of every stage |
 | `scripts/` | own checks and helpers |
 | `tools/` | everything that names the four installed tools |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, microarchitecture, integration notes, review table |
-| `eco/` | the change of release 1.1: its patch, its layout edits and its make targets |
 | `runs/` | the table of runs and the records of those that decided something |
