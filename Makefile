@@ -70,7 +70,7 @@ place:
 
 # Check the placed design against the floorplan and scan targets
 # To see it fail, pass a wrong setting, for example:
-#   make check-place FLOOR_CHECK_ARGS="MCTF_TARGET_UTIL=0.60"
+#   make check-place FLOOR_CHECK_ARGS="MCTF_MAX_UTIL=0.50"
 check-place:
 	env MCTF_ODB=$(RESULTS)/3_place.odb MCTF_REPORTS=$(REPORTS) $$(sed -n 's/^export \(MCTF_[A-Z_]*\) = \(.*\)/\1=\2/p' $(BUILD)/floorplan.mk) \
 		$(FLOOR_CHECK_ARGS) $(PNR_RUN) scripts/check_floorplan.tcl
@@ -143,8 +143,8 @@ ci-faults:
 	! bash tests/unit/run_win_sched.sh $(CI_OUT)/unit_fault -DDROP_PARKED_WORD > $(CI_OUT)/win_sched_fault.log 2>&1
 	grep -q "of its words not written" $(CI_OUT)/win_sched_fault.log
 	@echo "ci: scheduler test fails on a lost parked word, as it must"
-	! $(MAKE) --no-print-directory check-place FLOOR_CHECK_ARGS="MCTF_TARGET_UTIL=0.60" > $(CI_OUT)/check_place_fault.log 2>&1
-	@echo "ci: placement check fails on a wrong utilization target, as it must"
+	! $(MAKE) --no-print-directory check-place FLOOR_CHECK_ARGS="MCTF_MAX_UTIL=0.50" > $(CI_OUT)/check_place_fault.log 2>&1
+	@echo "ci: placement check fails on a utilization limit below the start, as it must"
 	! $(LISTED) unlisted-fault false > $(CI_OUT)/listed_fault.log 2>&1
 	@echo "ci: an unlisted failing check fails the run, as it must"
 	! $(MAKE) --no-print-directory reset-random POWER_UP_NS=0 RESET_SEEDS=1 RESET_RANDOM_OUT=$(CI_OUT)/reset_random_fault \

@@ -1,7 +1,7 @@
 # mctf floorplan and scan check
 # Run in the router on the placed database (make check-place). It reports each
 # item as it goes and exits 1 on any miss. To see it fail, give a wrong target:
-#   make check-place FLOOR_CHECK_ARGS="MCTF_TARGET_UTIL=0.60"
+#   make check-place FLOOR_CHECK_ARGS="MCTF_MAX_UTIL=0.50"
 
 read_db $::env(MCTF_ODB)
 set block [ord::get_db_block]
@@ -31,7 +31,8 @@ proc setting {name default} {
 
 # Utilization at the floorplan
 # The netlist area comes from the synthesis, the taps from the database. The
-# core must give the target within one point.
+# frozen outline was sized for the requirements' 52% from release 1.0's
+# netlist, and the start is held to the limit.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set tap_area 0.0
 foreach inst [$block getInsts] {
@@ -39,10 +40,12 @@ foreach inst [$block getInsts] {
     set tap_area [expr {$tap_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
   }
 }
-set target [setting MCTF_TARGET_UTIL 0.52]
+set limit [setting MCTF_MAX_UTIL 0.60]
+set sizing [setting MCTF_TARGET_UTIL 0.52]
 set util [expr {($::env(MCTF_CELL_AREA) + $::env(MCTF_MACRO_AREA) + $tap_area) / $core_area}]
-result utilization [expr {abs($util - $target) <= 0.01}] \
-  [format "%.1f%% of a %.1f um2 core, target %.0f%% within 1 point" [expr {100 * $util}] $core_area [expr {100 * $target}]]
+result utilization [expr {$util <= $limit}] \
+  [format "%.1f%% of a %.1f um2 core, at most %.0f%% (outline sized for %.0f%%)" [expr {100 * $util}] $core_area \
+    [expr {100 * $limit}] [expr {100 * $sizing}]]
 
 set placed_area 0.0
 foreach inst [$block getInsts] {

@@ -6,6 +6,7 @@ lassign $argv netlist out_file
 set lef_files [lrange $argv 2 end]
 
 set target_util 0.52
+set max_util 0.60
 set aspect 3.5
 set core_margin 2.16
 set site_width 0.054
@@ -100,5 +101,6 @@ puts $handle [format "export MCTF_CELL_AREA = %.3f" $cell_area]
 puts $handle [format "export MCTF_MACRO_AREA = %.3f" $macro_area]
 puts $handle [format "export MCTF_TAP_ESTIMATE = %.3f" $tap_area]
 puts $handle [format "export MCTF_TARGET_UTIL = %.2f" $target_util]
+puts $handle [format "export MCTF_MAX_UTIL = %.2f" $max_util]
 close $handle
 puts "size_core: wrote $out_file"

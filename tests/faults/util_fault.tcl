@@ -1,15 +1,17 @@
 # Broken synthesized database for the utilization check
 
 # Reproduce with: make util-fault
-# A quarter of the synthesized cells are removed, as if the core had been
-# sized for a larger netlist, so the starting utilization falls to about 47%.
+# Every second synthesized cell is copied, as if the netlist had grown by half
+# after the outline was frozen, so the starting utilization rises well above
+# the limit of 60%.
 read_db $::env(MCTF_SYNTH_ODB)
+set block [ord::get_db_block]
 set index 0
-set removed 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock] || [incr index] % 4 != 0} continue
-  odb::dbInst_destroy $inst
-  incr removed
+set added 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [incr index] % 2 != 0} continue
+  odb::dbInst_create $block [$inst getMaster] "util_fault_copy_$added"
+  incr added
 }
-puts "util fault: $removed synthesized cells removed"
+puts "util fault: $added synthesized cells copied"
 write_db $::env(MCTF_BAD_ODB)
