@@ -93,6 +93,9 @@ clean:
 # Clock tree, routing, views and the own sign-off scripts
 include flow/backend.mk
 
+# Cycle accounting of the bench runs
+include tests/probe/probe.mk
+
 # Continuous integration
 # Functional sign-off checks, unit tests, the flow through placement with its
 # own checks, equivalence and the early sign-off. A failing step passes only
