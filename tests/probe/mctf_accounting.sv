@@ -294,6 +294,18 @@ module mctf_accounting;
     row_open = 0;
   end
 
+  // Half-pel passes from their last region row to their best
+  longint half_ends [$];
+  longint best_delay_sum;
+  longint best_delay_max;
+  longint best_count;
+
+  initial begin
+    best_delay_sum = 0;
+    best_delay_max = 0;
+    best_count = 0;
+  end
+
   // Trace window, for a closer look at one stretch of a run
   longint trace_from;
   longint trace_to;
@@ -680,6 +692,18 @@ module mctf_accounting;
       end
     end
 
+    // Time the half-pel best
+    if (run && tb.dut.u_refine.pass_end && !tb.dut.u_refine.pass_tag.quarter)
+      half_ends.push_back(edges);
+    if (run && tb.dut.u_refine.half_result && half_ends.size() != 0) begin
+      longint delay;
+      delay = edges - half_ends.pop_front();
+      best_delay_sum += delay;
+      best_count++;
+      if (delay > best_delay_max)
+        best_delay_max = delay;
+    end
+
     // Print the readers and the fill in the trace window
     if (edges >= trace_from && edges < trace_to)
       $display("[trace] %0d interp col %0d next %0d busy %0d prime %0d s %0d t %0d sets %0d | refine read %0d busy %0d slots %0d pass %0d quarter %0d waiting %0d known %0d regions %0d | fill col %0d cols %0d held %0d",
@@ -794,6 +818,12 @@ module mctf_accounting;
     return $sformatf("%0d", event_cycle - origin);
   endfunction
 
+  task automatic print_best();
+    $fdisplay(report, "");
+    $fdisplay(report, "== refinement: %0d half-pel bests, %0.1f cycles on average and %0d at most from the pass's last row ==",
+              best_count, best_count == 0 ? 0.0 : real'(best_delay_sum) / real'(best_count), best_delay_max);
+  endtask
+
   task automatic print_strips(int bw, int bh);
     $fdisplay(report, "");
     $fdisplay(report, "== strips: cycles from the strip's first cycle ==");
@@ -899,6 +929,7 @@ module mctf_accounting;
     print_banks(SLOT_WINDOW, bw, bh);
     print_banks(SLOT_WHOLE, bw, bh);
     print_row_kinds();
+    print_best();
     print_strips(bw, bh);
     print_rows(bw, bh);
 
