@@ -234,6 +234,18 @@ or taps.
      - 0
      - 25,930 and 25,935
      - ``019-release-1.1.rst``
+   * - 020
+     - ``d374ad1``
+     - RTL bench with the cycle accounting probe, ``workload`` and
+       ``unrelated``: every cycle by unit and cause
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``020-cycle-accounting.rst``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 that the ``record`` check compares. Its ``mctf`` rows were last written by the whole run of

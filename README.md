@@ -180,6 +180,7 @@ project's sign-off and which the project needs to build and to pass CI.
 | `make own-checks` | rules report, skew, SLVT share, utilization, scan shift, four-state reset, outline, timing model |
 | `make faults` | each own check on a broken input, where it must fail |
 | `make reset-random` | the reset runs of the bench from random start states |
+| `make accounting accounting-fault` | the cycle accounting of the bench's `workload` and `unrelated` runs by unit and cause into `build/accounting` (run 020), and the same probe with broken tallies, where it must fail |
 | `make picture` | the layout picture above, from the final DEF |
 | `make eco1-src eco1-synth eco1` | release 1.1: the patched copy, its synthesis and the change on the release database |
 | `make eco1-equiv` | the change's final netlist proved equal to the patched RTL |
@@ -199,7 +200,7 @@ cores, so run one at a time.
 | `sim/` | simulation models of the two SRAMs |
 | `tb/` | the self-checking testbench |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/` | generated test cases, unit tests, fault inputs of the own checks |
+| `tests/` | generated test cases, unit tests, fault inputs of the own checks, the cycle accounting probe |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | flow settings and the Tcl hooks of every stage |
 | `scripts/` | own checks and helpers |
