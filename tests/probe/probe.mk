@@ -8,6 +8,6 @@ ACCOUNTING_OUT ?= $(BUILD)/accounting
 accounting:
 	JOBS=$(THREADS) bash tests/probe/run_accounting.sh $(ACCOUNTING_OUT) runs
 
-# Break the probe's tallies three ways; passes only if every broken run fails
+# Break the probe's tallies three ways, and pass only if every broken run fails
 accounting-fault:
 	JOBS=$(THREADS) bash tests/probe/run_accounting.sh $(ACCOUNTING_OUT) faults

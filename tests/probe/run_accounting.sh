@@ -72,7 +72,7 @@ if [ "$mode" = "runs" ]; then
   echo "$((2 - failed)) passed, $failed failed"
   [ "$failed" -eq 0 ]
 else
-  # Break the probe three ways; each run must fail on its own check
+  # Break the probe three ways, and require each run to fail on its own check
   failed=0
   for fault in count cause double; do
     case $fault in
