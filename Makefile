@@ -42,7 +42,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	SYNTH_NETLIST_FILES=$(NETLIST) MCTF_SDC=$(SDC) DONT_USE_CELLS="$(DONT_USE)" $(PNR_FLOW_VARS) $(FLOW_ARGS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place check-place equiv early clean
+.PHONY: synth floorplan place check-place placed-paths equiv early clean
 
 # Synthesize, count cells by unit and size the core
 synth:
@@ -74,6 +74,11 @@ place:
 check-place:
 	env MCTF_ODB=$(RESULTS)/3_place.odb MCTF_REPORTS=$(REPORTS) $$(sed -n 's/^export \(MCTF_[A-Z_]*\) = \(.*\)/\1=\2/p' $(BUILD)/floorplan.mk) \
 		$(FLOOR_CHECK_ARGS) $(PNR_RUN) scripts/check_floorplan.tcl
+
+# Group the failing endpoints of the placed design by unit, at SS
+placed-paths:
+	MCTF_LIBS="$(call corner_libs,SS)" MCTF_ODB=$(RESULTS)/3_place.odb MCTF_SDC=$(SDC) \
+		MCTF_SET_RC=$(PLATFORM_DIR)/setRC.tcl $(PNR_RUN) scripts/placed_paths.tcl
 
 # Prove the placed netlist equal to the RTL
 equiv:
