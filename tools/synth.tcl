@@ -37,6 +37,13 @@ link_design $top
 # Read constraints
 read_sdc -read_dir /opt/signoff $::env(MCTF_SDC)
 
+# Leave room for placement
+# The late derates are 5% over those of the constraints, because the mapped
+# adder chains otherwise meet the clock on the synthesis wire estimate and miss
+# it by up to 105 ps once placed.
+set_timing_derate -late 1.10 -cell_delay
+set_timing_derate -late 1.10 -net_delay
+
 # Map
 synthesize -stages $out/stages
 report_results
