@@ -19,6 +19,9 @@
     "rtl/mctf_refine_sixtap.sv",
     "rtl/mctf_refine_sadrow.sv",
     "rtl/mctf_refine_best.sv",
+    "rtl/mctf_refine_array.sv",
+    "rtl/mctf_refine_half.sv",
+    "rtl/mctf_refine_quarter.sv",
     "rtl/mctf_refine.sv",
     "rtl/mctf_rdseq.sv",
     "rtl/mctf_rowbuf.sv",

@@ -1,11 +1,10 @@
 // Running best candidate
 module mctf_refine_best #(
-  parameter int COUNT = 9
+  parameter int COUNT = 8
 ) (
   input  logic clk,
   input  logic rst,
   input  logic start,
-  input  logic [COUNT-1:0] ready,
   input  logic [15:0] cand_sad [COUNT],
   input  logic signed [2:0] cand_dx [COUNT],
   input  logic signed [2:0] cand_dy [COUNT],
@@ -24,6 +23,7 @@ module mctf_refine_best #(
   logic [INDEX_W-1:0] index;
   logic [INDEX_W-1:0] pick;
   logic take;
+  logic replace;
   logic next_valid, next_last;
   logic [15:0] next_sad;
   logic signed [2:0] next_dx, next_dy;
@@ -31,14 +31,7 @@ module mctf_refine_best #(
   // Step through the candidates in order, the first one in the start cycle
   assign pick = start ? '0 : index;
 
-  always_comb begin
-    take = start;
-    for (int i = 0; i < COUNT; i++) begin
-      if (active && index == INDEX_W'(i) && ready[i]) begin
-        take = 1'b1;
-      end
-    end
-  end
+  assign take = start || active;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -67,12 +60,14 @@ module mctf_refine_best #(
   end
 
   // Keep the earlier candidate on equal SADs
+  assign replace = next_valid && (next_sad < best_sad);
+
   always_ff @(posedge clk) begin
     if (start) begin
       best_sad <= init_sad;
       best_dx <= init_dx;
       best_dy <= init_dy;
-    end else if (next_valid && next_sad < best_sad) begin
+    end else if (replace) begin
       best_sad <= next_sad;
       best_dx <= next_dx;
       best_dy <= next_dy;
