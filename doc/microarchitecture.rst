@@ -94,23 +94,85 @@ Refinement (``mctf_refine``)
 
 Refinement counts its jobs from ``frame_start``: block ``(r, c)`` in raster
 order from ``(0, 0)``. It accepts the vector and the 16 source beats of a block
-ahead of its window reads, and reads for block ``(r, c)`` only while
-``strip == r - 1`` and ``fill_cols > col_hi(c)``. After the last block of a
-frame it takes no beat until the next ``frame_start``. ``row_done`` is 1 when
-every block of row ``strip + 1`` has finished its reads, or when
-``strip == BH - 1``.
+ahead of its window reads, the source at most three blocks ahead, and reads for
+block ``(r, c)`` only while ``strip == r - 1`` and ``fill_cols > col_hi(c)``.
+After the last block of a frame it takes no beat until the next
+``frame_start``. ``row_done`` is 1 when every block of row ``strip + 1`` has
+finished its reads, or when ``strip == BH - 1``.
 
 Each block's 14 x 14 luma region is read once, in 14 row reads, into one of
-three region slots (1,960 bits of registers each). The two passes over the
-candidates run from the slots, one region row a cycle: the seed and half-pel
-pass over all 14 rows, and, once the half-pel winner is known, the quarter-pel
-pass over 13 or 14 rows, with the region moved one row down or one sample
-right when the winner lies below or to the right. The passes read no bank, so
-the reads of a block run while the slots feed the passes of the two blocks
-before it. The passes take about 27.7 cycles a block on average, and the reads 14
-cycles when every read is granted at once. ``next_col`` is the block whose
-reads are in progress, or the next one, because the passes need no window
-column.
+four region slots (1,960 bits of registers each). Two engines then take the
+slot one region row a cycle, and neither reads a bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine
+     - instance
+     - candidates
+     - region rows
+   * - half-pel
+     - ``u_half``
+     - the seed and the eight half-pel positions
+     - 14
+   * - quarter-pel
+     - ``u_quarter``
+     - the eight quarter-pel positions around the half-pel best
+     - 14, the region moved one sample right when the best lies to the right
+
+Each engine has its own 6-tap filter array and its own running best, which
+keeps the one-cycle update (a 16-bit compare and a vector select) and the tie
+order of the specification. The half-pel best is known 17 cycles after the
+engine's last region row. In that cycle the half-pel engine hands the best SAD
+and vector to the quarter-pel engine, which starts its pass on the same slot
+and seeds its running best with them, and the half-pel engine takes the next
+region. The quarter-pel engine is always free at a handover, because handovers
+are at least one 14-row pass apart. Both engines take blocks in order, so the
+results reach the vector store in raster order, exactly as in release 1.1.
+
+A slot is held from the block's first read to the end of its quarter-pel pass,
+and the source buffer (one of five) from its first beat to the last row of the
+quarter-pel pass. The source limit of three blocks ahead keeps the furthest
+accepted ``n_rsrc`` beat where the interface page puts it. ``next_col`` is the
+block whose reads are in progress, or the next one, because the engines need
+no window column.
+
+With every read granted a block leaves refinement every 14 to 16 cycles, and
+its result follows its first read request by 82 to 83 cycles. A sustained run
+is held to 16 cycles a block by ``n_rsrc``, which brings 16 beats a block. The
+refinement unit test (``tests/unit/run_refine.sh``) measures both figures.
+
+The quarter-pel engine re-filters its slot. It could instead take the half-pel
+engine's samples from a store, but that store must hold the integer and half
+samples of 10 region rows (3,800 bits) for two blocks, because the half-pel
+best is known only after the next block's samples have started to arrive. Its
+synthesized area decided the choice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sample source of the quarter-pel engine
+     - what it adds
+     - cells
+     - um2
+   * - own 6-tap array on the block's slot (chosen)
+     - ``u_quarter.u_array`` and a fourth region slot
+     - 10,800
+     - 2,082
+   * - stored half-pel samples
+     - two blocks of stored samples and their row select
+     - 13,427
+     - 2,800
+
+The first row comes from ``make synth`` of the design, the second from a
+synthesis of the store alone with the same libraries, which leaves out the
+extra filter columns that the half-pel engine would need for it. To pay for the
+second engine, neither engine keeps a feed register, because the row taken
+from a slot is the slot's top row one cycle later. The candidate differences are
+formed from the filters' output registers, and the horizontal filters take the
+integer row from the vertical filters' window, which therefore shifts one cycle
+past the last row of a pass. Refinement synthesizes to 47,813 cells and
+8,995 um2, against 32,188 cells and 5,948 um2 in release 1.1.
 
 Bank scheduler and alignment (``mctf_win_sched``, ``mctf_align``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -67,6 +67,16 @@ strictly smaller, so among equal SADs the earliest in this order is kept. The
 refined vector is ``(4x + dx, 4y + dy)`` of the best, and its SAD is kept with
 it.
 
+Two engines carry out the search, one for the seed and the half-pel
+candidates and one for the quarter-pel candidates, each with its own 6-tap
+filter array on the block's stored region (*Fleece-MCTF microarchitecture*,
+section "Refinement"). A block's quarter-pel candidates are tried while the
+next block's half-pel candidates are, so a block leaves refinement every 14 to
+16 cycles when its reads are granted. The quarter-pel engine filters the
+region again rather than taking stored half-pel samples, because a store of
+those samples for two blocks synthesizes larger (2,800 um2) than the second
+filter array and the extra region slot (2,082 um2).
+
 Overlapped prediction
 ~~~~~~~~~~~~~~~~~~~~~
 
