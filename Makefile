@@ -49,7 +49,7 @@ synth:
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -E "$(SYNTH_SUMMARY)" $(SYNTH_DIR)/synth.log || true
-	tclsh scripts/unit_cells.tcl $(NETLIST) $(SYNTH_DIR)/unit_cells.txt
+	tclsh scripts/unit_cells.tcl $(NETLIST) $(SYNTH_DIR)/unit_cells.txt $(SYNTH_LEFS)
 	MCTF_FROZEN_CORE="$(FROZEN_CORE)" tclsh scripts/size_core.tcl $(NETLIST) $(BUILD)/floorplan.mk $(SYNTH_LEFS)
 
 # Floorplan, pins, macros, taps, grid, scan swap and rules
@@ -136,6 +136,7 @@ ci-unit:
 	python3 -m pytest -p no:cacheprovider -q model
 	bash tests/unit/run_bank_map.sh $(CI_OUT)/unit
 	bash tests/unit/run_win_sched.sh $(CI_OUT)/unit
+	bash tests/unit/run_refine.sh $(CI_OUT)/unit
 	JOBS=$(THREADS) BUILD_DIR=$(CI_OUT)/unit/lanes bash tests/unit/run_lanes.sh
 
 ci-flow:
@@ -151,6 +152,12 @@ ci-faults:
 	! bash tests/unit/run_win_sched.sh $(CI_OUT)/unit_fault -DDROP_PARKED_WORD > $(CI_OUT)/win_sched_fault.log 2>&1
 	grep -q "of its words not written" $(CI_OUT)/win_sched_fault.log
 	@echo "ci: scheduler test fails on a lost parked word, as it must"
+	! bash tests/unit/run_refine.sh $(CI_OUT)/unit_fault -DTIE_FAULT > $(CI_OUT)/refine_tie_fault.log 2>&1
+	grep -q "SAD [0-9]*, expected" $(CI_OUT)/refine_tie_fault.log
+	@echo "ci: refinement test fails on a broken tie order, as it must"
+	! bash tests/unit/run_refine.sh $(CI_OUT)/unit_fault -DHANDOVER_FAULT > $(CI_OUT)/refine_handover_fault.log 2>&1
+	grep -q "SAD [0-9]*, expected" $(CI_OUT)/refine_handover_fault.log
+	@echo "ci: refinement test fails on a broken handover, as it must"
 	! $(MAKE) --no-print-directory check-place FLOOR_CHECK_ARGS="MCTF_MAX_UTIL=0.50" > $(CI_OUT)/check_place_fault.log 2>&1
 	@echo "ci: placement check fails on a utilization limit below the start, as it must"
 	! $(LISTED) unlisted-fault false > $(CI_OUT)/listed_fault.log 2>&1
