@@ -133,7 +133,8 @@ module mctf_win_sched
   logic [3:0] fill_ip_clash;
   logic [3:0] park_ip_clash;
   logic [3:0] rf_ip_clash;
-  logic [BANKS-1:0] rf_fill_overlap;
+  logic [BANKS-1:0] rf_park_overlap;
+  logic fill_rf_clash;
 
   always_comb begin
     logic [BANKS-1:0] earlier;
@@ -147,11 +148,15 @@ module mctf_win_sched
       park_ip_clash[k] = |(park_use & ip_use[k]);
       rf_ip_clash[k] = |(rf_use & ip_use[k]);
     end
-    rf_fill_overlap = rf_use & (({BANKS{fill_wr_valid}} & fill_use) | park_use);
+    rf_park_overlap = rf_use & park_use;
+    fill_rf_clash = rf_rd_valid & |(fill_use & rf_use);
   end
 
-  // Grant interpolator prefix, then the free words of the parked and the current fill beat,
-  // then the free words of the refinement read
+  // Grant interpolator prefix, then the free words of the park, the refinement read
+  // and the fill beat
+  // Refinement goes ahead of a new beat, which can park the words it loses. The park
+  // stays ahead of refinement so that the fill keeps a beat a cycle while the
+  // interpolator leaves the parked banks free.
   logic [3:0] ip_grant;
   logic [BANKS-1:0] ip_busy;
   logic [BANKS-1:0] fill_write;
@@ -174,11 +179,11 @@ module mctf_win_sched
     end
     park_write = park_use & ~ip_busy;
     park_clear = ~|(ip_grant & park_ip_clash);
-    fill_write = {BANKS{fill_wr_valid}} & fill_use & ~ip_busy & ~park_use;
-    fill_whole = fill_wr_valid & ~|(ip_grant & fill_ip_clash) & ~|(fill_use & park_use);
+    rf_read = {BANKS{rf_rd_valid}} & rf_use & ~ip_busy & ~park_use;
+    rf_grant = rf_rd_valid & ~|(ip_grant & rf_ip_clash) & ~|rf_park_overlap;
+    fill_write = {BANKS{fill_wr_valid}} & fill_use & ~ip_busy & ~park_use & ~rf_read;
+    fill_whole = fill_wr_valid & ~|(ip_grant & fill_ip_clash) & ~|(fill_use & park_use) & ~fill_rf_clash;
     fill_grant = (fill_wr_count == 3'd5) ? (fill_whole | (fill_wr_valid & park_clear)) : (fill_whole & park_clear);
-    rf_read = {BANKS{rf_rd_valid}} & rf_use & ~ip_busy & ~fill_write & ~park_write;
-    rf_grant = rf_rd_valid & ~|(ip_grant & rf_ip_clash) & ~|(rf_fill_overlap & ~ip_busy);
     for (int i = 0; i < 4; i++) begin
       rf_word_grant[i] = rf_read[4'(rf_bank + 4 * i)];
     end
@@ -279,14 +284,14 @@ module mctf_win_sched
       end
 
       // Pick the address of a bank that the interpolator leaves free: a parked word,
-      // then the fill beat, then the refinement read
+      // then the refinement read, then the fill beat
       rf_word = 2'((4'(x) - rf_bank) >> 2);
       fill_word = 4'(4'(x) - fill_bank);
       fill_index = (fill_word > 4'd4) ? 3'd4 : 3'(fill_word);
       park_word = 4'(4'(x) - park_bank);
       park_index = (park_word > 4'd4) ? 3'd4 : 3'(park_word);
       other_addr = park_use[x] ? park_addr[park_index]
-                 : (fill_wr_valid && fill_use[x]) ? fill_addr[fill_index] : rf_addr[rf_word];
+                 : (rf_rd_valid && rf_use[x]) ? rf_addr[rf_word] : fill_addr[fill_index];
 
       next_we[x] = fill_write[x] | park_write[x];
       next_ce[x] = ip_owner | next_we[x] | rf_read[x];
