@@ -72,6 +72,9 @@ module mctf #(parameter int LANES = 4, parameter int NODE_ID = 5) (
   logic              fill_wr_valid;
   logic              fill_wr_ready;
   logic [10:0]       fill_wr_col;
+  logic [4:0]        fill_wr_slot;
+  logic              fill_wr_ahead;
+  logic [4:0]        ring_offset;
   logic [6:0]        fill_wr_row;
   logic [2:0]        fill_wr_count;
   logic [319:0]      fill_wr_data;
@@ -280,6 +283,7 @@ module mctf #(parameter int LANES = 4, parameter int NODE_ID = 5) (
     .strip_active  (strip_active),
     .fill_cols     (fill_cols),
     .strip_cols    (),
+    .ring_offset   (ring_offset),
     .rf_next_col   (rf_next_col),
     .rf_row_done   (rf_row_done),
     .ip_next_col   (ip_next_col),
@@ -287,6 +291,8 @@ module mctf #(parameter int LANES = 4, parameter int NODE_ID = 5) (
     .fill_wr_valid (fill_wr_valid),
     .fill_wr_ready (fill_wr_ready),
     .fill_wr_col   (fill_wr_col),
+    .fill_wr_slot  (fill_wr_slot),
+    .fill_wr_ahead (fill_wr_ahead),
     .fill_wr_row   (fill_wr_row),
     .fill_wr_count (fill_wr_count),
     .fill_wr_data  (fill_wr_data)
@@ -307,6 +313,8 @@ module mctf #(parameter int LANES = 4, parameter int NODE_ID = 5) (
     .fill_wr_valid    (fill_wr_valid),
     .fill_wr_ready    (fill_wr_ready),
     .fill_wr_col      (fill_wr_col),
+    .fill_wr_slot     (fill_wr_slot),
+    .fill_wr_ahead    (fill_wr_ahead),
     .fill_wr_row      (fill_wr_row),
     .fill_wr_count    (fill_wr_count),
     .fill_wr_data     (fill_wr_data),
@@ -320,6 +328,7 @@ module mctf #(parameter int LANES = 4, parameter int NODE_ID = 5) (
     .rf_rd_data       (rf_rd_data),
     .strip            (strip),
     .fill_cols        (fill_cols),
+    .ring_offset      (ring_offset),
     .bank_ce          (bank_ce),
     .bank_we          (bank_we),
     .bank_addr        (bank_addr),

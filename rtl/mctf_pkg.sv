@@ -56,10 +56,12 @@ package mctf_pkg;
     return 4'((u << 2) + v);
   endfunction
 
-  // address of word column u, window row v inside its bank
-  function automatic logic [BANK_ADDR_BITS-1:0] addr_of(input logic [COL_BITS-1:0] u, input logic [ROW_BITS-1:0] v);
+  // address of word column u, window row v inside its bank, for a strip whose
+  // column 0 lies in ring slot offset
+  function automatic logic [BANK_ADDR_BITS-1:0] addr_of(input logic [COL_BITS-1:0] u, input logic [ROW_BITS-1:0] v,
+                                                        input logic [4:0] offset);
     logic [4:0] slot;
-    slot = 5'(u % WIN_COLS);
+    slot = 5'((u % WIN_COLS + offset) % WIN_COLS);
     return BANK_ADDR_BITS'(slot * 5 + (v >> 4));
   endfunction
 

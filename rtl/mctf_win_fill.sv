@@ -1,6 +1,6 @@
 // Reference window fill
 module mctf_win_fill
-  import mctf_pkg::BEATS_PER_COL, mctf_pkg::WIN_ROWS;
+  import mctf_pkg::BEATS_PER_COL, mctf_pkg::WIN_ROWS, mctf_pkg::WIN_COLS;
 (
   input  logic clk,
   input  logic rst,
@@ -18,6 +18,7 @@ module mctf_win_fill
   output logic strip_active,
   output logic [10:0] fill_cols,
   output logic [10:0] strip_cols,
+  output logic [4:0] ring_offset,
   input  logic [10:0] rf_next_col,
   input  logic rf_row_done,
   input  logic [10:0] ip_next_col,
@@ -25,6 +26,8 @@ module mctf_win_fill
   output logic fill_wr_valid,
   input  logic fill_wr_ready,
   output logic [10:0] fill_wr_col,
+  output logic [4:0] fill_wr_slot,
+  output logic fill_wr_ahead,
   output logic [6:0] fill_wr_row,
   output logic [2:0] fill_wr_count,
   output logic [319:0] fill_wr_data
@@ -83,14 +86,23 @@ module mctf_win_fill
   end
 
   // Accept beats
+  // Once every column of the strip is taken (in_ahead), the fill goes on into the
+  // next strip's columns, in_col counting from 0 again, while in_col_triple keeps
+  // counting past the strip's end, so the readers' limits hold these columns back
+  // until the ring slots they replace are free. The last strip of a frame stops at
+  // its end (in_done).
   logic [10:0] in_col;
   logic [13:0] in_col_triple;
+  logic [4:0] in_slot;
   logic [3:0] in_beat;
   logic [6:0] in_row;
+  logic in_ahead;
   logic in_done;
   logic [1:0] held;
   logic permit;
   logic take;
+  logic strip_end;
+  logic last_strip;
 
   assign permit = (rf_done | (in_col_triple <= rf_limit)) & (ip_done | (in_col_triple <= ip_limit));
   assign ref_ready = ~frame_idle & ~in_done & (held != 2'd2) & permit;
@@ -102,7 +114,9 @@ module mctf_win_fill
   logic [1:0][319:0] beat_data;
   logic [1:0][10:0] beat_col;
   logic [1:0][6:0] beat_row;
+  logic [1:0][4:0] beat_slot;
   logic [1:0] beat_last;
+  logic [1:0] beat_ahead;
   logic write_ptr;
   logic read_ptr;
   logic written;
@@ -112,12 +126,30 @@ module mctf_win_fill
       beat_data[write_ptr] <= ref_data;
       beat_col[write_ptr] <= in_col;
       beat_row[write_ptr] <= in_row;
+      beat_slot[write_ptr] <= in_slot;
       beat_last[write_ptr] <= (in_beat == 4'(LAST_BEAT));
+    end
+  end
+
+  // Mark the beats of the next strip
+  // At the strip turn the held beats join the new current strip.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_ahead <= '0;
+    end else begin
+      if (strip_end) begin
+        beat_ahead <= '0;
+      end
+      if (take) begin
+        beat_ahead[write_ptr] <= in_ahead & ~strip_end;
+      end
     end
   end
 
   assign fill_wr_valid = (held != 2'd0);
   assign fill_wr_col = beat_col[read_ptr];
+  assign fill_wr_slot = beat_slot[read_ptr];
+  assign fill_wr_ahead = beat_ahead[read_ptr];
   assign fill_wr_row = beat_row[read_ptr];
   assign fill_wr_count = beat_last[read_ptr] ? 3'(WIN_ROWS - LAST_BEAT * BEAT_ROWS) : 3'(BEAT_ROWS);
   assign fill_wr_data = beat_data[read_ptr];
@@ -136,12 +168,22 @@ module mctf_win_fill
   end
 
   // Sequence strips and frames
-  logic strip_end;
-  logic last_strip;
+  // Column 0 of the next strip takes the ring slot after the current strip's last
+  // column (next_offset), so the two strips never share a slot.
+  logic [10:0] ahead_cols;
+  logic [4:0] next_offset;
+  logic column_taken;
+  logic column_written;
+  logic [10:0] in_col_next;
+  logic [4:0] in_slot_next;
 
   assign strip_end = ~frame_idle & (fill_cols == strip_cols) & rf_row_done & ip_row_done;
   assign last_strip = (strip == $signed(11'(cfg_bh) - 11'd1));
   assign strip_active = ~frame_idle;
+  assign column_taken = take & (in_beat == 4'(LAST_BEAT));
+  assign column_written = written & beat_last[read_ptr];
+  assign in_col_next = in_col + 11'(column_taken);
+  assign in_slot_next = (in_slot == 5'(WIN_COLS - 1)) ? 5'd0 : in_slot + 5'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -150,10 +192,15 @@ module mctf_win_fill
       frame_done <= 1'b0;
       strip <= -11'sd1;
       fill_cols <= '0;
+      ahead_cols <= '0;
+      ring_offset <= '0;
+      next_offset <= '0;
       in_col <= '0;
       in_col_triple <= '0;
+      in_slot <= '0;
       in_beat <= '0;
       in_row <= '0;
+      in_ahead <= 1'b0;
       in_done <= 1'b0;
     end else begin
       frame_start <= 1'b0;
@@ -167,35 +214,53 @@ module mctf_win_fill
 
       // Count accepted beats
       if (take) begin
-        if (in_beat == 4'(LAST_BEAT)) begin
+        if (column_taken) begin
           in_beat <= '0;
           in_row <= '0;
-          in_col <= in_col + 11'd1;
+          in_col <= in_col_next;
           in_col_triple <= in_col_triple + 14'd3;
-          in_done <= (in_col + 11'd1 == strip_cols);
+          in_slot <= in_slot_next;
+          if (!in_ahead && in_col_next == strip_cols) begin
+            in_ahead <= ~last_strip;
+            in_done <= last_strip;
+            in_col <= '0;
+            next_offset <= in_slot_next;
+          end
         end else begin
           in_beat <= in_beat + 4'd1;
           in_row <= in_row + 7'(BEAT_ROWS);
         end
       end
 
-      // Count completed columns
-      if (written && beat_last[read_ptr]) begin
-        fill_cols <= fill_cols + 11'd1;
+      // Count completed columns of this strip and of the next
+      if (column_written) begin
+        if (beat_ahead[read_ptr]) begin
+          ahead_cols <= ahead_cols + 11'd1;
+        end else begin
+          fill_cols <= fill_cols + 11'd1;
+        end
       end
 
       // Move to the next strip or end the frame
+      // The next strip starts with the columns already written ahead.
       if (strip_end) begin
-        fill_cols <= '0;
-        in_col <= '0;
-        in_col_triple <= '0;
+        ahead_cols <= '0;
+        in_ahead <= 1'b0;
         in_done <= 1'b0;
         if (last_strip) begin
           frame_idle <= 1'b1;
           frame_done <= 1'b1;
           strip <= -11'sd1;
+          fill_cols <= '0;
+          ring_offset <= '0;
+          in_col <= '0;
+          in_col_triple <= '0;
+          in_slot <= '0;
         end else begin
           strip <= strip + 11'sd1;
+          fill_cols <= ahead_cols + 11'(column_written);
+          ring_offset <= next_offset;
+          in_col_triple <= {3'd0, in_col_next} + {2'd0, in_col_next, 1'b0};
         end
       end
     end

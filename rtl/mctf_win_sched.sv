@@ -15,6 +15,8 @@ module mctf_win_sched
   input  logic fill_wr_valid,
   output logic fill_wr_ready,
   input  logic [10:0] fill_wr_col,
+  input  logic [4:0] fill_wr_slot,
+  input  logic fill_wr_ahead,
   input  logic [6:0] fill_wr_row,
   input  logic [2:0] fill_wr_count,
   input  logic [319:0] fill_wr_data,
@@ -28,6 +30,7 @@ module mctf_win_sched
   output logic [139:0] rf_rd_data,
   input  logic signed [10:0] strip,
   input  logic [10:0] fill_cols,
+  input  logic [4:0] ring_offset,
   output logic [15:0] bank_ce,
   output logic [15:0] bank_we,
   output logic [15:0][6:0] bank_addr,
@@ -46,21 +49,27 @@ module mctf_win_sched
     return 2'((3'(low_pair) + 3'(high_pair)) % 3'd3);
   endfunction
 
+  function automatic logic [1:0] add_mod3(input logic [1:0] a, input logic [1:0] b);
+    return 2'((3'(a) + 3'(b)) % 3'd3);
+  endfunction
+
   // Form the bank address of word column u + step
-  // The address is 40 * third + 5 * (u[2:0] + step) + quad, with the third
-  // stepped when u[2:0] + step carries. The sums within a third are formed
-  // beside the third tree and picked by it last.
+  // The strip's column 0 lies in ring slot offset, so the word lies in slot
+  // (u + offset + step) mod 24 and at address 40 * third + 5 * low + quad, where
+  // low is u[2:0] + offset[2:0] + step mod 8 and the third moves on by its carries.
+  // The sums within a third and the third's move are formed beside the third tree
+  // and added to it last.
   function automatic logic [BANK_ADDR_BITS-1:0] word_addr(input logic [1:0] third, input logic [2:0] low,
-                                                         input logic [1:0] step, input logic [2:0] quad);
-    logic [3:0] low_step;
+                                                         input logic [4:0] offset, input logic [1:0] step,
+                                                         input logic [2:0] quad);
+    logic [4:0] low_step;
     logic [5:0] offset_in_third;
+    logic [1:0] third_move;
     logic [1:0] third_step;
-    low_step = 4'(low) + 4'(step);
+    low_step = 5'(low) + 5'(offset[2:0]) + 5'(step);
     offset_in_third = 6'(low_step[2:0]) * 6'd5 + 6'(quad);
-    third_step = third;
-    if (low_step[3]) begin
-      third_step = (third == 2'd2) ? 2'd0 : third + 2'd1;
-    end
+    third_move = add_mod3(offset[4:3], low_step[4:3]);
+    third_step = add_mod3(third, third_move);
     case (third_step)
       2'd0: return BANK_ADDR_BITS'(offset_in_third);
       2'd1: return BANK_ADDR_BITS'(offset_in_third) + BANK_ADDR_BITS'(40);
@@ -94,7 +103,7 @@ module mctf_win_sched
       ip_use[k] = '0;
       for (int i = 0; i < 3; i++) begin
         ip_use[k][4'(ip_bank[k] + 4 * i)] = ip_rd_mask[k][i];
-        ip_addr[k][i] = word_addr(third, ip_rd_col[k][2:0], 2'(i), ip_rd_row[k][6:4]);
+        ip_addr[k][i] = word_addr(third, ip_rd_col[k][2:0], ring_offset, 2'(i), ip_rd_row[k][6:4]);
       end
     end
   end
@@ -106,7 +115,7 @@ module mctf_win_sched
     rf_use = '0;
     for (int i = 0; i < 4; i++) begin
       rf_use[4'(rf_bank + 4 * i)] = rf_rd_mask[i] && !rf_done[i];
-      rf_addr[i] = word_addr(third, rf_rd_col[2:0], 2'(i), rf_rd_row[6:4]);
+      rf_addr[i] = word_addr(third, rf_rd_col[2:0], ring_offset, 2'(i), rf_rd_row[6:4]);
     end
   end
 
@@ -117,14 +126,13 @@ module mctf_win_sched
     end
   end
 
+  // The fill gives the ring slot of its column, which may belong to the next strip
   always_comb begin
-    logic [1:0] third;
     fill_bank = bank_of(fill_wr_col, fill_wr_row);
-    third = third_of(fill_wr_col[10:3]);
     fill_use = '0;
     for (int j = 0; j < 5; j++) begin
       fill_use[4'(fill_bank + j)] = (3'(j) < fill_wr_count) && !fill_done[j];
-      fill_addr[j] = word_addr(third, fill_wr_col[2:0], 2'd0, 3'(7'(fill_wr_row + 7'(j)) >> 4));
+      fill_addr[j] = BANK_ADDR_BITS'(7'(fill_wr_slot) * 7'd5 + 7'(7'(fill_wr_row + 7'(j)) >> 4));
     end
   end
 
@@ -344,30 +352,46 @@ module mctf_win_sched
   );
 
   // Check reads against the fill
+  // newest_col is the newest column whose words the fill has begun to write or
+  // park, counted in its own strip, and newest_odd is that strip's parity. A
+  // column of the next strip is written only once fill_cols has reached the width
+  // of the current one, so while newest_odd differs from the readers' strip it
+  // replaces column fill_cols + newest_col - 24.
   logic [COL_BITS-1:0] newest_col;
+  logic newest_odd;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       newest_col <= '0;
-    end else if (|fill_write || |park_write) begin
+      newest_odd <= 1'b1;
+    end else if (fill_grant || |fill_write) begin
       newest_col <= fill_wr_col;
+      newest_odd <= strip[0] ^ fill_wr_ahead;
     end
   end
+
+  function automatic logic column_live(input logic [COL_BITS-1:0] col, input int step);
+    logic [11:0] front;
+    front = (newest_odd == strip[0]) ? 12'(newest_col) : 12'(fill_cols) + 12'(newest_col);
+    return (12'(col) + 12'(step) < 12'(fill_cols)) && (12'(col) + 12'(step + WIN_COLS) > front);
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst) begin
       for (int k = 0; k < 4; k++) begin
         for (int i = 0; i < 3; i++) begin
           if (ip_grant[k] && ip_rd_mask[k][i]) begin
-            assert ((12'(ip_rd_col[k]) + 12'(i) < 12'(fill_cols)) && (12'(ip_rd_col[k]) + 12'(i + WIN_COLS) > 12'(newest_col)))
-              else $error("strip %0d: interpolator read %0d of column %0d with %0d columns filled, newest %0d", strip, k, 11'(ip_rd_col[k] + 11'(i)), fill_cols, newest_col);
+            assert (column_live(ip_rd_col[k], i))
+              else $error("strip %0d: interpolator read %0d of column %0d with %0d columns filled, newest %0d%s", strip, k,
+                          11'(ip_rd_col[k] + 11'(i)), fill_cols, newest_col, (newest_odd == strip[0]) ? "" : " of the next strip");
           end
         end
       end
       for (int i = 0; i < 4; i++) begin
         if (rf_word_grant[i]) begin
-          assert ((12'(rf_rd_col) + 12'(i) < 12'(fill_cols)) && (12'(rf_rd_col) + 12'(i + WIN_COLS) > 12'(newest_col)))
-            else $error("strip %0d: refinement read of column %0d with %0d columns filled, newest %0d", strip, 11'(rf_rd_col + 11'(i)), fill_cols, newest_col);
+          assert (column_live(rf_rd_col, i))
+            else $error("strip %0d: refinement read of column %0d with %0d columns filled, newest %0d%s", strip,
+                        11'(rf_rd_col + 11'(i)), fill_cols, newest_col, (newest_odd == strip[0]) ? "" : " of the next strip");
         end
       end
     end
