@@ -143,9 +143,15 @@ ci-flow:
 ci-faults:
 	! bash tests/unit/run_bank_map.sh $(CI_OUT)/unit_fault -DWRONG_BANK_MAP > $(CI_OUT)/bank_map_fault.log 2>&1
 	@echo "ci: bank map test fails on a wrong mapping, as it must"
+	! bash tests/unit/run_bank_map.sh $(CI_OUT)/unit_fault -DWRONG_RING_OFFSET > $(CI_OUT)/bank_map_offset_fault.log 2>&1
+	grep -q "^FAIL turn from a strip" $(CI_OUT)/bank_map_offset_fault.log
+	@echo "ci: bank map test fails on a ring offset one slot short, as it must"
 	! bash tests/unit/run_win_sched.sh $(CI_OUT)/unit_fault -DDROP_PARKED_WORD > $(CI_OUT)/win_sched_fault.log 2>&1
 	grep -q "of its words not written" $(CI_OUT)/win_sched_fault.log
 	@echo "ci: scheduler test fails on a lost parked word, as it must"
+	! bash tests/unit/run_win_sched.sh $(CI_OUT)/unit_fault -DFILL_ONE_COLUMN_EARLY > $(CI_OUT)/win_sched_early_fault.log 2>&1
+	grep -q "Assertion failed.*of the next strip" $(CI_OUT)/win_sched_early_fault.log
+	@echo "ci: scheduler check fires on a fill one column too far into the next strip, as it must"
 	! $(MAKE) --no-print-directory check-place FLOOR_CHECK_ARGS="MCTF_MAX_UTIL=0.50" > $(CI_OUT)/check_place_fault.log 2>&1
 	@echo "ci: placement check fails on a utilization limit below the start, as it must"
 	! $(LISTED) unlisted-fault false > $(CI_OUT)/listed_fault.log 2>&1

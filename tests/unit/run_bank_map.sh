@@ -9,8 +9,8 @@ build=$build/bank_map
 mkdir -p "$build"
 
 # Build the testbench
-# Extra arguments go to Verilator. Pass -DWRONG_BANK_MAP to check that the
-# test fails on a broken mapping.
+# Extra arguments go to Verilator. Pass -DWRONG_BANK_MAP or -DWRONG_RING_OFFSET
+# to check that the test fails on a broken mapping or a broken strip turn.
 echo "run_bank_map: building in $build"
 if ! verilator --binary -j 2 -Wno-fatal --top-module bank_map_tb \
   --Mdir "$build" -o bank_map_tb "$@" \

@@ -23,7 +23,8 @@ SV
 
 # Build the testbench
 # Extra arguments go to Verilator. Pass -DDROP_PARKED_WORD to check that the
-# test fails when a parked word is lost.
+# test fails when a parked word is lost, or -DFILL_ONE_COLUMN_EARLY to check
+# that the scheduler's assertion fires on a fill that runs one column too far.
 echo "run_win_sched: building in $build"
 if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module win_sched_tb \
   --Mdir "$build" -o win_sched_tb "$@" \

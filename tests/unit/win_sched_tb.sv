@@ -26,6 +26,8 @@ module win_sched_tb;
   logic fill_wr_valid;
   logic fill_wr_ready;
   logic [10:0] fill_wr_col;
+  logic [4:0] fill_wr_slot;
+  logic fill_wr_ahead;
   logic [6:0] fill_wr_row;
   logic [2:0] fill_wr_count;
   logic [319:0] fill_wr_data;
@@ -37,7 +39,9 @@ module win_sched_tb;
   logic [3:0] rf_rd_mask;
   logic rf_rd_data_valid;
   logic [139:0] rf_rd_data;
+  logic signed [10:0] strip;
   logic [10:0] fill_cols;
+  logic [4:0] ring_offset;
   logic [15:0] bank_ce;
   logic [15:0] bank_we;
   logic [15:0][6:0] bank_addr;
@@ -59,6 +63,8 @@ module win_sched_tb;
     .fill_wr_valid(fill_wr_valid),
     .fill_wr_ready(fill_wr_ready),
     .fill_wr_col(fill_wr_col),
+    .fill_wr_slot(fill_wr_slot),
+    .fill_wr_ahead(fill_wr_ahead),
     .fill_wr_row(fill_wr_row),
     .fill_wr_count(fill_wr_count),
     .fill_wr_data(fill_wr_data),
@@ -70,8 +76,9 @@ module win_sched_tb;
     .rf_rd_mask(rf_rd_mask),
     .rf_rd_data_valid(rf_rd_data_valid),
     .rf_rd_data(rf_rd_data),
-    .strip(11'sd0),
+    .strip(strip),
     .fill_cols(fill_cols),
+    .ring_offset(ring_offset),
     .bank_ce(bank_ce),
     .bank_we(bank_we),
     .bank_addr(bank_addr),
@@ -169,13 +176,31 @@ module win_sched_tb;
   longint cycle;
   int generation;
   int errors;
-  int strip_cols_now;
   int strips_done;
   bit running;
   bit heavy;
 
+  // Readers' strip: its content and width
+  int read_generation;
+  int read_cols;
+
+  // Next strip, fixed when the fill reaches it
+  int next_generation;
+  int next_cols;
+  int next_offset;
+
+  // Fill position in the strip that it writes, which is the readers' strip or,
+  // with fill_ahead, the next one
+  int fill_generation;
+  int fill_width;
   int fill_col;
+  int fill_slot;
   int fill_beat;
+  bit fill_ahead;
+  bit fill_stopped;
+  int ahead_cols;
+  int ahead_goal;
+  bit draining;
   int beats_offered;
   int idle_cycles;
   int reset_left;
@@ -187,6 +212,7 @@ module win_sched_tb;
   // Write bookkeeping of the decision cycle, one edge behind the bank ports
   int generation_last;
   int fill_col_last;
+  int fill_slot_last;
   int beats_offered_last;
   bit written [longint];
   int complete_col;
@@ -206,6 +232,11 @@ module win_sched_tb;
   longint resets_parked;
   longint resets_half_read;
   longint resets_half_beat;
+  longint turns;
+  longint turns_ahead;
+  longint turns_mid_beat;
+  longint ahead_columns;
+  logic [WIN_COLS-1:0] offsets_seen;
   bit parked_check;
 
   function automatic int unsigned next_random();
@@ -231,12 +262,19 @@ module win_sched_tb;
   endfunction
 
   // Oldest column that a new read may use while the fill writes fill_col
-  // No new read starts once the strip is filled, so that the reads drain.
+  // Ahead of the readers' strip, fill_col stands for column read_cols + fill_col.
+  // Define FILL_ONE_COLUMN_EARLY to let the fill write a column of the next strip
+  // while the column that it replaces may still be read. The runner uses it to
+  // show that the scheduler's check fires on a fill that runs one column too far.
   function automatic int oldest_readable();
-    if (fill_col >= strip_cols_now) begin
-      return FULL_STRIP_COLS;
+    int front;
+    front = fill_ahead ? read_cols + fill_col : fill_col;
+`ifdef FILL_ONE_COLUMN_EARLY
+    if (fill_ahead) begin
+      return front - WIN_COLS;
     end
-    return (fill_col > 23) ? fill_col - 23 : 0;
+`endif
+    return (front > 23) ? front - 23 : 0;
   endfunction
 
   // Queue new interpolator requests and drive the first four
@@ -247,8 +285,8 @@ module win_sched_tb;
     int high;
     low = oldest_readable();
     high = int'(fill_cols) - 3;
-    while (ip_queue.size() < 4 && high >= low && next_random() % 100 < (heavy ? 90 : 15)) begin
-      ip_queue.push_back('{0, generation, pick(low, high), pick(0, WIN_ROWS - 1), pick(0, 7), pick(1, 7)});
+    while (!draining && ip_queue.size() < 4 && high >= low && next_random() % 100 < (heavy ? 90 : 15)) begin
+      ip_queue.push_back('{0, read_generation, pick(low, high), pick(0, WIN_ROWS - 1), pick(0, 7), pick(1, 7)});
     end
     for (int k = 0; k < 4; k++) begin
       ip_rd_valid[k] <= k < ip_queue.size();
@@ -267,7 +305,7 @@ module win_sched_tb;
     int high;
     low = oldest_readable();
     high = int'(fill_cols) - 4;
-    if (high < low || next_random() % 100 >= 70) begin
+    if (draining || high < low || next_random() % 100 >= 70) begin
       rf_pending = 1'b0;
       rf_rd_valid <= 1'b0;
       return;
@@ -283,54 +321,111 @@ module win_sched_tb;
 
   // Offer the next fill beat
   // A column may start only when no waiting read still uses the column that
-  // it replaces.
+  // it replaces, and at most 24 columns of the next strip are written ahead.
   task automatic offer_beat();
     logic [319:0] data;
     bit blocked;
-    if (fill_col >= strip_cols_now || next_random() % 100 >= (heavy ? 85 : 60)) begin
+    int front;
+    if (fill_stopped || (fill_ahead && fill_col == WIN_COLS) || next_random() % 100 >= (heavy ? 85 : 60)) begin
       fill_wr_valid <= 1'b0;
       return;
     end
     blocked = 1'b0;
-    if (fill_beat == 0 && fill_col >= WIN_COLS) begin
+    front = fill_ahead ? read_cols + fill_col : fill_col;
+    if (fill_beat == 0 && front >= WIN_COLS) begin
       foreach (ip_queue[i]) begin
-        blocked |= ip_queue[i].col <= fill_col - WIN_COLS;
+        blocked |= ip_queue[i].col < oldest_readable();
       end
-      blocked |= rf_pending && rf_col <= fill_col - WIN_COLS;
+      blocked |= rf_pending && rf_col < oldest_readable();
     end
     if (blocked) begin
       fill_wr_valid <= 1'b0;
       return;
     end
     for (int j = 0; j < 5; j++) begin
-      data[64 * j +: 64] = (5 * fill_beat + j < WIN_ROWS) ? word_value(generation, fill_col, 5 * fill_beat + j)
+      data[64 * j +: 64] = (5 * fill_beat + j < WIN_ROWS) ? word_value(fill_generation, fill_col, 5 * fill_beat + j)
                                                            : {next_random(), next_random()};
     end
     fill_wr_valid <= 1'b1;
     fill_wr_col <= 11'(fill_col);
+    fill_wr_slot <= 5'(fill_slot);
+    fill_wr_ahead <= fill_ahead;
     fill_wr_row <= 7'(5 * fill_beat);
     fill_wr_count <= (fill_beat == BEATS_PER_COL - 1) ? 3'd2 : 3'd5;
     fill_wr_data <= data;
     beats_offered = fill_beat;
   endtask
 
-  task automatic start_strip(int cols);
-    strip_cols_now = cols;
+  // Start the readers and the fill on a new strip after a reset
+  task automatic start_strip(int cols, int offset);
+    generation++;
+    read_generation = generation;
+    read_cols = cols;
+    fill_generation = generation;
+    fill_width = cols;
     fill_col = 0;
+    fill_slot = offset;
     fill_beat = 0;
+    fill_ahead = 1'b0;
+    fill_stopped = 1'b0;
+    ahead_cols = 0;
+    ahead_goal = pick(0, WIN_COLS);
+    draining = 1'b0;
     beats_offered = -1;
+    offsets_seen[offset] = 1'b1;
+    strip <= -11'sd1;
     fill_cols <= '0;
-    $display("win_sched: strip of %0d columns, generation %0d, %0d resets so far", cols, generation, resets);
+    ring_offset <= 5'(offset);
+    $display("win_sched: strip of %0d columns at ring offset %0d, generation %0d, %0d resets so far", cols, offset,
+             generation, resets);
   endtask
 
-  function automatic bit reads_idle();
-    bit idle;
-    idle = !rf_pending && rf_expect.size() == 0 && ip_queue.size() == 0;
-    for (int k = 0; k < 4; k++) begin
-      idle &= ip_expect[k].size() == 0;
-    end
-    return idle;
+  // Width of strip number index of the run
+  function automatic int width_of(int index);
+    return (index >= SHORT_STRIPS) ? FULL_STRIP_COLS : pick(30, 120);
   endfunction
+
+  // Move the fill on to the next strip once the readers' strip is written
+  task automatic fill_next_strip();
+    if (strips_done + 1 == SHORT_STRIPS + FULL_STRIPS) begin
+      fill_stopped = 1'b1;
+      return;
+    end
+    generation++;
+    next_generation = generation;
+    next_cols = width_of(strips_done + 1);
+    next_offset = fill_slot;
+    fill_generation = next_generation;
+    fill_width = next_cols;
+    fill_col = 0;
+    fill_ahead = 1'b1;
+    ahead_cols = 0;
+  endtask
+
+  // Turn the readers to the next strip
+  // The turn may come in the cycle of the last grant, with reads in flight. A
+  // beat of the next strip that is offered and not yet taken joins the new strip,
+  // and the columns written ahead count as written.
+  task automatic turn_strip();
+    turns++;
+    if (ahead_cols != 0 || fill_col != 0 || fill_beat != 0) begin
+      turns_ahead++;
+    end
+    if (u_sched.park_mask != '0 || (fill_wr_valid && !fill_wr_ready && u_sched.fill_done != '0)) begin
+      turns_mid_beat++;
+    end
+    read_generation = next_generation;
+    read_cols = next_cols;
+    offsets_seen[next_offset] = 1'b1;
+    fill_ahead = 1'b0;
+    strip <= strip + 11'sd1;
+    fill_cols <= 11'(ahead_cols);
+    ring_offset <= 5'(next_offset);
+    fill_wr_ahead <= 1'b0;
+    ahead_cols = 0;
+    ahead_goal = pick(0, WIN_COLS);
+    draining = 1'b0;
+  endtask
 
   // Compare a returned read with the window content
   task automatic check_read(string kind, read_t item, logic [139:0] data, int samples, int words);
@@ -367,8 +462,9 @@ module win_sched_tb;
         v = 16 * quad + ((x - 4 * u) % 16 + 16) % 16;
         words_written++;
         key = word_key(generation_last, u, v);
-        if (u < 0 || slot != u % WIN_COLS) begin
-          fail($sformatf("bank %0d written at address %0d, outside column %0d", x, bank_addr[x], u));
+        if (u < 0 || slot != fill_slot_last) begin
+          fail($sformatf("bank %0d written at address %0d, outside column %0d in ring slot %0d", x, bank_addr[x], u,
+                         fill_slot_last));
         end else if (v >= WIN_ROWS || v / 5 > beats_offered_last) begin
           fail($sformatf("bank %0d written at row %0d of column %0d before its beat was offered", x, v, u));
         end else if (written.exists(key)) begin
@@ -420,7 +516,6 @@ module win_sched_tb;
     while (rf_expect.size() > 0 && rf_expect[$].due > cycle + 1) begin
       void'(rf_expect.pop_back());
     end
-    generation++;
   endtask
 
   // Main loop
@@ -484,22 +579,23 @@ module win_sched_tb;
     end
     parked_check = 1'b0;
 
-    generation_last = generation;
+    generation_last = fill_generation;
     fill_col_last = fill_col;
+    fill_slot_last = fill_slot;
     beats_offered_last = beats_offered;
 
     if (rst) begin
       reset_left--;
       if (reset_left == 0) begin
         rst <= 1'b0;
-        start_strip(pick(30, 120));
+        start_strip(pick(30, 120), int'((resets * 7) % WIN_COLS));
       end
     end else if (running) begin
       // Take interpolator grants
       for (int k = 0; k < 4; k++) begin
         if (ip_rd_valid[k] && ip_rd_ready[k]) begin
           ip_reads++;
-          ip_expect[k].push_back('{cycle + DATA_LAT, generation, int'(ip_rd_col[k]), int'(ip_rd_row[k]),
+          ip_expect[k].push_back('{cycle + DATA_LAT, read_generation, int'(ip_rd_col[k]), int'(ip_rd_row[k]),
                                    int'(ip_rd_offset[k]), int'(ip_rd_mask[k])});
           void'(ip_queue.pop_front());
         end
@@ -511,7 +607,7 @@ module win_sched_tb;
         if (u_sched.rf_done != '0) begin
           rf_split++;
         end
-        rf_expect.push_back('{cycle + DATA_LAT, generation, int'(rf_rd_col), int'(rf_rd_row), int'(rf_rd_offset),
+        rf_expect.push_back('{cycle + DATA_LAT, read_generation, int'(rf_rd_col), int'(rf_rd_row), int'(rf_rd_offset),
                               int'(rf_rd_mask)});
         rf_pending = 1'b0;
       end
@@ -526,11 +622,20 @@ module win_sched_tb;
         if (fill_beat == BEATS_PER_COL - 1) begin
           complete_check = 1'b1;
           complete_col = fill_col;
-          complete_generation = generation;
+          complete_generation = fill_generation;
           fill_beat = 0;
           fill_col++;
-          fill_cols <= 11'(fill_col);
+          fill_slot = (fill_slot + 1) % WIN_COLS;
           beats_offered = -1;
+          if (fill_ahead) begin
+            ahead_cols++;
+            ahead_columns++;
+          end else begin
+            fill_cols <= 11'(fill_col);
+            if (fill_col == fill_width) begin
+              fill_next_strip();
+            end
+          end
         end else begin
           fill_beat++;
         end
@@ -557,18 +662,24 @@ module win_sched_tb;
       if (want_reset) begin
         resets++;
         start_reset();
-      end else if (fill_col >= strip_cols_now && reads_idle()) begin
+      end else if (draining && !rf_pending && ip_queue.size() == 0) begin
         strips_done++;
-        generation++;
         if (strips_done == SHORT_STRIPS + FULL_STRIPS) begin
           running = 1'b0;
+          fill_wr_valid <= 1'b0;
         end else begin
-          start_strip(strips_done >= SHORT_STRIPS ? FULL_STRIP_COLS : pick(30, 120));
+          turn_strip();
+          if (!fill_wr_valid || fill_wr_ready) begin
+            offer_beat();
+          end
         end
-        fill_wr_valid <= 1'b0;
         ip_rd_valid <= '0;
         rf_rd_valid <= 1'b0;
       end else begin
+        // Stop new reads of the strip once the fill has gone far enough ahead
+        // The fill goes on writing the next strip while the reads drain.
+        draining = fill_stopped || (fill_ahead && fill_col >= ahead_goal);
+
         // Offer new requests where the old ones were taken
         drive_ip_requests();
         if (!rf_pending) begin
@@ -614,6 +725,12 @@ module win_sched_tb;
     resets_half_beat = 0;
     generation_last = 0;
     fill_col_last = 0;
+    fill_slot_last = 0;
+    turns = 0;
+    turns_ahead = 0;
+    turns_mid_beat = 0;
+    ahead_columns = 0;
+    offsets_seen = '0;
     beats_offered_last = -1;
     rf_pending = 1'b0;
     rf_col = 0;
@@ -629,16 +746,20 @@ module win_sched_tb;
     rf_rd_mask = '0;
     fill_wr_valid = 1'b0;
     fill_wr_col = '0;
+    fill_wr_slot = '0;
+    fill_wr_ahead = 1'b0;
     fill_wr_row = '0;
     fill_wr_count = '0;
     fill_wr_data = '0;
     fill_cols = '0;
+    strip = -11'sd1;
+    ring_offset = '0;
 
     // Reset, then run the strips
     rst = 1'b1;
     repeat (4) @(posedge clk);
     rst <= 1'b0;
-    start_strip(pick(30, 120));
+    start_strip(pick(30, 120), 0);
     running = 1'b1;
     wait (!running);
     repeat (2 * DATA_LAT) @(posedge clk);
@@ -648,6 +769,8 @@ module win_sched_tb;
     $display("win_sched: %0d words written, %0d samples read back", words_written, samples_checked);
     $display("win_sched: %0d resets, %0d with words parked, %0d with a row half read, %0d with a beat half written",
              resets, resets_parked, resets_half_read, resets_half_beat);
+    $display("win_sched: %0d strip turns, %0d with columns written ahead, %0d with a beat of the next strip half written; %0d columns ahead; ring offsets seen %b",
+             turns, turns_ahead, turns_mid_beat, ahead_columns, offsets_seen);
 
     // Fail a case that never happened
     if (beats_parked == 0) fail("no beat was parked");
@@ -658,6 +781,9 @@ module win_sched_tb;
     if (resets_half_read == 0) fail("no reset came with a refinement row half read");
     if (resets_half_beat == 0) fail("no reset came with a beat half written");
     if (samples_checked == 0) fail("no read was checked");
+    if (turns_ahead == 0) fail("no strip turned with columns written ahead");
+    if (turns_mid_beat == 0) fail("no strip turned with a beat of the next strip half written");
+    if (offsets_seen != '1) fail($sformatf("ring offsets %b were not all used", offsets_seen));
     if (errors != 0) begin
       $fatal(1, "win_sched: %0d errors", errors);
     end
