@@ -23,8 +23,34 @@ from ``frame_start`` until the next ``frame_idle``.
 
 A strip ends when the fill has written all ``NWC`` columns, refinement reports
 ``rf_row_done`` and the interpolator reports ``ip_row_done``. The fill then
-starts the next strip (``strip`` + 1, ``fill_cols`` = 0) in the same cycle, or
-after strip ``BH - 1`` pulses ``frame_done`` and goes idle.
+starts the next strip (``strip`` + 1) in the same cycle, with ``fill_cols`` set
+to the columns of that strip that it has already written, or after strip
+``BH - 1`` pulses ``frame_done`` and goes idle.
+
+Writing ahead
+~~~~~~~~~~~~~
+
+Each strip continues the window's ring where the strip before it ended. Column 0
+of strip ``s + 1`` lies in the ring slot after the last column of strip ``s``,
+so the ring offset (``ring_offset``, the slot of column 0) is 0 for strip -1
+and moves on by ``NWC`` mod 24 at every turn (specification page, section "Bank
+mapping").
+
+Once every column of strip ``s < BH - 1`` is taken, the fill goes on with
+columns 0, 1, ... of strip ``s + 1``. Column ``j`` of the next strip replaces
+column ``NWC + j - 24`` of the current one, so the fill treats it as column
+``NWC + j`` under the liveness rule below, and it enters the window only when
+every reader has finished with the column that it replaces. Because the last
+block of a row holds its 17 (or 16) columns to the end, 7 (or 8) columns are
+written ahead (specification page, section "Reference window"). They are
+counted apart and appear in ``fill_cols`` only at the turn, so the readers'
+rules are the same in every strip. The fill never writes ahead of the frame's
+last strip, because the fabric may hold the next frame's reference until this
+frame's output has left (interface page, section "Reference stream").
+
+Note that the scheduler decodes every read with the ring offset of the current
+strip. A reader must therefore have been granted every read of a strip before
+it reports ``row_done``, as both readers do.
 
 Column liveness
 ~~~~~~~~~~~~~~~
@@ -33,7 +59,8 @@ Column liveness
 written. A consumer working on block column ``c`` may read once
 ``fill_cols > col_hi(c)``. The fill writes column ``u`` only while
 ``u - 24 < col_lo(c)`` for the ``next_col`` of each consumer that is not done
-with the strip, so no word is replaced before every reader has finished with it.
+with the strip, where ``u`` counts on past ``NWC`` into the next strip, so no word
+is replaced before every reader has finished with it.
 ``rf_next_col`` and ``ip_next_col`` are the block columns of the job in progress,
 or of the next job when idle, so that a consumer that waits for input still
 protects its columns.
@@ -117,23 +144,37 @@ Bank scheduler and alignment (``mctf_win_sched``, ``mctf_align``)
 
 The scheduler owns the 16 banks (``g_wbank[i].u_sram`` in ``mctf``). Each cycle
 it serves, in this order, a prefix of the interpolator's requests, the fill's
-write and the refinement's read. Interpolator requests are granted whole. The
-fill and the refinement are served word by word in the banks that the
-interpolator leaves free:
+parked words, the refinement's read and the fill's new beat. Interpolator
+requests are granted whole, because a lost output cycle is never made up. The
+rest are served word by word in the banks that the interpolator leaves free:
 
-- A fill beat writes every word whose bank is free. The words that are left
-  wait in a park register of one beat and are written ahead of the next beat,
-  which may then start. ``fill_wr_ready`` is 1 once the beat's words are
-  written or parked. The last beat of a column is taken only when all its
-  words and every parked word are written in that cycle, so a column is
-  complete in the banks when ``fill_cols`` counts it.
+- Parked words are written first, in every bank that the interpolator leaves
+  free.
 - A refinement read takes every word whose bank is still free, the scheduler
   keeps a mask of the words done, and ``rf_rd_ready`` is 1 in the cycle of the
   last word.
+- A fill beat writes every word whose bank is still free. The words that are
+  left wait in a park register of one beat and are written ahead of the next
+  beat, which may then start. ``fill_wr_ready`` is 1 once the beat's words are
+  written or parked. The last beat of a column is taken only when all its
+  words and every parked word are written in that cycle, so a column is
+  complete in the banks when ``fill_cols`` counts it.
+
+Refinement goes ahead of a new beat because a beat can park the words that it
+loses and still be taken, while a refinement read that loses a word takes
+another cycle. The park goes ahead of refinement, so the fill keeps taking a
+beat a cycle whenever the interpolator leaves the parked banks free. The fill
+needs 20 beats a block, 83% of the cycles of a 24-cycle slot, and it is held
+back by the readers' columns far more often than by banks (run 021).
 
 Splitting never changes what is read, because only the column being filled is
 written late, and no reader uses a column before ``fill_cols`` counts it. A
 granted word loads its bank's address register at that edge.
+
+Reads are decoded with ``ring_offset``, the ring slot of the current strip's
+column 0. The fill's beat may belong to the next strip, so the fill gives the
+beat's ring slot itself (``fill_wr_slot``). The bank of every word follows from
+its column within its own strip, and the address from its ring slot.
 
 The alignment network collects the words of a split refinement read and
 registers the aligned row ``RD_LAT`` = 4 edges after the handshake of its last
@@ -163,7 +204,18 @@ by the same 4 edges.
    * - ``fill_wr_valid``, ``fill_wr_ready``, ``fill_wr_col``, ``fill_wr_row``, ``fill_wr_count``, ``fill_wr_data``
      - in, out, in, in, in, in
      - 1, 1, 11, 7, 3, 320
-     - up to five words of one column, rows ``row`` to ``row + count - 1``
+     - up to five words of one column, rows ``row`` to ``row + count - 1``;
+       ``col`` counts within the beat's own strip
+   * - ``fill_wr_slot``, ``fill_wr_ahead``
+     - in
+     - 5, 1
+     - ring slot of the beat's column, and 1 when the beat belongs to the next
+       strip (read only by the check of reads against the fill)
+   * - ``strip``, ``fill_cols``, ``ring_offset``
+     - in
+     - 11 (signed), 11, 5
+     - from the fill; ``ring_offset`` is the ring slot of the current strip's
+       column 0
 
 Fill (``mctf_win_fill``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -191,6 +243,10 @@ Fill (``mctf_win_fill``)
      - out
      - 11 (signed), 1, 11, 11
      - window state for the readers
+   * - ``ring_offset``
+     - out
+     - 5
+     - ring slot of the current strip's column 0, for the scheduler
    * - ``rf_next_col``, ``rf_row_done``, ``ip_next_col``, ``ip_row_done``
      - in
      -

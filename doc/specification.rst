@@ -221,18 +221,33 @@ and 24 chroma rows over a ring of 24 word columns, which is 1,728 words in the
 In rows, blending of row ``s`` reads luma rows ``8s - 16`` to ``8s + 23`` and
 refinement of row ``s + 1`` rows ``8s - 8`` to ``8s + 31``, 48 rows together.
 
+Near the end of a strip the window also holds the first columns of the next
+strip. The last block of a row (``c = BW - 1``) reads columns ``col_lo(c)`` to
+``NWC - 1``, 17 word columns, or 16 when ``BW`` mod 3 is 2. The other 7 (or 8)
+ring slots take columns 0 to 6 (or 7) of the next strip as soon as every reader
+has finished with the columns that they replace. Block 0 of the next row reads
+columns 0 to 16, so at the strip turn 150 (or 135) of its 255 west beats are
+still to come. The frame's last strip is not followed in this way, because the
+next frame's reference is the output of this one.
+
 Bank mapping
 ~~~~~~~~~~~~
 
 Word column ``u`` (counted from the strip's first column) and window row ``v``
-map to
+of strip ``s`` map to
 
-``bank = (4u + v) mod 16``, ``address = 5 * (u mod 24) + floor(v / 16)``.
+``bank = (4u + v) mod 16``, ``address = 5 * ((u + o(s)) mod 24) + floor(v / 16)``,
 
-The bank depends on the absolute column ``u``, not on the ring slot, so the
-mapping has no seam where the ring wraps. Five consecutive rows of one column
-(a fill beat), four consecutive columns of one row (a refinement read), and
-every region of up to four columns by four rows fall in different banks.
+where the ring offset ``o(s)`` is the ring slot of the strip's column 0. It is 0
+for strip -1 and ``o(s + 1) = (o(s) + NWC) mod 24``, so each strip takes up the
+ring where the strip before it ended.
+
+The bank depends on the column ``u``, not on the ring slot, so the mapping has
+no seam where the ring wraps. Five consecutive rows of one column (a fill beat),
+four consecutive columns of one row (a refinement read), and every region of up
+to four columns by four rows fall in different banks. No read or fill beat
+spans two strips, and at a strip turn the columns of the two strips lie in
+different ring slots, so every word in the window has its own bank address.
 Addresses 0 to 119 are used.
 
 Bank budget
