@@ -246,6 +246,18 @@ or taps.
      -
      -
      - ``020-cycle-accounting.rst``
+   * - 021
+     - ``8f62b19``
+     - RTL bench and cycle accounting: bank order and the strip turn, with
+       synthesis by unit
+     - -16 (estimate)
+     -
+     -
+     -
+     -
+     -
+     - 20,917
+     - ``021-bank-order-and-strip-turn.rst``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 that the ``record`` check compares. Its ``mctf`` rows were last written by the whole run of
