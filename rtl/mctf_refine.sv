@@ -15,28 +15,33 @@ module mctf_refine
 
   localparam logic signed [15:0] LIMIT_X = 16'(VEC_MAX_X);
   localparam logic signed [15:0] LIMIT_Y = 16'(VEC_MAX_Y);
-  localparam int SOURCES = 5;
+  localparam int SOURCES = 3;
+  localparam int SLOTS = 3;
 
-  function automatic logic is_full(input logic [SOURCES-1:0] full, input logic [2:0] buffer);
+  function automatic logic is_full(input logic [SOURCES-1:0] full, input logic [1:0] buffer);
     logic result;
     result = 1'b0;
     for (int k = 0; k < SOURCES; k++) begin
-      if (buffer == 3'(k)) begin
+      if (buffer == 2'(k)) begin
         result = full[k];
       end
     end
     return result;
   endfunction
 
-  function automatic logic [2:0] next_source(input logic [2:0] index);
-    return (index == 3'(SOURCES - 1)) ? 3'd0 : index + 1'b1;
+  function automatic logic [1:0] next_slot(input logic [1:0] index);
+    return (index == 2'(SLOTS - 1)) ? 2'd0 : index + 1'b1;
   endfunction
 
-  function automatic logic [79:0] pick_source(input logic [79:0] rows [SOURCES], input logic [2:0] buffer);
+  function automatic logic [1:0] next_source(input logic [1:0] index);
+    return (index == 2'(SOURCES - 1)) ? 2'd0 : index + 1'b1;
+  endfunction
+
+  function automatic logic [79:0] pick_source(input logic [79:0] rows [SOURCES], input logic [1:0] buffer);
     logic [79:0] result;
     result = rows[0];
     for (int k = 1; k < SOURCES; k++) begin
-      if (buffer == 3'(k)) begin
+      if (buffer == 2'(k)) begin
         result = rows[k];
       end
     end
@@ -60,12 +65,12 @@ module mctf_refine
   logic read_start;
   logic half_busy, half_pass_end, half_ok, half_start, half_done;
   logic quarter_busy, quarter_pass_end, quarter_start, quarter_done;
+  logic [3:0] quarter_index;
 
   logic src_open;
   logic [3:0] src_beat;
-  logic [2:0] load_buf;
+  logic [1:0] load_buf;
   logic [SOURCES-1:0] src_full;
-  logic signed [3:0] src_lead;
   logic [9:0] src_row;
   logic [10:0] src_col;
   logic src_take;
@@ -73,7 +78,7 @@ module mctf_refine
 
   assign vec_ready = vec_open && !vec_full;
   assign vec_take = vec_valid && vec_ready;
-  assign src_ready = src_open && !is_full(src_full, load_buf) && (src_lead < 4'sd3);
+  assign src_ready = src_open && !is_full(src_full, load_buf);
   assign src_take = src_valid && src_ready;
   assign src_block_end = src_take && (src_beat == 4'd15);
 
@@ -158,30 +163,28 @@ module mctf_refine
     end
   end
 
-  // Take a block's source only up to three blocks ahead of the window reads, as three buffers
-  // would, so that the furthest n_rsrc beat accepted stays where the interface puts it. The other
-  // buffers hold blocks that are still in the passes.
+  // Hold each block's source from its first beat to the end of its quarter-pel pass. With three
+  // buffers the source is never more than three blocks ahead of the window reads, which is the
+  // furthest n_rsrc beat that the interface allows.
   logic half_fetch, half_fetch_last;
   logic quarter_fetch, quarter_fetch_last;
-  logic [2:0] half_fetch_buf, quarter_fetch_buf;
+  logic [1:0] half_fetch_buf, quarter_fetch_buf;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       load_buf <= '0;
       src_full <= '0;
-      src_lead <= '0;
     end else begin
       if (src_block_end) begin
         load_buf <= next_source(load_buf);
       end
       for (int k = 0; k < SOURCES; k++) begin
-        if (src_block_end && load_buf == 3'(k)) begin
+        if (src_block_end && load_buf == 2'(k)) begin
           src_full[k] <= 1'b1;
-        end else if (quarter_fetch_last && quarter_fetch_buf == 3'(k)) begin
+        end else if (quarter_fetch_last && quarter_fetch_buf == 2'(k)) begin
           src_full[k] <= 1'b0;
         end
       end
-      src_lead <= src_lead + 4'(src_block_end) - 4'(read_start);
     end
   end
 
@@ -210,8 +213,8 @@ module mctf_refine
 
     mctf_clock_gate u_row_gate (
       .clk(clk),
-      .enable((src_take && src_beat[0] && load_buf == 3'(buffer)) || (half_fetch && half_fetch_buf == 3'(buffer))
-              || (quarter_fetch && quarter_fetch_buf == 3'(buffer))),
+      .enable((src_take && src_beat[0] && load_buf == 2'(buffer)) || (half_fetch && half_fetch_buf == 2'(buffer))
+              || (quarter_fetch && quarter_fetch_buf == 2'(buffer))),
       .test_enable(test_en),
       .gated_clk(row_clk)
     );
@@ -310,8 +313,9 @@ module mctf_refine
 
   assign result_block = ctx_block[ctx_result];
 
-  // Count blocks from their first read to their result. The four region slots and the two blocks
-  // that the quarter-pel engine can hold past their slot keep it at six, below the eight entries.
+  // Count blocks from their first read to their result. The three region slots, a region started
+  // ahead of its slot's release and the two blocks that the quarter-pel engine can hold past their
+  // slot keep it at six, below the eight entries.
   always_ff @(posedge clk) begin
     if (rst) begin
       ctx_open <= '0;
@@ -342,13 +346,18 @@ module mctf_refine
   logic [10:0] read_col;
   logic signed [10:0] read_strip;
   logic [2:0] slots_used;
+  logic slot_ending;
 
   assign rd_valid = read_busy;
   assign rd_grant = rd_valid && rd_ready;
   assign read_end = rd_grant && (read_index == 4'd13);
 
+  // Start a region while every slot is held once the oldest is far enough into its quarter-pel
+  // pass. Its first row returns RD_LAT + 2 cycles after the start at the earliest, which is no
+  // sooner than the pass takes its last row from that slot.
+  assign slot_ending = (slots_used == 3'(SLOTS)) && quarter_busy && (quarter_index >= 4'(13 - RD_LAT - 2));
   assign read_ok = frame_active && prep_valid && strip_active && (strip == job_strip) && (fill_cols > prep_col_hi)
-                 && (slots_used != 3'd4);
+                 && ((slots_used < 3'(SLOTS)) || slot_ending);
   assign read_start = !read_busy && read_ok;
 
   always_ff @(posedge clk) begin
@@ -437,7 +446,7 @@ module mctf_refine
     end else if (rd_data_valid) begin
       arrive_index <= region_done ? 4'd0 : arrive_index + 1'b1;
       if (region_done) begin
-        write_slot <= write_slot + 1'b1;
+        write_slot <= next_slot(write_slot);
       end
     end
   end
@@ -449,7 +458,7 @@ module mctf_refine
 
   logic [1:0] half_slot, half_next_slot;
   logic [1:0] quarter_slot, quarter_next_slot;
-  logic [2:0] half_buf;
+  logic [1:0] half_buf;
   logic [15:0] half_sad, quarter_sad;
   logic signed [2:0] half_dx, half_dy, quarter_dx, quarter_dy;
 
@@ -468,11 +477,11 @@ module mctf_refine
     end else begin
       regions_ready <= regions_ready + 3'(region_done) - 3'(half_start);
       if (half_start) begin
-        half_next_slot <= half_next_slot + 1'b1;
+        half_next_slot <= next_slot(half_next_slot);
         half_buf <= next_source(half_buf);
       end
       if (quarter_start) begin
-        quarter_next_slot <= quarter_next_slot + 1'b1;
+        quarter_next_slot <= next_slot(quarter_next_slot);
       end
       if (half_fetch_last) begin
         half_fetch_buf <= next_source(half_fetch_buf);
@@ -496,18 +505,12 @@ module mctf_refine
 
   // Region slots
 
-  logic [139:0] slot_top [4];
-  logic [1:0] half_feed_slot, quarter_feed_slot;
+  logic [139:0] slot_bottom [SLOTS];
 
-  // Follow each engine's slot to its feed, one cycle after the row is taken
-  always_ff @(posedge clk) begin
-    half_feed_slot <= half_slot;
-    quarter_feed_slot <= quarter_slot;
-  end
-
-  // Shift the returned rows in, rotate them through the half-pel pass and shift them out in the
-  // quarter-pel pass. Every other row is stored complemented, as in the source buffers.
-  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+  // Shift the returned rows in and rotate them through the half-pel pass. The quarter-pel pass
+  // takes them out, and in its last row the next region may already shift in behind it. Every
+  // other row is stored complemented, as in the source buffers.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic slot_clk;
     logic writing;
     logic half_here, quarter_here;
@@ -531,11 +534,11 @@ module mctf_refine
       rows[13] <= writing ? rd_data : ~rows[0];
     end
 
-    assign slot_top[slot] = rows[13];
+    assign slot_bottom[slot] = ~rows[0];
 
     always_ff @(posedge clk) begin
       if (!rst) begin
-        assert (!(writing && (half_here || quarter_here)) && !(half_here && quarter_here))
+        assert (!(writing && (half_here || (quarter_here && !quarter_pass_end))) && !(half_here && quarter_here))
           else $error("mctf_refine: region slot %0d used by two steps at once", slot);
       end
     end
@@ -548,7 +551,7 @@ module mctf_refine
     .rst(rst),
     .test_en(test_en),
     .start(half_start),
-    .feed_row(slot_top[half_feed_slot]),
+    .feed_row(slot_bottom[half_slot]),
     .source(pick_source(source_bottom, half_fetch_buf)),
     .busy(half_busy),
     .pass_end(half_pass_end),
@@ -568,10 +571,11 @@ module mctf_refine
     .start_sad(half_sad),
     .start_dx(half_dx),
     .start_dy(half_dy),
-    .feed_row(slot_top[quarter_feed_slot]),
+    .feed_row(slot_bottom[quarter_slot]),
     .source(pick_source(source_bottom, quarter_fetch_buf)),
     .busy(quarter_busy),
     .pass_end(quarter_pass_end),
+    .pass_index(quarter_index),
     .fetch(quarter_fetch),
     .fetch_last(quarter_fetch_last),
     .done(quarter_done),

@@ -40,21 +40,19 @@ module mctf_refine_half (
     end
   end
 
-  // Follow the rows through the filters. The row taken from the slot in one cycle is the slot's
-  // top row in the next, so the filters read it there and the engine keeps no copy.
+  // Follow the rows through the filters, which take each row straight from the slot's bottom
   logic feed_valid;
-  logic [3:0] feed_step;
   logic stage_valid [6:9];
   logic [3:0] stage_step [6:9];
 
+  assign feed_valid = busy;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      feed_valid <= 1'b0;
       for (int s = 6; s <= 9; s++) begin
         stage_valid[s] <= 1'b0;
       end
     end else begin
-      feed_valid <= busy;
       stage_valid[6] <= feed_valid;
       for (int s = 7; s <= 9; s++) begin
         stage_valid[s] <= stage_valid[s-1];
@@ -63,8 +61,7 @@ module mctf_refine_half (
   end
 
   always_ff @(posedge clk) begin
-    feed_step <= pass_index;
-    stage_step[6] <= feed_step;
+    stage_step[6] <= pass_index;
     for (int s = 7; s <= 9; s++) begin
       stage_step[s] <= stage_step[s-1];
     end

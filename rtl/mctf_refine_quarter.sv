@@ -11,6 +11,7 @@ module mctf_refine_quarter (
   input  logic [79:0] source,
   output logic busy,
   output logic pass_end,
+  output logic [3:0] pass_index,
   output logic fetch,
   output logic fetch_last,
   output logic done,
@@ -36,7 +37,6 @@ module mctf_refine_quarter (
   } hand_t;
 
   // Pass over the 14 region rows around the half-pel best, one a cycle
-  logic [3:0] pass_index;
   pass_tag_t pass_tag;
   logic pass_shift;
   hand_t hand_pass, hand_wait, hand_best;
@@ -68,24 +68,20 @@ module mctf_refine_quarter (
     end
   end
 
-  // Follow the rows through the filters. The row taken from the slot in one cycle is the slot's
-  // top row in the next, so the filters read it there and the engine keeps no copy.
+  // Follow the rows through the filters, which take each row straight from the slot's bottom
   logic feed_valid;
-  logic feed_shift;
-  logic [3:0] feed_step;
-  pass_tag_t feed_tag;
   logic stage_valid [6:9];
   logic [3:0] stage_step [6:9];
   pass_tag_t stage_tag [6:9];
 
+  assign feed_valid = busy;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      feed_valid <= 1'b0;
       for (int s = 6; s <= 9; s++) begin
         stage_valid[s] <= 1'b0;
       end
     end else begin
-      feed_valid <= busy;
       stage_valid[6] <= feed_valid;
       for (int s = 7; s <= 9; s++) begin
         stage_valid[s] <= stage_valid[s-1];
@@ -94,11 +90,8 @@ module mctf_refine_quarter (
   end
 
   always_ff @(posedge clk) begin
-    feed_shift <= pass_shift;
-    feed_step <= pass_index;
-    feed_tag <= pass_tag;
-    stage_step[6] <= feed_step;
-    stage_tag[6] <= feed_tag;
+    stage_step[6] <= pass_index;
+    stage_tag[6] <= pass_tag;
     for (int s = 7; s <= 9; s++) begin
       stage_step[s] <= stage_step[s-1];
       stage_tag[s] <= stage_tag[s-1];
@@ -109,7 +102,7 @@ module mctf_refine_quarter (
   // only filter outputs that the pass never uses, so it is left at zero.
   logic [139:0] feed_data;
 
-  assign feed_data = feed_shift ? {10'd0, feed_row[139:10]} : feed_row;
+  assign feed_data = pass_shift ? {10'd0, feed_row[139:10]} : feed_row;
 
   // Filter array
   logic [9:0] plane_g [9], plane_b [9], plane_h [9], plane_j [9];

@@ -18,6 +18,7 @@ module refine_tb;
   //   full:   every stream at full rate, every read granted, one window column a cycle
   //   stalls: random gaps on the streams and the read port, the fill at the port rate
   //   window: the fill at a quarter of the port rate, so the reads wait for columns
+  //   blend:  streams at full rate, reads granted in 65% of cycles as in a strip that also blends
   string mode;
   int seed;
   string cases;
@@ -197,7 +198,7 @@ module refine_tb;
         beat = beat && chance(25);
       end
       if (beat) begin
-        automatic int last = (mode == "full") ? 0 : 14;
+        automatic int last = (mode == "full" || mode == "blend") ? 0 : 14;
         started <= 1'b1;
         if (in_beat == last) begin
           in_beat <= 0;
@@ -237,7 +238,7 @@ module refine_tb;
       rd_ready <= 1'b0;
       data_pipe <= '0;
     end else begin
-      rd_ready <= (mode != "stalls") || chance(60);
+      rd_ready <= (mode == "stalls") ? chance(60) : (mode == "blend") ? chance(65) : 1'b1;
       data_pipe <= {data_pipe[DATA_LAT-2:0], rd_valid && rd_ready};
       for (int k = DATA_LAT - 1; k > 0; k--) begin
         data_hold[k] <= data_hold[k-1];
@@ -416,9 +417,14 @@ module refine_tb;
     if (mode != "window" && overlapped == 0) begin
       fail("no handover while the next block's half-pel pass ran");
     end
-    // The source port brings a block every 16 cycles, and the phase of the row turns adds a little
-    if (mode == "full" && real'(gap_sum) / gaps > 16.5) begin
-      fail("results leave more than 16.5 cycles apart on average with every read granted");
+    // With every read granted the three source buffers set the pace. A buffer is refilled only
+    // after its block's quarter-pel pass, about 21 cycles a block.
+    if (mode == "full" && real'(gap_sum) / gaps > 22.0) begin
+      fail("results leave more than 22 cycles apart on average with every read granted");
+    end
+    // The interpolator takes a block every 24 cycles, and refinement must keep ahead of it
+    if (mode == "blend" && real'(gap_sum) / gaps > 24.0) begin
+      fail("results leave more than 24 cycles apart on average with reads granted as in a strip that blends");
     end
     if (errors == 0) begin
       $display("REFINE PASS %s", mode);

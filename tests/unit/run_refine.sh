@@ -43,7 +43,7 @@ fi
 # A run passes only on its own last line, so an assertion that stops the
 # simulator early fails it too.
 status=0
-for run in "+mode=full" "+mode=stalls +seed=1" "+mode=stalls +seed=7" "+mode=window +seed=3"; do
+for run in "+mode=full" "+mode=blend +seed=5" "+mode=stalls +seed=1" "+mode=stalls +seed=7" "+mode=window +seed=3"; do
   name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
   echo "run_refine: running $run"
   # shellcheck disable=SC2086
