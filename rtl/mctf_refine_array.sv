@@ -58,7 +58,7 @@ module mctf_refine_array #(
   logic signed [10:0] horiz_tap [9][6];
   logic signed [11:0] b1 [9];
   logic signed [16:0] j_tap [9][6];
-  logic signed [12:0] j1 [9];
+  logic signed [11:0] j1 [9];
   logic [9:0] full3 [GH_FIRST:8], full4 [GH_FIRST:8];
   logic [9:0] half_h3 [GH_FIRST:8], half_h4 [GH_FIRST:8];
 
@@ -97,7 +97,9 @@ module mctf_refine_array #(
       .tap(horiz_tap[col]),
       .sum(b1[col])
     );
-    mctf_refine_sixtap #(.IN_W(17), .ROUND(512), .SHIFT(10)) u_centre (
+    // The centre sample spans -839 to 1862 before clipping, since the product of the taps sums
+    // to 1864 over its positive and -840 over its negative weights, so 12 bits hold it.
+    mctf_refine_sixtap #(.IN_W(17), .ROUND(512), .SHIFT(10), .POSITIVE(1'b0), .OUT_W(12)) u_centre (
       .clk(clk),
       .tap(j_tap[col]),
       .sum(j1[col])
@@ -108,7 +110,7 @@ module mctf_refine_array #(
   always_comb begin
     for (int k = 0; k < 9; k++) begin
       plane_b[k] = saturate(13'(b1[k]));
-      plane_j[k] = saturate(j1[k]);
+      plane_j[k] = saturate(13'(j1[k]));
     end
     for (int k = GH_FIRST; k < 9; k++) begin
       plane_g[k] = ~full4[k];
