@@ -222,7 +222,11 @@ The window holds 24 word columns. The block takes word column ``u`` of a strip
 only after the window no longer needs column ``u - 24``, that is after
 refinement has read the last block that needs it and every ``n_bsrc`` beat of
 the row's blocks ``c`` with ``floor((8c + 4) / 6) <= u - 24`` has been taken.
-The port register may hold two beats beyond that. The fabric must therefore
+Once every column of a strip has been taken, the block goes on with the first
+columns of the next strip of the same frame. Column ``j`` of the next strip is
+taken under the same rule as column ``NWC + j`` of the current strip, so at
+most 8 columns come ahead of the turn. The port register may hold two beats
+beyond that. The fabric must therefore
 offer ``w_ref`` without waiting for any other stream, and the search block must
 offer ``n_vec``, ``n_rsrc`` and ``n_bsrc`` without waiting for ``w_ref``.
 Otherwise both sides can wait forever.
