@@ -49,7 +49,7 @@ synth:
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -E "$(SYNTH_SUMMARY)" $(SYNTH_DIR)/synth.log || true
-	tclsh scripts/unit_cells.tcl $(NETLIST) $(SYNTH_DIR)/unit_cells.txt
+	tclsh scripts/unit_cells.tcl $(NETLIST) $(SYNTH_DIR)/unit_cells.txt $(SYNTH_LEFS)
 	MCTF_FROZEN_CORE="$(FROZEN_CORE)" tclsh scripts/size_core.tcl $(NETLIST) $(BUILD)/floorplan.mk $(SYNTH_LEFS)
 
 # Floorplan, pins, macros, taps, grid, scan swap and rules
