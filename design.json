@@ -21,6 +21,7 @@
     "rtl/mctf_refine_best.sv",
     "rtl/mctf_refine.sv",
     "rtl/mctf_rdseq.sv",
+    "rtl/mctf_primebuf.sv",
     "rtl/mctf_rowbuf.sv",
     "rtl/mctf_hfilt.sv",
     "rtl/mctf_vfilt.sv",

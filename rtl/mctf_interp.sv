@@ -134,8 +134,16 @@ module mctf_interp
   logic        pending;
   logic [10:0] pending_col;
 
+  logic        start_ok;
+  logic        ahead_ready;
+
   assign col_high = luma_quot + 11'd8 + 11'(luma_rem != 3'd0);
-  assign blk_start = blending && !blk_loaded && (queue_count != 2'd0) && (fill_cols > col_high);
+  assign blk_start = blending && !blk_loaded && (queue_count != 2'd0) && (fill_cols > col_high) && start_ok;
+
+  // Offer the next block to the prime reads before it starts
+  // Its neighbour set is the queue entry behind the loaded block, and the block
+  // counters already hold its position.
+  assign ahead_ready = blending && (blk_col < cfg_bw) && (queue_count > 2'(blk_loaded)) && (fill_cols > col_high);
   assign blk_sad = queue_sad[queue_read];
   assign blk_parity = parity;
 
@@ -197,48 +205,74 @@ module mctf_interp
 
   // Sequence the window reads
   logic [3:0][10:0] rd_tag;
+  logic [5:0]      rd_commit;
+  logic [4:0]      rd_take;
+  logic [1:0]      rd_take_side;
   logic            row_issued;
   logic [5:0][5:0] row_frac;
   logic [3:0]      row_index;
   logic            row_parity;
 
   mctf_rdseq #(.GROUPS(GROUPS)) u_rdseq (
-    .clk             (clk),
-    .rst             (rst),
-    .blk_loaded      (blk_loaded),
-    .blk_vec         (queue_vec[queue_read]),
-    .blk_col         (setup_col),
-    .blk_parity      (setup_parity),
-    .blk_luma_quot   (setup_luma_quot),
-    .blk_luma_rem    (setup_luma_rem),
-    .blk_chroma_quot (setup_chroma_quot),
-    .blk_chroma_rem  (setup_chroma_rem),
-    .setup_done      (setup_done),
-    .row_ok          (src_ok & room_ok),
-    .row_claim       (row_claim),
-    .ip_rd_valid     (ip_rd_valid),
-    .ip_rd_ready     (ip_rd_ready),
-    .ip_rd_col       (ip_rd_col),
-    .ip_rd_row       (ip_rd_row),
-    .ip_rd_offset    (ip_rd_offset),
-    .ip_rd_mask      (ip_rd_mask),
-    .rd_tag          (rd_tag),
-    .row_issued      (row_issued),
-    .row_frac        (row_frac),
-    .row_index       (row_index),
-    .row_parity      (row_parity),
-    .pending         (pending),
-    .pending_col     (pending_col)
+    .clk               (clk),
+    .rst               (rst),
+    .new_strip         (new_strip),
+    .blk_loaded        (blk_loaded),
+    .blk_vec           (queue_vec[queue_read]),
+    .blk_col           (setup_col),
+    .blk_parity        (setup_parity),
+    .blk_luma_quot     (setup_luma_quot),
+    .blk_luma_rem      (setup_luma_rem),
+    .blk_chroma_quot   (setup_chroma_quot),
+    .blk_chroma_rem    (setup_chroma_rem),
+    .setup_done        (setup_done),
+    .ahead_ready       (ahead_ready),
+    .ahead_vec         (queue_vec[queue_read ^ blk_loaded]),
+    .ahead_col         (blk_col),
+    .ahead_parity      (parity),
+    .ahead_luma_quot   (luma_quot),
+    .ahead_luma_rem    (luma_rem),
+    .ahead_chroma_quot (chroma_quot),
+    .ahead_chroma_rem  (chroma_rem),
+    .blk_start         (blk_start),
+    .start_ok          (start_ok),
+    .ip_rd_valid       (ip_rd_valid),
+    .ip_rd_ready       (ip_rd_ready),
+    .ip_rd_col         (ip_rd_col),
+    .ip_rd_row         (ip_rd_row),
+    .ip_rd_offset      (ip_rd_offset),
+    .ip_rd_mask        (ip_rd_mask),
+    .rd_tag            (rd_tag),
+    .rd_commit         (rd_commit),
+    .rd_take           (rd_take),
+    .rd_take_side      (rd_take_side),
+    .row_ok            (src_ok & room_ok),
+    .row_claim         (row_claim),
+    .row_issued        (row_issued),
+    .row_frac          (row_frac),
+    .row_index         (row_index),
+    .row_parity        (row_parity),
+    .pending           (pending),
+    .pending_col       (pending_col)
   );
 
   // Carry each slot's tag over the read latency
+  // Only slot 0 carries an own read, so only its commit and take masks are
+  // kept.
   logic [RD_LAT:0][3:0][10:0] tag_pipe;
+  logic [RD_LAT:0][12:0]      commit_pipe;
+  logic [5:0]                 hf_commit;
+  logic [4:0]                 hf_take;
+  logic [1:0]                 hf_take_side;
 
   always_ff @(posedge clk) begin
     tag_pipe[0] <= rd_tag;
+    commit_pipe[0] <= {rd_take_side, rd_take, rd_commit};
     for (int s = 1; s <= RD_LAT; s++) begin
       tag_pipe[s] <= tag_pipe[s - 1];
+      commit_pipe[s] <= commit_pipe[s - 1];
     end
+    {hf_take_side, hf_take, hf_commit} <= commit_pipe[RD_LAT];
   end
 
   // Filter each slot's read horizontally
@@ -262,88 +296,98 @@ module mctf_interp
   end
 
   // Route filtered rows to the buffers
-  // A buffer that copies the own buffer takes every own read, the right-hand
-  // buffers from column 4 on. Parallel loads come from fixed slots. Row 5 of a
-  // high load comes from slot 1 through the new-row path, so that row needs no
-  // load multiplexer.
-  logic [5:0]                   shift;
-  logic [5:0]                   load_low;
-  logic [5:0]                   load_high;
-  logic [1:0][9:0][9:0]         wide_new_ints;
-  logic [1:0][7:0][15:0]        wide_new_taps;
-  logic [3:0][5:0][9:0]         narrow_new_ints;
-  logic [3:0][3:0][15:0]        narrow_new_taps;
-  logic [1:0][4:0][9:0][9:0]    wide_load_ints;
-  logic [1:0][4:0][7:0][15:0]   wide_load_taps;
-  logic [3:0][4:0][5:0][9:0]    narrow_load_ints;
-  logic [3:0][4:0][3:0][15:0]   narrow_load_taps;
-  logic [3:0][3:0][5:0][9:0]    slot_ints;
-  logic [3:0][3:0][3:0][15:0]   slot_taps;
+  // A read of another buffer waits in that buffer's holding register, a prime
+  // read fills the next primed row of its buffer and of the buffers that copy
+  // it, and the own read steps every buffer. A narrow buffer on the right takes
+  // columns 4 on of a read that starts at the block's first column.
+  localparam logic [1:0] SHIFT = 2'd0;
+  localparam logic [1:0] ROW = 2'd1;
+  localparam logic [1:0] PRIME = 2'd2;
+
+  logic [3:0][3:0][5:0][9:0]   view_ints;
+  logic [3:0][3:0][3:0][15:0]  view_taps;
+  logic [4:0]                  stage_load;
+  logic [5:0]                  luma_load;
+  logic [5:0]                  chroma_load;
+  logic [3:0][5:0][9:0]        narrow_stage_ints;
+  logic [3:0][3:0][15:0]       narrow_stage_taps;
+  logic [9:0][9:0]             vertical_stage_ints;
+  logic [7:0][15:0]            vertical_stage_taps;
+  logic [3:0][5:0][9:0]        narrow_luma_ints;
+  logic [3:0][3:0][15:0]       narrow_luma_taps;
+  logic [3:0][5:0][9:0]        narrow_chroma_ints;
+  logic [1:0][9:0][9:0]        wide_luma_ints;
+  logic [1:0][7:0][15:0]       wide_luma_taps;
+  logic [1:0][9:0][9:0]        wide_chroma_ints;
+  logic                        row_step;
+
+  assign row_step = hf_valid[0] && (hf_tag[0][10:9] == ROW);
 
   always_comb begin
-    shift = '0;
-    load_low = '0;
-    load_high = '0;
-    wide_new_ints = '0;
-    wide_new_taps = '0;
-    narrow_new_ints = '0;
-    narrow_new_taps = '0;
+    stage_load = '0;
+    luma_load = '0;
+    chroma_load = '0;
+    narrow_stage_ints = '0;
+    narrow_stage_taps = '0;
+    vertical_stage_ints = '0;
+    vertical_stage_taps = '0;
+    narrow_luma_ints = '0;
+    narrow_luma_taps = '0;
+    narrow_chroma_ints = '0;
+    wide_luma_ints = '0;
+    wide_luma_taps = '0;
+    wide_chroma_ints = '0;
     for (int k = 0; k < 4; k++) begin
-      logic copy_upper;
-      copy_upper = (hf_tag[k][2:0] == 3'd5);
+      logic       copy_upper;
+      logic [1:0] mode;
+      logic [2:0] buffer;
+      logic       chroma;
+      copy_upper = (hf_tag[k][2:0] != 3'd1) && (hf_tag[k][2:0] != 3'd3);
+      mode = hf_tag[k][10:9];
+      buffer = hf_tag[k][2:0];
+      chroma = hf_tag[k][3];
       for (int b = 0; b < 4; b++) begin
         for (int p = 0; p < 6; p++) begin
-          slot_ints[k][b][p] = (copy_upper && (b == 1 || b == 3)) ? hf_ints[k][p + 4] : hf_ints[k][p];
+          view_ints[k][b][p] = (copy_upper && (b == 1 || b == 3)) ? hf_ints[k][p + 4] : hf_ints[k][p];
         end
         for (int p = 0; p < 4; p++) begin
-          slot_taps[k][b][p] = (copy_upper && (b == 1 || b == 3)) ? hf_taps[k][p + 4] : hf_taps[k][p];
+          view_taps[k][b][p] = (copy_upper && (b == 1 || b == 3)) ? hf_taps[k][p + 4] : hf_taps[k][p];
         end
       end
       for (int b = 0; b < 6; b++) begin
-        logic match;
-        logic [1:0] mode;
-        match = hf_valid[k] && ((hf_tag[k][2:0] == 3'(b)) || ((b < 5) && hf_tag[k][4 + b % 5]));
-        mode = hf_tag[k][10:9];
-        shift[b] = shift[b] | (match && mode == 2'd0);
-        load_low[b] = load_low[b] | (match && mode == 2'd1);
-        load_high[b] = load_high[b] | (match && mode == 2'd2);
-        if (match && mode == 2'd0) begin
-          if (b >= 4) begin
-            wide_new_ints[b - 4] = wide_new_ints[b - 4] | hf_ints[k];
-            wide_new_taps[b - 4] = wide_new_taps[b - 4] | hf_taps[k];
-          end else begin
-            narrow_new_ints[b] = narrow_new_ints[b] | slot_ints[k][b];
-            narrow_new_taps[b] = narrow_new_taps[b] | slot_taps[k][b];
-          end
-        end
-      end
-    end
-    for (int b = 0; b < 6; b++) begin
-      if (load_high[b]) begin
-        if (b >= 4) begin
-          wide_new_ints[b - 4] = wide_new_ints[b - 4] | hf_ints[1];
-          wide_new_taps[b - 4] = wide_new_taps[b - 4] | hf_taps[1];
+        logic stage_match;
+        logic prime_match;
+        logic luma_match;
+        logic chroma_match;
+        stage_match = hf_valid[k] && (mode == SHIFT) && ((buffer == 3'(b)) || ((b < 4) && hf_tag[k][4 + b % 4]));
+        prime_match = hf_valid[k] && (mode == PRIME) && ((buffer == 3'(b)) || ((b < 5) && hf_tag[k][4 + b % 5]));
+        luma_match = prime_match && !chroma;
+        chroma_match = prime_match && chroma;
+        luma_load[b] = luma_load[b] | luma_match;
+        chroma_load[b] = chroma_load[b] | chroma_match;
+        if (b < 4) begin
+          stage_load[b] = stage_load[b] | stage_match;
+          narrow_stage_ints[b] = narrow_stage_ints[b] | ({60{stage_match}} & view_ints[k][b]);
+          narrow_stage_taps[b] = narrow_stage_taps[b] | ({64{stage_match}} & view_taps[k][b]);
+          narrow_luma_ints[b] = narrow_luma_ints[b] | ({60{luma_match}} & view_ints[k][b]);
+          narrow_luma_taps[b] = narrow_luma_taps[b] | ({64{luma_match}} & view_taps[k][b]);
+          narrow_chroma_ints[b] = narrow_chroma_ints[b] | ({60{chroma_match}} & view_ints[k][b]);
         end else begin
-          narrow_new_ints[b] = narrow_new_ints[b] | slot_ints[1][b];
-          narrow_new_taps[b] = narrow_new_taps[b] | slot_taps[1][b];
+          if (b == 4) begin
+            stage_load[b] = stage_load[b] | stage_match;
+            vertical_stage_ints = vertical_stage_ints | ({100{stage_match}} & hf_ints[k]);
+            vertical_stage_taps = vertical_stage_taps | ({128{stage_match}} & hf_taps[k]);
+          end
+          wide_luma_ints[b - 4] = wide_luma_ints[b - 4] | ({100{luma_match}} & hf_ints[k]);
+          wide_luma_taps[b - 4] = wide_luma_taps[b - 4] | ({128{luma_match}} & hf_taps[k]);
+          wide_chroma_ints[b - 4] = wide_chroma_ints[b - 4] | ({100{chroma_match}} & hf_ints[k]);
         end
-      end
-    end
-    for (int r = 0; r < 5; r++) begin
-      int k;
-      k = (r < 4) ? r : 0;
-      for (int b = 0; b < 2; b++) begin
-        wide_load_ints[b][r] = hf_ints[k];
-        wide_load_taps[b][r] = hf_taps[k];
-      end
-      for (int b = 0; b < 4; b++) begin
-        narrow_load_ints[b][r] = slot_ints[k][b];
-        narrow_load_taps[b][r] = slot_taps[k][b];
       end
     end
   end
 
-  // Keep six rows for each buffer: left, right, two diagonals, vertical, own
+  // Keep six rows for each buffer and the primed rows of its next switch:
+  // left, right, two diagonals, vertical, own
   logic [1:0][5:0][8:0][9:0]   wide_ints;
   logic [1:0][1:0][9:0]        wide_edge;
   logic [1:0][5:0][7:0][15:0]  wide_taps;
@@ -351,38 +395,156 @@ module mctf_interp
   logic [3:0][1:0][9:0]        narrow_edge;
   logic [3:0][5:0][3:0][15:0]  narrow_taps;
 
+  // View the own buffer's rows, or a side buffer's, for the buffers that take
+  // them
+  logic [3:0][3:0][4:0][9:0]   take_ints;
+  logic [3:0][3:0][3:0][15:0]  take_taps;
+  logic [3:0][5:0][9:0]        take_high_ints;
+  logic [3:0][3:0][15:0]       take_high_taps;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      int first;
+      first = (b == 1 || b == 3) ? 4 : 0;
+      for (int r = 0; r < 4; r++) begin
+        for (int p = 0; p < 5; p++) begin
+          take_ints[b][r][p] = wide_ints[1][r + 1][first + p];
+        end
+        for (int p = 0; p < 4; p++) begin
+          take_taps[b][r][p] = wide_taps[1][r + 1][first + p];
+        end
+      end
+      for (int p = 0; p < 6; p++) begin
+        take_high_ints[b][p] = (first + p < 9) ? wide_ints[1][5][first + p] : wide_edge[1][1];
+      end
+      for (int p = 0; p < 4; p++) begin
+        take_high_taps[b][p] = wide_taps[1][5][first + p];
+      end
+      if (b >= 2 && hf_take_side[b - 2]) begin
+        for (int r = 0; r < 4; r++) begin
+          take_ints[b][r] = narrow_ints[b - 2][r + 1];
+          take_taps[b][r] = narrow_taps[b - 2][r + 1];
+        end
+        take_high_ints[b] = {narrow_edge[b - 2][1], narrow_ints[b - 2][5]};
+        take_high_taps[b] = narrow_taps[b - 2][5];
+      end
+    end
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_narrow
-    mctf_rowbuf #(.INTS(6), .TAPS(4)) u_rowbuf (
-      .clk       (clk),
-      .test_en   (test_en),
-      .shift     (shift[b]),
-      .load_low  (load_low[b]),
-      .load_high (load_high[b]),
-      .new_ints  (narrow_new_ints[b]),
-      .new_taps  (narrow_new_taps[b]),
-      .load_ints (narrow_load_ints[b]),
-      .load_taps (narrow_load_taps[b]),
-      .ints      (narrow_ints[b]),
-      .edge_ints (narrow_edge[b]),
-      .taps      (narrow_taps[b])
+    logic [3:0][4:0][9:0]  prime_ints;
+    logic [3:0][3:0][15:0] prime_taps;
+    logic [5:0][9:0]       prime_luma_ints;
+    logic [3:0][15:0]      prime_luma_taps;
+    logic [5:0][9:0]       prime_chroma_ints;
+
+    mctf_primebuf #(.INTS(6), .TAPS(4)) u_primebuf (
+      .clk             (clk),
+      .rst             (rst),
+      .test_en         (test_en),
+      .luma_load       (luma_load[b]),
+      .chroma_load     (chroma_load[b]),
+      .luma_new_ints   (narrow_luma_ints[b]),
+      .luma_new_taps   (narrow_luma_taps[b]),
+      .chroma_new_ints (narrow_chroma_ints[b]),
+      .ints            (prime_ints),
+      .taps            (prime_taps),
+      .luma_ints       (prime_luma_ints),
+      .luma_taps       (prime_luma_taps),
+      .chroma_ints     (prime_chroma_ints)
+    );
+
+    // Only the diagonal buffers change their vector at the middle row, so
+    // only they take another buffer's rows.
+    mctf_rowbuf #(.INTS(6), .TAPS(4), .STAGED(1'b1), .TAKES(b >= 2)) u_rowbuf (
+      .clk               (clk),
+      .test_en           (test_en),
+      .stage_load        (stage_load[b]),
+      .stage_ints        (narrow_stage_ints[b]),
+      .stage_taps        (narrow_stage_taps[b]),
+      .step              (row_step),
+      .commit            (hf_commit[b]),
+      .chroma            (hf_tag[0][3]),
+      .use_own           (hf_tag[0][4 + b]),
+      .take              (hf_take[b] || ((b >= 2) && hf_take_side[b % 2])),
+      .take_ints         (take_ints[b]),
+      .take_taps         (take_taps[b]),
+      .take_high_ints    (take_high_ints[b]),
+      .take_high_taps    (take_high_taps[b]),
+      .own_ints          (view_ints[0][b]),
+      .own_taps          (view_taps[0][b]),
+      .prime_ints        (prime_ints),
+      .prime_taps        (prime_taps),
+      .prime_luma_ints   (prime_luma_ints),
+      .prime_luma_taps   (prime_luma_taps),
+      .prime_chroma_ints (prime_chroma_ints),
+      .ints              (narrow_ints[b]),
+      .edge_ints         (narrow_edge[b]),
+      .taps              (narrow_taps[b])
     );
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_wide
-    mctf_rowbuf #(.INTS(10), .TAPS(8)) u_rowbuf (
-      .clk       (clk),
-      .test_en   (test_en),
-      .shift     (shift[4 + b]),
-      .load_low  (load_low[4 + b]),
-      .load_high (load_high[4 + b]),
-      .new_ints  (wide_new_ints[b]),
-      .new_taps  (wide_new_taps[b]),
-      .load_ints (wide_load_ints[b]),
-      .load_taps (wide_load_taps[b]),
-      .ints      (wide_ints[b]),
-      .edge_ints (wide_edge[b]),
-      .taps      (wide_taps[b])
+    logic [3:0][8:0][9:0]  prime_ints;
+    logic [3:0][7:0][15:0] prime_taps;
+    logic [9:0][9:0]       prime_luma_ints;
+    logic [7:0][15:0]      prime_luma_taps;
+    logic [9:0][9:0]       prime_chroma_ints;
+
+    mctf_primebuf #(.INTS(10), .TAPS(8)) u_primebuf (
+      .clk             (clk),
+      .rst             (rst),
+      .test_en         (test_en),
+      .luma_load       (luma_load[4 + b]),
+      .chroma_load     (chroma_load[4 + b]),
+      .luma_new_ints   (wide_luma_ints[b]),
+      .luma_new_taps   (wide_luma_taps[b]),
+      .chroma_new_ints (wide_chroma_ints[b]),
+      .ints            (prime_ints),
+      .taps            (prime_taps),
+      .luma_ints       (prime_luma_ints),
+      .luma_taps       (prime_luma_taps),
+      .chroma_ints     (prime_chroma_ints)
     );
+
+    // The vertical buffer holds its own reads like a narrow one. The own
+    // buffer's read is the one that steps the rows, so it needs no holding.
+    mctf_rowbuf #(.INTS(10), .TAPS(8), .STAGED(b == 0), .TAKES(b == 0)) u_rowbuf (
+      .clk               (clk),
+      .test_en           (test_en),
+      .stage_load        ((b == 0) && stage_load[4]),
+      .stage_ints        (vertical_stage_ints),
+      .stage_taps        (vertical_stage_taps),
+      .step              (row_step),
+      .commit            (hf_commit[4 + b]),
+      .chroma            (hf_tag[0][3]),
+      .use_own           ((b == 1) || hf_tag[0][8]),
+      .take              ((b == 0) && hf_take[4]),
+      .take_ints         ({wide_ints[1][4], wide_ints[1][3:1]}),
+      .take_taps         (wide_taps[1][4:1]),
+      .take_high_ints    ({wide_edge[1][1], wide_ints[1][5]}),
+      .take_high_taps    (wide_taps[1][5]),
+      .own_ints          (hf_ints[0]),
+      .own_taps          (hf_taps[0]),
+      .prime_ints        (prime_ints),
+      .prime_taps        (prime_taps),
+      .prime_luma_ints   (prime_luma_ints),
+      .prime_luma_taps   (prime_luma_taps),
+      .prime_chroma_ints (prime_chroma_ints),
+      .ints              (wide_ints[b]),
+      .edge_ints         (wide_edge[b]),
+      .taps              (wide_taps[b])
+    );
+  end
+
+  // Check that only slot 0 carries own reads
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int k = 1; k < 4; k++) begin
+        assert (!(hf_valid[k] && hf_tag[k][10:9] == ROW))
+          else $error("own read of a row in slot %0d", k);
+      end
+    end
   end
 
   // Queue each issued row until its data is in the buffers
