@@ -1,6 +1,7 @@
 // Temporal filter with source and output FIFOs
 module mctf_tfilt #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int SRC_BEATS = 18
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -39,16 +40,18 @@ module mctf_tfilt #(
   localparam int GROUPS = (8 + LANES - 1) / LANES;
 
   // Hold the source in a FIFO of two beats an entry
-  // Sixteen source beats and twelve output entries keep the stall-free block
+  // SRC_BEATS source beats and twelve output entries keep the stall-free block
   // rate. Deeper FIFOs only help when the ports stall at random.
+  localparam int SRC_ENTRIES = SRC_BEATS / 2;
+
   logic [5:0]  src_count;
   logic [5:0]  src_free;
-  logic [3:0]  src_write;
-  logic [2:0]  src_read;
+  logic [4:0]  src_write;
+  logic [3:0]  src_read;
   logic        src_push;
-  logic [7:0][1:0][39:0] src_store;
+  logic [SRC_ENTRIES-1:0][1:0][39:0] src_store;
 
-  assign src_ready = ~rst & (src_count != 6'd16);
+  assign src_ready = ~rst & (src_count != 6'(SRC_BEATS));
   assign src_push = src_valid & src_ready;
   assign src_ok = (src_free >= 6'd2);
 
@@ -62,21 +65,21 @@ module mctf_tfilt #(
       src_count <= src_count + 6'(src_push) - (bl_early ? 6'd2 : 6'd0);
       src_free <= src_free + 6'(src_push) - (row_claim ? 6'd2 : 6'd0);
       if (src_push) begin
-        src_write <= src_write + 4'd1;
+        src_write <= (src_write == 5'(SRC_BEATS - 1)) ? 5'd0 : src_write + 5'd1;
       end
       if (bl_early) begin
-        src_read <= src_read + 3'd1;
+        src_read <= (src_read == 4'(SRC_ENTRIES - 1)) ? 4'd0 : src_read + 4'd1;
       end
     end
   end
 
-  for (genvar e = 0; e < 16; e++) begin : g_src
+  for (genvar e = 0; e < SRC_BEATS; e++) begin : g_src
     logic gated_clk;
     logic [39:0] beat;
 
     mctf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (src_push && src_write == 4'(e)),
+      .enable      (src_push && src_write == 5'(e)),
       .test_enable (test_en),
       .gated_clk   (gated_clk)
     );
@@ -92,8 +95,10 @@ module mctf_tfilt #(
   logic [7:0][9:0] src_row;
 
   always_ff @(posedge clk) begin
-    if (bl_early) begin
-      src_row <= src_store[src_read];
+    for (int e = 0; e < SRC_ENTRIES; e++) begin
+      if (bl_early && src_read == 4'(e)) begin
+        src_row <= src_store[e];
+      end
     end
   end
 
