@@ -128,6 +128,8 @@ ci-unit:
 	python3 -m pytest -p no:cacheprovider -q model
 	bash tests/unit/run_bank_map.sh $(CI_OUT)/unit
 	bash tests/unit/run_win_sched.sh $(CI_OUT)/unit
+	bash tests/unit/run_interp.sh $(CI_OUT)/unit
+	bash tests/unit/run_rate.sh $(CI_OUT)/unit
 	JOBS=$(THREADS) BUILD_DIR=$(CI_OUT)/unit/lanes bash tests/unit/run_lanes.sh
 
 ci-flow:
@@ -143,6 +145,9 @@ ci-faults:
 	! bash tests/unit/run_win_sched.sh $(CI_OUT)/unit_fault -DDROP_PARKED_WORD > $(CI_OUT)/win_sched_fault.log 2>&1
 	grep -q "of its words not written" $(CI_OUT)/win_sched_fault.log
 	@echo "ci: scheduler test fails on a lost parked word, as it must"
+	! bash tests/unit/run_interp.sh $(CI_OUT)/unit_fault -DSWAP_SLOT_DATA > $(CI_OUT)/interp_fault.log 2>&1
+	grep -q "prediction 0: got" $(CI_OUT)/interp_fault.log
+	@echo "ci: interpolator test fails on own rows out of order, as it must"
 	! $(MAKE) --no-print-directory check-place FLOOR_CHECK_ARGS="MCTF_TARGET_UTIL=0.60" > $(CI_OUT)/check_place_fault.log 2>&1
 	@echo "ci: placement check fails on a wrong utilization target, as it must"
 	! $(LISTED) unlisted-fault false > $(CI_OUT)/listed_fault.log 2>&1
