@@ -53,7 +53,7 @@ module mctf_refine_array #(
 
   // Vertical sums h1 over 14 columns, then b over the integer row and j over h1
   logic signed [10:0] vert_tap [14][6];
-  logic signed [16:0] h1 [14];
+  logic signed [16:0] h1 [14], h1_inner [14];
   logic [139:0] int_row;
   logic signed [10:0] horiz_tap [9][6];
   logic signed [11:0] b1 [9];
@@ -66,10 +66,11 @@ module mctf_refine_array #(
     for (genvar t = 0; t < 6; t++) begin : g_tap
       assign vert_tap[col][t] = $signed({1'b0, sample((t == 5) ? feed_data : prior[4 - t], col)});
     end
-    mctf_refine_sixtap #(.IN_W(11), .ROUND(0)) u_filter (
+    mctf_refine_sixtap #(.IN_W(11), .ROUND(0), .COPY(col >= 1 && col <= 12)) u_filter (
       .clk(clk),
       .tap(vert_tap[col]),
-      .sum(h1[col])
+      .sum(h1[col]),
+      .sum_copy(h1_inner[col])
     );
   end
 
@@ -87,22 +88,27 @@ module mctf_refine_array #(
     end
   end
 
+  // Feed the four inner taps of the centre filters from a second register of each vertical sum.
+  // A sum has seven loads spread over six filters, and their buffering in placement left the
+  // centre's first stage up to 65 ps short of the clock.
   for (genvar col = 0; col < 9; col++) begin : g_horiz
     for (genvar t = 0; t < 6; t++) begin : g_tap
       assign horiz_tap[col][t] = $signed({1'b0, sample(int_row, col + t)});
-      assign j_tap[col][t] = h1[col + t];
+      assign j_tap[col][t] = (t == 0 || t == 5) ? h1[col + t] : h1_inner[col + t];
     end
     mctf_refine_sixtap #(.IN_W(11), .ROUND(16), .SHIFT(5)) u_filter (
       .clk(clk),
       .tap(horiz_tap[col]),
-      .sum(b1[col])
+      .sum(b1[col]),
+      .sum_copy()
     );
     // The centre sample spans -839 to 1862 before clipping, since the product of the taps sums
     // to 1864 over its positive and -840 over its negative weights, so 12 bits hold it.
     mctf_refine_sixtap #(.IN_W(17), .ROUND(512), .SHIFT(10), .POSITIVE(1'b0), .OUT_W(12)) u_centre (
       .clk(clk),
       .tap(j_tap[col]),
-      .sum(j1[col])
+      .sum(j1[col]),
+      .sum_copy()
     );
   end
 
