@@ -101,7 +101,7 @@ After the last block of a frame it takes no beat until the next
 finished its reads, or when ``strip == BH - 1``.
 
 Each block's 14 x 14 luma region is read once, in 14 row reads, into one of
-four region slots (1,960 bits of registers each). Two engines then take the
+three region slots (1,960 bits of registers each). Two engines then take the
 slot one region row a cycle, and neither reads a bank:
 
 .. list-table::
@@ -122,31 +122,66 @@ slot one region row a cycle, and neither reads a bank:
 
 Each engine has its own 6-tap filter array and its own running best, which
 keeps the one-cycle update (a 16-bit compare and a vector select) and the tie
-order of the specification. The half-pel best is known 17 cycles after the
-engine's last region row. In that cycle the half-pel engine hands the best SAD
-and vector to the quarter-pel engine, which starts its pass on the same slot
-and seeds its running best with them, and the half-pel engine takes the next
-region. The quarter-pel engine is always free at a handover, because handovers
-are at least one 14-row pass apart. Both engines take blocks in order, so the
-results reach the vector store in raster order, exactly as in release 1.1.
+order of the specification. The half-pel best is known 16 cycles after the
+engine takes its last region row. In that cycle the half-pel engine hands the
+best SAD and vector to the quarter-pel engine, which starts its pass on the
+same slot and seeds its running best with them, and the half-pel engine takes
+the next region. The quarter-pel engine is always free at a handover, because
+handovers are at least one 14-row pass apart. Both engines take blocks in
+order, so the results reach the vector store in raster order, exactly as in
+release 1.1.
 
-A slot is held from the block's first read to the end of its quarter-pel pass,
-and the source buffer (one of five) from its first beat to the last row of the
-quarter-pel pass. The source limit of three blocks ahead keeps the furthest
-accepted ``n_rsrc`` beat where the interface page puts it. ``next_col`` is the
-block whose reads are in progress, or the next one, because the engines need
-no window column.
+A slot is a shift register. Returned rows shift in at the top, the half-pel
+pass rotates the region once, and each engine takes its row from the bottom of
+the slot, so neither keeps a feed register. A slot is held from the block's
+first read to the last row of its quarter-pel pass, and in that last row the
+next region's first row may already shift in. While every slot is held, the
+next region's reads therefore start once the oldest slot's quarter-pel pass
+has reached row 7, because a returned row arrives ``RD_LAT + 2`` cycles after
+the start at the earliest. A source buffer (one of three) is held from the
+block's first beat to the last source row of its quarter-pel pass. Three
+buffers keep the source at most three blocks ahead of the window reads, which
+is the furthest ``n_rsrc`` beat that the interface page allows. ``next_col`` is
+the block whose reads are in progress, or the next one, because the engines
+need no window column.
 
-With every read granted a block leaves refinement every 14 to 16 cycles, and
-its result follows its first read request by 82 to 83 cycles. A sustained run
-is held to 16 cycles a block by ``n_rsrc``, which brings 16 beats a block. The
-refinement unit test (``tests/unit/run_refine.sh``) measures both figures.
+The refinement unit test (``tests/unit/run_refine.sh``) measures the spacing of
+results inside a block row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - reads granted
+     - cycles a block, average
+     - range
+   * - ``full``
+     - every cycle
+     - 21.10
+     - 15 to 35
+   * - ``blend``
+     - 65% of cycles, about 21.6 cycles for a region's 14 reads
+     - 22.89
+     - 16 to 32
+   * - ``stalls`` (seeds 1 and 7)
+     - 60% of cycles, with the streams stalled
+     - 25.06 and 25.06
+     - 16 to 40
+
+With every read granted the three source buffers set the pace, because a
+buffer takes the next block's 16 beats only after the quarter-pel pass has
+used it, and a result follows its block's first read request by 80 to 90
+cycles. The ``blend`` run grants reads as the bank scheduler does in a strip
+that also blends. There a block leaves every 22.9 cycles, inside the 24 cycles
+of the interpolator's block slot, and the test fails above 24. The ``stalls``
+run is held by its read grants.
 
 The quarter-pel engine re-filters its slot. It could instead take the half-pel
 engine's samples from a store, but that store must hold the integer and half
 samples of 10 region rows (3,800 bits) for two blocks, because the half-pel
-best is known only after the next block's samples have started to arrive. Its
-synthesized area decided the choice:
+best is known only after the next block's samples have started to arrive. A
+slot would then be free after the half-pel pass, and two slots would do.
+Synthesized area decided the choice:
 
 .. list-table::
    :header-rows: 1
@@ -156,9 +191,9 @@ synthesized area decided the choice:
      - cells
      - um2
    * - own 6-tap array on the block's slot (chosen)
-     - ``u_quarter.u_array`` and a fourth region slot
-     - 10,800
-     - 2,082
+     - ``u_quarter.u_array`` and the third region slot
+     - 10,824
+     - 2,100
    * - stored half-pel samples
      - two blocks of stored samples and their row select
      - 13,427
@@ -166,13 +201,48 @@ synthesized area decided the choice:
 
 The first row comes from ``make synth`` of the design, the second from a
 synthesis of the store alone with the same libraries, which leaves out the
-extra filter columns that the half-pel engine would need for it. To pay for the
-second engine, neither engine keeps a feed register, because the row taken
-from a slot is the slot's top row one cycle later. The candidate differences are
-formed from the filters' output registers, and the horizontal filters take the
-integer row from the vertical filters' window, which therefore shifts one cycle
-past the last row of a pass. Refinement synthesizes to 47,813 cells and
-8,995 um2, against 32,188 cells and 5,948 um2 in release 1.1.
+extra filter columns that the half-pel engine would need for it.
+
+The candidate differences are formed from the filters' output registers, and
+the horizontal filters take the integer row from the vertical filters' window,
+which therefore shifts one cycle past the last row of a pass. Each sum of the
+sample filters stores ``a + f`` without its sign bit, which is always 0, and
+the centre sample is kept in 12 bits, because before clipping it lies within
+-839 to 1862. Each vertical sum of columns 1 to 12 is registered twice, and the
+copy feeds the four inner taps of the centre filters. A vertical sum has seven
+loads over six centre filters, and the buffering of that fan-out in placement
+had left the centre filters' first stage up to 65 ps short of the clock.
+
+``make synth`` gives these areas for refinement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - refinement
+     - cells
+     - um2
+   * - release 1.1, one engine
+     - 32,188
+     - 5,948
+   * - two engines, four region slots, five source buffers
+     - 48,385
+     - 9,021
+   * - three region slots
+     - 45,825
+     - 8,389
+   * - three source buffers
+     - 43,053
+     - 7,878
+   * - ``a + f`` without its sign bit, centre sample in 12 bits
+     - 42,446
+     - 7,800
+   * - second register of the vertical sums (release 2.0)
+     - 43,321
+     - 7,952
+
+Each figure comes from a synthesis of the whole block. The area of a unit also
+moves when only other units change: over these syntheses the unchanged
+prediction path (``u_predict``) gave 9,059 to 9,167 um2.
 
 Bank scheduler and alignment (``mctf_win_sched``, ``mctf_align``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -353,5 +423,17 @@ The RTL carries these assertions; each fires ``$error`` in simulation.
    * - ``mctf_win_sched``
      - no read of a word column not yet written in this strip, or already
        replaced
+   * - ``mctf_refine``
+     - no half-pel best is handed over while the quarter-pel engine is busy,
+       except in the last row of its pass
+   * - ``mctf_refine``
+     - no region slot is written while an engine takes rows from it, except in
+       the last row of a quarter-pel pass, and no slot is taken by both engines
+       at once
+   * - ``mctf_refine``
+     - at most eight blocks lie between their first read and their result
+   * - ``mctf_refine_half``, ``mctf_refine_quarter``
+     - a pass starts accumulating only after the running best has read every
+       SAD of the previous pass that it keeps no copy of
    * - ``mctf``
      - no beat transfers on a port while the logic behind it is in reset

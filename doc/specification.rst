@@ -71,11 +71,13 @@ Two engines carry out the search, one for the seed and the half-pel
 candidates and one for the quarter-pel candidates, each with its own 6-tap
 filter array on the block's stored region (*Fleece-MCTF microarchitecture*,
 section "Refinement"). A block's quarter-pel candidates are tried while the
-next block's half-pel candidates are, so a block leaves refinement every 14 to
-16 cycles when its reads are granted. The quarter-pel engine filters the
+next block's half-pel candidates are. With three region slots and three source
+buffers a block leaves refinement every 21 cycles on average when every read
+is granted, and every 23 when reads are granted as in a strip that also
+blends, inside the interpolator's 24. The quarter-pel engine filters the
 region again rather than taking stored half-pel samples, because a store of
 those samples for two blocks synthesizes larger (2,800 um2) than the second
-filter array and the extra region slot (2,082 um2).
+filter array and the third region slot (2,100 um2).
 
 Overlapped prediction
 ~~~~~~~~~~~~~~~~~~~~~
@@ -208,6 +210,9 @@ filters and six row buffers, where the plan counted shared filters.
 Refinement holds three region slots of 1,960 bits, a 6-tap filter array over
 14 columns, and nine candidate SADs computed side by side ahead of the running
 best, because it reads each region once to keep the bank budget (run 008).
+Release 2.0 adds a quarter-pel engine with its own filter array and eight
+candidate SADs, and keeps three region slots and three source buffers, so
+refinement synthesizes to 43,321 cells there.
 The scheduler grants each of the 16 banks among the interpolator, the fill
 with its parked words and refinement in every cycle, and it contains the
 alignment network. Synthesis also keeps every register, including constant
