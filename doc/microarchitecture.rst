@@ -238,30 +238,129 @@ two requests are outstanding, and the interpolator takes every response.
 Interpolator, blender and temporal filter (``mctf_interp``, ``mctf_blend``, ``mctf_tfilt``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interpolator blends row ``strip`` block by block from ``c = 0``. A block
-starts when its neighbour set has arrived and ``fill_cols > col_hi(c)``. It
-then reads in output-row order, and each output row starts only when its two
-source beats are held in the source FIFO and two beats of room are reserved in
-the output FIFO. The row leaves a fixed number of cycles after its last read,
-so nothing stalls between a read and the output register. Reserving by row
-rather than by block lets consecutive blocks overlap in the FIFOs. ``ip_next_col`` and ``ip_row_done`` follow the
-same rules as refinement's (``row_done`` is 1 during strip -1).
+The interpolator blends row ``strip`` block by block from ``c = 0``, one output
+row every ``ceil(8 / LANES)`` cycles (two at 4 lanes). Each lane filters four
+predictions, and each prediction has its own row buffer of six filtered rows
+(``mctf_rowbuf``): own, vertical, left, right and the two diagonals. Release
+2.0 keeps that pace across block boundaries and across the switch to the
+lower neighbours at luma row 4 and chroma row 2, with a second set of rows for
+every prediction and a read sequencer (``mctf_rdseq``) that sets rows up ahead
+of the rows being read.
 
-``mctf_tfilt`` holds the source FIFO (``n_bsrc`` after its skid buffer, 16
+.. list-table::
+   :header-rows: 1
+
+   * - rows of one prediction
+     - module
+     - narrow buffer (bits)
+     - wide buffer (bits)
+   * - six filtered rows, read by the lanes
+     - ``mctf_rowbuf``
+     - 704
+     - 1,328
+   * - next row of its own read, held until the row steps
+     - ``mctf_rowbuf``
+     - 124
+     - 228 (vertical only)
+   * - five primed luma rows and one primed chroma row
+     - ``mctf_primebuf``
+     - 640
+     - 1,200
+
+The four side and diagonal buffers are narrow and the vertical and own
+buffers wide, so the primed rows hold 4,960 bits and the holding registers
+724, beside the 5,472 bits of the row buffers.
+
+Reading a row
+^^^^^^^^^^^^^
+
+A row needs one new window row from every prediction whose buffer reads for
+itself. The own buffer's read goes alone into slot 0 in its own cycle, at
+least two cycles after the own read of the row before. When it arrives, every
+buffer steps at once: rows 1 to 5 move down, or for a buffer that primes at
+this row the primed rows come in, and row 5 takes the buffer's held read, or
+the own read for a buffer whose integer vector equals the own one. Every
+sample of a row depends on the own read, so the row is stamped with it and
+leaves a fixed number of cycles later. The other buffers' reads of a row go
+in the cycles before, and those of the next row may go as early as the
+current row's own read, behind it in the same cycle. They may go earlier
+still into holding registers that the current row does not use.
+
+Buffers whose integer vectors are equal read once. A buffer with the own
+integer vector takes the own read. The vertical buffer's read can carry every
+narrow buffer, and a left-hand buffer's read can carry the one to its right,
+whose columns start four samples later (it then reads three words instead of
+two). At the middle row, a diagonal or vertical buffer that turns to the own
+integer vector, or a diagonal buffer that turns to the vector of the side
+buffer above it, takes that buffer's six rows instead of priming.
+
+Reading ahead
+^^^^^^^^^^^^^
+
+A buffer primes where its vector takes effect: every buffer at luma row 0 and
+chroma row 0, and the vertical and diagonal buffers at luma row 4 and chroma
+row 2 when their integer vector changes there. A luma prime reads the five
+rows above the buffer's first own read, in row order, a chroma prime the one
+row above. These reads go into the primed rows long before the row that
+needs them, so a row that primes costs no more cycles than any other.
+
+Luma and chroma primes run as two streams of events, each set up one event at
+a time: for luma, row 0 and row 4 of each block, for chroma, row 0 and row 2.
+A stream may run one block ahead of the block whose rows are set up, on the
+next block's neighbour set and position. Its reads start only once the rows
+that they replace have stepped into the row buffer, which may be in the cycle
+of that step, behind the own read. A row that primes waits until every read of
+its primes has been presented. The next block is started (``blk_start``,
+which samples its weight and ``CHROMA_BYPASS``) in output order, once both
+streams are done with the block before, however far its prime reads have run
+ahead.
+
+Placing the reads
+^^^^^^^^^^^^^^^^^
+
+The sequencer places each cycle's reads one cycle ahead, in this order: the
+own read of the current row, the current row's other reads, the next row's
+reads, then one prime read for each buffer, chroma first. It keeps a read only
+if no read before it in this order has the same window row modulo 4. Reads of
+different residues never share a bank, and the scheduler serves the
+interpolator before the fill and refinement, so every presented read is
+granted and the requests come straight from registers. An assertion checks
+that every presented read is granted.
+
+Rows are set up in a pipeline of three rows (current, next and the one after)
+and claim their source and output beats in that order, each before its first
+read. A row claims its two source beats in the source FIFO and two beats of
+room in the output FIFO (``row_claim``, ``src_ok``, ``room_ok``), so nothing
+stalls between a read and the output register. Reserving by row rather than
+by block lets consecutive blocks overlap in the FIFOs. ``ip_next_col`` is the
+oldest block column with reads still to be placed or presented, which is
+never later than the block that a prime stream reads ahead, and
+``ip_row_done`` follows the same rules as refinement's (it is 1 during
+strip -1).
+
+Temporal filter
+^^^^^^^^^^^^^^^
+
+``mctf_tfilt`` holds the source FIFO (``n_bsrc`` after its skid buffer, 18
 beats) and the output FIFO (24 beats, to the ``s_out`` skid buffer), and
-receives ``cfg_noise``, ``cfg_weights``, ``cfg_filter_en`` and, in release 1.1,
-``cfg_chroma_bypass``. The block weight and the block's bypass bit are both
-loaded at ``blk_start`` into the entry of the block's parity, and the blender
-passes each row's chroma flag (``bl_chroma``) beside its parity, so the
-weight stage zeroes the weight of a chroma row whose block was started with
-the bit set. A set applied while the last block's chroma rows are in flight
-therefore reaches only the next block. The output FIFO
-offers the first beat of a block only after the block's ``s_vec`` beat has been
-offered at its port (``vec_shown`` from the top level), so an encoder that
-stalls ``s_vec`` alone holds ``s_out`` at the first block whose vector has
-not been offered, up to three blocks on. The hold
-acts behind the output register and does not change the read-to-output
-latency.
+receives ``cfg_noise``, ``cfg_weights``, ``cfg_filter_en`` and
+``cfg_chroma_bypass``. The source FIFO holds 18 beats because rows are claimed
+up to two cycles earlier than in release 1.1, for the next row's reads that go
+ahead of the current row's own read. With 16 beats the claim of a row whose
+reads share a window row with the row before came too late, and the
+workload's blending-only row took 24.05 cycles a block instead of 24.00.
+
+The block weight and the block's bypass bit are both loaded at ``blk_start``
+into the entry of the block's parity, and the blender passes each row's
+chroma flag (``bl_chroma``) beside its parity, so the weight stage zeroes the
+weight of a chroma row whose block was started with the bit set. A set
+applied while the last block's chroma rows are in flight therefore reaches
+only the next block. The output FIFO offers the first beat of a block only
+after the block's ``s_vec`` beat has been offered at its port (``vec_shown``
+from the top level), so an encoder that stalls ``s_vec`` alone holds
+``s_out`` at the first block whose vector has not been offered, up to three
+blocks on. The hold acts behind the output register and does not change the
+read-to-output latency.
 
 Register ring (``mctf_ring``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

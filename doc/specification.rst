@@ -310,7 +310,13 @@ Latency
 ~~~~~~~
 
 From the register that holds the latest bank read address a sample depends on
-to the sample's output register, at most 15 cycles pass:
+to the sample's output register, at most 15 cycles pass. The latest read of
+every output row is the own buffer's read of the row's newest window row: it
+goes alone in its cycle, after every other read of the row, and every buffer
+takes its new row when that read arrives. Prime reads and the other buffers'
+reads come earlier, so they do not lengthen the figure. Counted from the
+cycle in which the bank address register holds the own read, the first lane
+group of a row reaches the output register after these stages:
 
 .. list-table::
    :header-rows: 1
@@ -319,10 +325,12 @@ to the sample's output register, at most 15 cycles pass:
      - cycles
    * - SRAM (macro samples the address, output registered in the pin channel)
      - 2
-   * - alignment
+   * - alignment (word crossbar, sample shift)
      - 2
    * - horizontal filter
-     - 2
+     - 1
+   * - row buffers (all six step together)
+     - 1
    * - vertical filter
      - 2
    * - quarter-pel average
@@ -333,16 +341,17 @@ to the sample's output register, at most 15 cycles pass:
      - 2
    * - rounding into the output register
      - 1
-   * - total
+   * - total, first lane group
      - 14
+   * - total, second lane group (one cycle later)
+     - 15
 
-The interpolator reads the reference rows in output-row order, and a row's
-output leaves a fixed number of cycles after its last read. An output row is
-started only when its source beats are held and room for it is reserved in the
-output FIFO, so the pipeline never stalls between the read and the output
-register. At 3 lanes a row takes three cycles, so the quarter-pel average is
-folded into the second vertical-filter stage to keep the last group of a row
-within 15 cycles. An assertion in the RTL checks the figure on every sample.
+An output row is started only when its source beats are held and room for it
+is reserved in the output FIFO, so the pipeline never stalls between the read
+and the output register. At 3 lanes a row takes three cycles, so the
+quarter-pel average is folded into the second vertical-filter stage to keep
+the last group of a row within 15 cycles. An assertion in the RTL checks the
+figure on every sample.
 
 Structure
 ---------
