@@ -143,7 +143,7 @@ ci-unit:
 
 ci-flow:
 	$(MAKE) --no-print-directory synth floorplan place
-	$(MAKE) --no-print-directory check-place
+	$(LISTED) check-place $(MAKE) --no-print-directory check-place
 	EQ_BUDGET_S=600 $(LISTED) equiv $(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
 
