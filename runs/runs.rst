@@ -258,6 +258,28 @@ or taps.
      -
      - 20,917
      - ``021-bank-order-and-strip-turn.rst``
+   * - 023
+     - ``dbb9c1c``
+     - synthesis of release 2.0, cells and area by unit against the budget
+     -
+     -
+     -
+     -
+     -
+     -
+     - 26,169
+     - ``023-first-synthesis-2.0.rst``
+   * - 024
+     - ``dbb9c1c``
+     - trial placement of release 2.0 (starting utilization 60.9%)
+     - -79.3
+     - -3,492
+     -
+     -
+     -
+     -
+     - 26,169 (synthesis)
+     - ``024-trial-placement-2.0.rst``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 that the ``record`` check compares. Its ``mctf`` rows were last written by the whole run of
