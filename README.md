@@ -15,9 +15,7 @@ with 16 window SRAMs and 6 vector SRAMs, in a 3.5:1 strip.
 progress on main and is not signed off.** Release 2.0 brings the block from
 release 1.1's 33.1 cycles a block on the workload (3,073.3 Msamples/s) to its
 24-cycle slot, with the same function bit for bit, ports, registers, clocks,
-modes, constraints, SRAMs, macro and pin placement and outline. Main holds
-release 1.1's sources with its change folded in, and `tb/pending` lists what
-is still open, the workload goal of 4,000 Msamples/s first.
+modes, constraints, SRAMs, macro and pin placement and outline.
 
 Release 1.1 is commit `d0e4d55`, tagged `v1.1`, and release 1.0 is commit
 `d9adb97`, tagged `v1.0`. Each rebuilds from its own commit: clone the
@@ -30,6 +28,27 @@ mctf_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`, both
 with the release bars in force, and every own check passed on both
 databases. Tags may not travel with every copy of the repository, so the
 text names the commits.
+
+## Release 2.0 in progress
+
+Main holds release 1.1's sources with its change folded in and the release
+2.0 RTL: refinement in two engines (half-pel and quarter-pel, each with its
+own 6-tap array and SAD rows), the bank scheduler serving refinement reads
+ahead of new fill beats, the fill writing the next strip's first columns
+ahead of the strip turn, and the interpolator reading every prime ahead into
+a second set of row buffers. The cycle accounting of release 1.1 (run 020)
+decided these changes. `tb/pending` lists what is still open. No layout of
+release 2.0 has been routed yet.
+
+| figure | release 1.1 | release 2.0 on main | source |
+|---|---|---|---|
+| workload, `FIGURE output_msps` | 3,073.3 Msamples/s | 3,758 Msamples/s (goal 4,000, open) | bench, `signoff run --only design,bench` on commit `dbb9c1c` |
+| blending-only row, blended and refined row | 30.3, 35.0 cycles a block | 24.00, 29.58 cycles a block | `tests/unit/run_rate.sh` on commit `dbb9c1c` |
+| unrelated vectors, `FIGURE cycles_per_block` | 58.8 | 38.9 (aim 36) | bench |
+| strip turn of the workload | 261 cycles | 156 cycles with the release 1.1 readers | run 021 |
+| synthesized cells, cell area | 132,704, 20,924 um2 | 160,902, 26,169 um2 (planned 150,000) | run 023 |
+| starting utilization in the frozen outline | 52.0% | 60.9% (60% at most, open) | run 024 |
+| placed WNS at SS, before the clock tree | -53.3 ps | -79.3 ps (aim about -47) | run 024 |
 
 ## Release 1.0
 
