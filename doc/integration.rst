@@ -574,3 +574,49 @@ lie within 0.6 ps of release 1.0's, because the change routed again a few
 nets beside the port registers. The two that bound your neighbours' clocks
 are 13.2 ps (north inputs, hold at FF) and 46.3 ps (west inputs, setup at
 SS), from ``make interface-slack`` on the views of release 1.1 (run 018).
+
+Release 2.0
+-----------
+
+Release 2.0 brings the block to its 24-cycle block slot. The pins and their
+places, the port budgets, the registers, the outline, the supply straps and
+the reserved M7 tracks stay those of release 1.x. It is not yet signed off,
+and the figures below are from the RTL on main (README, section "Release 2.0
+in progress").
+
+At the slot the block needs its neighbours to keep these rates, because a
+neighbour that falls behind sets the block's rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - beats a block
+     - share of ``clk`` cycles at 24 cycles a block
+   * - ``n_bsrc`` (blend source)
+     - 24
+     - every cycle
+   * - ``s_out`` (denoised samples)
+     - 24
+     - every cycle
+   * - ``n_rsrc`` (refinement source)
+     - 16
+     - 67%
+   * - ``n_vec``, ``s_vec``
+     - 1
+     - 4%
+   * - ``w_ref`` (reference window)
+     - 20 (a word column of 72 words takes 15 beats)
+     - 83%, with a burst of up to 255 back-to-back beats at each strip turn
+
+The fill now writes the first 7 or 8 columns of the next strip before the
+turn (run 021), so up to 120 of those beats come before the strip's last
+block has left, and block 0 of the next row waits for the remaining 135 to
+150. A fabric that gives ``w_ref`` 80% of the cycles holds the block below
+the slot, about 3,970 Msamples/s at best on the workload.
+
+The scan chains grow with the design. The trial placement of run 024
+stitches 31 ``clk`` chains of 1,386 to 1,388 flops and one ``ring_clk``
+chain of 321, so a test program must shift each chain by its new length once
+the release is made. Power, its split and the final utilization will be
+given from the release's own sign-off run.
