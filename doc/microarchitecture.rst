@@ -590,5 +590,7 @@ The RTL carries these assertions; each fires ``$error`` in simulation.
    * - ``mctf_refine_half``, ``mctf_refine_quarter``
      - a pass starts accumulating only after the running best has read every
        SAD of the previous pass that it keeps no copy of
+   * - ``mctf_rdseq``
+     - every interpolator read that is presented is granted in its cycle
    * - ``mctf``
      - no beat transfers on a port while the logic behind it is in reset
