@@ -5,46 +5,57 @@ module mctf_accounting;
 
   // Units
   localparam int INTERP = 0;
-  localparam int PASSES = 1;
-  localparam int READS = 2;
-  localparam int FILL = 3;
-  localparam int PORT = 4;
-  localparam int UNITS = 5;
-  localparam int CAUSES = 20;
+  localparam int HALF = 1;
+  localparam int QUARTER = 2;
+  localparam int READS = 3;
+  localparam int FILL = 4;
+  localparam int PORT = 5;
+  localparam int UNITS = 6;
+  localparam int CAUSES = 24;
 
   // Interpolator causes
-  localparam int I_ISSUE = 0;
-  localparam int I_ISSUE_MORE = 1;
-  localparam int I_PRIME_START = 2;
-  localparam int I_PRIME_CHROMA_START = 3;
-  localparam int I_PRIME_LUMA_SWITCH = 4;
-  localparam int I_PRIME_CHROMA_SWITCH = 5;
-  localparam int I_CLASH = 6;
-  localparam int I_ROW_SETUP = 7;
-  localparam int I_BLOCK_SETUP = 8;
-  localparam int I_SOURCE = 9;
-  localparam int I_ROOM = 10;
-  localparam int I_SET_REFINE = 11;
-  localparam int I_SET_QUEUE = 12;
-  localparam int I_SET_LATENCY = 13;
-  localparam int I_COLUMNS = 14;
-  localparam int I_ROW_DONE = 15;
-  localparam int I_NEW_STRIP = 16;
-  localparam int I_NO_ROW = 17;
-  localparam int I_IDLE = 18;
-  localparam int I_RESET = 19;
+  localparam int I_ROW = 0;
+  localparam int I_PACE = 1;
+  localparam int I_READS = 2;
+  localparam int I_PRIME_START = 3;
+  localparam int I_PRIME_CHROMA_START = 4;
+  localparam int I_PRIME_LUMA_SWITCH = 5;
+  localparam int I_PRIME_CHROMA_SWITCH = 6;
+  localparam int I_SOURCE = 7;
+  localparam int I_ROOM = 8;
+  localparam int I_SETUP = 9;
+  localparam int I_SETUP_SET = 10;
+  localparam int I_SETUP_TURN = 11;
+  localparam int I_EVENT = 12;
+  localparam int I_START_WAIT = 13;
+  localparam int I_BLOCK_START = 14;
+  localparam int I_SET_REFINE = 15;
+  localparam int I_SET_QUEUE = 16;
+  localparam int I_SET_LATENCY = 17;
+  localparam int I_COLUMNS = 18;
+  localparam int I_ROW_DONE = 19;
+  localparam int I_NEW_STRIP = 20;
+  localparam int I_NO_ROW = 21;
+  localparam int I_IDLE = 22;
+  localparam int I_RESET = 23;
 
-  // Refinement pass causes
-  localparam int P_HALF = 0;
-  localparam int P_QUARTER = 1;
-  localparam int P_START = 2;
-  localparam int P_BEST = 3;
-  localparam int P_BEST_REGION = 4;
-  localparam int P_SOURCE = 5;
-  localparam int P_READING = 6;
-  localparam int P_NOT_READ = 7;
-  localparam int P_IDLE = 8;
-  localparam int P_RESET = 9;
+  // Half-pel engine causes
+  localparam int H_PASS = 0;
+  localparam int H_START = 1;
+  localparam int H_SOURCE = 2;
+  localparam int H_READING = 3;
+  localparam int H_NOT_READ = 4;
+  localparam int H_IDLE = 5;
+  localparam int H_RESET = 6;
+
+  // Quarter-pel engine causes
+  localparam int U_PASS = 0;
+  localparam int U_START = 1;
+  localparam int U_BEST = 2;
+  localparam int U_HALF = 3;
+  localparam int U_HALF_WAITS = 4;
+  localparam int U_IDLE = 5;
+  localparam int U_RESET = 6;
 
   // Refinement read causes
   localparam int Q_GRANT = 0;
@@ -54,11 +65,13 @@ module mctf_accounting;
   localparam int Q_SETUP = 4;
   localparam int Q_VECTOR = 5;
   localparam int Q_COLUMNS = 6;
-  localparam int Q_SLOT = 7;
-  localparam int Q_CONTEXT = 8;
-  localparam int Q_STRIP = 9;
-  localparam int Q_IDLE = 10;
-  localparam int Q_RESET = 11;
+  localparam int Q_SLOT_QUARTER = 7;
+  localparam int Q_SLOT_BEST = 8;
+  localparam int Q_SLOT_HALF = 9;
+  localparam int Q_SLOT_OTHER = 10;
+  localparam int Q_STRIP = 11;
+  localparam int Q_IDLE = 12;
+  localparam int Q_RESET = 13;
 
   // Fill causes
   localparam int F_WRITE = 0;
@@ -115,24 +128,29 @@ module mctf_accounting;
 
   initial begin
     unit_name[INTERP] = "interpolator";
-    unit_name[PASSES] = "refinement passes";
+    unit_name[HALF] = "half-pel engine";
+    unit_name[QUARTER] = "quarter-pel engine";
     unit_name[READS] = "refinement reads";
     unit_name[FILL] = "window fill";
     unit_name[PORT] = "s_out port";
     foreach (cause_total[u])
       cause_total[u] = 0;
 
-    name_cause(INTERP, I_ISSUE, "issue, first cycle of the row");
-    name_cause(INTERP, I_ISSUE_MORE, "issue, later cycle of the row");
-    name_cause(INTERP, I_PRIME_START, "prime, block start (luma row 0)");
-    name_cause(INTERP, I_PRIME_CHROMA_START, "prime, chroma start (chroma row 0)");
-    name_cause(INTERP, I_PRIME_LUMA_SWITCH, "prime, lower neighbours (luma row 4)");
-    name_cause(INTERP, I_PRIME_CHROMA_SWITCH, "prime, lower neighbours (chroma row 2)");
-    name_cause(INTERP, I_CLASH, "issue, own reads clash (part granted)");
-    name_cause(INTERP, I_ROW_SETUP, "row setup cycle");
-    name_cause(INTERP, I_BLOCK_SETUP, "block setup stages");
+    name_cause(INTERP, I_ROW, "own read placed, row leaves");
+    name_cause(INTERP, I_PACE, "second cycle of the row");
+    name_cause(INTERP, I_READS, "row's other reads not all placed");
+    name_cause(INTERP, I_PRIME_START, "primes not in, block start (luma row 0)");
+    name_cause(INTERP, I_PRIME_CHROMA_START, "primes not in, chroma row 0");
+    name_cause(INTERP, I_PRIME_LUMA_SWITCH, "primes not in, lower neighbours (luma row 4)");
+    name_cause(INTERP, I_PRIME_CHROMA_SWITCH, "primes not in, lower neighbours (chroma row 2)");
     name_cause(INTERP, I_SOURCE, "waiting for source beats");
     name_cause(INTERP, I_ROOM, "waiting for output room");
+    name_cause(INTERP, I_SETUP, "row in setup stages");
+    name_cause(INTERP, I_SETUP_SET, "row in setup stages after a set wait");
+    name_cause(INTERP, I_SETUP_TURN, "row in setup stages after a turn");
+    name_cause(INTERP, I_EVENT, "setup stage on a prime event");
+    name_cause(INTERP, I_START_WAIT, "block waits for its prime events");
+    name_cause(INTERP, I_BLOCK_START, "block start cycle");
     name_cause(INTERP, I_SET_REFINE, "neighbour set, refinement behind");
     name_cause(INTERP, I_SET_QUEUE, "neighbour set, s_vec queue full");
     name_cause(INTERP, I_SET_LATENCY, "neighbour set, store latency");
@@ -143,16 +161,21 @@ module mctf_accounting;
     name_cause(INTERP, I_IDLE, "idle between frames");
     name_cause(INTERP, I_RESET, "reset");
 
-    name_cause(PASSES, P_HALF, "half-pel pass");
-    name_cause(PASSES, P_QUARTER, "quarter-pel pass");
-    name_cause(PASSES, P_START, "pass start");
-    name_cause(PASSES, P_BEST, "waiting for the half-pel best");
-    name_cause(PASSES, P_BEST_REGION, "waiting for the best, next region unread");
-    name_cause(PASSES, P_SOURCE, "waiting for source beats");
-    name_cause(PASSES, P_READING, "waiting for a region, read running");
-    name_cause(PASSES, P_NOT_READ, "waiting for a region, read not started");
-    name_cause(PASSES, P_IDLE, "idle, no row to refine");
-    name_cause(PASSES, P_RESET, "reset");
+    name_cause(HALF, H_PASS, "half-pel pass");
+    name_cause(HALF, H_START, "pass start");
+    name_cause(HALF, H_SOURCE, "waiting for source beats");
+    name_cause(HALF, H_READING, "waiting for a region, read running");
+    name_cause(HALF, H_NOT_READ, "waiting for a region, read not started");
+    name_cause(HALF, H_IDLE, "idle, no row to refine");
+    name_cause(HALF, H_RESET, "reset");
+
+    name_cause(QUARTER, U_PASS, "quarter-pel pass");
+    name_cause(QUARTER, U_START, "pass start");
+    name_cause(QUARTER, U_BEST, "waiting for the half-pel best");
+    name_cause(QUARTER, U_HALF, "waiting, half-pel pass running");
+    name_cause(QUARTER, U_HALF_WAITS, "waiting, half-pel engine waits");
+    name_cause(QUARTER, U_IDLE, "idle, no row to refine");
+    name_cause(QUARTER, U_RESET, "reset");
 
     name_cause(READS, Q_GRANT, "row read granted");
     name_cause(READS, Q_HELD_INTERP, "bank grants, banks held by interpolator");
@@ -161,8 +184,10 @@ module mctf_accounting;
     name_cause(READS, Q_SETUP, "region setup");
     name_cause(READS, Q_VECTOR, "waiting for the vector beat");
     name_cause(READS, Q_COLUMNS, "waiting for window columns");
-    name_cause(READS, Q_SLOT, "waiting for a free region slot");
-    name_cause(READS, Q_CONTEXT, "waiting for a free block context");
+    name_cause(READS, Q_SLOT_QUARTER, "slots full, oldest in quarter-pel pass");
+    name_cause(READS, Q_SLOT_BEST, "slots full, oldest waits for its best");
+    name_cause(READS, Q_SLOT_HALF, "slots full, oldest in half-pel pass");
+    name_cause(READS, Q_SLOT_OTHER, "slots full, oldest not started");
     name_cause(READS, Q_STRIP, "row read, waiting for strip turn");
     name_cause(READS, Q_IDLE, "idle, no row to refine");
     name_cause(READS, Q_RESET, "reset");
@@ -192,8 +217,8 @@ module mctf_accounting;
   end
 
   // Fault injection for the check's own test
-  // count drops the interpolator's row setup cycles from the tallies, cause
-  // clears its first issue cause, double gives the fill a second cause in reset.
+  // count drops the interpolator's second row cycles from the tallies, cause
+  // clears its own-read cause, double gives the fill a second cause in reset.
   string fault;
 
   initial begin
@@ -266,32 +291,50 @@ module mctf_accounting;
     frames_done = 0;
   end
 
-  // Interpolator rows by output row, luma 0 to 7 and chroma 0 to 3
+  // Interpolator rows by output row, luma 0 to 7 and chroma 0 to 3, each from
+  // the previous row's own read to its own
   longint row_count [12];
   longint row_cycles [12];
   longint row_prime [12];
-  longint row_shifted [12];
+  longint row_reads [12];
+  longint row_empty [12];
   longint row_over [12];
-  longint row_excess [12];
   longint row_spread [12][16];
-  int row_open;
-  int row_index_now;
-  int row_length;
-  int row_prime_now;
-  int row_shifted_now;
+  longint last_anchor;
+  longint lost_prime;
+  longint lost_reads;
+  longint lost_empty;
 
   initial begin
     foreach (row_count[i]) begin
       row_count[i] = 0;
       row_cycles[i] = 0;
       row_prime[i] = 0;
-      row_shifted[i] = 0;
+      row_reads[i] = 0;
+      row_empty[i] = 0;
       row_over[i] = 0;
-      row_excess[i] = 0;
       foreach (row_spread[i][n])
         row_spread[i][n] = 0;
     end
-    row_open = 0;
+    last_anchor = -1;
+    lost_prime = 0;
+    lost_reads = 0;
+    lost_empty = 0;
+  end
+
+  // What last emptied the interpolator's row stages
+  localparam int ORIGIN_NONE = 0;
+  localparam int ORIGIN_SET = 1;
+  localparam int ORIGIN_TURN = 2;
+  int origin;
+  int origin_next;
+
+  // Half-pel bests between their pass's last row and the handover
+  bit best_pending;
+
+  initial begin
+    origin = ORIGIN_NONE;
+    best_pending = 1'b0;
   end
 
   // Half-pel passes from their last region row to their best
@@ -356,18 +399,21 @@ module mctf_accounting;
       hit[u] = '0;
 
     // Interpolator and its row sequencer
+    // A row leaves with its own read (the anchor), and the read may not be
+    // placed in the cycle after, so a row takes two cycles at best. Every
+    // other cycle is a loss, charged to what holds the anchor back.
     begin
-      logic busy;
-      logic priming;
-      logic [2:0] position;
-      logic [3:0] row_index;
-      logic all_granted;
-      logic s_valid;
-      logic t_valid;
+      logic anchor;
+      logic lost;
+      logic cur_valid;
+      logic claimed;
+      logic reads_in;
+      logic primes_in;
+      logic [3:0] cur_index;
+      logic pipe;
+      logic event_setup;
       logic blk_loaded;
-      logic blk_start;
       logic blending;
-      logic empty;
       logic waiting_set;
       logic refined;
       logic asked;
@@ -377,18 +423,23 @@ module mctf_accounting;
       int done_row;
       int done_col;
 
-      busy = tb.dut.u_predict.u_interp.u_rdseq.busy;
-      priming = tb.dut.u_predict.u_interp.u_rdseq.priming;
-      position = tb.dut.u_predict.u_interp.u_rdseq.position;
-      row_index = tb.dut.u_predict.u_interp.u_rdseq.row_index;
-      all_granted = (tb.dut.u_predict.u_interp.u_rdseq.ip_rd_ready == tb.dut.u_predict.u_interp.u_rdseq.ip_rd_valid);
-      s_valid = tb.dut.u_predict.u_interp.u_rdseq.s_valid;
-      t_valid = tb.dut.u_predict.u_interp.u_rdseq.t_valid;
+      anchor = tb.dut.u_predict.u_interp.u_rdseq.anchor;
+      lost = run && !anchor && tb.dut.u_predict.u_interp.u_rdseq.cool == 2'd0;
+      cur_valid = tb.dut.u_predict.u_interp.u_rdseq.cur_valid;
+      claimed = tb.dut.u_predict.u_interp.u_rdseq.cur_claimed || tb.dut.u_predict.u_interp.u_rdseq.claim_cur;
+      reads_in = &tb.dut.u_predict.u_interp.u_rdseq.cur_done;
+      primes_in = (tb.dut.u_predict.u_interp.u_rdseq.cur.commit
+                   & ~(tb.dut.u_predict.u_interp.u_rdseq.cur.chroma ? tb.dut.u_predict.u_interp.u_rdseq.chroma_held
+                       : tb.dut.u_predict.u_interp.u_rdseq.luma_held)) == 6'd0;
+      cur_index = tb.dut.u_predict.u_interp.u_rdseq.cur.index;
+      pipe = tb.dut.u_predict.u_interp.u_rdseq.nxt_valid || tb.dut.u_predict.u_interp.u_rdseq.later_valid
+             || (tb.dut.u_predict.u_interp.u_rdseq.t_valid && !tb.dut.u_predict.u_interp.u_rdseq.t_event)
+             || tb.dut.u_predict.u_interp.u_rdseq.row_take;
+      event_setup = (tb.dut.u_predict.u_interp.u_rdseq.t_valid && tb.dut.u_predict.u_interp.u_rdseq.t_event)
+                    || tb.dut.u_predict.u_interp.u_rdseq.luma_take || tb.dut.u_predict.u_interp.u_rdseq.chroma_take;
       blk_loaded = tb.dut.u_predict.u_interp.blk_loaded;
-      blk_start = tb.dut.u_predict.u_interp.blk_start;
       blending = tb.dut.u_predict.u_interp.blending;
       blk_col = int'(tb.dut.u_predict.u_interp.blk_col);
-      empty = !busy && !s_valid && !t_valid && !blk_loaded && !blk_start;
 
       // A neighbour request waits in the store until refinement has written
       // block (row + 1, min(col + 1, BW - 1)) or the row is the last.
@@ -401,59 +452,89 @@ module mctf_accounting;
                     || (done_row == request_row + 1
                         && (done_col > request_col || (done_col == request_col && request_col == bw - 1)))));
       asked = tb.dut.u_predict.u_interp.nb_req_valid && (tb.dut.u_predict.u_interp.nb_pending == 2'd0);
-      waiting_set = run && empty && blending && blk_col < bw && tb.dut.u_predict.u_interp.queue_count == 2'd0;
 
-      hit[INTERP][I_ISSUE] = run && busy && !priming && all_granted && position == 3'd0;
-      hit[INTERP][I_ISSUE_MORE] = run && busy && !priming && all_granted && position != 3'd0;
-      hit[INTERP][I_PRIME_START] = run && busy && priming && all_granted && row_index == 4'd0;
-      hit[INTERP][I_PRIME_CHROMA_START] = run && busy && priming && all_granted && row_index == 4'd8;
-      hit[INTERP][I_PRIME_LUMA_SWITCH] = run && busy && priming && all_granted && row_index == 4'd4;
-      hit[INTERP][I_PRIME_CHROMA_SWITCH] = run && busy && priming && all_granted && row_index == 4'd10;
-      hit[INTERP][I_CLASH] = run && busy && !all_granted;
-      hit[INTERP][I_ROW_SETUP] = run && !busy && tb.dut.u_predict.u_interp.u_rdseq.build;
-      hit[INTERP][I_BLOCK_SETUP] = run && !busy && !s_valid && (t_valid || blk_loaded || blk_start);
-      hit[INTERP][I_SOURCE] = run && !busy && s_valid && tb.dut.u_predict.u_interp.u_rdseq.gap == 2'd0
-                              && !tb.dut.u_predict.u_interp.src_ok;
-      hit[INTERP][I_ROOM] = run && !busy && s_valid && tb.dut.u_predict.u_interp.u_rdseq.gap == 2'd0
-                            && tb.dut.u_predict.u_interp.src_ok && !tb.dut.u_predict.u_interp.room_ok;
+      // Rows on their way
+      hit[INTERP][I_ROW] = run && anchor;
+      hit[INTERP][I_PACE] = run && !anchor && !lost;
+      hit[INTERP][I_SOURCE] = lost && cur_valid && !claimed && !tb.dut.u_predict.u_interp.src_ok;
+      hit[INTERP][I_ROOM] = lost && cur_valid && !claimed && tb.dut.u_predict.u_interp.src_ok;
+      hit[INTERP][I_READS] = lost && cur_valid && claimed && !reads_in;
+      hit[INTERP][I_PRIME_START] = lost && cur_valid && claimed && reads_in && !primes_in && cur_index == 4'd0;
+      hit[INTERP][I_PRIME_LUMA_SWITCH] = lost && cur_valid && claimed && reads_in && !primes_in && cur_index == 4'd4;
+      hit[INTERP][I_PRIME_CHROMA_START] = lost && cur_valid && claimed && reads_in && !primes_in && cur_index == 4'd8;
+      hit[INTERP][I_PRIME_CHROMA_SWITCH] = lost && cur_valid && claimed && reads_in && !primes_in && cur_index == 4'd10;
+
+      // No row ready for its own read
+      hit[INTERP][I_SETUP] = lost && !cur_valid && pipe && origin == ORIGIN_NONE;
+      hit[INTERP][I_SETUP_SET] = lost && !cur_valid && pipe && origin == ORIGIN_SET;
+      hit[INTERP][I_SETUP_TURN] = lost && !cur_valid && pipe && origin == ORIGIN_TURN;
+      hit[INTERP][I_EVENT] = lost && !cur_valid && !pipe && event_setup;
+      hit[INTERP][I_START_WAIT] = lost && !cur_valid && !pipe && !event_setup
+                                  && (blk_loaded || (blending && blk_col < bw && tb.dut.u_predict.u_interp.queue_count != 2'd0
+                                      && tb.dut.u_predict.u_interp.fill_cols > tb.dut.u_predict.u_interp.col_high
+                                      && !tb.dut.u_predict.u_interp.blk_start));
+      hit[INTERP][I_BLOCK_START] = lost && !cur_valid && !pipe && !event_setup && !blk_loaded && tb.dut.u_predict.u_interp.blk_start;
+
+      // No block to start
+      waiting_set = lost && !cur_valid && !pipe && !event_setup && !blk_loaded && blending && blk_col < bw
+                    && tb.dut.u_predict.u_interp.queue_count == 2'd0;
       hit[INTERP][I_SET_REFINE] = waiting_set && asked && !refined;
       hit[INTERP][I_SET_QUEUE] = waiting_set && asked && refined && tb.dut.u_vstore.reserved == 3'd4;
       hit[INTERP][I_SET_LATENCY] = waiting_set && !(asked && (!refined || tb.dut.u_vstore.reserved == 3'd4));
-      hit[INTERP][I_COLUMNS] = run && empty && blending && blk_col < bw && tb.dut.u_predict.u_interp.queue_count != 2'd0;
-      hit[INTERP][I_ROW_DONE] = run && empty && blending && blk_col >= bw;
-      hit[INTERP][I_NEW_STRIP] = run && empty && tb.dut.u_predict.u_interp.strip_active && tb.dut.u_predict.u_interp.new_strip;
-      hit[INTERP][I_NO_ROW] = run && empty && tb.dut.u_predict.u_interp.strip_active && !tb.dut.u_predict.u_interp.new_strip
-                              && tb.dut.u_predict.u_interp.strip[10];
-      hit[INTERP][I_IDLE] = run && empty && !tb.dut.u_predict.u_interp.strip_active;
+      hit[INTERP][I_COLUMNS] = lost && !cur_valid && !pipe && !event_setup && !blk_loaded && blending && blk_col < bw
+                               && tb.dut.u_predict.u_interp.queue_count != 2'd0
+                               && !(tb.dut.u_predict.u_interp.fill_cols > tb.dut.u_predict.u_interp.col_high);
+      hit[INTERP][I_ROW_DONE] = lost && !cur_valid && !pipe && !event_setup && !blk_loaded && blending && blk_col >= bw;
+      hit[INTERP][I_NEW_STRIP] = lost && !cur_valid && !pipe && !event_setup && !blk_loaded && !blending
+                                 && tb.dut.u_predict.u_interp.new_strip;
+      hit[INTERP][I_NO_ROW] = lost && !cur_valid && !pipe && !event_setup && !blk_loaded && !blending
+                              && !tb.dut.u_predict.u_interp.new_strip && tb.dut.u_predict.u_interp.strip_active;
+      hit[INTERP][I_IDLE] = lost && !cur_valid && !pipe && !event_setup && !blk_loaded && !blending
+                            && !tb.dut.u_predict.u_interp.new_strip && !tb.dut.u_predict.u_interp.strip_active;
       hit[INTERP][I_RESET] = rst;
+
+      // Remember what emptied the row stages until a row leaves again
+      if (anchor)
+        origin_next = ORIGIN_NONE;
+      else if (hit[INTERP][I_SET_REFINE] || hit[INTERP][I_SET_QUEUE] || hit[INTERP][I_SET_LATENCY])
+        origin_next = ORIGIN_SET;
+      else if (hit[INTERP][I_COLUMNS] || hit[INTERP][I_ROW_DONE] || hit[INTERP][I_NEW_STRIP] || hit[INTERP][I_NO_ROW])
+        origin_next = ORIGIN_TURN;
+      else
+        origin_next = origin;
     end
 
-    // Refinement passes over the region slots
+    // Refinement engines and their region slots
     begin
-      logic pass_busy;
-      logic quarter;
-      logic start;
-      logic waiting;
+      logic half_busy;
+      logic quarter_busy;
       logic ready;
       logic reading;
+      logic source_in;
 
-      pass_busy = tb.dut.u_refine.pass_busy;
-      quarter = tb.dut.u_refine.pass_tag.quarter;
-      start = tb.dut.u_refine.half_start || tb.dut.u_refine.quarter_start;
-      waiting = (tb.dut.u_refine.waiting != 2'd0);
-      ready = (tb.dut.u_refine.regions_ready != 2'd0);
+      half_busy = tb.dut.u_refine.half_busy;
+      quarter_busy = tb.dut.u_refine.quarter_busy;
+      ready = (tb.dut.u_refine.regions_ready != 3'd0);
       reading = tb.dut.u_refine.read_busy || (tb.dut.u_refine.arrive_index != 4'd0);
+      source_in = tb.dut.u_refine.src_full[tb.dut.u_refine.half_buf];
 
-      hit[PASSES][P_HALF] = run && pass_busy && !quarter;
-      hit[PASSES][P_QUARTER] = run && pass_busy && quarter;
-      hit[PASSES][P_START] = run && !pass_busy && start;
-      hit[PASSES][P_BEST] = run && !pass_busy && !start && waiting && (ready || tb.dut.u_refine.waiting == 2'd2);
-      hit[PASSES][P_BEST_REGION] = run && !pass_busy && !start && tb.dut.u_refine.waiting == 2'd1 && !ready;
-      hit[PASSES][P_SOURCE] = run && !pass_busy && !start && !waiting && ready;
-      hit[PASSES][P_READING] = run && !pass_busy && !start && !waiting && !ready && reading;
-      hit[PASSES][P_NOT_READ] = run && !pass_busy && !start && !waiting && !ready && !reading && tb.dut.u_refine.frame_active;
-      hit[PASSES][P_IDLE] = run && !pass_busy && !start && !waiting && !ready && !reading && !tb.dut.u_refine.frame_active;
-      hit[PASSES][P_RESET] = rst;
+      hit[HALF][H_PASS] = run && half_busy;
+      hit[HALF][H_START] = run && !half_busy && tb.dut.u_refine.half_start;
+      hit[HALF][H_SOURCE] = run && !half_busy && ready && !source_in;
+      hit[HALF][H_READING] = run && !half_busy && !ready && reading;
+      hit[HALF][H_NOT_READ] = run && !half_busy && !ready && !reading && tb.dut.u_refine.frame_active;
+      hit[HALF][H_IDLE] = run && !half_busy && !ready && !reading && !tb.dut.u_refine.frame_active;
+      hit[HALF][H_RESET] = rst;
+
+      hit[QUARTER][U_PASS] = run && quarter_busy;
+      hit[QUARTER][U_START] = run && !quarter_busy && tb.dut.u_refine.quarter_start;
+      hit[QUARTER][U_BEST] = run && !quarter_busy && !tb.dut.u_refine.quarter_start && best_pending;
+      hit[QUARTER][U_HALF] = run && !quarter_busy && !tb.dut.u_refine.quarter_start && !best_pending && half_busy;
+      hit[QUARTER][U_HALF_WAITS] = run && !quarter_busy && !tb.dut.u_refine.quarter_start && !best_pending && !half_busy
+                                   && (tb.dut.u_refine.frame_active || ready || reading);
+      hit[QUARTER][U_IDLE] = run && !quarter_busy && !tb.dut.u_refine.quarter_start && !best_pending && !half_busy
+                             && !tb.dut.u_refine.frame_active && !ready && !reading;
+      hit[QUARTER][U_RESET] = rst;
     end
 
     // Refinement reads into the region slots
@@ -466,6 +547,8 @@ module mctf_accounting;
       logic located;
       logic cols_ok;
       logic vector;
+      logic slots_full;
+      logic ahead;
 
       read_busy = tb.dut.u_refine.read_busy;
       granted = tb.dut.u_refine.rd_ready;
@@ -475,6 +558,8 @@ module mctf_accounting;
       located = tb.dut.u_refine.prep_valid;
       cols_ok = (tb.dut.u_refine.fill_cols > tb.dut.u_refine.prep_col_hi);
       vector = tb.dut.u_refine.vec_full || tb.dut.u_refine.vec_valid;
+      ahead = stopped && open && (tb.dut.u_refine.strip == tb.dut.u_refine.job_strip) && located && cols_ok;
+      slots_full = ahead && !(tb.dut.u_refine.slots_used < 3'd3 || tb.dut.u_refine.slot_ending);
 
       hit[READS][Q_GRANT] = run && read_busy && granted;
       hit[READS][Q_HELD_INTERP] = run && read_busy && !granted && by_interp;
@@ -485,10 +570,10 @@ module mctf_accounting;
       hit[READS][Q_VECTOR] = stopped && open && (tb.dut.u_refine.strip == tb.dut.u_refine.job_strip) && !located && !vector;
       hit[READS][Q_SETUP] = stopped && open && (tb.dut.u_refine.strip == tb.dut.u_refine.job_strip) && !located && vector;
       hit[READS][Q_COLUMNS] = stopped && open && (tb.dut.u_refine.strip == tb.dut.u_refine.job_strip) && located && !cols_ok;
-      hit[READS][Q_SLOT] = stopped && open && (tb.dut.u_refine.strip == tb.dut.u_refine.job_strip) && located && cols_ok
-                           && tb.dut.u_refine.slots_used == 2'd3;
-      hit[READS][Q_CONTEXT] = stopped && open && (tb.dut.u_refine.strip == tb.dut.u_refine.job_strip) && located && cols_ok
-                              && tb.dut.u_refine.slots_used != 2'd3 && tb.dut.u_refine.ctx_count == 3'd4;
+      hit[READS][Q_SLOT_QUARTER] = slots_full && tb.dut.u_refine.quarter_busy;
+      hit[READS][Q_SLOT_BEST] = slots_full && !tb.dut.u_refine.quarter_busy && best_pending;
+      hit[READS][Q_SLOT_HALF] = slots_full && !tb.dut.u_refine.quarter_busy && !best_pending && tb.dut.u_refine.half_busy;
+      hit[READS][Q_SLOT_OTHER] = slots_full && !tb.dut.u_refine.quarter_busy && !best_pending && !tb.dut.u_refine.half_busy;
       hit[READS][Q_RESET] = rst;
     end
 
@@ -537,7 +622,7 @@ module mctf_accounting;
 
     // Break the classification on request
     if (fault == "cause")
-      hit[INTERP][I_ISSUE] = 1'b0;
+      hit[INTERP][I_ROW] = 1'b0;
     if (fault == "double")
       hit[FILL][F_IDLE] = hit[FILL][F_IDLE] | rst;
 
@@ -584,7 +669,7 @@ module mctf_accounting;
       end
       for (int s = 0; s < slot_total; s++)
         for (int c = 0; c < CAUSES; c++)
-          if (hit[u][c] && !(fault == "count" && u == INTERP && c == I_ROW_SETUP))
+          if (hit[u][c] && !(fault == "count" && u == INTERP && c == I_PACE))
             count[slot_list[s]][u][c]++;
     end
 
@@ -640,7 +725,7 @@ module mctf_accounting;
         first_block[strip_index] = edges;
         first_block_cols[strip_index] = int'(tb.dut.u_fill.fill_cols);
       end
-      if (tb.dut.u_predict.u_interp.u_rdseq.build && first_row[strip_index] < 0)
+      if (tb.dut.u_predict.u_interp.u_rdseq.row_take && first_row[strip_index] < 0)
         first_row[strip_index] = edges;
     end
     if (run && frame_seen && tb.dut.u_fill.frame_done) begin
@@ -663,39 +748,44 @@ module mctf_accounting;
       if (beats + 1 == frame_beats)
         $display("[accounting] last s_out beat of the frame at cycle %0d", edges);
     end
-    // Follow each interpolator row from its setup cycle to its last grant
+    // Follow each interpolator row from the previous own read to its own
     if (run && frame_seen && frames_done == 0) begin
-      if (!tb.dut.u_predict.u_interp.u_rdseq.busy && tb.dut.u_predict.u_interp.u_rdseq.build) begin
-        row_open = 1;
-        row_index_now = int'(tb.dut.u_predict.u_interp.u_rdseq.s_index);
-        row_length = 1;
-        row_prime_now = 0;
-        row_shifted_now = 0;
-      end else if (tb.dut.u_predict.u_interp.u_rdseq.busy && row_open != 0) begin
-        row_length++;
-        if (tb.dut.u_predict.u_interp.u_rdseq.priming)
-          row_prime_now++;
-        else
-          row_shifted_now++;
-        if (tb.dut.u_predict.u_interp.u_rdseq.row_issued) begin
-          row_count[row_index_now]++;
-          row_cycles[row_index_now] += row_length;
-          row_prime[row_index_now] += row_prime_now;
-          row_shifted[row_index_now] += row_shifted_now;
-          if (row_length > 2)
-            row_over[row_index_now]++;
-          if (row_shifted_now > 2)
-            row_excess[row_index_now] += row_shifted_now - 2;
-          row_spread[row_index_now][row_length < 15 ? row_length : 15]++;
-          row_open = 0;
+      if (tb.dut.u_predict.u_interp.new_strip || !tb.dut.u_predict.u_interp.blending) begin
+        last_anchor = -1;
+      end else if (tb.dut.u_predict.u_interp.u_rdseq.anchor) begin
+        if (last_anchor >= 0) begin
+          int index;
+          longint gap;
+          index = int'(tb.dut.u_predict.u_interp.u_rdseq.cur.index);
+          gap = edges - last_anchor;
+          row_count[index]++;
+          row_cycles[index] += gap;
+          row_prime[index] += lost_prime;
+          row_reads[index] += lost_reads;
+          row_empty[index] += lost_empty;
+          if (gap > 2)
+            row_over[index]++;
+          row_spread[index][gap < 15 ? gap : 15]++;
         end
+        last_anchor = edges;
+        lost_prime = 0;
+        lost_reads = 0;
+        lost_empty = 0;
+      end else begin
+        if (hit[INTERP][I_PRIME_START] || hit[INTERP][I_PRIME_LUMA_SWITCH] || hit[INTERP][I_PRIME_CHROMA_START]
+            || hit[INTERP][I_PRIME_CHROMA_SWITCH])
+          lost_prime++;
+        else if (hit[INTERP][I_READS])
+          lost_reads++;
+        else if (!hit[INTERP][I_PACE])
+          lost_empty++;
       end
     end
 
     // Time the half-pel best
-    if (run && tb.dut.u_refine.pass_end && !tb.dut.u_refine.pass_tag.quarter)
+    if (run && tb.dut.u_refine.half_pass_end)
       half_ends.push_back(edges);
-    if (run && tb.dut.u_refine.half_result && half_ends.size() != 0) begin
+    if (run && tb.dut.u_refine.half_done && half_ends.size() != 0) begin
       longint delay;
       delay = edges - half_ends.pop_front();
       best_delay_sum += delay;
@@ -704,15 +794,26 @@ module mctf_accounting;
         best_delay_max = delay;
     end
 
+    // Step the probe's own state
+    origin = rst ? ORIGIN_NONE : origin_next;
+    if (rst || tb.dut.u_refine.half_done)
+      best_pending = 1'b0;
+    else if (tb.dut.u_refine.half_pass_end)
+      best_pending = 1'b1;
+
     // Print the readers and the fill in the trace window
     if (edges >= trace_from && edges < trace_to)
-      $display("[trace] %0d interp col %0d next %0d busy %0d prime %0d s %0d t %0d sets %0d | refine read %0d busy %0d slots %0d pass %0d quarter %0d waiting %0d known %0d regions %0d | fill col %0d cols %0d held %0d",
-               edges, tb.dut.u_predict.u_interp.blk_col, tb.dut.ip_next_col, tb.dut.u_predict.u_interp.u_rdseq.busy,
-               tb.dut.u_predict.u_interp.u_rdseq.priming, tb.dut.u_predict.u_interp.u_rdseq.s_valid,
-               tb.dut.u_predict.u_interp.u_rdseq.t_valid, tb.dut.u_predict.u_interp.queue_count, tb.dut.u_refine.read_col,
-               tb.dut.u_refine.read_busy, tb.dut.u_refine.slots_used, tb.dut.u_refine.pass_busy,
-               tb.dut.u_refine.pass_tag.quarter, tb.dut.u_refine.waiting, tb.dut.u_refine.half_known,
-               tb.dut.u_refine.regions_ready, tb.dut.u_fill.in_col, tb.dut.u_fill.fill_cols, tb.dut.u_fill.held);
+      $display("[trace] %0d interp col %0d loaded %0d sets %0d anchor %0d cool %0d rows %0d%0d%0d%0d index %0d done %b luma %b/%b chroma %b/%b | refine read %0d busy %0d slots %0d half %0d quarter %0d best %0d regions %0d | fill col %0d cols %0d",
+               edges, tb.dut.u_predict.u_interp.blk_col, tb.dut.u_predict.u_interp.blk_loaded,
+               tb.dut.u_predict.u_interp.queue_count, tb.dut.u_predict.u_interp.u_rdseq.anchor,
+               tb.dut.u_predict.u_interp.u_rdseq.cool, tb.dut.u_predict.u_interp.u_rdseq.t_valid,
+               tb.dut.u_predict.u_interp.u_rdseq.later_valid, tb.dut.u_predict.u_interp.u_rdseq.nxt_valid,
+               tb.dut.u_predict.u_interp.u_rdseq.cur_valid, tb.dut.u_predict.u_interp.u_rdseq.cur.index,
+               tb.dut.u_predict.u_interp.u_rdseq.cur_done, tb.dut.u_predict.u_interp.u_rdseq.luma_valid,
+               tb.dut.u_predict.u_interp.u_rdseq.luma_held, tb.dut.u_predict.u_interp.u_rdseq.chroma_valid,
+               tb.dut.u_predict.u_interp.u_rdseq.chroma_held, tb.dut.u_refine.read_col, tb.dut.u_refine.read_busy,
+               tb.dut.u_refine.slots_used, tb.dut.u_refine.half_busy, tb.dut.u_refine.quarter_busy, best_pending,
+               tb.dut.u_refine.regions_ready, tb.dut.u_fill.in_col, tb.dut.u_fill.fill_cols);
 
     if (beat_now)
       beats++;
@@ -780,23 +881,23 @@ module mctf_accounting;
     blocks = slot_blocks(slot, bw, bh);
     $fdisplay(report, "");
     $fdisplay(report, "== %s: %0d cycles, per block over %0d blocks ==", slot_title(slot, bh), cycles[slot], blocks);
-    $fdisplay(report, "%s%s%s%s%s", pad("unit", 19), pad("cause", 42), lead("cycles", 9), lead("a block", 10), lead("share", 9));
+    $fdisplay(report, "%s%s%s%s%s", pad("unit", 19), pad("cause", 48), lead("cycles", 9), lead("a block", 10), lead("share", 9));
     for (int u = 0; u < UNITS; u++) begin
       longint sum;
       sum = 0;
       for (int c = 0; c < cause_total[u]; c++) begin
         sum += count[slot][u][c];
         if (all_rows || count[slot][u][c] != 0)
-          $fdisplay(report, "%s%s%s%s%s", pad(unit_name[u], 19), pad(cause_name[u][c], 42),
+          $fdisplay(report, "%s%s%s%s%s", pad(unit_name[u], 19), pad(cause_name[u][c], 48),
                     lead($sformatf("%0d", count[slot][u][c]), 9),
                     lead($sformatf("%0.2f", real'(count[slot][u][c]) / real'(blocks)), 10),
                     lead($sformatf("%0.1f%%", cycles[slot] == 0 ? 0.0 : 100.0 * real'(count[slot][u][c]) / real'(cycles[slot])), 9));
       end
-      $fdisplay(report, "%s%s%s%s%s", pad(unit_name[u], 19), pad("total", 42), lead($sformatf("%0d", sum), 9),
+      $fdisplay(report, "%s%s%s%s%s", pad(unit_name[u], 19), pad("total", 48), lead($sformatf("%0d", sum), 9),
                 lead($sformatf("%0.2f", real'(sum) / real'(blocks)), 10),
                 lead($sformatf("%0.1f%%", cycles[slot] == 0 ? 0.0 : 100.0 * real'(sum) / real'(cycles[slot])), 9));
     end
-    $fdisplay(report, "%s%s%s%s%s", pad("fill", 19), pad("beats written, columns completed", 42),
+    $fdisplay(report, "%s%s%s%s%s", pad("fill", 19), pad("beats written, columns completed", 48),
               lead($sformatf("%0d", fill_beats[slot]), 9), lead($sformatf("%0d", fill_columns[slot]), 10), lead("", 9));
   endtask
 
@@ -807,7 +908,7 @@ module mctf_accounting;
     $fdisplay(report, "== bank accesses, %s: %0d bank cycles, words a block over %0d blocks ==", slot_title(slot, bh),
               16 * cycles[slot], blocks);
     for (int b = 0; b < BANK_STATES; b++)
-      $fdisplay(report, "%s%s%s%s%s", pad("banks", 19), pad(bank_name[b], 42), lead($sformatf("%0d", bank_use[slot][b]), 9),
+      $fdisplay(report, "%s%s%s%s%s", pad("banks", 19), pad(bank_name[b], 48), lead($sformatf("%0d", bank_use[slot][b]), 9),
                 lead($sformatf("%0.1f", real'(bank_use[slot][b]) / real'(blocks)), 10),
                 lead($sformatf("%0.1f%%", cycles[slot] == 0 ? 0.0 : 100.0 * real'(bank_use[slot][b]) / real'(16 * cycles[slot])), 9));
   endtask
@@ -820,7 +921,7 @@ module mctf_accounting;
 
   task automatic print_best();
     $fdisplay(report, "");
-    $fdisplay(report, "== refinement: %0d half-pel bests, %0.1f cycles on average and %0d at most from the pass's last row ==",
+    $fdisplay(report, "== refinement: %0d half-pel bests, %0.1f cycles on average and %0d at most from the half-pel pass's last row ==",
               best_count, best_count == 0 ? 0.0 : real'(best_delay_sum) / real'(best_count), best_delay_max);
   endtask
 
@@ -839,7 +940,7 @@ module mctf_accounting;
                 lead(relative(first_row[i], strip_start[i]), 7), first_block_cols[i]);
     end
     $fdisplay(report, "cols in: all columns taken; interp, refine: the reader reports its row done; block 0: first");
-    $fdisplay(report, "block start of the blended row; row 0: its first row setup cycle");
+    $fdisplay(report, "block start of the blended row; row 0: its first row setup");
   endtask
 
   task automatic print_rows(int bw, int bh);
@@ -869,20 +970,20 @@ module mctf_accounting;
 
   task automatic print_row_kinds();
     $fdisplay(report, "");
-    $fdisplay(report, "== interpolator rows by output row: cycles a row from the setup cycle to the last grant ==");
-    $fdisplay(report, "%s%s%s%s%s%s%s", pad("row", 10), lead("rows", 7), lead("cycles", 9), lead("prime", 9),
-              lead("shifted", 9), lead("over 2", 8), lead("shifted over 2", 16));
+    $fdisplay(report, "== interpolator rows by output row: cycles from the previous row's own read to the row's own ==");
+    $fdisplay(report, "%s%s%s%s%s%s%s", pad("row", 10), lead("rows", 7), lead("cycles", 9), lead("primes", 9),
+              lead("reads", 9), lead("no row", 9), lead("over 2", 8));
     for (int i = 0; i < 12; i++) begin
       real rows;
       rows = (row_count[i] == 0) ? 1.0 : real'(row_count[i]);
       $fdisplay(report, "%s%s%s%s%s%s%s", pad(i < 8 ? $sformatf("luma %0d", i) : $sformatf("chroma %0d", i - 8), 10),
                 lead($sformatf("%0d", row_count[i]), 7), lead($sformatf("%0.2f", real'(row_cycles[i]) / rows), 9),
                 lead($sformatf("%0.2f", real'(row_prime[i]) / rows), 9),
-                lead($sformatf("%0.2f", real'(row_shifted[i]) / rows), 9), lead($sformatf("%0d", row_over[i]), 8),
-                lead($sformatf("%0d", row_excess[i]), 16));
+                lead($sformatf("%0.2f", real'(row_reads[i]) / rows), 9),
+                lead($sformatf("%0.2f", real'(row_empty[i]) / rows), 9), lead($sformatf("%0d", row_over[i]), 8));
     end
-    $fdisplay(report, "cycles: the setup cycle, prime loads and shifted reads of a row, waits before its setup excluded;");
-    $fdisplay(report, "over 2: rows that took more than two cycles; shifted over 2: cycles of shifted reads beyond two");
+    $fdisplay(report, "primes, reads, no row: lost cycles before the row's own read, waiting for primes, for the row's");
+    $fdisplay(report, "other reads, or with no row ready; the first row of each strip is not counted");
     $fdisplay(report, "");
     $fdisplay(report, "== interpolator rows by output row and length: cycles x rows (15 stands for 15 or more) ==");
     for (int i = 0; i < 12; i++) begin
