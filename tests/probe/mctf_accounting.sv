@@ -237,6 +237,8 @@ module mctf_accounting;
   int cause_errors;
   int bank_errors;
   longint fill_beats [SLOTS];
+  longint segment_reads [SLOTS][3];
+  longint ports_full [SLOTS][CAUSES];
   longint fill_columns [SLOTS];
 
   initial begin
@@ -250,6 +252,10 @@ module mctf_accounting;
       fill_beats[s] = 0;
       fill_columns[s] = 0;
     end
+    foreach (segment_reads[s, k])
+      segment_reads[s][k] = 0;
+    foreach (ports_full[s, c])
+      ports_full[s][c] = 0;
     edges = 0;
     beats = 0;
     cause_errors = 0;
@@ -348,6 +354,36 @@ module mctf_accounting;
     best_delay_max = 0;
     best_count = 0;
   end
+
+  // Block timeline of refinement and of the interpolator's neighbour sets,
+  // each event counted in block order
+  localparam int MAX_BLOCKS = 4096;
+  localparam int E_READ_START = 0;
+  localparam int E_READ_END = 1;
+  localparam int E_REGION = 2;
+  localparam int E_HALF_START = 3;
+  localparam int E_HALF_END = 4;
+  localparam int E_BEST = 5;
+  localparam int E_QUARTER_END = 6;
+  localparam int E_STORED = 7;
+  localparam int E_SET_ASKED = 8;
+  localparam int E_SET_IN = 9;
+  localparam int E_BLOCK_START = 10;
+  localparam int EVENTS = 11;
+  longint event_cycle [EVENTS][MAX_BLOCKS];
+  int event_count [EVENTS];
+  int read_lead [MAX_BLOCKS];
+
+  initial begin
+    foreach (event_count[e])
+      event_count[e] = 0;
+  end
+
+  task automatic mark(int event_kind, longint cycle_now);
+    if (event_count[event_kind] < MAX_BLOCKS)
+      event_cycle[event_kind][event_count[event_kind]] = cycle_now;
+    event_count[event_kind]++;
+  endtask
 
   // Trace window, for a closer look at one stretch of a run
   longint trace_from;
@@ -694,6 +730,19 @@ module mctf_accounting;
           bank_use[slot_list[s]][b] += states[b];
     end
 
+    // Count the interpolator's granted segment reads by kind: shifted, own, prime
+    for (int j = 0; j < 4; j++)
+      if (tb.dut.u_predict.u_interp.ip_rd_valid[j] && tb.dut.u_predict.u_interp.ip_rd_ready[j])
+        for (int s = 0; s < slot_total; s++)
+          segment_reads[slot_list[s]][int'(tb.dut.u_predict.u_interp.u_rdseq.rd_tag[j][10:9])]++;
+
+    // Count the interpolator's cycles in which it places four reads
+    if (&tb.dut.u_predict.u_interp.u_rdseq.place_valid)
+      for (int c = 0; c < CAUSES; c++)
+        if (hit[INTERP][c])
+          for (int s = 0; s < slot_total; s++)
+            ports_full[slot_list[s]][c]++;
+
     // Count fill beats and columns
     for (int s = 0; s < slot_total; s++) begin
       cycles[slot_list[s]]++;
@@ -792,6 +841,35 @@ module mctf_accounting;
       best_count++;
       if (delay > best_delay_max)
         best_delay_max = delay;
+    end
+
+    // Mark the block timeline
+    if (run && frame_seen && frames_done == 0) begin
+      if (tb.dut.u_refine.read_start) begin
+        if (event_count[E_READ_START] < MAX_BLOCKS)
+          read_lead[event_count[E_READ_START]] = int'(tb.dut.u_predict.u_interp.blk_col);
+        mark(E_READ_START, edges);
+      end
+      if (tb.dut.u_refine.read_end)
+        mark(E_READ_END, edges);
+      if (tb.dut.u_refine.region_done)
+        mark(E_REGION, edges);
+      if (tb.dut.u_refine.half_start)
+        mark(E_HALF_START, edges);
+      if (tb.dut.u_refine.half_pass_end)
+        mark(E_HALF_END, edges);
+      if (tb.dut.u_refine.half_done)
+        mark(E_BEST, edges);
+      if (tb.dut.u_refine.quarter_pass_end)
+        mark(E_QUARTER_END, edges);
+      if (tb.dut.u_vstore.write_valid)
+        mark(E_STORED, edges);
+      if (tb.dut.u_predict.u_interp.nb_req_valid && tb.dut.u_predict.u_interp.nb_req_ready)
+        mark(E_SET_ASKED, edges);
+      if (tb.dut.u_predict.u_interp.nb_valid)
+        mark(E_SET_IN, edges);
+      if (tb.dut.u_predict.u_interp.blk_start)
+        mark(E_BLOCK_START, edges);
     end
 
     // Step the probe's own state
@@ -911,6 +989,25 @@ module mctf_accounting;
       $fdisplay(report, "%s%s%s%s%s", pad("banks", 19), pad(bank_name[b], 48), lead($sformatf("%0d", bank_use[slot][b]), 9),
                 lead($sformatf("%0.1f", real'(bank_use[slot][b]) / real'(blocks)), 10),
                 lead($sformatf("%0.1f%%", cycles[slot] == 0 ? 0.0 : 100.0 * real'(bank_use[slot][b]) / real'(16 * cycles[slot])), 9));
+    $fdisplay(report, "%s%s%s%s%s", pad("segment reads", 19), pad("of 4 a cycle: shifted, own, prime", 48),
+              lead($sformatf("%0d", segment_reads[slot][0] + segment_reads[slot][1] + segment_reads[slot][2]), 9),
+              lead($sformatf("%0.1f", real'(segment_reads[slot][0] + segment_reads[slot][1] + segment_reads[slot][2])
+                                      / real'(blocks)), 10),
+              lead($sformatf("%0.1f%%", cycles[slot] == 0 ? 0.0 : 100.0 * real'(segment_reads[slot][0] + segment_reads[slot][1]
+                                                                            + segment_reads[slot][2]) / real'(4 * cycles[slot])), 9));
+    $fdisplay(report, "%s%s%s%s%s", pad("segment reads", 19), pad("shifted, own, prime, a block", 48),
+              lead($sformatf("%0.1f", real'(segment_reads[slot][0]) / real'(blocks)), 9),
+              lead($sformatf("%0.1f", real'(segment_reads[slot][1]) / real'(blocks)), 10),
+              lead($sformatf("%0.1f", real'(segment_reads[slot][2]) / real'(blocks)), 9));
+  endtask
+
+  task automatic print_ports(int slot, int bw, int bh);
+    $fdisplay(report, "");
+    $fdisplay(report, "== interpolator cycles that place four reads for the next cycle, %s ==", slot_title(slot, bh));
+    for (int c = 0; c < cause_total[INTERP]; c++)
+      if (count[slot][INTERP][c] != 0)
+        $fdisplay(report, "%s%s%s%s", pad("interpolator", 19), pad(cause_name[INTERP][c], 48),
+                  lead($sformatf("%0d", ports_full[slot][c]), 9), lead($sformatf("of %0d", count[slot][INTERP][c]), 12));
   endtask
 
   function automatic string relative(longint event_cycle, longint origin);
@@ -996,6 +1093,83 @@ module mctf_accounting;
     end
   endtask
 
+  // Average one step of the timeline over the inner blocks of a refined row
+  function automatic real step_mean(int later_kind, int earlier_kind, int row, int bw);
+    longint sum;
+    int blocks;
+    sum = 0;
+    blocks = 0;
+    for (int c = 1; c < bw - 1; c++) begin
+      int n;
+      n = row * bw + c;
+      if (n < event_count[later_kind] && n < event_count[earlier_kind] && n < MAX_BLOCKS) begin
+        sum += event_cycle[later_kind][n] - event_cycle[earlier_kind][n];
+        blocks++;
+      end
+    end
+    return blocks == 0 ? 0.0 : real'(sum) / real'(blocks);
+  endfunction
+
+  task automatic print_timeline(int bw, int bh);
+    string step_name [EVENTS];
+    step_name[E_READ_END] = "first read request to last read granted";
+    step_name[E_REGION] = "last read granted to last region row in its slot";
+    step_name[E_HALF_START] = "region in its slot to half-pel pass start";
+    step_name[E_HALF_END] = "half-pel pass";
+    step_name[E_BEST] = "half-pel pass end to handover of its best";
+    step_name[E_QUARTER_END] = "quarter-pel pass";
+    step_name[E_STORED] = "quarter-pel pass end to vector store write";
+    $fdisplay(report, "");
+    $fdisplay(report, "== refinement timeline: cycles a block, mean over blocks 1 to BW-2 of each refined row ==");
+    for (int r = 1; r < bh && r < MAX_STRIPS; r++) begin
+      real lead_sum;
+      real slack_sum;
+      real answer_sum;
+      real ahead_sum;
+      int blocks;
+      $fdisplay(report, "refined row %0d (refined while row %0d is blended):", r, r - 1);
+      for (int e = E_READ_END; e <= E_STORED; e++)
+        $fdisplay(report, "  %s%s", pad(step_name[e], 52), lead($sformatf("%0.2f", step_mean(e, e - 1, r, bw)), 8));
+      $fdisplay(report, "  %s%s", pad("first read request to vector store write", 52),
+                lead($sformatf("%0.2f", step_mean(E_STORED, E_READ_START, r, bw)), 8));
+
+      // Compare each refined block with the blended block that needs it
+      // Block (r - 1, c - 1) asks for the set that holds (r, c) as its lower
+      // right neighbour.
+      lead_sum = 0.0;
+      slack_sum = 0.0;
+      answer_sum = 0.0;
+      ahead_sum = 0.0;
+      blocks = 0;
+      for (int c = 2; c < bw - 1; c++) begin
+        int n;
+        int m;
+        n = r * bw + c;
+        m = (r - 1) * bw + c - 1;
+        if (n < event_count[E_STORED] && n < MAX_BLOCKS && m < event_count[E_BLOCK_START] && m >= 1) begin
+          lead_sum += real'(c - read_lead[n]);
+          slack_sum += real'(event_cycle[E_SET_ASKED][m] - event_cycle[E_STORED][n]);
+          answer_sum += real'(event_cycle[E_SET_IN][m] - event_cycle[E_SET_ASKED][m]);
+          ahead_sum += real'(event_cycle[E_BLOCK_START][m - 1] - event_cycle[E_SET_IN][m]);
+          blocks++;
+        end
+      end
+      if (blocks != 0) begin
+        $fdisplay(report, "  %s%s", pad("blocks between the read start and the blended block", 52),
+                  lead($sformatf("%0.2f", lead_sum / real'(blocks)), 8));
+        $fdisplay(report, "  %s%s", pad("store write to the request that needs it", 52),
+                  lead($sformatf("%0.2f", slack_sum / real'(blocks)), 8));
+        $fdisplay(report, "  %s%s", pad("request to its set in the queue", 52),
+                  lead($sformatf("%0.2f", answer_sum / real'(blocks)), 8));
+        $fdisplay(report, "  %s%s", pad("set in the queue to the start of the block before", 52),
+                  lead($sformatf("%0.2f", ahead_sum / real'(blocks)), 8));
+      end
+    end
+    $fdisplay(report, "the store write is the cycle the vector store takes the result; a request waits in the store");
+    $fdisplay(report, "until its lower right neighbour is written; a set that arrives after the block before has");
+    $fdisplay(report, "started (last line negative) leaves the primes of its block no time to be read ahead");
+  endtask
+
   final begin
     string path;
     int bw;
@@ -1028,9 +1202,13 @@ module mctf_accounting;
       if (cycles[s] != 0)
         print_slot(s, bw, bh, 1'b0);
     print_banks(SLOT_WINDOW, bw, bh);
+    print_banks(SLOT_BLOCKS, bw, bh);
+    print_ports(SLOT_WINDOW, bw, bh);
+    print_ports(SLOT_BLOCKS, bw, bh);
     print_banks(SLOT_WHOLE, bw, bh);
     print_row_kinds();
     print_best();
+    print_timeline(bw, bh);
     print_strips(bw, bh);
     print_rows(bw, bh);
 
