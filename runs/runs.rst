@@ -258,6 +258,19 @@ or taps.
      -
      - 20,917
      - ``021-bank-order-and-strip-turn.rst``
+   * - 022
+     - ``dbb9c1c``
+     - RTL bench with the cycle accounting probe on release 2.0, ``workload``
+       and ``unrelated``: row 0 loses 5.63 cycles a block to the loop through
+       the window and refinement
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``022-accounting-release-2.0.rst``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 that the ``record`` check compares. Its ``mctf`` rows were last written by the whole run of

@@ -186,7 +186,7 @@ project's sign-off and which the project needs to build and to pass CI.
 | `make own-checks` | rules report, skew, SLVT share, utilization, scan shift, four-state reset, outline, timing model |
 | `make faults` | each own check on a broken input, where it must fail |
 | `make reset-random` | the reset runs of the bench from random start states |
-| `make accounting accounting-fault` | the cycle accounting of the bench's `workload` and `unrelated` runs by unit and cause into `build/accounting` (run 020), and the same probe with broken tallies, where it must fail |
+| `make accounting accounting-fault` | the cycle accounting of the bench's `workload` and `unrelated` runs by unit and cause into `build/accounting` (runs 020 and 022), and the same probe with broken tallies, where it must fail |
 | `make picture` | the layout picture above, from the final DEF |
 | `make signoff` | everything from a clean checkout through the ECO round and the hand-off views, then one `signoff run` of `signoff/mctf.toml` at `SIGNOFF_JOBS` (3) jobs and the own checks on its database; the run compares its figures with `runs/signoff.csv`, and `SIGNOFF_FLAGS` reaches it (`--record` renews the figures, `--release` applies the release bars) |
 
