@@ -258,6 +258,11 @@ or taps.
      -
      - 20,917
      - ``021-bank-order-and-strip-turn.rst``
+   * - 022
+     - ``dbb9c1c``
+     - RTL bench with the cycle accounting probe on release 2.0, ``workload``
+       and ``unrelated``: row 0 loses 5.63 cycles a block to the loop through
+       the window and refinement
    * - 023
      - ``dbb9c1c``
      - synthesis of release 2.0, cells and area by unit against the budget
@@ -267,6 +272,7 @@ or taps.
      -
      -
      -
+<<<<<<< HEAD
      - 26,169
      - ``023-first-synthesis-2.0.rst``
    * - 024
@@ -280,6 +286,10 @@ or taps.
      -
      - 26,169 (synthesis)
      - ``024-trial-placement-2.0.rst``
+=======
+     -
+     - ``022-accounting-release-2.0.rst``
+>>>>>>> probe
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 that the ``record`` check compares. Its ``mctf`` rows were last written by the whole run of
