@@ -263,6 +263,14 @@ or taps.
      - RTL bench with the cycle accounting probe on release 2.0, ``workload``
        and ``unrelated``: row 0 loses 5.63 cycles a block to the loop through
        the window and refinement
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``022-accounting-release-2.0.rst``
    * - 023
      - ``dbb9c1c``
      - synthesis of release 2.0, cells and area by unit against the budget
@@ -272,7 +280,6 @@ or taps.
      -
      -
      -
-<<<<<<< HEAD
      - 26,169
      - ``023-first-synthesis-2.0.rst``
    * - 024
@@ -286,10 +293,6 @@ or taps.
      -
      - 26,169 (synthesis)
      - ``024-trial-placement-2.0.rst``
-=======
-     -
-     - ``022-accounting-release-2.0.rst``
->>>>>>> probe
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 that the ``record`` check compares. Its ``mctf`` rows were last written by the whole run of
