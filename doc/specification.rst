@@ -309,25 +309,46 @@ stretches.
 Measured throughput
 ~~~~~~~~~~~~~~~~~~~
 
-The testbench measures the rate on two runs at 0.943 ns (run 008):
+The testbench measures the rate on two runs at 0.943 ns. The release 2.0 RTL
+of commit ``dbb9c1c`` gives these figures (run 022), with release 1.1's for
+comparison (run 020):
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - figure
+     - release 1.1
+     - release 2.0 RTL
    * - ``workload``: one frame of 256 x 2 blocks, a smooth field with a moving
-       object
-     - 3,073 Msamples/s (``FIGURE output_msps``), 33.1 cycles a block
-   * - ``unrelated``: a different vector in every block
-     - 58.8 cycles a block (``FIGURE cycles_per_block``)
+       object (``FIGURE output_msps``)
+     - 3,073 Msamples/s
+     - 3,758 Msamples/s
+   * - ``workload``, block row 1, blended only
+     - 30.3 cycles a block
+     - 24.00 cycles a block
+   * - ``workload``, block row 0, blended while row 1 is refined
+     - 35.0 cycles a block
+     - 29.55 cycles a block
+   * - ``unrelated``: a different vector in every block (``FIGURE cycles_per_block``)
+     - 58.8 cycles a block
+     - 38.9 cycles a block
 
-The workload meets the goal of 3,000 Msamples/s with about 2% to spare.
-Refinement reads each block's region once, and the fill and refinement share
-the banks that the interpolator leaves free, word by word. The first block row
-of a strip then takes about 36.5 cycles a block, and the blending-only row
-about 31.3, where the interpolator's row sequencing sets the pace. Runs 002
-and 008 record how the figure was reached.
+The goal is 4,000 Msamples/s on the workload, which leaves about 13,030
+cycles for the run's output window. The blending-only row keeps the 24-cycle
+slot. The row that is blended while the next row is refined is limited by a
+loop through the window: refinement of block ``c + 1`` of the next row must
+write its vector before block ``c`` can be blended, it needs about 88 cycles
+from its first read to its result, and the 24 word columns of the window
+allow only 3.8 blocks of lead between the fill and the interpolator's oldest
+column. The interpolator then waits for neighbour sets (3.1 cycles a block)
+and cannot read the next block's primes ahead (1.1 cycles a block). This row
+does not meet the slot yet, and the workload goal is open.
+
+With unrelated vectors the row sequencer sets the rate. The two cycles of
+each row take 24 cycles a block, rows whose other reads do not all fit the
+read slots add 6.5 and primes 5.9. The four read ports are 62% used and the
+banks are idle 48% of the time, so neither bounds this figure. It stays above
+the aim of 36 cycles a block.
 
 Vector store
 ~~~~~~~~~~~~
