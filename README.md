@@ -148,9 +148,34 @@ section above.
 | LVS | no error beyond a stock block's | 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes; the kit has no LVS deck) | met |
 | DRC | no error beyond a stock block's | 0 markers beyond the 75,666 in 14 rules that stock blocks break too, on 132 of the die's 658 windows that the deck draws | met |
 | hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, rules report, all within the frozen outline | written by `make views` into `build/handoff` with a manifest; outline check passes (LEF, GDS and DEF all 461.70 x 135.00 um); each Liberty view within 0.7 ps of flat timing at every interface (SS and FF in the release run, TT too with the scripts of `8f9ae05`) | met |
-| CI | about 20 minutes | 11 min 40 s for `.ci/run` on a clean clone of `f939627` with an empty HOME, with the change's functional checks and early run in a third lane (11 min 38 s for `9ed5eac` beside a whole sign-off run) | met |
+| CI | about 20 minutes | release 1.1: 11 min 40 s for `.ci/run` on a clean clone of `f939627` with an empty HOME. Main with the release 2.0 RTL: 16 min 21 s on a clean clone of `9a3d1c6` with an empty HOME, exit 0, the placement check a listed miss | met |
 
 ## What stays open
+
+Release 2.0, on main (not signed off):
+
+- The workload gives 3,758 Msamples/s against the goal of 4,000. The row
+  that is blended while the next row is refined runs at 29.55 cycles a
+  block, held by the loop through the window and refinement (run 022). The
+  record names the first change: a half-pel pass that follows the region
+  rows as they arrive, estimated to bring the window to about 12,900 cycles
+  (an estimate, not a run).
+- The unrelated run gives 38.9 cycles a block against the aim of 36, set by
+  the row sequencer's read placement (run 022).
+- The first synthesis is 160,902 cells (planned 150,000) and starts at 60.9%
+  of the frozen core against 60% at most (runs 023 and 024), so about
+  640 um2 must still be recovered, in the prediction path first.
+- Placed WNS at SS is -79.3 ps (interpolator to blender) against the aim of
+  about -47 ps (run 024). Clock tree, routing and sign-off of release 2.0
+  have not run.
+- Mutants pass their bars in CI (27 of 30 and 19 of 20 on commit
+  `9a3d1c6`), with survivors in the fill's refinement limit
+  (`mctf_win_fill.sv` line 75), the row sequencer's oldest column and its
+  planning flag (`mctf_rdseq.sv` lines 780 and 791) and the sign test of a
+  refinement centre sum (`mctf_refine_array.sv` line 17). Each still needs a
+  better unit test, because the bench is locked.
+
+Releases 1.0 and 1.1:
 
 - Hold at FF is +9.0 ps, on an SRAM write-data pin
   (`g_wbank[11].u_sram.u_macro/wd_in[42]`). It meets the specification, but
