@@ -775,7 +775,8 @@ plan carries the fixes of the four findings below.
        2 cycles across both boundaries.
      - bench ``workload`` against the goal of 4,000 Msamples/s; the cycle
        accounting before and after the change, with the priming losses by
-       row
+       row (runs 020 and 022: the blending-only row now leaves a row every
+       2 cycles, 24.00 cycles a block)
    * - T2
      - The unrelated-vector aim rested on the wrong cause. A row with six
        reads takes a setup cycle and two issue cycles, and the primes add
@@ -787,7 +788,8 @@ plan carries the fixes of the four findings below.
        to eight reads leaves every 2 cycles. The scheduler's order stays
        unless the accounting shows a starved requester.
      - bench ``unrelated`` (``FIGURE cycles_per_block``, aim 36), with the
-       limiting cause from the accounting in the specification
+       limiting cause from the accounting in the specification (run 022:
+       38.9, set by the row sequencer's read placement)
    * - T3
      - A word column of 72 words takes 15 west beats, so a block needs 20
        beats (83% of cycles), not 19.2. The fill starts a strip only when
@@ -797,8 +799,9 @@ plan carries the fixes of the four findings below.
      - The goal's derivation counts a turn of about 270 cycles. The
        integration notes give 20 beats a block and the 255-beat burst. The
        turn is shortened where the accounting shows that it pays.
-     - cycle accounting of the strip turn; the integration notes' port
-       rates; bench ``workload``
+     - cycle accounting of the strip turn (runs 020, 021 and 022: 261, 156
+       and 160 cycles without a beat); the integration notes' port rates;
+       bench ``workload``
    * - T4
      - The area budget left out the second set of row buffers and broke the
        size ceiling. The 5,472 bits of the second set alone are about 10,900
@@ -809,5 +812,6 @@ plan carries the fixes of the four findings below.
        150,000 cells, the change is paid for first by area recovery in the
        units that it rebuilds, and the starting utilization is held to 60%
        in the frozen outline and given beside the requirements' 52%.
-     - first synthesis by unit against the budget; sign-off ``size``; the
-       own utilization check on the first placement
+     - first synthesis by unit against the budget (run 023: 1,891 um2
+       over); sign-off ``size``; the own utilization check on the first
+       placement (run 024: 60.9%, open)
