@@ -8,6 +8,8 @@ module mctf_blend #(
   input  logic                        pr_valid,
   input  logic [1:0]                  pr_group,
   input  logic [3:0]                  pr_index,
+  input  logic [1:0]                  pr_next_group,
+  input  logic [3:0]                  pr_next_index,
   input  logic                        pr_parity,
   input  logic [4:0]                  pr_stamp,
   input  logic [LANES-1:0][3:0][9:0]  pr_pred,
@@ -71,6 +73,19 @@ module mctf_blend #(
     return compress(fifth[0], fifth[1], fourth[1]);
   endfunction
 
+  // Look up each lane's horizontal weight a cycle ahead
+  // The group register fans out to every lane's weighting, so the weights are
+  // taken from the interpolator's stage before and held here in step with it.
+  logic [LANES-1:0][5:0]        lane_weight;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      logic [3:0] x;
+      x = 4'(pr_next_group * LANES + l);
+      lane_weight[l] <= pr_next_index[3] ? chroma_weight(x[2:1]) : luma_weight(x[2:0]);
+    end
+  end
+
   // Weight the horizontal pairs
   // The four-weight sum is factored exactly as wy A + (64 - wy) B with
   // A = wx Pown + (64 - wx) Ph and B = wx Pv + (64 - wx) Pd.
@@ -100,12 +115,10 @@ module mctf_blend #(
     w1_stamp <= pr_stamp;
     w1_weight <= chroma ? chroma_weight(pr_index[1:0]) : luma_weight(pr_index[2:0]);
     for (int l = 0; l < LANES; l++) begin
-      logic [3:0]       x;
       logic [5:0]       wx;
       logic [1:0][21:0] upper;
       logic [1:0][21:0] lower;
-      x = 4'(pr_group * LANES + l);
-      wx = chroma ? chroma_weight(x[2:1]) : luma_weight(x[2:0]);
+      wx = lane_weight[l];
       upper = mix(wx, 16'(pr_pred[l][0]), 16'(pr_pred[l][1]), 22'd0);
       lower = mix(wx, 16'(pr_pred[l][2]), 16'(pr_pred[l][3]), 22'd0);
       w1_upper[l] <= 16'(upper[0] + upper[1]);

@@ -42,6 +42,8 @@ module mctf_interp
   output logic                          pr_valid,
   output logic [1:0]                    pr_group,
   output logic [3:0]                    pr_index,
+  output logic [1:0]                    pr_next_group,
+  output logic [3:0]                    pr_next_index,
   output logic                          pr_parity,
   output logic [4:0]                    pr_stamp,
   output logic [LANES-1:0][3:0][9:0]    pr_pred,
@@ -757,6 +759,8 @@ module mctf_interp
   assign pr_valid = stage_valid[FILTER_STAGES-1];
   assign pr_group = stage_group[FILTER_STAGES-1];
   assign pr_index = stage_index[FILTER_STAGES-1];
+  assign pr_next_group = stage_group[FILTER_STAGES-2];
+  assign pr_next_index = stage_index[FILTER_STAGES-2];
   assign pr_parity = stage_parity[FILTER_STAGES-1];
   assign pr_stamp = stage_stamp[FILTER_STAGES-1];
 

@@ -50,6 +50,8 @@ module mctf_predict #(
   logic                        pr_valid;
   logic [1:0]                  pr_group;
   logic [3:0]                  pr_index;
+  logic [1:0]                  pr_next_group;
+  logic [3:0]                  pr_next_index;
   logic                        pr_parity;
   logic [4:0]                  pr_stamp;
   logic [LANES-1:0][3:0][9:0]  pr_pred;
@@ -97,6 +99,8 @@ module mctf_predict #(
     .pr_valid         (pr_valid),
     .pr_group         (pr_group),
     .pr_index         (pr_index),
+    .pr_next_group    (pr_next_group),
+    .pr_next_index    (pr_next_index),
     .pr_parity        (pr_parity),
     .pr_stamp         (pr_stamp),
     .pr_pred          (pr_pred),
@@ -109,6 +113,8 @@ module mctf_predict #(
     .pr_valid  (pr_valid),
     .pr_group  (pr_group),
     .pr_index  (pr_index),
+    .pr_next_group (pr_next_group),
+    .pr_next_index (pr_next_index),
     .pr_parity (pr_parity),
     .pr_stamp  (pr_stamp),
     .pr_pred   (pr_pred),
