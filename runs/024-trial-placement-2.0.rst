@@ -53,6 +53,30 @@ interpolator's last stage or the blender's first. The quarter-pel engine's
 centre filter input, which a separate placement of the refinement branch put
 at -16.6 ps, came out at -42.3 ps here, so its margin moves with placement.
 
-Not done in this run: clock tree, routing and sign-off. The utilization and
-the interpolator path are the next work, and the first full flow waits for
-both.
+Commit ``87bd27f``, placed again the same way, fixes that path in the RTL. Each
+blend lane's horizontal weight is now looked up from the interpolator's stage
+before and held in a register per lane, so the group register drives 24
+weight registers instead of every lane's weighting. The bench gives the same
+figures (16 of 16), and placed timing at SS comes within the aim:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``dbb9c1c``
+     - ``87bd27f``
+   * - WNS, TNS (ps)
+     - -79.3, -3,492
+     - -29.7, -540
+   * - worst group
+     - interpolator to blender, 29 endpoints
+     - interpolator inside, 18 endpoints (vertical filter)
+   * - synthesized cells, cell area
+     - 160,902, 26,169 um2
+     - 161,488, 26,243 um2
+   * - starting utilization (core sizing script)
+     - 61.1%
+     - 61.2%
+
+Not done in this run: clock tree, routing and sign-off. The utilization is
+the next work, and the first full flow waits for it.

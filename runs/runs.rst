@@ -284,9 +284,10 @@ or taps.
      - ``023-first-synthesis-2.0.rst``
    * - 024
      - ``dbb9c1c``
-     - trial placement of release 2.0 (starting utilization 60.9%)
-     - -79.3
-     - -3,492
+     - trial placement of release 2.0 (starting utilization 60.9%), then
+       with the blend weights registered per lane (``87bd27f``)
+     - -79.3, then -29.7
+     - -3,492, then -540
      -
      -
      -
