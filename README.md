@@ -47,7 +47,7 @@ release 2.0 has been routed yet.
 | unrelated vectors, `FIGURE cycles_per_block` | 58.8 | 38.9 (aim 36) | bench |
 | strip turn of the workload | 261 cycles | 156 cycles with the release 1.1 readers | run 021 |
 | synthesized cells, cell area | 132,704, 20,924 um2 | 160,902, 26,169 um2 (planned 150,000) | run 023 |
-| starting utilization in the frozen outline | 52.0% | 60.9% (60% at most, open) | run 024 |
+| starting utilization in the frozen outline | 52.0% | 61.0% (60% at most, open) | run 024 |
 | placed WNS at SS, before the clock tree | -53.3 ps | -29.7 ps (aim about -47) | run 024, commit `87bd27f` |
 
 ## Release 1.0
@@ -163,7 +163,8 @@ Release 2.0, on main (not signed off):
 - The unrelated run gives 38.9 cycles a block against the aim of 36, set by
   the row sequencer's read placement (run 022).
 - The first synthesis is 160,902 cells (planned 150,000) and starts at 60.9%
-  of the frozen core against 60% at most (runs 023 and 024), so about
+  of the frozen core against 60% at most (61.0% after the weight registers;
+  runs 023 and 024), so about
   640 um2 must still be recovered, in the prediction path first.
 - Placed WNS at SS is -29.7 ps, within the aim of about -47 ps, after the
   blend weights were registered per lane (run 024). Clock tree, routing and
