@@ -148,7 +148,7 @@ section above.
 | LVS | no error beyond a stock block's | 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes; the kit has no LVS deck) | met |
 | DRC | no error beyond a stock block's | 0 markers beyond the 75,666 in 14 rules that stock blocks break too, on 132 of the die's 658 windows that the deck draws | met |
 | hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, rules report, all within the frozen outline | written by `make views` into `build/handoff` with a manifest; outline check passes (LEF, GDS and DEF all 461.70 x 135.00 um); each Liberty view within 0.7 ps of flat timing at every interface (SS and FF in the release run, TT too with the scripts of `8f9ae05`) | met |
-| CI | about 20 minutes | release 1.1: 11 min 40 s for `.ci/run` on a clean clone of `f939627` with an empty HOME. Main with the release 2.0 RTL: 16 min 21 s on a clean clone of `9a3d1c6` with an empty HOME, exit 0, the placement check a listed miss | met |
+| CI | about 20 minutes | release 1.1: 11 min 40 s for `.ci/run` on a clean clone of `f939627` with an empty HOME. Main with the release 2.0 RTL: 16 min 24 s on a clean clone of `248f647` with an empty HOME, exit 0, the placement check a listed miss | met |
 
 ## What stays open
 
@@ -170,7 +170,7 @@ Release 2.0, on main (not signed off):
   blend weights were registered per lane (run 024). Clock tree, routing and
   sign-off of release 2.0 have not run.
 - Mutants pass their bars in CI (27 of 30 and 19 of 20 on commit
-  `9a3d1c6`), with survivors in the fill's refinement limit
+  `248f647`), with survivors in the fill's refinement limit
   (`mctf_win_fill.sv` line 75), the row sequencer's oldest column and its
   planning flag (`mctf_rdseq.sv` lines 780 and 791) and the sign test of a
   refinement centre sum (`mctf_refine_array.sv` line 17). Each still needs a
