@@ -139,6 +139,7 @@ ci-unit:
 	bash tests/unit/run_refine.sh $(CI_OUT)/unit
 	bash tests/unit/run_interp.sh $(CI_OUT)/unit
 	bash tests/unit/run_rate.sh $(CI_OUT)/unit
+	bash tests/unit/run_fill.sh $(CI_OUT)/unit
 	JOBS=$(THREADS) BUILD_DIR=$(CI_OUT)/unit/lanes bash tests/unit/run_lanes.sh
 
 ci-flow:
@@ -169,6 +170,9 @@ ci-faults:
 	! bash tests/unit/run_interp.sh $(CI_OUT)/unit_fault -DSWAP_SLOT_DATA > $(CI_OUT)/interp_fault.log 2>&1
 	grep -q "prediction 0: got" $(CI_OUT)/interp_fault.log
 	@echo "ci: interpolator test fails on own rows out of order, as it must"
+	! bash tests/unit/run_fill.sh $(CI_OUT)/unit_fault --mutant fill_rf_limit > $(CI_OUT)/fill_rf_limit_fault.log 2>&1
+	grep -q "taken beyond the limit of refinement" $(CI_OUT)/fill_rf_limit_fault.log
+	@echo "ci: fill test fails with bit 4 of the refinement limit stuck at 1, as it must"
 	! $(MAKE) --no-print-directory check-place FLOOR_CHECK_ARGS="MCTF_MAX_UTIL=0.50" > $(CI_OUT)/check_place_fault.log 2>&1
 	@echo "ci: placement check fails on a utilization limit below the start, as it must"
 	! $(LISTED) unlisted-fault false > $(CI_OUT)/listed_fault.log 2>&1
