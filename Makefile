@@ -140,6 +140,7 @@ ci-unit:
 	bash tests/unit/run_interp.sh $(CI_OUT)/unit
 	bash tests/unit/run_rate.sh $(CI_OUT)/unit
 	bash tests/unit/run_fill.sh $(CI_OUT)/unit
+	bash tests/unit/run_liveness.sh $(CI_OUT)/unit
 	JOBS=$(THREADS) BUILD_DIR=$(CI_OUT)/unit/lanes bash tests/unit/run_lanes.sh
 
 ci-flow:
@@ -173,6 +174,12 @@ ci-faults:
 	! bash tests/unit/run_fill.sh $(CI_OUT)/unit_fault --mutant fill_rf_limit > $(CI_OUT)/fill_rf_limit_fault.log 2>&1
 	grep -q "taken beyond the limit of refinement" $(CI_OUT)/fill_rf_limit_fault.log
 	@echo "ci: fill test fails with bit 4 of the refinement limit stuck at 1, as it must"
+	! bash tests/unit/run_liveness.sh $(CI_OUT)/unit_fault --mutant rdseq_plan_oldest > $(CI_OUT)/rdseq_plan_oldest_fault.log 2>&1
+	grep -q "next_col fell from" $(CI_OUT)/rdseq_plan_oldest_fault.log
+	@echo "ci: liveness test fails with bit 3 of the registered oldest column stuck at 0, as it must"
+	! bash tests/unit/run_liveness.sh $(CI_OUT)/unit_fault --mutant rdseq_plan_busy > $(CI_OUT)/rdseq_plan_busy_fault.log 2>&1
+	grep -q "row_done while reads [01]* are presented" $(CI_OUT)/rdseq_plan_busy_fault.log
+	@echo "ci: liveness test fails with the busy flag of the placed reads inverted, as it must"
 	! $(MAKE) --no-print-directory check-place FLOOR_CHECK_ARGS="MCTF_MAX_UTIL=0.50" > $(CI_OUT)/check_place_fault.log 2>&1
 	@echo "ci: placement check fails on a utilization limit below the start, as it must"
 	! $(LISTED) unlisted-fault false > $(CI_OUT)/listed_fault.log 2>&1
