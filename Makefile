@@ -141,6 +141,7 @@ ci-unit:
 	bash tests/unit/run_rate.sh $(CI_OUT)/unit
 	bash tests/unit/run_fill.sh $(CI_OUT)/unit
 	bash tests/unit/run_liveness.sh $(CI_OUT)/unit
+	bash tests/unit/run_centre_clip.sh $(CI_OUT)/unit
 	JOBS=$(THREADS) BUILD_DIR=$(CI_OUT)/unit/lanes bash tests/unit/run_lanes.sh
 
 ci-flow:

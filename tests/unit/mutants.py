@@ -46,6 +46,23 @@ MUTANTS = {
         "plane_j[k] = saturate(13'(j1[k]));",
         "plane_j[k] = (k == 7) ? saturate_flipped(13'(j1[k])) : saturate(13'(j1[k]));",
     ),
+    # Sign of centre sample 7 inverted in the same test, which must show
+    "refine_centre_sign": (
+        "mctf_refine_array.sv",
+        "function automatic logic [9:0] sample(input logic [139:0] row, input int index);",
+        "function automatic logic [9:0] saturate_flipped(input logic signed [12:0] value);\n"
+        "    if ((value ^ 13'sh1800) < 0) begin\n"
+        "      return 10'd0;\n"
+        "    end\n"
+        "    if (value > 13'sd1023) begin\n"
+        "      return 10'd1023;\n"
+        "    end\n"
+        "    return value[9:0];\n"
+        "  endfunction\n\n"
+        "  function automatic logic [9:0] sample(input logic [139:0] row, input int index);",
+        "plane_j[k] = saturate(13'(j1[k]));",
+        "plane_j[k] = (k == 7) ? saturate_flipped(13'(j1[k])) : saturate(13'(j1[k]));",
+    ),
 }
 
 
