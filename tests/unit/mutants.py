@@ -7,9 +7,10 @@ import sys
 from pathlib import Path
 
 # Each mutant names a file, then pairs of a statement as written in the RTL
-# and its replacement, which together apply the sign-off mutant. The statement must occur exactly
-# once, so an edit of the RTL that moves or rewrites it stops the fault run
-# instead of letting it pass on an unchanged copy.
+# and its replacement, which together apply the sign-off mutant. Each
+# statement must occur exactly once, so an edit of the RTL that moves or
+# rewrites it stops the fault run instead of letting it pass on an unchanged
+# copy.
 MUTANTS = {
     # Bit 4 of the refinement limit's sum stuck at 1
     "fill_rf_limit": (
@@ -18,6 +19,9 @@ MUTANTS = {
         "rf_limit <= {(12'(rf_next_col) + 12'd17) | 12'h010, 2'b11};",
     ),
     # Bit 3 of the registered oldest column stuck at 0
+    # The bit is cleared at the register's input. Its only reader is
+    # pending_col behind plan_busy, which is 0 until the register has been
+    # clocked, so this matches a stuck output.
     "rdseq_plan_oldest": (
         "mctf_rdseq.sv",
         "plan_oldest <= rows_col;",
