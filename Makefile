@@ -137,6 +137,7 @@ ci-unit:
 	bash tests/unit/run_bank_map.sh $(CI_OUT)/unit
 	bash tests/unit/run_win_sched.sh $(CI_OUT)/unit
 	bash tests/unit/run_refine.sh $(CI_OUT)/unit
+	bash tests/unit/run_vstore.sh $(CI_OUT)/unit
 	bash tests/unit/run_interp.sh $(CI_OUT)/unit
 	bash tests/unit/run_rate.sh $(CI_OUT)/unit
 	JOBS=$(THREADS) BUILD_DIR=$(CI_OUT)/unit/lanes bash tests/unit/run_lanes.sh
@@ -166,6 +167,18 @@ ci-faults:
 	! bash tests/unit/run_refine.sh $(CI_OUT)/unit_fault -DHANDOVER_FAULT > $(CI_OUT)/refine_handover_fault.log 2>&1
 	grep -q "SAD [0-9]*, expected" $(CI_OUT)/refine_handover_fault.log
 	@echo "ci: refinement test fails on a broken handover, as it must"
+	! bash tests/unit/run_refine.sh $(CI_OUT)/unit_fault -DSTREAM_TAP_FAULT > $(CI_OUT)/refine_stream_fault.log 2>&1
+	grep -q "SAD [0-9]*, expected" $(CI_OUT)/refine_stream_fault.log
+	@echo "ci: refinement test fails on a half-pel row tap that ignores gaps, as it must"
+	! bash tests/unit/run_vstore.sh $(CI_OUT)/unit_fault -DSAME_CYCLE_FAULT > $(CI_OUT)/vstore_same_fault.log 2>&1
+	grep -q "set of block .*, expected" $(CI_OUT)/vstore_same_fault.log
+	@echo "ci: vector store test fails on a request taken during a write, as it must"
+	! bash tests/unit/run_vstore.sh $(CI_OUT)/unit_fault -DEARLY_FAULT > $(CI_OUT)/vstore_early_fault.log 2>&1
+	grep -q "taken before block" $(CI_OUT)/vstore_early_fault.log
+	@echo "ci: vector store test fails on a request taken before its neighbour, as it must"
+	! bash tests/unit/run_vstore.sh $(CI_OUT)/unit_fault -DLATE_FAULT > $(CI_OUT)/vstore_late_fault.log 2>&1
+	grep -q "waited more than one cycle" $(CI_OUT)/vstore_late_fault.log
+	@echo "ci: vector store test fails on a request taken a cycle late, as it must"
 	! bash tests/unit/run_interp.sh $(CI_OUT)/unit_fault -DSWAP_SLOT_DATA > $(CI_OUT)/interp_fault.log 2>&1
 	grep -q "prediction 0: got" $(CI_OUT)/interp_fault.log
 	@echo "ci: interpolator test fails on own rows out of order, as it must"

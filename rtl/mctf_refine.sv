@@ -37,6 +37,17 @@ module mctf_refine
     return (index == 2'(SOURCES - 1)) ? 2'd0 : index + 1'b1;
   endfunction
 
+  function automatic logic [139:0] pick_slot(input logic [139:0] rows [SLOTS], input logic [1:0] slot);
+    logic [139:0] result;
+    result = rows[0];
+    for (int k = 1; k < SLOTS; k++) begin
+      if (slot == 2'(k)) begin
+        result = rows[k];
+      end
+    end
+    return result;
+  endfunction
+
   function automatic logic [79:0] pick_source(input logic [79:0] rows [SOURCES], input logic [1:0] buffer);
     logic [79:0] result;
     result = rows[0];
@@ -64,6 +75,7 @@ module mctf_refine
   logic vec_take;
   logic read_start;
   logic half_busy, half_pass_end, half_ok, half_start, half_done;
+  logic half_rotate, half_stream, rotate_start, stream_start, half_feed;
   logic quarter_busy, quarter_pass_end, quarter_start, quarter_done;
   logic [3:0] quarter_index;
 
@@ -452,22 +464,53 @@ module mctf_refine
   end
 
   // Engine sequencing
-  // A region goes through the half-pel engine, which hands its best to the quarter-pel engine in
-  // the cycle it is known and takes the next region. The quarter-pel engine is always free then,
-  // because half-pel results are at least one 14-row pass apart.
+  // The half-pel engine follows a region's rows as they arrive when it is free at the first row
+  // and the block's source is in. Otherwise the region waits in its slot, and the engine later
+  // rotates the slot, one row a cycle. The half-pel best goes to the quarter-pel engine in the
+  // cycle it is known. The quarter-pel engine is always free then, because half-pel results are
+  // at least one 14-row pass apart.
 
   logic [1:0] half_slot, half_next_slot;
   logic [1:0] quarter_slot, quarter_next_slot;
   logic [1:0] half_buf;
   logic [15:0] half_sad, quarter_sad;
   logic signed [2:0] half_dx, half_dy, quarter_dx, quarter_dy;
+  logic half_free;
+  logic [1:0] sources_ready;
 
-  assign half_ok = (regions_ready != 3'd0) && is_full(src_full, half_buf);
-  assign half_start = (!half_busy || half_pass_end) && half_ok;
+  assign half_free = !(half_rotate || half_stream) || half_pass_end;
+  assign half_ok = (sources_ready != 2'd0);
+  assign rotate_start = half_free && (regions_ready != 3'd0) && half_ok;
+  assign stream_start = rd_data_valid && (arrive_index == 4'd0) && !half_rotate && !half_stream
+                        && (regions_ready == 3'd0) && half_ok;
+  assign half_start = rotate_start || stream_start;
+  assign half_feed = half_rotate || (rd_data_valid && (half_stream || stream_start));
   assign quarter_start = half_done;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      half_rotate <= 1'b0;
+      half_stream <= 1'b0;
+    end else begin
+      if (rotate_start) begin
+        half_rotate <= 1'b1;
+      end else if (half_pass_end) begin
+        half_rotate <= 1'b0;
+      end
+      if (stream_start) begin
+        half_stream <= 1'b1;
+      end else if (half_pass_end) begin
+        half_stream <= 1'b0;
+      end
+    end
+  end
+
+  // Count the regions left waiting in their slots, and the sources loaded ahead of the half-pel engine
+  // A full buffer may still hold the block three places earlier while its quarter-pel pass runs, so
+  // the half-pel engine counts complete sources instead of reading the buffer's flag.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sources_ready <= '0;
       regions_ready <= '0;
       half_next_slot <= '0;
       half_buf <= '0;
@@ -475,7 +518,8 @@ module mctf_refine
       half_fetch_buf <= '0;
       quarter_fetch_buf <= '0;
     end else begin
-      regions_ready <= regions_ready + 3'(region_done) - 3'(half_start);
+      sources_ready <= sources_ready + 2'(src_block_end) - 2'(half_start);
+      regions_ready <= regions_ready + 3'(region_done && !half_stream) - 3'(rotate_start);
       if (half_start) begin
         half_next_slot <= next_slot(half_next_slot);
         half_buf <= next_source(half_buf);
@@ -491,6 +535,8 @@ module mctf_refine
       end
       assert (!(quarter_start && quarter_busy && !quarter_pass_end))
         else $error("mctf_refine: half-pel best handed over while the quarter-pel engine is busy");
+      assert (!(half_stream && half_pass_end && !region_done))
+        else $error("mctf_refine: half-pel pass and region arrival out of step");
     end
   end
 
@@ -517,7 +563,7 @@ module mctf_refine
     logic [139:0] rows [14];
 
     assign writing = rd_data_valid && (write_slot == 2'(slot));
-    assign half_here = half_busy && (half_slot == 2'(slot));
+    assign half_here = half_rotate && (half_slot == 2'(slot));
     assign quarter_here = quarter_busy && (quarter_slot == 2'(slot));
 
     mctf_clock_gate u_slot_gate (
@@ -550,8 +596,8 @@ module mctf_refine
     .clk(clk),
     .rst(rst),
     .test_en(test_en),
-    .start(half_start),
-    .feed_row(slot_bottom[half_slot]),
+    .feed(half_feed),
+    .feed_row(half_rotate ? pick_slot(slot_bottom, half_slot) : rd_data),
     .source(pick_source(source_bottom, half_fetch_buf)),
     .busy(half_busy),
     .pass_end(half_pass_end),
@@ -571,7 +617,7 @@ module mctf_refine
     .start_sad(half_sad),
     .start_dx(half_dx),
     .start_dy(half_dy),
-    .feed_row(slot_bottom[quarter_slot]),
+    .feed_row(pick_slot(slot_bottom, quarter_slot)),
     .source(pick_source(source_bottom, quarter_fetch_buf)),
     .busy(quarter_busy),
     .pass_end(quarter_pass_end),

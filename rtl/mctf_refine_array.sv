@@ -74,9 +74,9 @@ module mctf_refine_array #(
     );
   end
 
-  // Take the integer row from the window as h1 leaves the vertical filters, one row older when
-  // it is the centre, so that it meets the half row below it. The window shifts one cycle past
-  // the last fed row, so these taps see the same rows as the filters did.
+  // Take the integer row from the window as h1 leaves the vertical filters, from the deeper
+  // place when tap_int_row is 1. Each engine sets the tap by how its window has shifted since
+  // the row was fed.
   assign int_row = tap_int_row ? prior[4] : prior[3];
 
   always_ff @(posedge clk) begin

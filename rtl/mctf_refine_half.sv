@@ -3,7 +3,7 @@ module mctf_refine_half (
   input  logic clk,
   input  logic rst,
   input  logic test_en,
-  input  logic start,
+  input  logic feed,
   input  logic [139:0] feed_row,
   input  logic [79:0] source,
   output logic busy,
@@ -20,32 +20,25 @@ module mctf_refine_half (
   localparam logic signed [2:0] HALF_DX [8] = '{-3'sd2, 3'sd0, 3'sd2, -3'sd2, 3'sd2, -3'sd2, 3'sd0, 3'sd2};
   localparam logic signed [2:0] HALF_DY [8] = '{-3'sd2, -3'sd2, -3'sd2, 3'sd0, 3'sd0, 3'sd2, 3'sd2, 3'sd2};
 
-  // Pass over the 14 region rows, one a cycle
+  // Count the 14 region rows of a pass as they are fed
   logic [3:0] pass_index;
 
-  assign pass_end = busy && (pass_index == 4'd13);
+  assign pass_end = feed && (pass_index == 4'd13);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
       pass_index <= '0;
-    end else if (start) begin
-      busy <= 1'b1;
-      pass_index <= '0;
-    end else if (busy) begin
-      pass_index <= pass_index + 1'b1;
-      if (pass_end) begin
-        busy <= 1'b0;
-      end
+    end else if (feed) begin
+      busy <= !pass_end;
+      pass_index <= pass_end ? 4'd0 : pass_index + 1'b1;
     end
   end
 
-  // Follow the rows through the filters, which take each row straight from the slot's bottom
-  logic feed_valid;
+  // Follow each row through the filters, which take it straight from the feed. Rows may come
+  // with gaps, and every stage has a fixed latency from the row's own feed.
   logic stage_valid [6:9];
   logic [3:0] stage_step [6:9];
-
-  assign feed_valid = busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -53,7 +46,7 @@ module mctf_refine_half (
         stage_valid[s] <= 1'b0;
       end
     end else begin
-      stage_valid[6] <= feed_valid;
+      stage_valid[6] <= feed;
       for (int s = 7; s <= 9; s++) begin
         stage_valid[s] <= stage_valid[s-1];
       end
@@ -68,14 +61,16 @@ module mctf_refine_half (
   end
 
   // Filter array, with the integer row always at the centre
+  // The window shifts only when a row is fed. Two cycles after a row, its integer row is one
+  // window place deeper when the next row followed at once, so the tap follows that feed.
   logic [9:0] plane_g [1:8], plane_b [9], plane_h [1:8], plane_j [9];
 
   mctf_refine_array #(.GH_FIRST(1)) u_array (
     .clk(clk),
     .test_en(test_en),
-    .shift(feed_valid || stage_valid[6]),
+    .shift(feed),
+    .tap_int_row(stage_valid[6]),
     .feed_data(feed_row),
-    .tap_int_row(1'b1),
     .plane_g(plane_g),
     .plane_b(plane_b),
     .plane_h(plane_h),

@@ -105,6 +105,8 @@ module mctf_refine_quarter (
   assign feed_data = pass_shift ? {10'd0, feed_row[139:10]} : feed_row;
 
   // Filter array
+  // Rows are fed on consecutive cycles and the window shifts once past the last one, so the
+  // integer row is one place deeper when it is the centre.
   logic [9:0] plane_g [9], plane_b [9], plane_h [9], plane_j [9];
 
   mctf_refine_array #(.GH_FIRST(0)) u_array (

@@ -47,12 +47,7 @@ module mctf_vstore (
   logic [10:0] last_col;
   logic [9:0]  last_row;
 
-  // write stage
-  logic        write_valid;
-  logic [9:0]  write_row;
-  logic [10:0] write_col;
-  logic        write_data_clk;
-  logic [31:0] write_data;
+  // odd entry pairing
   logic        hold_clk;
   logic [31:0] hold_data;
 
@@ -99,33 +94,6 @@ module mctf_vstore (
     last_row <= cfg_bh - 10'd1;
   end
 
-  // Stage each refined vector
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= res_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (res_valid) begin
-      write_row <= res_row;
-      write_col <= res_col;
-    end
-  end
-
-  mctf_clock_gate u_write_data_gate (
-    .clk         (clk),
-    .enable      (res_valid),
-    .test_enable (test_en),
-    .gated_clk   (write_data_clk)
-  );
-
-  always_ff @(posedge write_data_clk) begin
-    write_data <= res_data;
-  end
-
   // Keep the even entry to pair it with the odd one
   mctf_clock_gate u_hold_gate (
     .clk         (clk),
@@ -152,8 +120,8 @@ module mctf_vstore (
     end else begin
       bank_ce <= 6'd0;
       bank_we <= 1'b0;
-      if (write_valid) begin
-        bank_ce <= 6'(1) << {row_slot(write_row), write_col[1]};
+      if (res_valid) begin
+        bank_ce <= 6'(1) << {row_slot(res_row), res_col[1]};
         bank_we <= 1'b1;
       end else if (accept) begin
         bank_ce <= 6'b111111;
@@ -162,9 +130,9 @@ module mctf_vstore (
   end
 
   always_ff @(posedge clk) begin
-    if (write_valid) begin
-      bank_addr_even <= write_col[9:2];
-      bank_addr_odd <= write_col[9:2];
+    if (res_valid) begin
+      bank_addr_even <= res_col[9:2];
+      bank_addr_odd <= res_col[9:2];
     end else if (word_before[0]) begin
       bank_addr_even <= addr_after;
       bank_addr_odd <= word_before[8:1];
@@ -178,13 +146,13 @@ module mctf_vstore (
   // goes into both halves at first and is written again beside its odd one.
   mctf_clock_gate u_bank_wdata_gate (
     .clk         (clk),
-    .enable      (write_valid),
+    .enable      (res_valid),
     .test_enable (test_en),
     .gated_clk   (bank_wdata_clk)
   );
 
   always_ff @(posedge bank_wdata_clk) begin
-    bank_wdata <= {write_data, write_col[0] ? hold_data : write_data};
+    bank_wdata <= {res_data, res_col[0] ? hold_data : res_data};
   end
 
   for (genvar bank = 0; bank < 6; bank++) begin : g_vbank
@@ -205,28 +173,33 @@ module mctf_vstore (
       done_valid <= 1'b0;
       done_row <= 10'd0;
       done_col <= 11'd0;
-    end else if (write_valid) begin
+    end else if (res_valid) begin
       done_valid <= 1'b1;
-      done_row <= write_row;
-      done_col <= write_col;
+      done_row <= res_row;
+      done_col <= res_col;
     end
   end
 
   // Wait for block (row + 1, min(col + 1, BW - 1)) unless row is the last.
-  // The result is registered, so it is kept only for a request that was
-  // waiting in the cycle before and is still the same one.
+  // The entry being written counts, because a request accepted in the next
+  // cycle reads the banks after the write. The result is registered, so it
+  // is kept only for a request that was waiting in the cycle before and is
+  // still the same one.
+  function automatic logic reaches(input logic [9:0] row, input logic [10:0] col);
+    return (row > nb_req_row + 10'd1)
+           || (row == nb_req_row + 10'd1 && (col > nb_req_col || (col == nb_req_col && nb_req_col == last_col)));
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
       available <= 1'b0;
     end else begin
-      available <= nb_req_valid && !accept && (nb_req_row == last_row
-                   || (done_valid && (done_row > nb_req_row + 10'd1
-                       || (done_row == nb_req_row + 10'd1
-                           && (done_col > nb_req_col || (done_col == nb_req_col && nb_req_col == last_col))))));
+      available <= nb_req_valid && !accept && (nb_req_row == last_row || (done_valid && reaches(done_row, done_col))
+                                               || (res_valid && reaches(res_row, res_col)));
     end
   end
 
-  assign nb_req_ready = available & ~write_valid & (reserved != 3'(QUEUE_DEPTH));
+  assign nb_req_ready = available & ~res_valid & (reserved != 3'(QUEUE_DEPTH));
 
   // Carry the request along with the read
   always_ff @(posedge clk) begin

@@ -41,12 +41,13 @@ module mctf_accounting;
 
   // Half-pel engine causes
   localparam int H_PASS = 0;
-  localparam int H_START = 1;
-  localparam int H_SOURCE = 2;
-  localparam int H_READING = 3;
-  localparam int H_NOT_READ = 4;
-  localparam int H_IDLE = 5;
-  localparam int H_RESET = 6;
+  localparam int H_FOLLOW = 1;
+  localparam int H_START = 2;
+  localparam int H_SOURCE = 3;
+  localparam int H_READING = 4;
+  localparam int H_NOT_READ = 5;
+  localparam int H_IDLE = 6;
+  localparam int H_RESET = 7;
 
   // Quarter-pel engine causes
   localparam int U_PASS = 0;
@@ -161,7 +162,8 @@ module mctf_accounting;
     name_cause(INTERP, I_IDLE, "idle between frames");
     name_cause(INTERP, I_RESET, "reset");
 
-    name_cause(HALF, H_PASS, "half-pel pass");
+    name_cause(HALF, H_PASS, "half-pel pass, row fed");
+    name_cause(HALF, H_FOLLOW, "half-pel pass, next region row not in");
     name_cause(HALF, H_START, "pass start");
     name_cause(HALF, H_SOURCE, "waiting for source beats");
     name_cause(HALF, H_READING, "waiting for a region, read running");
@@ -543,18 +545,21 @@ module mctf_accounting;
     // Refinement engines and their region slots
     begin
       logic half_busy;
+      logic half_fed;
       logic quarter_busy;
       logic ready;
       logic reading;
       logic source_in;
 
-      half_busy = tb.dut.u_refine.half_busy;
+      half_busy = tb.dut.u_refine.half_rotate || tb.dut.u_refine.half_stream || tb.dut.u_refine.half_feed;
+      half_fed = tb.dut.u_refine.half_feed;
       quarter_busy = tb.dut.u_refine.quarter_busy;
       ready = (tb.dut.u_refine.regions_ready != 3'd0);
       reading = tb.dut.u_refine.read_busy || (tb.dut.u_refine.arrive_index != 4'd0);
-      source_in = tb.dut.u_refine.src_full[tb.dut.u_refine.half_buf];
+      source_in = (tb.dut.u_refine.sources_ready != 2'd0);
 
-      hit[HALF][H_PASS] = run && half_busy;
+      hit[HALF][H_PASS] = run && half_fed;
+      hit[HALF][H_FOLLOW] = run && half_busy && !half_fed;
       hit[HALF][H_START] = run && !half_busy && tb.dut.u_refine.half_start;
       hit[HALF][H_SOURCE] = run && !half_busy && ready && !source_in;
       hit[HALF][H_READING] = run && !half_busy && !ready && reading;
@@ -608,8 +613,10 @@ module mctf_accounting;
       hit[READS][Q_COLUMNS] = stopped && open && (tb.dut.u_refine.strip == tb.dut.u_refine.job_strip) && located && !cols_ok;
       hit[READS][Q_SLOT_QUARTER] = slots_full && tb.dut.u_refine.quarter_busy;
       hit[READS][Q_SLOT_BEST] = slots_full && !tb.dut.u_refine.quarter_busy && best_pending;
-      hit[READS][Q_SLOT_HALF] = slots_full && !tb.dut.u_refine.quarter_busy && !best_pending && tb.dut.u_refine.half_busy;
-      hit[READS][Q_SLOT_OTHER] = slots_full && !tb.dut.u_refine.quarter_busy && !best_pending && !tb.dut.u_refine.half_busy;
+      hit[READS][Q_SLOT_HALF] = slots_full && !tb.dut.u_refine.quarter_busy && !best_pending
+                                && (tb.dut.u_refine.half_rotate || tb.dut.u_refine.half_stream);
+      hit[READS][Q_SLOT_OTHER] = slots_full && !tb.dut.u_refine.quarter_busy && !best_pending
+                                 && !(tb.dut.u_refine.half_rotate || tb.dut.u_refine.half_stream);
       hit[READS][Q_RESET] = rst;
     end
 
@@ -862,7 +869,7 @@ module mctf_accounting;
         mark(E_BEST, edges);
       if (tb.dut.u_refine.quarter_pass_end)
         mark(E_QUARTER_END, edges);
-      if (tb.dut.u_vstore.write_valid)
+      if (tb.dut.u_vstore.res_valid)
         mark(E_STORED, edges);
       if (tb.dut.u_predict.u_interp.nb_req_valid && tb.dut.u_predict.u_interp.nb_req_ready)
         mark(E_SET_ASKED, edges);

@@ -90,10 +90,11 @@ module refine_tb;
     .clamped(clamped)
   );
 
-  // Break the tie order or the handover
+  // Break the tie order, the handover or the half-pel engine's row tap
   // Define TIE_FAULT to let both running bests take a later candidate of equal
-  // SAD, or HANDOVER_FAULT to hand the half-pel best over with dx and dy
-  // swapped. The runner uses them to show that the test fails on either. The
+  // SAD, HANDOVER_FAULT to hand the half-pel best over with dx and dy swapped,
+  // or STREAM_TAP_FAULT to tap the integer row as if rows never came with a
+  // gap. The runner uses them to show that the test fails on each. The
   // forces are made again at every falling edge from settled values, because a
   // standing force of an expression was seen to act a cycle off in the
   // simulator, which failed the test even with the correct compare.
@@ -109,6 +110,11 @@ module refine_tb;
     end else begin
       force dut.u_quarter.u_best.replace = 1'b0;
     end
+  end
+`endif
+`ifdef STREAM_TAP_FAULT
+  always @(negedge clk) begin
+    force dut.u_half.u_array.tap_int_row = 1'b1;
   end
 `endif
 `ifdef HANDOVER_FAULT
@@ -316,6 +322,31 @@ module refine_tb;
     end
   end
 
+  // Half-pel passes that follow the reads, with and without gaps between rows, and passes over a
+  // region left in its slot
+  int streamed = 0;
+  int streamed_gaps = 0;
+  int rotated = 0;
+  logic gap_seen;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      gap_seen <= 1'b0;
+    end else begin
+      if (dut.rotate_start) begin
+        rotated <= rotated + 1;
+      end
+      if (dut.half_stream && !dut.half_feed) begin
+        gap_seen <= 1'b1;
+      end
+      if (dut.half_stream && dut.half_pass_end) begin
+        streamed <= streamed + 1;
+        streamed_gaps <= streamed_gaps + int'(gap_seen);
+        gap_seen <= 1'b0;
+      end
+    end
+  end
+
   // Handovers while the next block's half-pel pass runs, and ties met by each running best
   int handovers = 0;
   int overlapped = 0;
@@ -399,6 +430,8 @@ module refine_tb;
              quarter_ties);
     $display("refine_tb: %0d to %0d cycles from a block's first read request to its result", latency_min,
              latency_max);
+    $display("refine_tb: %0d half-pel passes followed the reads, %0d of them with gaps between rows, %0d rotated a slot",
+             streamed, streamed_gaps, rotated);
     if (gaps > 0) begin
       $display("refine_tb: results inside a block row %0d to %0d cycles apart, %0.2f on average over %0d", gap_min,
                gap_max, real'(gap_sum) / gaps, gaps);
@@ -416,6 +449,15 @@ module refine_tb;
     end
     if (mode != "window" && overlapped == 0) begin
       fail("no handover while the next block's half-pel pass ran");
+    end
+    if (streamed == 0) begin
+      fail("no half-pel pass followed the reads");
+    end
+    if (mode != "window" && rotated == 0) begin
+      fail("no half-pel pass rotated a slot");
+    end
+    if ((mode == "blend" || mode == "stalls") && streamed_gaps == 0) begin
+      fail("no half-pel pass met a gap between its rows");
     end
     // With every read granted the three source buffers set the pace. A buffer is refilled only
     // after its block's quarter-pel pass, about 21 cycles a block.

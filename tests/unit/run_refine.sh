@@ -25,8 +25,9 @@ endmodule
 SV
 
 # Build the testbench
-# Extra arguments go to Verilator. Pass -DTIE_FAULT or -DHANDOVER_FAULT to
-# check that the test fails on a broken tie order or handover.
+# Extra arguments go to Verilator. Pass -DTIE_FAULT, -DHANDOVER_FAULT or
+# -DSTREAM_TAP_FAULT to check that the test fails on a broken tie order,
+# handover or half-pel row tap.
 echo "run_refine: building in $build"
 if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module refine_tb \
   --Mdir "$build" -o refine_tb "$@" \
