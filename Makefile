@@ -170,6 +170,9 @@ ci-faults:
 	! bash tests/unit/run_refine.sh $(CI_OUT)/unit_fault -DSTREAM_TAP_FAULT > $(CI_OUT)/refine_stream_fault.log 2>&1
 	grep -q "SAD [0-9]*, expected" $(CI_OUT)/refine_stream_fault.log
 	@echo "ci: refinement test fails on a half-pel row tap that ignores gaps, as it must"
+	! bash tests/unit/run_refine.sh $(CI_OUT)/unit_fault -DLEAD_FAULT > $(CI_OUT)/refine_lead_fault.log 2>&1
+	grep -q "taken with n_bsrc at block" $(CI_OUT)/refine_lead_fault.log
+	@echo "ci: refinement test fails on streams taken beyond the lead over n_bsrc, as it must"
 	! bash tests/unit/run_vstore.sh $(CI_OUT)/unit_fault -DSAME_CYCLE_FAULT > $(CI_OUT)/vstore_same_fault.log 2>&1
 	grep -q "set of block .*, expected" $(CI_OUT)/vstore_same_fault.log
 	@echo "ci: vector store test fails on a request taken during a write, as it must"

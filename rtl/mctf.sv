@@ -67,6 +67,9 @@ module mctf #(parameter int LANES = 4, parameter int NODE_ID = 5) (
   logic              rf_row_done;
   logic [10:0]       ip_next_col;
   logic              ip_row_done;
+  logic              bsrc_taken;
+  logic [4:0]        bsrc_beat;
+  logic              bsrc_block;
 
   // window writes and reads
   logic              fill_wr_valid;
@@ -177,6 +180,24 @@ module mctf #(parameter int LANES = 4, parameter int NODE_ID = 5) (
     .out_ready (ref_ready),
     .out_data  (ref_data)
   );
+
+  // Count the n_bsrc blocks taken at the port, which bound how far refinement may take its streams
+  // The count runs a cycle behind the port, so that the pin meets one gate and a register, and
+  // the lag only holds refinement back.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bsrc_taken <= 1'b0;
+      bsrc_beat <= '0;
+      bsrc_block <= 1'b0;
+    end else begin
+      bsrc_taken <= n_bsrc_valid & n_bsrc_ready;
+      bsrc_block <= 1'b0;
+      if (bsrc_taken) begin
+        bsrc_beat <= (bsrc_beat == 5'd23) ? 5'd0 : bsrc_beat + 5'd1;
+        bsrc_block <= (bsrc_beat == 5'd23);
+      end
+    end
+  end
 
   // Register the south outputs
   mctf_skid #(.WIDTH(40), .FROM_PIN(1'b0)) u_s_out_skid (
@@ -365,6 +386,7 @@ module mctf #(parameter int LANES = 4, parameter int NODE_ID = 5) (
     .strip         (strip),
     .strip_active  (strip_active),
     .fill_cols     (fill_cols),
+    .bsrc_block    (bsrc_block),
     .rd_valid      (rf_rd_valid),
     .rd_ready      (rf_rd_ready),
     .rd_col        (rf_rd_col),

@@ -7,6 +7,7 @@ module mctf_refine
   input  logic src_valid, output logic src_ready, input logic [39:0] src_data,
   input  logic [10:0] cfg_bw, input logic [9:0] cfg_bh,
   input  logic frame_start, input logic signed [10:0] strip, input logic strip_active, input logic [10:0] fill_cols,
+  input  logic bsrc_block,
   output logic rd_valid, input logic rd_ready, output logic [10:0] rd_col, output logic [6:0] rd_row, output logic [2:0] rd_offset, output logic [3:0] rd_mask,
   input  logic rd_data_valid, input logic [139:0] rd_data,
   output logic res_valid, output logic [9:0] res_row, output logic [10:0] res_col, output logic [31:0] res_data,
@@ -88,9 +89,18 @@ module mctf_refine
   logic src_take;
   logic src_block_end;
 
-  assign vec_ready = vec_open && !vec_full;
+  // Keep the streams within the interface's lead over n_bsrc
+  // Each port's skid buffer takes two beats more than refinement, so refinement takes vector
+  // j + BW + 7 and the source of block j + BW + 9 at most, where j is the block of the next
+  // n_bsrc beat at the port. Blocks are counted from reset across frames, as the leads are.
+  logic signed [11:0] vec_lead, src_lead;
+  logic vec_room, src_room;
+
+  assign vec_room = (vec_lead <= $signed({1'b0, bw}) + 12'sd7);
+  assign src_room = (src_lead <= $signed({1'b0, bw}) + 12'sd9);
+  assign vec_ready = vec_open && !vec_full && vec_room;
   assign vec_take = vec_valid && vec_ready;
-  assign src_ready = src_open && !is_full(src_full, load_buf);
+  assign src_ready = src_open && !is_full(src_full, load_buf) && src_room;
   assign src_take = src_valid && src_ready;
   assign src_block_end = src_take && (src_beat == 4'd15);
 
@@ -102,6 +112,16 @@ module mctf_refine
       bw <= cfg_bw;
       bh <= cfg_bh;
       last_strip <= $signed({1'b0, cfg_bh}) - 11'sd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vec_lead <= '0;
+      src_lead <= '0;
+    end else begin
+      vec_lead <= vec_lead + 12'(vec_take) - 12'(bsrc_block);
+      src_lead <= src_lead + 12'(src_block_end) - 12'(bsrc_block);
     end
   end
 
@@ -251,16 +271,17 @@ module mctf_refine
   logic prep_valid;
   logic [10:0] prep_word;
   logic [2:0] prep_offset;
-  logic [10:0] prep_col_hi;
+  logic [10:0] prep_last;
   logic [6:0] prep_sum;
 
   // Locate the region of the next block from 8c, which is kept as a word count and a phase
+  // The 14 samples end in the third word, or in the fourth from offset 5.
   assign prep_sum = 7'(job_phase) + 7'(vec_x + 7'sd45);
 
   always_ff @(posedge clk) begin
     prep_word <= job_word + 11'(prep_sum / 7'd6);
     prep_offset <= 3'(prep_sum % 7'd6);
-    prep_col_hi <= job_word + 11'd16 + 11'(job_phase >= 3'd3);
+    prep_last <= job_word + 11'((prep_sum + 7'd13) / 7'd6);
   end
 
   always_ff @(posedge clk) begin
@@ -364,11 +385,13 @@ module mctf_refine
   assign rd_grant = rd_valid && rd_ready;
   assign read_end = rd_grant && (read_index == 4'd13);
 
-  // Start a region while every slot is held once the oldest is far enough into its quarter-pel
-  // pass. Its first row returns RD_LAT + 2 cycles after the start at the earliest, which is no
-  // sooner than the pass takes its last row from that slot.
+  // Start a region once its own last word is in the window, not the block's col_hi, so that a
+  // short vector reads several columns earlier. While every slot is held, start it once the
+  // oldest is far enough into its quarter-pel pass. Its first row returns RD_LAT + 2 cycles
+  // after the start at the earliest, which is no sooner than the pass takes its last row from
+  // that slot.
   assign slot_ending = (slots_used == 3'(SLOTS)) && quarter_busy && (quarter_index >= 4'(13 - RD_LAT - 2));
-  assign read_ok = frame_active && prep_valid && strip_active && (strip == job_strip) && (fill_cols > prep_col_hi)
+  assign read_ok = frame_active && prep_valid && strip_active && (strip == job_strip) && (fill_cols > prep_last)
                  && ((slots_used < 3'(SLOTS)) || slot_ending);
   assign read_start = !read_busy && read_ok;
 
@@ -631,35 +654,25 @@ module mctf_refine
   );
 
   // Result, counted in raster order from the end flags of each block
-
-  logic res_row_end, res_frame_end;
+  // The result leaves in the cycle that the quarter-pel best is known, and the vector store
+  // registers it at its banks.
+  assign res_valid = quarter_done;
+  assign res_data = {quarter_sad, 7'(result_block.y * 4 + quarter_dy), 9'(result_block.x * 4 + quarter_dx)};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      res_valid <= 1'b0;
       res_row <= '0;
       res_col <= '0;
-    end else begin
-      res_valid <= quarter_done;
-      if (res_valid) begin
-        if (res_frame_end) begin
-          res_row <= '0;
-          res_col <= '0;
-        end else if (res_row_end) begin
-          res_row <= res_row + 1'b1;
-          res_col <= '0;
-        end else begin
-          res_col <= res_col + 1'b1;
-        end
+    end else if (res_valid) begin
+      if (result_block.frame_end) begin
+        res_row <= '0;
+        res_col <= '0;
+      end else if (result_block.row_end) begin
+        res_row <= res_row + 1'b1;
+        res_col <= '0;
+      end else begin
+        res_col <= res_col + 1'b1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (quarter_done) begin
-      res_row_end <= result_block.row_end;
-      res_frame_end <= result_block.frame_end;
-      res_data <= {quarter_sad, 7'(result_block.y * 4 + quarter_dy), 9'(result_block.x * 4 + quarter_dx)};
     end
   end
 

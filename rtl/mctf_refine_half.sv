@@ -146,11 +146,12 @@ module mctf_refine_half (
     sum_last <= diff_last;
   end
 
-  // The best takes the seed when it starts and candidate c (1 to 8) c cycles after the last
-  // accumulation. The next pass accumulates 7 cycles after it at the earliest, so only
-  // candidate 8 keeps a copy.
+  // The best starts in the cycle of the last accumulation and takes the seed and candidate 1
+  // from the sums being formed, then candidate c (2 to 8) c - 1 cycles later. The next pass
+  // accumulates 7 cycles after the last at the earliest, when the best reads candidate 8, so no
+  // candidate keeps a copy.
   for (genvar c = 0; c < 9; c++) begin : g_sad
-    mctf_refine_sadrow #(.HOLD(c == 8)) u_sad (
+    mctf_refine_sadrow #(.FINAL(c <= 1)) u_sad (
       .clk(clk),
       .test_en(test_en),
       .valid(compute),
@@ -183,13 +184,7 @@ module mctf_refine_half (
   logic best_start;
   logic [15:0] step_sad [8];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      best_start <= 1'b0;
-    end else begin
-      best_start <= sum_valid && sum_last;
-    end
-  end
+  assign best_start = sum_valid && sum_last;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin

@@ -39,7 +39,7 @@ module mctf_refine_quarter (
   // Pass over the 14 region rows around the half-pel best, one a cycle
   pass_tag_t pass_tag;
   logic pass_shift;
-  hand_t hand_pass, hand_wait, hand_best;
+  hand_t hand_pass, hand_wait;
 
   assign pass_end = busy && (pass_index == 4'd13);
 
@@ -225,10 +225,11 @@ module mctf_refine_quarter (
     sum_last <= diff_last;
   end
 
-  // The best takes candidate c (0 to 7) c + 1 cycles after the last accumulation. The next pass
-  // accumulates 6 cycles after it at the earliest, so only the last two candidates keep a copy.
+  // The best starts in the cycle of the last accumulation and takes candidate 0 from the sums
+  // being formed, then candidate c (1 to 7) c cycles later. The next pass accumulates 6 cycles
+  // after the last at the earliest, so only candidate 7 keeps a copy.
   for (genvar c = 0; c < 8; c++) begin : g_sad
-    mctf_refine_sadrow #(.HOLD(c >= 6)) u_sad (
+    mctf_refine_sadrow #(.HOLD(c == 7), .FINAL(c == 0)) u_sad (
       .clk(clk),
       .test_en(test_en),
       .valid(compute),
@@ -258,12 +259,11 @@ module mctf_refine_quarter (
   end
 
   // Carry the half-pel best to the running best, which starts after the pass has ended
+  // The next pass ends 14 cycles after this one at the earliest, after the best has taken its
+  // last candidate, so one register holds it.
   always_ff @(posedge clk) begin
     if (pass_end) begin
       hand_wait <= hand_pass;
-    end
-    if (sum_valid && sum_last) begin
-      hand_best <= hand_wait;
     end
   end
 
@@ -272,16 +272,9 @@ module mctf_refine_quarter (
   logic signed [2:0] centre_dx, centre_dy;
   logic signed [2:0] step_dx [8], step_dy [8];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      best_start <= 1'b0;
-    end else begin
-      best_start <= sum_valid && sum_last;
-    end
-  end
-
-  assign centre_dx = {hand_best.hx, 1'b0};
-  assign centre_dy = {hand_best.hy, 1'b0};
+  assign best_start = sum_valid && sum_last;
+  assign centre_dx = {hand_wait.hx, 1'b0};
+  assign centre_dy = {hand_wait.hy, 1'b0};
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
@@ -297,7 +290,7 @@ module mctf_refine_quarter (
     .cand_sad(cand_sad),
     .cand_dx(step_dx),
     .cand_dy(step_dy),
-    .init_sad(hand_best.sad),
+    .init_sad(hand_wait.sad),
     .init_dx(centre_dx),
     .init_dy(centre_dy),
     .best_sad(best_sad),

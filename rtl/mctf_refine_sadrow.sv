@@ -1,6 +1,7 @@
 // SAD row sum and accumulator
 module mctf_refine_sadrow #(
-  parameter bit HOLD = 1'b0
+  parameter bit HOLD = 1'b0,
+  parameter bit FINAL = 1'b0
 ) (
   input  logic clk,
   input  logic test_en,
@@ -57,14 +58,23 @@ module mctf_refine_sadrow #(
   end
 
   // Keep the block total while the next pass accumulates
+  logic [15:0] total_sad;
+
   if (HOLD) begin : g_hold
     always_ff @(posedge clk) begin
       if (sum_valid && sum_last) begin
-        sad <= next_partial;
+        total_sad <= next_partial;
       end
     end
   end else begin : g_direct
-    assign sad = partial;
+    assign total_sad = partial;
+  end
+
+  // Give the total in the cycle of the last row already, for a best that takes it then
+  if (FINAL) begin : g_final
+    assign sad = (sum_valid && sum_last) ? next_partial : total_sad;
+  end else begin : g_registered
+    assign sad = total_sad;
   end
 
 endmodule

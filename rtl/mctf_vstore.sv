@@ -76,7 +76,6 @@ module mctf_vstore (
   logic [1:0]  own_slot [2:3];
   logic [1:0]  col_low [2:3];
   logic [3:0]  edge_flags [2:3];
-  logic        nb_clk;
   logic [8:0][31:0] entry;
   logic [8:0][15:0] neighbour;
 
@@ -245,26 +244,11 @@ module mctf_vstore (
     end
   end
 
-  // Register the neighbour set
-  mctf_clock_gate u_nb_gate (
-    .clk         (clk),
-    .enable      (read_valid[2]),
-    .test_enable (test_en),
-    .gated_clk   (nb_clk)
-  );
-
-  always_ff @(posedge nb_clk) begin
-    nb_vec <= neighbour;
-    nb_sad <= entry[4][31:16];
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      nb_valid <= 1'b0;
-    end else begin
-      nb_valid <= read_valid[2];
-    end
-  end
+  // Hand the set over straight from the bank output registers, which the interpolator's queue
+  // registers in turn
+  assign nb_valid = read_valid[2];
+  assign nb_vec = neighbour;
+  assign nb_sad = entry[4][31:16];
 
   // Reserve a queue entry on acceptance and fill it when the data returns
   assign queue_pop = svec_valid & svec_ready;

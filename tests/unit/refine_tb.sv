@@ -19,6 +19,7 @@ module refine_tb;
   //   stalls: random gaps on the streams and the read port, the fill at the port rate
   //   window: the fill at a quarter of the port rate, so the reads wait for columns
   //   blend:  streams at full rate, reads granted in 65% of cycles as in a strip that also blends
+  //   lead:   as blend, with a stand-in for blending that takes n_bsrc blocks at random
   string mode;
   int seed;
   string cases;
@@ -42,6 +43,7 @@ module refine_tb;
   logic signed [10:0] strip;
   logic strip_active;
   logic [10:0] fill_cols;
+  logic bsrc_block;
   logic rd_valid, rd_ready;
   logic [10:0] rd_col;
   logic [6:0] rd_row;
@@ -73,6 +75,7 @@ module refine_tb;
     .strip(strip),
     .strip_active(strip_active),
     .fill_cols(fill_cols),
+    .bsrc_block(bsrc_block),
     .rd_valid(rd_valid),
     .rd_ready(rd_ready),
     .rd_col(rd_col),
@@ -90,11 +93,12 @@ module refine_tb;
     .clamped(clamped)
   );
 
-  // Break the tie order, the handover or the half-pel engine's row tap
+  // Break the tie order, the handover, the half-pel engine's row tap or the lead limit
   // Define TIE_FAULT to let both running bests take a later candidate of equal
   // SAD, HANDOVER_FAULT to hand the half-pel best over with dx and dy swapped,
-  // or STREAM_TAP_FAULT to tap the integer row as if rows never came with a
-  // gap. The runner uses them to show that the test fails on each. The
+  // STREAM_TAP_FAULT to tap the integer row as if rows never came with a gap,
+  // or LEAD_FAULT to ignore the lead over n_bsrc. The runner uses them to
+  // show that the test fails on each. The
   // forces are made again at every falling edge from settled values, because a
   // standing force of an expression was seen to act a cycle off in the
   // simulator, which failed the test even with the correct compare.
@@ -115,6 +119,12 @@ module refine_tb;
 `ifdef STREAM_TAP_FAULT
   always @(negedge clk) begin
     force dut.u_half.u_array.tap_int_row = 1'b1;
+  end
+`endif
+`ifdef LEAD_FAULT
+  always @(negedge clk) begin
+    force dut.vec_room = 1'b1;
+    force dut.src_room = 1'b1;
   end
 `endif
 `ifdef HANDOVER_FAULT
@@ -204,7 +214,7 @@ module refine_tb;
         beat = beat && chance(25);
       end
       if (beat) begin
-        automatic int last = (mode == "full" || mode == "blend") ? 0 : 14;
+        automatic int last = (mode == "full" || mode == "blend" || mode == "lead") ? 0 : 14;
         started <= 1'b1;
         if (in_beat == last) begin
           in_beat <= 0;
@@ -244,7 +254,7 @@ module refine_tb;
       rd_ready <= 1'b0;
       data_pipe <= '0;
     end else begin
-      rd_ready <= (mode == "stalls") ? chance(60) : (mode == "blend") ? chance(65) : 1'b1;
+      rd_ready <= (mode == "stalls") ? chance(60) : (mode == "blend" || mode == "lead") ? chance(65) : 1'b1;
       data_pipe <= {data_pipe[DATA_LAT-2:0], rd_valid && rd_ready};
       for (int k = DATA_LAT - 1; k > 0; k--) begin
         data_hold[k] <= data_hold[k-1];
@@ -303,6 +313,34 @@ module refine_tb;
       last_result <= cycle;
       results <= results + 1;
       frame_results <= frame_results + 1;
+    end
+  end
+
+  // Stand in for blending. In the lead mode it takes an n_bsrc block at random once the block's
+  // lower right neighbour is refined, and in the others it keeps up with the vectors, so that the
+  // lead never holds refinement back. Blocks count from the start of the run, and every vector
+  // and source beat is checked against the lead.
+  int bsrc_taken = 0;
+  int at_limit = 0;
+
+  always @(posedge clk) begin
+    bsrc_block <= 1'b0;
+    if (!rst) begin
+      automatic int frame_end = (bsrc_taken / (bw * bh) + 1) * bw * bh;
+      automatic int needed = (bsrc_taken + bw + 2 < frame_end) ? bsrc_taken + bw + 2 : frame_end;
+      if (!bsrc_block && (mode == "lead" ? (results >= needed && chance(3)) : (bsrc_taken < vec_index))) begin
+        bsrc_block <= 1'b1;
+        bsrc_taken <= bsrc_taken + 1;
+      end
+      if (vec_valid && vec_ready) begin
+        if (vec_index - bsrc_taken > bw + 7) begin
+          fail($sformatf("vector %0d taken with n_bsrc at block %0d", vec_index, bsrc_taken));
+        end
+        at_limit <= at_limit + int'(vec_index - bsrc_taken == bw + 7);
+      end
+      if (src_valid && src_ready && src_index / 16 - bsrc_taken > bw + 9) begin
+        fail($sformatf("source beat %0d taken with n_bsrc at block %0d", src_index, bsrc_taken));
+      end
     end
   end
 
@@ -449,6 +487,12 @@ module refine_tb;
     end
     if (mode != "window" && overlapped == 0) begin
       fail("no handover while the next block's half-pel pass ran");
+    end
+    if (mode == "lead") begin
+      $display("refine_tb: %0d vectors taken at the lead limit over n_bsrc", at_limit);
+      if (at_limit == 0) begin
+        fail("no vector taken at the lead limit over n_bsrc");
+      end
     end
     if (streamed == 0) begin
       fail("no half-pel pass followed the reads");

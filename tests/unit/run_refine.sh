@@ -25,9 +25,9 @@ endmodule
 SV
 
 # Build the testbench
-# Extra arguments go to Verilator. Pass -DTIE_FAULT, -DHANDOVER_FAULT or
-# -DSTREAM_TAP_FAULT to check that the test fails on a broken tie order,
-# handover or half-pel row tap.
+# Extra arguments go to Verilator. Pass -DTIE_FAULT, -DHANDOVER_FAULT,
+# -DSTREAM_TAP_FAULT or -DLEAD_FAULT to check that the test fails on a broken
+# tie order, handover, half-pel row tap or lead limit.
 echo "run_refine: building in $build"
 if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module refine_tb \
   --Mdir "$build" -o refine_tb "$@" \
@@ -44,7 +44,8 @@ fi
 # A run passes only on its own last line, so an assertion that stops the
 # simulator early fails it too.
 status=0
-for run in "+mode=full" "+mode=blend +seed=5" "+mode=stalls +seed=1" "+mode=stalls +seed=7" "+mode=window +seed=3"; do
+for run in "+mode=full" "+mode=blend +seed=5" "+mode=stalls +seed=1" "+mode=stalls +seed=7" "+mode=window +seed=3" \
+  "+mode=lead +seed=4"; do
   name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
   echo "run_refine: running $run"
   # shellcheck disable=SC2086
