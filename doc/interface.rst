@@ -168,12 +168,10 @@ accepted:
    * - ``n_rsrc``
      - beat 1 of block ``j + BW + 10``
 
-The lead is largest when ``n_bsrc`` or ``s_out`` stops while row ``r`` blends.
-The window then keeps the columns of block ``(r, c)``, which blending waits
-for, so refinement can read up to block ``(r+1, c+6)`` when ``c mod 3 = 1``
-and up to ``(r+1, c+5)`` otherwise. Its three source buffers take the next
-three blocks, and beats 0 and 1 of the block after them wait in the port's
-skid buffer.
+The block counts the ``n_bsrc`` blocks taken and stops taking ``n_vec`` and
+``n_rsrc`` at these beats, the last two of each in the port's skid buffer. The
+lead is reached when ``n_bsrc`` or ``s_out`` stops while row ``r`` blends and
+the window holds the regions of the blocks ahead.
 
 Within its own frame, the block never takes refinement data for the next frame
 before the last block of the current frame has been blended, because a new

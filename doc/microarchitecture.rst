@@ -56,8 +56,9 @@ Column liveness
 ~~~~~~~~~~~~~~~
 
 ``fill_cols`` counts the columns of the current strip that are completely
-written. A consumer working on block column ``c`` may read once
-``fill_cols > col_hi(c)``. The fill writes column ``u`` only while
+written. The interpolator starts block column ``c`` once
+``fill_cols > col_hi(c)``, and refinement starts the reads of a block once
+``fill_cols`` is past the last word of the block's own region. The fill writes column ``u`` only while
 ``u - 24 < col_lo(c)`` for the ``next_col`` of each consumer that is not done
 with the strip, where ``u`` counts on past ``NWC`` into the next strip, so no word
 is replaced before every reader has finished with it.
@@ -94,6 +95,11 @@ Refinement (``mctf_refine``)
      - in
      - 1, 11 (signed), 1, 11
      - from the fill
+   * - ``bsrc_block``
+     - in
+     - 1
+     - pulse for each block of 24 ``n_bsrc`` beats taken at the port, a cycle
+       after its last beat
    * - ``rd_valid``, ``rd_ready``, ``rd_col``, ``rd_row``, ``rd_offset``, ``rd_mask``
      - out, in, out, out, out, out
      - 1, 1, 11, 7, 3, 4
@@ -122,14 +128,26 @@ Refinement (``mctf_refine``)
 Refinement counts its jobs from ``frame_start``: block ``(r, c)`` in raster
 order from ``(0, 0)``. It accepts the vector and the 16 source beats of a block
 ahead of its window reads, the source at most three blocks ahead, and reads for
-block ``(r, c)`` only while ``strip == r - 1`` and ``fill_cols > col_hi(c)``.
-After the last block of a frame it takes no beat until the next
-``frame_start``. ``row_done`` is 1 when every block of row ``strip + 1`` has
+block ``(r, c)`` only while ``strip == r - 1`` and ``fill_cols`` is past the
+last word of the block's region (``rd_col + 2``, or ``rd_col + 3`` when
+``rd_offset`` is 5). After the last block of a frame it takes no beat until the
+next ``frame_start``.
+
+Because a region is read as soon as its own words are in, the window no longer
+bounds how far refinement takes its streams. The top counts the ``n_bsrc``
+blocks taken at the port (``bsrc_block``), and refinement keeps two counts from
+reset, across frames: vectors taken less ``n_bsrc`` blocks, and source blocks
+taken less ``n_bsrc`` blocks. It takes a vector only while the first is at most
+``BW + 7`` and a source beat only while the second is at most ``BW + 9``. Each
+port's skid buffer holds two more beats, so the port takes ``n_vec`` up to
+block ``j + BW + 9`` and ``n_rsrc`` up to beat 1 of block ``j + BW + 10``,
+which is the interface page's table. The count runs a cycle behind the port,
+which only delays refinement. ``row_done`` is 1 when every block of row ``strip + 1`` has
 finished its reads, or when ``strip == BH - 1``.
 
 Each block's 14 x 14 luma region is read once, in 14 row reads, into one of
-three region slots (1,960 bits of registers each). Two engines then take the
-slot one region row a cycle, and neither reads a bank:
+three region slots (1,960 bits of registers each). Two engines take the region
+one row at a time, and neither reads a bank:
 
 .. list-table::
    :header-rows: 1
@@ -149,8 +167,11 @@ slot one region row a cycle, and neither reads a bank:
 
 Each engine has its own 6-tap filter array and its own running best, which
 keeps the one-cycle update (a 16-bit compare and a vector select) and the tie
-order of the specification. The half-pel best is known 16 cycles after the
-engine takes its last region row. In that cycle the half-pel engine hands the
+order of the specification. A running best starts in the cycle of its pass's
+last accumulation and takes the first candidates (the seed and candidate 1 in
+the half-pel engine, candidate 0 in the quarter-pel engine) from the sums
+being formed. The half-pel best is therefore known 15 cycles after the engine
+takes its last region row. In that cycle the half-pel engine hands the
 best SAD and vector to the quarter-pel engine, which starts its pass on the
 same slot and seeds its running best with them, and the half-pel engine takes
 the next region. The quarter-pel engine is always free at a handover, because
@@ -158,22 +179,32 @@ handovers are at least one 14-row pass apart. Both engines take blocks in
 order, so the results reach the vector store in raster order, exactly as in
 release 1.1.
 
-A slot is a shift register. Returned rows shift in at the top, the half-pel
-pass rotates the region once, and each engine takes its row from the bottom of
-the slot, so neither keeps a feed register. A slot is held from the block's
+The half-pel engine follows a region's rows as they return when it is free at
+the region's first row and the block's source is complete, and its pass then
+ends with the last row. Rows may come with gaps, so its filter window shifts
+only on a row, and two cycles after a row the integer row is tapped one place
+deeper only when the next row followed at once. Every row then keeps a fixed
+latency to the candidate differences. A region that arrives while the engine
+is busy, or before its source, waits in its slot, and the engine later
+rotates the slot once, one row a cycle. Source buffers are counted as they
+complete, because a full buffer may still hold the block three places back
+while its quarter-pel pass runs.
+
+A slot is a shift register. Returned rows shift in at the top, a waiting
+region's half-pel pass rotates it once, and the quarter-pel engine takes its
+row from the bottom of the slot, so neither engine keeps a feed register. A slot is held from the block's
 first read to the last row of its quarter-pel pass, and in that last row the
 next region's first row may already shift in. While every slot is held, the
 next region's reads therefore start once the oldest slot's quarter-pel pass
 has reached row 7, because a returned row arrives ``RD_LAT + 2`` cycles after
 the start at the earliest. A source buffer (one of three) is held from the
-block's first beat to the last source row of its quarter-pel pass. Three
-buffers keep the source at most three blocks ahead of the window reads, which
-is the furthest ``n_rsrc`` beat that the interface page allows. ``next_col`` is
+block's first beat to the last source row of its quarter-pel pass, so the
+source is at most three blocks ahead of the window reads. ``next_col`` is
 the block whose reads are in progress, or the next one, because the engines
 need no window column.
 
 The refinement unit test (``tests/unit/run_refine.sh``) measures the spacing of
-results inside a block row:
+results inside a block row (run 025):
 
 .. list-table::
    :header-rows: 1
@@ -184,24 +215,32 @@ results inside a block row:
      - range
    * - ``full``
      - every cycle
-     - 21.10
-     - 15 to 35
+     - 21.18
+     - 15 to 33
    * - ``blend``
      - 65% of cycles, about 21.6 cycles for a region's 14 reads
-     - 22.89
-     - 16 to 32
+     - 22.81
+     - 16 to 41
    * - ``stalls`` (seeds 1 and 7)
      - 60% of cycles, with the streams stalled
-     - 25.06 and 25.06
-     - 16 to 40
+     - 27.48 and 27.14
+     - 17 to 75
+   * - ``lead``
+     - 65% of cycles, with ``n_bsrc`` blocks taken at random
+     - 30.85
+     - 15 to 115
 
 With every read granted the three source buffers set the pace, because a
 buffer takes the next block's 16 beats only after the quarter-pel pass has
-used it, and a result follows its block's first read request by 80 to 90
+used it, and a result follows its block's first read request by 62 to 87
 cycles. The ``blend`` run grants reads as the bank scheduler does in a strip
-that also blends. There a block leaves every 22.9 cycles, inside the 24 cycles
+that also blends. There a block leaves every 22.8 cycles, inside the 24 cycles
 of the interpolator's block slot, and the test fails above 24. The ``stalls``
-run is held by its read grants.
+run is held by its read grants and by the window, which its fill writes at
+the port's rate. Its spacing inside a row is larger than in release 2.0's
+first version (25.06) because a row's first results now come earlier, while
+each frame takes the same time. The ``lead`` run holds refinement at its lead
+over ``n_bsrc`` and checks every vector and source beat against it.
 
 The quarter-pel engine re-filters its slot. It could instead take the half-pel
 engine's samples from a store, but that store must hold the integer and half
@@ -266,6 +305,13 @@ had left the centre filters' first stage up to 65 ps short of the clock.
    * - second register of the vertical sums (release 2.0)
      - 43,321
      - 7,952
+   * - the same RTL with the synthesis derates of run 023 (commit ``3246836``)
+     - 45,254
+     - 8,116
+   * - half-pel pass that follows the reads, bests started a cycle earlier,
+       result unregistered, lead counts (run 025)
+     - 44,414
+     - 8,015
 
 Each figure comes from a synthesis of the whole block. The area of a unit also
 moves when only other units change: over these syntheses the unchanged
@@ -422,6 +468,16 @@ The store accepts a request only when refinement has written block
 has room, and it pushes the block's own entry into that queue when it accepts.
 Responses come in request order, at least one cycle after acceptance; at most
 two requests are outstanding, and the interpolator takes every response.
+
+Refinement gives its result (``res_valid``) in the cycle that the quarter-pel
+best is known, and the store loads the bank ports from it at once. The entry
+being written counts for a waiting request, so that request is accepted in
+the next cycle, and its read reaches the banks after the write. ``nb_vec``
+and ``nb_sad`` are formed from the bank output registers, three cycles after
+acceptance, and the interpolator's queue registers them. A set therefore
+reaches that queue four cycles after the quarter-pel best. The store has
+848 cells of logic of its own and 1,406 with the banks' wrappers (278 um2,
+run 025).
 
 Interpolator, blender and temporal filter (``mctf_interp``, ``mctf_blend``, ``mctf_tfilt``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -587,6 +643,8 @@ The RTL carries these assertions; each fires ``$error`` in simulation.
        at once
    * - ``mctf_refine``
      - at most eight blocks lie between their first read and their result
+   * - ``mctf_refine``
+     - a half-pel pass that follows the reads ends with the region's last row
    * - ``mctf_refine_half``, ``mctf_refine_quarter``
      - a pass starts accumulating only after the running best has read every
        SAD of the previous pass that it keeps no copy of

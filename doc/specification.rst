@@ -71,13 +71,16 @@ Two engines carry out the search, one for the seed and the half-pel
 candidates and one for the quarter-pel candidates, each with its own 6-tap
 filter array on the block's stored region (*Fleece-MCTF microarchitecture*,
 section "Refinement"). A block's quarter-pel candidates are tried while the
-next block's half-pel candidates are. With three region slots and three source
-buffers a block leaves refinement every 21 cycles on average when every read
-is granted, and every 23 when reads are granted as in a strip that also
-blends, inside the interpolator's 24. The quarter-pel engine filters the
-region again rather than taking stored half-pel samples, because a store of
-those samples for two blocks synthesizes larger (2,800 um2) than the second
-filter array and the third region slot (2,100 um2).
+next block's half-pel candidates are. The reads of a block start as soon as
+the words of its own 14 x 14 region are in the window, and the half-pel engine
+takes the region's rows as they arrive whenever it is free. With three region
+slots and three source buffers a block leaves refinement every 21.2 cycles on
+average when every read is granted, and every 22.8 when reads are granted as
+in a strip that also blends, inside the interpolator's 24 (run 025). The
+quarter-pel engine filters the region again rather than taking stored
+half-pel samples, because a store of those samples for two blocks synthesizes
+larger (2,800 um2) than the second filter array and the third region slot
+(2,100 um2).
 
 Overlapped prediction
 ~~~~~~~~~~~~~~~~~~~~~
@@ -212,7 +215,7 @@ Refinement holds three region slots of 1,960 bits, a 6-tap filter array over
 best, because it reads each region once to keep the bank budget (run 008).
 Release 2.0 adds a quarter-pel engine with its own filter array and eight
 candidate SADs, and keeps three region slots and three source buffers, so
-refinement synthesizes to 43,321 cells there.
+refinement synthesizes to 44,414 cells there (run 025).
 The scheduler grants each of the 16 banks among the interpolator, the fill
 with its parked words and refinement in every cycle, and it contains the
 alignment network. Synthesis also keeps every register, including constant
@@ -232,6 +235,11 @@ and 24 chroma rows over a ring of 24 word columns, which is 1,728 words in the
   to column ``8c + 75``.
 - Columns ``8c - 44`` to ``8c + 75`` span at most 21 word columns; the other 3
   let the fill run ahead of the reads.
+
+Refinement reads a block once the words of its own region are written, not all
+of the block's reach, so with a vector that points left it runs further ahead
+than block ``c + 3``. How far it takes ``n_vec`` and ``n_rsrc`` is then bounded
+by the lead over ``n_bsrc`` that the interface page gives.
 
 In rows, blending of row ``s`` reads luma rows ``8s - 16`` to ``8s + 23`` and
 refinement of row ``s + 1`` rows ``8s - 8`` to ``8s + 31``, 48 rows together.
@@ -310,7 +318,7 @@ Measured throughput
 ~~~~~~~~~~~~~~~~~~~
 
 The testbench measures the rate on two runs at 0.943 ns. The release 2.0 RTL
-of commit ``dbb9c1c`` gives these figures (run 022), with release 1.1's for
+of commit ``c1f295a`` gives these figures (run 025), with release 1.1's for
 comparison (run 020):
 
 .. list-table::
@@ -322,33 +330,36 @@ comparison (run 020):
    * - ``workload``: one frame of 256 x 2 blocks, a smooth field with a moving
        object (``FIGURE output_msps``)
      - 3,073 Msamples/s
-     - 3,758 Msamples/s
+     - 4,120 Msamples/s
    * - ``workload``, block row 1, blended only
      - 30.3 cycles a block
      - 24.00 cycles a block
    * - ``workload``, block row 0, blended while row 1 is refined
      - 35.0 cycles a block
-     - 29.55 cycles a block
+     - 24.80 cycles a block
+   * - ``workload``, turn from row 0 to row 1
+     - 261 cycles without a beat
+     - 160 cycles without a beat
    * - ``unrelated``: a different vector in every block (``FIGURE cycles_per_block``)
      - 58.8 cycles a block
-     - 38.9 cycles a block
+     - 38.1 cycles a block
 
 The goal is 4,000 Msamples/s on the workload, which leaves about 13,030
-cycles for the run's output window. The blending-only row keeps the 24-cycle
-slot. The row that is blended while the next row is refined is limited by a
-loop through the window: refinement of block ``c + 1`` of the next row must
-write its vector before block ``c`` can be blended, it needs about 88 cycles
-from its first read to its result, and the 24 word columns of the window
-allow only 3.8 blocks of lead between the fill and the interpolator's oldest
-column. The interpolator then waits for neighbour sets (3.1 cycles a block)
-and cannot read the next block's primes ahead (1.1 cycles a block). This row
-does not meet the slot yet, and the workload goal is open.
+cycles for the run's output window. The run takes 12,652, so the goal is met
+with 378 cycles to spare. The blending-only row keeps the 24-cycle slot. The
+row that is blended while the next row is refined loses 0.80 cycles a block,
+most of it to primes that the interpolator could not read ahead (0.59). Its
+neighbour set arrives about 15 cycles after the block before has started,
+because refinement stays only 4.3 blocks ahead of blending. Its reads take
+24.2 cycles a block in that row, 9.5 of them waiting for banks that the
+interpolator and the fill's parked words hold, so it cannot build up more
+lead. The turn is set by the 10 columns of block 0 of the next row that the
+fill could not write ahead (150 west beats).
 
 With unrelated vectors the row sequencer sets the rate. The two cycles of
 each row take 24 cycles a block, rows whose other reads do not all fit the
-read slots add 6.5 and primes 5.9. The four read ports are 62% used and the
-banks are idle 48% of the time, so neither bounds this figure. It stays above
-the aim of 36 cycles a block.
+read slots add 6.5 and primes 7.4. It stays above the aim of 36 cycles a
+block.
 
 Vector store
 ~~~~~~~~~~~~

@@ -195,9 +195,8 @@ module mctf_refine
     end
   end
 
-  // Hold each block's source from its first beat to the end of its quarter-pel pass. With three
-  // buffers the source is never more than three blocks ahead of the window reads, which is the
-  // furthest n_rsrc beat that the interface allows.
+  // Hold each block's source from its first beat to the end of its quarter-pel pass, so the
+  // source is never more than three blocks ahead of the window reads.
   logic half_fetch, half_fetch_last;
   logic quarter_fetch, quarter_fetch_last;
   logic [1:0] half_fetch_buf, quarter_fetch_buf;

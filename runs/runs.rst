@@ -294,6 +294,18 @@ or taps.
      -
      - 26,169 (synthesis)
      - ``024-trial-placement-2.0.rst``
+   * - 025
+     - ``c1f295a``
+     - RTL bench and cycle accounting: the refinement loop (workload 4,119.7
+       Msamples/s), synthesis by unit and trial placement
+     - -127.9
+     - -1,753
+     -
+     -
+     -
+     -
+     - 26,018 (synthesis)
+     - ``025-refinement-loop.rst``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 that the ``record`` check compares. Its ``mctf`` rows were last written by the whole run of
