@@ -146,9 +146,15 @@ buffer of fan-out 10 into the blender's first-stage weighting, four
 full-adder stages and a carry chain in one cycle. Every netlist of this run gives
 such a swing: commit ``8602998`` alone gives -120.1 ps in the interpolator, and
 ``c1f295a`` with the store's set register put back gives -105.4 ps. The
-prediction path's margin therefore moves with any change elsewhere, as run 024
-saw for the quarter-pel engine, and the aim of about -47 ps is missed. The
-placement check gives 60.6% utilization (60.9% before), still above 60%.
+Two more placements of ``3246836`` with one change each separate the causes.
+With only the slot select function the block gives -35.6 ps. With that and
+the store of ``8602998``, which only drops about 60 registers of the store's
+write stage, it gives -82.2 ps, and the failing paths then lie in the
+interpolator's read sequencer (-82.2), the interpolator to blender (-76.2)
+and the fill (-43.1). The prediction path's margin therefore moves with
+changes elsewhere in the block, as run 024 saw for the quarter-pel engine,
+and the aim of about -47 ps is missed. A fix belongs in the prediction path's
+RTL, as commit ``87bd27f`` did for the blend weights. The placement check gives 60.6% utilization (60.9% before), still above 60%.
 
 Checks
 ------
