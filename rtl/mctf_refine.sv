@@ -7,6 +7,7 @@ module mctf_refine
   input  logic src_valid, output logic src_ready, input logic [39:0] src_data,
   input  logic [10:0] cfg_bw, input logic [9:0] cfg_bh,
   input  logic frame_start, input logic signed [10:0] strip, input logic strip_active, input logic [10:0] fill_cols,
+  input  logic bsrc_block,
   output logic rd_valid, input logic rd_ready, output logic [10:0] rd_col, output logic [6:0] rd_row, output logic [2:0] rd_offset, output logic [3:0] rd_mask,
   input  logic rd_data_valid, input logic [139:0] rd_data,
   output logic res_valid, output logic [9:0] res_row, output logic [10:0] res_col, output logic [31:0] res_data,
@@ -37,6 +38,17 @@ module mctf_refine
     return (index == 2'(SOURCES - 1)) ? 2'd0 : index + 1'b1;
   endfunction
 
+  function automatic logic [139:0] pick_slot(input logic [139:0] rows [SLOTS], input logic [1:0] slot);
+    logic [139:0] result;
+    result = rows[0];
+    for (int k = 1; k < SLOTS; k++) begin
+      if (slot == 2'(k)) begin
+        result = rows[k];
+      end
+    end
+    return result;
+  endfunction
+
   function automatic logic [79:0] pick_source(input logic [79:0] rows [SOURCES], input logic [1:0] buffer);
     logic [79:0] result;
     result = rows[0];
@@ -64,6 +76,7 @@ module mctf_refine
   logic vec_take;
   logic read_start;
   logic half_busy, half_pass_end, half_ok, half_start, half_done;
+  logic half_rotate, half_stream, rotate_start, stream_start, half_feed;
   logic quarter_busy, quarter_pass_end, quarter_start, quarter_done;
   logic [3:0] quarter_index;
 
@@ -76,9 +89,18 @@ module mctf_refine
   logic src_take;
   logic src_block_end;
 
-  assign vec_ready = vec_open && !vec_full;
+  // Keep the streams within the interface's lead over n_bsrc
+  // Each port's skid buffer takes two beats more than refinement, so refinement takes vector
+  // j + BW + 7 and the source of block j + BW + 9 at most, where j is the block of the next
+  // n_bsrc beat at the port. Blocks are counted from reset across frames, as the leads are.
+  logic signed [11:0] vec_lead, src_lead;
+  logic vec_room, src_room;
+
+  assign vec_room = (vec_lead <= $signed({1'b0, bw}) + 12'sd7);
+  assign src_room = (src_lead <= $signed({1'b0, bw}) + 12'sd9);
+  assign vec_ready = vec_open && !vec_full && vec_room;
   assign vec_take = vec_valid && vec_ready;
-  assign src_ready = src_open && !is_full(src_full, load_buf);
+  assign src_ready = src_open && !is_full(src_full, load_buf) && src_room;
   assign src_take = src_valid && src_ready;
   assign src_block_end = src_take && (src_beat == 4'd15);
 
@@ -90,6 +112,16 @@ module mctf_refine
       bw <= cfg_bw;
       bh <= cfg_bh;
       last_strip <= $signed({1'b0, cfg_bh}) - 11'sd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vec_lead <= '0;
+      src_lead <= '0;
+    end else begin
+      vec_lead <= vec_lead + 12'(vec_take) - 12'(bsrc_block);
+      src_lead <= src_lead + 12'(src_block_end) - 12'(bsrc_block);
     end
   end
 
@@ -163,9 +195,8 @@ module mctf_refine
     end
   end
 
-  // Hold each block's source from its first beat to the end of its quarter-pel pass. With three
-  // buffers the source is never more than three blocks ahead of the window reads, which is the
-  // furthest n_rsrc beat that the interface allows.
+  // Hold each block's source from its first beat to the end of its quarter-pel pass, so the
+  // source is never more than three blocks ahead of the window reads.
   logic half_fetch, half_fetch_last;
   logic quarter_fetch, quarter_fetch_last;
   logic [1:0] half_fetch_buf, quarter_fetch_buf;
@@ -239,16 +270,17 @@ module mctf_refine
   logic prep_valid;
   logic [10:0] prep_word;
   logic [2:0] prep_offset;
-  logic [10:0] prep_col_hi;
+  logic [10:0] prep_last;
   logic [6:0] prep_sum;
 
   // Locate the region of the next block from 8c, which is kept as a word count and a phase
+  // The 14 samples end in the third word, or in the fourth from offset 5.
   assign prep_sum = 7'(job_phase) + 7'(vec_x + 7'sd45);
 
   always_ff @(posedge clk) begin
     prep_word <= job_word + 11'(prep_sum / 7'd6);
     prep_offset <= 3'(prep_sum % 7'd6);
-    prep_col_hi <= job_word + 11'd16 + 11'(job_phase >= 3'd3);
+    prep_last <= job_word + 11'((prep_sum + 7'd13) / 7'd6);
   end
 
   always_ff @(posedge clk) begin
@@ -352,11 +384,13 @@ module mctf_refine
   assign rd_grant = rd_valid && rd_ready;
   assign read_end = rd_grant && (read_index == 4'd13);
 
-  // Start a region while every slot is held once the oldest is far enough into its quarter-pel
-  // pass. Its first row returns RD_LAT + 2 cycles after the start at the earliest, which is no
-  // sooner than the pass takes its last row from that slot.
+  // Start a region once its own last word is in the window, not the block's col_hi, so that a
+  // short vector reads several columns earlier. While every slot is held, start it once the
+  // oldest is far enough into its quarter-pel pass. Its first row returns RD_LAT + 2 cycles
+  // after the start at the earliest, which is no sooner than the pass takes its last row from
+  // that slot.
   assign slot_ending = (slots_used == 3'(SLOTS)) && quarter_busy && (quarter_index >= 4'(13 - RD_LAT - 2));
-  assign read_ok = frame_active && prep_valid && strip_active && (strip == job_strip) && (fill_cols > prep_col_hi)
+  assign read_ok = frame_active && prep_valid && strip_active && (strip == job_strip) && (fill_cols > prep_last)
                  && ((slots_used < 3'(SLOTS)) || slot_ending);
   assign read_start = !read_busy && read_ok;
 
@@ -452,22 +486,53 @@ module mctf_refine
   end
 
   // Engine sequencing
-  // A region goes through the half-pel engine, which hands its best to the quarter-pel engine in
-  // the cycle it is known and takes the next region. The quarter-pel engine is always free then,
-  // because half-pel results are at least one 14-row pass apart.
+  // The half-pel engine follows a region's rows as they arrive when it is free at the first row
+  // and the block's source is in. Otherwise the region waits in its slot, and the engine later
+  // rotates the slot, one row a cycle. The half-pel best goes to the quarter-pel engine in the
+  // cycle it is known. The quarter-pel engine is always free then, because half-pel results are
+  // at least one 14-row pass apart.
 
   logic [1:0] half_slot, half_next_slot;
   logic [1:0] quarter_slot, quarter_next_slot;
   logic [1:0] half_buf;
   logic [15:0] half_sad, quarter_sad;
   logic signed [2:0] half_dx, half_dy, quarter_dx, quarter_dy;
+  logic half_free;
+  logic [1:0] sources_ready;
 
-  assign half_ok = (regions_ready != 3'd0) && is_full(src_full, half_buf);
-  assign half_start = (!half_busy || half_pass_end) && half_ok;
+  assign half_free = !(half_rotate || half_stream) || half_pass_end;
+  assign half_ok = (sources_ready != 2'd0);
+  assign rotate_start = half_free && (regions_ready != 3'd0) && half_ok;
+  assign stream_start = rd_data_valid && (arrive_index == 4'd0) && !half_rotate && !half_stream
+                        && (regions_ready == 3'd0) && half_ok;
+  assign half_start = rotate_start || stream_start;
+  assign half_feed = half_rotate || (rd_data_valid && (half_stream || stream_start));
   assign quarter_start = half_done;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      half_rotate <= 1'b0;
+      half_stream <= 1'b0;
+    end else begin
+      if (rotate_start) begin
+        half_rotate <= 1'b1;
+      end else if (half_pass_end) begin
+        half_rotate <= 1'b0;
+      end
+      if (stream_start) begin
+        half_stream <= 1'b1;
+      end else if (half_pass_end) begin
+        half_stream <= 1'b0;
+      end
+    end
+  end
+
+  // Count the regions left waiting in their slots, and the sources loaded ahead of the half-pel engine
+  // A full buffer may still hold the block three places earlier while its quarter-pel pass runs, so
+  // the half-pel engine counts complete sources instead of reading the buffer's flag.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sources_ready <= '0;
       regions_ready <= '0;
       half_next_slot <= '0;
       half_buf <= '0;
@@ -475,7 +540,8 @@ module mctf_refine
       half_fetch_buf <= '0;
       quarter_fetch_buf <= '0;
     end else begin
-      regions_ready <= regions_ready + 3'(region_done) - 3'(half_start);
+      sources_ready <= sources_ready + 2'(src_block_end) - 2'(half_start);
+      regions_ready <= regions_ready + 3'(region_done && !half_stream) - 3'(rotate_start);
       if (half_start) begin
         half_next_slot <= next_slot(half_next_slot);
         half_buf <= next_source(half_buf);
@@ -491,6 +557,8 @@ module mctf_refine
       end
       assert (!(quarter_start && quarter_busy && !quarter_pass_end))
         else $error("mctf_refine: half-pel best handed over while the quarter-pel engine is busy");
+      assert (!(half_stream && half_pass_end && !region_done))
+        else $error("mctf_refine: half-pel pass and region arrival out of step");
     end
   end
 
@@ -517,7 +585,7 @@ module mctf_refine
     logic [139:0] rows [14];
 
     assign writing = rd_data_valid && (write_slot == 2'(slot));
-    assign half_here = half_busy && (half_slot == 2'(slot));
+    assign half_here = half_rotate && (half_slot == 2'(slot));
     assign quarter_here = quarter_busy && (quarter_slot == 2'(slot));
 
     mctf_clock_gate u_slot_gate (
@@ -550,8 +618,8 @@ module mctf_refine
     .clk(clk),
     .rst(rst),
     .test_en(test_en),
-    .start(half_start),
-    .feed_row(slot_bottom[half_slot]),
+    .feed(half_feed),
+    .feed_row(half_rotate ? pick_slot(slot_bottom, half_slot) : rd_data),
     .source(pick_source(source_bottom, half_fetch_buf)),
     .busy(half_busy),
     .pass_end(half_pass_end),
@@ -571,7 +639,7 @@ module mctf_refine
     .start_sad(half_sad),
     .start_dx(half_dx),
     .start_dy(half_dy),
-    .feed_row(slot_bottom[quarter_slot]),
+    .feed_row(pick_slot(slot_bottom, quarter_slot)),
     .source(pick_source(source_bottom, quarter_fetch_buf)),
     .busy(quarter_busy),
     .pass_end(quarter_pass_end),
@@ -585,35 +653,25 @@ module mctf_refine
   );
 
   // Result, counted in raster order from the end flags of each block
-
-  logic res_row_end, res_frame_end;
+  // The result leaves in the cycle that the quarter-pel best is known, and the vector store
+  // registers it at its banks.
+  assign res_valid = quarter_done;
+  assign res_data = {quarter_sad, 7'(result_block.y * 4 + quarter_dy), 9'(result_block.x * 4 + quarter_dx)};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      res_valid <= 1'b0;
       res_row <= '0;
       res_col <= '0;
-    end else begin
-      res_valid <= quarter_done;
-      if (res_valid) begin
-        if (res_frame_end) begin
-          res_row <= '0;
-          res_col <= '0;
-        end else if (res_row_end) begin
-          res_row <= res_row + 1'b1;
-          res_col <= '0;
-        end else begin
-          res_col <= res_col + 1'b1;
-        end
+    end else if (res_valid) begin
+      if (result_block.frame_end) begin
+        res_row <= '0;
+        res_col <= '0;
+      end else if (result_block.row_end) begin
+        res_row <= res_row + 1'b1;
+        res_col <= '0;
+      end else begin
+        res_col <= res_col + 1'b1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (quarter_done) begin
-      res_row_end <= result_block.row_end;
-      res_frame_end <= result_block.frame_end;
-      res_data <= {quarter_sad, 7'(result_block.y * 4 + quarter_dy), 9'(result_block.x * 4 + quarter_dx)};
     end
   end
 

@@ -3,7 +3,7 @@ module mctf_refine_half (
   input  logic clk,
   input  logic rst,
   input  logic test_en,
-  input  logic start,
+  input  logic feed,
   input  logic [139:0] feed_row,
   input  logic [79:0] source,
   output logic busy,
@@ -20,32 +20,25 @@ module mctf_refine_half (
   localparam logic signed [2:0] HALF_DX [8] = '{-3'sd2, 3'sd0, 3'sd2, -3'sd2, 3'sd2, -3'sd2, 3'sd0, 3'sd2};
   localparam logic signed [2:0] HALF_DY [8] = '{-3'sd2, -3'sd2, -3'sd2, 3'sd0, 3'sd0, 3'sd2, 3'sd2, 3'sd2};
 
-  // Pass over the 14 region rows, one a cycle
+  // Count the 14 region rows of a pass as they are fed
   logic [3:0] pass_index;
 
-  assign pass_end = busy && (pass_index == 4'd13);
+  assign pass_end = feed && (pass_index == 4'd13);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
       pass_index <= '0;
-    end else if (start) begin
-      busy <= 1'b1;
-      pass_index <= '0;
-    end else if (busy) begin
-      pass_index <= pass_index + 1'b1;
-      if (pass_end) begin
-        busy <= 1'b0;
-      end
+    end else if (feed) begin
+      busy <= !pass_end;
+      pass_index <= pass_end ? 4'd0 : pass_index + 1'b1;
     end
   end
 
-  // Follow the rows through the filters, which take each row straight from the slot's bottom
-  logic feed_valid;
+  // Follow each row through the filters, which take it straight from the feed. Rows may come
+  // with gaps, and every stage has a fixed latency from the row's own feed.
   logic stage_valid [6:9];
   logic [3:0] stage_step [6:9];
-
-  assign feed_valid = busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -53,7 +46,7 @@ module mctf_refine_half (
         stage_valid[s] <= 1'b0;
       end
     end else begin
-      stage_valid[6] <= feed_valid;
+      stage_valid[6] <= feed;
       for (int s = 7; s <= 9; s++) begin
         stage_valid[s] <= stage_valid[s-1];
       end
@@ -68,14 +61,16 @@ module mctf_refine_half (
   end
 
   // Filter array, with the integer row always at the centre
+  // The window shifts only when a row is fed. Two cycles after a row, its integer row is one
+  // window place deeper when the next row followed at once, so the tap follows that feed.
   logic [9:0] plane_g [1:8], plane_b [9], plane_h [1:8], plane_j [9];
 
   mctf_refine_array #(.GH_FIRST(1)) u_array (
     .clk(clk),
     .test_en(test_en),
-    .shift(feed_valid || stage_valid[6]),
+    .shift(feed),
+    .tap_int_row(stage_valid[6]),
     .feed_data(feed_row),
-    .tap_int_row(1'b1),
     .plane_g(plane_g),
     .plane_b(plane_b),
     .plane_h(plane_h),
@@ -151,11 +146,12 @@ module mctf_refine_half (
     sum_last <= diff_last;
   end
 
-  // The best takes the seed when it starts and candidate c (1 to 8) c cycles after the last
-  // accumulation. The next pass accumulates 7 cycles after it at the earliest, so only
-  // candidate 8 keeps a copy.
+  // The best starts in the cycle of the last accumulation and takes the seed and candidate 1
+  // from the sums being formed, then candidate c (2 to 8) c - 1 cycles later. The next pass
+  // accumulates 7 cycles after the last at the earliest, when the best reads candidate 8, so no
+  // candidate keeps a copy.
   for (genvar c = 0; c < 9; c++) begin : g_sad
-    mctf_refine_sadrow #(.HOLD(c == 8)) u_sad (
+    mctf_refine_sadrow #(.FINAL(c <= 1)) u_sad (
       .clk(clk),
       .test_en(test_en),
       .valid(compute),
@@ -188,13 +184,7 @@ module mctf_refine_half (
   logic best_start;
   logic [15:0] step_sad [8];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      best_start <= 1'b0;
-    end else begin
-      best_start <= sum_valid && sum_last;
-    end
-  end
+  assign best_start = sum_valid && sum_last;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
