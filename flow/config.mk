@@ -48,6 +48,8 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/post_global_place.tcl
+# Input ports that placement leaves unbuffered get this buffer back
+export MCTF_PORT_BUFFER = BUFx3_ASAP7_75t_SL
 export PRE_DETAIL_PLACE_TCL = $(FLOW_HOOKS)/padding.tcl
 export PRE_RESIZE_TCL = $(FLOW_HOOKS)/padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_HOOKS)/padding.tcl
