@@ -613,12 +613,15 @@ module mctf_interp
     end
   end
 
-  // Decode each lane's group and column step a cycle early
+  // Decode each lane's group, column step and chroma flag a cycle early
   // Every prediction gets its own select flops, because one shared group count
   // would drive several thousand multiplexer inputs on the filters' first stage.
+  // The chroma flag selects the operands of the filters' inner sums, so it is
+  // kept the same way.
   logic [LANES-1:0][3:0][GROUPS-1:0] pick;
   logic [LANES-1:0][3:0][GROUPS-1:0] pick_even;
   logic [LANES-1:0][3:0][GROUPS-1:0] pick_odd;
+  logic [LANES-1:0][3:0]             pick_chroma;
 
   function automatic int buffer_of(input int p, input int x);
     case (p)
@@ -644,6 +647,7 @@ module mctf_interp
     end
     for (int l = 0; l < LANES; l++) begin
       for (int p = 0; p < 4; p++) begin
+        pick_chroma[l][p] <= next_chroma;
         for (int g = 0; g < GROUPS; g++) begin
           int   x;
           logic [5:0] frac;
@@ -679,7 +683,7 @@ module mctf_interp
     lane_right = '0;
     for (int l = 0; l < LANES; l++) begin
       for (int p = 0; p < 4; p++) begin
-        lane_chroma[l][p] = chroma;
+        lane_chroma[l][p] = pick_chroma[l][p];
         for (int g = 0; g < GROUPS; g++) begin
           int  x;
           int  column;

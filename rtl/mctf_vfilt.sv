@@ -23,17 +23,6 @@ module mctf_vfilt #(
     return value[9:0];
   endfunction
 
-  // Weight two samples by 8 - f and f
-  // (8 - f) a + f b is a plus one row per bit of f, each row a or b.
-  function automatic logic [15:0] bilinear(input logic [2:0] f, input logic [12:0] a, input logic [12:0] b);
-    logic [15:0] sum;
-    sum = 16'(a);
-    for (int i = 0; i < 3; i++) begin
-      sum = sum + (16'(f[i] ? b : a) << i);
-    end
-    return sum;
-  endfunction
-
   logic        chroma_v1;
   logic [1:0]  fx_v1;
   logic [2:0]  fy_v1;
@@ -45,33 +34,54 @@ module mctf_vfilt #(
   logic [9:0]  half_v1;
 
   // Start both 6-taps, or weight the chroma columns (ITU-T H.264 clause 8.4.2.2.2)
-  // The taps carry an offset of 10240, which the rounding constants take back.
-  // Chroma rows 4 and 5 of the own column are ints[4] and ints[5].
+  // Chroma shares the adders of the inner sums: (8 - f) a + f b is a + m0 +
+  // 2 m1 + 4 m2 with each m either a or b, which takes the four places of
+  // 4 (G + H) - (F + I). Row 4 goes into the integer sum, row 5 into the tap sum.
   always_ff @(posedge clk) begin
-    logic [10:0] int_middle;
-    logic [10:0] int_side;
-    logic [16:0] tap_middle;
-    logic [16:0] tap_side;
+    logic [13:0] int_first;
+    logic [13:0] int_second;
+    logic [13:0] int_third;
+    logic [13:0] int_fourth;
+    logic [13:0] int_carry;
+    logic [19:0] tap_first;
+    logic [19:0] tap_second;
+    logic [19:0] tap_third;
+    logic [19:0] tap_fourth;
+    logic [19:0] tap_carry;
     logic [15:0] tap_pick;
     logic [16:0] tap_rounded;
-    int_middle = 11'(ints[2]) + 11'(ints[3]);
-    int_side = 11'(ints[1]) + 11'(ints[4]);
-    tap_middle = 17'(taps[2]) + 17'(taps[3]);
-    tap_side = 17'(taps[1]) + 17'(taps[4]);
+    if (chroma) begin
+      int_first = {2'b00, fx[2] ? right[0] : ints[4], 2'b00};
+      int_second = {3'b000, fx[1] ? right[0] : ints[4], 1'b0};
+      int_third = 14'(fx[0] ? right[0] : ints[4]);
+      int_fourth = 14'(ints[4]);
+      int_carry = 14'd0;
+      tap_first = {8'd0, fx[2] ? right[1] : ints[5], 2'b00};
+      tap_second = {9'd0, fx[1] ? right[1] : ints[5], 1'b0};
+      tap_third = 20'(fx[0] ? right[1] : ints[5]);
+      tap_fourth = 20'(ints[5]);
+      tap_carry = 20'd0;
+    end else begin
+      int_first = {2'b00, ints[2], 2'b00};
+      int_second = {2'b00, ints[3], 2'b00};
+      int_third = ~14'(ints[1]);
+      int_fourth = ~14'(ints[4]);
+      int_carry = 14'd2;
+      tap_first = {2'b00, taps[2], 2'b00};
+      tap_second = {2'b00, taps[3], 2'b00};
+      tap_third = ~20'(taps[1]);
+      tap_fourth = ~20'(taps[4]);
+      tap_carry = 20'd2;
+    end
     tap_pick = (fy[1:0] == 2'd3) ? taps[3] : taps[2];
     tap_rounded = 17'(tap_pick) - 17'd10224;
     chroma_v1 <= chroma;
     fx_v1 <= fx[1:0];
     fy_v1 <= fy;
     int_outer <= 11'(ints[0]) + 11'(ints[5]);
-    int_inner <= {1'b0, int_middle, 2'b00} - {3'b000, int_side};
-    if (chroma) begin
-      tap_outer <= 17'(bilinear(fx, 13'(ints[4]), 13'(right[0])));
-      tap_inner <= 20'(bilinear(fx, 13'(ints[5]), 13'(right[1])));
-    end else begin
-      tap_outer <= 17'(taps[0]) + 17'(taps[5]);
-      tap_inner <= {1'b0, tap_middle, 2'b00} - {3'b000, tap_side};
-    end
+    int_inner <= int_first + int_second + int_third + int_fourth + int_carry;
+    tap_outer <= 17'(taps[0]) + 17'(taps[5]);
+    tap_inner <= tap_first + tap_second + tap_third + tap_fourth + tap_carry;
     full_v1 <= (fy[1:0] == 2'd3) ? ints[3] : ints[2];
     half_v1 <= clip({{6{tap_rounded[16]}}, tap_rounded[16:5]});
   end
@@ -80,21 +90,39 @@ module mctf_vfilt #(
   logic [9:0]  second;
 
   // Finish both 6-taps, or weight the chroma rows, and pick the pair
-  // The pair is the one that ITU-T H.264 clause 8.4.2.2.1 names for the position.
+  // The chroma rows take the adder of the integer 6-tap. The pair is the one
+  // that ITU-T H.264 clause 8.4.2.2.1 names for the position.
   always_comb begin
+    logic [16:0] int_first;
+    logic [16:0] int_second;
+    logic [16:0] int_third;
+    logic [16:0] int_fourth;
     logic [16:0] int_sum;
     logic [21:0] tap_sum;
-    logic [15:0] chroma_sum;
     logic [9:0]  vertical;
     logic [9:0]  centre;
-    int_sum = {6'd0, int_outer} + 17'd5 * {{3{int_inner[13]}}, int_inner} + 17'd16;
-    tap_sum = 22'(tap_outer) + 22'd5 * {{2{tap_inner[19]}}, tap_inner} - 22'd327168;
-    chroma_sum = bilinear(fy_v1, tap_outer[12:0], tap_inner[12:0]) + 16'd32;
-    vertical = clip({{6{int_sum[16]}}, int_sum[16:5]});
-    centre = chroma_v1 ? chroma_sum[15:6] : clip({{6{tap_sum[21]}}, tap_sum[21:10]});
+    logic [12:0] upper;
+    logic [12:0] lower;
+    upper = int_inner[12:0];
+    lower = tap_inner[12:0];
     if (chroma_v1) begin
-      first = centre;
-      second = centre;
+      int_first = 17'(upper);
+      int_second = 17'({fy_v1[0] ? lower : upper});
+      int_third = 17'({fy_v1[1] ? lower : upper, 1'b0});
+      int_fourth = 17'({fy_v1[2] ? lower : upper, 2'b00});
+    end else begin
+      int_first = 17'(int_outer);
+      int_second = {{3{int_inner[13]}}, int_inner};
+      int_third = 17'd0;
+      int_fourth = {{1{int_inner[13]}}, int_inner, 2'b00};
+    end
+    int_sum = int_first + int_second + int_third + int_fourth + (chroma_v1 ? 17'd32 : 17'd16);
+    tap_sum = 22'(tap_outer) + 22'd5 * {{2{tap_inner[19]}}, tap_inner} - 22'd327168;
+    vertical = chroma_v1 ? int_sum[15:6] : clip({{6{int_sum[16]}}, int_sum[16:5]});
+    centre = clip({{6{tap_sum[21]}}, tap_sum[21:10]});
+    if (chroma_v1) begin
+      first = vertical;
+      second = vertical;
     end else if (fx_v1 == 2'd0) begin
       first = (fy_v1[1:0] == 2'd2) ? vertical : full_v1;
       second = (fy_v1[1:0] == 2'd0) ? full_v1 : vertical;
