@@ -7,7 +7,8 @@ module mctf_rdseq #(
   input  logic                 new_strip,
 
   input  logic                 blk_loaded,
-  input  logic [8:0][15:0]     blk_vec,
+  input  logic [1:0][8:0][15:0] queue_vec,
+  input  logic                 queue_read,
   input  logic [10:0]          blk_col,
   input  logic                 blk_parity,
   input  logic [10:0]          blk_luma_quot,
@@ -17,7 +18,6 @@ module mctf_rdseq #(
   output logic                 setup_done,
 
   input  logic                 ahead_ready,
-  input  logic [8:0][15:0]     ahead_vec,
   input  logic [10:0]          ahead_col,
   input  logic                 ahead_parity,
   input  logic [10:0]          ahead_luma_quot,
@@ -50,6 +50,12 @@ module mctf_rdseq #(
 );
 
   localparam int OWN = 5;
+
+  // Buffers that each buffer's read can carry
+  // The own and vertical reads can carry any narrow buffer, and a narrow read
+  // only narrow buffers after it. The copy bits outside the mask are never
+  // set, and masking them leaves their registers unread.
+  localparam logic [5:0][4:0] COPY_MASK = {5'b11111, 5'b01111, 5'b00000, 5'b01000, 5'b01000, 5'b01110};
 
   localparam logic [1:0] SHIFT = 2'd0;
   localparam logic [1:0] ROW = 2'd1;
@@ -219,7 +225,8 @@ module mctf_rdseq #(
       logic [1:0]  take_side;
       logic [5:0][4:0] copies;
       ahead = luma_take ? (luma_place != 2'd0) : chroma_take ? (chroma_place != 2'd0) : 1'b0;
-      vectors = ahead ? ahead_vec : blk_vec;
+      // The block ahead has the queue entry behind the loaded block.
+      vectors = queue_vec[queue_read ^ (ahead & blk_loaded)];
       luma_rem = ahead ? ahead_luma_rem : blk_luma_rem;
       chroma_rem = ahead ? ahead_chroma_rem : blk_chroma_rem;
       if (luma_take) begin
@@ -346,11 +353,15 @@ module mctf_rdseq #(
   always_comb begin
     logic       chroma;
     logic [2:0] rank;
+    logic [5:0][4:0] copies;
     chroma = t_index[3];
+    for (int b = 0; b < 6; b++) begin
+      copies[b] = t_copies[b] & COPY_MASK[b];
+    end
     for (int b = 0; b < 6; b++) begin
       logic [2:0] offset;
       logic       wide;
-      wide = (b >= 4) || ((b == 0 || b == 2) && (t_copies[b][1] || t_copies[b][3]));
+      wide = (b >= 4) || ((b == 0 || b == 2) && (copies[b][1] || copies[b][3]));
       if (chroma) begin
         offset = {mod3(t_pos[b]), 1'b0};
         t_read[b].word = t_quot + div3(t_pos[b]);
@@ -366,7 +377,7 @@ module mctf_rdseq #(
       end
       t_read[b].offset = offset;
       t_read[b].row = t_last[b];
-      t_read[b].copies = t_copies[b];
+      t_read[b].copies = copies[b];
       t_read[b].buffer = 3'(b);
     end
 
@@ -387,7 +398,7 @@ module mctf_rdseq #(
     t_row.commit[OWN] = t_primed[OWN];
     t_row.take = t_take;
     t_row.take_side = t_take_side;
-    t_row.staged = t_active[4:0] & ~t_copies[OWN];
+    t_row.staged = t_active[4:0] & ~copies[OWN];
     t_row.chroma = chroma;
     t_row.frac = t_frac;
     t_row.index = t_index;
@@ -550,6 +561,8 @@ module mctf_rdseq #(
     // List the candidates in priority order
     wants[0] = anchor;
     reads[0] = cur.own;
+    reads[0].buffer = 3'(OWN);
+    reads[0].mask[1:0] = 2'b11;
     modes[0] = ROW;
     kinds[0] = cur.chroma;
     cols[0] = cur.col;
@@ -568,6 +581,7 @@ module mctf_rdseq #(
     for (int n = 0; n < 6; n++) begin
       wants[11 + n] = luma_go[OWN - n] || chroma_go[OWN - n];
       reads[11 + n] = chroma_go[OWN - n] ? chroma_read[OWN - n] : luma_read[OWN - n];
+      reads[11 + n].buffer = 3'(OWN - n);
       modes[11 + n] = PRIME;
       kinds[11 + n] = chroma_go[OWN - n];
       cols[11 + n] = chroma_go[OWN - n] ? chroma_col : luma_col;
