@@ -663,6 +663,26 @@ module mctf_interp
     end
   end
 
+  // Find the lanes whose chroma neighbour is another lane's own column
+  // A chroma sample's right-hand neighbour lies two columns on. Where that
+  // column is filtered by lane l + 2 from the same buffer in every group, the
+  // lane takes it from there instead of muxing it again.
+  function automatic bit right_shared(input int l, input int p);
+    if (l + 2 >= LANES) begin
+      return 1'b0;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      int x;
+      int x2;
+      x = (g * LANES + l > 7) ? 7 : g * LANES + l;
+      x2 = (g * LANES + l + 2 > 7) ? 7 : g * LANES + l + 2;
+      if (x2 != x + 2 || buffer_of(p, x) != buffer_of(p, x2)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // Select each lane's columns from the buffers
   // The loop over the groups keeps every buffer index constant, so each lane
   // only muxes the few columns that it can reach.
@@ -709,6 +729,9 @@ module mctf_interp
             end
           end
           for (int r = 0; r < 2; r++) begin
+            if (right_shared(l, p)) begin
+              continue;
+            end
             if (buffer >= 4) begin
               lane_right[l][p][r] = lane_right[l][p][r] | ({10{pick[l][p][g]}} &
                                     ((column == 7) ? wide_edge[buffer - 4][r] : wide_ints[buffer - 4][4 + r][column + 2]));
@@ -717,6 +740,13 @@ module mctf_interp
                                     ((column == 3) ? narrow_edge[buffer][r] : narrow_ints[buffer][4 + r][column + 2]));
             end
           end
+        end
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (right_shared(l, p)) begin
+          lane_right[l][p] = {lane_ints[l + 2][p][5], lane_ints[l + 2][p][4]};
         end
       end
     end
