@@ -12,20 +12,23 @@ module mctf_hfilt (
 );
 
   logic [12:0][9:0] sample;
-  logic [7:0][10:0] outer;
-  logic [7:0][13:0] inner;
 
   assign sample = data;
 
-  // Split each 6-tap into E + J and 4(G + H) - (F + I)
+  // Filter each tap as E + J + 5(4(G + H) - (F + I))
+  // Store the sum plus 10240 so that it fits 16 bits unsigned. The filter
+  // spans -10230 to 42966 on 10-bit samples.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
       logic [10:0] middle;
       logic [10:0] side;
+      logic [10:0] outer;
+      logic [13:0] inner;
       middle = 11'(sample[p + 2]) + 11'(sample[p + 3]);
       side = 11'(sample[p + 1]) + 11'(sample[p + 4]);
-      outer[p] <= 11'(sample[p]) + 11'(sample[p + 5]);
-      inner[p] <= {1'b0, middle, 2'b00} - {3'b000, side};
+      outer = 11'(sample[p]) + 11'(sample[p + 5]);
+      inner = {1'b0, middle, 2'b00} - {3'b000, side};
+      row_taps[p] <= {5'd0, outer} + 16'd5 * {{2{inner[13]}}, inner} + 16'd10240;
     end
     row_tag <= tag;
   end
@@ -44,15 +47,6 @@ module mctf_hfilt (
       row_valid <= 1'b0;
     end else begin
       row_valid <= data_valid;
-    end
-  end
-
-  // Add the two halves as E + J + 5(4(G + H) - (F + I))
-  // Store the sum plus 10240 so that it fits 16 bits unsigned. The filter
-  // spans -10230 to 42966 on 10-bit samples.
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      row_taps[p] = {5'd0, outer[p]} + 16'd5 * {{2{inner[p][13]}}, inner[p]} + 16'd10240;
     end
   end
 
