@@ -315,10 +315,10 @@ module mctf_interp
   logic [3:0][3:0][15:0]       narrow_stage_taps;
   logic [9:0][9:0]             vertical_stage_ints;
   logic [7:0][15:0]            vertical_stage_taps;
-  logic [3:0][5:0][9:0]        narrow_luma_ints;
+  logic [3:0][4:0][9:0]        narrow_luma_ints;
   logic [3:0][3:0][15:0]       narrow_luma_taps;
   logic [3:0][5:0][9:0]        narrow_chroma_ints;
-  logic [1:0][9:0][9:0]        wide_luma_ints;
+  logic [1:0][8:0][9:0]        wide_luma_ints;
   logic [1:0][7:0][15:0]       wide_luma_taps;
   logic [1:0][9:0][9:0]        wide_chroma_ints;
   logic                        row_step;
@@ -371,7 +371,7 @@ module mctf_interp
           stage_load[b] = stage_load[b] | stage_match;
           narrow_stage_ints[b] = narrow_stage_ints[b] | ({60{stage_match}} & view_ints[k][b]);
           narrow_stage_taps[b] = narrow_stage_taps[b] | ({64{stage_match}} & view_taps[k][b]);
-          narrow_luma_ints[b] = narrow_luma_ints[b] | ({60{luma_match}} & view_ints[k][b]);
+          narrow_luma_ints[b] = narrow_luma_ints[b] | ({50{luma_match}} & view_ints[k][b][4:0]);
           narrow_luma_taps[b] = narrow_luma_taps[b] | ({64{luma_match}} & view_taps[k][b]);
           narrow_chroma_ints[b] = narrow_chroma_ints[b] | ({60{chroma_match}} & view_ints[k][b]);
         end else begin
@@ -380,7 +380,7 @@ module mctf_interp
             vertical_stage_ints = vertical_stage_ints | ({100{stage_match}} & hf_ints[k]);
             vertical_stage_taps = vertical_stage_taps | ({128{stage_match}} & hf_taps[k]);
           end
-          wide_luma_ints[b - 4] = wide_luma_ints[b - 4] | ({100{luma_match}} & hf_ints[k]);
+          wide_luma_ints[b - 4] = wide_luma_ints[b - 4] | ({90{luma_match}} & hf_ints[k][8:0]);
           wide_luma_taps[b - 4] = wide_luma_taps[b - 4] | ({128{luma_match}} & hf_taps[k]);
           wide_chroma_ints[b - 4] = wide_chroma_ints[b - 4] | ({100{chroma_match}} & hf_ints[k]);
         end
@@ -436,7 +436,7 @@ module mctf_interp
   for (genvar b = 0; b < 4; b++) begin : g_narrow
     logic [3:0][4:0][9:0]  prime_ints;
     logic [3:0][3:0][15:0] prime_taps;
-    logic [5:0][9:0]       prime_luma_ints;
+    logic [4:0][9:0]       prime_luma_ints;
     logic [3:0][15:0]      prime_luma_taps;
     logic [5:0][9:0]       prime_chroma_ints;
 
@@ -489,7 +489,7 @@ module mctf_interp
   for (genvar b = 0; b < 2; b++) begin : g_wide
     logic [3:0][8:0][9:0]  prime_ints;
     logic [3:0][7:0][15:0] prime_taps;
-    logic [9:0][9:0]       prime_luma_ints;
+    logic [8:0][9:0]       prime_luma_ints;
     logic [7:0][15:0]      prime_luma_taps;
     logic [9:0][9:0]       prime_chroma_ints;
 

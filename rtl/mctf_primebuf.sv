@@ -8,20 +8,20 @@ module mctf_primebuf #(
   input  logic                          test_en,
   input  logic                          luma_load,
   input  logic                          chroma_load,
-  input  logic [INTS-1:0][9:0]          luma_new_ints,
+  input  logic [INTS-2:0][9:0]          luma_new_ints,
   input  logic [TAPS-1:0][15:0]         luma_new_taps,
   input  logic [INTS-1:0][9:0]          chroma_new_ints,
   output logic [3:0][INTS-2:0][9:0]     ints,
   output logic [3:0][TAPS-1:0][15:0]    taps,
-  output logic [INTS-1:0][9:0]          luma_ints,
+  output logic [INTS-2:0][9:0]          luma_ints,
   output logic [TAPS-1:0][15:0]         luma_taps,
   output logic [INTS-1:0][9:0]          chroma_ints
 );
 
   // Count the five luma rows of a prime
   // The rows always come as a whole prime in row order, so the count says
-  // which row to write. Rows 0 to 3 drop the last column, as in the row
-  // buffer.
+  // which row to write. No luma row keeps the last column, which only chroma
+  // reads.
   logic [2:0] luma_row;
 
   always_ff @(posedge clk) begin
@@ -45,7 +45,7 @@ module mctf_primebuf #(
     );
 
     always_ff @(posedge row_clk) begin
-      row_ints <= luma_new_ints[INTS-2:0];
+      row_ints <= luma_new_ints;
       row_taps <= luma_new_taps;
     end
 

@@ -23,7 +23,7 @@ module mctf_rowbuf #(
   input  logic [TAPS-1:0][15:0]         own_taps,
   input  logic [3:0][INTS-2:0][9:0]     prime_ints,
   input  logic [3:0][TAPS-1:0][15:0]    prime_taps,
-  input  logic [INTS-1:0][9:0]          prime_luma_ints,
+  input  logic [INTS-2:0][9:0]          prime_luma_ints,
   input  logic [TAPS-1:0][15:0]         prime_luma_taps,
   input  logic [INTS-1:0][9:0]          prime_chroma_ints,
   output logic [5:0][INTS-2:0][9:0]     ints,
@@ -120,10 +120,15 @@ module mctf_rowbuf #(
       low_ints[r] <= commit ? prime_ints[r] : above_ints[r];
       low_taps[r] <= commit ? prime_taps[r] : above_taps[r];
     end
-    high_ints[0] <= !commit ? above_high_ints : chroma ? prime_chroma_ints : prime_luma_ints;
+    high_ints[0][INTS-2:0] <= !commit ? above_high_ints[INTS-2:0] : chroma ? prime_chroma_ints[INTS-2:0] : prime_luma_ints;
     high_taps[0] <= commit ? prime_luma_taps : above_high_taps;
     high_ints[1] <= next_ints;
     high_taps[1] <= next_taps;
+
+    // Take the last column of row 4 from the chroma prime at every commit
+    // Only chroma rows read it, and chroma row 0 of every block commits, so a
+    // luma prime needs no last column.
+    high_ints[0][INTS-1] <= commit ? prime_chroma_ints[INTS-1] : above_high_ints[INTS-1];
   end
 
 endmodule
