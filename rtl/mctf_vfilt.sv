@@ -30,13 +30,15 @@ module mctf_vfilt #(
   logic [13:0] int_inner;
   logic [16:0] tap_outer;
   logic [19:0] tap_inner;
-  logic [9:0]  full_v1;
-  logic [9:0]  half_v1;
 
   // Start both 6-taps, or weight the chroma columns (ITU-T H.264 clause 8.4.2.2.2)
   // Chroma shares the adders of the inner sums: (8 - f) a + f b is a + m0 +
   // 2 m1 + 4 m2 with each m either a or b, which takes the four places of
   // 4 (G + H) - (F + I). Row 4 goes into the integer sum, row 5 into the tap sum.
+  // The full and half samples of the pair ride in the outer sum of a 6-tap
+  // that the position does not use: the tap sum carries the full sample, or
+  // the half sample beside the vertical 6-tap, and the integer sum carries
+  // the half sample beside the full sample or the centre.
   always_ff @(posedge clk) begin
     logic [13:0] int_first;
     logic [13:0] int_second;
@@ -50,6 +52,8 @@ module mctf_vfilt #(
     logic [19:0] tap_carry;
     logic [15:0] tap_pick;
     logic [16:0] tap_rounded;
+    logic [9:0]  full;
+    logic [9:0]  half;
     if (chroma) begin
       int_first = {2'b00, fx[2] ? right[0] : ints[4], 2'b00};
       int_second = {3'b000, fx[1] ? right[0] : ints[4], 1'b0};
@@ -75,15 +79,25 @@ module mctf_vfilt #(
     end
     tap_pick = (fy[1:0] == 2'd3) ? taps[3] : taps[2];
     tap_rounded = 17'(tap_pick) - 17'd10224;
+    full = (fy[1:0] == 2'd3) ? ints[3] : ints[2];
+    half = clip({{6{tap_rounded[16]}}, tap_rounded[16:5]});
     chroma_v1 <= chroma;
     fx_v1 <= fx[1:0];
     fy_v1 <= fy;
-    int_outer <= 11'(ints[0]) + 11'(ints[5]);
+    if (fx[1:0] == 2'd2 || (fx[0] && fy[1:0] == 2'd0)) begin
+      int_outer <= 11'(half);
+    end else begin
+      int_outer <= 11'(ints[0]) + 11'(ints[5]);
+    end
     int_inner <= int_first + int_second + int_third + int_fourth + int_carry;
-    tap_outer <= 17'(taps[0]) + 17'(taps[5]);
+    if (fx[1:0] == 2'd0 || (fx[0] && fy[1:0] == 2'd0)) begin
+      tap_outer <= 17'(full);
+    end else if (fx[0] && fy[0]) begin
+      tap_outer <= 17'(half);
+    end else begin
+      tap_outer <= 17'(taps[0]) + 17'(taps[5]);
+    end
     tap_inner <= tap_first + tap_second + tap_third + tap_fourth + tap_carry;
-    full_v1 <= (fy[1:0] == 2'd3) ? ints[3] : ints[2];
-    half_v1 <= clip({{6{tap_rounded[16]}}, tap_rounded[16:5]});
   end
 
   logic [9:0]  first;
@@ -124,14 +138,14 @@ module mctf_vfilt #(
       first = vertical;
       second = vertical;
     end else if (fx_v1 == 2'd0) begin
-      first = (fy_v1[1:0] == 2'd2) ? vertical : full_v1;
-      second = (fy_v1[1:0] == 2'd0) ? full_v1 : vertical;
+      first = (fy_v1[1:0] == 2'd2) ? vertical : tap_outer[9:0];
+      second = (fy_v1[1:0] == 2'd0) ? tap_outer[9:0] : vertical;
     end else if (fx_v1 == 2'd2) begin
-      first = (fy_v1[1:0] == 2'd2) ? centre : half_v1;
-      second = (fy_v1[1:0] == 2'd0) ? half_v1 : centre;
+      first = (fy_v1[1:0] == 2'd2) ? centre : int_outer[9:0];
+      second = (fy_v1[1:0] == 2'd0) ? int_outer[9:0] : centre;
     end else begin
-      first = (fy_v1[1:0] == 2'd0) ? full_v1 : (fy_v1[1:0] == 2'd2) ? centre : half_v1;
-      second = (fy_v1[1:0] == 2'd0) ? half_v1 : vertical;
+      first = (fy_v1[1:0] == 2'd2) ? centre : tap_outer[9:0];
+      second = (fy_v1[1:0] == 2'd0) ? int_outer[9:0] : vertical;
     end
   end
 
