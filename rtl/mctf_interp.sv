@@ -550,11 +550,17 @@ module mctf_interp
   end
 
   // Queue each issued row until its data is in the buffers
-  // The row carries the cycle of its last grant for the latency check.
+  // The row carries the cycle of its last grant for the latency check. Rows
+  // are issued at least two cycles apart and leave six cycles after issue, so
+  // three entries hold them; an entry is written again in the cycle that it is
+  // read.
+  localparam int ROW_ENTRIES = 3;
+
   logic [4:0] cycle_count;
-  logic [3:0][45:0] row_queue;
+  logic [ROW_ENTRIES-1:0][45:0] row_queue;
   logic [1:0] row_write;
   logic [1:0] row_read;
+  logic [2:0] row_count;
   logic [5:0] start_pipe;
 
   assign cycle = cycle_count;
@@ -569,11 +575,22 @@ module mctf_interp
       cycle_count <= cycle_count + 5'd1;
       start_pipe <= {start_pipe[4:0], row_issued};
       if (row_issued) begin
-        row_write <= row_write + 2'd1;
+        row_write <= (row_write == 2'(ROW_ENTRIES - 1)) ? 2'd0 : row_write + 2'd1;
       end
       if (start_pipe[5]) begin
-        row_read <= row_read + 2'd1;
+        row_read <= (row_read == 2'(ROW_ENTRIES - 1)) ? 2'd0 : row_read + 2'd1;
       end
+    end
+  end
+
+  // Check that the queue never holds more rows than entries
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_count <= '0;
+    end else begin
+      row_count <= row_count + 3'(row_issued) - 3'(start_pipe[5]);
+      assert (row_count + 3'(row_issued) - 3'(start_pipe[5]) <= 3'(ROW_ENTRIES))
+        else $error("%0d rows issued and not yet in the buffers", row_count + 3'(row_issued) - 3'(start_pipe[5]));
     end
   end
 
