@@ -526,13 +526,8 @@ module mctf_rdseq #(
     logic [16:0][10:0] cols;
     logic [3:0][16:0]  first;
     logic [3:0]        found;
-    read_t [3:0]       win_read;
-    logic [3:0][1:0]   win_mode;
-    logic [3:0]        win_kind;
-    logic [3:0][10:0]  win_col;
-    logic [3:0][4:0]   win_index;
-    logic [3:0][1:0]   win_slot;
     logic [2:0]        total;
+    logic [2:0]        rank;
 
     // Decide the anchor
     anchor = cur_valid & (cur_claimed | claim_cur) & (&cur_done) & (cool == 2'd0)
@@ -591,54 +586,38 @@ module mctf_rdseq #(
     for (int r = 0; r < 4; r++) begin
       logic seen;
       seen = 1'b0;
-      win_read[r] = '0;
-      win_mode[r] = '0;
-      win_kind[r] = 1'b0;
-      win_col[r] = '0;
-      win_index[r] = '0;
       for (int c = 0; c < 17; c++) begin
         first[r][c] = wants[c] && (reads[c].row[1:0] == 2'(r)) && !seen;
         seen = seen | (wants[c] && (reads[c].row[1:0] == 2'(r)));
-        if (first[r][c]) begin
-          win_read[r] = win_read[r] | reads[c];
-          win_mode[r] = win_mode[r] | modes[c];
-          win_kind[r] = win_kind[r] | kinds[c];
-          win_col[r] = win_col[r] | cols[c];
-          win_index[r] = win_index[r] | 5'(c);
-        end
       end
       found[r] = seen;
     end
+    placed = first[0] | first[1] | first[2] | first[3];
 
     // Put the kept reads into the slots in priority order
-    // Each residue's read goes behind the kept reads that come before it in
-    // the list.
+    // Each kept read goes behind the kept reads that come before it in the
+    // list.
     total = 3'(found[0]) + 3'(found[1]) + 3'(found[2]) + 3'(found[3]);
-    for (int r = 0; r < 4; r++) begin
-      win_slot[r] = '0;
-      for (int q = 0; q < 4; q++) begin
-        if (q != r && found[q] && win_index[q] < win_index[r]) begin
-          win_slot[r] = win_slot[r] + 2'd1;
-        end
-      end
-    end
     place_read = '0;
     place_mode = '0;
     place_chroma = '0;
     place_col = '0;
-    for (int j = 0; j < 4; j++) begin
-      place_valid[j] = (3'(j) < total);
-      for (int r = 0; r < 4; r++) begin
-        if (found[r] && win_slot[r] == 2'(j)) begin
-          place_read[j] = place_read[j] | win_read[r];
-          place_mode[j] = place_mode[j] | win_mode[r];
-          place_chroma[j] = place_chroma[j] | win_kind[r];
-          place_col[j] = place_col[j] | win_col[r];
+    rank = '0;
+    for (int c = 0; c < 17; c++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (placed[c] && rank == 3'(j)) begin
+          place_read[j] = place_read[j] | reads[c];
+          place_mode[j] = place_mode[j] | modes[c];
+          place_chroma[j] = place_chroma[j] | kinds[c];
+          place_col[j] = place_col[j] | cols[c];
         end
       end
+      rank = rank + 3'(placed[c]);
+    end
+    for (int j = 0; j < 4; j++) begin
+      place_valid[j] = (3'(j) < total);
     end
 
-    placed = first[0] | first[1] | first[2] | first[3];
     place_cur = placed[5:1];
     place_nxt = placed[10:6];
     for (int n = 0; n < 6; n++) begin
