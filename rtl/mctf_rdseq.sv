@@ -352,7 +352,6 @@ module mctf_rdseq #(
 
   always_comb begin
     logic       chroma;
-    logic [2:0] rank;
     logic [5:0][4:0] copies;
     chroma = t_index[3];
     for (int b = 0; b < 6; b++) begin
@@ -381,16 +380,13 @@ module mctf_rdseq #(
       t_read[b].buffer = 3'(b);
     end
 
-    // List the other buffers' reads
-    t_row.list = '0;
-    rank = '0;
+    // List the other buffers' reads, each in the place of its buffer
+    // Places whose buffer does not read count as done, so the list keeps the
+    // buffer order without moving the reads together.
     for (int b = 0; b < 5; b++) begin
-      if (t_reader[b]) begin
-        t_row.list[rank] = t_read[b];
-        rank = rank + 3'd1;
-      end
+      t_row.list[b] = t_read[b];
     end
-    t_row.unused = ~5'((6'd1 << rank) - 6'd1);
+    t_row.unused = ~t_reader[4:0];
     t_row.own = t_read[OWN];
     for (int b = 0; b < 5; b++) begin
       t_row.commit[b] = t_active[b] ? t_primed[b] : t_primed[OWN];
@@ -539,7 +535,7 @@ module mctf_rdseq #(
     cur_wait = (cur_valid && (cur_claimed || claim_cur)) ? ~cur_done : 5'd0;
     for (int i = 0; i < 5; i++) begin
       logic [4:0] fills;
-      fills = 5'(6'(1 << nxt.list[i].buffer)) | nxt.list[i].copies;
+      fills = 5'(6'(1 << i)) | (nxt.list[i].copies & COPY_MASK[i]);
       nxt_wait[i] = nxt_valid && (nxt_claimed || claim_nxt) && !nxt_done[i] && (anchor || !cur_valid || ((fills & cur.staged) == 5'd0));
     end
 
@@ -547,8 +543,8 @@ module mctf_rdseq #(
     luma_free = ~luma_busy | ((anchor && !cur.chroma) ? cur.commit : 6'd0);
     chroma_free = ~chroma_busy | ((anchor && cur.chroma) ? cur.commit : 6'd0);
     for (int b = 0; b < 6; b++) begin
-      luma_target[b] = 6'(1 << b) | {1'b0, luma_read[b].copies};
-      chroma_target[b] = 6'(1 << b) | {1'b0, chroma_read[b].copies};
+      luma_target[b] = 6'(1 << b) | {1'b0, luma_read[b].copies & COPY_MASK[b]};
+      chroma_target[b] = 6'(1 << b) | {1'b0, chroma_read[b].copies & COPY_MASK[b]};
       luma_go[b] = luma_valid[b] && (luma_started[b] || ((luma_target[b] & ~luma_free) == 6'd0));
       chroma_go[b] = chroma_valid[b] && ((chroma_target[b] & ~chroma_free) == 6'd0);
     end
@@ -564,11 +560,15 @@ module mctf_rdseq #(
     for (int i = 0; i < 5; i++) begin
       wants[1 + i] = cur_wait[i];
       reads[1 + i] = cur.list[i];
+      reads[1 + i].buffer = 3'(i);
+      reads[1 + i].copies = cur.list[i].copies & COPY_MASK[i];
       modes[1 + i] = SHIFT;
       kinds[1 + i] = cur.chroma;
       cols[1 + i] = cur.col;
       wants[6 + i] = nxt_wait[i];
       reads[6 + i] = nxt.list[i];
+      reads[6 + i].buffer = 3'(i);
+      reads[6 + i].copies = nxt.list[i].copies & COPY_MASK[i];
       modes[6 + i] = SHIFT;
       kinds[6 + i] = nxt.chroma;
       cols[6 + i] = nxt.col;
@@ -577,6 +577,7 @@ module mctf_rdseq #(
       wants[11 + n] = luma_go[OWN - n] || chroma_go[OWN - n];
       reads[11 + n] = chroma_go[OWN - n] ? chroma_read[OWN - n] : luma_read[OWN - n];
       reads[11 + n].buffer = 3'(OWN - n);
+      reads[11 + n].copies = reads[11 + n].copies & COPY_MASK[OWN - n];
       modes[11 + n] = PRIME;
       kinds[11 + n] = chroma_go[OWN - n];
       cols[11 + n] = chroma_go[OWN - n] ? chroma_col : luma_col;
