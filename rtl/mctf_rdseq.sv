@@ -553,7 +553,7 @@ module mctf_rdseq #(
     wants[0] = anchor;
     reads[0] = cur.own;
     reads[0].buffer = 3'(OWN);
-    reads[0].mask[1:0] = 2'b11;
+    reads[0].mask[1] = 1'b1;
     modes[0] = ROW;
     kinds[0] = cur.chroma;
     cols[0] = cur.col;
@@ -581,6 +581,11 @@ module mctf_rdseq #(
       modes[11 + n] = PRIME;
       kinds[11 + n] = chroma_go[OWN - n];
       cols[11 + n] = chroma_go[OWN - n] ? chroma_col : luma_col;
+    end
+
+    // Every read takes its first word, so that mask bit is not kept
+    for (int c = 0; c < 17; c++) begin
+      reads[c].mask[0] = 1'b1;
     end
 
     // Keep the first read of each row residue
