@@ -220,7 +220,8 @@ module mctf_interp
     .rst               (rst),
     .new_strip         (new_strip),
     .blk_loaded        (blk_loaded),
-    .blk_vec           (queue_vec[queue_read]),
+    .queue_vec         (queue_vec),
+    .queue_read        (queue_read),
     .blk_col           (setup_col),
     .blk_parity        (setup_parity),
     .blk_luma_quot     (setup_luma_quot),
@@ -229,7 +230,6 @@ module mctf_interp
     .blk_chroma_rem    (setup_chroma_rem),
     .setup_done        (setup_done),
     .ahead_ready       (ahead_ready),
-    .ahead_vec         (queue_vec[queue_read ^ blk_loaded]),
     .ahead_col         (blk_col),
     .ahead_parity      (parity),
     .ahead_luma_quot   (luma_quot),
@@ -315,10 +315,10 @@ module mctf_interp
   logic [3:0][3:0][15:0]       narrow_stage_taps;
   logic [9:0][9:0]             vertical_stage_ints;
   logic [7:0][15:0]            vertical_stage_taps;
-  logic [3:0][5:0][9:0]        narrow_luma_ints;
+  logic [3:0][4:0][9:0]        narrow_luma_ints;
   logic [3:0][3:0][15:0]       narrow_luma_taps;
   logic [3:0][5:0][9:0]        narrow_chroma_ints;
-  logic [1:0][9:0][9:0]        wide_luma_ints;
+  logic [1:0][8:0][9:0]        wide_luma_ints;
   logic [1:0][7:0][15:0]       wide_luma_taps;
   logic [1:0][9:0][9:0]        wide_chroma_ints;
   logic                        row_step;
@@ -371,7 +371,7 @@ module mctf_interp
           stage_load[b] = stage_load[b] | stage_match;
           narrow_stage_ints[b] = narrow_stage_ints[b] | ({60{stage_match}} & view_ints[k][b]);
           narrow_stage_taps[b] = narrow_stage_taps[b] | ({64{stage_match}} & view_taps[k][b]);
-          narrow_luma_ints[b] = narrow_luma_ints[b] | ({60{luma_match}} & view_ints[k][b]);
+          narrow_luma_ints[b] = narrow_luma_ints[b] | ({50{luma_match}} & view_ints[k][b][4:0]);
           narrow_luma_taps[b] = narrow_luma_taps[b] | ({64{luma_match}} & view_taps[k][b]);
           narrow_chroma_ints[b] = narrow_chroma_ints[b] | ({60{chroma_match}} & view_ints[k][b]);
         end else begin
@@ -380,7 +380,7 @@ module mctf_interp
             vertical_stage_ints = vertical_stage_ints | ({100{stage_match}} & hf_ints[k]);
             vertical_stage_taps = vertical_stage_taps | ({128{stage_match}} & hf_taps[k]);
           end
-          wide_luma_ints[b - 4] = wide_luma_ints[b - 4] | ({100{luma_match}} & hf_ints[k]);
+          wide_luma_ints[b - 4] = wide_luma_ints[b - 4] | ({90{luma_match}} & hf_ints[k][8:0]);
           wide_luma_taps[b - 4] = wide_luma_taps[b - 4] | ({128{luma_match}} & hf_taps[k]);
           wide_chroma_ints[b - 4] = wide_chroma_ints[b - 4] | ({100{chroma_match}} & hf_ints[k]);
         end
@@ -436,7 +436,7 @@ module mctf_interp
   for (genvar b = 0; b < 4; b++) begin : g_narrow
     logic [3:0][4:0][9:0]  prime_ints;
     logic [3:0][3:0][15:0] prime_taps;
-    logic [5:0][9:0]       prime_luma_ints;
+    logic [4:0][9:0]       prime_luma_ints;
     logic [3:0][15:0]      prime_luma_taps;
     logic [5:0][9:0]       prime_chroma_ints;
 
@@ -489,7 +489,7 @@ module mctf_interp
   for (genvar b = 0; b < 2; b++) begin : g_wide
     logic [3:0][8:0][9:0]  prime_ints;
     logic [3:0][7:0][15:0] prime_taps;
-    logic [9:0][9:0]       prime_luma_ints;
+    logic [8:0][9:0]       prime_luma_ints;
     logic [7:0][15:0]      prime_luma_taps;
     logic [9:0][9:0]       prime_chroma_ints;
 
@@ -550,11 +550,17 @@ module mctf_interp
   end
 
   // Queue each issued row until its data is in the buffers
-  // The row carries the cycle of its last grant for the latency check.
+  // The row carries the cycle of its last grant for the latency check. Rows
+  // are issued at least two cycles apart and leave six cycles after issue, so
+  // three entries hold them; an entry is written again in the cycle that it is
+  // read.
+  localparam int ROW_ENTRIES = 3;
+
   logic [4:0] cycle_count;
-  logic [3:0][45:0] row_queue;
+  logic [ROW_ENTRIES-1:0][45:0] row_queue;
   logic [1:0] row_write;
   logic [1:0] row_read;
+  logic [2:0] row_count;
   logic [5:0] start_pipe;
 
   assign cycle = cycle_count;
@@ -569,11 +575,22 @@ module mctf_interp
       cycle_count <= cycle_count + 5'd1;
       start_pipe <= {start_pipe[4:0], row_issued};
       if (row_issued) begin
-        row_write <= row_write + 2'd1;
+        row_write <= (row_write == 2'(ROW_ENTRIES - 1)) ? 2'd0 : row_write + 2'd1;
       end
       if (start_pipe[5]) begin
-        row_read <= row_read + 2'd1;
+        row_read <= (row_read == 2'(ROW_ENTRIES - 1)) ? 2'd0 : row_read + 2'd1;
       end
+    end
+  end
+
+  // Check that the queue never holds more rows than entries
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_count <= '0;
+    end else begin
+      row_count <= row_count + 3'(row_issued) - 3'(start_pipe[5]);
+      assert (row_count + 3'(row_issued) - 3'(start_pipe[5]) <= 3'(ROW_ENTRIES))
+        else $error("%0d rows issued and not yet in the buffers", row_count + 3'(row_issued) - 3'(start_pipe[5]));
     end
   end
 
@@ -613,12 +630,15 @@ module mctf_interp
     end
   end
 
-  // Decode each lane's group and column step a cycle early
+  // Decode each lane's group, column step and chroma flag a cycle early
   // Every prediction gets its own select flops, because one shared group count
   // would drive several thousand multiplexer inputs on the filters' first stage.
+  // The chroma flag selects the operands of the filters' inner sums, so it is
+  // kept the same way.
   logic [LANES-1:0][3:0][GROUPS-1:0] pick;
   logic [LANES-1:0][3:0][GROUPS-1:0] pick_even;
   logic [LANES-1:0][3:0][GROUPS-1:0] pick_odd;
+  logic [LANES-1:0][3:0]             pick_chroma;
 
   function automatic int buffer_of(input int p, input int x);
     case (p)
@@ -644,6 +664,7 @@ module mctf_interp
     end
     for (int l = 0; l < LANES; l++) begin
       for (int p = 0; p < 4; p++) begin
+        pick_chroma[l][p] <= next_chroma;
         for (int g = 0; g < GROUPS; g++) begin
           int   x;
           logic [5:0] frac;
@@ -658,6 +679,26 @@ module mctf_interp
       end
     end
   end
+
+  // Find the lanes whose chroma neighbour is another lane's own column
+  // A chroma sample's right-hand neighbour lies two columns on. Where that
+  // column is filtered by lane l + 2 from the same buffer in every group, the
+  // lane takes it from there instead of muxing it again.
+  function automatic bit right_shared(input int l, input int p);
+    if (l + 2 >= LANES) begin
+      return 1'b0;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      int x;
+      int x2;
+      x = (g * LANES + l > 7) ? 7 : g * LANES + l;
+      x2 = (g * LANES + l + 2 > 7) ? 7 : g * LANES + l + 2;
+      if (x2 != x + 2 || buffer_of(p, x) != buffer_of(p, x2)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
 
   // Select each lane's columns from the buffers
   // The loop over the groups keeps every buffer index constant, so each lane
@@ -679,7 +720,7 @@ module mctf_interp
     lane_right = '0;
     for (int l = 0; l < LANES; l++) begin
       for (int p = 0; p < 4; p++) begin
-        lane_chroma[l][p] = chroma;
+        lane_chroma[l][p] = pick_chroma[l][p];
         for (int g = 0; g < GROUPS; g++) begin
           int  x;
           int  column;
@@ -705,6 +746,9 @@ module mctf_interp
             end
           end
           for (int r = 0; r < 2; r++) begin
+            if (right_shared(l, p)) begin
+              continue;
+            end
             if (buffer >= 4) begin
               lane_right[l][p][r] = lane_right[l][p][r] | ({10{pick[l][p][g]}} &
                                     ((column == 7) ? wide_edge[buffer - 4][r] : wide_ints[buffer - 4][4 + r][column + 2]));
@@ -713,6 +757,13 @@ module mctf_interp
                                     ((column == 3) ? narrow_edge[buffer][r] : narrow_ints[buffer][4 + r][column + 2]));
             end
           end
+        end
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (right_shared(l, p)) begin
+          lane_right[l][p] = {lane_ints[l + 2][p][5], lane_ints[l + 2][p][4]};
         end
       end
     end

@@ -7,7 +7,8 @@ module mctf_rdseq #(
   input  logic                 new_strip,
 
   input  logic                 blk_loaded,
-  input  logic [8:0][15:0]     blk_vec,
+  input  logic [1:0][8:0][15:0] queue_vec,
+  input  logic                 queue_read,
   input  logic [10:0]          blk_col,
   input  logic                 blk_parity,
   input  logic [10:0]          blk_luma_quot,
@@ -17,7 +18,6 @@ module mctf_rdseq #(
   output logic                 setup_done,
 
   input  logic                 ahead_ready,
-  input  logic [8:0][15:0]     ahead_vec,
   input  logic [10:0]          ahead_col,
   input  logic                 ahead_parity,
   input  logic [10:0]          ahead_luma_quot,
@@ -50,6 +50,12 @@ module mctf_rdseq #(
 );
 
   localparam int OWN = 5;
+
+  // Buffers that each buffer's read can carry
+  // The own and vertical reads can carry any narrow buffer, and a narrow read
+  // only narrow buffers after it. The copy bits outside the mask are never
+  // set, and masking them leaves their registers unread.
+  localparam logic [5:0][4:0] COPY_MASK = {5'b11111, 5'b01111, 5'b00000, 5'b01000, 5'b01000, 5'b01110};
 
   localparam logic [1:0] SHIFT = 2'd0;
   localparam logic [1:0] ROW = 2'd1;
@@ -219,7 +225,8 @@ module mctf_rdseq #(
       logic [1:0]  take_side;
       logic [5:0][4:0] copies;
       ahead = luma_take ? (luma_place != 2'd0) : chroma_take ? (chroma_place != 2'd0) : 1'b0;
-      vectors = ahead ? ahead_vec : blk_vec;
+      // The block ahead has the queue entry behind the loaded block.
+      vectors = queue_vec[queue_read ^ (ahead & blk_loaded)];
       luma_rem = ahead ? ahead_luma_rem : blk_luma_rem;
       chroma_rem = ahead ? ahead_chroma_rem : blk_chroma_rem;
       if (luma_take) begin
@@ -345,12 +352,15 @@ module mctf_rdseq #(
 
   always_comb begin
     logic       chroma;
-    logic [2:0] rank;
+    logic [5:0][4:0] copies;
     chroma = t_index[3];
+    for (int b = 0; b < 6; b++) begin
+      copies[b] = t_copies[b] & COPY_MASK[b];
+    end
     for (int b = 0; b < 6; b++) begin
       logic [2:0] offset;
       logic       wide;
-      wide = (b >= 4) || ((b == 0 || b == 2) && (t_copies[b][1] || t_copies[b][3]));
+      wide = (b >= 4) || ((b == 0 || b == 2) && (copies[b][1] || copies[b][3]));
       if (chroma) begin
         offset = {mod3(t_pos[b]), 1'b0};
         t_read[b].word = t_quot + div3(t_pos[b]);
@@ -366,20 +376,17 @@ module mctf_rdseq #(
       end
       t_read[b].offset = offset;
       t_read[b].row = t_last[b];
-      t_read[b].copies = t_copies[b];
+      t_read[b].copies = copies[b];
       t_read[b].buffer = 3'(b);
     end
 
-    // List the other buffers' reads
-    t_row.list = '0;
-    rank = '0;
+    // List the other buffers' reads, each in the place of its buffer
+    // Places whose buffer does not read count as done, so the list keeps the
+    // buffer order without moving the reads together.
     for (int b = 0; b < 5; b++) begin
-      if (t_reader[b]) begin
-        t_row.list[rank] = t_read[b];
-        rank = rank + 3'd1;
-      end
+      t_row.list[b] = t_read[b];
     end
-    t_row.unused = ~5'((6'd1 << rank) - 6'd1);
+    t_row.unused = ~t_reader[4:0];
     t_row.own = t_read[OWN];
     for (int b = 0; b < 5; b++) begin
       t_row.commit[b] = t_active[b] ? t_primed[b] : t_primed[OWN];
@@ -387,7 +394,7 @@ module mctf_rdseq #(
     t_row.commit[OWN] = t_primed[OWN];
     t_row.take = t_take;
     t_row.take_side = t_take_side;
-    t_row.staged = t_active[4:0] & ~t_copies[OWN];
+    t_row.staged = t_active[4:0] & ~copies[OWN];
     t_row.chroma = chroma;
     t_row.frac = t_frac;
     t_row.index = t_index;
@@ -515,13 +522,8 @@ module mctf_rdseq #(
     logic [16:0][10:0] cols;
     logic [3:0][16:0]  first;
     logic [3:0]        found;
-    read_t [3:0]       win_read;
-    logic [3:0][1:0]   win_mode;
-    logic [3:0]        win_kind;
-    logic [3:0][10:0]  win_col;
-    logic [3:0][4:0]   win_index;
-    logic [3:0][1:0]   win_slot;
     logic [2:0]        total;
+    logic [2:0]        rank;
 
     // Decide the anchor
     anchor = cur_valid & (cur_claimed | claim_cur) & (&cur_done) & (cool == 2'd0)
@@ -533,7 +535,7 @@ module mctf_rdseq #(
     cur_wait = (cur_valid && (cur_claimed || claim_cur)) ? ~cur_done : 5'd0;
     for (int i = 0; i < 5; i++) begin
       logic [4:0] fills;
-      fills = 5'(6'(1 << nxt.list[i].buffer)) | nxt.list[i].copies;
+      fills = 5'(6'(1 << i)) | (nxt.list[i].copies & COPY_MASK[i]);
       nxt_wait[i] = nxt_valid && (nxt_claimed || claim_nxt) && !nxt_done[i] && (anchor || !cur_valid || ((fills & cur.staged) == 5'd0));
     end
 
@@ -541,8 +543,8 @@ module mctf_rdseq #(
     luma_free = ~luma_busy | ((anchor && !cur.chroma) ? cur.commit : 6'd0);
     chroma_free = ~chroma_busy | ((anchor && cur.chroma) ? cur.commit : 6'd0);
     for (int b = 0; b < 6; b++) begin
-      luma_target[b] = 6'(1 << b) | {1'b0, luma_read[b].copies};
-      chroma_target[b] = 6'(1 << b) | {1'b0, chroma_read[b].copies};
+      luma_target[b] = 6'(1 << b) | {1'b0, luma_read[b].copies & COPY_MASK[b]};
+      chroma_target[b] = 6'(1 << b) | {1'b0, chroma_read[b].copies & COPY_MASK[b]};
       luma_go[b] = luma_valid[b] && (luma_started[b] || ((luma_target[b] & ~luma_free) == 6'd0));
       chroma_go[b] = chroma_valid[b] && ((chroma_target[b] & ~chroma_free) == 6'd0);
     end
@@ -550,17 +552,23 @@ module mctf_rdseq #(
     // List the candidates in priority order
     wants[0] = anchor;
     reads[0] = cur.own;
+    reads[0].buffer = 3'(OWN);
+    reads[0].mask[1] = 1'b1;
     modes[0] = ROW;
     kinds[0] = cur.chroma;
     cols[0] = cur.col;
     for (int i = 0; i < 5; i++) begin
       wants[1 + i] = cur_wait[i];
       reads[1 + i] = cur.list[i];
+      reads[1 + i].buffer = 3'(i);
+      reads[1 + i].copies = cur.list[i].copies & COPY_MASK[i];
       modes[1 + i] = SHIFT;
       kinds[1 + i] = cur.chroma;
       cols[1 + i] = cur.col;
       wants[6 + i] = nxt_wait[i];
       reads[6 + i] = nxt.list[i];
+      reads[6 + i].buffer = 3'(i);
+      reads[6 + i].copies = nxt.list[i].copies & COPY_MASK[i];
       modes[6 + i] = SHIFT;
       kinds[6 + i] = nxt.chroma;
       cols[6 + i] = nxt.col;
@@ -568,63 +576,54 @@ module mctf_rdseq #(
     for (int n = 0; n < 6; n++) begin
       wants[11 + n] = luma_go[OWN - n] || chroma_go[OWN - n];
       reads[11 + n] = chroma_go[OWN - n] ? chroma_read[OWN - n] : luma_read[OWN - n];
+      reads[11 + n].buffer = 3'(OWN - n);
+      reads[11 + n].copies = reads[11 + n].copies & COPY_MASK[OWN - n];
       modes[11 + n] = PRIME;
       kinds[11 + n] = chroma_go[OWN - n];
       cols[11 + n] = chroma_go[OWN - n] ? chroma_col : luma_col;
+    end
+
+    // Every read takes its first word, so that mask bit is not kept
+    for (int c = 0; c < 17; c++) begin
+      reads[c].mask[0] = 1'b1;
     end
 
     // Keep the first read of each row residue
     for (int r = 0; r < 4; r++) begin
       logic seen;
       seen = 1'b0;
-      win_read[r] = '0;
-      win_mode[r] = '0;
-      win_kind[r] = 1'b0;
-      win_col[r] = '0;
-      win_index[r] = '0;
       for (int c = 0; c < 17; c++) begin
         first[r][c] = wants[c] && (reads[c].row[1:0] == 2'(r)) && !seen;
         seen = seen | (wants[c] && (reads[c].row[1:0] == 2'(r)));
-        if (first[r][c]) begin
-          win_read[r] = win_read[r] | reads[c];
-          win_mode[r] = win_mode[r] | modes[c];
-          win_kind[r] = win_kind[r] | kinds[c];
-          win_col[r] = win_col[r] | cols[c];
-          win_index[r] = win_index[r] | 5'(c);
-        end
       end
       found[r] = seen;
     end
+    placed = first[0] | first[1] | first[2] | first[3];
 
     // Put the kept reads into the slots in priority order
-    // Each residue's read goes behind the kept reads that come before it in
-    // the list.
+    // Each kept read goes behind the kept reads that come before it in the
+    // list.
     total = 3'(found[0]) + 3'(found[1]) + 3'(found[2]) + 3'(found[3]);
-    for (int r = 0; r < 4; r++) begin
-      win_slot[r] = '0;
-      for (int q = 0; q < 4; q++) begin
-        if (q != r && found[q] && win_index[q] < win_index[r]) begin
-          win_slot[r] = win_slot[r] + 2'd1;
-        end
-      end
-    end
     place_read = '0;
     place_mode = '0;
     place_chroma = '0;
     place_col = '0;
-    for (int j = 0; j < 4; j++) begin
-      place_valid[j] = (3'(j) < total);
-      for (int r = 0; r < 4; r++) begin
-        if (found[r] && win_slot[r] == 2'(j)) begin
-          place_read[j] = place_read[j] | win_read[r];
-          place_mode[j] = place_mode[j] | win_mode[r];
-          place_chroma[j] = place_chroma[j] | win_kind[r];
-          place_col[j] = place_col[j] | win_col[r];
+    rank = '0;
+    for (int c = 0; c < 17; c++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (placed[c] && rank == 3'(j)) begin
+          place_read[j] = place_read[j] | reads[c];
+          place_mode[j] = place_mode[j] | modes[c];
+          place_chroma[j] = place_chroma[j] | kinds[c];
+          place_col[j] = place_col[j] | cols[c];
         end
       end
+      rank = rank + 3'(placed[c]);
+    end
+    for (int j = 0; j < 4; j++) begin
+      place_valid[j] = (3'(j) < total);
     end
 
-    placed = first[0] | first[1] | first[2] | first[3];
     place_cur = placed[5:1];
     place_nxt = placed[10:6];
     for (int n = 0; n < 6; n++) begin
