@@ -22,7 +22,7 @@ proc mctf_buffer_inputs {stage} {
     set loads [$net getITerms]
     if {[llength $loads] == 1} {
       set master [[[lindex $loads 0] getInst] getMaster]
-      if {[regexp {^(BUF|HB)} [$master getName]]} {
+      if {[regexp {^(BUF|HB|INV)} [$master getName]]} {
         continue
       }
     }

@@ -63,11 +63,14 @@ module mctf_skid #(
       end
     end
 
+    // Load the free entry in every ready cycle, valid or not, so the valid
+    // pin drives the count alone and not the enable of every entry. An entry
+    // that is written while ready is never one that still holds a beat.
     always_ff @(posedge clk) begin
-      if (push && !write_select) begin
+      if (in_ready && !write_select) begin
         entry0 <= in_data;
       end
-      if (push && write_select) begin
+      if (in_ready && write_select) begin
         entry1 <= in_data;
       end
     end
