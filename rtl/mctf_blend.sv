@@ -76,17 +76,13 @@ module mctf_blend #(
   // Look up each lane's horizontal weight a cycle ahead
   // The group register fans out to every lane's weighting, so the weights are
   // taken from the interpolator's stage before and held here in step with it.
-  // Every weight lies in 32 to 63, so bit 5 is not stored and its row of each
-  // mix takes the first value alone.
-  logic [LANES-1:0][4:0]        lane_weight;
+  logic [LANES-1:0][5:0]        lane_weight;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       logic [3:0] x;
-      logic [5:0] weight;
       x = 4'(pr_next_group * LANES + l);
-      weight = pr_next_index[3] ? chroma_weight(x[2:1]) : luma_weight(x[2:0]);
-      lane_weight[l] <= weight[4:0];
+      lane_weight[l] <= pr_next_index[3] ? chroma_weight(x[2:1]) : luma_weight(x[2:0]);
     end
   end
 
@@ -98,7 +94,7 @@ module mctf_blend #(
   logic                         w1_parity;
   logic                         w1_chroma;
   logic [4:0]                   w1_stamp;
-  logic [4:0]                   w1_weight;
+  logic [5:0]                   w1_weight;
   logic [LANES-1:0][15:0]       w1_upper;
   logic [LANES-1:0][15:0]       w1_lower;
 
@@ -117,12 +113,12 @@ module mctf_blend #(
     w1_parity <= pr_parity;
     w1_chroma <= chroma;
     w1_stamp <= pr_stamp;
-    w1_weight <= 5'(chroma ? chroma_weight(pr_index[1:0]) : luma_weight(pr_index[2:0]));
+    w1_weight <= chroma ? chroma_weight(pr_index[1:0]) : luma_weight(pr_index[2:0]);
     for (int l = 0; l < LANES; l++) begin
       logic [5:0]       wx;
       logic [1:0][21:0] upper;
       logic [1:0][21:0] lower;
-      wx = {1'b1, lane_weight[l]};
+      wx = lane_weight[l];
       upper = mix(wx, 16'(pr_pred[l][0]), 16'(pr_pred[l][1]), 22'd0);
       lower = mix(wx, 16'(pr_pred[l][2]), 16'(pr_pred[l][3]), 22'd0);
       w1_upper[l] <= 16'(upper[0] + upper[1]);
@@ -132,11 +128,7 @@ module mctf_blend #(
 
   // Weight the vertical pair into carry-save form
   // The constant rounds the sum and adds the 1 that completes the source's
-  // complement in the temporal filter. Bit 22 of both rows and bit 0 of the
-  // carry are always 0 and are not stored.
-  logic [LANES-1:0][21:0]       sum;
-  logic [LANES-1:0][21:1]       carry;
-
+  // complement in the temporal filter.
   always_ff @(posedge clk) begin
     if (rst) begin
       bl_valid <= 1'b0;
@@ -152,16 +144,9 @@ module mctf_blend #(
     bl_stamp <= w1_stamp;
     for (int l = 0; l < LANES; l++) begin
       logic [1:0][21:0] pair;
-      pair = mix({1'b1, w1_weight}, w1_upper[l], w1_lower[l], 22'd2049);
-      sum[l] <= pair[0];
-      carry[l] <= pair[1][21:1];
-    end
-  end
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      bl_sum[l] = {1'b0, sum[l]};
-      bl_carry[l] = {1'b0, carry[l], 1'b0};
+      pair = mix(w1_weight, w1_upper[l], w1_lower[l], 22'd2049);
+      bl_sum[l] <= 23'(pair[0]);
+      bl_carry[l] <= 23'(pair[1]);
     end
   end
 
