@@ -452,12 +452,36 @@ of the rows being read.
      - 228 (vertical only)
    * - five primed luma rows and one primed chroma row
      - ``mctf_primebuf``
-     - 640
-     - 1,200
+     - 630
+     - 1,190
 
 The four side and diagonal buffers are narrow and the vertical and own
-buffers wide, so the primed rows hold 4,960 bits and the holding registers
-724, beside the 5,472 bits of the row buffers.
+buffers wide, so the primed rows hold 4,900 bits and the holding registers
+724, beside the 5,472 bits of the row buffers. Only chroma rows read the last
+integer column of a buffer (the right-hand neighbour of its last chroma
+sample), and only in rows 4 and 5. No primed luma row keeps that column,
+because chroma row 0 of every block commits every buffer and row 4 then takes
+the column from the primed chroma row.
+
+Filtering a row
+^^^^^^^^^^^^^^^
+
+Each read slot's horizontal filter (``mctf_hfilt``) registers the row's
+integer samples and its eight 6-tap sums, each sum offset by 10,240 into 16
+bits. The routing to the buffers follows that register in the next cycle.
+
+Each lane filters its four predictions in a vertical filter (``mctf_vfilt``)
+of three stages: both 6-taps started, both finished and the pair picked, and
+the quarter-pel average. A luma position never uses both outer sums of the
+first stage, so the full and half samples of the pair ride in the outer sum
+that the position leaves free. A chroma row uses neither 6-tap. Its two
+column weightings take the places of the two inner sums (row 4 in the integer
+sum, row 5 in the tap sum), and its row weighting takes the final adder of the
+integer 6-tap. The chroma flag selects these operands at the start of the
+first stage, so it is decoded a cycle early into a register per prediction,
+like the group selects. The lanes 0 and 1 at 4 lanes take a chroma sample's
+right-hand neighbour from the lane two places on, which selects that column
+from the same buffer in every group.
 
 Reading a row
 ^^^^^^^^^^^^^
@@ -509,7 +533,10 @@ Placing the reads
 The sequencer places each cycle's reads one cycle ahead, in this order: the
 own read of the current row, the current row's other reads, the next row's
 reads, then one prime read for each buffer, chroma first. It keeps a read only
-if no read before it in this order has the same window row modulo 4. Reads of
+if no read before it in this order has the same window row modulo 4, and the
+kept reads fill the slots from slot 0 in this order. A set-up row keeps each
+buffer's read in the place of its buffer, and the places of buffers that do
+not read start as done. Reads of
 different residues never share a bank, and the scheduler serves the
 interpolator before the fill and refinement, so every presented read is
 granted and the requests come straight from registers. An assertion checks
@@ -525,6 +552,11 @@ oldest block column with reads still to be placed or presented, which is
 never later than the block that a prime stream reads ahead, and
 ``ip_row_done`` follows the same rules as refinement's (it is 1 during
 strip -1).
+
+An issued row waits in a queue of three entries until its data is in the
+buffers. Rows are issued at least two cycles apart and leave six cycles after
+issue, so three entries hold them, and an assertion checks that the queue
+never holds more.
 
 Temporal filter
 ^^^^^^^^^^^^^^^
@@ -592,5 +624,7 @@ The RTL carries these assertions; each fires ``$error`` in simulation.
        SAD of the previous pass that it keeps no copy of
    * - ``mctf_rdseq``
      - every interpolator read that is presented is granted in its cycle
+   * - ``mctf_interp``
+     - the row queue never holds more issued rows than its three entries
    * - ``mctf``
      - no beat transfers on a port while the logic behind it is in reset

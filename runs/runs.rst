@@ -294,6 +294,18 @@ or taps.
      -
      - 26,169 (synthesis)
      - ``024-trial-placement-2.0.rst``
+   * - 026
+     - ``f60a989``
+     - area recovery in the prediction path, synthesis and trial placement
+       (starting utilization 58.9%)
+     - -44.2
+     - -805
+     -
+     -
+     -
+     -
+     - 24,974
+     - ``026-prediction-area.rst``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 that the ``record`` check compares. Its ``mctf`` rows were last written by the whole run of
