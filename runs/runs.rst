@@ -306,6 +306,18 @@ or taps.
      -
      - 26,018 (synthesis)
      - ``025-refinement-loop.rst``
+   * - 026
+     - ``f60a989``
+     - area recovery in the prediction path, synthesis and trial placement
+       (starting utilization 58.9%)
+     - -44.2
+     - -805
+     -
+     -
+     -
+     -
+     - 24,974
+     - ``026-prediction-area.rst``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 that the ``record`` check compares. Its ``mctf`` rows were last written by the whole run of
