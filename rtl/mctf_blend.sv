@@ -73,6 +73,39 @@ module mctf_blend #(
     return compress(fifth[0], fifth[1], fourth[1]);
   endfunction
 
+  // Mix two carry-save pairs by w and 64 - w
+  // The same rows as mix, taken once from each half of a pair, so that the
+  // first stage needs no carry-propagate adder.
+  function automatic logic [1:0][21:0] mix_pairs(input logic [5:0] w, input logic [1:0][15:0] a,
+                                                 input logic [1:0][15:0] b, input logic [21:0] constant);
+    logic [14:0][21:0] rows;
+    logic [4:0][1:0][21:0] level1;
+    logic [1:0][21:0] last1;
+    logic [2:0][1:0][21:0] level2;
+    logic [1:0][1:0][21:0] level3;
+    logic [1:0][21:0] level4;
+    logic [1:0][21:0] level5;
+    for (int i = 0; i < 6; i++) begin
+      rows[2 * i] = 22'(w[i] ? a[0] : b[0]) << i;
+      rows[2 * i + 1] = 22'(w[i] ? a[1] : b[1]) << i;
+    end
+    rows[12] = 22'(b[0]);
+    rows[13] = 22'(b[1]);
+    rows[14] = constant;
+    for (int k = 0; k < 5; k++) begin
+      level1[k] = compress(rows[3 * k], rows[3 * k + 1], rows[3 * k + 2]);
+    end
+    level2[0] = compress(level1[0][0], level1[0][1], level1[1][0]);
+    level2[1] = compress(level1[1][1], level1[2][0], level1[2][1]);
+    level2[2] = compress(level1[3][0], level1[3][1], level1[4][0]);
+    last1 = level1[4];
+    level3[0] = compress(level2[0][0], level2[0][1], level2[1][0]);
+    level3[1] = compress(level2[1][1], level2[2][0], level2[2][1]);
+    level4 = compress(level3[0][0], level3[0][1], level3[1][0]);
+    level5 = compress(level4[0], level4[1], level3[1][1]);
+    return compress(level5[0], level5[1], last1[1]);
+  endfunction
+
   // Look up each lane's horizontal weight a cycle ahead
   // The group register fans out to every lane's weighting, so the weights are
   // taken from the interpolator's stage before and held here in step with it.
@@ -95,8 +128,8 @@ module mctf_blend #(
   logic                         w1_chroma;
   logic [4:0]                   w1_stamp;
   logic [5:0]                   w1_weight;
-  logic [LANES-1:0][15:0]       w1_upper;
-  logic [LANES-1:0][15:0]       w1_lower;
+  logic [LANES-1:0][1:0][15:0]  w1_upper;
+  logic [LANES-1:0][1:0][15:0]  w1_lower;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -121,8 +154,9 @@ module mctf_blend #(
       wx = lane_weight[l];
       upper = mix(wx, 16'(pr_pred[l][0]), 16'(pr_pred[l][1]), 22'd0);
       lower = mix(wx, 16'(pr_pred[l][2]), 16'(pr_pred[l][3]), 22'd0);
-      w1_upper[l] <= 16'(upper[0] + upper[1]);
-      w1_lower[l] <= 16'(lower[0] + lower[1]);
+      // Keep both rows, since each is below 2^16 when their exact sum is
+      w1_upper[l] <= {16'(upper[1]), 16'(upper[0])};
+      w1_lower[l] <= {16'(lower[1]), 16'(lower[0])};
     end
   end
 
@@ -144,7 +178,7 @@ module mctf_blend #(
     bl_stamp <= w1_stamp;
     for (int l = 0; l < LANES; l++) begin
       logic [1:0][21:0] pair;
-      pair = mix(w1_weight, w1_upper[l], w1_lower[l], 22'd2049);
+      pair = mix_pairs(w1_weight, w1_upper[l], w1_lower[l], 22'd2049);
       bl_sum[l] <= 23'(pair[0]);
       bl_carry[l] <= 23'(pair[1]);
     end
