@@ -42,7 +42,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	SYNTH_NETLIST_FILES=$(NETLIST) MCTF_SDC=$(SDC) DONT_USE_CELLS="$(DONT_USE)" $(PNR_FLOW_VARS) $(FLOW_ARGS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place check-place placed-paths equiv early clean
+.PHONY: synth floorplan place check-place placed-paths unit-regions equiv early clean
 
 # Synthesize, count cells by unit and size the core
 synth:
@@ -79,6 +79,12 @@ check-place:
 placed-paths:
 	MCTF_LIBS="$(call corner_libs,SS)" MCTF_ODB=$(RESULTS)/3_place.odb MCTF_SDC=$(SDC) \
 		MCTF_SET_RC=$(PLATFORM_DIR)/setRC.tcl $(PNR_RUN) scripts/placed_paths.tcl
+
+# Report where each unit's cells lie, in the placed or another database
+REGIONS_ODB ?= $(RESULTS)/3_place.odb
+
+unit-regions:
+	MCTF_ODB=$(REGIONS_ODB) $(PNR_RUN) scripts/unit_regions.tcl
 
 # Prove the placed netlist equal to the RTL
 equiv:

@@ -776,7 +776,8 @@ plan carries the fixes of the four findings below.
      - bench ``workload`` against the goal of 4,000 Msamples/s; the cycle
        accounting before and after the change, with the priming losses by
        row (runs 020 and 022: the blending-only row now leaves a row every
-       2 cycles, 24.00 cycles a block)
+       2 cycles, 24.00 cycles a block; run 025: the workload gives 4,119.7
+       Msamples/s, the goal met, and row 0 runs at 24.80 cycles a block)
    * - T2
      - The unrelated-vector aim rested on the wrong cause. A row with six
        reads takes a setup cycle and two issue cycles, and the primes add
@@ -789,7 +790,8 @@ plan carries the fixes of the four findings below.
        unless the accounting shows a starved requester.
      - bench ``unrelated`` (``FIGURE cycles_per_block``, aim 36), with the
        limiting cause from the accounting in the specification (run 022:
-       38.9, set by the row sequencer's read placement)
+       38.9, run 025: 38.1, set by the row sequencer's read placement; the
+       aim is still missed)
    * - T3
      - A word column of 72 words takes 15 west beats, so a block needs 20
        beats (83% of cycles), not 19.2. The fill starts a strip only when
@@ -799,9 +801,9 @@ plan carries the fixes of the four findings below.
      - The goal's derivation counts a turn of about 270 cycles. The
        integration notes give 20 beats a block and the 255-beat burst. The
        turn is shortened where the accounting shows that it pays.
-     - cycle accounting of the strip turn (runs 020, 021 and 022: 261, 156
-       and 160 cycles without a beat); the integration notes' port rates;
-       bench ``workload``
+     - cycle accounting of the strip turn (runs 020, 021, 022 and 025: 261,
+       156, 160 and 160 cycles without a beat); the integration notes' port
+       rates; bench ``workload``
    * - T4
      - The area budget left out the second set of row buffers and broke the
        size ceiling. The 5,472 bits of the second set alone are about 10,900
@@ -814,4 +816,5 @@ plan carries the fixes of the four findings below.
        in the frozen outline and given beside the requirements' 52%.
      - first synthesis by unit against the budget (run 023: 1,891 um2
        over); sign-off ``size``; the own utilization check on the first
-       placement (run 024: 60.9%, open)
+       placement (run 024: 60.9%; after the prediction path's recovery of
+       run 026 and the merged RTL of run 028: 59.5%, passes)

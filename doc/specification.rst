@@ -562,6 +562,60 @@ plan's x = 120 to 130 um, between the west and the north-south port registers,
 and the scan ports spread along the south edge on M5 tracks, each chain's pair
 within its own 1/32 of the strip.
 
+Release 2.0 keeps this outline, the macros and the pins. Its synthesis
+(run 028) gives 25,332 um2 of cells, so the frozen core starts at 59.5%
+instead of 52%. The 52% sized the outline from release 1.0's netlist, and the
+outline is the chip's strip, so the plan allows release 2.0 up to 60% after
+the area recovery of run 026. The units have no fences. Global placement sets
+their regions from the macros, the pins and the data flow, and
+``make unit-regions`` reports where each unit's cells lie. In the routed
+database of run 028 the middle 80% of each unit's cells lie here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - synthesized area (um2)
+     - x (um)
+     - y (um)
+   * - interpolator
+     - 10,293
+     - 19 to 279
+     - 27 to 112
+   * - alignment network, scheduler
+     - 1,879, 1,650
+     - 169 to 249
+     - 27 to 113
+   * - window fill
+     - 453
+     - 160 to 302
+     - 76 to 125
+   * - blender, temporal filter
+     - 621, 934
+     - 220 to 284
+     - 10 to 72
+   * - refinement slots
+     - 1,716
+     - 291 to 386
+     - 6 to 52
+   * - quarter-pel engine
+     - 2,739
+     - 314 to 357
+     - 44 to 113
+   * - half-pel engine
+     - 2,486
+     - 394 to 450
+     - 20 to 85
+   * - vector store control
+     - 122
+     - 316 to 361
+     - 113 to 128
+
+The quarter-pel engine lies beside the three region slots that feed its
+6-tap array, and the half-pel engine east of them, among the vector banks,
+next to the refinement source buffers (378 to 407 um) under the ``n_rsrc``
+pins.
+
 Clock tree
 ----------
 
