@@ -614,6 +614,19 @@ buffers. Rows are issued at least two cycles apart and leave six cycles after
 issue, so three entries hold them, and an assertion checks that the queue
 never holds more.
 
+Blender
+^^^^^^^
+
+``mctf_blend`` weights the four predictions in two stages. The first mixes
+each horizontal pair by the lane's weight and keeps the result in carry-save
+form, two rows of 16 bits. Both rows stay below 2^16, because each row of a
+carry-save sum of non-negative terms is at most the sum, which is at most
+64 x 1023. The second stage mixes the two pairs by the row weight from both
+rows of each pair (15 rows with the rounding constant) into ``bl_sum`` and
+``bl_carry``, which the temporal filter adds. The first stage therefore has
+no carry-propagate adder, which had held the path from the interpolator's
+sample registers to -87 ps after placement (run 028).
+
 Temporal filter
 ^^^^^^^^^^^^^^^
 
