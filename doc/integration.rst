@@ -615,8 +615,9 @@ block has left, and block 0 of the next row waits for the remaining 135 to
 150. A fabric that gives ``w_ref`` 80% of the cycles holds the block below
 the slot, about 3,970 Msamples/s at best on the workload.
 
-The scan chains grow with the design. The trial placement of run 024
-stitches 31 ``clk`` chains of 1,386 to 1,388 flops and one ``ring_clk``
-chain of 321, so a test program must shift each chain by its new length once
-the release is made. Power, its split and the final utilization will be
-given from the release's own sign-off run.
+The scan chains grow with the design. The layout of run 028 stitches 31
+``clk`` chains of 1,352 to 1,354 flops and one ``ring_clk`` chain of 321, so
+a test program must shift each chain by its new length once the release is
+made. The frozen core starts at 59.5% (release 1.x: 52%) and ends at
+70.9% after the clock tree, repair and the ECO round. Power, with its
+split, is given from the release's own sign-off run.

@@ -318,6 +318,30 @@ or taps.
      -
      - 24,974
      - ``026-prediction-area.rst``
+   * - 027
+     - ``248f647``
+     - first route of release 2.0 and a whole sign-off run, stopped after
+       2 h 12 min (``electrical`` failed on one port buffer)
+     - +26.4
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - not reached
+     - 34,338
+     - ``027-first-route-2.0.rst``
+   * - 028
+     - ``848f35d``
+     - merged release 2.0 through the ECO round, then a whole sign-off run
+       (stopped after 21 checks passed, ``drc`` in its own run)
+     - +20.8
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 0 beyond stock rules
+     - 32,404
+     - ``028-merged-2.0.rst``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 that the ``record`` check compares. Its ``mctf`` rows were last written by the whole run of

@@ -9,13 +9,15 @@ result with the source by a weight taken from the block's SAD against a
 programmed noise level. It is one flat hardened block on ASAP7 at 1.06 GHz,
 with 16 window SRAMs and 6 vector SRAMs, in a 3.5:1 strip.
 
-![Routed layout](doc/layout.png)
+![Routed layout of release 2.0, run 028](doc/layout.png)
 
 **Status: release 1.1 is the signed-off release; release 2.0 is in
 progress on main and is not signed off.** Release 2.0 brings the block from
-release 1.1's 33.1 cycles a block on the workload (3,073.3 Msamples/s) to its
-24-cycle slot, with the same function bit for bit, ports, registers, clocks,
-modes, constraints, SRAMs, macro and pin placement and outline.
+release 1.1's 33.1 cycles a block on the workload (3,073.3 Msamples/s) to
+4,119.7 Msamples/s, near its 24-cycle slot, with the same function bit for
+bit, ports, registers, clocks, modes, constraints, SRAMs, macro and pin
+placement and outline. Its layout is routed and every sign-off check that
+has run on it passes (run 028), but no whole run has given a verdict yet.
 
 Release 1.1 is commit `d0e4d55`, tagged `v1.1`, and release 1.0 is commit
 `d9adb97`, tagged `v1.0`. Each rebuilds from its own commit: clone the
@@ -33,22 +35,28 @@ text names the commits.
 
 Main holds release 1.1's sources with its change folded in and the release
 2.0 RTL: refinement in two engines (half-pel and quarter-pel, each with its
-own 6-tap array and SAD rows), the bank scheduler serving refinement reads
-ahead of new fill beats, the fill writing the next strip's first columns
-ahead of the strip turn, and the interpolator reading every prime ahead into
-a second set of row buffers. The cycle accounting of release 1.1 (run 020)
-decided these changes. `tb/pending` lists what is still open. No layout of
-release 2.0 has been routed yet.
+own 6-tap array and SAD rows), a half-pel pass that follows a region's rows
+as they arrive, refinement reads that start once the region's own words are
+in the window and are held at the interface's lead over `n_bsrc`, the bank
+scheduler serving refinement reads ahead of new fill beats, the fill writing
+the next strip's first columns ahead of the strip turn, and the interpolator
+reading every prime ahead into a second set of row buffers. The cycle
+accounting of runs 020 and 022 decided these changes. `tb/pending` lists
+what is still open. The figures below come from the runs named beside them
+(records in `runs/`).
 
 | figure | release 1.1 | release 2.0 on main | source |
 |---|---|---|---|
-| workload, `FIGURE output_msps` | 3,073.3 Msamples/s | 3,758 Msamples/s (goal 4,000, open) | bench, `signoff run --only design,bench` on commit `dbb9c1c` |
-| blending-only row, blended and refined row | 30.3, 35.0 cycles a block | 24.00, 29.58 cycles a block | `tests/unit/run_rate.sh` on commit `dbb9c1c` |
-| unrelated vectors, `FIGURE cycles_per_block` | 58.8 | 38.9 (aim 36) | bench |
-| strip turn of the workload | 261 cycles | 156 cycles with the release 1.1 readers | run 021 |
-| synthesized cells, cell area | 132,704, 20,924 um2 | 160,902, 26,169 um2 (planned 150,000) | run 023 |
-| starting utilization in the frozen outline | 52.0% | 61.0% (60% at most, open) | run 024 |
-| placed WNS at SS, before the clock tree | -53.3 ps | -29.7 ps (aim about -47) | run 024, commit `87bd27f` |
+| workload, `FIGURE output_msps` | 3,073.3 Msamples/s | 4,119.7 Msamples/s (goal 4,000, met) | bench, run 025, and CI on commit `848f35d` |
+| blending-only row, blended and refined row | 30.3, 35.0 cycles a block | 24.00, 24.80 cycles a block | run 025 |
+| unrelated vectors, `FIGURE cycles_per_block` | 58.8 | 38.1 (aim 36, missed) | bench |
+| strip turn of the workload | 261 cycles | 160 cycles | run 025 |
+| synthesized cells, cell area | 132,704, 20,924 um2 | 154,125, 25,332 um2 (planned 150,000) | run 028 |
+| starting utilization in the frozen outline | 52.0% | 59.5% (60% at most, met) | run 028, own placement check |
+| placed WNS at SS, before the clock tree | -53.3 ps | -115.4 ps, closed by repair after the tree | run 028 |
+| flow timing after the ECO round, setup and hold | | +20.8 ps, +14.3 ps | run 028 |
+| coverage, mutants | 99.89% / 99.86%, 30 of 30 and 20 of 20 | 100% / 99.76%, 28 of 30 and 19 of 20 (bars met) | CI on commit `848f35d` |
+| whole sign-off run | `SIGNOFF PASS` | no verdict: stopped with 21 checks passed and none failed; `drc` passes in a separate run on the same build (run 028) | run 028 |
 
 ## Release 1.0
 
@@ -148,33 +156,37 @@ section above.
 | LVS | no error beyond a stock block's | 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes; the kit has no LVS deck) | met |
 | DRC | no error beyond a stock block's | 0 markers beyond the 75,666 in 14 rules that stock blocks break too, on 132 of the die's 658 windows that the deck draws | met |
 | hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, rules report, all within the frozen outline | written by `make views` into `build/handoff` with a manifest; outline check passes (LEF, GDS and DEF all 461.70 x 135.00 um); each Liberty view within 0.7 ps of flat timing at every interface (SS and FF in the release run, TT too with the scripts of `8f9ae05`) | met |
-| CI | about 20 minutes | release 1.1: 11 min 40 s for `.ci/run` on a clean clone of `f939627` with an empty HOME. Main with the release 2.0 RTL: 16 min 24 s on a clean clone of `248f647` with an empty HOME, exit 0, the placement check a listed miss | met |
+| CI | about 20 minutes | release 1.1: 11 min 40 s for `.ci/run` on a clean clone of `f939627` with an empty HOME. Main with the release 2.0 RTL: 18 min 9 s on a clean clone of `848f35d` with an empty HOME, exit 0, no listed miss | met |
 
 ## What stays open
 
 Release 2.0, on main (not signed off):
 
-- The workload gives 3,758 Msamples/s against the goal of 4,000. The row
-  that is blended while the next row is refined runs at 29.55 cycles a
-  block, held by the loop through the window and refinement (run 022). The
-  record names the first change: a half-pel pass that follows the region
-  rows as they arrive, estimated to bring the window to about 12,900 cycles
-  (an estimate, not a run).
-- The unrelated run gives 38.9 cycles a block against the aim of 36, set by
-  the row sequencer's read placement (run 022).
-- The first synthesis is 160,902 cells (planned 150,000) and starts at 60.9%
-  of the frozen core against 60% at most (61.0% after the weight registers;
-  runs 023 and 024), so about
-  640 um2 must still be recovered, in the prediction path first.
-- Placed WNS at SS is -29.7 ps, within the aim of about -47 ps, after the
-  blend weights were registered per lane (run 024). Clock tree, routing and
-  sign-off of release 2.0 have not run.
-- Mutants pass their bars in CI (27 of 30 and 19 of 20 on commit
-  `248f647`), with survivors in the fill's refinement limit
-  (`mctf_win_fill.sv` line 75), the row sequencer's oldest column and its
-  planning flag (`mctf_rdseq.sv` lines 780 and 791) and the sign test of a
-  refinement centre sum (`mctf_refine_array.sv` line 17). Each still needs a
-  better unit test, because the bench is locked.
+- Release 2.0 has no whole sign-off verdict yet. Run 028's whole run on
+  commit `848f35d` was stopped after 2 h 20 min to land, with 21 checks
+  passed and none failed (setup +32.2 ps at SS and +177.2 ps at FF, hold
+  +26.7 ps at SS and +13.4 ps at FF, IR drop 2.15%), `drc` passed in a run of
+  its own on the same build (0 markers beyond the 13 rules that stock blocks
+  break), and `clocks`, `sdc`, `constrained`, `exceptions`, `mutants`,
+  `goals` and `record` were not reached. Mutants pass their bars in CI on the
+  same RTL. The next step is one `make signoff SIGNOFF_FLAGS=--release` from a
+  clean clone, about three hours, then the `v2.0` tag.
+- The unrelated run gives 38.1 cycles a block against the aim of 36, set by
+  the row sequencer's read placement (runs 022 and 025).
+- Synthesis gives 154,125 cells against the planned 150,000 (run 028),
+  within sign-off's size bar. The same RTL synthesized in separate runs
+  moved placed WNS between -44 and -115 ps (runs 026 and 028), so the
+  placed figure depends on the synthesis and the repair after the tree
+  closes the rest.
+- The clock tree and ECO round add about 20,000 hold buffers, most of them
+  on the scan path between neighbouring flip-flops (run 027 counts them).
+- Three mutants survive the bench (CI on commit `848f35d`): the fill's
+  refinement limit (`mctf_win_fill.sv` line 75) and the row sequencer's
+  planning flag (`mctf_rdseq.sv` line 779), which the unit tests
+  `tests/unit/run_fill.sh` and `run_liveness.sh` now catch, and the sign
+  test of a half-pel centre sum (`mctf_refine_array.sv` line 17), which
+  `tests/unit/run_centre_clip.sh` proves equal to the RTL, so no test can
+  catch it. The bench is locked for release 2.0, so the sign-off counts stay.
 
 Releases 1.0 and 1.1:
 
