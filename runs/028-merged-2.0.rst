@@ -87,8 +87,8 @@ Whole run
 ---------
 
 ``make signoff-run SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record`` started on the
-build of commit ``848f35d`` and was stopped after about 2 hours 25 minutes
-to land the work, with 75 of its 132 DRC windows done and ``clocks``,
+build of commit ``848f35d`` and was stopped after 2 hours 12 minutes
+to land the work, with 78 of its 132 DRC windows done and ``clocks``,
 ``sdc``, ``constrained``, ``exceptions``, ``mutants``, ``goals`` and
 ``record`` not reached, so it gave no verdict and wrote no
 ``runs/signoff.csv``. Every check that it finished passed::

@@ -163,7 +163,7 @@ section above.
 Release 2.0, on main (not signed off):
 
 - Release 2.0 has no whole sign-off verdict yet. Run 028's whole run on
-  commit `848f35d` was stopped after 2 h 20 min to land, with 21 checks
+  commit `848f35d` was stopped after 2 h 12 min to land, with 21 checks
   passed and none failed (setup +32.2 ps at SS and +177.2 ps at FF, hold
   +26.7 ps at SS and +13.4 ps at FF, IR drop 2.15%), `drc` passed in a run of
   its own on the same build (0 markers beyond the 13 rules that stock blocks
