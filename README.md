@@ -156,7 +156,7 @@ section above.
 | LVS | no error beyond a stock block's | 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes; the kit has no LVS deck) | met |
 | DRC | no error beyond a stock block's | 0 markers beyond the 75,666 in 14 rules that stock blocks break too, on 132 of the die's 658 windows that the deck draws | met |
 | hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, rules report, all within the frozen outline | written by `make views` into `build/handoff` with a manifest; outline check passes (LEF, GDS and DEF all 461.70 x 135.00 um); each Liberty view within 0.7 ps of flat timing at every interface (SS and FF in the release run, TT too with the scripts of `8f9ae05`) | met |
-| CI | about 20 minutes | release 1.1: 11 min 40 s for `.ci/run` on a clean clone of `f939627` with an empty HOME. Main with the release 2.0 RTL: 18 min 9 s on a clean clone of `848f35d` with an empty HOME, exit 0, no listed miss | met |
+| CI | about 20 minutes | release 1.1: 11 min 40 s for `.ci/run` on a clean clone of `f939627` with an empty HOME. Main with the release 2.0 RTL: 17 min 6 s on a clean clone of `f5d3d1f` with an empty HOME, exit 0, no listed miss (18 min 9 s on `848f35d`, the last code commit) | met |
 
 ## What stays open
 
