@@ -1,23 +1,23 @@
 name,figure,value
-mctf,bench_cycles,26202
-mctf,bench_cycles_per_block,58.8
-mctf,bench_output_end_ns,23947
-mctf,bench_output_msps,3073.3
-mctf,bench_output_start_ns,7954.7
-mctf,cell_area_um2,25930
+mctf,bench_cycles,19839
+mctf,bench_cycles_per_block,38.1
+mctf,bench_output_end_ns,17945.8
+mctf,bench_output_msps,4119.7
+mctf,bench_output_start_ns,6015.9
+mctf,cell_area_um2,32169.3
 mctf,core_area_um2,59770.4
 mctf,die_area_um2,62329.5
-mctf,excepted_endpoints,512
+mctf,excepted_endpoints,516
 mctf,exceptions,11
-mctf,hold_slack_ns,0.009008
+mctf,hold_slack_ns,0.013382
 mctf,max_delays_ns,0.943
 mctf,multicycles,21
 mctf,period_ns,0.943
-mctf,power_mw,196.415
-mctf,setup_slack_ns,0.039039
-mctf,synth_cells,132770
-mctf,timed_endpoints,136850
-mctf,wire_length_um,1.49933e+06
+mctf,power_mw,210.82
+mctf,setup_slack_ns,0.032196
+mctf,synth_cells,154103
+mctf,timed_endpoints,172690
+mctf,wire_length_um,1.76445e+06
 mctf_eco1,bench_cycles,26202
 mctf_eco1,bench_cycles_per_block,58.8
 mctf_eco1,bench_output_end_ns,23947
