@@ -777,7 +777,8 @@ plan carries the fixes of the four findings below.
        accounting before and after the change, with the priming losses by
        row (runs 020 and 022: the blending-only row now leaves a row every
        2 cycles, 24.00 cycles a block; run 025: the workload gives 4,119.7
-       Msamples/s, the goal met, and row 0 runs at 24.80 cycles a block)
+       Msamples/s, the goal met, and row 0 runs at 24.80 cycles a block;
+       run 029, the release run: ``goals`` passes at 4,119.7)
    * - T2
      - The unrelated-vector aim rested on the wrong cause. A row with six
        reads takes a setup cycle and two issue cycles, and the primes add
@@ -790,8 +791,8 @@ plan carries the fixes of the four findings below.
        unless the accounting shows a starved requester.
      - bench ``unrelated`` (``FIGURE cycles_per_block``, aim 36), with the
        limiting cause from the accounting in the specification (run 022:
-       38.9, run 025: 38.1, set by the row sequencer's read placement; the
-       aim is still missed)
+       38.9, run 025: 38.1, set by the row sequencer's read placement; run
+       029, the release run: 38.1; the aim is still missed)
    * - T3
      - A word column of 72 words takes 15 west beats, so a block needs 20
        beats (83% of cycles), not 19.2. The fill starts a strip only when
@@ -817,4 +818,6 @@ plan carries the fixes of the four findings below.
      - first synthesis by unit against the budget (run 023: 1,891 um2
        over); sign-off ``size``; the own utilization check on the first
        placement (run 024: 60.9%; after the prediction path's recovery of
-       run 026 and the merged RTL of run 028: 59.5%, passes)
+       run 026 and the merged RTL of run 028: 59.5%, passes; run 029, the
+       release run: ``size`` passes at 154,103 cells, utilization 59.49%
+       passes)

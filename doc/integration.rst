@@ -188,7 +188,8 @@ setup margin of its outputs, and one clocked late the other two. The search
 block's port registers must therefore not be clocked more than 13.1 ps before
 the block's mean register arrival at FF, and the frame-store fabric's not more
 than 46.4 ps after it at SS. ``make interface-slack`` times these margins on
-the hand-off netlist and SPEF with the ``func`` constraints.
+the hand-off netlist and SPEF with the ``func`` constraints. These margins are release
+1.0's; release 2.0's are in section "Release 2.0".
 
 Clocks
 ------
@@ -239,7 +240,10 @@ Your clock tree must deliver ``clk`` to the neighbours' port registers at the
 block pin's arrival plus the mean insertion delay of the corner (383.7 ps at
 SS, 240.6 ps at FF), within the margins in the budget table above. Balance
 against this mean, not against the clock tree path arcs of the Liberty views,
-which give the earliest and the latest register arrival. ``ring_clk`` has 5 ns budgets on both sides and needs no balancing.
+which give the earliest and the latest register arrival. ``ring_clk`` has
+5 ns budgets on both sides and needs no balancing. The figures of this
+section are release 1.0's; release 2.0's deeper tree and its means (484.7 ps
+at SS, 283.2 ps at FF) are in section "Release 2.0".
 
 Resets and configuration
 ------------------------
@@ -580,9 +584,16 @@ Release 2.0
 
 Release 2.0 brings the block to its 24-cycle block slot. The pins and their
 places, the port budgets, the registers, the outline, the supply straps and
-the reserved M7 tracks stay those of release 1.x. It is not yet signed off,
-and the figures below are from the RTL on main (README, section "Release 2.0
-in progress").
+the reserved M7 tracks stay those of release 1.x. It is signed off: the
+release build of commit ``67b460f`` (run 029) gave ``SIGNOFF PASS`` with the
+release bars, and its hand-off views in ``build/handoff`` are the ones to
+take. The figures below are from that build unless a row names another run.
+
+The block gives 4,119.7 Msamples/s on the workload (release 1.1: 3,073.3),
+which is 24.00 cycles a block on a blending-only row and 24.80 on a blended
+and refined one, so 8K60 (3,000 Msamples/s) holds with 37% to spare. With a
+vector of its own for every block it takes 38.1 cycles a block (release
+1.1: 58.8), set by the row sequencer's placement of reads in the banks.
 
 At the slot the block needs its neighbours to keep these rates, because a
 neighbour that falls behind sets the block's rate.
@@ -615,9 +626,100 @@ block has left, and block 0 of the next row waits for the remaining 135 to
 150. A fabric that gives ``w_ref`` 80% of the cycles holds the block below
 the slot, about 3,970 Msamples/s at best on the workload.
 
-The scan chains grow with the design. The layout of run 028 stitches 31
-``clk`` chains of 1,352 to 1,354 flops and one ``ring_clk`` chain of 321, so
-a test program must shift each chain by its new length once the release is
-made. The frozen core starts at 59.5% (release 1.x: 52%) and ends at
-70.9% after the clock tree, repair and the ECO round. Power, with its
-split, is given from the release's own sign-off run.
+What changes for you:
+
+- The scan chains grow with the design. Release 2.0 stitches 31 ``clk``
+  chains of 1,352 to 1,354 flops and one ``ring_clk`` chain of 321 (release
+  1.1: 1,064 to 1,069, and 321), so a test program shifts each chain by its
+  new length; the scan ports and their places do not change.
+- The ``clk`` tree is deeper. Deliver ``clk`` to the neighbours' port
+  registers at the block pin's arrival plus the mean insertion delay of
+  release 2.0, 484.7 ps at SS and 283.2 ps at FF (release 1.x: 383.7 and
+  240.6 ps), within the margins below.
+- Power on the workload rises from 196.4 to 210.8 mW, and the drop from
+  2.02% to 2.15%; both are estimates, since the SRAMs have typical views
+  only and their power is what their Liberty and the sign-off configuration
+  state.
+- The frozen core starts at 59.49% (release 1.x: 52.08%) and ends at 70.93%
+  after the clock tree, repair and the ECO round (release 1.1: 60.50%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (runs 018 and 019)
+     - release 2.0 (run 029)
+   * - setup slack, ``func``, SS / TT / FF
+     - +39.0 / +165.0 / +216.7 ps
+     - +32.2 / +145.6 / +177.2 ps
+   * - hold slack, ``func``, SS / TT / FF
+     - +33.7 / +23.0 / +9.0 ps
+     - +26.7 / +21.5 / +13.4 ps
+   * - ``clk`` registers; insertion delay and skew at SS
+     - 33,005; 356.2 to 407.9 ps, 51.6 ps
+     - 41,937; 461.1 to 529.1 ps, 68.0 ps
+   * - ``clk`` insertion delay and skew at FF
+     - 227.5 to 255.7 ps, 28.2 ps
+     - 270.0 to 308.9 ps, 38.9 ps
+   * - port registers from their own mean, SS and FF
+     - 27.1 ps, 13.1 ps
+     - 21.5 ps, 15.8 ps (960 registers; means 482.7 and 281.5 ps)
+   * - SRAM clock pins from the register mean, SS and FF
+     - -5.6 to +42.2 ps, 0.0 to +20.5 ps
+     - -11.6 to +24.4 ps, -6.3 to +16.0 ps
+   * - ``ring_clk`` registers, insertion delay at SS and FF
+     - 321; 102.0 to 108.2 ps, 58.0 to 63.8 ps
+     - 321; 161.7 to 179.0 ps, 93.0 to 103.1 ps
+   * - power on the workload, TT (estimate)
+     - 196.4 mW
+     - 210.8 mW: SRAMs 132.3, sequential 37.7, combinational 27.2, clock
+       13.7; internal 109.5, switching 32.3, leakage 3.0
+   * - static IR drop, VDD and VSS (estimate)
+     - 2.02%, 1.70%
+     - 2.15%, 1.71%
+   * - routed cells, cell area, utilization
+     - 164,696, 25,935 um2, 60.50%
+     - 201,372, 32,169 um2, 70.93%
+
+The insertion delays come from ``make skew`` (and ``SKEW_CORNER=FF``) on the
+release database after the ECO round. The interface margins, timed by
+``make interface-slack`` on the hand-off netlist and SPEF of run 029 with the
+``func`` constraints, are the worst of each group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - input setup, SS (ps)
+     - input hold, FF (ps)
+     - output setup, SS (ps)
+     - output hold, FF (ps)
+   * - north
+     - 123.6
+     - 24.5
+     - 291.7
+     - 69.5
+   * - south
+     - 129.3
+     - 27.4
+     - 304.6
+     - 59.5
+   * - west
+     - 52.2
+     - 26.2
+     - 138.3
+     - 124.8
+   * - east (``ring_clk``)
+     - 4,472.2
+     - 19.7
+     - 4,744.3
+     - 59.8
+
+So the search block's port registers must not be clocked more than 24.5 ps
+before the block's mean register arrival at FF, and the frame-store fabric's
+not more than 52.2 ps after it at SS (release 1.1: 13.2 and 46.3 ps).
+
+What does not change: the pins and their places, the port budgets in the
+SDC, the registers and their addresses, the modes, the SRAMs and their
+places, the outline, the supply straps and their pins, and the reserved M7
+tracks (0 shapes on 1,804 of them in the rules report of run 029).

@@ -563,13 +563,15 @@ and the scan ports spread along the south edge on M5 tracks, each chain's pair
 within its own 1/32 of the strip.
 
 Release 2.0 keeps this outline, the macros and the pins. Its synthesis
-(run 028) gives 25,332 um2 of cells, so the frozen core starts at 59.5%
+(run 028, and the same netlist in the release run 029) gives 25,332 um2 of
+cells, so the frozen core starts at 59.5%
 instead of 52%. The 52% sized the outline from release 1.0's netlist, and the
 outline is the chip's strip, so the plan allows release 2.0 up to 60% after
 the area recovery of run 026. The units have no fences. Global placement sets
 their regions from the macros, the pins and the data flow, and
 ``make unit-regions`` reports where each unit's cells lie. In the routed
-database of run 028 the middle 80% of each unit's cells lie here:
+database of run 028 (the release run 029 rebuilt it with the same DEF) the
+middle 80% of each unit's cells lie here:
 
 .. list-table::
    :header-rows: 1

@@ -342,10 +342,25 @@ or taps.
      - 0 beyond stock rules
      - 32,404
      - ``028-merged-2.0.rst``
+   * - 029
+     - ``67b460f``
+     - release 2.0: ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+       clone, SIGNOFF PASS with the release bars, record equal to the
+       recording run on run 028's build
+     - +20.8; sign-off +32.2
+     - 0
+     - +14.3; sign-off +13.4
+     - none
+     - 0
+     - 0 beyond stock rules
+     - 32,404
+     - ``029-release-2.0.rst``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
-that the ``record`` check compares. Its ``mctf`` rows were last written by the whole run of
-run 016, and runs 017 and 019 compared their rebuilds with them. Its
-``mctf_eco1`` rows were written by the whole run of run 018, and run 019
-compared its rebuild with them.
-
+that the ``record`` check compares. Its ``mctf`` rows were last written by a
+recording run of the checks that give them (``lock``, ``design``, ``bench``,
+``size``, ``placement``, ``routing``, ``slack``, ``power``, ``constrained``
+and ``exceptions``) on run 028's build of commit ``848f35d``, and run 029
+compared its clean rebuild with them (21 of 21). Its ``mctf_eco1`` rows were
+written by the whole run of run 018, and run 019 compared its rebuild with
+them; the configuration ``mctf_eco1`` is found only in release 1.1's commit.

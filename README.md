@@ -9,54 +9,66 @@ result with the source by a weight taken from the block's SAD against a
 programmed noise level. It is one flat hardened block on ASAP7 at 1.06 GHz,
 with 16 window SRAMs and 6 vector SRAMs, in a 3.5:1 strip.
 
-![Routed layout of release 2.0, run 028](doc/layout.png)
+![Routed layout of release 2.0, run 029](doc/layout.png)
 
-**Status: release 1.1 is the signed-off release; release 2.0 is in
-progress on main and is not signed off.** Release 2.0 brings the block from
-release 1.1's 33.1 cycles a block on the workload (3,073.3 Msamples/s) to
-4,119.7 Msamples/s, near its 24-cycle slot, with the same function bit for
-bit, ports, registers, clocks, modes, constraints, SRAMs, macro and pin
-placement and outline. Its layout is routed and every sign-off check that
-has run on it passes (run 028), but no whole run has given a verdict yet.
+**Status: release 2.0 is signed off.** Release 2.0 is commit `67b460f`,
+tagged `v2.0`. One `make signoff SIGNOFF_FLAGS=--release` from a clean clone
+of that commit (run 029) gave `SIGNOFF PASS mctf: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults` with the release bars in force, the
+throughput goal met (4,119.7 Msamples/s against 4,000) and every own check
+passing on its database. Release 2.0 brings the block from release 1.1's
+33.1 cycles a block on the workload (3,073.3 Msamples/s) to 4,119.7
+Msamples/s, near its 24-cycle slot, with the same function bit for bit,
+ports, registers, clocks, modes, constraints, SRAMs, macro and pin placement
+and outline. `tb/pending` is empty.
 
 Release 1.1 is commit `d0e4d55`, tagged `v1.1`, and release 1.0 is commit
-`d9adb97`, tagged `v1.0`. Each rebuilds from its own commit: clone the
-repository, check out the commit, link `build/` to an empty folder and run
-`make signoff SIGNOFF_FLAGS=--release` (about four hours for release 1.1,
-which builds release 1.0's database and the change on it, and judges both).
-One such run of release 1.1 (run 019) gave `SIGNOFF PASS mctf: 29 passed;
-not applicable: frozen, antenna, rebuilt, levels, faults` and `SIGNOFF PASS
-mctf_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`, both
-with the release bars in force, and every own check passed on both
-databases. Tags may not travel with every copy of the repository, so the
-text names the commits.
+`d9adb97`, tagged `v1.0`. Each release rebuilds from its own commit: clone
+the repository, check out the commit, link `build/` to an empty folder and
+run `make signoff SIGNOFF_FLAGS=--release` (about two hours for release 2.0
+at `SIGNOFF_JOBS=4`; about four hours for release 1.1, which builds release
+1.0's database and the change on it, and judges both). Tags may not travel
+with every copy of the repository, so the text names the commits.
 
-## Release 2.0 in progress
+## Release 2.0
 
-Main holds release 1.1's sources with its change folded in and the release
-2.0 RTL: refinement in two engines (half-pel and quarter-pel, each with its
-own 6-tap array and SAD rows), a half-pel pass that follows a region's rows
-as they arrive, refinement reads that start once the region's own words are
-in the window and are held at the interface's lead over `n_bsrc`, the bank
-scheduler serving refinement reads ahead of new fill beats, the fill writing
-the next strip's first columns ahead of the strip turn, and the interpolator
-reading every prime ahead into a second set of row buffers. The cycle
-accounting of runs 020 and 022 decided these changes. `tb/pending` lists
-what is still open. The figures below come from the runs named beside them
-(records in `runs/`).
+Release 2.0 holds release 1.1's sources with its change folded in and the
+release 2.0 RTL: refinement in two engines (half-pel and quarter-pel, each
+with its own 6-tap array and SAD rows), a half-pel pass that follows a
+region's rows as they arrive, refinement reads that start once the region's
+own words are in the window and are held at the interface's lead over
+`n_bsrc`, the bank scheduler serving refinement reads ahead of new fill
+beats, the fill writing the next strip's first columns ahead of the strip
+turn, and the interpolator reading every prime ahead into a second set of row
+buffers. The cycle accounting of runs 020 and 022 decided these changes. The
+table compares it with release 1.1; the figures come from the runs named
+beside them (records in `runs/`).
 
-| figure | release 1.1 | release 2.0 on main | source |
+| figure | release 1.1 | release 2.0 | source |
 |---|---|---|---|
-| workload, `FIGURE output_msps` | 3,073.3 Msamples/s | 4,119.7 Msamples/s (goal 4,000, met) | bench, run 025, and CI on commit `848f35d` |
+| sign-off verdict, release bars | `SIGNOFF PASS mctf_eco1`, 30 passed | `SIGNOFF PASS mctf`, 29 passed | runs 019 and 029 |
+| workload, `FIGURE output_msps` | 3,073.3 Msamples/s | 4,119.7 Msamples/s (goal 4,000, met) | run 029 |
 | blending-only row, blended and refined row | 30.3, 35.0 cycles a block | 24.00, 24.80 cycles a block | run 025 |
-| unrelated vectors, `FIGURE cycles_per_block` | 58.8 | 38.1 (aim 36, missed) | bench |
+| unrelated vectors, `FIGURE cycles_per_block` | 58.8 | 38.1 (aim 36, missed) | run 029 |
 | strip turn of the workload | 261 cycles | 160 cycles | run 025 |
-| synthesized cells, cell area | 132,704, 20,924 um2 | 154,125, 25,332 um2 (planned 150,000) | run 028 |
-| starting utilization in the frozen outline | 52.0% | 59.5% (60% at most, met) | run 028, own placement check |
+| synthesized cells (sign-off's count), cell area at synthesis | 132,229, 20,924 um2 | 154,103, 25,332 um2 (planned 150,000) | runs 019 and 029 |
+| starting and final utilization in the frozen outline | 52.0%, 60.50% | 59.49% (60% at most, met), 70.93% | runs 019 and 029 |
 | placed WNS at SS, before the clock tree | -53.3 ps | -115.4 ps, closed by repair after the tree | run 028 |
-| flow timing after the ECO round, setup and hold | | +20.8 ps, +14.3 ps | run 028 |
-| coverage, mutants | 99.89% / 99.86%, 30 of 30 and 20 of 20 | 100% / 99.76%, 28 of 30 and 19 of 20 (bars met) | CI on commit `848f35d` |
-| whole sign-off run | `SIGNOFF PASS` | no verdict: stopped with 21 checks passed and none failed; `drc` passes in a separate run on the same build (run 028) | run 028 |
+| setup slack, `func`, SS / TT / FF | +39.0 / +165.0 / +216.7 ps | +32.2 / +145.6 / +177.2 ps | runs 019 and 029 |
+| hold slack, `func`, SS / TT / FF | +33.7 / +23.0 / +9.0 ps | +26.7 / +21.5 / +13.4 ps | runs 019 and 029 |
+| `shift` setup at SS, hold at FF | +729.7 ps, +9.0 ps | +701.2 ps, +13.4 ps | runs 019 and 029 |
+| routed cells, cell area | 164,696, 25,935 um2 | 201,372, 32,169 um2 | runs 019 and 029 |
+| power on the workload, IR drop (estimates) | 196.4 mW, 2.02% | 210.8 mW, 2.15% | runs 019 and 029 |
+| coverage, mutants | 99.89% / 99.86%, 30 of 30 and 20 of 20 | 100% / 99.76%, 28 of 30 and 19 of 20 (bars met) | runs 019 and 029 |
+| scan chains | 1,064 to 1,069 flops, 321 on `ring_clk` | 1,352 to 1,354 flops, 321 on `ring_clk` | runs 019 and 029 |
+| run time, peak memory of the whole run | 7,156 s, 28.0 GiB at three jobs | 6,134 s, 30.0 GiB at four jobs | runs 019 and 029 |
+
+Release 2.0's hand-off views are those that `make views` wrote into
+`build/handoff` in the release build of run 029: GDS, abstract LEF, DEF,
+netlist, Liberty for `func` and `shift` and SPEF at SS, TT and FF, SDC and
+the rules report, with a manifest. The outline check and the timing model
+check pass on them. The integration notes, section "Release 2.0", say what
+changes for the chip's integrator.
 
 ## Release 1.0
 
@@ -70,6 +82,48 @@ open. Commits after the tag change the testbench and its list of runs, the
 own checks' scripts, the default of `make signoff` (it now compares its
 figures with `runs/signoff.csv`) and the documents, not the RTL, the
 constraints or the layout scripts.
+
+### Release 1.0's targets and results
+
+These are release 1.0's targets and figures. Figures come from run 017
+(record in `runs/`): one `make signoff` of the release commit `d9adb97` from a clean clone, from synthesis through the ECO
+round to the hand-off views, then one whole `signoff run` at three jobs and
+the own checks. They equal those of run 016 (commit `280d221`), which the
+`record` check confirms. Run 019, the release build of commit `d0e4d55`,
+judged the same layout again with the release bars and gave the same figures
+and own check lines, its Liberty views checked at TT too. Slack figures are
+sign-off's, at the worst corner of each. Release 1.1's figures are in its
+section below.
+
+| target | requirement | measured (run 017) | state |
+|---|---|---|---|
+| core clock, `func` | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +39.0 ps at SS, +164.8 ps at TT, +216.9 ps at FF | met |
+| hold | 8 ps uncertainty, SS and FF | hold slack +33.7 ps at SS, +23.0 ps at TT, +9.0 ps at FF | met (0.4 ps under run 009's +9.4 ps, see below) |
+| ring clock, scan shift | 10 ns | `shift` setup slack +729.7 ps at SS, hold +9.0 ps at FF | met |
+| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | 13 of 13 items, worst slew 0.274 ns of 0.32 at SS | met |
+| clocks | a built tree, clock pin slew, port registers within 5% of the period | 16 of 16 items: clock pin slew 36.4 ps of 60 at TT, `clk` port registers 25.4 ps from their mean at SS (limit 47.2 ps) | met |
+| size | planned size corrected after the first synthesis: about 132,000 synthesized, 145,000 placed and 165,000 routed instances | 132,770 synthesized cells (sign-off's count), 164,669 routed instances (no fill, decap or tap), 25,930 um2 of cells | met |
+| synthesized cells | at most 150,000 (1.5 x the locked 100,000) | 132,770 | met |
+| outline (goal) | die at most 62,330 um2, frozen at RTL freeze | 62,330 um2 (461.70 x 135.00 um), core 457.38 x 130.68 um | met |
+| starting utilization | 52% | 52.08% (own script); 60.49% in the final layout | met |
+| core clock skew | 80 ps | 51.6 ps over 32,999 registers (own script, SS, extracted) | met |
+| port-register skew | 35 ps from the mean (sign-off 47 ps) | 27.1 ps over 959 port registers (own script), 25.4 ps (sign-off) | met |
+| SLVT share | 25% of cells at most | 8.0% (13,138 of 164,669 cells) | met |
+| manufacturability rules | trunks on M6/M7, padded cells apart, reserved M7 tracks empty | rules report passes on the routed database: 803 trunk nets with 0 segments below M6, 84,233 padded cells with 0 pairs closer than their padding, 0 shapes on 1,804 reserved tracks | met |
+| scan | 32 chains, full scan | all 32 chains of 1,064 to 1,067 flops (319 on ring_clk) shift on the final netlist (own script) | met |
+| router markers, shorts, opens | none | 0 router markers; LVS finds 0 shorts and 0 opens of 176,556 nets | met |
+| throughput (goal) | 3,000 Msamples/s on the workload | 3,073.3 Msamples/s; 58.8 cycles a block with unrelated vectors | met |
+| read-to-output latency | 15 cycles | RTL assertion on every output sample in every bench run, never fired | met |
+| bench, coverage, mutants | every run passes, 90% lines and branches, mutants caught | 16 of 16 items; lines 99.89%, branches 99.86%; mutants 30 of 30 and 20 of 20 in control logic, no survivor | met |
+| gate-level simulation | every run on the synthesized and final netlists | 24 of 24 items (12 runs on each netlist from three random starts and all ones) | met |
+| equivalence, RTL match | proved | sign-off's `equiv` (6 of 6) and `rtl` (7 of 7; 3,492 of 101,700 compare points on 20,000 random cycles) pass; the CI proof (`make equiv`) proves the placed netlist equal to the RTL with `scan_en` at 0 | met |
+| structure, crossings | no unlisted fighting driver, every crossing with its scheme | 6 of 6 and 5 of 5 items | met |
+| power | workload at 0.943 ns | 196.4 mW on the workload run, an estimate (typical-only SRAM views, 3 mW added per SRAM) | stated |
+| static IR drop | 3% per rail | 2.02% VDD, 1.70% VSS (ideal supplies on the M9 pins) | met |
+| LVS | no error beyond a stock block's | 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes; the kit has no LVS deck) | met |
+| DRC | no error beyond a stock block's | 0 markers beyond the 75,666 in 14 rules that stock blocks break too, on 132 of the die's 658 windows that the deck draws | met |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, rules report, all within the frozen outline | written by `make views` into `build/handoff` with a manifest; outline check passes (LEF, GDS and DEF all 461.70 x 135.00 um); each Liberty view within 0.7 ps of flat timing at every interface (SS and FF in the release run, TT too with the scripts of `8f9ae05`) | met |
+| CI | about 20 minutes | release 1.1: 11 min 40 s for `.ci/run` on a clean clone of `f939627` with an empty HOME | met |
 
 ## Release 1.1
 
@@ -117,76 +171,75 @@ for the chip's integrator.
 
 ## Targets and results
 
-These are release 1.0's targets and figures, kept until release 2.0 has its
-release run. Figures come from run 017 (record in `runs/`): one `make signoff` of the
-release commit `d9adb97` from a clean clone, from synthesis through the ECO
-round to the hand-off views, then one whole `signoff run` at three jobs and
-the own checks. They equal those of run 016 (commit `280d221`), which the
-`record` check confirms. Run 019, the release build of commit `d0e4d55`,
-judged the same layout again with the release bars and gave the same figures
-and own check lines, its Liberty views checked at TT too. Slack figures are
-sign-off's, at the worst corner of each. Release 1.1's figures are in its
-section above.
+These are release 2.0's figures against the requirements' targets. They come
+from run 029 (record in `runs/`): one `make signoff SIGNOFF_FLAGS=--release`
+of the release commit `67b460f` from a clean clone, from synthesis through
+the ECO round to the hand-off views, then one whole `signoff run --release`
+at four jobs and the own checks on its database. They equal the figures that
+`runs/signoff.csv` holds from the recording run on run 028's build, which the
+`record` check confirms (21 of 21). Slack figures are sign-off's, at the
+worst corner of each. Release 1.0's and 1.1's figures are in their sections.
 
-| target | requirement | measured (run 017) | state |
+| target | requirement | measured (run 029) | state |
 |---|---|---|---|
-| core clock, `func` | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +39.0 ps at SS, +164.8 ps at TT, +216.9 ps at FF | met |
-| hold | 8 ps uncertainty, SS and FF | hold slack +33.7 ps at SS, +23.0 ps at TT, +9.0 ps at FF | met (0.4 ps under run 009's +9.4 ps, see below) |
-| ring clock, scan shift | 10 ns | `shift` setup slack +729.7 ps at SS, hold +9.0 ps at FF | met |
-| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | 13 of 13 items, worst slew 0.274 ns of 0.32 at SS | met |
-| clocks | a built tree, clock pin slew, port registers within 5% of the period | 16 of 16 items: clock pin slew 36.4 ps of 60 at TT, `clk` port registers 25.4 ps from their mean at SS (limit 47.2 ps) | met |
-| size | planned size corrected after the first synthesis: about 132,000 synthesized, 145,000 placed and 165,000 routed instances | 132,770 synthesized cells (sign-off's count), 164,669 routed instances (no fill, decap or tap), 25,930 um2 of cells | met |
-| synthesized cells | at most 150,000 (1.5 x the locked 100,000) | 132,770 | met |
+| core clock, `func` | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +32.2 ps at SS, +145.6 ps at TT, +177.2 ps at FF | met |
+| hold | 8 ps uncertainty, SS and FF | hold slack +26.7 ps at SS, +21.5 ps at TT, +13.4 ps at FF | met |
+| ring clock, scan shift | 10 ns | `shift` setup slack +701.2 ps at SS, hold +13.4 ps at FF | met |
+| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | 13 of 13 items, worst slew 0.256 ns of 0.32 at SS | met |
+| clocks | a built tree, clock pin slew, port registers within 5% of the period | 16 of 16 items: clock pin slew 40.1 ps of 60 at TT, `clk` port registers 29.1 ps from their mean at SS (limit 47.2 ps) | met |
+| size | planned size of release 2.0: about 150,000 synthesized cells | 154,103 synthesized cells (sign-off's count; 153,610 with buffers and ties aside), 201,372 routed cells (no fill, decap or tap), 32,169 um2 of cells | over the plan by 2.7%, within the bar |
+| synthesized cells | at most 225,000 (1.5 x the locked 150,000), buffers and ties aside | 153,610 | met |
 | outline (goal) | die at most 62,330 um2, frozen at RTL freeze | 62,330 um2 (461.70 x 135.00 um), core 457.38 x 130.68 um | met |
-| starting utilization | 52% | 52.08% (own script); 60.49% in the final layout | met |
-| core clock skew | 80 ps | 51.6 ps over 32,999 registers (own script, SS, extracted) | met |
-| port-register skew | 35 ps from the mean (sign-off 47 ps) | 27.1 ps over 959 port registers (own script), 25.4 ps (sign-off) | met |
-| SLVT share | 25% of cells at most | 8.0% (13,138 of 164,669 cells) | met |
-| manufacturability rules | trunks on M6/M7, padded cells apart, reserved M7 tracks empty | rules report passes on the routed database: 803 trunk nets with 0 segments below M6, 84,233 padded cells with 0 pairs closer than their padding, 0 shapes on 1,804 reserved tracks | met |
-| scan | 32 chains, full scan | all 32 chains of 1,064 to 1,067 flops (319 on ring_clk) shift on the final netlist (own script) | met |
-| router markers, shorts, opens | none | 0 router markers; LVS finds 0 shorts and 0 opens of 176,556 nets | met |
-| throughput (goal) | 3,000 Msamples/s on the workload | 3,073.3 Msamples/s; 58.8 cycles a block with unrelated vectors | met |
+| starting utilization | 52% sized the frozen outline from release 1.0's netlist; release 2.0's plan allows 60% at most | 59.49% (own script); 70.93% in the final layout | met (60% plan) |
+| core clock skew | 80 ps | 68.0 ps over 41,937 registers (own script, SS, extracted); 63.7 ps (sign-off) | met |
+| port-register skew | 35 ps from the mean (sign-off 47 ps) | 21.5 ps over 960 port registers (own script), 29.1 ps over 1,018 (sign-off) | met |
+| SLVT share | 25% of cells at most | 5.8% (11,591 of 201,372 cells) | met |
+| manufacturability rules | trunks on M6/M7, padded cells apart, reserved M7 tracks empty | rules report passes on the routed database: 1,293 trunk nets with 0 segments below M6, 100,602 padded cells with 0 pairs closer than their padding, 0 shapes on 1,804 reserved tracks | met |
+| scan | 32 chains, full scan | all 32 chains (31 of 1,352 to 1,354 flops, one of 321 on `ring_clk`) shift on the final netlist (own script) | met |
+| router markers, shorts, opens | none | 0 router markers; LVS finds 0 shorts and 0 opens of 215,587 nets | met |
+| throughput (goal) | 4,000 Msamples/s on the workload (release 2.0) | 4,119.7 Msamples/s; 38.1 cycles a block with unrelated vectors (aim 36) | met; aim missed |
 | read-to-output latency | 15 cycles | RTL assertion on every output sample in every bench run, never fired | met |
-| bench, coverage, mutants | every run passes, 90% lines and branches, mutants caught | 16 of 16 items; lines 99.89%, branches 99.86%; mutants 30 of 30 and 20 of 20 in control logic, no survivor | met |
+| bench, coverage, mutants | every run passes, 90% lines and branches, mutants caught | 16 of 16 items; lines 100%, branches 99.76%; mutants 28 of 30 (bar 85%) and 19 of 20 in control logic (bar 70%), three survivors listed below | met |
 | gate-level simulation | every run on the synthesized and final netlists | 24 of 24 items (12 runs on each netlist from three random starts and all ones) | met |
-| equivalence, RTL match | proved | sign-off's `equiv` (6 of 6) and `rtl` (7 of 7; 3,492 of 101,700 compare points on 20,000 random cycles) pass; the CI proof (`make equiv`) proves the placed netlist equal to the RTL with `scan_en` at 0 | met |
+| equivalence, RTL match | proved | sign-off's `equiv` (6 of 6) and `rtl` (7 of 7; 323 of 128,520 compare points on 20,000 random cycles) pass; the CI proof (`make equiv`) proves the placed netlist equal to the RTL with `scan_en` at 0 | met |
 | structure, crossings | no unlisted fighting driver, every crossing with its scheme | 6 of 6 and 5 of 5 items | met |
-| power | workload at 0.943 ns | 196.4 mW on the workload run, an estimate (typical-only SRAM views, 3 mW added per SRAM) | stated |
-| static IR drop | 3% per rail | 2.02% VDD, 1.70% VSS (ideal supplies on the M9 pins) | met |
+| power | workload at 0.943 ns | 210.8 mW on the workload run, an estimate (typical-only SRAM views): SRAMs 132.3, sequential 37.7, combinational 27.2, clock 13.7 mW | stated |
+| static IR drop | 3% per rail | 2.15% VDD, 1.71% VSS | met |
 | LVS | no error beyond a stock block's | 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes; the kit has no LVS deck) | met |
-| DRC | no error beyond a stock block's | 0 markers beyond the 75,666 in 14 rules that stock blocks break too, on 132 of the die's 658 windows that the deck draws | met |
-| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, rules report, all within the frozen outline | written by `make views` into `build/handoff` with a manifest; outline check passes (LEF, GDS and DEF all 461.70 x 135.00 um); each Liberty view within 0.7 ps of flat timing at every interface (SS and FF in the release run, TT too with the scripts of `8f9ae05`) | met |
-| CI | about 20 minutes | release 1.1: 11 min 40 s for `.ci/run` on a clean clone of `f939627` with an empty HOME. Main with the release 2.0 RTL: 17 min 6 s on a clean clone of `f5d3d1f` with an empty HOME, exit 0, no listed miss (18 min 9 s on `848f35d`, the last code commit) | met |
+| DRC | no error beyond a stock block's | 0 markers beyond the 81,572 in 13 rules that stock blocks break too, on 132 of the die's 658 windows that the deck draws | met |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, rules report, all within the frozen outline | written by `make views` into `build/handoff` with a manifest; outline check passes (LEF, GDS and DEF all 461.70 x 135.00 um); each Liberty view within 0.7 ps of flat timing at every interface, `func` and `shift` at SS, TT and FF (108 comparisons) | met |
+| CI | about 20 minutes | 18 min 9 s for `.ci/run` on a clean clone of `848f35d`, the last code commit, with an empty HOME, exit 0, no listed miss | met |
 
 ## What stays open
 
-Release 2.0, on main (not signed off):
+Release 2.0 (signed off in run 029; each item below is a weakness or an aim
+that the release does not meet, not a failed check):
 
-- Release 2.0 has no whole sign-off verdict yet. Run 028's whole run on
-  commit `848f35d` was stopped after 2 h 12 min to land, with 21 checks
-  passed and none failed (setup +32.2 ps at SS and +177.2 ps at FF, hold
-  +26.7 ps at SS and +13.4 ps at FF, IR drop 2.15%), `drc` passed in a run of
-  its own on the same build (0 markers beyond the 13 rules that stock blocks
-  break), and `clocks`, `sdc`, `constrained`, `exceptions`, `mutants`,
-  `goals` and `record` were not reached. Mutants pass their bars in CI on the
-  same RTL. The next step is one `make signoff SIGNOFF_FLAGS=--release` from a
-  clean clone, about three hours, then the `v2.0` tag.
 - The unrelated run gives 38.1 cycles a block against the aim of 36, set by
   the row sequencer's read placement (runs 022 and 025).
-- Synthesis gives 154,125 cells against the planned 150,000 (run 028),
-  within sign-off's size bar. The same RTL synthesized in separate runs
-  moved placed WNS between -44 and -115 ps (runs 026 and 028), so the
-  placed figure depends on the synthesis and the repair after the tree
+- Synthesis gives 154,103 cells (sign-off's count) against the planned
+  150,000, within sign-off's size bar. The same RTL synthesized in separate
+  runs moved placed WNS between -44 and -115 ps (runs 026 and 028), so the
+  placed figure depends on the synthesis, and the repair after the tree
   closes the rest.
 - The clock tree and ECO round add about 20,000 hold buffers, most of them
   on the scan path between neighbouring flip-flops (run 027 counts them).
-- Three mutants survive the bench (CI on commit `848f35d`): the fill's
+- Three mutants survive the bench (run 029, as in CI): the fill's
   refinement limit (`mctf_win_fill.sv` line 75) and the row sequencer's
   planning flag (`mctf_rdseq.sv` line 779), which the unit tests
-  `tests/unit/run_fill.sh` and `run_liveness.sh` now catch, and the sign
-  test of a half-pel centre sum (`mctf_refine_array.sv` line 17), which
+  `tests/unit/run_fill.sh` and `run_liveness.sh` catch, and the sign test
+  of a half-pel centre sum (`mctf_refine_array.sv` line 17), which
   `tests/unit/run_centre_clip.sh` proves equal to the RTL, so no test can
   catch it. The bench is locked for release 2.0, so the sign-off counts stay.
+- Sign-off's `rtl` check is not a full proof: 323 of 128,520 compare points
+  (bits of the horizontal filters' row taps) rest on 20,000 random cycles.
+  Its `equiv` check compares with `scan_en` at 0 only.
+- The bench's two `rst_n` sweeps across a configuration transfer have never
+  taken the branch that accepts the old set (see the item for releases 1.0
+  and 1.1 below); the testbench is locked for release 2.0.
+- Figures that rest on the SRAMs' typical-only views (SRAM paths, power, IR
+  drop) are estimates, and the hand-off SPEF is the flow's extraction, not
+  sign-off's.
 
 Releases 1.0 and 1.1:
 
@@ -220,7 +273,7 @@ Releases 1.0 and 1.1:
   them (`signoff run --only gatesim` with the testbench of commit `e88d2dc`,
   2,937 s at two jobs). They are not part of the 1.0 release run.
 
-The records of runs 010 to 017 are in `runs/`, and the review findings in
+The records of runs 001 to 029 are in `runs/`, and the review findings in
 `doc/design_review.rst`.
 
 ## Using it
@@ -248,9 +301,9 @@ project's sign-off and which the project needs to build and to pass CI.
 | `make signoff` | everything from a clean checkout through the ECO round and the hand-off views, then one `signoff run` of `signoff/mctf.toml` at `SIGNOFF_JOBS` (3) jobs and the own checks on its database; the run compares its figures with `runs/signoff.csv`, and `SIGNOFF_FLAGS` reaches it (`--record` renews the figures, `--release` applies the release bars) |
 
 `build/` is where everything is built. Make it a link to a folder under
-`/var/cache` before your first build. A whole `signoff run` needs about
-26 GiB of memory at three jobs and takes about two hours on this machine's 15
-cores, so run one at a time.
+`/var/cache` before your first build. A whole `signoff run` of release 2.0
+needed 30.0 GiB of memory at four jobs and took 6,134 s on this machine's 15
+cores (run 029), so run one at a time.
 
 ## Layout of the repository
 
