@@ -25,9 +25,10 @@ and outline. `tb/pending` is empty.
 Release 1.1 is commit `d0e4d55`, tagged `v1.1`, and release 1.0 is commit
 `d9adb97`, tagged `v1.0`. Each release rebuilds from its own commit: clone
 the repository, check out the commit, link `build/` to an empty folder and
-run `make signoff SIGNOFF_FLAGS=--release` (about two hours for release 2.0
-at `SIGNOFF_JOBS=4`; about four hours for release 1.1, which builds release
-1.0's database and the change on it, and judges both). Tags may not travel
+run `make signoff SIGNOFF_FLAGS=--release`. Release 2.0 was built with
+`SIGNOFF_JOBS=4 THREADS=4` in about two hours, and the flow repeats exactly
+at a fixed thread count. Release 1.1 takes about four hours, since it builds
+release 1.0's database and the change on it, and judges both. Tags may not travel
 with every copy of the repository, so the text names the commits.
 
 ## Release 2.0
@@ -208,7 +209,7 @@ worst corner of each. Release 1.0's and 1.1's figures are in their sections.
 | LVS | no error beyond a stock block's | 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes; the kit has no LVS deck) | met |
 | DRC | no error beyond a stock block's | 0 markers beyond the 81,572 in 13 rules that stock blocks break too, on 132 of the die's 658 windows that the deck draws | met |
 | hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, rules report, all within the frozen outline | written by `make views` into `build/handoff` with a manifest; outline check passes (LEF, GDS and DEF all 461.70 x 135.00 um); each Liberty view within 0.7 ps of flat timing at every interface, `func` and `shift` at SS, TT and FF (108 comparisons) | met |
-| CI | about 20 minutes | 18 min 9 s for `.ci/run` on a clean clone of `848f35d`, the last code commit, with an empty HOME, exit 0, no listed miss | met |
+| CI | about 20 minutes | 18 min 15 s (1,095 s) for `.ci/run` on a clean clone of `9f06121` with an empty HOME, exit 0, no listed miss (18 min 9 s on `848f35d`, the last code commit) | met |
 
 ## What stays open
 
