@@ -191,6 +191,12 @@ ci-faults:
 	! bash tests/unit/run_vstore.sh $(CI_OUT)/unit_fault -DLATE_FAULT > $(CI_OUT)/vstore_late_fault.log 2>&1
 	grep -q "waited more than one cycle" $(CI_OUT)/vstore_late_fault.log
 	@echo "ci: vector store test fails on a request taken a cycle late, as it must"
+	! bash tests/unit/run_vstore.sh $(CI_OUT)/unit_fault -DNO_READ_AHEAD > $(CI_OUT)/vstore_no_read_fault.log 2>&1
+	grep -q "written but not offered" $(CI_OUT)/vstore_no_read_fault.log
+	@echo "ci: vector store test fails when s_vec waits for the neighbour reads, as it must"
+	! bash tests/unit/run_vstore.sh $(CI_OUT)/unit_fault -DNO_LEAD_LIMIT > $(CI_OUT)/vstore_lead_fault.log 2>&1
+	grep -q "vectors ahead of s_out" $(CI_OUT)/vstore_lead_fault.log
+	@echo "ci: vector store test fails on s_vec more than three ahead of s_out, as it must"
 	! bash tests/unit/run_interp.sh $(CI_OUT)/unit_fault -DSWAP_SLOT_DATA > $(CI_OUT)/interp_fault.log 2>&1
 	grep -q "prediction 0: got" $(CI_OUT)/interp_fault.log
 	@echo "ci: interpolator test fails on own rows out of order, as it must"

@@ -70,6 +70,9 @@ module mctf #(parameter int LANES = 4, parameter int NODE_ID = 5) (
   logic              bsrc_taken;
   logic [4:0]        bsrc_beat;
   logic              bsrc_block;
+  logic              out_taken;
+  logic [4:0]        out_beat;
+  logic              out_block;
 
   // window writes and reads
   logic              fill_wr_valid;
@@ -195,6 +198,23 @@ module mctf #(parameter int LANES = 4, parameter int NODE_ID = 5) (
       if (bsrc_taken) begin
         bsrc_beat <= (bsrc_beat == 5'd23) ? 5'd0 : bsrc_beat + 5'd1;
         bsrc_block <= (bsrc_beat == 5'd23);
+      end
+    end
+  end
+
+  // Count the s_out blocks started at the port, which bound how far s_vec may run ahead
+  // The count runs a cycle behind the port like the n_bsrc count, and the lag only holds s_vec back.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_taken <= 1'b0;
+      out_beat <= '0;
+      out_block <= 1'b0;
+    end else begin
+      out_taken <= s_out_valid & s_out_ready;
+      out_block <= 1'b0;
+      if (out_taken) begin
+        out_beat <= (out_beat == 5'd23) ? 5'd0 : out_beat + 5'd1;
+        out_block <= (out_beat == 5'd0);
       end
     end
   end
@@ -423,6 +443,7 @@ module mctf #(parameter int LANES = 4, parameter int NODE_ID = 5) (
     .nb_valid     (nb_valid),
     .nb_vec       (nb_vec),
     .nb_sad       (nb_sad),
+    .out_block    (out_block),
     .svec_valid   (svec_valid),
     .svec_ready   (svec_ready),
     .svec_data    (svec_data)

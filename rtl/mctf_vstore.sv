@@ -17,6 +17,7 @@ module mctf_vstore (
   output logic              nb_valid,
   output logic [8:0][15:0]  nb_vec,
   output logic [15:0]       nb_sad,
+  input  logic              out_block,
   output logic              svec_valid,
   input  logic              svec_ready,
   output logic [31:0]       svec_data
@@ -79,12 +80,27 @@ module mctf_vstore (
   logic [8:0][31:0] entry;
   logic [8:0][15:0] neighbour;
 
+  // s_vec reads ahead of the neighbour reads
+  logic [9:0]  vec_row;
+  logic [10:0] vec_col;
+  logic        vec_available;
+  logic        vec_go;
+  logic        nb_reserve;
+  logic [3:0]  vec_ahead;
+  logic [2:0]  vec_read_valid;
+  logic [2:0]  nb_fill;
+  logic [3:0]  vec_select [1:3];
+  logic [63:0] vec_word;
+  logic [31:0] vec_entry;
+
   // s_vec queue
   logic [2:0]  reserved;
   logic [2:0]  filled;
+  logic        fill;
   logic [1:0]  queue_write;
   logic [1:0]  queue_read;
   logic        queue_pop;
+  logic [2:0]  push_lead;
   logic [QUEUE_DEPTH-1:0][31:0] queue;
 
   // Register the frame edges
@@ -124,6 +140,8 @@ module mctf_vstore (
         bank_we <= 1'b1;
       end else if (accept) begin
         bank_ce <= 6'b111111;
+      end else if (vec_go) begin
+        bank_ce <= 6'(1) << {row_slot(vec_row), vec_col[1]};
       end
     end
   end
@@ -132,6 +150,9 @@ module mctf_vstore (
     if (res_valid) begin
       bank_addr_even <= res_col[9:2];
       bank_addr_odd <= res_col[9:2];
+    end else if (!nb_req_ready) begin
+      bank_addr_even <= vec_col[9:2];
+      bank_addr_odd <= vec_col[9:2];
     end else if (word_before[0]) begin
       bank_addr_even <= addr_after;
       bank_addr_odd <= word_before[8:1];
@@ -198,7 +219,9 @@ module mctf_vstore (
     end
   end
 
-  assign nb_req_ready = available & ~res_valid & (reserved != 3'(QUEUE_DEPTH));
+  // A neighbour read takes a queue entry only when the s_vec reads have not passed its block
+  assign nb_req_ready = available & ~res_valid & ((reserved != 3'(QUEUE_DEPTH)) | (vec_ahead != 4'd0));
+  assign nb_reserve = accept & (vec_ahead == 4'd0);
 
   // Carry the request along with the read
   always_ff @(posedge clk) begin
@@ -250,9 +273,66 @@ module mctf_vstore (
   assign nb_vec = neighbour;
   assign nb_sad = entry[4][31:16];
 
-  // Reserve a queue entry on acceptance and fill it when the data returns
+  // Read each block's own entry for s_vec as soon as it is written, in the cycles that the
+  // writes and neighbour reads leave free. The position is the next block without a queue
+  // entry, so a neighbour read that finds the reads behind it takes the entry instead.
+  function automatic logic written(input logic [9:0] row, input logic [10:0] col);
+    return (row > vec_row) || (row == vec_row && col >= vec_col);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_start) begin
+      vec_available <= 1'b0;
+    end else begin
+      vec_available <= !vec_go && !nb_reserve && (vec_row <= last_row)
+                       && ((done_valid && written(done_row, done_col)) || (res_valid && written(res_row, res_col)));
+    end
+  end
+
+  assign vec_go = vec_available & ~res_valid & ~nb_req_ready & (reserved != 3'(QUEUE_DEPTH)) & (vec_ahead != 4'd15);
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_start) begin
+      vec_row <= '0;
+      vec_col <= '0;
+      vec_ahead <= '0;
+    end else begin
+      if (vec_go || nb_reserve) begin
+        if (vec_col == last_col) begin
+          vec_row <= vec_row + 10'd1;
+          vec_col <= '0;
+        end else begin
+          vec_col <= vec_col + 11'd1;
+        end
+      end
+      vec_ahead <= vec_ahead + 4'(vec_go) - 4'(accept && vec_ahead != 4'd0);
+    end
+  end
+
+  // Carry the bank and half of each s_vec read to its data
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vec_read_valid <= 3'd0;
+      nb_fill <= 3'd0;
+    end else begin
+      vec_read_valid <= {vec_read_valid[1:0], vec_go};
+      nb_fill <= {nb_fill[1:0], nb_reserve};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    vec_select[1] <= {row_slot(vec_row), vec_col[1:0]};
+    vec_select[2] <= vec_select[1];
+    vec_select[3] <= vec_select[2];
+  end
+
+  assign vec_word = bank_rdata[vec_select[3][3:1]];
+  assign vec_entry = vec_select[3][0] ? vec_word[63:32] : vec_word[31:0];
+
+  // Fill the queue in block order and offer at most three vectors ahead of s_out
+  assign fill = nb_fill[2] | vec_read_valid[2];
   assign queue_pop = svec_valid & svec_ready;
-  assign svec_valid = filled != 3'd0;
+  assign svec_valid = (filled != 3'd0) & (push_lead < 3'd3);
   assign svec_data = queue[queue_read];
 
   always_ff @(posedge clk) begin
@@ -261,11 +341,13 @@ module mctf_vstore (
       filled <= 3'd0;
       queue_write <= 2'd0;
       queue_read <= 2'd0;
+      push_lead <= 3'd0;
     end else begin
-      reserved <= reserved + 3'(accept) - 3'(queue_pop);
-      filled <= filled + 3'(read_valid[2]) - 3'(queue_pop);
-      queue_write <= queue_write + 2'(read_valid[2]);
+      reserved <= reserved + 3'(nb_reserve | vec_go) - 3'(queue_pop);
+      filled <= filled + 3'(fill) - 3'(queue_pop);
+      queue_write <= queue_write + 2'(fill);
       queue_read <= queue_read + 2'(queue_pop);
+      push_lead <= push_lead + 3'(queue_pop) - 3'(out_block);
     end
   end
 
@@ -275,16 +357,29 @@ module mctf_vstore (
 
     mctf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (read_valid[2] && queue_write == 2'(slot)),
+      .enable      (fill && queue_write == 2'(slot)),
       .test_enable (test_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= entry[4];
+      value <= vec_read_valid[2] ? vec_entry : entry[4];
     end
 
     assign queue[slot] = value;
+  end
+
+  // Check the reads against the neighbour reads and the count of vectors ahead of s_out
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      nb_reserve_position: assert (!(nb_reserve && (nb_req_row != vec_row || nb_req_col != vec_col)))
+        else $error("neighbour read of block (%0d, %0d) takes the s_vec entry of block (%0d, %0d)",
+                    nb_req_row, nb_req_col, vec_row, vec_col);
+      vec_ahead_at_frame: assert (!(frame_start && vec_ahead != 4'd0))
+        else $error("frame starts with %0d s_vec reads ahead of the neighbour reads", vec_ahead);
+      push_lead_wrap: assert (!(out_block && push_lead == 3'd0))
+        else $error("s_out block started with no s_vec beat pushed ahead of it");
+    end
   end
 
 endmodule

@@ -455,6 +455,7 @@ module mctf_accounting;
       logic blk_loaded;
       logic blending;
       logic waiting_set;
+      logic queue_full;
       logic refined;
       logic asked;
       int blk_col;
@@ -519,8 +520,9 @@ module mctf_accounting;
       waiting_set = lost && !cur_valid && !pipe && !event_setup && !blk_loaded && blending && blk_col < bw
                     && tb.dut.u_predict.u_interp.queue_count == 2'd0;
       hit[INTERP][I_SET_REFINE] = waiting_set && asked && !refined;
-      hit[INTERP][I_SET_QUEUE] = waiting_set && asked && refined && tb.dut.u_vstore.reserved == 3'd4;
-      hit[INTERP][I_SET_LATENCY] = waiting_set && !(asked && (!refined || tb.dut.u_vstore.reserved == 3'd4));
+      queue_full = tb.dut.u_vstore.reserved == 3'd4 && tb.dut.u_vstore.vec_ahead == 4'd0;
+      hit[INTERP][I_SET_QUEUE] = waiting_set && asked && refined && queue_full;
+      hit[INTERP][I_SET_LATENCY] = waiting_set && !(asked && (!refined || queue_full));
       hit[INTERP][I_COLUMNS] = lost && !cur_valid && !pipe && !event_setup && !blk_loaded && blending && blk_col < bw
                                && tb.dut.u_predict.u_interp.queue_count != 2'd0
                                && !(tb.dut.u_predict.u_interp.fill_cols > tb.dut.u_predict.u_interp.col_high);

@@ -24,7 +24,9 @@ SV
 # Build the testbench
 # Extra arguments go to Verilator. Pass -DSAME_CYCLE_FAULT, -DEARLY_FAULT or
 # -DLATE_FAULT to check that the test fails when a request is taken in the
-# cycle of a write, before its neighbour is written, or a cycle late.
+# cycle of a write, before its neighbour is written, or a cycle late, and
+# -DNO_READ_AHEAD or -DNO_LEAD_LIMIT when s_vec waits for the neighbour reads
+# or runs more than three vectors ahead of s_out.
 echo "run_vstore: building in $build"
 if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module vstore_tb \
   --Mdir "$build" -o vstore_tb "$@" \

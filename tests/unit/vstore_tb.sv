@@ -3,9 +3,9 @@
 
 module vstore_tb;
 
-  localparam int FRAMES = 4;
-  localparam int FRAME_BW [FRAMES] = '{7, 8, 1, 5};
-  localparam int FRAME_BH [FRAMES] = '{4, 2, 3, 5};
+  localparam int FRAMES = 6;
+  localparam int FRAME_BW [FRAMES] = '{7, 8, 1, 5, 9, 12};
+  localparam int FRAME_BH [FRAMES] = '{4, 2, 3, 5, 6, 5};
   localparam int MAX_BLOCKS = 64;
   localparam int CYCLE_LIMIT = 100000;
 
@@ -30,6 +30,7 @@ module vstore_tb;
   logic [15:0] nb_sad;
   logic svec_valid, svec_ready;
   logic [31:0] svec_data;
+  logic out_block;
 
   mctf_vstore dut (
     .clk(clk),
@@ -49,6 +50,7 @@ module vstore_tb;
     .nb_valid(nb_valid),
     .nb_vec(nb_vec),
     .nb_sad(nb_sad),
+    .out_block(out_block),
     .svec_valid(svec_valid),
     .svec_ready(svec_ready),
     .svec_data(svec_data)
@@ -68,17 +70,30 @@ module vstore_tb;
 
 `ifdef SAME_CYCLE_FAULT
   always @(negedge clk) begin
-    force dut.nb_req_ready = dut.available && (dut.reserved != 3'd4);
+    force dut.nb_req_ready = dut.available && (dut.reserved != 3'd4 || dut.vec_ahead != 4'd0);
   end
 `endif
 `ifdef EARLY_FAULT
   always @(negedge clk) begin
-    force dut.nb_req_ready = nb_req_valid && !res_valid && (dut.reserved != 3'd4);
+    force dut.nb_req_ready = nb_req_valid && !res_valid && (dut.reserved != 3'd4 || dut.vec_ahead != 4'd0);
   end
 `endif
 `ifdef LATE_FAULT
   always @(negedge clk) begin
-    force dut.nb_req_ready = dut.available && !res_valid && !res_before && (dut.reserved != 3'd4);
+    force dut.nb_req_ready = dut.available && !res_valid && !res_before && (dut.reserved != 3'd4 || dut.vec_ahead != 4'd0);
+  end
+`endif
+
+  // Define NO_READ_AHEAD to leave s_vec to the neighbour reads, or NO_LEAD_LIMIT
+  // to offer s_vec beats without the limit of three ahead of s_out
+`ifdef NO_READ_AHEAD
+  always @(negedge clk) begin
+    force dut.vec_go = 1'b0;
+  end
+`endif
+`ifdef NO_LEAD_LIMIT
+  always @(negedge clk) begin
+    force dut.push_lead = 3'd0;
   end
 `endif
 
@@ -139,7 +154,20 @@ module vstore_tb;
   int accept_wait [4];
   logic waited [MAX_BLOCKS];
 
-  assign nb_req_valid = running && (requests < bw * bh) && (held + (requests - sets) < 2);
+  // Pause the requests now and then for a long time, as a stalled s_out pauses blending
+  int pause_left;
+
+  always @(posedge clk) begin
+    if (rst || !running) begin
+      pause_left <= 0;
+    end else if (pause_left > 0) begin
+      pause_left <= pause_left - 1;
+    end else if (chance(1)) begin
+      pause_left <= $urandom_range(300, 50);
+    end
+  end
+
+  assign nb_req_valid = running && (pause_left == 0) && (requests < bw * bh) && (held + (requests - sets) < 2);
   assign nb_req_row = 10'(requests / bw);
   assign nb_req_col = 11'(requests % bw);
 
@@ -180,10 +208,15 @@ module vstore_tb;
         requests <= requests + 1;
       end
 
+      // Drop the note of a request that a pause holds back
+      if (pause_left != 0) begin
+        waited[requests] <= 1'b0;
+      end
+
       // Note a request that is waiting when its neighbour is written, with room in the s_vec queue
       if (nb_req_valid && res_valid && nb_req_row + 1 < bh
           && int'(res_row) * bw + int'(res_col) == awaited(int'(nb_req_row), int'(nb_req_col))) begin
-        waited[requests] <= (dut.reserved != 3'd4);
+        waited[requests] <= (dut.reserved != 3'd4 || dut.vec_ahead != 4'd0);
       end
     end
   end
@@ -215,11 +248,29 @@ module vstore_tb;
   end
 
   // Take s_vec beats at random and check them in blending order
+  int svec_total;
+  int out_total;
+  int svec_ahead_reads;
+
+  // Stall s_vec now and then, so that the queue fills and requests wait across writes
+  int svec_stall_left;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      svec_stall_left <= 0;
+    end else if (svec_stall_left > 0) begin
+      svec_stall_left <= svec_stall_left - 1;
+    end else if (chance(2)) begin
+      svec_stall_left <= $urandom_range(400, 50);
+    end
+  end
+
   always @(posedge clk) begin
     if (rst) begin
       svec_ready <= 1'b0;
+      svec_total <= 0;
     end else begin
-      svec_ready <= chance(70);
+      svec_ready <= (svec_stall_left == 0) && chance(70);
     end
     if (rst || !running) begin
       svec_seen <= 0;
@@ -227,7 +278,50 @@ module vstore_tb;
       if (svec_data !== entry[svec_seen]) begin
         fail($sformatf("s_vec beat %0d: %h, expected %h", svec_seen, svec_data, entry[svec_seen]));
       end
+      if (svec_total - out_total >= 3) begin
+        fail($sformatf("s_vec beat %0d taken with %0d vectors ahead of s_out", svec_seen, svec_total - out_total));
+      end
+      if (svec_seen >= requests) begin
+        svec_ahead_reads <= svec_ahead_reads + 1;
+      end
       svec_seen <= svec_seen + 1;
+      svec_total <= svec_total + 1;
+    end
+  end
+
+  // Start s_out blocks at random, each only after its vector has been taken and its set has arrived
+  int sets_total;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      sets_total <= 0;
+    end else if (nb_valid) begin
+      sets_total <= sets_total + 1;
+    end
+  end
+
+  always @(posedge clk) begin
+    out_block <= 1'b0;
+    if (rst) begin
+      out_total <= 0;
+    end else if (out_total < svec_total && out_total < sets_total && chance(10)) begin
+      out_block <= 1'b1;
+      out_total <= out_total + 1;
+    end
+  end
+
+  // Check that a written vector is offered within a few cycles while the lead allows it
+  int starved;
+
+  always @(posedge clk) begin
+    if (rst || !running || svec_valid || svec_seen >= results || svec_total - out_total >= 3) begin
+      starved <= 0;
+    end else begin
+      starved <= starved + 1;
+      if (starved == 16) begin
+        fail($sformatf("s_vec beat %0d written but not offered for 16 cycles, %0d ahead of s_out", svec_seen,
+                       svec_total - out_total));
+      end
     end
   end
 
@@ -240,6 +334,8 @@ module vstore_tb;
     void'($urandom(seed));
     frame_start = 1'b0;
     res_valid = 1'b0;
+    out_block = 1'b0;
+    svec_ahead_reads = 0;
     for (int k = 0; k < 4; k++) begin
       accept_wait[k] = 0;
     end
@@ -277,6 +373,10 @@ module vstore_tb;
     // Report and judge
     $display("vstore_tb: requests waiting at their neighbour's write taken 1, 2, 3 or more cycles later: %0d, %0d, %0d",
              accept_wait[1], accept_wait[2], accept_wait[3]);
+    $display("vstore_tb: %0d s_vec beats taken ahead of their neighbour reads", svec_ahead_reads);
+    if (svec_ahead_reads == 0) begin
+      fail("no s_vec beat was offered ahead of its neighbour read");
+    end
     if (accept_wait[1] == 0) begin
       fail("no request was taken in the cycle after its neighbour's write");
     end
