@@ -21,12 +21,14 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # Scan enable
-# Sign-off holds scan_en by case analysis in each mode. The flow leaves it free
-# (MCTF_SCAN_FREE=1) so that the shift paths get hold repair at the core clock.
+# Sign-off holds scan_en at 0 in func and leaves it free in shift, where its
+# own budget times it to every scan flop and clock gate. The flow leaves it free
+# in func too (MCTF_SCAN_FREE=1) so that the shift paths get hold repair at the
+# core clock.
 set scan_free [expr {[info exists ::env(MCTF_SCAN_FREE)] && $::env(MCTF_SCAN_FREE)}]
-if {!$scan_free} {
-  # Hold scan_en at 0 in func and at 1 in shift, as the test mode defines them.
-  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+if {!$scan_free && $mode eq "func"} {
+  # Hold scan_en at 0 in func, as the functional mode defines it.
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Port drivers and loads
@@ -91,6 +93,16 @@ set_input_delay {*}$ring_outside -min 0 $ring_scan_inputs
 set_input_delay {*}$ring_outside -max 5000 $ring_scan_inputs
 set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
 set_output_delay {*}$ring_outside -max 5000 $ring_scan_outputs
+if {$mode eq "shift"} {
+  # Give scan_en its budget on ring_clk too, since it also reaches the ring_clk
+  # chain and clock gates.
+  set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring_outside -max 5000 -add_delay [get_ports scan_en]
+  # Cut scan_en on clk to the ring_clk registers, which its ring_clk delay times.
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+  # Cut scan_en on ring_clk to the clk registers, which its clk delay times.
+  set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+}
 if {$scan_free && $mode eq "func"} {
   # In the flow the scan inputs keep the shift budget of half the 10 ns period,
   # which the core clock can never meet, so their setup check is cut and hold stays.
