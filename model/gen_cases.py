@@ -367,10 +367,27 @@ def case_bypass_toggle():
     return results
 
 
+def case_vec_lead():
+    rng = np.random.default_rng(808)
+    config = Config(9, 3, noise=int(rng.integers(0x40, 0x400)), weights=int(rng.integers(0, 1 << 32)), ctrl=1)
+    reference = add_noise(rng, textured_picture(rng, config.width, config.height), 2.0)
+    clean = reference
+
+    # Draw new vectors and noise for each frame
+    frames = []
+    for _ in range(2):
+        shape = (config.bh, config.bw)
+        true_vectors = np.stack([rng.integers(-24, 25, size=shape), rng.integers(-16, 17, size=shape)], axis=2)
+        clean = displaced_picture(clean, true_vectors)
+        source = add_noise(rng, clean, rng.uniform(1.0, 12.0, size=shape))
+        frames.append((vector_beats(search_vectors(true_vectors)), source))
+    return build_case("vec_lead", config, frames, reference)
+
+
 def main():
     start = time.time()
     cases = (case_workload, case_unrelated, case_fracpos, case_edges, case_small,
-             case_reconfig, case_reconfig_off, case_reconfig_bypass, case_bypass_toggle)
+             case_reconfig, case_reconfig_off, case_reconfig_bypass, case_bypass_toggle, case_vec_lead)
     for case in cases:
         case()
     print(f"wrote {len(cases)} cases to {CASES} in {time.time() - start:.1f} s")

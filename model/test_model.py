@@ -11,7 +11,7 @@ from mctf_model import Config, Picture
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 CASE_NAMES = ("workload", "unrelated", "fracpos", "edges", "small", "reconfig", "reconfig_off", "reconfig_bypass",
-              "bypass_toggle")
+              "bypass_toggle", "vec_lead")
 
 
 # Direct luma evaluation, one sample at a time, vertical filter first for j
@@ -608,7 +608,7 @@ def direct_frame(bw, bh, noise, weights, ctrl, vec, rsrc, bsrc, ref):
 
 
 @pytest.mark.parametrize("name", ("small", "edges", "reconfig", "reconfig_off", "reconfig_bypass", "bypass_toggle",
-                                  "unrelated", "fracpos"))
+                                  "unrelated", "fracpos", "vec_lead"))
 def test_case_direct(name):
     folder = CASES / name
     meta = model.read_hex(folder / "meta.hex")
