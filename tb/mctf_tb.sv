@@ -229,6 +229,7 @@ module mctf_tb;
   localparam int S_OUT = 4;
   localparam int S_SVEC = 5;
   localparam int S_RING = 6;
+  localparam int S_ENCODER = 7;
 
   int unsigned rng_state [8];
   int stall_left [8];
@@ -236,6 +237,7 @@ module mctf_tb;
   bit stall_on;
   bit pairing_on;
   bit free_search;
+  bit lead_encoder_on;
   bit ring_stall_on;
   int bsrc_hold_at;
   int out_hold_at;
@@ -244,6 +246,7 @@ module mctf_tb;
     stall_on = 1'b0;
     pairing_on = 1'b0;
     free_search = 1'b0;
+    lead_encoder_on = 1'b0;
     bsrc_hold_at = -1;
     out_hold_at = -1;
     ring_stall_on = 1'b0;
@@ -327,7 +330,7 @@ module mctf_tb;
   function automatic bit lead_allows(int job, int block);
     int bsrc_block;
 
-    if (!pairing_on || free_search)
+    if (!(pairing_on || lead_encoder_on) || free_search)
       return 1'b1;
     bsrc_block = job_block_base[bsrc_job] + bsrc_pos / 24;
     return job_block_base[job] + block <= bsrc_block + cases[job_slot[job]].bw + 3;
@@ -508,6 +511,89 @@ module mctf_tb;
     svec_ready_base <= !stalled(S_SVEC, stall_on);
   end
 
+  // Encoder of the vec_lead run
+  // It holds s_vec_ready at 1 and takes the first s_out beat of block k only
+  // once the vector of block k + 2 has been offered, except in the last two
+  // blocks of a frame. The block must therefore reach the lead of three while
+  // s_out waits.
+  localparam int LEAD_AHEAD = 2;
+  localparam int LEAD_HOLD_BLOCK_1 = 2000;
+  localparam int LEAD_HOLD_ROW_END = 1500;
+  localparam int LEAD_ROW_END_BEAT = 11;
+  localparam int LEAD_STALL_MIN = 200;
+  localparam int LEAD_STALL_MAX = 2000;
+  localparam int LEAD_WATCHDOG = 2000;
+
+  int encoder_stall;
+  int encoder_long_stalls;
+  int lead_offered;
+  logic lead_gate_open;
+
+  initial begin
+    encoder_stall = 0;
+    encoder_long_stalls = 0;
+  end
+
+  // Find the vector that the next s_out beat waits for
+  always_comb begin : lead_gate
+    int block;
+    int lead_needed;
+
+    lead_offered = job_block_base[svec_job] + svec_pos + int'(s_vec_valid);
+    lead_needed = -1;
+    if (out_job < num_jobs && out_pos % 24 == 0) begin
+      block = out_pos / 24;
+      if (block + LEAD_AHEAD < vec_per_frame(job_slot[out_job]))
+        lead_needed = job_block_base[out_job] + block + LEAD_AHEAD;
+    end
+    lead_gate_open = lead_needed < 0 || lead_offered > lead_needed;
+  end
+
+  // Draw the wait before an s_out beat
+  // Besides the random stalls, s_out waits at the first beat of block 1 and
+  // from beat 11 of the last block of row 0 in the first frame.
+  function automatic int encoder_stall_for(int job, int pos);
+    int unsigned r;
+
+    if (job >= num_jobs)
+      return 0;
+    if (job == 0 && pos == 24)
+      return LEAD_HOLD_BLOCK_1;
+    if (job == 0 && pos == 24 * (cases[job_slot[job]].bw - 1) + LEAD_ROW_END_BEAT)
+      return LEAD_HOLD_ROW_END;
+    r = next_random(S_ENCODER);
+    if (r % 1000 < 8)
+      return LEAD_STALL_MIN + int'((r >> 10) % (LEAD_STALL_MAX - LEAD_STALL_MIN + 1));
+    if (r % 100 < 30)
+      return int'((r >> 12) % 6);
+    return 0;
+  endfunction
+
+  always @(posedge clk) begin : encoder_stalls
+    int job;
+    int pos;
+    int stall;
+
+    if (lead_encoder_on && s_out_valid && s_out_ready && out_job < num_jobs) begin
+      job = out_job;
+      pos = out_pos + 1;
+      if (pos == bsrc_per_frame(job_slot[job])) begin
+        pos = 0;
+        job++;
+      end
+      stall = encoder_stall_for(job, pos);
+      if (stall >= LEAD_STALL_MIN) begin
+        encoder_long_stalls <= encoder_long_stalls + 1;
+        cycle_limit += stall;
+        $display("[tb] encoder waits %0d cycles before block %0d beat %0d of %s", stall, pos / 24, pos % 24,
+                 job_text(job));
+      end
+      encoder_stall <= stall;
+    end else if (encoder_stall > 0) begin
+      encoder_stall <= encoder_stall - 1;
+    end
+  end
+
   // An encoder that pairs each vector with its block's first sample beat
   logic out_holding;
   bit svec_hold;
@@ -520,6 +606,9 @@ module mctf_tb;
     if (pairing_on) begin
       s_vec_ready = out_ready_base && !out_holding && s_out_valid && out_pos % 24 == 0;
       s_out_ready = out_ready_base && !out_holding && (out_pos % 24 != 0 || s_vec_valid);
+    end else if (lead_encoder_on) begin
+      s_vec_ready = 1'b1;
+      s_out_ready = encoder_stall == 0 && lead_gate_open;
     end else begin
       s_vec_ready = svec_ready_base && !svec_hold;
       s_out_ready = out_ready_base && !out_holding;
@@ -1053,6 +1142,55 @@ module mctf_tb;
       fatal($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
   end
 
+  // Stop a vec_lead run as soon as no stream moves with the encoder ready
+  int lead_idle;
+
+  initial
+    lead_idle = 0;
+
+  function automatic string lead_hang_text();
+    int block;
+    int waited;
+    int bw;
+    int started;
+    int taken;
+    string text;
+
+    block = out_pos / 24;
+    bw = cases[job_slot[out_job]].bw;
+    waited = -1;
+    if (out_pos % 24 == 0 && lead_offered <= job_block_base[out_job] + block)
+      waited = block;
+    else if (!lead_gate_open)
+      waited = block + LEAD_AHEAD;
+    started = job_block_base[out_job] + (out_pos + 23) / 24;
+    taken = job_block_base[svec_job] + svec_pos;
+    text = $sformatf("vec_lead: no stream moved for %0d cycles with the encoder ready. s_out is at block %0d beat %0d of %s with s_out_valid %0d",
+                     LEAD_WATCHDOG, block, out_pos % 24, job_text(out_job), s_out_valid);
+    if (waited >= 0)
+      text = {text, $sformatf(" and waits for the vector of block %0d (row %0d, column %0d), which was never offered", waited,
+                              waited / bw, waited % bw)};
+    if (lead_offered == 0)
+      text = {text, ". No vector offered"};
+    else
+      text = {text, $sformatf(". Vectors 0 to %0d of the run offered", lead_offered - 1)};
+    return {text, $sformatf(" and %0d taken, %0d blocks started on s_out, %0d s_out beats taken", taken, started,
+                            out_beats_total)};
+  endfunction
+
+  always @(posedge clk) begin : lead_watchdog
+    bit moved;
+
+    moved = (n_vec_valid && n_vec_ready) || (n_rsrc_valid && n_rsrc_ready) || (n_bsrc_valid && n_bsrc_ready)
+            || (w_ref_valid && w_ref_ready) || (s_out_valid && s_out_ready) || (s_vec_valid && s_vec_ready);
+    if (!lead_encoder_on || !rst_n || moved || encoder_stall > 0 || out_job >= num_jobs)
+      lead_idle <= 0;
+    else
+      lead_idle <= lead_idle + 1;
+    if (lead_idle == LEAD_WATCHDOG)
+      fatal(lead_hang_text());
+  end
+
   // Ring agent standing in for the rest of the ring
   typedef struct {
     bit forward;
@@ -1560,6 +1698,27 @@ module mctf_tb;
              released);
     if (released == 0 || released == RELEASE_SWEEP)
       fail("the core resets did not fall on both sides of the first beat of block 1 leaving");
+  endtask
+
+  // Hold s_out against the s_vec lead over three block rows
+  task automatic test_vec_lead();
+    load(0, "vec_lead");
+    if (cases[0].bh < 3)
+      fatal("the vec_lead case must have three block rows");
+
+    // restart the encoder's stalls from the seed
+    rng_state[S_ENCODER] = (32'h9E37_79B9 * (S_ENCODER + 1)) ^ (32'h85EB_CA6B * (seed + 1));
+    lead_encoder_on = 1'b1;
+    $display("[tb] encoder takes block k once the vector of block k + %0d is offered, s_vec_ready at 1, seed %0d",
+             LEAD_AHEAD, seed);
+    for (int f = 0; f < cases[0].frames; f++)
+      void'(add_job(0, f));
+    bring_up(0);
+    wait_jobs(num_jobs);
+    check_status(0, num_jobs);
+    $display("[tb] %0d long encoder stalls, largest s_vec lead %0d", encoder_long_stalls, svec_lead_max);
+    if (svec_lead_max < SVEC_LEAD_MAX)
+      fail($sformatf("s_vec never ran %0d vectors ahead of s_out, only %0d", SVEC_LEAD_MAX, svec_lead_max));
   endtask
 
   task automatic test_core_reset();
@@ -2140,6 +2299,7 @@ module mctf_tb;
       "ring": test_ring();
       "pairing": test_pairing();
       "park": test_park();
+      "vec_lead": test_vec_lead();
       default: fatal({"unknown test ", test_name});
     endcase
 
