@@ -51,3 +51,10 @@ reason = "four-phase request and acknowledge, each through a two-flop mctf_sync"
 scheme = "qualified"
 from = ["u_ring.u_cross.cfg_hold", "u_ring.u_cross.status_hold"]
 reason = "held data, loaded before the request rises and taken only after the synchronized request"
+
+# Further runs of the testbench, beyond the twelve that design.json may hold
+[[extra_bench]]
+top = "mctf_tb"
+files = ["tb/mctf_case_pkg.sv", "tb/mctf_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=vec_lead"]
