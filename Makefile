@@ -115,7 +115,7 @@ CI_OUT := $(BUILD)/ci
 CI_ONLY ?= lock,design,bench,coverage,mutants
 LISTED := scripts/run_listed.sh
 
-.PHONY: ci ci-left ci-right ci-function ci-unit ci-flow ci-faults reset-random
+.PHONY: ci ci-left ci-right ci-function ci-unit ci-flow ci-faults reset-random vec-lead
 
 # Run the functional checks and the flow side by side, since they share no
 # files, with the threads split between them.
@@ -150,6 +150,7 @@ ci-unit:
 	bash tests/unit/run_liveness.sh $(CI_OUT)/unit
 	bash tests/unit/run_centre_clip.sh $(CI_OUT)/unit
 	JOBS=$(THREADS) BUILD_DIR=$(CI_OUT)/unit/lanes bash tests/unit/run_lanes.sh
+	$(LISTED) vec-lead $(MAKE) --no-print-directory vec-lead VEC_LEAD_OUT=$(CI_OUT)/unit/vec_lead
 
 ci-flow:
 	$(MAKE) --no-print-directory synth floorplan place
@@ -224,3 +225,10 @@ reset-random:
 	  done; \
 	done
 	@echo "reset-random: $(words $(RESET_RUNS)) runs passed from $(words $(RESET_SEEDS)) random starts each"
+
+# Run the bench's vec_lead test at 4 and at 3 lanes
+# Sign-off runs it as an extra bench at 4 lanes only.
+VEC_LEAD_OUT ?= $(BUILD)/vec_lead
+
+vec-lead:
+	JOBS=$(THREADS) BUILD_DIR=$(VEC_LEAD_OUT) bash tests/unit/run_lanes.sh vec_lead
