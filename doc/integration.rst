@@ -274,7 +274,11 @@ specification*, section "Clocks, resets and modes").
      - the ring ports while the ring logic is in reset
    * - both
      - both of the above
-     - as ``rst_n`` alone, and the core receives the reset values
+     - as ``rst_n`` alone, and the core receives the reset values when
+       ``rst_n`` rises at least four ``ring_clk`` cycles after ``ring_rst_n``
+       falls; a ring reset whose pin falls later acts only from the fourth
+       ``ring_clk`` edge after the fall, so the core may start with a set sent
+       before that and apply the reset values at its next frame start
      - all of the above
 
 The core applies a set of ``CTRL``, ``FRAME_SIZE``, ``NOISE`` and ``WEIGHTS``

@@ -545,9 +545,13 @@ the new frame has been computed, which follows from the readies.
    * - both
      - both of the above
      - the core waits for the set as after ``rst_n`` alone, and receives the
-       reset values. Its readies return within ``T`` after the later of the
-       two pins rises. A ring reset that begins while the core waits for its
-       set counts as both.
+       reset values when ``rst_n`` rises at least four ``ring_clk`` cycles
+       after ``ring_rst_n`` falls. Its readies then return within ``T`` after
+       the later of the two pins rises. A ring reset whose pin falls later,
+       also while the core waits for its set, acts only from the fourth
+       ``ring_clk`` edge after the fall. The core may then start with a set
+       sent before that and apply the reset values at its next frame start,
+       as after ``ring_rst_n`` alone.
 
 The core opens its streams as soon as it has a set, whether or not you have
 written one. To start with your own set, release ``ring_rst_n`` first, program
