@@ -533,7 +533,8 @@ the new frame has been computed, which follows from the readies.
        When a configuration transfer was already under way at the reset,
        they can return before the ring side has seen a ``ring_clk`` edge
        after the pin rises.
-       ``STATUS.CORE_RESET`` is then set and ``FRAMES`` reads 0.
+       ``STATUS.CORE_RESET`` is then set and ``FRAMES`` reads 0. The first
+       frame uses every write whose response data left before the pin fell.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
      - returns the registers, ``STATUS`` and ``FRAMES`` included, to their
