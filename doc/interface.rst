@@ -540,7 +540,8 @@ the new frame has been computed, which follows from the readies.
      - returns the registers, ``STATUS`` and ``FRAMES`` included, to their
        reset values, drops the ring beats in flight and clears the ring side
        of both crossings. The core keeps working on its set, receives the
-       reset values as a new set and applies them at its next frame start.
+       reset values as a new set within ``T`` after the pin rises and
+       applies them at its next frame start.
        ``FRAMES`` reads 0 until the next status report, which loads the
        core's count.
    * - both
