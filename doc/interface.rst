@@ -325,6 +325,10 @@ forwarded, also when they carry ``NODE_ID``.
    * - response data
      - two cycles after the request's data beat is taken
 
+These hold for a beat that reaches an idle node while
+``e_ring_out_ready`` is 1. A beat behind an answered transaction leaves up to
+two cycles later.
+
 Forwarded transactions pass at one beat a cycle. A transaction that the block
 answers takes three cycles at ``e_ring_in``, because ready is 0 for one cycle
 while the response data leaves. When ``e_ring_out_ready`` is 0, the port
