@@ -437,6 +437,9 @@ frame uses the last set that the core had taken when the frame started. Status
 crosses back the same way.
 
 The crossing time ``T`` is 24 cycles of the slower of ``clk`` and ``ring_clk``.
+The crossings need no ratio between the two clocks, so ``ring_clk`` may be
+slower or faster than ``clk``. Timing is signed off with ``ring_clk`` at
+10 ns.
 Every transfer, including one that waits for the transfer before it, ends
 within ``T``. A write reaches the core within ``T`` after its response data
 leaves the block. Which frame applies it follows from the frame start:

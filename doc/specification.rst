@@ -487,9 +487,13 @@ Clocks, resets and modes
 
 The two clocks are asynchronous in both modes. Each crossing is a four-phase
 request and acknowledge through ``mctf_sync``, with held data that has no
-reset, and each is bounded by a ``set_max_delay`` of one ``clk`` period. Clock
-gates are ICG cells behind ``mctf_clock_gate`` with the test enable on
-``scan_en``.
+reset, and each is bounded by a ``set_max_delay`` of one ``clk`` period. The
+crossings need no ratio between the two clocks, so ``ring_clk`` may be slower
+or faster than ``clk``, and the crossing time ``T`` of the interface page
+counts cycles of the slower one. Timing is signed off with ``ring_clk`` at
+10 ns; a ``ring_clk`` faster than that is correct in the RTL but not timed in
+the layout. Clock gates are ICG cells behind ``mctf_clock_gate`` with the test
+enable on ``scan_en``.
 
 Each reset is asynchronous at its pin, passes two flip-flops without reset, and
 then clears the domain synchronously. A third stage holds the port registers'
