@@ -111,8 +111,11 @@ in the specification.
        ``(r+1, c+1)``, which blending ``(r, c)`` needs.
      - serious
      - The interface requires ``n_vec`` and ``n_rsrc`` to advance without
-       waiting for ``n_bsrc``, up to a lead of one row and three blocks.
-     - bench ``pairing`` with a search model at the minimum lead
+       waiting for ``n_bsrc``, up to block ``j + BW + 1`` while the next
+       ``n_bsrc`` beat belongs to block ``j``, one row and one block ahead of
+       it.
+     - bench ``pairing``, whose search model offers up to block
+       ``j + BW + 3``
    * - C3
      - Without a stated word order and count at the frame edges, the fill and
        the fabric lose alignment.

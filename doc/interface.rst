@@ -148,15 +148,16 @@ Lead of the refinement streams
 
 Refinement runs one block row ahead of blending. Blending block ``(r, c)``
 needs the refined vectors of its eight neighbours, the last of them
-``(r+1, c+1)``, so the block needs ``n_vec`` and ``n_rsrc`` at least one row
-and two blocks ahead of ``n_bsrc`` before it can blend. The search block must
-offer ``n_vec`` and ``n_rsrc`` without waiting for ``n_bsrc`` to be accepted,
-up to a lead of ``BW + 3`` blocks; otherwise both sides wait forever.
+``(r+1, c+1)``. While it waits for them, ``n_bsrc`` stops within block
+``(r, c)``, because the source FIFO and the port register hold fewer beats
+than a block has. The search block must therefore offer ``n_vec`` and
+``n_rsrc`` without waiting for ``n_bsrc`` to be accepted, up to block
+``j + BW + 1`` while the next ``n_bsrc`` beat belongs to block ``j`` (in
+raster order); otherwise both sides wait forever.
 
 The search block may also run further ahead. The block then takes refinement
 data as far as its window allows, and never further than the following table
-gives, where block ``j`` (in raster order) holds the next ``n_bsrc`` beat to be
-accepted:
+gives, with block ``j`` as above:
 
 .. list-table::
    :header-rows: 1
