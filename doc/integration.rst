@@ -350,7 +350,12 @@ its length.
      - 1.30% (9.1 mV)
 
 The chip's share is the drop between its bumps and the block's straps. These
-drops rest on SRAM power estimates (see "Hand-off views").
+drops rest on SRAM power estimates (see "Hand-off views"). The table gives
+release 1.0's figures; release 2.0's own drop is 2.15% on VDD and 1.71% on
+VSS (run 029), which leaves 0.85% and 1.29% for the chip's grid. Sign-off
+works the drop with the kit's sheet resistances, 0.401 ohm a square on M8 and
+M9, and *Fleece-MCTF specification*, section "Power grid", works the main
+legs of the block's share from the built grid.
 
 Sign-off puts the block's power on the workload run at 196.4 mW at TT, in the
 release build of commit ``d9adb97`` (run 017). Every figure of the split is an

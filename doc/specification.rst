@@ -637,20 +637,87 @@ flip-flops. ``ring_clk`` has its own small tree at the east end.
 Power grid
 ----------
 
-The grid has M1 and M2 rails, vertical M5 straps every 21 reserved-track
-pitches that also cross the SRAMs' M4 supply pins, and the main mesh of 1.6 um
-straps on M8 (horizontal, 19.2 um pitch) and M9 (vertical, 10 um pitch). M6
-and M7 carry no straps, only the via landings between M5 and M8, which keep
-off the reserved M7 tracks. The M9 straps are the block's supply pins.
+The grid script (``flow/pdn.tcl``) builds the straps below. Each layer carries
+VDD and VSS straps side by side, and each pitch is that of one net.
 
-The M9 pitch is set by the SRAMs. Each draws about 5 mA (3 mW added to its
-Liberty power) at one place, and the M8 strap over it carries that current
-sideways to the nearest M9 strap. M8 and M9 have about 0.4 ohm a square, so
-a 1.6 um strap has 0.25 ohm/um, and a bank midway between M9 straps 40 um
-apart lost over 1% of the supply on that leg alone. At a 10 um pitch the leg
-is at most 5 um. Denser M8 straps would also shorten the M5 legs, but each M5
-to M8 via stack blocks about 25 M6 tracks, and M6 over the banks is already
-the tightest routing in the block.
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - placement
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails on the supply pins of the cell rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.376, 21 reserved M7 pitches
+     - VDD and VSS 0.256 um apart, each midway between two reserved M7
+       tracks; a pair in every bank channel, crossing the SRAMs' M4 supply
+       pins
+   * - M8
+     - horizontal
+     - 0.576
+     - 9.6
+     - VDD and VSS 2.176 um apart
+   * - M9
+     - vertical
+     - 1.6
+     - 10
+     - VDD and VSS 3.2 um apart; the block's supply pins (integration notes,
+       section "Power")
+
+Vias join the M1 rails to the M2 rails, stacks join the M2 rails to the M5
+straps, the M5 straps to the M8 straps (cuts at a 0.078 um pitch) and M8 to
+M9 (cuts at a 0.114 um pitch), and vias join the SRAMs' M4 supply pins to the
+M5 straps. M6 and M7 carry no straps, only the landings of the M5 to M8
+stacks. A landing on M6 is as tall as the M8 strap above it, and the kit
+allows M6 shapes at most 0.64 um tall, so the M8 straps are 0.576 um wide,
+below that limit. The M5 straps lie midway between reserved M7 tracks, so the
+M7 landings keep off those tracks.
+
+The drop below is worked with the sheet resistances of sign-off's drop
+analysis (its ``ir`` check), which takes the kit's values whatever the flow
+sets: 0.463 ohm a square on M5 and 0.401 on M8 and M9. ASAP7's ``setRC.tcl``
+gives M5 (1.93e-2 kohm/um at its 0.024 um minimum width) and M7 (0.401 ohm a
+square) but nothing for M8 and M9, which sign-off then takes at M7's value.
+The flow gives M8 and M9 8.4e-3 and 8.9e-3 kohm/um (``set_layer_rc`` in
+``flow/finish_report.tcl``), 0.336 and 0.356 ohm a square at their 0.04 um
+minimum width, only so that its own drop report can run on the mesh. A strap
+therefore has 3.86 ohm/um on M5, 0.70 ohm/um on M8 and 0.25 ohm/um on M9.
+
+The SRAMs draw most of the current in a few places: 132.3 mW of the 210.8 mW
+on the workload (run 029), about 6 mW or 8.6 mA each at 0.70 V, of which 3 mW
+is the estimate added to each one's Liberty power. A window bank is 16.72 um
+wide and 21.6 um tall, so each net crosses it with three or four M5 straps and
+two or three M8 straps. Spread evenly over the bank's M4 pins, its current
+enters each M5 strap at about 0.128 mA per um:
+
+- The M5 leg: a strap runs 9.6 um between two M8 straps of its net and is
+  fed from both ends, so its middle lies ``r i L^2 / 8`` =
+  3.86 x 0.128e-3 x 9.6^2 / 8 = 5.7 mV (0.81%) below them. Each M5 to M8
+  stack carries about 1.2 mA.
+- The M8 leg: an M8 strap takes the bank's current of its 9.6 um band,
+  0.228 mA per um, to the M9 straps of its net, 10 um apart and fed along
+  their length, so no point is more than 5 um from one:
+  0.70 x 0.228e-3 x 10^2 / 8 = 2.0 mV (0.28%).
+
+The two legs give 7.7 mV, 1.1% of the supply. This hand estimate leaves out
+the vias, the rails and the standard cells' current. Sign-off's static
+analysis of the whole built grid gives 2.15% on VDD and 1.71% on VSS
+(run 029), an estimate because the SRAM power is one, against 3% for each
+rail, which the block shares with the chip's grid.
+
+The M5 leg grows with the square of the M8 pitch, and the M8 leg with the
+square of the M9 pitch. M9 holds only the grid, so its 10 um pitch costs no
+routing track. A denser M8 would shorten the M5 legs further, but each M5
+to M8 stack blocks about nine M6 tracks beside its M5 strap, and M6 over the
+banks is the tightest routing in the block.
 
 Manufacturability rules
 -----------------------
