@@ -111,9 +111,8 @@ in the specification.
        ``(r+1, c+1)``, which blending ``(r, c)`` needs.
      - serious
      - The interface requires ``n_vec`` and ``n_rsrc`` to advance without
-       waiting for ``n_bsrc``, up to block ``j + BW + 1`` while the next
-       ``n_bsrc`` beat belongs to block ``j``, one row and one block ahead of
-       it.
+       waiting for ``n_bsrc``, up to block ``j + BW + 2`` while the next
+       ``n_bsrc`` beat belongs to block ``j``.
      - bench ``pairing``, whose search model offers up to block
        ``j + BW + 3``
    * - C3

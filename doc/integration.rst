@@ -97,8 +97,9 @@ Stream order
 Two rules of the interface tie the neighbours' streams together, and a
 neighbour that breaks either one stops the block. The motion search block must
 offer ``n_vec`` and ``n_rsrc`` without waiting for ``n_bsrc`` to be accepted,
-up to block ``j + BW + 1`` while the next ``n_bsrc`` beat belongs to block
-``j`` (*Fleece-MCTF interface*, section "Lead of the refinement streams").
+up to block ``j + BW + 2`` while the next ``n_bsrc`` beat belongs to block
+``j`` (*Fleece-MCTF interface*, section "Lead of the refinement streams"), and
+further ahead for the block's full rate.
 The encoder core must take each ``s_vec`` beat
 without waiting for ``s_out`` beats of a later block. The first ``s_out`` beat
 of every block waits inside the block until that block's vector has been

@@ -152,8 +152,12 @@ needs the refined vectors of its eight neighbours, the last of them
 ``(r, c)``, because the source FIFO and the port register hold fewer beats
 than a block has. The search block must therefore offer ``n_vec`` and
 ``n_rsrc`` without waiting for ``n_bsrc`` to be accepted, up to block
-``j + BW + 1`` while the next ``n_bsrc`` beat belongs to block ``j`` (in
-raster order); otherwise both sides wait forever.
+``j + BW + 2`` while the next ``n_bsrc`` beat belongs to block ``j`` (in
+raster order); otherwise both sides wait forever. At that lead the block
+keeps running but below its rate. The throughput in *Fleece-MCTF
+specification*, section "Measured throughput", holds when the search block
+offers both streams as far as the block takes them, which the table below
+limits.
 
 The search block may also run further ahead. The block then takes refinement
 data as far as its window allows, and never further than the following table
@@ -281,7 +285,7 @@ been taken and before the third ``w_ref`` beat of the new frame is taken. After
 a reset, the first frame starts when the first set has been applied.
 
 Before a frame starts, each input port register takes up to two beats of it
-(hence the third ``w_ref`` beat above), and ``n_bsrc`` goes on as far as the 16
+(hence the third ``w_ref`` beat above), and ``n_bsrc`` goes on as far as the 18
 beats of the source FIFO allow. The
 ``s_out`` beats of a frame may still leave after the next frame has started.
 
