@@ -97,8 +97,10 @@ Stream order
 Two rules of the interface tie the neighbours' streams together, and a
 neighbour that breaks either one stops the block. The motion search block must
 offer ``n_vec`` and ``n_rsrc`` without waiting for ``n_bsrc`` to be accepted,
-up to a lead of ``BW + 3`` blocks (*Fleece-MCTF interface*, section "Lead of
-the refinement streams"). The encoder core must take each ``s_vec`` beat
+up to block ``j + BW + 2`` while the next ``n_bsrc`` beat belongs to block
+``j`` (*Fleece-MCTF interface*, section "Lead of the refinement streams"), and
+further ahead for the block's full rate.
+The encoder core must take each ``s_vec`` beat
 without waiting for ``s_out`` beats of a later block. The first ``s_out`` beat
 of every block waits inside the block until that block's vector has been
 offered, and ``s_vec`` shows one vector at a time, so an encoder that holds
@@ -274,7 +276,11 @@ specification*, section "Clocks, resets and modes").
      - the ring ports while the ring logic is in reset
    * - both
      - both of the above
-     - as ``rst_n`` alone, and the core receives the reset values
+     - as ``rst_n`` alone, and the core receives the reset values when
+       ``rst_n`` rises at least four ``ring_clk`` cycles after ``ring_rst_n``
+       falls; a ring reset whose pin falls later acts only from the fourth
+       ``ring_clk`` edge after the fall, so the core may start with a set sent
+       before that and apply the reset values at its next frame start
      - all of the above
 
 The core applies a set of ``CTRL``, ``FRAME_SIZE``, ``NOISE`` and ``WEIGHTS``
@@ -345,7 +351,12 @@ its length.
      - 1.30% (9.1 mV)
 
 The chip's share is the drop between its bumps and the block's straps. These
-drops rest on SRAM power estimates (see "Hand-off views").
+drops rest on SRAM power estimates (see "Hand-off views"). The table gives
+release 1.0's figures; release 2.0's own drop is 2.15% on VDD and 1.71% on
+VSS (run 029), which leaves 0.85% and 1.29% for the chip's grid. Sign-off
+works the drop with the kit's sheet resistances, 0.401 ohm a square on M8 and
+M9, and *Fleece-MCTF specification*, section "Power grid", works the main
+legs of the block's share from the built grid.
 
 Sign-off puts the block's power on the workload run at 196.4 mW at TT, in the
 release build of commit ``d9adb97`` (run 017). Every figure of the split is an

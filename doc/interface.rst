@@ -148,15 +148,20 @@ Lead of the refinement streams
 
 Refinement runs one block row ahead of blending. Blending block ``(r, c)``
 needs the refined vectors of its eight neighbours, the last of them
-``(r+1, c+1)``, so the block needs ``n_vec`` and ``n_rsrc`` at least one row
-and two blocks ahead of ``n_bsrc`` before it can blend. The search block must
-offer ``n_vec`` and ``n_rsrc`` without waiting for ``n_bsrc`` to be accepted,
-up to a lead of ``BW + 3`` blocks; otherwise both sides wait forever.
+``(r+1, c+1)``. While it waits for them, ``n_bsrc`` stops within block
+``(r, c)``, because the source FIFO and the port register hold fewer beats
+than a block has. The search block must therefore offer ``n_vec`` and
+``n_rsrc`` without waiting for ``n_bsrc`` to be accepted, up to block
+``j + BW + 2`` while the next ``n_bsrc`` beat belongs to block ``j`` (in
+raster order); otherwise both sides wait forever. At that lead the block
+keeps running but below its rate. The throughput in *Fleece-MCTF
+specification*, section "Measured throughput", holds when the search block
+offers both streams as far as the block takes them, which the table below
+limits.
 
 The search block may also run further ahead. The block then takes refinement
 data as far as its window allows, and never further than the following table
-gives, where block ``j`` (in raster order) holds the next ``n_bsrc`` beat to be
-accepted:
+gives, with block ``j`` as above:
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +285,7 @@ been taken and before the third ``w_ref`` beat of the new frame is taken. After
 a reset, the first frame starts when the first set has been applied.
 
 Before a frame starts, each input port register takes up to two beats of it
-(hence the third ``w_ref`` beat above), and ``n_bsrc`` goes on as far as the 16
+(hence the third ``w_ref`` beat above), and ``n_bsrc`` goes on as far as the 18
 beats of the source FIFO allow. The
 ``s_out`` beats of a frame may still leave after the next frame has started.
 
@@ -324,6 +329,10 @@ forwarded, also when they carry ``NODE_ID``.
      - one ``ring_clk`` cycle after it is taken at ``e_ring_in``
    * - response data
      - two cycles after the request's data beat is taken
+
+These hold for a beat that reaches an idle node while
+``e_ring_out_ready`` is 1. A beat behind an answered transaction leaves up to
+two cycles later.
 
 Forwarded transactions pass at one beat a cycle. A transaction that the block
 answers takes three cycles at ``e_ring_in``, because ready is 0 for one cycle
@@ -433,6 +442,9 @@ frame uses the last set that the core had taken when the frame started. Status
 crosses back the same way.
 
 The crossing time ``T`` is 24 cycles of the slower of ``clk`` and ``ring_clk``.
+The crossings need no ratio between the two clocks, so ``ring_clk`` may be
+slower or faster than ``clk``. Timing is signed off with ``ring_clk`` at
+10 ns.
 Every transfer, including one that waits for the transfer before it, ends
 within ``T``. A write reaches the core within ``T`` after its response data
 leaves the block. Which frame applies it follows from the frame start:
@@ -533,21 +545,27 @@ the new frame has been computed, which follows from the readies.
        When a configuration transfer was already under way at the reset,
        they can return before the ring side has seen a ``ring_clk`` edge
        after the pin rises.
-       ``STATUS.CORE_RESET`` is then set and ``FRAMES`` reads 0.
+       ``STATUS.CORE_RESET`` is then set and ``FRAMES`` reads 0. The first
+       frame uses every write whose response data left before the pin fell.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
      - returns the registers, ``STATUS`` and ``FRAMES`` included, to their
        reset values, drops the ring beats in flight and clears the ring side
        of both crossings. The core keeps working on its set, receives the
-       reset values as a new set and applies them at its next frame start.
+       reset values as a new set within ``T`` after the pin rises and
+       applies them at its next frame start.
        ``FRAMES`` reads 0 until the next status report, which loads the
        core's count.
    * - both
      - both of the above
      - the core waits for the set as after ``rst_n`` alone, and receives the
-       reset values. Its readies return within ``T`` after the later of the
-       two pins rises. A ring reset that begins while the core waits for its
-       set counts as both.
+       reset values when ``rst_n`` rises at least four ``ring_clk`` cycles
+       after ``ring_rst_n`` falls. Its readies then return within ``T`` after
+       the later of the two pins rises. A ring reset whose pin falls later,
+       also while the core waits for its set, acts only from the fourth
+       ``ring_clk`` edge after the fall. The core may then start with a set
+       sent before that and apply the reset values at its next frame start,
+       as after ``ring_rst_n`` alone.
 
 The core opens its streams as soon as it has a set, whether or not you have
 written one. To start with your own set, release ``ring_rst_n`` first, program
