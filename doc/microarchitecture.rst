@@ -458,16 +458,32 @@ Vector store (``mctf_vstore``)
      - out, in, out
      - 32
      - to the ``s_vec`` skid buffer
+   * - ``out_block``
+     - in
+     - 1
+     - one pulse for each block whose first ``s_out`` beat was taken at the
+       port, two cycles after the beat
    * - ``cfg_bw``, ``cfg_bh``, ``frame_start``
      - in
      -
      -
 
 The store accepts a request only when refinement has written block
-``(row + 1, min(col + 1, BW - 1))`` (or ``row + 1 = BH``) and the ``s_vec`` queue
-has room, and it pushes the block's own entry into that queue when it accepts.
-Responses come in request order, at least one cycle after acceptance; at most
-two requests are outstanding, and the interpolator takes every response.
+``(row + 1, min(col + 1, BW - 1))`` (or ``row + 1 = BH``). Responses come in
+request order, at least one cycle after acceptance; at most two requests are
+outstanding, and the interpolator takes every response.
+
+The ``s_vec`` queue of four entries is filled in block order and does not wait
+for blending. In every cycle without a write or an accepted request, the store
+reads the own entry of the next block that has no queue entry, once refinement
+has written it. A request for a block that these reads have not reached yet
+takes the block's entry from its set instead, and waits for room in the queue.
+Every block therefore gets exactly one entry, read no later than its set,
+which is always before refinement can overwrite it. The queue passes an entry
+to the ``s_vec`` skid buffer only while fewer than three of the vectors passed
+there are ahead of the blocks started on ``s_out`` (``out_block``). The lead
+at the port therefore never exceeds three, and a vector waits for ``s_out``
+only at that lead.
 
 Refinement gives its result (``res_valid``) in the cycle that the quarter-pel
 best is known, and the store loads the bank ports from it at once. The entry
