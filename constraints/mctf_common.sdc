@@ -22,9 +22,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # Scan enable
 # Sign-off holds scan_en at 0 in func and leaves it free in shift, where its
-# own budget times it to every scan flop and clock gate. The flow leaves it free
-# in func too (MCTF_SCAN_FREE=1) so that the shift paths get hold repair at the
-# core clock.
+# own budget times it to every clk scan flop and clock gate. The flow leaves it
+# free in func too (MCTF_SCAN_FREE=1) so that the shift paths get hold repair at
+# the core clock.
 set scan_free [expr {[info exists ::env(MCTF_SCAN_FREE)] && $::env(MCTF_SCAN_FREE)}]
 if {!$scan_free && $mode eq "func"} {
   # Hold scan_en at 0 in func, as the functional mode defines it.
@@ -73,7 +73,12 @@ set_output_delay {*}$ring_outside -max 5000 $ring_outputs
 
 # Scan ports
 # The last chain is stitched through the ring_clk flops, so its ports go with ring_clk.
-set core_scan_in_names {scan_en}
+# scan_en goes with clk, except in the own check of its ring_clk branch
+# (MCTF_SCAN_EN_CLOCK=ring_clk).
+set scan_en_on_ring [expr {$mode eq "shift" && [info exists ::env(MCTF_SCAN_EN_CLOCK)]
+                           && $::env(MCTF_SCAN_EN_CLOCK) eq "ring_clk"}]
+set core_scan_in_names [expr {$scan_en_on_ring ? {} : {scan_en}}]
+set ring_scan_in_names [expr {$scan_en_on_ring ? {scan_en scan_in[31]} : {scan_in[31]}}]
 set core_scan_out_names {}
 for {set chain 0} {$chain < 31} {incr chain} {
   lappend core_scan_in_names "scan_in\[$chain\]"
@@ -81,7 +86,7 @@ for {set chain 0} {$chain < 31} {incr chain} {
 }
 set core_scan_inputs [get_ports $core_scan_in_names]
 set core_scan_outputs [get_ports $core_scan_out_names]
-set ring_scan_inputs [get_ports {scan_in[31]}]
+set ring_scan_inputs [get_ports $ring_scan_in_names]
 set ring_scan_outputs [get_ports {scan_out[31]}]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports scan_out[*]]
@@ -94,14 +99,20 @@ set_input_delay {*}$ring_outside -max 5000 $ring_scan_inputs
 set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
 set_output_delay {*}$ring_outside -max 5000 $ring_scan_outputs
 if {$mode eq "shift"} {
-  # Give scan_en its budget on ring_clk too, since it also reaches the ring_clk
-  # chain and clock gates.
-  set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
-  set_input_delay {*}$ring_outside -max 5000 -add_delay [get_ports scan_en]
-  # Cut scan_en on clk to the ring_clk registers, which its ring_clk delay times.
-  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-  # Cut scan_en on ring_clk to the clk registers, which its clk delay times.
-  set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+  # Find the scan enables of the ring_clk registers and clock gates
+  set ring_scan_enables [get_pins -of_objects [all_registers -clock ring_clk -cells] -filter "lib_pin_name == SE"]
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set gate_clocks [get_property [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] clocks]
+    if {"ring_clk" in [lmap gate_clock $gate_clocks {get_name $gate_clock}]} {
+      lappend ring_scan_enables [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+    }
+  }
+  if {!$scan_en_on_ring} {
+    # Hold the ring_clk registers' scan enables at 1, because scan_en on clk would
+    # reach them as a crossing, which sign-off bounds at one core period. The own
+    # check make scan-en-ring times this branch on ring_clk instead.
+    set_case_analysis 1 $ring_scan_enables
+  }
 }
 if {$scan_free && $mode eq "func"} {
   # In the flow the scan inputs keep the shift budget of half the 10 ns period,

@@ -37,8 +37,9 @@ timed = @echo "$(1) start $$(date -u +%T)" >> $(STAGE_TIMES); \
 	start=$$(date +%s); $(2); status=$$?; \
 	echo "$(1) took $$(( $$(date +%s) - start )) s, exit $$status" >> $(STAGE_TIMES); exit $$status
 
-.PHONY: cts route finish gds views picture rules-report skew slvt util scan-shift xcheck own-checks eco \
-	rules-report-fault skew-fault slvt-fault util-fault scan-shift-fault xcheck-fault faults signoff signoff-run
+.PHONY: cts route finish gds views picture rules-report skew slvt util scan-shift xcheck scan-en-ring own-checks eco \
+	rules-report-fault skew-fault slvt-fault util-fault scan-shift-fault xcheck-fault scan-en-ring-fault faults signoff \
+	signoff-run
 
 # Clock tree, SRAM clock pins and repair after the tree
 cts:
@@ -245,6 +246,16 @@ skew:
 	MCTF_ODB=$(FINAL_ODB) MCTF_SPEF=$(FINAL_SPEF) MCTF_LIBS="$(call corner_libs,$(SKEW_CORNER))" MCTF_SDC=$(CURDIR)/constraints/mctf_func.sdc \
 		MCTF_SET_RC=$(PLATFORM_DIR)/setRC.tcl MCTF_ROOT=$(CURDIR) $(PNR_RUN) scripts/skew.tcl
 
+# scan_en to the ring_clk registers and clock gates, timed on ring_clk in shift
+# Sign-off times scan_en on clk and holds this branch at 1 (constraints, scan
+# ports). To see it fail, run make scan-en-ring-fault.
+scan_en_ring = MCTF_ODB=$(FINAL_ODB) MCTF_SPEF=$(FINAL_SPEF) MCTF_LIBS="$(call corner_libs,$(1))" MCTF_CORNER=$(1) \
+	MCTF_SCAN_EN_CLOCK=ring_clk MCTF_SDC=$(CURDIR)/constraints/mctf_shift.sdc $(2) $(PNR_RUN) scripts/scan_en_ring.tcl
+
+scan-en-ring:
+	$(call scan_en_ring,SS)
+	$(call scan_en_ring,FF)
+
 # SLVT share of the cells
 slvt:
 	MCTF_ODB=$(FINAL_ODB) MCTF_SYNTH_ODB=$(SYNTH_ODB) $(PNR_RUN) scripts/slvt.tcl
@@ -267,7 +278,7 @@ xcheck:
 # The view checks of the folder that belongs to the database under check
 OWN_VIEW_CHECKS ?= outline timing-model
 
-own-checks: rules-report skew slvt util scan-shift xcheck $(OWN_VIEW_CHECKS)
+own-checks: rules-report skew slvt util scan-shift xcheck scan-en-ring $(OWN_VIEW_CHECKS)
 
 # Scripted ECO on the routed database
 # The round works on a copy in the eco variant, whose final report and GDS the
@@ -341,8 +352,12 @@ xcheck-fault:
 	@$(call expect_failure,xcheck,tclsh scripts/xcheck.tcl $(FAULTS)/xcheck.v $(FAULTS)/xcheck \
 		"$(NETLIST_SIM)" $(SIM_MODELS))
 
+# A margin of 10 ns can never be met, so the check must fail on it.
+scan-en-ring-fault:
+	@$(call expect_failure,scan en ring,$(call scan_en_ring,SS,MCTF_MIN_SLACK_PS=10000))
+
 faults: rules-report-fault skew-fault slvt-fault util-fault scan-shift-fault xcheck-fault outline-fault timing-model-fault \
-	timing-model-shift-fault
+	timing-model-shift-fault scan-en-ring-fault
 
 # Whole sign-off from a clean checkout
 # At about 165,000 routed instances a run with all cores runs out of the
