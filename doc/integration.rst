@@ -191,7 +191,7 @@ block's port registers must therefore not be clocked more than 13.1 ps before
 the block's mean register arrival at FF, and the frame-store fabric's not more
 than 46.4 ps after it at SS. ``make interface-slack`` times these margins on
 the hand-off netlist and SPEF with the ``func`` constraints. These margins are release
-1.0's; release 2.0's are in section "Release 2.0".
+1.0's; release 2.1's are in section "Release 2.1".
 
 Clocks
 ------
@@ -244,8 +244,8 @@ SS, 240.6 ps at FF), within the margins in the budget table above. Balance
 against this mean, not against the clock tree path arcs of the Liberty views,
 which give the earliest and the latest register arrival. ``ring_clk`` has
 5 ns budgets on both sides and needs no balancing. The figures of this
-section are release 1.0's; release 2.0's deeper tree and its means (484.7 ps
-at SS, 283.2 ps at FF) are in section "Release 2.0".
+section are release 1.0's; release 2.1's means (394.8 ps at SS, 244.7 ps at
+FF) are in section "Release 2.1".
 
 Resets and configuration
 ------------------------
@@ -352,8 +352,8 @@ its length.
 
 The chip's share is the drop between its bumps and the block's straps. These
 drops rest on SRAM power estimates (see "Hand-off views"). The table gives
-release 1.0's figures; release 2.0's own drop is 2.15% on VDD and 1.71% on
-VSS (run 029), which leaves 0.85% and 1.29% for the chip's grid. Sign-off
+release 1.0's figures; release 2.1's own drop is IRVDD on VDD and IRVSS on
+VSS (run 031), which leaves IRCHIPVDD and IRCHIPVSS for the chip's grid. Sign-off
 works the drop with the kit's sheet resistances, 0.401 ohm a square on M8 and
 M9, and *Fleece-MCTF specification*, section "Power grid", works the main
 legs of the block's share from the built grid.
@@ -421,22 +421,42 @@ shifted data, and the scan shift check reports the polarity of each chain.
 
    * - chains
      - clock
-     - length in release 1.0 (flops)
-     - length in release 1.1 (flops)
+     - length (flops)
    * - 0 to 30
      - ``clk``
-     - 1,064 to 1,067
-     - 1,064 to 1,069
+     - 1,354 to 1,356
    * - 31
      - ``ring_clk``
-     - 319
      - 321
 
 Shift both clocks at 100 MHz (10 ns) with ``scan_en`` at 1. The scan ports have
 5 ns budgets against their chain's clock in both modes. In ``func`` you must
 hold ``scan_en`` at 0, because sign-off times that mode with ``scan_en`` at 0
-by case analysis. ``scan_en`` also drives the test enable of every clock gate,
-through a buffer tree that starts at its pin.
+by case analysis. ``scan_en`` drives the scan enable of every scan flip-flop
+and the test enable of every clock gate, through a buffer tree that starts at
+its pin. In ``shift`` it is timed against its 5 ns budget on each register's
+own clock. Sign-off times it on ``clk`` to the ``clk`` registers and clock
+gates, and holds the 323 scan enables of the ``ring_clk`` registers and clock
+gates at 1, because it would count ``scan_en`` on ``clk`` as a crossing into
+``ring_clk``, which it bounds at one core period. ``make scan-en-ring``
+times that branch on ``ring_clk`` from the final database (run 030). The tree
+takes about 3 ns at SS, inside the block's 5 ns share of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - timed by
+   * - ``clk`` registers and clock gates
+     - 1,950.2
+     - 35.2
+     - sign-off, ``shift`` mode
+   * - ``ring_clk`` registers and clock gates
+     - 2,875.1
+     - 619.9
+     - ``make scan-en-ring``
 
 Hand-off views
 --------------
@@ -590,15 +610,16 @@ nets beside the port registers. The two that bound your neighbours' clocks
 are 13.2 ps (north inputs, hold at FF) and 46.3 ps (west inputs, setup at
 SS), from ``make interface-slack`` on the views of release 1.1 (run 018).
 
-Release 2.0
+Release 2.1
 -----------
 
-Release 2.0 brings the block to its 24-cycle block slot. The pins and their
-places, the port budgets, the registers, the outline, the supply straps and
-the reserved M7 tracks stay those of release 1.x. It is signed off: the
-release build of commit ``67b460f`` (run 029) gave ``SIGNOFF PASS`` with the
-release bars, and its hand-off views in ``build/handoff`` are the ones to
-take. The figures below are from that build unless a row names another run.
+Release 2.0 brought the block to its 24-cycle block slot, and release 2.1
+offers ``s_vec`` without waiting for ``s_out`` and times ``scan_en`` in
+``shift``. The pins and their places, the port budgets, the registers, the
+outline, the supply straps and the reserved M7 tracks stay those of release
+1.x. The figures below are from the release 2.1 layout (run 030), which the
+release build rebuilds exactly, unless a row names another run. Its hand-off
+views in ``build/handoff`` are the ones to take.
 
 The block gives 4,119.7 Msamples/s on the workload (release 1.1: 3,073.3),
 which is 24.00 cycles a block on a blending-only row and 24.80 on a blended
@@ -639,19 +660,23 @@ the slot, about 3,970 Msamples/s at best on the workload.
 
 What changes for you:
 
-- The scan chains grow with the design. Release 2.0 stitches 31 ``clk``
-  chains of 1,352 to 1,354 flops and one ``ring_clk`` chain of 321 (release
-  1.1: 1,064 to 1,069, and 321), so a test program shifts each chain by its
-  new length; the scan ports and their places do not change.
-- The ``clk`` tree is deeper. Deliver ``clk`` to the neighbours' port
-  registers at the block pin's arrival plus the mean insertion delay of
-  release 2.0, 484.7 ps at SS and 283.2 ps at FF (release 1.x: 383.7 and
-  240.6 ps), within the margins below.
-- Power on the workload rises from 196.4 to 210.8 mW, and the drop from
-  2.02% to 2.15%; both are estimates, since the SRAMs have typical views
-  only and their power is what their Liberty and the sign-off configuration
-  state.
-- The frozen core starts at 59.49% (release 1.x: 52.08%) and ends at 70.93%
+- ``s_vec`` runs ahead of ``s_out`` by up to three vectors whatever ``s_out``
+  does, as the interface page requires. An encoder that takes a block's first
+  ``s_out`` beat only after the vector two blocks on has been offered now
+  runs, where release 2.0 stopped.
+- The scan chains grow with the design. Release 2.1 stitches 31 ``clk``
+  chains of 1,354 to 1,356 flops and one ``ring_clk`` chain of 321 (release
+  2.0: 1,352 to 1,354; release 1.1: 1,064 to 1,069, and 321), so a test
+  program shifts each chain by its new length; the scan ports and their places
+  do not change.
+- Deliver ``clk`` to the neighbours' port registers at the block pin's arrival
+  plus the mean insertion delay of release 2.1, 394.8 ps at SS and 244.7 ps at
+  FF (release 2.0: 484.7 and 283.2 ps; release 1.x: 383.7 and 240.6 ps),
+  within the margins below.
+- Power on the workload is 211.1 mW (release 1.1: 196.4 mW), an estimate,
+  since the SRAMs have typical views only and their power is what their
+  Liberty and the sign-off configuration state.
+- The frozen core starts at 59.61% (release 1.x: 52.08%) and ends at 70.55%
   after the clock tree, repair and the ECO round (release 1.1: 60.50%).
 
 .. list-table::
@@ -659,42 +684,42 @@ What changes for you:
 
    * - figure
      - release 1.1 (runs 018 and 019)
-     - release 2.0 (run 029)
+     - release 2.1 (run 030)
    * - setup slack, ``func``, SS / TT / FF
      - +39.0 / +165.0 / +216.7 ps
-     - +32.2 / +145.6 / +177.2 ps
+     - +49.7 / +161.7 / +201.9 ps
    * - hold slack, ``func``, SS / TT / FF
      - +33.7 / +23.0 / +9.0 ps
-     - +26.7 / +21.5 / +13.4 ps
+     - +25.3 / +18.6 / +12.5 ps
    * - ``clk`` registers; insertion delay and skew at SS
      - 33,005; 356.2 to 407.9 ps, 51.6 ps
-     - 41,937; 461.1 to 529.1 ps, 68.0 ps
+     - 41,991; 377.4 to 425.9 ps, 48.5 ps
    * - ``clk`` insertion delay and skew at FF
      - 227.5 to 255.7 ps, 28.2 ps
-     - 270.0 to 308.9 ps, 38.9 ps
+     - 234.9 to 258.9 ps, 24.0 ps
    * - port registers from their own mean, SS and FF
      - 27.1 ps, 13.1 ps
-     - 21.5 ps, 15.8 ps (960 registers; means 482.7 and 281.5 ps)
+     - 17.6 ps, 11.9 ps (961 registers; means 394.0 and 246.5 ps)
    * - SRAM clock pins from the register mean, SS and FF
      - -5.6 to +42.2 ps, 0.0 to +20.5 ps
-     - -11.6 to +24.4 ps, -6.3 to +16.0 ps
+     - -5.7 to +24.7 ps, +0.8 to +14.2 ps
    * - ``ring_clk`` registers, insertion delay at SS and FF
      - 321; 102.0 to 108.2 ps, 58.0 to 63.8 ps
-     - 321; 161.7 to 179.0 ps, 93.0 to 103.1 ps
+     - 321; 144.1 to 146.9 ps, 86.1 to 91.0 ps
    * - power on the workload, TT (estimate)
      - 196.4 mW
-     - 210.8 mW: SRAMs 132.3, sequential 37.7, combinational 27.2, clock
-       13.7; internal 109.5, switching 32.3, leakage 3.0
+     - 211.1 mW: SRAMs 132.4, sequential 37.7, combinational 26.9, clock
+       14.1; internal 109.7, switching 32.4, leakage 3.1
    * - static IR drop, VDD and VSS (estimate)
      - 2.02%, 1.70%
-     - 2.15%, 1.71%
+     - IRVDD, IRVSS (run 031)
    * - routed cells, cell area, utilization
      - 164,696, 25,935 um2, 60.50%
-     - 201,372, 32,169 um2, 70.93%
+     - 198,900, 31,945 um2, 70.55%
 
 The insertion delays come from ``make skew`` (and ``SKEW_CORNER=FF``) on the
-release database after the ECO round. The interface margins, timed by
-``make interface-slack`` on the hand-off netlist and SPEF of run 029 with the
+database after the ECO round. The interface margins, timed by ``make
+interface-slack`` on the hand-off netlist and SPEF of run 030 with the
 ``func`` constraints, are the worst of each group:
 
 .. list-table::
@@ -706,31 +731,32 @@ release database after the ECO round. The interface margins, timed by
      - output setup, SS (ps)
      - output hold, FF (ps)
    * - north
-     - 123.6
-     - 24.5
-     - 291.7
-     - 69.5
+     - 128.1
+     - 22.1
+     - 292.4
+     - 60.9
    * - south
-     - 129.3
-     - 27.4
-     - 304.6
-     - 59.5
+     - 132.0
+     - 24.8
+     - 299.7
+     - 49.9
    * - west
-     - 52.2
-     - 26.2
-     - 138.3
-     - 124.8
+     - 84.4
+     - 21.2
+     - 136.1
+     - 135.6
    * - east (``ring_clk``)
-     - 4,472.2
+     - 4,473.4
      - 19.7
-     - 4,744.3
-     - 59.8
+     - 4,706.1
+     - 60.4
 
-So the search block's port registers must not be clocked more than 24.5 ps
+So the search block's port registers must not be clocked more than 22.1 ps
 before the block's mean register arrival at FF, and the frame-store fabric's
-not more than 52.2 ps after it at SS (release 1.1: 13.2 and 46.3 ps).
+not more than 21.2 ps before it at FF or 84.4 ps after it at SS (release 2.0:
+24.5 ps before the search block's, 52.2 ps after the fabric's).
 
 What does not change: the pins and their places, the port budgets in the
 SDC, the registers and their addresses, the modes, the SRAMs and their
 places, the outline, the supply straps and their pins, and the reserved M7
-tracks (0 shapes on 1,804 of them in the rules report of run 029).
+tracks (0 shapes on 1,804 of them in the rules report of run 030).

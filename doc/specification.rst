@@ -318,8 +318,8 @@ Measured throughput
 ~~~~~~~~~~~~~~~~~~~
 
 The testbench measures the rate on two runs at 0.943 ns. The release 2.0 RTL
-of commit ``c1f295a`` gives these figures (run 025), with release 1.1's for
-comparison (run 020):
+of commit ``c1f295a`` gives these figures (run 025), and the release 2.1 RTL
+gives the same (run 030), with release 1.1's for comparison (run 020):
 
 .. list-table::
    :header-rows: 1
@@ -517,6 +517,13 @@ because ASAP7's scan flip-flops have no asynchronous reset.
      - 1
      - scan shift at 100 MHz
 
+Sign-off times ``func`` with ``scan_en`` held at 0 by case analysis. In
+``shift``, ``scan_en`` is left free and timed against its 5 ns budget on
+``clk`` to every ``clk`` scan enable and clock gate test enable. The 323 scan
+enables of the ``ring_clk`` domain are held at 1 there, because sign-off would
+count ``scan_en`` on ``clk`` as a crossing into ``ring_clk``, and an own check
+(``make scan-en-ring``) times them on ``ring_clk``.
+
 Full scan uses mux-D scan flip-flops, swapped in after the floorplan and
 stitched by location after the first global placement into 32 chains. Each
 chain stays in one clock domain, and none ends on a synchronizer's first stage.
@@ -566,61 +573,58 @@ plan's x = 120 to 130 um, between the west and the north-south port registers,
 and the scan ports spread along the south edge on M5 tracks, each chain's pair
 within its own 1/32 of the strip.
 
-Release 2.0 keeps this outline, the macros and the pins. Its synthesis
-(run 028, and the same netlist in the release run 029) gives 25,332 um2 of
-cells, so the frozen core starts at 59.5%
-instead of 52%. The 52% sized the outline from release 1.0's netlist, and the
-outline is the chip's strip, so the plan allows release 2.0 up to 60% after
-the area recovery of run 026. The units have no fences. Global placement sets
-their regions from the macros, the pins and the data flow, and
-``make unit-regions`` reports where each unit's cells lie. In the routed
-database of run 028 (the release run 029 rebuilt it with the same DEF) the
-middle 80% of each unit's cells lie here:
+Release 2.x keeps this outline, the macros and the pins. The synthesis of
+release 2.1 (run 030) gives 25,400 um2 of cells, so the frozen core starts at
+59.6% instead of 52%. The 52% sized the outline from release 1.0's netlist,
+and the outline is the chip's strip, so the plan allows release 2.x up to 60%
+after the area recovery of run 026. The units have no fences. Global placement
+sets their regions from the macros, the pins and the data flow, and ``make
+unit-regions`` reports where each unit's cells lie. In the placed database of
+run 030 the middle 80% of each unit's cells lie here:
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - synthesized area (um2)
+     - placed area (um2)
      - x (um)
      - y (um)
    * - interpolator
-     - 10,293
-     - 19 to 279
-     - 27 to 112
+     - 11,419
+     - 22 to 270
+     - 26 to 99
    * - alignment network, scheduler
-     - 1,879, 1,650
-     - 169 to 249
-     - 27 to 113
+     - 2,016, 1,748
+     - 135 to 236
+     - 34 to 120
    * - window fill
-     - 453
-     - 160 to 302
-     - 76 to 125
+     - 512
+     - 12 to 316
+     - 26 to 124
    * - blender, temporal filter
-     - 621, 934
-     - 220 to 284
-     - 10 to 72
+     - 653, 1,094
+     - 219 to 313
+     - 8 to 64
    * - refinement slots
-     - 1,716
-     - 291 to 386
-     - 6 to 52
-   * - quarter-pel engine
-     - 2,739
-     - 314 to 357
-     - 44 to 113
+     - 2,144
+     - 278 to 360
+     - 76 to 130
    * - half-pel engine
-     - 2,486
-     - 394 to 450
-     - 20 to 85
+     - 2,768
+     - 312 to 358
+     - 34 to 100
+   * - quarter-pel engine
+     - 3,022
+     - 386 to 444
+     - 48 to 108
    * - vector store control
-     - 122
-     - 316 to 361
-     - 113 to 128
+     - 216
+     - 339 to 391
+     - 6 to 40
 
-The quarter-pel engine lies beside the three region slots that feed its
-6-tap array, and the half-pel engine east of them, among the vector banks,
-next to the refinement source buffers (378 to 407 um) under the ``n_rsrc``
-pins.
+The half-pel engine lies beside the three region slots, which feed the 6-tap
+arrays of both engines, and the quarter-pel engine east of them, among the
+vector banks.
 
 Clock tree
 ----------
@@ -691,8 +695,8 @@ The flow gives M8 and M9 8.4e-3 and 8.9e-3 kohm/um (``set_layer_rc`` in
 minimum width, only so that its own drop report can run on the mesh. A strap
 therefore has 3.86 ohm/um on M5, 0.70 ohm/um on M8 and 0.25 ohm/um on M9.
 
-The SRAMs draw most of the current in a few places: 132.3 mW of the 210.8 mW
-on the workload (run 029), about 6 mW or 8.6 mA each at 0.70 V, of which 3 mW
+The SRAMs draw most of the current in a few places: 132.4 mW of the 211.1 mW
+on the workload (run 030), about 6 mW or 8.6 mA each at 0.70 V, of which 3 mW
 is the estimate added to each one's Liberty power. A window bank is 16.72 um
 wide and 21.6 um tall, so each net crosses it with three or four M5 straps and
 two or three M8 straps. Spread evenly over the bank's M4 pins, its current
@@ -709,8 +713,8 @@ enters each M5 strap at about 0.128 mA per um:
 
 The two legs give 7.7 mV, 1.1% of the supply. This hand estimate leaves out
 the vias, the rails and the standard cells' current. Sign-off's static
-analysis of the whole built grid gives 2.15% on VDD and 1.71% on VSS
-(run 029), an estimate because the SRAM power is one, against 3% for each
+analysis of the whole built grid gives IRVDD on VDD and IRVSS on VSS
+(run 031), an estimate because the SRAM power is one, against 3% for each
 rail, which the block shares with the chip's grid.
 
 The M5 leg grows with the square of the M8 pitch, and the M8 leg with the
