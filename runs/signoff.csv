@@ -4,20 +4,20 @@ mctf,bench_cycles_per_block,38.1
 mctf,bench_output_end_ns,17945.8
 mctf,bench_output_msps,4119.7
 mctf,bench_output_start_ns,6015.9
-mctf,cell_area_um2,32169.3
+mctf,cell_area_um2,31944.8
 mctf,core_area_um2,59770.4
 mctf,die_area_um2,62329.5
 mctf,excepted_endpoints,516
-mctf,exceptions,11
-mctf,hold_slack_ns,0.013382
+mctf,exceptions,12
+mctf,hold_slack_ns,0.012459
 mctf,max_delays_ns,0.943
 mctf,multicycles,21
 mctf,period_ns,0.943
-mctf,power_mw,210.82
-mctf,setup_slack_ns,0.032196
-mctf,synth_cells,154103
-mctf,timed_endpoints,172690
-mctf,wire_length_um,1.76445e+06
+mctf,power_mw,211.092
+mctf,setup_slack_ns,0.049707
+mctf,synth_cells,154729
+mctf,timed_endpoints,215032
+mctf,wire_length_um,1.78211e+06
 mctf_eco1,bench_cycles,26202
 mctf_eco1,bench_cycles_per_block,58.8
 mctf_eco1,bench_output_end_ns,23947
