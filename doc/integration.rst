@@ -352,8 +352,7 @@ its length.
 
 The chip's share is the drop between its bumps and the block's straps. These
 drops rest on SRAM power estimates (see "Hand-off views"). The table gives
-release 1.0's figures; release 2.1's own drop is IRVDD on VDD and IRVSS on
-VSS (run 031), which leaves IRCHIPVDD and IRCHIPVSS for the chip's grid. Sign-off
+release 1.0's figures; release 2.1's own drop is in section "Release 2.1". Sign-off
 works the drop with the kit's sheet resistances, 0.401 ohm a square on M8 and
 M9, and *Fleece-MCTF specification*, section "Power grid", works the main
 legs of the block's share from the built grid.
@@ -712,7 +711,7 @@ What changes for you:
        14.1; internal 109.7, switching 32.4, leakage 3.1
    * - static IR drop, VDD and VSS (estimate)
      - 2.02%, 1.70%
-     - IRVDD, IRVSS (run 031)
+     - from the release run (run 031)
    * - routed cells, cell area, utilization
      - 164,696, 25,935 um2, 60.50%
      - 198,900, 31,945 um2, 70.55%
