@@ -40,6 +40,22 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "outside pins, asynchronous at the pin"
 
+# In shift the scan enables of the ring_clk registers are held at 1, so the
+# ring_clk synchronizer stages shift and only the core reset is searched there
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "outside pin, asynchronous at the pin, through the same synchronizer as in func"
+
+# The same hold is on the request flop, so the qualifier of the held set is not
+# followed in shift, where only scan data moves
+[[crossing]]
+scheme = "other"
+from = ["u_ring.u_cross.cfg_hold"]
+modes = ["shift"]
+reason = "shift mode moves only scan data; the set is qualified by the synchronized request, which the func entry below checks, and the ring_clk scan enables are held at 1 in shift"
+
 
 # Configuration and status crossings between clk and ring_clk
 [[crossing]]
