@@ -193,7 +193,8 @@ reads its region once into register slots (run 008), which fixes A1 and A2.
        gives: ``n_vec`` up to block ``j + BW + 9`` and ``n_rsrc`` up to beat 1
        of block ``j + BW + 10``, with the next ``n_bsrc`` beat in block ``j``.
        Refinement is unchanged.
-     - bench ``pairing``, at the minimum lead and then at the stated maximum
+     - bench ``pairing``, at a lead of ``j + BW + 3`` and then at the stated
+       maximum
        with ``n_bsrc`` or ``s_out`` held in row 0; a check of the maximum in
        every bench run
    * - A4

@@ -352,7 +352,8 @@ its length.
 
 The chip's share is the drop between its bumps and the block's straps. These
 drops rest on SRAM power estimates (see "Hand-off views"). The table gives
-release 1.0's figures; release 2.1's own drop is in section "Release 2.1". Sign-off
+release 1.0's figures; release 2.1's own drop is 2.40% on VDD and 1.71% on
+VSS (run 031), which leaves 0.60% and 1.29% for the chip's grid. Sign-off
 works the drop with the kit's sheet resistances, 0.401 ohm a square on M8 and
 M9, and *Fleece-MCTF specification*, section "Power grid", works the main
 legs of the block's share from the built grid.
@@ -672,9 +673,10 @@ What changes for you:
   plus the mean insertion delay of release 2.1, 394.8 ps at SS and 244.7 ps at
   FF (release 2.0: 484.7 and 283.2 ps; release 1.x: 383.7 and 240.6 ps),
   within the margins below.
-- Power on the workload is 211.1 mW (release 1.1: 196.4 mW), an estimate,
-  since the SRAMs have typical views only and their power is what their
-  Liberty and the sign-off configuration state.
+- Power on the workload is 211.1 mW (release 1.1: 196.4 mW), and the drop
+  2.40% on VDD (release 2.0: 2.15%); both are estimates, since the SRAMs
+  have typical views only and their power is what their Liberty and the
+  sign-off configuration state.
 - The frozen core starts at 59.61% (release 1.x: 52.08%) and ends at 70.55%
   after the clock tree, repair and the ECO round (release 1.1: 60.50%).
 
@@ -711,7 +713,7 @@ What changes for you:
        14.1; internal 109.7, switching 32.4, leakage 3.1
    * - static IR drop, VDD and VSS (estimate)
      - 2.02%, 1.70%
-     - from the release run (run 031)
+     - 2.40%, 1.71% (run 031)
    * - routed cells, cell area, utilization
      - 164,696, 25,935 um2, 60.50%
      - 198,900, 31,945 um2, 70.55%

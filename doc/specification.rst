@@ -713,8 +713,8 @@ enters each M5 strap at about 0.128 mA per um:
 
 The two legs give 7.7 mV, 1.1% of the supply. This hand estimate leaves out
 the vias, the rails and the standard cells' current. Sign-off's static
-analysis of the whole built grid gives the drop that the integration notes
-list (section "Release 2.1"), an estimate because the SRAM power is one, against 3% for each
+analysis of the whole built grid gives 2.40% on VDD and 1.71% on VSS
+(run 031), an estimate because the SRAM power is one, against 3% for each
 rail, which the block shares with the chip's grid.
 
 The M5 leg grows with the square of the M8 pitch, and the M8 leg with the
