@@ -355,12 +355,40 @@ or taps.
      - 0 beyond stock rules
      - 32,404
      - ``029-release-2.0.rst``
+   * - 030
+     - ``5d3b8e7``, ``f23f5a3``
+     - release 2.1 layout (``s_vec`` read ahead, ``scan_en`` timed in
+       ``shift``) through the ECO round and the hand-off views, two
+       recording runs of sign-off's figure checks
+     - +43.1 (flow, after the ECO round); sign-off +49.7
+     - 0
+     - +13.7; sign-off +12.5
+     - none
+     - 0
+     - not run
+     - 31,945
+     - ``030-release-2.1-layout.rst``
+   * - 031
+     - ``c13d42f``
+     - release 2.1: ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+       clone, SIGNOFF PASS with the release bars, record equal to run 030's
+       recording runs (a first attempt on ``8e80757`` stopped on
+       ``crossings`` in ``shift``)
+     - +43.1; sign-off +49.7
+     - 0
+     - +13.7; sign-off +12.5
+     - none
+     - 0
+     - 0 beyond stock rules
+     - 31,945
+     - ``031-release-2.1.rst``
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
-that the ``record`` check compares. Its ``mctf`` rows were last written by a
-recording run of the checks that give them (``lock``, ``design``, ``bench``,
-``size``, ``placement``, ``routing``, ``slack``, ``power``, ``constrained``
-and ``exceptions``) on run 028's build of commit ``848f35d``, and run 029
-compared its clean rebuild with them (21 of 21). Its ``mctf_eco1`` rows were
+that the ``record`` check compares. Its ``mctf`` rows were last written by
+the two recording runs of run 030 on the build of the release 2.1 layout: the
+first gave the figures of ``lock``, ``design``, ``bench``, ``size``,
+``placement``, ``routing``, ``slack`` and ``power``, the second, with the
+final constraints, those of ``slack``, ``constrained`` and ``exceptions``, and
+run 031 compared its clean rebuild with them (21 of 21). Its ``mctf_eco1`` rows were
 written by the whole run of run 018, and run 019 compared its rebuild with
 them; the configuration ``mctf_eco1`` is found only in release 1.1's commit.
