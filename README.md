@@ -249,7 +249,7 @@ sections.
 | LVS | no error beyond a stock block's | 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes; the kit has no LVS deck) | met |
 | DRC | no error beyond a stock block's | 0 markers beyond the 80,464 in 13 rules that stock blocks break too, on 132 of the die's 658 windows that the deck draws | met |
 | hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, rules report, all within the frozen outline | written by `make views` into `build/handoff` with a manifest; outline check passes (LEF, GDS and DEF all 461.70 x 135.00 um); each Liberty view within 0.7 ps of flat timing at every interface, `func` and `shift` at SS, TT and FF (108 comparisons) | met |
-| CI | about 20 minutes | 23 min 37 s for `.ci/run` on a clean clone of `47bdfd5` with an empty HOME, exit 0, no listed miss, beside a sign-off run on the same machine | over the aim |
+| CI | about 20 minutes | 20 min 53 s for `.ci/run` on a clean clone of `b82e5e0` with an empty HOME, exit 0, no listed miss (23 min 37 s on `47bdfd5` beside a sign-off run) | met, just over the aim |
 
 ## What stays open
 
